@@ -1,0 +1,170 @@
+=========================
+Waveney-PCS design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it, and the plan was
+then changed as stated below. The changed plan was reviewed again in the same way. No requirement
+was eased. Run names refer to the testbench runs of the specification, section 12.
+
+1 Plan review
+=============
+
+The findings of the first review are listed below with their fixes and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - 100G, last-arriving lane is logical lane 19, queue at its set point. A pause of one round
+       of the read side before each marker round delays every block read between the pause and
+       the marker by 14 cycles, giving 40 cycles against the limit of 36, and latency steps once
+       per marker period.
+     - High
+     - The marker round is read through the lane monitor at its place and leaves as a gap of one
+       round of block slots. Each port's output is paced at its nominal rate on core_clk.
+     - workload, forty
+   * - R2
+     - 100G with the straight lane map. Four slots of one macro complete a word on the same input
+       word (four writes on one write port), and reads in lane order need two words per cycle
+       from one read port. A round takes 15 to 20 cycles against 14.08 of arrival, and the banks
+       overflow within microseconds.
+     - High
+     - Writes pass through one-word hold registers in a fixed four-cycle rotation (see R11).
+       Reads fill per-slot staging windows in a fixed rotation, and the reorder selects only
+       from the windows.
+     - workload, permuted, with an assertion of one access per macro port per cycle
+   * - R3
+     - With the marker round skipped at the read side, no marker reaches the lane monitor. BIP3
+       cannot be compared, and a monitor that follows Clause 82 drops marker lock after four
+       marker periods.
+     - High
+     - The marker round is read through the lane monitor, checked and then removed.
+     - bip_marker
+   * - R4
+     - Quad mode, port 0 at +100 ppm and port 3 at -100 ppm, served one block per port in turn.
+       Every port runs at the slowest rate, port 0 gains a block every 12.8 us and overflows, and
+       a port without signal stops the other three.
+     - High
+     - Each port is served on its own with at most one cycle of arbitration, and has its own
+       rate-match queue, descrambler history and monitor state.
+     - quad
+   * - R5
+     - After an odd number of accesses, a core reset clears the core's toggle while the ring's
+       request toggle stays at 1, so the last access runs again. A ring reset alone runs a
+       phantom access with reset-value address and data. A write arriving just before the node
+       sees a core reset gets an error reply but is executed afterwards.
+     - High
+     - The core acknowledges every request that it sees in reset with an error and never
+       executes it later. The request toggle keeps its value through a ring reset alone (see
+       R15). The first word taken after a ring reset is specified.
+     - core_reset, ring_reset
+   * - R6
+     - ready held low for 6 to 10 cycles at 100G overflows the 16-block queue in mid-frame, and
+       the cut is not marked.
+     - Medium
+     - ready may stay low for at most 4 cycles, the queue is sized for that with the round burst,
+       and an overflow discards up to the next start block, puts an error block at the cut,
+       counts the event and restarts the pacer.
+     - ready
+   * - R7
+     - Moving group 0 from 100G to quad mode while group 1 runs needs the core reset, which also
+       drops group 1. Units behind a clock gate that is closed during reset keep their power-up
+       state.
+     - Medium
+     - A write to a group's CTRL or XBAR restarts that group alone, and every clock gate is
+       forced open during reset.
+     - reconfig, and the four-state reset simulation
+   * - R8
+     - The flip-flops alone (about 12,300 at 0.36 um2) take 64% of the planned 7,000 um2 of
+       cells, and 40 lock engines come to 30,000 to 37,000 cells, so the total at 40 engines is
+       65,000 to 75,000 cells.
+     - Medium
+     - LOCK_ENGINES is set from the first synthesis to come nearest 50,000 cells, and the
+       outline is derived from the measured area.
+     - first synthesis (runs/)
+   * - R9
+     - Five macros of 8.36 um with 6 um channels need 72 to 75 um, against 64 um planned at a
+       core width of 160 um. Widening the core then breaks either the 1.3 ratio or 46%
+       utilization.
+     - Medium
+     - The row span is derived from macro, channel and halo sizes and the outline from the
+       measured area. Neighbouring macros are paired across a shared channel if the width is
+       short.
+     - floorplan check
+   * - R10
+     - The macro's Liberty charges 1.345 pJ on every edge of both clock pins, so a free-running
+       macro draws about 6 mW against the 1.5 mW of the specification, and sign-off adds the
+       1.5 mW to the Liberty figure.
+     - Medium
+     - Each macro clock pin is gated to its own access cycles, and IR figures are marked as
+       estimates resting on a typical-only macro model.
+     - Sign-off power and IR with the workload's activity
+
+2 Review of the changed plan
+============================
+
+The cases found in the changed plan are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R11
+     - 100G. Two slots of one macro are fed from different physical lanes whose lane_valid phases
+       are independent. Staggered word starts do not keep their words apart, both complete in
+       the same cycle, and one word is lost.
+     - High
+     - Each slot writer has a one-word hold register, and the bank writes the holds in a fixed
+       four-cycle rotation. The bypass also reads the hold register.
+     - permuted, with valid phases offset between lanes
+   * - R12
+     - A read point fixed at lock leaves no margin for skew that changes later, and Clause 82
+       allows 4 ns of skew variation. A lane that falls behind is read before its block has
+       arrived.
+     - High
+     - The round sequencer starts a round only when every lane's block of that round is
+       available. The read follows the slowest lane, and latency stays constant against it.
+     - skew_drift
+   * - R13
+     - The transmit PCS cannot place its own markers in the received marker gap, because the
+       gap spacing varies by the idles inserted or deleted.
+     - Medium
+     - None in this block. The interface specification states that the gap follows the received
+       markers, and that the transmit PCS inserts its markers by its own count with its own
+       buffer.
+     - None in this block (interface rule)
+   * - R14
+     - Legal streams without whole idle blocks, such as 10GBASE-R with 12-byte gaps that start
+       inside a block, or continuous Remote Fault, overflow the rate-match queue when the line
+       is faster than the core reference.
+     - High
+     - Partly fixed. The second of two identical consecutive ordered-set blocks is deleted,
+       which covers continuous Remote Fault. Deletion of idle characters inside mixed blocks,
+       with re-encoding, is not built and stays open as a known limitation.
+     - No run yet. The open part is listed as a miss
+   * - R15
+     - A reset of one domain alone creates or loses an access. A ring reset that returns the
+       request toggle to 0 creates an access, and a short core reset pulse that the ring never
+       sees leaves the node waiting for a reply.
+     - High
+     - The request toggle keeps its value through a ring reset alone. The core reset is
+       extended by 64 core cycles and its level is synchronized into the ring domain.
+     - core_reset, ring_reset
+   * - R16
+     - At 100G the queue cannot recover between permitted ready stalls, because the pacer never
+       sends faster than the nominal rate, so a run of permitted stalls overflows it.
+     - Medium
+     - Slots missed while ready is low are owed and repaid at up to two blocks per cycle. The
+       interface states the minimum high time of 3n cycles after an n-cycle stall.
+     - ready

@@ -1,0 +1,300 @@
+===================================
+Waveney-PCS interface specification
+===================================
+
+Waveney-PCS takes eight SerDes lanes on its west edge and delivers the blocks of two lane groups
+on its east edge, each group to its own transmit PCS over valid/ready. Its registers are reached
+over the chip's register ring on the north edge. This document states what is seen at these ports
+and registers. The units behind them are described in the specification.
+
+1 Ports
+=======
+
+The ports of ``waveney_pcs`` are listed below. All vectors are packed, with bit 0 the least
+significant.
+
+==================  ===  =====  =========  =====  ===============================================
+Port                Dir  Width  Clock      Edge   Function
+==================  ===  =====  =========  =====  ===============================================
+core_clk            in   1                 north  Core clock, 1.1 GHz
+ring_clk            in   1                 north  Ring clock, 100 MHz, asynchronous to core_clk
+core_rst_n          in   1      async      north  Core domain reset, active low
+ring_rst_n          in   1      async      north  Ring domain reset, active low
+scan_en             in   1                 north  Scan enable, also the clock gates' test enable
+scan_in             in   16                north  Scan chain inputs
+scan_out            out  16                north  Scan chain outputs (0 before the chains are
+                                                  stitched)
+lane_data           in   320    core_clk   west   Eight 40-bit SerDes words, lane n in
+                                                  [40n+39:40n]
+lane_valid          in   8      core_clk   west   Word valid, bit n for lane n
+blk0_data           out  132    core_clk   east   Group 0 blocks, block 0 in [65:0], block 1 in
+                                                  [131:66]
+blk0_valid          out  2      core_clk   east   [0] block 0 valid, [1] block 1 valid
+blk0_port           out  4      core_clk   east   [1:0] port of block 0, [3:2] port of block 1
+blk0_ready          in   1      core_clk   east   The transmit PCS takes the presented blocks
+blk1_data           out  132    core_clk   east   Group 1, as blk0_data
+blk1_valid          out  2      core_clk   east   Group 1, as blk0_valid
+blk1_port           out  4      core_clk   east   Group 1, as blk0_port
+blk1_ready          in   1      core_clk   east   Group 1, as blk0_ready
+ring_in_valid       in   1      ring_clk   north  Ring word present
+ring_in_data        in   48     ring_clk   north  Ring word from the previous node
+ring_out_valid      out  1      ring_clk   north  Ring word present
+ring_out_data       out  48     ring_clk   north  Ring word to the next node
+==================  ===  =====  =========  =====  ===============================================
+
+The input and output budgets are 360 ps for the lane inputs, 410 ps for the block outputs and the
+ready inputs, and 5 ns for the ring ports, each within its own clock's period.
+
+2 Clocks and resets
+===================
+
+core_clk runs at 1.1 GHz (909 ps) and ring_clk at 100 MHz, with no phase relation between them.
+For scan shift both run at 100 MHz with scan_en at 1.
+
+core_rst_n and ring_rst_n are asynchronous and active low. A pulse must last at least two cycles of
+its own clock, with that clock running. The resets may be asserted and released in any order. The
+effect of each reset alone is stated with the port that it concerns (sections 4.5 and 5.3).
+
+3 Lane input interface
+======================
+
+Each lane delivers 40-bit words. Bit 0 of a word is the first bit received, and the words of a
+lane carry its bit stream in order. A word is taken in every cycle in which its lane_valid bit is
+1. The valid pattern of each lane is free and its phase against the other lanes is free. The
+nominal valid rate is 75/128 for a 25.78125 Gb/s lane and 15/64 for a 10.3125 Gb/s lane, each with
+its own offset of up to 100 ppm.
+
+Register XBAR maps any input lane to each group lane. At 100G a group lane carries five PCS lanes
+bit-interleaved, and any PCS lane may arrive on any group lane and position, because marker lock
+finds the lane numbers. All four lanes of a 100G or 40G group run at one rate.
+
+The block tolerates 180 ns of skew between any two PCS lanes of a 100G or 40G port, and a change
+of skew after lock of at least 4 ns in either direction, without loss and with constant latency
+against the last-arriving lane.
+
+4 Output interface
+==================
+
+4.1 Transfers
+-------------
+
+Each group presents up to two blocks per cycle. The presented blocks are taken in a cycle in which
+blk*_ready is 1. While ready is 0 the same blocks stay presented, unchanged. valid never falls
+without the blocks being taken, except when the group restarts or the core is reset
+(section 4.5). valid[1] is 1 only when valid[0] is 1.
+
+4.2 Blocks, order and port tags
+-------------------------------
+
+Block 0 precedes block 1 in stream order, and blocks of one port keep their order. In quad mode the
+four ports are interleaved and each block carries its port number in its tag. At 100G and 40G the
+tag is 0.
+
+Blocks leave descrambled, with the markers removed and otherwise as received. A block with an
+invalid sync header passes unchanged and is counted. The first block after a port comes up can be
+wrongly descrambled, because the descrambler's history is not yet filled. Idle and ordered-set
+blocks may have been inserted or deleted between frames by rate matching.
+
+The output of each port is paced at its nominal block rate on core_clk: 1.4205 blocks per cycle at
+100G, 0.5682 at 40G, 0.3551 at 25G and 0.1420 at 10G. valid is 0 in cycles in which no block is
+due.
+
+4.3 Marker gap
+--------------
+
+At 100G and 40G each received marker round leaves a gap of exactly one round of block slots (20 at
+100G, about 14 cycles, and 4 at 40G, about 7 cycles) at the place where it was received. Blocks
+received before that marker round precede the gap, and blocks received after it follow. The
+spacing of the gaps follows the received markers and therefore varies by the idle and ordered-set
+blocks that rate matching inserted or deleted.
+
+The gap is not a place for the transmit PCS's own markers. The transmit PCS must insert its markers
+by its own count, with its own buffer of at least one round and its own idle insertion and
+deletion to take up the one-round gap.
+
+4.4 Ready limits and overflow
+-----------------------------
+
+blk*_ready may stay low for at most 4 consecutive cycles. After a stall of n cycles it must stay
+high for at least 3n cycles before the next stall. Every cycle with ready low counts, whether or
+not blocks are presented. Within these limits no block is lost, and the slots missed during a stall
+are repaid at up to two blocks per cycle.
+
+Beyond these limits the port's rate-match queue can overflow. Blocks are then discarded up to the
+next start block (type 0x78), and one error block takes the place of the cut. The error block is a
+control block (sync header 2'b01) of type 0x1E whose bits [65:10] hold eight /E/ codes of 7'h1E.
+The port's RM_OVERFLOWS counter counts once, and the port's pacer starts again once its queue
+holds the start level of the specification, section 8.
+
+4.5 Resets and restarts
+-----------------------
+
+While the core is in reset, both blk*_valid are 0. A group restart (section 6.2) holds that group's
+blk*_valid at 0 from the second core_clk cycle after the write is executed, even if the presented
+blocks were not taken, and the group's blocks in flight are lost. The other group is not
+disturbed. After a reset or restart the group delivers blocks again once its port is locked and
+aligned. A ring reset has no effect on the outputs.
+
+5 Register ring
+===============
+
+5.1 Ring word
+-------------
+
+A ring word is present on a cycle of ring_clk in which its valid is 1. Its fields are given below.
+
+=======  =======  ==========================================================================
+Bits     Field    Meaning
+=======  =======  ==========================================================================
+[47:46]  op       2'b00 read request, 2'b01 write request, 2'b10 reply OK, 2'b11 reply error
+[45:42]  hop      Nodes still to pass before the target
+[41:32]  address  Word address
+[31:0]   data     Write data in a request. In a reply the read data (reads) or the write data
+                  (writes), and 0 in an error reply
+=======  =======  ==========================================================================
+
+5.2 Protocol
+------------
+
+The node handles each word as follows.
+
+* A request with hop 0 is taken. Any other request is forwarded with hop less one.
+* A reply is forwarded unchanged.
+* Every word that is not taken is forwarded one ring_clk cycle later, registered.
+* A taken request produces exactly one reply, sent on ring_out in place of the request in a later
+  cycle. The reply keeps hop 0 and the address.
+* The node holds one access at a time. A request with hop 0 that arrives while the node still waits
+  for the core is answered at once with an error reply and is not executed.
+* If a forwarded word and a reply are due in the same cycle, the forwarded word goes first and the
+  reply waits in a one-word register.
+
+The ring master keeps at most one access outstanding on the ring, and then a reply is never held
+back. With more than one outstanding, a reply waits in its register for
+the first cycle without an incoming word, and a request for this node that arrives while the node
+waits for the core or holds a reply gets an error reply in its own place. No word is lost, but a
+reply can be delayed for as long as words keep arriving.
+
+The master addresses this block with hop equal to the number of nodes between the master and this
+block, 0 for the first node after the master. The reply reaches the master through the remaining
+nodes.
+
+A register access is executed in the core domain in one core_clk cycle, after the request crosses
+from the ring domain. Its reply follows when the acknowledge has crossed back, a few ring_clk cycles
+later. The master must not rely on a fixed reply delay.
+
+5.3 Resets
+----------
+
+ring_rst_n passes a two-stage synchronizer and one more register. Let edge k be the first rising
+ring_clk edge at which ring_rst_n is sampled high after a reset. Words presented on edges k, k + 1
+and k + 2 are discarded, and the node takes its first word on edge k + 3. Every word before that,
+including words for other nodes, is discarded without reply, and ring_out_valid is 0 throughout.
+After a ring reset alone the node is idle, the core keeps its configuration and counters, and no
+access is replayed or invented.
+
+While the node sees the core in reset, it answers every request with hop 0 with an error reply and
+passes nothing to the core. Words for other nodes are forwarded as usual. A request that reached
+the core before the reset is answered with an error and never executed later. The core's internal
+reset ends 64 core_clk cycles after the synchronized core_rst_n rises, and the node sees the end
+two to three ring_clk cycles later, which is within about 100 ns of core_rst_n rising at the nominal
+clocks. A request taken after that is executed.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+Registers are 32-bit words at 10-bit word addresses. Group registers are at G plus an offset, with
+G = 0x040 for group 0 and G = 0x080 for group 1. The map is given below. Bits not listed read 0 and
+ignore writes. Access RW is read and write, RO read only, and CNT a counter (section 6.3).
+
+============  =================  ======  =====================  ====================================
+Address       Name               Access  Reset                  Contents
+============  =================  ======  =====================  ====================================
+0x000         ID                 RO      0x57504353
+0x001         MARKER_INTERVAL    RW      16384 (0x4000)         [15:0] blocks per PCS lane from one
+                                                                marker to the next, marker included.
+                                                                Write restarts both groups
+0x002         SCRATCH            RW      0                      [31:0] no effect
+G + 0x00      CTRL               RW      0                      [1:0] mode, [7:4] port_10g (port p
+                                                                is 10GBASE-R when bit 4+p is 1).
+                                                                Write restarts group g
+G + 0x01      XBAR               RW      g0 0x3210, g1 0x7654   [4p+2:4p] input lane for group lane
+                                                                p. Write restarts group g
+G + 0x02      STATUS             RO      0                      [3:0] port up, [4] restart in
+                                                                progress
+G + 0x03      BLOCK_LOCK         RO      0                      [19:0] slot s has block lock
+G + 0x04      AM_LOCK            RO      0                      [19:0] slot s has marker lock
+G + 0x05      SH_ERRORS          CNT     0                      Invalid sync headers
+G + 0x06      MARKER_ERRORS      CNT     0                      Markers that do not match their
+                                                                lane's pattern
+G + 0x07      DESKEW_OVERFLOWS   CNT     0                      Cycles with a deskew slot overflow
+G + 0x08 + p  RM_OVERFLOWS[p]    CNT     0                      Rate-match overflows of port p
+G + 0x0C + p  IDLES_INSERTED[p]  CNT     0                      Idle blocks inserted for port p
+G + 0x10 + p  IDLES_DELETED[p]   CNT     0                      Idle or ordered-set blocks deleted
+                                                                for port p
+G + 0x14 + L  BIP_ERRORS[L]      CNT     0                      Markers of logical lane L (0 to 19)
+                                                                whose BIP3 differs
+G + 0x28 + s  SLOT_LANE[s]       RO      0                      Slot s (0 to 19): [4:0] logical
+                                                                lane, [8] valid (marker lock)
+============  =================  ======  =====================  ====================================
+
+STATUS port up means, at 100G and 40G, bit 0 set with every lane aligned, and in quad mode bit p set
+with port p block locked and delivering. Addresses 0x003 to 0x03F, G + 0x3C to G + 0x3F and 0x0C0
+to 0x3FF are unmapped.
+
+MARKER_INTERVAL takes values of 16 and more, and a write of a smaller value stores 16. Alignment
+with the full 180 ns of skew needs at least 35 at 100G and 69 at 40G, as derived in the
+specification, section 5. The reset value is the interval of Clause 82.
+
+6.2 Access rules
+----------------
+
+* Reads have no side effects.
+* A read of an unmapped address, or a write to an unmapped address or a read-only register, gets an
+  error reply, and nothing changes.
+* A write to CTRL or XBAR restarts that group, even when it writes the value already held. The group
+  holds its valid at 0, forces its clock gates open, applies a synchronous reset for 16 core_clk
+  cycles and then starts lock. STATUS[4] is 1 during those cycles. The registers, counters
+  included, keep their values.
+* A write to MARKER_INTERVAL restarts both groups in the same way.
+* Mode 3 (off) stops the group after its restart, with its clock gate closed.
+
+6.3 Counters
+------------
+
+Counters are 16 bits wide in [15:0] and saturate at 0xFFFF. A write of any value clears a counter.
+Each event counts once. When two events of one counter fall in the same cycle (the two blocks of a
+cycle), the second is counted in a later cycle. BIP_ERRORS[L] counts at most once per marker round,
+and the first marker after the port aligns or the lane rejoins is not compared. DESKEW_OVERFLOWS
+counts once in a cycle in which one or more slots of the group overflow. A core reset clears every
+counter, and a group restart or a ring reset does not.
+
+7 Requests that meet
+====================
+
+The outcome is fixed wherever two requests can meet on one address or resource, as listed below.
+
+=============================================  ==================================================
+Case                                           Outcome
+=============================================  ==================================================
+Counter clear and an event in one core cycle   The event is counted after the clear. The counter
+                                               reads 1, or 2 for two events in that cycle
+Counter read and an event in one core cycle    The read returns the value before the event
+Two requests to this node at once              The first is executed, the second gets an error
+                                               reply at once and is not executed
+A reply and a passing word due in one cycle    The passing word goes first, the reply waits
+Request while the core is in reset             Error reply, not executed
+Request on the ring before edge k + 3 after    Discarded without reply
+a ring reset
+Group restart while traffic runs               That group's valid falls within two cycles, its
+                                               blocks in flight are lost, the other group goes on
+                                               without loss
+Write to CTRL or XBAR while the other group    The other group is not disturbed
+runs
+Write to MARKER_INTERVAL while traffic runs    Both groups restart
+Two crossbar outputs selecting one input lane  Allowed. Both group lanes receive the same words
+Access to a group during its restart           Executed as usual
+Core reset during a group restart              The core reset applies, with its full extension
+=============================================  ==================================================

@@ -1,0 +1,626 @@
+=========================
+Waveney-PCS specification
+=========================
+
+1 Design
+========
+
+Waveney-PCS is the receive half of a bifurcating Ethernet gearbox retimer. It takes eight SerDes
+lanes as 40-bit words with a valid on the 1.1 GHz core clock, forms two groups of four lanes
+through an 8x8 lane crossbar, recovers the 64b/66b block stream of each port in each group, and
+passes each group's blocks to the transmit PCS at up to two 66-bit blocks per cycle with a port
+tag. Block lock and alignment-marker lock follow IEEE 802.3 Clause 82, and single-lane ports use
+the block lock of Clause 49. Ten two-clock 1R1W 128x64 macros, five per group, hold the deskew
+banks. Configuration, lock status and error counters sit on the chip's register ring.
+
+The block is built flat on ASAP7 with the M1 to M7 stack as one level, ``waveney_pcs``. The two
+groups are identical logic, placed as mirror images. What is seen at the ports and registers is
+specified in the interface specification.
+
+1.1 Modes
+---------
+
+Each group runs in one of the modes below, set by the group's CTRL register.
+
+=========  =====  ====================================================  ===================
+mode[1:0]  Name   Ports                                                 Active slots
+=========  =====  ====================================================  ===================
+0          100G   One port (0), 20 PCS lanes, five bit-interleaved on   All 20
+                  each group lane
+1          40G    One port (0), four PCS lanes, one per group lane      0, 5, 10, 15
+2          Quad   Four single-lane ports, port p on group lane p,       0, 5, 10, 15
+                  25GBASE-R or 10GBASE-R each by CTRL.port_10g[p]
+3          Off    None                                                  None
+=========  =====  ====================================================  ===================
+
+The nominal rates on core_clk are given below. Rates are written as increments over a
+denominator of 8800, which is how the rate generators hold them.
+
+=======  ===================  ================  ================  ==========
+Port     Lane rate            Lane word valids  Blocks per cycle  Over 8800
+=======  ===================  ================  ================  ==========
+100G     4 x 25.78125 Gb/s    75/128            1.4205            12500
+40G      4 x 10.3125 Gb/s     15/64             0.5682            5000
+25G      25.78125 Gb/s        75/128            0.3551            3125
+10G      10.3125 Gb/s         15/64             0.1420            1250
+=======  ===================  ================  ================  ==========
+
+1.2 Numbering
+-------------
+
+Lanes, slots and banks are numbered as follows within group g (0 or 1).
+
+============  ==============================================================================
+Item          Rule
+============  ==============================================================================
+Group lane p  0 to 3, fed by crossbar output 4g + p
+Slot s        0 to 19, s = 5p + k with k = 0 to 4. Global slot 20g + s
+Bank b        b = s div 4, slot index s mod 4 inside the bank. Global bank 5g + b
+Wide slot     Slot 5p, the only slot of group lane p used at 40G and in quad mode. It is bank
+              p, index p. The four wide slots therefore sit in four banks. Bank 4 is idle
+Bit order     Bit 0 of a lane word is the first bit received. A block has bit 0 first, the
+              sync header in [1:0] and the payload in [65:2]
+Sync header   Data block 2'b10 (bit 0 is 0), control block 2'b01. 2'b00 and 2'b11 are invalid
+Payload byte  Byte j is block[2+8j+7 : 2+8j], j = 0 to 7. Byte 0 is the type of a control block
+============  ==============================================================================
+
+2 Data path
+===========
+
+2.1 Units
+---------
+
+The units below form the pipeline in order. Each is one module, and the deskew macro, clock
+gate, synchronizer and reset synchronizer sit behind wrappers.
+
+=================  ==============  ===========================================================
+Unit               Copies          Function
+=================  ==============  ===========================================================
+``lane_xbar``      1               Input register and crossbar register for the eight lanes
+``pcs_group``      2               One lane group, from the slots to the output, with its
+                                   group clock gate
+``slot_demux``     8               At 100G splits a word into five 8-bit streams (slot 5p + k
+                                   takes bits k, k+5 up to k+35), otherwise passes 40 bits to
+                                   slot 5p
+``slot_writer``    40              Packs a slot's raw bit stream into 64-bit words, keeps the
+                                   partial word readable and a completed word in a hold
+                                   register
+``lock_engine``    LOCK_ENGINES    Block lock and marker lock for the slots it serves
+``deskew_bank``    10              One macro, four slot writers, read pointers and staging
+                                   windows
+``reorder``        2               Alignment, round sequencer, selection of two blocks per
+                                   cycle and realignment to block boundaries
+``lane_monitor``   2               Sync header, marker and BIP3 checks, marker removal
+``descrambler``    2               Self-synchronizing descrambler, two blocks per cycle
+``rate_match``     2               Queue, idle insertion and deletion, pacing per port
+``out_stage``      2               Registered blocks, valids and port tags with valid/ready
+``ring_node``      1               Ring node on ring_clk
+``reg_file``       1               Registers, counters, resets and group restarts on core_clk
+=================  ==============  ===========================================================
+
+The deskew macros store the raw slot stream rather than aligned blocks, because a 66-bit block
+does not fit a 64-bit word. Realignment therefore follows the read.
+
+2.2 Pipeline and latency
+------------------------
+
+Latency after lock is at most 36 core cycles from the lane word that carries the last bit of a
+block of the last-arriving PCS lane to the cycle in which that block is taken at the output, with
+the rate-match queue within its set-point band (section 8). It is constant after lock to within
+that band.
+
+The round sequencer starts a round only when the block of that round is available in all lanes of
+the port. The read therefore follows the last-arriving lane, whatever the skew is at the time, and
+the latency counted from that lane does not depend on where the other lanes are. Once the round is
+read, the blocks leave at the paced rate of the port, and the block of the last lane in logical
+order waits behind the rest of its round. The worst case is therefore logical lane 19 arriving
+last at 100G (lane 3 at 40G).
+
+The budget below counts one cycle for each register stage. The wait row is the time from the
+round's first queue entry until the measured block's slot, with the level at the top of its band
+plus the blocks of the round up to and including the measured one (20 at 100G, 4 at 40G, 1 for
+a single-lane port), at the paced rate and rounded up.
+
+=============================================  ======  ======  ======  ======
+Stage                                          100G    40G     25G     10G
+=============================================  ======  ======  ======  ======
+Lane input register                            1       1       1       1
+Lane crossbar register                         1       1       1       1
+Slot demultiplexer                             1       1       1       1
+Slot writer partial word                       1       1       1       1
+Staging window, through the bypass             1       1       1       1
+Round start (quad: port arbitration)           1       1       1       1
+Selection                                      2       2       2       2
+Realignment                                    1       1       1       1
+Lane monitor                                   1       1       1       1
+Descrambler                                    1       1       1       1
+Rate-match queue entry                         1       1       1       1
+Wait for the block's slot                      17      11      5       13
+Output register                                1       1       1       1
+Total                                          30      24      18      26
+=============================================  ======  ======  ======  ======
+
+The wait terms are (3 + 20) / 1.4205 = 16.2, (2 + 4) / 0.5682 = 10.6, 1.75 / 0.3551 = 4.9 and
+1.75 / 0.1420 = 12.3 cycles. The 100G budget leaves 6 cycles below the limit. The measured figure
+is kept in the README's results table.
+
+3 Deskew memory
+===============
+
+3.1 Capacity
+------------
+
+Each bank holds one ``fakeregfile_128x64`` macro (128 words of 64 bits). At 100G each of the four
+slots of a bank owns a region of 32 words (address {index[1:0], word[4:0]}). At 40G and in quad
+mode the wide slot owns all 128 words (address word[6:0]), and the other three slots are idle.
+
+The capacity per active slot is derived below for the specification's 180 ns of skew between
+any two PCS lanes of a port.
+
+======  ============  =====================  ===================  ===================
+Mode    Slot rate     180 ns of skew         Region               Usable, less one
+                                                                  word
+======  ============  =====================  ===================  ===================
+100G    5.15625 Gb/s  928 bits (14.1         32 words,            1,984 bits (385 ns)
+                      blocks)                2,048 bits
+40G     10.3125 Gb/s  1,856 bits (28.1       128 words,           8,128 bits (788 ns)
+                      blocks)                8,192 bits
+Quad    25.78125 or   No deskew              128 words            Window depth only
+        10.3125 Gb/s
+======  ============  =====================  ===================  ===================
+
+The region less the word under the read pointer is usable, which is 2.1 times the skew at 100G
+and 4.4 times at 40G. A slot whose writer would overwrite unread data reports an overflow, which
+counts in DESKEW_OVERFLOWS and drops that lane as in section 5.
+
+Each slot writer keeps a 13-bit stream bit address (bits written since reset, modulo 8192). Its
+bits [12:6] are the word index and [5:0] the fill of the partial word. The read pointer P of a
+slot is a stream bit address of the same form.
+
+3.2 Macro access
+----------------
+
+Each macro has one write port and one read port, and serves four slots. Accesses are kept apart
+from lane order as follows.
+
+* Write. A completed word moves from the slot writer's partial word into a one-word hold
+  register with its word index. The bank writes the holds in a fixed four-cycle rotation at 100G,
+  and the hold of the wide slot in any cycle in other modes. At 100G a slot completes a word in 8
+  valids, which is 13.7 cycles at the nominal rate and at least 8 cycles, while its hold is
+  written within 4 cycles. Two slots of one bank may complete words in the same cycle
+  with any phase of their lane valids, and no word is lost.
+* Read. Each slot has a staging window of 129 bits, holding stream words w = P[12:6] and w + 1
+  and bit 0 of word w + 2. A block starts at offset P[5:0], at most 63, and therefore ends at bit
+  128 of the window at the latest. The bank fills the windows from the macro in a fixed four-slot
+  rotation at 100G and for the wide slot in any cycle otherwise. Read data leaves the macro 218 ps
+  after the read clock edge at TT (240 ps with the derate) and is captured by a register beside the
+  macro on the next edge.
+* Bypass. A window word that is still in the slot writer is taken from the hold register or from
+  the live partial word. The last-arriving lane's block is therefore available in the cycle after
+  its last bit enters the partial word, with a delay that does not depend on the block's phase
+  against the 64-bit word.
+* Collision. The bank never reads and writes one address in the same cycle. At 100G the write
+  rotation runs two slots ahead of the read rotation, and a read and a write never meet in one
+  slot region. In the other modes a word that is still in the hold register is taken from there
+  and not read from the macro.
+
+At 100G the writes average 0.29 per cycle per macro, and the reads the same. At 40G the wide slot
+completes a word in 6.8 cycles. The macro inputs need 50 ps of hold at all corners.
+
+Each slot reports ``avail`` when its window holds bits P to P + 65, and ``deep`` when its fill
+(stream address less P) passes the park threshold of section 5.
+
+4 Lock engines
+==============
+
+LOCK_ENGINES is the sizing parameter. It is even and lies between 10 and 40. Each group has
+E = LOCK_ENGINES / 2 engines, and engine k serves the slots floor(20k / E) to
+floor(20(k + 1) / E) - 1 that are active in the mode. An engine serves at most four slots, and the
+four wide slots are five apart, which puts them on four different engines.
+
+.. note::
+
+   LOCK_ENGINES is set from the first synthesis' cell count, as the value that comes nearest
+   50,000 cells. Value: (set from the first synthesis).
+
+An engine takes the next active slot of its range that is not locked, runs block lock and then, at
+100G and 40G, marker lock on it, reports the result and moves on. It gives up a slot after
+3 x MARKER_INTERVAL blocks without lock and moves to the next.
+
+* Block lock tests the sync header at one candidate offset. 64 valid headers in a row give block
+  lock, and an invalid header before that slips the candidate by one bit.
+* Marker lock follows block lock. A block whose M0 to M2 and M4 to M6 match one lane's pattern is a
+  candidate, and the block exactly MARKER_INTERVAL blocks later must match the same lane. The slot
+  then has marker lock with that lane number, and the engine reports the stream bit address of the
+  first bit of that marker block. In quad mode the engine reports after block lock with the address
+  of a block start.
+
+The 100G patterns are those of Clause 82 for lanes 0 to 19 and the 40G patterns those for lanes 0
+to 3. The package ``waveney_pkg`` holds them.
+
+Sharing engines lengthens acquisition at 100G only. Marker lock of one slot takes up to two marker
+intervals after block lock, and an engine works through its slots in turn. The table below gives
+the worst case at 100G with the reset value of MARKER_INTERVAL (16384 blocks of 12.8 ns) and all
+slots in range. Block lock time is small beside it. At 40G each engine serves one active slot, and
+acquisition takes up to 0.21 ms whatever the value. Quad ports need block lock only.
+
+=================  ===================  ======================
+LOCK_ENGINES       Slots per engine     Acquisition at 100G
+=================  ===================  ======================
+40                 1                    0.42 ms
+20 to 38           2                    0.84 ms
+14 to 18           3                    1.26 ms
+10, 12             4                    1.68 ms
+=================  ===================  ======================
+
+5 Alignment and lane loss
+=========================
+
+A slot with marker lock takes its read pointer from the lock report. Before alignment it skips
+complete blocks, counts its phase in the marker period, and parks at a marker block. If a parked
+slot's fill passes the park threshold, it was parked at the wrong marker round and goes on to the
+next marker. The threshold is 20 blocks at 100G and 40 at 40G, which is 256 ns in both modes, above
+the 180 ns of skew.
+
+The port is aligned when all active slots have marker lock and are parked, and each lane number is
+present once. The round sequencer then starts with the marker round. At 100G a round is 20 lanes
+read two per cycle (10 cycles), and at 40G four lanes (2 cycles). Rounds start at least 11 cycles
+apart at 100G and 5 at 40G, so that every window holds its next block, which is still faster than
+the 14.1 and 7.0 cycles in which a round arrives. A round starts only when the
+blocks of that round are available in all lanes. Skew that changes after lock is therefore absorbed
+while the total stays within the usable depth of section 3.1.
+
+A slot parked one marker round away from the others is found only if its fill passes the
+threshold before the others park. This holds when MARKER_INTERVAL exceeds the threshold plus the
+skew in blocks, which is at least 35 blocks at 100G and 69 at 40G with the full 180 ns. Shorter
+intervals are accepted by the register but are only safe with smaller skew.
+
+A lane is lost when the lane monitor drops it (section 6) or its slot overflows. That slot is
+unlocked and relocked by its engine, and the other lanes keep their lock. While any lane is out,
+rounds are still consumed in step from the other lanes, but their blocks are dropped and the port
+is down (no output). The relocked slot skips blocks until its phase equals the next round's, and
+then rejoins at that round boundary. The output resumes at that boundary, and the cut is not
+marked by an error block.
+
+In quad mode each port's slot is handed out as soon as its next block is available. The two
+output positions of a cycle go to the ports in round-robin order, with at most one cycle of
+arbitration, and no port waits on another.
+
+6 Lane monitor
+==============
+
+After alignment the monitor checks each logical lane (100G, 40G) or port (quad) with the rules
+below. Events go to the counters of the interface specification.
+
+* Sync header. A block whose header is 2'b00 or 2'b11 counts in SH_ERRORS and passes unchanged. In
+  consecutive windows of 64 blocks of one lane, the 16th invalid header of a window drops that
+  lane's block lock, and its slot is relocked.
+* Marker (100G, 40G). At each marker round the marker of each lane is compared with the lane's
+  pattern on M0 to M2 and M4 to M6. A mismatch counts in MARKER_ERRORS. Four mismatches of one lane
+  in a row drop that lane's marker lock alone.
+* BIP3 (100G, 40G). The BIP3 byte of each marker is compared with the parity computed over the
+  lane's received (scrambled) blocks from the previous marker, included, to this one, excluded. A
+  difference counts once in BIP_ERRORS of that lane. The first marker after the port aligns or the
+  lane rejoins has no computed parity and is not compared. BIP7 is not checked.
+* Marker removal. The marker round is removed and leaves as one gap token at its place in the
+  stream.
+
+Single-lane ports use only the sync header rule.
+
+The bits of a marker block are placed as follows: M0 in [9:2], M1 in [17:10], M2 in [25:18], BIP3
+in [33:26], M4 to M6 (the complements of M0 to M2) in [57:34] and BIP7 (the complement of BIP3) in
+[65:58]. The BIP3 bit j is the even parity of the block bits listed below, over all blocks of the
+interval.
+
+========  ===========================================
+BIP3 bit  Block bits
+========  ===========================================
+0         2, 10, 18, 26, 34, 42, 50, 58
+1         3, 11, 19, 27, 35, 43, 51, 59
+2         4, 12, 20, 28, 36, 44, 52, 60
+3         5, 13, 21, 29, 37, 45, 53, 61 and 0
+4         6, 14, 22, 30, 38, 46, 54, 62 and 1
+5         7, 15, 23, 31, 39, 47, 55, 63
+6         8, 16, 24, 32, 40, 48, 56, 64
+7         9, 17, 25, 33, 41, 49, 57, 65
+========  ===========================================
+
+7 Descrambler
+=============
+
+The descrambler is the self-synchronizing x^58 + x^39 + 1 descrambler over the 64 payload bits in
+transmission order (block bit 2 first). Descrambled bit n is s[n] ^ s[n-39] ^ s[n-58], where s is
+the port's received payload bit sequence with markers excluded. Sync headers pass unchanged. Each
+port has its own 58-bit history (four in quad mode), and the second block of a cycle uses the
+first block's bits when both are of one port.
+
+The history is cleared by reset and is not fed while the port is down. The first block after a
+port comes up is therefore descrambled against a cleared or stale history and can be wrong, as in
+any self-synchronizing receiver.
+
+8 Rate matching and pacing
+==========================
+
+The core clock is taken as the host reference. Each port's output is paced by a rate generator on
+core_clk, a fractional accumulator that adds the increment of section 1.1 in each cycle over a
+denominator of 8800 and grants a block slot each time it wraps. At 100G it grants one or two slots
+per cycle.
+
+Rate matching acts after descrambling, on a queue of 16 entries per group (four queues of four in
+quad mode). Its level is the number of slots until the last queued block of the port leaves, less
+the pacer's phase, and it is taken when a burst of blocks starts to arrive, which is the low point
+of each round. The set point is the band of levels given below.
+
+======  ===================  ====================
+Port    Set-point band       Pacer start level
+======  ===================  ====================
+100G    0.5 to 3 slots       5 blocks
+40G     0.25 to 2 slots      3 blocks
+25G     -0.75 to 0.75 slots  1 block
+10G     -0.75 to 0.75 slots  1 block
+======  ===================  ====================
+
+Rate matching follows the rules below.
+
+* Above the band, an idle block (control, type 0x1E, the other 56 bits 0) is deleted, and so is
+  the second of two identical consecutive ordered-set blocks (type 0x4B).
+* Below the band, an idle block is inserted after an idle, terminate (types 0x87, 0x99, 0xAA,
+  0xB4, 0xCC, 0xD2, 0xE1, 0xFF) or ordered-set block.
+* Nothing is inserted or deleted inside a frame.
+
+The pacer starts when the queue first holds its start level. If the queue runs empty with a slot
+due, the pacer stops and starts again in the same way. This happens only at start-up or after an
+overflow, because rate matching keeps the level within its band.
+
+The marker round leaves a gap of exactly one round of block slots (20 at 100G, 4 at 40G) where the
+gap token reaches the head of the queue. Its spacing follows the received markers, and therefore
+varies by the idles that were inserted or deleted. With a marker interval of M blocks the paced
+data rate at 100G is 1.4205 (1 - 1/M) blocks per cycle.
+
+Slots that pass while ready is low are owed, up to 8, and repaid at up to two blocks per cycle.
+Owed slots are dropped when the queue runs empty. After an n-cycle stall at 100G, 1.42n slots are
+owed and are repaid at 0.58 blocks per cycle above the paced rate, in 2.45n cycles. The interface
+therefore allows a stall of at most 4 cycles (5.7 owed slots) and asks for at least 3n cycles of
+ready high after it. A 4-cycle stall inside a round's arrival raises the queue to the level plus
+20 blocks less 6 cycles of output, 14.5 blocks from the top of the band, within the 16 entries.
+
+If the queue overflows, blocks are discarded up to the next start block (type 0x78), one error
+block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes 0x1E) takes the place of the
+cut, the port's RM_OVERFLOWS counts once, and the pacer starts again from its start level.
+
+Deletion of idle characters inside mixed blocks, with re-encoding, is not built. A legal stream
+without whole idle blocks or repeated ordered sets and faster than the core reference (for
+example 10GBASE-R with 12-byte gaps that start inside a block) can therefore overflow the queue.
+This is a known limitation.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The block has two clocks, held to the limits below in the modes ``func`` and ``shift``.
+
+============  ======================  ==========  ==================================================
+Clock         func                    shift       Domain
+============  ======================  ==========  ==================================================
+core_clk      909 ps (1.1 GHz)        10 ns       Data path, lock engines, register file, counters
+ring_clk      10 ns, asynchronous     10 ns       Ring node only
+============  ======================  ==========  ==================================================
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Cells and nets carry 5% OCV
+derates, and the macros 10% because they ship only a typical view. Setup is signed off at SS
+(0.63 V, 100 C), hold at SS and FF, and power and IR drop at TT. In ``shift`` mode scan_en is 1.
+
+The crossings between the domains are the ring node's request toggle and the register file's
+acknowledge toggle, each through a two-stage synchronizer, with address, data and reply held
+stable and qualified by them, and the two reset levels of section 9.2.
+
+9.2 Resets
+----------
+
+Each reset is asynchronous and active low at its port, passes a two-stage synchronizer in its own
+domain and reaches the flip-flops as a synchronous reset through registered fan-out, because the
+ASAP7 scan flip-flops have no asynchronous reset. A pulse must last at least two cycles of its own
+clock, with the clock running.
+
+The core's internal reset stays asserted for 64 core_clk cycles after the synchronized core_rst_n
+rises, and a core-in-reset level is synchronized into the ring domain. Even a two-cycle pulse is
+therefore seen by the ring node for ring_clk periods up to 25 ns.
+
+* A core reset alone clears the data path, lock state, configuration and counters, and holds both
+  blk*_valid low. While the node sees it, each request to this block gets an error reply and
+  nothing is passed to the core. A request that reaches the core while it is in reset is
+  acknowledged with an error and is never executed later.
+* A ring reset alone returns the ring node to idle. The core keeps running with its configuration.
+  The node's request toggle keeps its value, so no access is replayed or invented. It is cleared
+  only while the core is also in reset, which is the case at power-up.
+
+No port accepts a transfer while the logic behind it is in reset. The ring-side timing after each
+reset is specified in the interface specification.
+
+9.3 Group restart
+-----------------
+
+A write to a group's CTRL or XBAR register restarts that group. The group holds its blk*_valid low,
+forces its clock gates open, applies a synchronous group reset for 16 core cycles and then starts
+lock. The other group is not disturbed. A write to MARKER_INTERVAL restarts both groups. The
+registers, counters included, keep their values.
+
+In mode off the group takes the restart with its gates open, then its group clock gate closes, and
+every flip-flop of the group keeps its reset value until the next write to CTRL.
+
+9.4 Clock gates
+---------------
+
+Each clock gate is one instance of the ASAP7 integrated clock gate behind the ``clock_gate``
+wrapper, with its test enable on scan_en. Each gate's enable is ORed with its domain's or group's
+reset, so that the synchronous reset reaches every flip-flop. The gates are listed below.
+
+===========================  =================  ==========================================
+Gate                         Count              Enabled when
+===========================  =================  ==========================================
+Group                        2                  Mode is not off
+Lock engine                  LOCK_ENGINES       Engine busy
+Deskew bank slots            10                 Any slot of the bank active
+Macro write clock            10                 Write in this cycle
+Macro read clock             10                 Read in this cycle
+Rate-match port              8                  Port active in the mode
+===========================  =================  ==========================================
+
+10 Floorplan and clocking
+=========================
+
+10.1 Outline
+------------
+
+The core is sized from the first synthesis at 46% utilization, counting macros, within a width to
+height ratio of 1 to 1.3. With A_cells the measured cell area and 2,809 um2 for the ten macros
+(8.36 by 33.6 um each):
+
+* core area A = (A_cells + 2,809 um2) / 0.46,
+* width W = sqrt(rA) and height H = sqrt(A / r) for the chosen ratio r.
+
+With the planning estimate of 8,000 um2 of cells, A is 23,500 um2, and W is 174.8 um and H 134.4 um
+at 1.3, or 153.3 um square at 1. Equal core-to-die margins bring the ratio nearer 1, and a core
+within 1 to 1.3 therefore gives a die within it too. The measured outline is kept in the README's
+results table.
+
+The macros are 8.36 um wide and 33.6 um tall, with every signal pin on the west edge on M4. A column
+of five per group (168 um) would not fit the core height, and the five macros of a group stand in a
+row. Each macro needs a 6 um channel on its pin edge for its write, capture and hold cells, and a
+row spans 5 x (8.36 + 6) = 71.8 um, about 75 um with halos. The rows therefore need at least 75 um
+of core width between the slot field and the read side. If the measured area leaves less width,
+neighbouring macros are paired across one shared channel (one in MY, one in R0), which takes a pair
+to 22.7 um and the row to about 62 um. The two rows take 2 x 33.6 = 67.2 um of height and leave the
+centre band between them, 67 um at the planning size.
+
+10.2 Regions
+------------
+
+Group 0 occupies the north half and group 1 the south half as mirror images. The regions below
+follow the data flow from west to east.
+
+============  ============================  ==================================================
+Region        Place                         Contents
+============  ============================  ==================================================
+Lane band     West edge, about 20 um wide   Lane pins, input registers, lane crossbar
+Slot field    West and centre               Slot demultiplexers, slot writers, lock engines,
+                                            each slot range near its macro
+Macro rows    Against the north and south   Five macros per group, R0 in the north and MX in
+              edges, between slot field     the south, pin edge facing west into its channel
+              and read side
+Centre band   Between the macro rows        West-to-east traffic on M2, M4 and M6, no macros
+Read side     East, centre band             Reorder, lane monitors, descramblers, rate match
+Output band   East edge                     Output stages, blk0 pins north, blk1 pins south
+North pins    North edge, west of the       Ring, clocks, resets and scan, core_clk nearest
+              macro row                     the centre
+============  ============================  ==================================================
+
+Lane data crosses the macro row twice, into the macros from the slot field and from the reads
+through realignment and the reorder. The centre band is kept free of macros for that traffic.
+
+The pin counts per edge are given below.
+
+======  =====  ==================================================================
+Edge    Pins   Ports
+======  =====  ==================================================================
+West    328    lane_data (lane n in the n-th eighth from the north), lane_valid
+East    278    blk0_* in the north half, blk1_* in the south half
+North   135    Ring ports (98), clocks, resets, scan_en, scan_in, scan_out
+======  =====  ==================================================================
+
+10.3 Clock tree and scan
+------------------------
+
+The core_clk tree starts at the north pin and is routed on M5 and M6. The macros' clock pins are
+driven by their clock gates, which hang on the register tree. ring_clk reaches the ring node
+only.
+
+Sixteen scan chains of single-clock flip-flops (15 on core_clk, one on ring_clk) are stitched by
+location after global placement. No chain ends on a synchronizer's first stage. LVT is the main
+threshold, and SLVT is used only where repair needs it, up to 25% of cells.
+
+11 Power grid
+=============
+
+The grid uses the M1 and M2 follow-pin rails, M5 vertical straps that also cross the macros to join
+their horizontal M4 supply pins, and M6 horizontal and M7 vertical straps. The straps take at most
+15% of the M6 and M7 tracks, against the specification's limit of 20%. Both layers have a 64 nm
+track pitch. A VDD and VSS pair that removes t tracks therefore needs a pitch of at least t / 0.15
+tracks (0.427t um).
+
+Supply is fed at M7 bump points on a 40 um grid, VDD and VSS alternating, and the same points are
+the sign-off power sources. The M7 straps are placed so that every feed point lands on a strap of
+its own rail. At the planning size the grid holds 5 by 4 points.
+
+The static IR drop limit is 3% of 0.7 V, 21 mV per rail at TT. Sign-off adds the specification's
+1.5 mW per macro to the macro's own Liberty power from the workload's activity. The Liberty charges
+1.345 pJ on each edge of both clock pins (about 6 mW for a free-running macro). Each macro clock
+pin is therefore gated to the access cycles of its port. IR figures rest on a typical-only macro
+model and are estimates.
+
+12 Verification plan
+====================
+
+12.1 Testbench runs
+-------------------
+
+The self-checking top-level testbench is written from the specification, independently of the
+RTL, against a reference model. A run is selected with ``+test=NAME``. The runs are listed below.
+
+============  ===============================================================================
+Run           Covers
+============  ===============================================================================
+workload      Both groups at 100G with the straight lane map, 180 ns of lane skew, 100 ppm
+              offsets and a marker interval of 4096. Throughput, latency and the activity for
+              power
+permuted      100G with a permuted lane map and lane valid phases offset between lanes, so that
+              slots of one bank complete words in the same cycle. Throughput and no lost word
+forty         40G, latency over several marker rounds
+quad          Four ports at +100 and -100 ppm, 25G and 10G, one port without signal. The others
+              lossless with constant latency
+bip_marker    BIP errors on chosen lanes with exact counts. Four corrupted markers on one lane,
+              loss and regain of that lane alone
+core_reset    Core reset alone in mid-traffic and mid-access, after odd and even access counts,
+              a two-cycle pulse, and an access in the first ring cycle after it ends
+ring_reset    Ring reset alone in mid-traffic and mid-access, words before the first accepted
+              edge, and an access on that edge
+ready         Ready low within the interface's limits (lossless) and beyond them (error block,
+              counter, pacer restart)
+reconfig      Group 0 moved across 100G, 40G and quad while group 1 carries 100G without loss
+errors        Invalid sync headers, unmapped and read-only addresses, a second request while
+              busy, counter clear against an event, counter saturation
+skew_drift    Skew changed by 4 ns after lock, latency constant against the last-arriving lane
+============  ===============================================================================
+
+Assertions in the testbench check that no macro port gets two accesses in one cycle and that no
+address is read and written in one cycle.
+
+12.2 Latency and throughput
+---------------------------
+
+The latency of a block is the cycle in which it is presented with blk*_valid and taken, less the
+cycle in which the lane word that carries its last bit was presented with lane_valid. Every run that
+measures latency prints ``FIGURE latency_cycles N``, the largest latency of a block of the
+last-arriving lane after lock over several marker rounds, and ``FIGURE latency_spread_cycles N``,
+the largest less the smallest.
+
+The workload also prints ``FIGURE blocks_per_cycle X`` for the smaller of the two groups, counted
+over whole marker periods. The paced rate 1.4205 (1 - 1/M) reaches 1.42 only for M of 3,125 or
+more (12500 (M - 1) / M >= 12496). The workload uses 4,096 and gives 1.4201. Other runs
+may use shorter intervals within the bound of section 5.
+
+12.3 Project scripts
+--------------------
+
+The sign-off command checks the testbench on RTL and netlists, equivalence, crossings, timing,
+electrical rules, the layout and IR drop. The project's own scripts cover the rest:
+
+* a scan shift simulation through all chains,
+* a short four-state simulation in which no control output is unknown after reset,
+* the floorplan check of utilization, outline ratio, keep-outs, channel widths, pin sides, macro
+  orientation, chains and routing layers, which also runs in CI on the placed design,
+* the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8).
+
+The block is flat and needs no timing across a hierarchy.
