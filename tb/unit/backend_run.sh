@@ -1,0 +1,29 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# backend_run.sh
+# Build and run the backend unit bench
+# ----------------------------------------------------------------------------
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build/unit/backend}
+mkdir -p "$build"
+cd "$build"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module backend_tb -o backend_tb \
+  "$root/rtl/waveney_pkg.sv" \
+  "$root/tb/unit/backend_clock_gate_model.sv" \
+  "$root/rtl/lane_monitor.sv" \
+  "$root/rtl/descrambler.sv" \
+  "$root/rtl/rate_match.sv" \
+  "$root/rtl/out_stage.sv" \
+  "$root/tb/unit/backend_tb.sv" > build.log 2>&1 || { cat build.log; exit 1; }
+
+status=0
+for test in ${TESTS:-t100 t100_fast t100_slow t40 t40_fast t40_slow tquad tquad_down tstall100 tstall100_slow tstall40 tstallquad toverflow100 toverflowquad tbip tmarker tsh}; do
+  ./obj_dir/backend_tb +test=$test +seed=${SEED:-1} > $test.log 2>&1 || true
+  cat $test.log
+  grep -q "^PASS" $test.log || status=1
+done
+exit $status
