@@ -244,9 +244,10 @@ STATUS port up means, at 100G and 40G, bit 0 set with every lane aligned, and in
 with port p block locked and delivering. Addresses 0x003 to 0x03F, G + 0x3C to G + 0x3F and 0x0C0
 to 0x3FF are unmapped.
 
-MARKER_INTERVAL takes values of 16 and more, and a write of a smaller value stores 16. Alignment
+MARKER_INTERVAL takes values of 128 and more, and a write of a smaller value stores 128. Alignment
 with the full 180 ns of skew needs at least 35 at 100G and 69 at 40G, as derived in the
-specification, section 5. The reset value is the interval of Clause 82.
+specification, section 5, and the minimum keeps a margin over both. The reset value is the interval
+of Clause 82.
 
 6.2 Access rules
 ----------------
