@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of waveney_pcs from RTL to sign-off
+# ----------------------------------------------------------------------------
+
+DESIGN     = waveney_pcs
+BUILD      = build
+FLOW_HOME ?= /opt/orfs/flow
+KIT        = $(FLOW_HOME)/platforms/asap7
+
+.DEFAULT_GOAL := synth
+.PHONY: platform synth signoff clean FORCE
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds the sha256 of every input and the settings, and is rewritten
+# only when that differs, so make sees a newer stamp only after a real change.
+define input_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Seven-layer platform
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR      = $(BUILD)/platform
+TECH_LEF          = $(PLATFORM_DIR)/asap7_tech_7m.lef
+SET_RC_TCL        = $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL        = $(PLATFORM_DIR)/make_tracks.tcl
+RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/asap7_7m.lyt
+LIB_DIR           = $(PLATFORM_DIR)/lib
+
+SC_LEFS   = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEF = $(KIT)/lef/fakeregfile_128x64.lef
+MACRO_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+
+lib_files = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+SLOW_LIB_FILES    = $(call lib_files,LVT,SS) $(call lib_files,SLVT,SS) $(MACRO_LIB)
+TYPICAL_LIB_FILES = $(call lib_files,LVT,TT) $(call lib_files,SLVT,TT) $(MACRO_LIB)
+FAST_LIB_FILES    = $(call lib_files,LVT,FF) $(call lib_files,SLVT,FF) $(MACRO_LIB)
+LIB_FILES         = $(SLOW_LIB_FILES)
+
+PLATFORM_OUTPUTS = $(TECH_LEF) $(SET_RC_TCL) $(TRACKS_TCL) $(RCX_RULES) $(KLAYOUT_TECH_FILE) \
+                   $(sort $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES))
+PLATFORM_INPUTS  = platform/reduce_stack.py platform/check_stack.py \
+                   $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+                   $(KIT)/openRoad/make_tracks.tcl $(KIT)/rcx_patterns.rules \
+                   $(KIT)/KLayout/asap7.lyt \
+                   $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_LVT_*) \
+                   $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_SLVT_*) \
+                   $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+platform: $(PLATFORM_OUTPUTS)
+
+$(PLATFORM_DIR)/inputs.sha256: FORCE
+	$(call input_stamp,$(PLATFORM_INPUTS),$(abspath $(PLATFORM_DIR)))
+
+# Stack check: exactly M1..M7 routing and V0..V6 cut layers
+$(PLATFORM_OUTPUTS) &: $(PLATFORM_DIR)/inputs.sha256
+	python3 platform/reduce_stack.py --kit $(KIT) --out $(PLATFORM_DIR)
+	python3 platform/check_stack.py $(TECH_LEF)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR    ?= $(BUILD)/synth
+SYNTH_TOP    ?= $(DESIGN)
+SYNTH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC    ?= constraints/func.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+# Slow corner, LVT only: SLVT is left to the layout's repair, within its share
+SYNTH_LIBS = $(call lib_files,LVT,SS) $(MACRO_LIB)
+
+SIGNOFF_SDC_DIR = /opt/signoff
+
+SYNTH_INPUTS = $(SYNTH_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+               $(SIGNOFF_SDC_DIR)/sdc.tcl $(TECH_LEF) $(SET_RC_TCL) $(SYNTH_LIBS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(PLATFORM_OUTPUTS)
+	$(call input_stamp,$(SYNTH_INPUTS),"$(SYNTH_TOP)" "$(SYNTH_FILES)" "$(SYNTH_VERSION)" "$(THREADS)")
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(SYNTH_TOP), log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_TOP=$(SYNTH_TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS="$(SC_LEFS) $(MACRO_LEF)" SET_RC_TCL=$(SET_RC_TCL) \
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+SDC_FILE       = constraints/func.sdc
+SHIFT_SDC_FILE = constraints/shift.sdc
+
+export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEF SET_RC_TCL TRACKS_TCL RCX_RULES
+export KLAYOUT_TECH_FILE LIB_DIR LIB_FILES SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
+export SDC_FILE SHIFT_SDC_FILE SYNTH_NETLIST
+
+CLEAN_DIRS = $(PLATFORM_DIR) $(SYNTH_DIR)
+
+-include flow/layout.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(CLEAN_DIRS)
+
+FORCE:
