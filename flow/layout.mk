@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# layout.mk
+# Floorplan, power grid, scan and placement stages
+# ----------------------------------------------------------------------------
+
+# The including Makefile gives the platform (TECH_LEF, SC_LEFS, MACRO_LEF, LIB_FILES,
+# SET_RC_TCL, TRACKS_TCL), the netlist (SYNTH_NETLIST), the SDC (SDC_FILE) and the
+# place-and-route command (PNR, which runs a Tcl script and exits).
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+LAYOUT_DIR     ?= $(BUILD)/flow
+LAYOUT_THREADS ?= $(if $(THREADS),$(THREADS),4)
+OPENROAD       ?= openroad
+
+export SC_LEF              = $(SC_LEFS)
+export ADDITIONAL_LEFS     = $(MACRO_LEF)
+export MAKE_TRACKS         = $(TRACKS_TCL)
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export RESULTS_DIR         = $(LAYOUT_DIR)
+export NUM_CORES           = $(LAYOUT_THREADS)
+export TAP_CELL_NAME       = TAPCELL_ASAP7_75t_L
+export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export TECH_LEF LIB_FILES SET_RC_TCL SDC_FILE
+
+LAYOUT_SETTINGS  = flow/layout_common.tcl flow/layout_settings.tcl
+LAYOUT_PLATFORM  = $(TECH_LEF) $(SET_RC_TCL) $(MAKE_TRACKS)
+LAYOUT_TIMING    = $(LAYOUT_SETTINGS) $(SDC_FILE) $(LAYOUT_PLATFORM) $(LIB_FILES)
+LAYOUT_VARIABLES = $(TAP_CELL_NAME) $(DONT_USE_CELLS) $(LAYOUT_VERSION)
+STAMP_DIR        = $(LAYOUT_DIR)/stamps
+LOG_DIR          = $(LAYOUT_DIR)/logs
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten only when
+# that hash changes, so a stage reruns when the content of its inputs changes, not
+# their dates.
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(LAYOUT_VARIABLES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script and shows the end of its log on failure
+define run_stage
+	$(if $(PNR),,$(error PNR is not set by the tools' make include))
+	@mkdir -p $(LOG_DIR)
+	@echo "layout: $(1)"
+	@$(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(STAMP_DIR)/floorplan.sum:   flow/floorplan.tcl $(SYNTH_NETLIST) $(SC_LEFS) $(MACRO_LEF) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/taps.sum:        flow/taps.tcl $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/scan_swap.sum:   flow/scan_swap.tcl $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/pdn.sum:         flow/pdn.tcl $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/global_place.sum: flow/global_place.tcl $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/scan_stitch.sum: flow/scan_stitch.tcl $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/place.sum:       flow/place.tcl $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/picture.sum:     flow/picture.tcl FORCE
+	$(content_stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(LAYOUT_DIR)/2_2_taps.odb: $(STAMP_DIR)/taps.sum $(LAYOUT_DIR)/2_1_floorplan.odb
+	$(call run_stage,flow/taps.tcl,2_2_taps)
+
+$(LAYOUT_DIR)/2_3_scan_swap.odb: $(STAMP_DIR)/scan_swap.sum $(LAYOUT_DIR)/2_2_taps.odb
+	$(call run_stage,flow/scan_swap.tcl,2_3_scan_swap)
+
+$(LAYOUT_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sum $(LAYOUT_DIR)/2_3_scan_swap.odb
+	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+$(LAYOUT_DIR)/4_1_gpl.odb: $(STAMP_DIR)/global_place.sum $(LAYOUT_DIR)/3_pdn.odb
+	$(call run_stage,flow/global_place.tcl,4_1_gpl)
+
+$(LAYOUT_DIR)/4_2_scan.odb: $(STAMP_DIR)/scan_stitch.sum $(LAYOUT_DIR)/4_1_gpl.odb
+	$(call run_stage,flow/scan_stitch.tcl,4_2_scan)
+
+$(LAYOUT_DIR)/4_3_place.odb: $(STAMP_DIR)/place.sum $(LAYOUT_DIR)/4_2_scan.odb
+	$(call run_stage,flow/place.tcl,4_3_place)
+
+# The viewer reads the DEF, since it cannot read the placer's database
+$(LAYOUT_DIR)/4_3_place.png: $(STAMP_DIR)/picture.sum $(LAYOUT_DIR)/4_3_place.odb
+	@echo "layout: flow/picture.tcl"
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(LOG_DIR)/4_3_picture.log 2>&1 || { tail -30 $(LOG_DIR)/4_3_picture.log; exit 1; }
+
+$(LAYOUT_DIR)/2_1_floorplan.def:   $(LAYOUT_DIR)/2_1_floorplan.odb
+$(LAYOUT_DIR)/4_2_scan.def:        $(LAYOUT_DIR)/4_2_scan.odb
+$(LAYOUT_DIR)/4_3_place.def:       $(LAYOUT_DIR)/4_3_place.odb
+$(LAYOUT_DIR)/bump_feeds.tcl:      $(LAYOUT_DIR)/3_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan pdn scan place layout layout-check layout-ci clean-layout
+
+floorplan:    $(LAYOUT_DIR)/2_3_scan_swap.odb
+pdn:          $(LAYOUT_DIR)/3_pdn.odb
+scan:         $(LAYOUT_DIR)/4_2_scan.odb
+place:        $(LAYOUT_DIR)/4_3_place.odb
+layout:       $(LAYOUT_DIR)/4_3_place.odb $(LAYOUT_DIR)/4_3_place.png layout-check
+
+# The floorplan check on the placed design, or in CI on the stitched one
+CHECK_PLACED_DEF ?= $(LAYOUT_DIR)/4_3_place.def
+
+layout-check: $(LAYOUT_DIR)/2_1_floorplan.def $(CHECK_PLACED_DEF)
+	$(if $(PNR),,$(error PNR is not set by the tools' make include))
+	@FLOORPLAN_DEF=$(LAYOUT_DIR)/2_1_floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) \
+	  $(PNR) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|     |check_floorplan)' $(LOG_DIR)/check_floorplan.log; exit $$status
+
+layout-ci:
+	$(MAKE) layout-check CHECK_PLACED_DEF=$(LAYOUT_DIR)/4_2_scan.def
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
