@@ -120,14 +120,39 @@ export SDC_FILE SHIFT_SDC_FILE SYNTH_NETLIST
 
 CLEAN_DIRS = $(PLATFORM_DIR) $(SYNTH_DIR)
 
+# Checks of the function group run in CI
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
 -include flow/layout.mk
+
+# Equivalence of the scan-stitched netlist to the RTL (make equiv)
+include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT    = $(BUILD)/signoff
+
 signoff:
-	signoff run signoff/$(DESIGN).toml
+	signoff run $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-early
+
+# Bench, design and lock on the RTL; the flow through scan stitching with the
+# floorplan check; equivalence of its netlist; early sign-off on its DEF
+ci: ci-function layout-ci equiv ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: layout-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_2_scan.def --out $(SIGNOFF_OUT)/ci_early
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -51,6 +51,7 @@ define run_stage
 	@mkdir -p $(LOG_DIR)
 	@echo "layout: $(1)"
 	@$(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+	@! grep -E 'STA-[0-9]+\] .*( not found|does nothing)' $(LOG_DIR)/$(2).log || { echo "a constraint matches nothing at $(2)"; exit 1; }
 endef
 
 $(STAMP_DIR)/floorplan.sum:   flow/floorplan.tcl $(SYNTH_NETLIST) $(SC_LEFS) $(MACRO_LEF) $(LAYOUT_TIMING) FORCE

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# waveney_pcs.toml
+# Sign-off configuration of the block
+# ----------------------------------------------------------------------------
+
+include  = "signoff/waveney_pcs.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/waveney_pcs.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Seven-layer platform, generated from the kit at build time
+# ----------------------------------------------------------------------------
+
+[platform]
+lef = [
+  "build/platform/asap7_tech_7m.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports: environment of every port, and budgets in shift mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Deskew macro
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs and clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset ports, each into a two-flop synchronizer of its own domain"
