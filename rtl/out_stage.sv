@@ -54,9 +54,10 @@ module out_stage (
     end
   end
 
-  // Spare data and port
+  // Spare data and port, loaded without waiting for the valid, which comes
+  // late from the rate-match grant; spare_valid qualifies them
   always_ff @(posedge clk) begin
-    if (!output_free && take_input) begin
+    if (!output_free && load_ok) begin
       spare_data <= in_data;
       spare_port <= in_port;
     end

@@ -92,13 +92,19 @@ module rate_match
   // Mode decode
   // ==========================================================================
 
+  // Registered, because the mode fans out into every queue decision. It
+  // changes only with a group restart, whose reset lasts many cycles.
   logic quad;
   logic hundred;
   logic forty;
+  logic active;
 
-  assign quad    = (mode == MODE_QUAD);
-  assign hundred = (mode == MODE_100G);
-  assign forty   = (mode == MODE_40G);
+  always_ff @(posedge clk) begin
+    quad    <= (mode == MODE_QUAD);
+    hundred <= (mode == MODE_100G);
+    forty   <= (mode == MODE_40G);
+    active  <= (mode != MODE_OFF);
+  end
 
   // ==========================================================================
   // Input stage: block classes
@@ -137,13 +143,21 @@ module rate_match
   logic [1:0]   stage_insert_ok;
   logic [1:0]   stage_start;
 
+  // Ports with a block in the stage, decoded ahead for the arbitration
+  logic [PORTS-1:0] stage_arriving;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 2'b00;
-      stage_gap   <= 1'b0;
+      stage_valid    <= 2'b00;
+      stage_gap      <= 1'b0;
+      stage_arriving <= '0;
     end else begin
-      stage_valid <= in_valid & {2{mode != MODE_OFF}};
+      stage_valid <= in_valid & {2{active}};
       stage_gap   <= in_gap && (hundred || forty);
+      for (int p = 0; p < PORTS; p++) begin
+        stage_arriving[p] <= active && ((in_valid[0] && raw_port[0] == p[1:0]) ||
+                                        (in_valid[1] && raw_port[1] == p[1:0]));
+      end
     end
   end
 
@@ -161,36 +175,36 @@ module rate_match
   // Queue storage, one bank of four entries per port clock
   // ==========================================================================
 
-  logic [PORTS-1:0] port_clock;
-  logic [PORTS-1:0] port_enable;
-  logic [PORTS-1:0] bank_write;
-  logic [65:0]      entry_data [ENTRIES];
+  // An entry holds a received block or stands for a constant block: the
+  // inserted idle or the error block at an overflow cut. Constants are
+  // tagged and made at the read, so the entry's data is written only from
+  // the two input blocks.
+  logic [PORTS-1:0]  port_clock;
+  logic [PORTS-1:0]  port_enable;
+  logic [PORTS-1:0]  bank_write;
+  logic [65:0]       entry_data     [ENTRIES];
+  logic [ENTRIES-1:0] entry_constant;
+  logic [ENTRIES-1:0] entry_error;
 
   // Write plan of each port
   logic [3:0]       plan_pointer [PORTS];
   logic [1:0]       plan_count   [PORTS];
-  logic [2:0][1:0]  plan_items   [PORTS];
-
-  // Read heads of each port
-  logic [3:0]       head_pointer [PORTS];
-  logic [65:0]      head_first   [PORTS];
-  logic [65:0]      head_second  [PORTS];
+  logic [3:0][1:0]  plan_items   [PORTS];
 
   for (genvar q = 0; q < PORTS; q++) begin : bank
 
-    logic [65:0] slot_data  [BANK];
-    logic [3:0]  slot_write;
-    logic [1:0]  slot_item  [BANK];
+    logic [BANK-1:0] slot_write;
+    logic [1:0]      slot_item [BANK];
 
     always_comb begin
       for (int i = 0; i < BANK; i++) begin
         logic [3:0] offset;
         if (quad) begin
-          offset = {2'b00, 2'(i) - plan_pointer[q][1:0]};
+          offset        = {2'b00, 2'(i) - plan_pointer[q][1:0]};
           slot_write[i] = offset < {2'b00, plan_count[q]};
           slot_item[i]  = plan_items[q][offset[1:0]];
         end else begin
-          offset = 4'(BANK * q + i) - plan_pointer[0];
+          offset        = 4'(BANK * q + i) - plan_pointer[0];
           slot_write[i] = offset < {2'b00, plan_count[0]};
           slot_item[i]  = plan_items[0][offset[1:0]];
         end
@@ -199,35 +213,26 @@ module rate_match
 
     assign bank_write[q] = |slot_write;
 
-    always_ff @(posedge port_clock[q]) begin
-      for (int i = 0; i < BANK; i++) begin
+    for (genvar i = 0; i < BANK; i++) begin : slot
+
+      logic [65:0] slot_data;
+      logic        slot_constant;
+      logic        slot_error;
+
+      always_ff @(posedge port_clock[q]) begin
         if (slot_write[i]) begin
-          case (slot_item[i])
-            ITEM_FIRST:  slot_data[i] <= stage_block[65:0];
-            ITEM_SECOND: slot_data[i] <= stage_block[131:66];
-            ITEM_IDLE:   slot_data[i] <= IDLE_BLOCK;
-            default:     slot_data[i] <= ERROR_BLOCK;
-          endcase
+          slot_constant <= slot_item[i][1];
+          slot_error    <= slot_item[i] == ITEM_ERROR;
+        end
+        if (slot_write[i] && !slot_item[i][1]) begin
+          slot_data <= slot_item[i][0] ? stage_block[131:66] : stage_block[65:0];
         end
       end
-    end
 
-    for (genvar i = 0; i < BANK; i++) begin : slot
-      assign entry_data[BANK * q + i] = slot_data[i];
-    end
+      assign entry_data[BANK * q + i]     = slot_data;
+      assign entry_constant[BANK * q + i] = slot_constant;
+      assign entry_error[BANK * q + i]    = slot_error;
 
-    // Heads within the bank (quad mode)
-    logic [1:0] local_next;
-    assign local_next = head_pointer[q][1:0] + 2'd1;
-
-    if (q == 0) begin : wide_heads
-      logic [3:0] wide_next;
-      assign wide_next      = head_pointer[0] + 4'd1;
-      assign head_first[q]  = quad ? slot_data[head_pointer[0][1:0]] : entry_data[head_pointer[0]];
-      assign head_second[q] = quad ? slot_data[local_next] : entry_data[wide_next];
-    end else begin : narrow_heads
-      assign head_first[q]  = slot_data[head_pointer[q][1:0]];
-      assign head_second[q] = slot_data[local_next];
     end
 
     clock_gate gate (
@@ -243,8 +248,11 @@ module rate_match
   // Per-port queue control and pacer
   // ==========================================================================
 
-  logic [1:0] want  [PORTS];
-  logic [1:0] grant [PORTS];
+  logic [1:0] want       [PORTS];
+  logic [1:0] grant      [PORTS];
+  logic [3:0] head_index [PORTS];
+  logic [3:0] next_index [PORTS];
+  logic [PORTS-1:0] arriving;
 
   for (genvar p = 0; p < PORTS; p++) begin : port_logic
 
@@ -299,7 +307,17 @@ module rate_match
     logic [1:0]  sent;
 
     assign plan_pointer[p] = write_pointer;
-    assign head_pointer[p] = read_pointer;
+
+    // Heads: in quad mode each port reads its own bank
+    always_comb begin
+      if (quad) begin
+        head_index[p] = {2'(p), read_pointer[1:0]};
+        next_index[p] = {2'(p), read_pointer[1:0] + 2'd1};
+      end else begin
+        head_index[p] = read_pointer;
+        next_index[p] = read_pointer + 4'd1;
+      end
+    end
 
     // ------------------------------------------------------------------------
     // Ordered-set history
@@ -336,14 +354,74 @@ module rate_match
     assign last_ordered[p]       = ordered;
 
     // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    logic [4:0] credit;
+    logic [1:0] usable;
+    logic [1:0] skip_use;
+    logic       gap_use;
+    logic [1:0] gap_limit;
+    logic [1:0] want_full;
+
+    // The read decisions use flags registered beside the state, so that the
+    // arbitration and the read selection start from flip-flops.
+    logic count_some;
+    logic count_many;
+    logic debt_some;
+    logic debt_many;
+    logic skip_some;
+    logic skip_many;
+    logic gap_now;
+    logic gap_near;
+
+    assign credit = 5'(debt) + 5'(slots);
+
+    always_comb begin
+      if (debt_many || slots == 2'd2 || (debt_some && slots != 2'd0)) begin
+        usable = 2'd2;
+      end else if (debt_some || slots != 2'd0) begin
+        usable = 2'd1;
+      end else begin
+        usable = 2'd0;
+      end
+    end
+
+    // Blocks allowed before a pending marker gap
+    assign gap_limit = gap_near ? {1'b0, !gap_now} : 2'd2;
+
+    always_comb begin
+      skip_use  = 2'd0;
+      gap_use   = 1'b0;
+      want[p]   = 2'd0;
+      want_full = 2'd0;
+      if (skip_some) begin
+        skip_use = (!skip_many && usable == 2'd2) ? 2'd1 : usable;
+      end else if (gap_now) begin
+        gap_use = (usable != 2'd0);
+      end else begin
+        want_full = (gap_limit < usable) ? gap_limit : usable;
+        want[p]   = !count_some ? 2'd0 : (!count_many && want_full != 2'd0) ? 2'd1 : want_full;
+      end
+    end
+
+    assign sent = load_ok ? grant[p] : 2'd0;
+
+    // ------------------------------------------------------------------------
     // Write plan
     // ------------------------------------------------------------------------
 
+    // The space check takes a bound of this cycle's sent blocks that needs
+    // no arbitration. At 100G and 40G with two or more blocks queued the
+    // single port sends exactly want_full, and with fewer the queue has room
+    // anyway. In quad mode an arriving port is always granted a position
+    // when it wants one (see the arbitration).
+    logic [1:0]      sent_bound;
     logic [1:0]      mine;
     logic            gap_in;
     logic [4:0]      space;
     logic [1:0]      item_count;
-    logic [2:0][1:0] items;
+    logic [3:0][1:0] items;
     logic            discard_after;
     logic            insert_left;
     logic            delete_left;
@@ -352,10 +430,12 @@ module rate_match
     logic            insert_now;
     logic            delete_now;
 
-    assign mine[0] = stage_valid[0] && stage_port[0] == p[1:0];
-    assign mine[1] = stage_valid[1] && stage_port[1] == p[1:0];
-    assign gap_in  = stage_gap && p == 0;
-    assign space   = size - count + 5'(sent);
+    assign sent_bound  = !load_ok ? 2'd0 : quad ? 2'(want[p] != 2'd0) : want_full;
+    assign mine[0]     = stage_valid[0] && stage_port[0] == p[1:0];
+    assign mine[1]     = stage_valid[1] && stage_port[1] == p[1:0];
+    assign arriving[p] = stage_arriving[p];
+    assign gap_in      = stage_gap && p == 0;
+    assign space       = size - count + 5'(sent_bound);
 
     always_comb begin
       item_count    = 2'd0;
@@ -407,40 +487,6 @@ module rate_match
     assign plan_items[p] = items;
 
     // ------------------------------------------------------------------------
-    // Read side
-    // ------------------------------------------------------------------------
-
-    logic [4:0] credit;
-    logic [1:0] usable;
-    logic       gap_now;
-    logic [1:0] skip_use;
-    logic       gap_use;
-    logic [4:0] limit;
-
-    assign credit  = 5'(debt) + 5'(slots);
-    assign usable  = (credit >= 5'd2) ? 2'd2 : credit[1:0];
-    assign gap_now = gap_pending && gap_ahead == 5'd0;
-
-    always_comb begin
-      skip_use = 2'd0;
-      gap_use  = 1'b0;
-      want[p]  = 2'd0;
-      limit    = (count >= 5'd2) ? 5'd2 : count;
-      if (gap_pending && gap_ahead < limit) begin
-        limit = gap_ahead;
-      end
-      if (skip != 5'd0) begin
-        skip_use = (skip < 5'(usable)) ? skip[1:0] : usable;
-      end else if (gap_now) begin
-        gap_use = (usable != 2'd0);
-      end else begin
-        want[p] = (limit < 5'(usable)) ? limit[1:0] : usable;
-      end
-    end
-
-    assign sent = load_ok ? grant[p] : 2'd0;
-
-    // ------------------------------------------------------------------------
     // Set point decision at the start of each burst
     // ------------------------------------------------------------------------
 
@@ -457,7 +503,7 @@ module rate_match
     logic [2:0]        samples;
     logic signed [11:0] level_sum;
 
-    assign burst_start = (mine != 2'b00) && !had_input;
+    assign burst_start = arriving[p] && !had_input;
     assign depth       = 8'(count) + (gap_pending ? 8'(round_slots) : 8'd0) + 8'(skip) - 8'(credit);
 
     // Pacer phase rounded up to quarter slots
@@ -528,6 +574,48 @@ module rate_match
       end
     end
 
+    logic [3:0] debt_next;
+    logic [4:0] gap_ahead_next;
+    logic       gap_kept;
+    logic [4:0] skip_kept;
+
+    // Owed slots, dropped when nothing is left to send
+    always_comb begin
+      if (refill_next || (count_next == 5'd0 && !gap_pending_next && skip_next == 5'd0)) begin
+        debt_next = 4'd0;
+      end else if (owed > 5'(DEBT_MAX)) begin
+        debt_next = 4'(DEBT_MAX);
+      end else begin
+        debt_next = owed[3:0];
+      end
+    end
+
+    assign gap_kept       = refill_next ? 1'b0 : gap_pending_next;
+    assign skip_kept      = refill_next ? 5'd0 : skip_next;
+    assign gap_ahead_next = (gap_in && !gap_pending) ? count_next : gap_ahead - 5'(sent);
+
+    always_ff @(posedge port_clock[p]) begin
+      if (rst) begin
+        count_some <= 1'b0;
+        count_many <= 1'b0;
+        debt_some  <= 1'b0;
+        debt_many  <= 1'b0;
+        skip_some  <= 1'b0;
+        skip_many  <= 1'b0;
+        gap_now    <= 1'b0;
+        gap_near   <= 1'b0;
+      end else begin
+        count_some <= count_next != 5'd0;
+        count_many <= count_next >= 5'd2;
+        debt_some  <= debt_next != 4'd0;
+        debt_many  <= debt_next >= 4'd2;
+        skip_some  <= skip_kept != 5'd0;
+        skip_many  <= skip_kept >= 5'd2;
+        gap_now    <= gap_kept && gap_ahead_next == 5'd0;
+        gap_near   <= gap_kept && gap_ahead_next < 5'd2;
+      end
+    end
+
     always_ff @(posedge port_clock[p]) begin
       if (rst) begin
         write_pointer  <= 4'd0;
@@ -561,28 +649,11 @@ module rate_match
         end
         count <= count_next;
 
-        // Marker gap position and skipped slots
-        if (refill_next) begin
-          gap_pending <= 1'b0;
-          skip        <= 5'd0;
-        end else begin
-          gap_pending <= gap_pending_next;
-          skip        <= skip_next;
-        end
-        if (gap_in && !gap_pending) begin
-          gap_ahead <= count_next;
-        end else begin
-          gap_ahead <= gap_ahead - 5'(sent);
-        end
-
-        // Owed slots, dropped when nothing is left to send
-        if (refill_next || (count_next == 5'd0 && !gap_pending_next && skip_next == 5'd0)) begin
-          debt <= 4'd0;
-        end else if (owed > 5'(DEBT_MAX)) begin
-          debt <= 4'(DEBT_MAX);
-        end else begin
-          debt <= owed[3:0];
-        end
+        // Marker gap position, skipped and owed slots
+        gap_pending <= gap_kept;
+        skip        <= skip_kept;
+        gap_ahead   <= gap_ahead_next;
+        debt        <= debt_next;
 
         // Pacer
         if (refill_next) begin
@@ -612,7 +683,7 @@ module rate_match
           insert_request <= insert_left;
           delete_request <= delete_left;
         end
-        had_input <= (mine != 2'b00);
+        had_input <= arriving[p];
 
         // Level samples
         if (refill || discard_after || insert_request || delete_request) begin
@@ -635,7 +706,7 @@ module rate_match
     assign idle_deleted[p]  = delete_event;
 
     // Clock on while anything can change
-    assign port_enable[p] = rst || raw_mine_first || raw_mine_second || (mine != 2'b00) || gap_in ||
+    assign port_enable[p] = rst || raw_mine_first || raw_mine_second || arriving[p] || gap_in ||
                             had_input || count != 5'd0 || !refill || bank_write[p] ||
                             overflow_event || insert_event || delete_event;
 
@@ -645,6 +716,11 @@ module rate_match
   // Output arbitration, two positions per cycle
   // ==========================================================================
 
+  // Quad mode: ports with a block arriving go first, then the others in
+  // round-robin order, and two ports share a cycle before one port takes
+  // both positions. So a full queue that receives a block always sends one
+  // in that cycle when it has a slot, and a port waits at most one cycle
+  // behind the other three.
   logic [1:0] rotate;
   logic       first_valid;
   logic       second_valid;
@@ -658,31 +734,34 @@ module rate_match
     first_port   = 2'd0;
     second_port  = 2'd0;
     double       = 1'b0;
-    for (int k = 0; k < PORTS; k++) begin
-      logic [1:0] candidate;
-      candidate = rotate + 2'(k);
-      if (want[candidate] != 2'd0 && (quad || candidate == 2'd0)) begin
-        if (!first_valid) begin
-          first_valid = 1'b1;
-          first_port  = candidate;
-          if (want[candidate] == 2'd2) begin
-            second_valid = 1'b1;
-            second_port  = candidate;
-            double       = 1'b1;
+    if (quad) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < PORTS; k++) begin
+          logic [1:0] candidate;
+          candidate = rotate + 2'(k);
+          if (want[candidate] != 2'd0 && (pass == 1 || arriving[candidate])) begin
+            if (!first_valid) begin
+              first_valid = 1'b1;
+              first_port  = candidate;
+            end else if (!second_valid && candidate != first_port) begin
+              second_valid = 1'b1;
+              second_port  = candidate;
+            end
           end
-        end else if (!second_valid) begin
-          second_valid = 1'b1;
-          second_port  = candidate;
         end
       end
+      if (first_valid && !second_valid && want[first_port] == 2'd2) begin
+        second_valid = 1'b1;
+        second_port  = first_port;
+        double       = 1'b1;
+      end
+    end else begin
+      first_valid  = want[0] != 2'd0;
+      second_valid = want[0] == 2'd2;
+      double       = want[0] == 2'd2;
     end
     for (int p = 0; p < PORTS; p++) begin
-      grant[p] = 2'd0;
-      if (first_valid && first_port == p[1:0]) begin
-        grant[p] = double ? 2'd2 : 2'd1;
-      end else if (second_valid && second_port == p[1:0]) begin
-        grant[p] = 2'd1;
-      end
+      grant[p] = 2'(first_valid && first_port == p[1:0]) + 2'(second_valid && second_port == p[1:0]);
     end
   end
 
@@ -694,9 +773,32 @@ module rate_match
     end
   end
 
-  assign out_valid         = {second_valid, first_valid};
-  assign out_data[65:0]    = head_first[first_port];
-  assign out_data[131:66]  = double ? head_second[first_port] : head_first[second_port];
-  assign out_port          = {second_port, first_port};
+  // ==========================================================================
+  // Read
+  // ==========================================================================
+
+  logic [3:0] first_index;
+  logic [3:0] second_index;
+
+  assign first_index  = head_index[first_port];
+  // At 100G and 40G the heads do not wait for the grant
+  assign second_index = (double || !quad) ? next_index[first_port] : head_index[second_port];
+
+  function automatic logic [65:0] entry_block(input logic [3:0] index);
+    logic [65:0] value;
+    if (!entry_constant[index]) begin
+      value = entry_data[index];
+    end else if (entry_error[index]) begin
+      value = ERROR_BLOCK;
+    end else begin
+      value = IDLE_BLOCK;
+    end
+    return value;
+  endfunction
+
+  assign out_valid        = {second_valid, first_valid};
+  assign out_data[65:0]   = entry_block(first_index);
+  assign out_data[131:66] = entry_block(second_index);
+  assign out_port         = {second_port, first_port};
 
 endmodule

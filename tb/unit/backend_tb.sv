@@ -412,6 +412,8 @@ module backend_tb;
   int high_left;
   int long_stall_at;
   int long_stall_length;
+  int stall_max;
+  int high_spread;
 
   function automatic logic next_ready();
     if (long_stall_at != 0 && cycle >= long_stall_at && cycle < long_stall_at + long_stall_length) begin
@@ -423,7 +425,7 @@ module backend_tb;
     if (stall_left > 0) begin
       stall_left = stall_left - 1;
       if (stall_left == 0) begin
-        high_left = 3 * high_left + $urandom_range(0, 12);
+        high_left = 3 * high_left + $urandom_range(0, high_spread);
       end
       return 1'b0;
     end
@@ -431,11 +433,11 @@ module backend_tb;
       high_left = high_left - 1;
       return 1'b1;
     end
-    stall_left = $urandom_range(1, 4);
+    stall_left = (stall_mode == 2) ? stall_max : $urandom_range(1, stall_max);
     high_left  = stall_left;
     stall_left = stall_left - 1;
     if (stall_left == 0) begin
-      high_left = 3 + $urandom_range(0, 12);
+      high_left = 3 + $urandom_range(0, high_spread);
     end
     return 1'b0;
   endfunction
@@ -595,6 +597,8 @@ module backend_tb;
   int starts_low     [4];
   int starts_high    [4];
   int starved_count  [4];
+  int sample_low     [4];
+  int sample_high    [4];
 
   task automatic sample_events();
     if (sh_error) sh_count = sh_count + 1;
@@ -614,6 +618,12 @@ module backend_tb;
   int probe_start [4];
   int probe_refill[4];
   int probe_starve[4];
+  int probe_level [4];
+
+  assign probe_level[0]  = int'(u_rate_match.port_logic[0].level);
+  assign probe_level[1]  = int'(u_rate_match.port_logic[1].level);
+  assign probe_level[2]  = int'(u_rate_match.port_logic[2].level);
+  assign probe_level[3]  = int'(u_rate_match.port_logic[3].level);
 
   assign probe_count[0]  = int'(u_rate_match.port_logic[0].count);
   assign probe_count[1]  = int'(u_rate_match.port_logic[1].count);
@@ -683,6 +693,10 @@ module backend_tb;
         if (probe_count[p] > starts_high[p]) starts_high[p] = probe_count[p];
       end
       if (probe_starve[p] != 0 && probe_refill[p] == 0) starved_count[p] = starved_count[p] + 1;
+      if (probe_start[p] != 0 && probe_refill[p] == 0) begin
+        if (probe_level[p] < sample_low[p]) sample_low[p] = probe_level[p];
+        if (probe_level[p] > sample_high[p]) sample_high[p] = probe_level[p];
+      end
     end
   endtask
 
@@ -703,6 +717,8 @@ module backend_tb;
     port_ppm      = '{0.0, 0.0, 0.0, 0.0};
     jitter        = 1;
     stall_mode    = 0;
+    stall_max     = 4;
+    high_spread   = 12;
     long_stall_at = 0;
     long_frames   = 1;
     check_runs    = 1;
@@ -731,6 +747,24 @@ module backend_tb;
       "tstall100":      begin stall_mode = 1; port_ppm[0] = 200.0; periods = 200; check_runs = 0; end
       "tstall100_slow": begin stall_mode = 1; port_ppm[0] = -200.0; periods = 200; check_runs = 0; end
       "tstall40":       begin mode = MODE_40G; stall_mode = 1; port_ppm[0] = 200.0; periods = 300; check_runs = 0; end
+      "tstall100_three":      begin stall_mode = 1; stall_max = 3; port_ppm[0] = 200.0; periods = 400; check_runs = 0; end
+      "tstall100_three_slow": begin stall_mode = 1; stall_max = 3; port_ppm[0] = -200.0; periods = 400; check_runs = 0; end
+      "tstall100_three_worst": begin
+        stall_mode  = 2;
+        stall_max   = 3;
+        high_spread = 1;
+        port_ppm[0] = 200.0;
+        periods     = 400;
+        check_runs  = 0;
+      end
+      "tstall40_worst": begin
+        mode        = MODE_40G;
+        stall_mode  = 2;
+        high_spread = 1;
+        port_ppm[0] = 200.0;
+        periods     = 600;
+        check_runs  = 0;
+      end
       "tstallquad": begin
         mode       = MODE_QUAD;
         port_10g   = 4'b0000;
@@ -739,6 +773,26 @@ module backend_tb;
         stall_mode = 1;
         periods    = 200;
         check_runs = 0;
+      end
+      "tstallquad_two": begin
+        mode       = MODE_QUAD;
+        port_up    = 4'b1111;
+        port_ppm   = '{200.0, 200.0, -200.0, 200.0};
+        stall_mode = 1;
+        stall_max  = 2;
+        periods    = 400;
+        check_runs = 0;
+      end
+      "tstallquad_two_worst": begin
+        mode        = MODE_QUAD;
+        port_10g    = 4'b0100;
+        port_up     = 4'b1111;
+        port_ppm    = '{200.0, -200.0, 200.0, 0.0};
+        stall_mode  = 2;
+        stall_max   = 2;
+        high_spread = 1;
+        periods     = 400;
+        check_runs  = 0;
       end
       "toverflow100": begin
         periods           = 60;
@@ -904,6 +958,8 @@ module backend_tb;
       starts_low[p]       = 1000;
       starts_high[p]      = 0;
       starved_count[p]    = 0;
+      sample_low[p]       = 1000;
+      sample_high[p]      = -1000;
       lost_count[p]       = 0;
     end
 
@@ -963,6 +1019,7 @@ module backend_tb;
         $display("  port %0d: queue level %0d..%0d, at burst start %0d..%0d, starved slots %0d, lost slots %0d, longest pause %0d, shortest marker gap %0d, marker gaps %0d",
                  p, level_min[p], level_max[p], starts_low[p], starts_high[p], starved_count[p], lost_count[p], run_max[p],
                  gap_min[p] == 1000000 ? -1 : gap_min[p], gaps_seen[p]);
+        $display("  port %0d: level at burst start %0d..%0d quarter slots", p, sample_low[p], sample_high[p]);
         expected_left = expected_block[p].size();
         if (expected_left > 40) begin
           report_error($sformatf("port %0d: %0d expected blocks never came out", p, expected_left));
