@@ -68,8 +68,8 @@ The findings of the first review are listed below with their fixes and the runs 
      - ready held low for 6 to 10 cycles at 100G overflows the 16-block queue in mid-frame, and
        the cut is not marked.
      - Medium
-     - ready may stay low for at most 4 cycles, the queue is sized for that with the round burst,
-       and an overflow discards up to the next start block, puts an error block at the cut,
+     - ready may stay low for at most 3 cycles at 100G, 4 at 40G and 2 in quad mode, the limits
+       that the 16 entries hold with the round burst, and an overflow discards up to the next start block, puts an error block at the cut,
        counts the event and restarts the pacer.
      - ready
    * - R7

@@ -115,8 +115,18 @@ deletion to take up the one-round gap.
 4.4 Ready limits and overflow
 -----------------------------
 
-blk*_ready may stay low for at most 4 consecutive cycles. After a stall of n cycles it must stay
-high for at least 3n cycles before the next stall. Every cycle with ready low counts, whether or
+The longest time that blk*_ready may stay low depends on the group's mode, as the table below
+gives. After a stall of n cycles it must stay high for at least 3n cycles before the next stall.
+
+====  =================================
+Mode  Longest ready-low time (core_clk)
+====  =================================
+100G  3 cycles
+40G   4 cycles
+Quad  2 cycles
+====  =================================
+
+ Every cycle with ready low counts, whether or
 not blocks are presented. Within these limits no block is lost, and the slots missed during a stall
 are repaid at up to two blocks per cycle.
 

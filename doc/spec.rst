@@ -348,16 +348,17 @@ per cycle.
 
 Rate matching acts after descrambling, on a queue of 16 entries per group (four queues of four in
 quad mode). Its level is the number of slots until the last queued block of the port leaves, less
-the pacer's phase, and it is taken when a burst of blocks starts to arrive, which is the low point
-of each round. The set point is the band of levels given below.
+the pacer's phase, in quarter slots. It is taken when a burst of blocks starts to arrive, which is
+the low point of each round, and averaged over eight bursts. The set point is the band of averaged
+levels given below.
 
 ======  ===================  ====================
 Port    Set-point band       Pacer start level
 ======  ===================  ====================
-100G    0.5 to 3 slots       5 blocks
-40G     0.25 to 2 slots      3 blocks
-25G     -0.75 to 0.75 slots  1 block
-10G     -0.75 to 0.75 slots  1 block
+100G    0 to 2 slots         3 blocks
+40G     0 to 2 slots         3 blocks
+25G     -0.5 to 1.5 slots    1 block
+10G     -0.5 to 1.5 slots    1 block
 ======  ===================  ====================
 
 Rate matching follows the rules below.
@@ -379,10 +380,20 @@ data rate at 100G is 1.4205 (1 - 1/M) blocks per cycle.
 
 Slots that pass while ready is low are owed, up to 8, and repaid at up to two blocks per cycle.
 Owed slots are dropped when the queue runs empty. After an n-cycle stall at 100G, 1.42n slots are
-owed and are repaid at 0.58 blocks per cycle above the paced rate, in 2.45n cycles. The interface
-therefore allows a stall of at most 4 cycles (5.7 owed slots) and asks for at least 3n cycles of
-ready high after it. A 4-cycle stall inside a round's arrival raises the queue to the level plus
-20 blocks less 6 cycles of output, 14.5 blocks from the top of the band, within the 16 entries.
+owed and are repaid at 0.58 blocks per cycle above the paced rate, in 2.45n cycles, so the
+interface asks for at least 3n cycles of ready high after a stall.
+
+The longest stall follows from the queue's peak. At 100G a round of 20 blocks arrives at two per
+cycle over 10 cycles while the pacer grants 1.4205 slots per cycle. With the level m just before a
+round, the peak is m + 11, m + 12 and m + 13 blocks for stalls of 2, 3 and 4 cycles that fall at
+the end of the round's arrival. The round start spreads over about two cycles (2.84 slots), so m
+stays at or below 4 slots but cannot be held at or below 3. A 3-cycle stall therefore fits the 16
+entries and a 4-cycle stall does not. At 40G the round is 4 blocks and the peak is about
+8 + ceil(0.568n), within 16 entries for stalls of up to 14 cycles. In quad mode each port's queue
+holds 4 entries and its own level plus ceil(0.355n) owed slots. Two-cycle stalls were lossless in
+every unit run, and a bound for longer stalls of a 25G port cannot be derived within 4 entries.
+The limits stated in the interface (section 4.4) follow: 3 cycles at 100G, 4 at 40G and 2 in quad
+mode.
 
 If the queue overflows, blocks are discarded up to the next start block (type 0x78), one error
 block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes 0x1E) takes the place of the
