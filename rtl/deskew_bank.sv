@@ -47,9 +47,11 @@ module deskew_bank
   localparam logic [6:0]  SPAN_SINGLE  = 7'd126;
 
   // ==========================================================================
-  // Mode decode and bank clock
+  // Mode copies and bank clock
   // ==========================================================================
 
+  // The mode changes only with a group restart, which holds rst for 16
+  // cycles, so copies one cycle late are safe.
   logic       hundred;
   logic       single;
   logic       quad;
@@ -57,13 +59,14 @@ module deskew_bank
   logic       bank_active;
   logic       bank_clk;
 
-  assign hundred = (mode == MODE_100G);
-  assign single  = (mode == MODE_40G) || (mode == MODE_QUAD);
-  assign quad    = (mode == MODE_QUAD);
-
-  always_comb begin
+  // slot_active is registered on its own so that the writers' steps and the
+  // fill arithmetic behind them do not wait for the fan-out of hundred.
+  always_ff @(posedge clk) begin
+    hundred <= (mode == MODE_100G);
+    single  <= (mode == MODE_40G) || (mode == MODE_QUAD);
+    quad    <= (mode == MODE_QUAD);
     for (int i = 0; i < 4; i++) begin
-      slot_active[i] = hundred || (single && i == OWNER);
+      slot_active[i] <= (mode == MODE_100G) || ((mode == MODE_40G || mode == MODE_QUAD) && i == OWNER);
     end
   end
 
@@ -84,7 +87,6 @@ module deskew_bank
   logic [3:0][63:0] partial;
   logic [3:0]       word_done;
   logic [3:0]       hold_full;
-  logic [3:0][6:0]  hold_index;
   logic [3:0][63:0] hold_data;
   logic [3:0]       take;
   logic [3:0][5:0]  step;
@@ -93,7 +95,7 @@ module deskew_bank
     logic writer_valid;
 
     assign writer_valid = in_valid[i] && slot_active[i];
-    assign step[i] = !writer_valid ? 6'd0 : (hundred || i != OWNER) ? 6'd8 : 6'd40;
+    assign step[i] = !writer_valid ? 6'd0 : (i == OWNER && single) ? 6'd40 : 6'd8;
 
     slot_writer #(
       .WIDE_INPUT (i == OWNER)
@@ -108,7 +110,7 @@ module deskew_bank
       .partial    (partial[i]),
       .word_done  (word_done[i]),
       .hold_full  (hold_full[i]),
-      .hold_index (hold_index[i]),
+      .hold_index (),
       .hold_data  (hold_data[i]),
       .tap_valid  (tap_valid[i]),
       .tap_data   (tap_data[40*i +: 40]),
@@ -143,11 +145,14 @@ module deskew_bank
   // ==========================================================================
 
   logic        write_enable;
+  logic [6:0]  held_word;
   logic [6:0]  write_address;
   logic [63:0] write_data;
 
+  // The held word is the one before the writer's current word
+  assign held_word     = count[write_slot][12:6] - 7'd1;
   assign write_enable  = hold_full[write_slot] && slot_active[write_slot];
-  assign write_address = hundred ? {write_slot, hold_index[write_slot][4:0]} : hold_index[write_slot];
+  assign write_address = hundred ? {write_slot, held_word[4:0]} : held_word;
   assign write_data    = hold_data[write_slot];
 
   always_comb begin
@@ -161,20 +166,24 @@ module deskew_bank
 
   logic [3:0]      candidate_valid;
   logic [3:0]      read_grant;
-  logic [3:0][6:0] candidate_index;
+  logic [3:0][6:0] base;
+  logic [3:0][1:0] request_position;
+  logic [3:0][1:0] shift;
   logic            read_enable;
+  logic [6:0]      read_word;
   logic [6:0]      read_address;
   logic [63:0]     read_data;
 
   logic            issued_valid;
   logic [1:0]      issued_slot;
-  logic [6:0]      issued_index;
+  logic [2:0]      issued_position;
   logic            arriving_valid;
   logic [1:0]      arriving_slot;
-  logic [6:0]      arriving_index;
+  logic [2:0]      arriving_position;
 
   assign read_enable  = candidate_valid[read_slot] && slot_active[read_slot];
-  assign read_address = hundred ? {read_slot, candidate_index[read_slot][4:0]} : candidate_index[read_slot];
+  assign read_word    = base[read_slot] + 7'(request_position[read_slot]);
+  assign read_address = hundred ? {read_slot, read_word[4:0]} : read_word;
 
   always_comb begin
     read_grant = '0;
@@ -191,12 +200,13 @@ module deskew_bank
     end
   end
 
-  // The pipeline carries the stream word index, not the macro address
+  // The pipeline carries the word's place in its slot's window, moved down
+  // by the slot's window advance in each cycle. A load kills the read.
   always_ff @(posedge bank_clk) begin
     issued_slot <= read_slot;
-    issued_index <= candidate_index[read_slot];
+    issued_position <= {1'b0, request_position[read_slot]} - {1'b0, shift[read_slot]};
     arriving_slot <= issued_slot;
-    arriving_index <= issued_index;
+    arriving_position <= issued_position - {1'b0, shift[issued_slot]};
   end
 
   deskew_ram ram (
@@ -215,15 +225,23 @@ module deskew_bank
   // Pointers and staging windows
   // ==========================================================================
 
+  // Fill above a bound, with the fill given as base plus step
+  function automatic logic fill_above(input logic [12:0] base, input logic [5:0] added, input logic [12:0] bound);
+    fill_above = (base > bound - 13'(added));
+  endfunction
+
   for (genvar i = 0; i < 4; i++) begin : slots
 
     // The owner slot keeps a whole third word so that single-lane ports can
-    // run from the live word without waiting for macro reads.
+    // run from the live word without waiting for macro reads. The other
+    // slots run at 100G only.
     localparam bit EXTENDED   = (i == OWNER);
     localparam int TAIL_WIDTH = EXTENDED ? 64 : 1;
 
     logic [12:0]           pointer;
-    logic [12:0]           fill;
+    logic [12:0]           pointer_next;
+    logic                  complete;
+    logic                  deep_flag;
     logic [6:0]            distance;
     logic [2:0]            full;
     logic [63:0]           word0;
@@ -231,51 +249,32 @@ module deskew_bank
     logic [TAIL_WIDTH-1:0] word2;
     logic                  lost;
 
-    logic [6:0]            base;
     logic [5:0]            start;
-    logic [6:0]            issued_position;
-    logic [6:0]            arriving_position;
     logic [2:0]            in_hold;
     logic [2:0]            pending;
     logic [2:0]            delivered;
     logic [2:0]            wanted;
     logic [2:0]            need;
-    logic [2:0][63:0]      staged;
     logic [2:0]            staged_full;
-    logic [1:0]            shift;
     logic [2:0]            ready_word;
-    logic                  complete;
     logic                  ready;
     logic                  tail_whole;
 
-    assign base  = pointer[12:6];
-    assign start = pointer[5:0];
+    assign base[i] = pointer[12:6];
+    assign start   = pointer[5:0];
 
     // Window word status
-    assign issued_position   = issued_index - base;
-    assign arriving_position = arriving_index - base;
-
     always_comb begin
       for (int j = 0; j < 3; j++) begin
         in_hold[j]   = hold_full[i] && (distance == 7'(j + 1));
-        pending[j]   = issued_valid && issued_slot == 2'(i) && issued_position == 7'(j);
-        delivered[j] = arriving_valid && arriving_slot == 2'(i) && arriving_position == 7'(j);
+        pending[j]   = issued_valid && issued_slot == 2'(i) && issued_position == 3'(j);
+        delivered[j] = arriving_valid && arriving_slot == 2'(i) && arriving_position == 3'(j);
       end
-    end
-
-    // Word sources: macro capture, hold register, live partial word
-    always_comb begin
-      staged[0] = full[0] ? word0 : delivered[0] ? read_data : in_hold[0] ? hold_data[i] : partial[i];
-      staged[1] = full[1] ? word1 : delivered[1] ? read_data : in_hold[1] ? hold_data[i] : partial[i];
-      staged[2] = (full[2] && EXTENDED) ? 64'(word2) : delivered[2] ? read_data : in_hold[2] ? hold_data[i] : full[2] ? 64'(word2) : partial[i];
-      staged_full[0] = full[0] || delivered[0] || in_hold[0];
-      staged_full[1] = full[1] || delivered[1] || in_hold[1];
-      staged_full[2] = full[2] || delivered[2] || in_hold[2];
+      staged_full = full | delivered | in_hold;
     end
 
     // Window advance on consume
-    // Words that enter at the top are sourced from the next cycle on.
-    assign shift = !consume[i] ? 2'd0 : (start >= 6'd62) ? 2'd2 : 2'd1;
+    assign shift[i] = !consume[i] ? 2'd0 : (start >= 6'd62) ? 2'd2 : 2'd1;
 
     // A one-bit tail cannot move down into a whole word position
     assign tail_whole = EXTENDED || delivered[2] || in_hold[2];
@@ -284,48 +283,120 @@ module deskew_bank
       if (rst || load[i]) begin
         full <= '0;
       end else begin
-        case (shift)
-          2'd0: full <= staged_full[2:0];
+        case (shift[i])
+          2'd0: full <= staged_full;
           2'd1: full <= {1'b0, staged_full[2] && tail_whole, staged_full[1]};
           default: full <= {2'b00, staged_full[2] && tail_whole};
         endcase
       end
     end
 
+    // Word sources: kept or moved words, macro capture, hold register, live
+    // partial word. The reorder never consumes a slot in two cycles running
+    // and a complete block never ends in its first word, so the bypass feeds
+    // only words 1 and 2 without an advance, and a moved word counts only
+    // when marked full. Words not marked full may differ from a full
+    // multiplexer's choice.
+    logic [2:0] stay;
+    logic [2:0] from_read;
+    logic [2:0] from_hold;
+    logic       read0;
+    logic       hold0;
+    logic       read1;
+    logic       hold1;
+    logic       keep0;
+    logic       down1;
+    logic       down2;
+    logic       keep1;
+    logic       down2_to1;
+    logic       live1;
+    logic       keep2;
+    logic       live2;
+
+    always_comb begin
+      stay = {full[2] && EXTENDED, full[1:0]};
+      for (int j = 0; j < 3; j++) begin
+        from_read[j] = !stay[j] && delivered[j];
+        from_hold[j] = !stay[j] && !delivered[j] && in_hold[j];
+      end
+    end
+
+    assign read0     = (shift[i] == 2'd0 && from_read[0]) || (shift[i] == 2'd1 && from_read[1]) || (shift[i] == 2'd2 && from_read[2]);
+    assign hold0     = (shift[i] == 2'd0 && from_hold[0]) || (shift[i] == 2'd1 && from_hold[1]) || (shift[i] == 2'd2 && from_hold[2]);
+    assign read1     = (shift[i] == 2'd0 && from_read[1]) || (shift[i] == 2'd1 && from_read[2]);
+    assign hold1     = (shift[i] == 2'd0 && from_hold[1]) || (shift[i] == 2'd1 && from_hold[2]);
+    assign keep0     = shift[i] == 2'd0 && stay[0];
+    assign down1     = shift[i] == 2'd1 && stay[1];
+    assign down2     = shift[i] == 2'd2 && stay[2];
+    assign keep1     = shift[i] == 2'd0 && stay[1];
+    assign down2_to1 = shift[i] == 2'd1 && stay[2];
+    assign live1     = shift[i] == 2'd0 && !staged_full[1];
+    assign keep2     = shift[i] == 2'd0 && stay[2];
+    assign live2     = shift[i] == 2'd0 && !stay[2] && !delivered[2] && !in_hold[2];
+
     always_ff @(posedge bank_clk) begin
-      case (shift)
-        2'd0: begin
-          word0 <= staged[0];
-          word1 <= staged[1];
-          word2 <= staged[2][TAIL_WIDTH-1:0];
+      word0 <= ({64{keep0}} & word0)
+             | ({64{down1}} & word1)
+             | ({64{down2}} & 64'(word2))
+             | ({64{read0}} & read_data)
+             | ({64{hold0}} & hold_data[i]);
+      word1 <= ({64{keep1}} & word1)
+             | ({64{down2_to1}} & 64'(word2))
+             | ({64{read1}} & read_data)
+             | ({64{hold1}} & hold_data[i])
+             | ({64{live1}} & partial[i]);
+    end
+
+    // Tail word or tail bit
+    if (EXTENDED) begin : whole_tail
+      always_ff @(posedge bank_clk) begin
+        word2 <= ({64{keep2}} & word2)
+               | ({64{shift[i] == 2'd0 && from_read[2]}} & read_data)
+               | ({64{shift[i] == 2'd0 && from_hold[2]}} & hold_data[i])
+               | ({64{live2}} & partial[i]);
+      end
+    end else begin : bit_tail
+      always_ff @(posedge bank_clk) begin
+        if (shift[i] == 2'd0) begin
+          word2 <= delivered[2] ? read_data[0] : in_hold[2] ? hold_data[i][0] : full[2] ? word2 : partial[i][0];
         end
-        2'd1: begin
-          word0 <= staged[1];
-          word1 <= staged[2];
-        end
-        default: begin
-          word0 <= staged[2];
-        end
-      endcase
+      end
     end
 
     // Read pointer, fill and word distance
+    // Fill and distance are the writer's address less the read pointer. The
+    // writer's step is not added to the fill: each bound on the fill is
+    // moved by the step instead, with the wrap of the 13-bit fill.
+    logic [12:0] fill_base;
+    logic        fill_wraps;
+
+    assign pointer_next = load[i] ? load_addr[13*i +: 13] : pointer + (consume[i] ? BLOCK : 13'd0);
+    assign fill_base    = count[i] - pointer_next;
+    assign fill_wraps   = (step[i] != 6'd0) && (fill_base >= 13'd0 - 13'(step[i]));
+
     always_ff @(posedge bank_clk) begin
       if (rst) begin
         pointer <= '0;
-        fill <= '0;
+        complete <= 1'b0;
+        deep_flag <= 1'b0;
         distance <= '0;
         lost <= 1'b0;
-      end else if (load[i]) begin
-        pointer <= load_addr[13*i +: 13];
-        fill <= count[i] + 13'(step[i]) - load_addr[13*i +: 13];
-        distance <= count[i][12:6] + 7'(word_done[i]) - load_addr[13*i+6 +: 7];
-        lost <= 1'b0;
       end else begin
-        pointer <= pointer + (consume[i] ? BLOCK : 13'd0);
-        fill <= fill + 13'(step[i]) - (consume[i] ? BLOCK : 13'd0);
-        distance <= distance + 7'(word_done[i]) - 7'(shift);
-        lost <= lost || (distance >= (hundred ? SPAN_100G : SPAN_SINGLE));
+        pointer <= pointer_next;
+        complete <= fill_above(fill_base, step[i], BLOCK - 13'd1) && !fill_wraps;
+        distance <= count[i][12:6] + 7'(word_done[i]) - pointer_next[12:6];
+        if (EXTENDED) begin
+          deep_flag <= !fill_wraps && (hundred ? fill_above(fill_base, step[i], DEEP_100G)
+                                     : quad ? fill_above(fill_base, step[i], DEEP_QUAD)
+                                     : fill_above(fill_base, step[i], DEEP_40G));
+        end else begin
+          deep_flag <= !fill_wraps && fill_above(fill_base, step[i], DEEP_100G);
+        end
+        if (load[i]) begin
+          lost <= 1'b0;
+        end else begin
+          lost <= lost || (distance >= ((hundred || !EXTENDED) ? SPAN_100G : SPAN_SINGLE));
+        end
       end
     end
 
@@ -337,8 +408,8 @@ module deskew_bank
       end
     end
 
-    assign candidate_valid[i] = |need && !lost && !load[i];
-    assign candidate_index[i] = base + (need[0] ? 7'd0 : need[1] ? 7'd1 : 7'd2);
+    assign candidate_valid[i]  = |need && !lost && !load[i];
+    assign request_position[i] = need[0] ? 2'd0 : need[1] ? 2'd1 : 2'd2;
 
     // Outputs
     // A word still arriving from the macro counts from the next cycle.
@@ -348,13 +419,12 @@ module deskew_bank
       end
     end
 
-    assign complete = (fill >= BLOCK);
-    assign ready    = ready_word[0] && ready_word[1] && (start != 6'd63 || ready_word[2]);
+    assign ready = ready_word[0] && ready_word[1] && (start != 6'd63 || ready_word[2]);
 
     assign window[129*i +: 129] = {word2[0], word1, word0};
     assign offset[6*i +: 6]     = start;
-    assign avail[i]             = complete && !lost && (!quad || ready);
-    assign deep[i]              = hundred ? (fill > DEEP_100G) : quad ? (fill > DEEP_QUAD) : (fill > DEEP_40G);
+    assign avail[i]             = complete && !lost && (!EXTENDED || !quad || ready);
+    assign deep[i]              = deep_flag;
     assign overflow[i]          = lost;
   end
 

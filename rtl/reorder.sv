@@ -70,23 +70,42 @@ module reorder
   localparam int STAGE_BITS  = 135;
 
   // ==========================================================================
-  // Mode decode
+  // Configuration copies
   // ==========================================================================
 
+  // Mode and marker interval change only with a group restart, which holds
+  // rst for 16 cycles, so copies one cycle late are safe. The copies also
+  // take the configuration's fan-out and the interval arithmetic off the
+  // phase comparisons.
   logic        hundred;
   logic        forty;
   logic        quad;
   logic        rounds;
+  logic [15:0] interval_last;
+  logic [17:0] neg_half;
+  logic [17:0] up_half;
+  logic [17:0] neg_park;
+  logic [17:0] up_park;
+  logic [15:0] park_blocks;
   logic [19:0] active_slot;
   logic [4:0]  lane_count;
   logic [3:0]  last_position;
   logic [3:0]  round_gap;
   logic [3:0]  join_settle;
 
-  assign hundred = (mode == MODE_100G);
-  assign forty   = (mode == MODE_40G);
-  assign quad    = (mode == MODE_QUAD);
-  assign rounds  = hundred || forty;
+  always_ff @(posedge clk) begin
+    hundred       <= (mode == MODE_100G);
+    forty         <= (mode == MODE_40G);
+    quad          <= (mode == MODE_QUAD);
+    rounds        <= (mode == MODE_100G) || (mode == MODE_40G);
+    interval_last <= marker_interval - 16'd1;
+    neg_half      <= 18'd0 - {3'b000, marker_interval[15:1]};
+    up_half       <= {2'b00, marker_interval} - {3'b000, marker_interval[15:1]};
+    neg_park      <= 18'd0 - {2'b00, park_blocks};
+    up_park       <= {2'b00, marker_interval} - {2'b00, park_blocks};
+  end
+
+  assign park_blocks = (mode == MODE_100G) ? PARK_BLOCKS_100G : PARK_BLOCKS_40G;
 
   always_comb begin
     for (int s = 0; s < 20; s++) begin
@@ -143,7 +162,13 @@ module reorder
   end
 
   // Lane drops from the monitor and bank overflows
+  // The lane drop is picked by the slot's lane number rather than through
+  // the one-hot lanes, which keeps the late input near the end of the path.
   logic [19:0] port_drop;
+  logic [31:0] lane_drop_wide;
+  logic [19:0] lane_drop_hit;
+
+  assign lane_drop_wide = {12'd0, lane_drop};
 
   always_comb begin
     port_drop = '0;
@@ -151,7 +176,8 @@ module reorder
       port_drop[5*p] = lane_drop[p];
     end
     for (int s = 0; s < 20; s++) begin
-      drop[s] = (state[s] != SLOT_IDLE) && ((overflow[s] && !load[s]) || (quad ? port_drop[s] : |(lane_hot[s] & lane_drop)));
+      lane_drop_hit[s] = am_lock[s] && lane_drop_wide[slot_lane_number[s]];
+      drop[s] = (state[s] != SLOT_IDLE) && ((overflow[s] && !load[s]) || (quad ? port_drop[s] : lane_drop_hit[s]));
     end
   end
 
@@ -166,51 +192,127 @@ module reorder
   // ==========================================================================
 
   logic [15:0]       round_phase;
-  logic [19:0][16:0] phase_gap;
 
-  function automatic logic [15:0] phase_step(input logic [15:0] value, input logic [15:0] interval);
-    phase_step = (value + 16'd1 == interval) ? 16'd0 : value + 16'd1;
+  function automatic logic [15:0] phase_step(input logic [15:0] value, input logic [15:0] last);
+    phase_step = (value == last) ? 16'd0 : value + 16'd1;
   endfunction
 
   // A waiting slot behind its target phase skips, one ahead of it parks. The
   // target is the marker before alignment and the next round after it. The
   // flags below are registered: a slot's phase or the round phase changes
   // only in a cycle that blocks the next decision on that slot for longer.
-  logic [15:0] target_phase;
+  // round_phase is cleared whenever the port is not aligned, where no round
+  // uses it, so it is also the target phase of every slot.
+  logic        aligned_next;
+  logic [15:0] round_phase_next;
 
-  assign target_phase = aligned ? round_phase : 16'd0;
+  // Both phases lie below the interval, so the gap (target - phase) modulo
+  // the interval is the plain difference or the difference plus the
+  // interval. The bounds on the gap become bounds on the slot's phase, so
+  // that each flag needs one comparison of the phase against a bound.
+  typedef struct packed {
+    logic [17:0] park_wrap;
+    logic [17:0] park_low;
+    logic [17:0] wrap;
+    logic [17:0] low;
+  } phase_bounds_t;
+
+  function automatic phase_bounds_t bounds_of(input logic [15:0] target);
+    bounds_of.low       = {2'b00, target} + neg_half;
+    bounds_of.wrap      = {2'b00, target} + up_half;
+    bounds_of.park_low  = {2'b00, target} + neg_park;
+    bounds_of.park_wrap = {2'b00, target} + up_park;
+  endfunction
+
+  // The bounds of the following round phase are made one cycle ahead, and a
+  // round start only registers which bounds hold next, so that the late
+  // start drives two flops rather than all the bounds.
+  localparam logic [1:0] BOUNDS_HOLD      = 2'd0;
+  localparam logic [1:0] BOUNDS_ZERO      = 2'd1;
+  localparam logic [1:0] BOUNDS_FOLLOWING = 2'd2;
+
+  phase_bounds_t bounds;
+  phase_bounds_t bounds_held;
+  phase_bounds_t bounds_following;
+  phase_bounds_t bounds_at_zero;
+  logic [1:0]    bounds_choice;
+
+  assign bounds_at_zero = '{park_wrap: up_park, park_low: neg_park, wrap: up_half, low: neg_half};
+
+  always_ff @(posedge clk) begin
+    bounds_held      <= bounds;
+    bounds_following <= bounds_of(phase_step(round_phase, interval_last));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !aligned_next) begin
+      bounds_choice <= BOUNDS_ZERO;
+    end else if (start) begin
+      bounds_choice <= BOUNDS_FOLLOWING;
+    end else begin
+      bounds_choice <= BOUNDS_HOLD;
+    end
+  end
 
   always_comb begin
-    for (int s = 0; s < 20; s++) begin
-      phase_gap[s] = {1'b0, target_phase} - {1'b0, phase[s]};
-      if (phase_gap[s][16]) begin
-        phase_gap[s] = phase_gap[s] + {1'b0, marker_interval};
-      end
-    end
+    case (bounds_choice)
+      BOUNDS_HOLD:      bounds = bounds_held;
+      BOUNDS_FOLLOWING: bounds = bounds_following;
+      default:          bounds = bounds_at_zero;
+    endcase
   end
 
   // A relocked slot at most one park threshold behind holds the rounds, so
   // that lanes still joined do not drain their skew while it is out and it
   // can catch up by skipping.
+  logic [19:0] early;
+  logic [19:0] late;
+  logic [19:0] above_low;
+  logic [19:0] above_wrap;
+  logic [19:0] park_reached;
+  logic [19:0] park_wrap_reached;
+
+  always_comb begin
+    for (int s = 0; s < 20; s++) begin
+      early[s]             = phase[s] < round_phase;
+      late[s]              = phase[s] > round_phase;
+      above_low[s]         = $signed({2'b00, phase[s]}) > $signed(bounds.low);
+      above_wrap[s]        = $signed({2'b00, phase[s]}) > $signed(bounds.wrap);
+      park_reached[s]      = $signed({2'b00, phase[s]}) >= $signed(bounds.park_low);
+      park_wrap_reached[s] = $signed({2'b00, phase[s]}) >= $signed(bounds.park_wrap);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 20; s++) begin
-      at_target[s] <= (phase_gap[s][15:0] == 16'd0);
-      behind[s] <= (phase_gap[s][15:0] != 16'd0) && (phase_gap[s][15:0] < {1'b0, marker_interval[15:1]});
-      near[s] <= (phase_gap[s][15:0] < {1'b0, marker_interval[15:1]}) && (phase_gap[s][15:0] <= (hundred ? PARK_BLOCKS_100G : PARK_BLOCKS_40G));
+      at_target[s] <= (phase[s] == round_phase);
+      behind[s] <= (early[s] && above_low[s]) || above_wrap[s];
+      near[s] <= (!late[s] && above_low[s] && park_reached[s]) || (above_wrap[s] && park_wrap_reached[s]);
     end
   end
 
   // Lanes claimed by more than one locked slot stay out
-  logic [19:0] claimed_once;
-  logic [19:0] claimed_twice;
+  // Claims are counted up to two in a balanced tree over the slots.
+  logic [19:0]       claimed_twice;
+  logic [31:0][19:0] claim_once;
+  logic [31:0][19:0] claim_twice;
 
   always_comb begin
-    claimed_once = '0;
-    claimed_twice = '0;
-    for (int s = 0; s < 20; s++) begin
-      claimed_twice = claimed_twice | (claimed_once & lane_hot[s]);
-      claimed_once = claimed_once | lane_hot[s];
+    claim_once = '0;
+    claim_twice = '0;
+    for (int n = 0; n < 16; n++) begin
+      if (n < 4) begin
+        claim_once[16 + n]  = lane_hot[n] | lane_hot[16 + n];
+        claim_twice[16 + n] = lane_hot[n] & lane_hot[16 + n];
+      end else begin
+        claim_once[16 + n]  = lane_hot[n];
+      end
     end
+    for (int n = 15; n >= 1; n--) begin
+      claim_once[n]  = claim_once[2*n] | claim_once[2*n + 1];
+      claim_twice[n] = claim_twice[2*n] | claim_twice[2*n + 1] | (claim_once[2*n] & claim_once[2*n + 1]);
+    end
+    claimed_twice = claim_twice[1];
   end
 
   always_ff @(posedge clk) begin
@@ -333,7 +435,7 @@ module reorder
         slot_lane_number[s] <= quad ? 5'd0 : lock_lane[5*s +: 5];
         phase[s] <= 16'd0;
       end else if (skip[s]) begin
-        phase[s] <= phase_step(phase[s], marker_interval);
+        phase[s] <= phase_step(phase[s], interval_last);
       end
     end
   end
@@ -388,10 +490,15 @@ module reorder
   assign position_next = start ? 4'd0 : position + 4'd1;
 
   // Slots carrying the two lanes of the next position
+  // Both candidates are formed before the late round start picks one.
+  logic [3:0] position_step;
+
+  assign position_step = position + 4'd1;
+
   always_comb begin
     for (int s = 0; s < 20; s++) begin
-      pair_low[s]  = am_lock[s] && slot_lane_number[s] == {position_next, 1'b0};
-      pair_high[s] = am_lock[s] && slot_lane_number[s] == {position_next, 1'b1};
+      pair_low[s]  = am_lock[s] && (start ? slot_lane_number[s] == 5'd0 : slot_lane_number[s] == {position_step, 1'b0});
+      pair_high[s] = am_lock[s] && (start ? slot_lane_number[s] == 5'd1 : slot_lane_number[s] == {position_step, 1'b1});
     end
   end
 
@@ -406,12 +513,12 @@ module reorder
       round_up <= 1'b0;
     end else begin
       running <= running_next;
+      round_phase <= round_phase_next;
       if (running_next) begin
         position <= position_next;
       end
       if (start) begin
         gap <= round_gap - 4'd1;
-        round_phase <= phase_step(start_phase, marker_interval);
         round_marker <= (start_phase == 16'd0);
         round_up <= full_port && caught_up;
       end else if (gap != 4'd0) begin
@@ -421,13 +528,12 @@ module reorder
       if (!start && |(joined & drop)) begin
         round_up <= 1'b0;
       end
-      if (align_start) begin
-        aligned <= 1'b1;
-      end else if (aligned && !running && ~|(joined & ~drop)) begin
-        aligned <= 1'b0;
-      end
+      aligned <= aligned_next;
     end
   end
+
+  assign round_phase_next = !aligned_next ? 16'd0 : start ? phase_step(start_phase, interval_last) : round_phase;
+  assign aligned_next     = align_start || (aligned && (running || |(joined & ~drop)));
 
   // ==========================================================================
   // Single-lane port service
@@ -496,12 +602,17 @@ module reorder
   end
 
   // ==========================================================================
-  // Selection stage 1: slot selects and half-way merge
+  // Selection stage 1: slot selects and merge
   // ==========================================================================
 
   logic [19:0]      select_low;
   logic [19:0]      select_high;
   logic [1:0]       select_valid;
+
+  // select_valid holds the round's output permission; whether a joined slot
+  // carries the position's lane is taken from the selects one stage later,
+  // which keeps the 20-slot reduction off the round start path.
+
   logic [9:0]       select_lane;
   logic             select_marker;
   logic             select_first;
@@ -517,15 +628,14 @@ module reorder
     end else if (quad) begin
       select_low <= first_found ? 20'(1) << (5*first_port) : '0;
       select_high <= second_found ? 20'(1) << (5*second_port) : '0;
-      select_valid <= {second_found, first_found};
+      select_valid <= 2'b11;
       consume <= (first_found ? 20'(1) << (5*first_port) : '0) | (second_found ? 20'(1) << (5*second_port) : '0) | skip | drain;
       select_marker <= 1'b0;
       select_first <= 1'b0;
     end else begin
       select_low <= running_next ? pair_low & joined_next : '0;
       select_high <= running_next ? pair_high & joined_next : '0;
-      select_valid[0] <= running_next && (start ? full_port && caught_up : round_up && ~|(joined & drop)) && |(pair_low & joined_next);
-      select_valid[1] <= running_next && (start ? full_port && caught_up : round_up && ~|(joined & drop)) && |(pair_high & joined_next);
+      select_valid <= {2{running_next && (start ? full_port && caught_up : round_up && ~|(joined & drop))}};
       consume <= (running_next ? (pair_low | pair_high) & joined_next : '0) | skip;
       select_marker <= start ? (start_phase == 16'd0) : round_marker;
       select_first <= start;
@@ -540,57 +650,72 @@ module reorder
     end
   end
 
-  logic [1:0][1:0][STAGE_BITS-1:0] merge;
-  logic [1:0][1:0][STAGE_BITS-1:0] half;
-  logic [1:0]                      half_valid;
-  logic [9:0]                      half_lane;
-  logic                            half_marker;
-  logic                            half_first;
+  // Both output positions merge all 20 slots in one stage and move the
+  // window by whole bytes of the offset. The bit shift follows in the
+  // second stage, so that the third register holds only the two blocks.
+  localparam int NEAR_BITS = 73;
 
-  // Slots 0 to 9 and 10 to 19 merge apart, next to their banks
+  logic [1:0][STAGE_BITS-1:0] merge;
+  logic [1:0][NEAR_BITS-1:0]  byte_aligned;
+  logic [1:0][NEAR_BITS+2:0]  picked;
+  logic [1:0]                 picked_valid;
+  logic [9:0]                 picked_lane;
+  logic                       picked_marker;
+  logic                       picked_first;
+
   always_comb begin
     merge = '0;
     for (int s = 0; s < 20; s++) begin
-      merge[0][s / 10] = merge[0][s / 10] | ({STAGE_BITS{select_low[s]}}  & {offset[6*s +: 6], window[WINDOW_BITS*s +: WINDOW_BITS]});
-      merge[1][s / 10] = merge[1][s / 10] | ({STAGE_BITS{select_high[s]}} & {offset[6*s +: 6], window[WINDOW_BITS*s +: WINDOW_BITS]});
+      merge[0] = merge[0] | ({STAGE_BITS{select_low[s]}}  & {offset[6*s +: 6], window[WINDOW_BITS*s +: WINDOW_BITS]});
+      merge[1] = merge[1] | ({STAGE_BITS{select_high[s]}} & {offset[6*s +: 6], window[WINDOW_BITS*s +: WINDOW_BITS]});
+    end
+    for (int k = 0; k < 2; k++) begin
+      byte_aligned[k] = NEAR_BITS'(merge[k][WINDOW_BITS-1:0] >> {merge[k][STAGE_BITS-1:WINDOW_BITS+3], 3'b000});
     end
   end
 
   always_ff @(posedge clk) begin
-    half <= merge;
+    for (int k = 0; k < 2; k++) begin
+      picked[k] <= {merge[k][WINDOW_BITS+2:WINDOW_BITS], byte_aligned[k]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      half_valid <= '0;
-      half_marker <= 1'b0;
-      half_first <= 1'b0;
+      picked_valid <= '0;
+      picked_marker <= 1'b0;
+      picked_first <= 1'b0;
     end else begin
-      half_valid <= select_valid;
-      half_marker <= select_marker;
-      half_first <= select_first;
+      picked_valid <= select_valid & {|select_high, |select_low};
+      picked_marker <= select_marker;
+      picked_first <= select_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    half_lane <= select_lane;
+    picked_lane <= select_lane;
   end
 
   // ==========================================================================
-  // Selection stage 2: final merge
+  // Selection stage 2: bit alignment to block boundaries
   // ==========================================================================
 
-  logic [1:0][STAGE_BITS-1:0] chosen;
-  logic [1:0]                 chosen_valid;
-  logic [9:0]                 chosen_lane;
-  logic                       chosen_marker;
-  logic                       chosen_first;
+  logic [1:0][65:0] realigned;
+  logic [1:0][65:0] chosen;
+  logic [1:0]       chosen_valid;
+  logic [9:0]       chosen_lane;
+  logic             chosen_marker;
+  logic             chosen_first;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 2; k++) begin
-      chosen[k] <= half[k][0] | half[k][1];
+      realigned[k] = 66'(picked[k][NEAR_BITS-1:0] >> picked[k][NEAR_BITS+2:NEAR_BITS]);
     end
-    chosen_lane <= half_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    chosen <= realigned;
+    chosen_lane <= picked_lane;
   end
 
   always_ff @(posedge clk) begin
@@ -599,26 +724,18 @@ module reorder
       chosen_marker <= 1'b0;
       chosen_first <= 1'b0;
     end else begin
-      chosen_valid <= half_valid;
-      chosen_marker <= half_marker;
-      chosen_first <= half_first;
+      chosen_valid <= picked_valid;
+      chosen_marker <= picked_marker;
+      chosen_first <= picked_first;
     end
   end
 
   // ==========================================================================
-  // Realignment to block boundaries
+  // Output register
   // ==========================================================================
-
-  logic [1:0][WINDOW_BITS-1:0] realigned;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      realigned[k] = chosen[k][WINDOW_BITS-1:0] >> chosen[k][STAGE_BITS-1:WINDOW_BITS];
-    end
-  end
 
   always_ff @(posedge clk) begin
-    block <= {realigned[1][65:0], realigned[0][65:0]};
+    block <= {chosen[1], chosen[0]};
     lane <= chosen_lane;
   end
 

@@ -24,47 +24,65 @@ module slot_writer #(
   output logic [12:0] tap_addr
 );
 
-  logic [5:0]   fill;
-  logic [5:0]   step;
-  logic [39:0]  fresh;
-  logic [103:0] shifted;
-  logic [63:0]  keep_mask;
-  logic [103:0] merged;
+  // Every step is a whole number of bytes, so the address is kept in bytes
+  // and its three low bits are zero.
+  logic [9:0]      byte_count;
+  logic [2:0]      fill;
+  logic            wide_step;
+  logic [3:0]      step;
 
-  logic         wide_step;
-
-  // Slots that never run single-lane ports take eight bits at a time
   assign wide_step = WIDE_INPUT && wide;
+  assign fill      = byte_count[2:0];
+  assign step      = wide_step ? 4'd5 : 4'd1;
+  assign count     = {byte_count, 3'b000};
+  assign word_done = in_valid && ({1'b0, fill} + step >= 4'd8);
 
-  assign fill = count[5:0];
-  assign step = wide_step ? 6'd40 : 6'd8;
-  assign fresh = wide_step ? in_data : {32'd0, in_data[7:0]};
+  // Byte lanes of the word
+  // Byte k takes input byte (k - fill) mod 8 when that byte exists. Bytes
+  // above the fill point keep stale data, which no reader uses.
+  logic [63:0]     fresh;
+  logic [7:0][7:0] placed;
+  logic [7:0]      written;
 
-  // Merge at the fill point
-  // The fill is always a multiple of 8, so the shifts below are byte steps.
-  assign shifted = {64'd0, fresh} << fill;
-  assign keep_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << fill);
-  assign merged = shifted | {40'd0, partial & keep_mask};
+  assign fresh = {24'd0, in_data};
 
-  assign word_done = in_valid && ({1'b0, fill} + {1'b0, step} >= 7'd64);
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] source;
+      source = 3'(k) - fill;
+      if (WIDE_INPUT) begin
+        placed[k] = fresh[8*source +: 8];
+        written[k] = in_valid && ({1'b0, source} < step);
+      end else begin
+        placed[k] = in_data[7:0];
+        written[k] = in_valid && (source == 3'd0);
+      end
+    end
+  end
 
-  // Stream bit address
+  // Stream address in bytes
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= '0;
+      byte_count <= '0;
     end else if (in_valid) begin
-      count <= count + {7'd0, step};
+      byte_count <= byte_count + 10'(step);
     end
   end
 
-  // Partial word
+  // Partial word, with the carry of a completed word in its low bytes
+  // Byte 7 is written only as the last byte of a word, which goes to the
+  // hold register, so the partial word's byte 7 is always zero.
+  logic [6:0][7:0] live;
+
   always_ff @(posedge clk) begin
-    if (word_done) begin
-      partial <= {24'd0, merged[103:64]};
-    end else if (in_valid) begin
-      partial <= merged[63:0];
+    for (int k = 0; k < 7; k++) begin
+      if (written[k]) begin
+        live[k] <= placed[k];
+      end
     end
   end
+
+  assign partial = {8'd0, live};
 
   // Hold register
   always_ff @(posedge clk) begin
@@ -78,8 +96,10 @@ module slot_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (word_done) begin
-      hold_data <= merged[63:0];
+    for (int k = 0; k < 8; k++) begin
+      if (word_done) begin
+        hold_data[8*k +: 8] <= (3'(k) >= fill) ? placed[k] : partial[8*k +: 8];
+      end
     end
   end
 
@@ -88,9 +108,9 @@ module slot_writer #(
 
   // Lock engine tap
   assign tap_valid = in_valid;
-  assign tap_data = in_data;
-  assign tap_wide = wide_step;
-  assign tap_addr = count;
+  assign tap_data  = in_data;
+  assign tap_wide  = wide_step;
+  assign tap_addr  = count;
 
   // A completed word must find the hold register free
   always_ff @(posedge clk) begin
