@@ -111,7 +111,7 @@ $(LAYOUT_DIR)/bump_feeds.tcl:      $(LAYOUT_DIR)/3_pdn.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn scan place layout layout-check layout-ci clean-layout
+.PHONY: floorplan pdn scan place layout layout-check layout-ci clean-layout readme-picture
 
 floorplan:    $(LAYOUT_DIR)/2_3_scan_swap.odb
 pdn:          $(LAYOUT_DIR)/3_pdn.odb
@@ -133,3 +133,11 @@ layout-ci:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+
+# Made from the picture without the grid; needs ImageMagick (Debian: imagemagick)
+readme-picture: $(LAYOUT_DIR)/4_3_place.png
+	convert $(LAYOUT_DIR)/4_3_place_cells.png -resize 640x -colors 16 PNG8:runs/layout.png

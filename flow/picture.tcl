@@ -25,5 +25,13 @@ proc save_picture {} {
   gui::set_display_controls "Layers/M1"            visible false
   gui::set_display_controls "Layers/M2"            visible false
   save_image -width 1600 [file join $::results_dir 4_3_place.png]
+
+  # Small picture: cells and macros without the grid
+  gui::set_display_controls "Nets/Power"  visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M5"   visible false
+  gui::set_display_controls "Layers/M6"   visible false
+  gui::set_display_controls "Layers/M7"   visible false
+  save_image -width 1600 [file join $::results_dir 4_3_place_cells.png]
 }
 gui::show save_picture false
