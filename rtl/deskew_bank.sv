@@ -110,7 +110,6 @@ module deskew_bank
       .partial    (partial[i]),
       .word_done  (word_done[i]),
       .hold_full  (hold_full[i]),
-      .hold_index (),
       .hold_data  (hold_data[i]),
       .tap_valid  (tap_valid[i]),
       .tap_data   (tap_data[40*i +: 40]),

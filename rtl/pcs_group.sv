@@ -217,7 +217,6 @@ module pcs_group
     .block           (order_block),
     .lane            (order_lane),
     .marker          (order_marker),
-    .round_start     (),
     .port_up         (port_up),
     .block_lock      (block_lock),
     .am_lock         (am_lock),

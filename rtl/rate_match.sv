@@ -727,6 +727,7 @@ module rate_match
   logic [1:0] first_port;
   logic [1:0] second_port;
   logic       double;
+  logic [1:0] candidate;
 
   always_comb begin
     first_valid  = 1'b0;
@@ -734,10 +735,11 @@ module rate_match
     first_port   = 2'd0;
     second_port  = 2'd0;
     double       = 1'b0;
+    candidate    = 2'd0;
+    grant        = '{default: 2'd0};
     if (quad) begin
       for (int pass = 0; pass < 2; pass++) begin
         for (int k = 0; k < PORTS; k++) begin
-          logic [1:0] candidate;
           candidate = rotate + 2'(k);
           if (want[candidate] != 2'd0 && (pass == 1 || arriving[candidate])) begin
             if (!first_valid) begin
@@ -784,21 +786,28 @@ module rate_match
   // At 100G and 40G the heads do not wait for the grant
   assign second_index = (double || !quad) ? next_index[first_port] : head_index[second_port];
 
-  function automatic logic [65:0] entry_block(input logic [3:0] index);
-    logic [65:0] value;
-    if (!entry_constant[index]) begin
-      value = entry_data[index];
-    end else if (entry_error[index]) begin
-      value = ERROR_BLOCK;
+  // Selected entries, with the inserted idle and the error block made here
+  always_comb begin
+    if (!entry_constant[first_index]) begin
+      out_data[65:0] = entry_data[first_index];
+    end else if (entry_error[first_index]) begin
+      out_data[65:0] = ERROR_BLOCK;
     end else begin
-      value = IDLE_BLOCK;
+      out_data[65:0] = IDLE_BLOCK;
     end
-    return value;
-  endfunction
+  end
+
+  always_comb begin
+    if (!entry_constant[second_index]) begin
+      out_data[131:66] = entry_data[second_index];
+    end else if (entry_error[second_index]) begin
+      out_data[131:66] = ERROR_BLOCK;
+    end else begin
+      out_data[131:66] = IDLE_BLOCK;
+    end
+  end
 
   assign out_valid        = {second_valid, first_valid};
-  assign out_data[65:0]   = entry_block(first_index);
-  assign out_data[131:66] = entry_block(second_index);
   assign out_port         = {second_port, first_port};
 
 endmodule

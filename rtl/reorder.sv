@@ -33,7 +33,6 @@ module reorder
   output logic [131:0]  block,
   output logic [9:0]    lane,
   output logic [1:0]    marker,
-  output logic          round_start,
   output logic [3:0]    port_up,
   input  logic [19:0]   lane_drop,
 
@@ -236,6 +235,7 @@ module reorder
   phase_bounds_t bounds_following;
   phase_bounds_t bounds_at_zero;
   logic [1:0]    bounds_choice;
+  logic          start;
 
   assign bounds_at_zero = '{park_wrap: up_park, park_low: neg_park, wrap: up_half, low: neg_half};
 
@@ -329,7 +329,6 @@ module reorder
   logic [19:0] parked_ready;
   logic        align_start;
   logic        round_go;
-  logic        start;
   logic [19:0] joined_next;
   logic [15:0] start_phase;
 
@@ -615,7 +614,6 @@ module reorder
 
   logic [9:0]       select_lane;
   logic             select_marker;
-  logic             select_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -624,21 +622,18 @@ module reorder
       select_valid <= '0;
       consume <= '0;
       select_marker <= 1'b0;
-      select_first <= 1'b0;
     end else if (quad) begin
       select_low <= first_found ? 20'(1) << (5*first_port) : '0;
       select_high <= second_found ? 20'(1) << (5*second_port) : '0;
       select_valid <= 2'b11;
       consume <= (first_found ? 20'(1) << (5*first_port) : '0) | (second_found ? 20'(1) << (5*second_port) : '0) | skip | drain;
       select_marker <= 1'b0;
-      select_first <= 1'b0;
     end else begin
       select_low <= running_next ? pair_low & joined_next : '0;
       select_high <= running_next ? pair_high & joined_next : '0;
       select_valid <= {2{running_next && (start ? full_port && caught_up : round_up && ~|(joined & drop))}};
       consume <= (running_next ? (pair_low | pair_high) & joined_next : '0) | skip;
       select_marker <= start ? (start_phase == 16'd0) : round_marker;
-      select_first <= start;
     end
   end
 
@@ -661,7 +656,6 @@ module reorder
   logic [1:0]                 picked_valid;
   logic [9:0]                 picked_lane;
   logic                       picked_marker;
-  logic                       picked_first;
 
   always_comb begin
     merge = '0;
@@ -684,11 +678,9 @@ module reorder
     if (rst) begin
       picked_valid <= '0;
       picked_marker <= 1'b0;
-      picked_first <= 1'b0;
     end else begin
       picked_valid <= select_valid & {|select_high, |select_low};
       picked_marker <= select_marker;
-      picked_first <= select_first;
     end
   end
 
@@ -705,7 +697,6 @@ module reorder
   logic [1:0]       chosen_valid;
   logic [9:0]       chosen_lane;
   logic             chosen_marker;
-  logic             chosen_first;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -722,11 +713,9 @@ module reorder
     if (rst) begin
       chosen_valid <= '0;
       chosen_marker <= 1'b0;
-      chosen_first <= 1'b0;
     end else begin
       chosen_valid <= picked_valid;
       chosen_marker <= picked_marker;
-      chosen_first <= picked_first;
     end
   end
 
@@ -743,11 +732,9 @@ module reorder
     if (rst) begin
       valid <= '0;
       marker <= '0;
-      round_start <= 1'b0;
     end else begin
       valid <= chosen_valid;
       marker <= chosen_valid & {2{chosen_marker}};
-      round_start <= chosen_first && chosen_valid[0];
     end
   end
 

@@ -16,7 +16,6 @@ module slot_writer #(
   output logic [63:0] partial,
   output logic        word_done,
   output logic        hold_full,
-  output logic [6:0]  hold_index,
   output logic [63:0] hold_data,
   output logic        tap_valid,
   output logic [39:0] tap_data,
@@ -104,7 +103,6 @@ module slot_writer #(
   end
 
   // The held word is always the one before the current word
-  assign hold_index = count[12:6] - 7'd1;
 
   // Lock engine tap
   assign tap_valid = in_valid;
