@@ -128,6 +128,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench
 # Equivalence of the scan-stitched netlist to the RTL (make equiv)
 include tools/equiv.mk
 
+# The project's own checks (make checks)
+include scripts/checks.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # Sign-off configuration of the block
 # ----------------------------------------------------------------------------
 
-include  = "signoff/waveney_pcs.limits.toml"
+include  = ["signoff/waveney_pcs.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -43,6 +43,48 @@ sdc  = ["constraints/shift.sdc"]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+# The functional budgets hold in shift mode too, at its 10 ns period
+[[timing.port]]
+name      = "lane_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+
+[[timing.port]]
+name      = "blk*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
 # Deskew macro

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# The project's own checks beside sign-off
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# The layout under check: the placed design until the final one exists
+CHECK_LAYOUT        ?= 4_3_place
+CHECK_DIR            = $(BUILD)/checks
+CHECK_DB             = $(LAYOUT_DIR)/$(CHECK_LAYOUT).odb
+CHECK_DEF            = $(LAYOUT_DIR)/$(CHECK_LAYOUT).def
+CHECK_NETLIST        = $(CHECK_DIR)/$(CHECK_LAYOUT).v
+CHECK_CHAINS         = $(CHECK_DIR)/$(CHECK_LAYOUT)_chains.txt
+FLOORPLAN_DEF        = $(LAYOUT_DIR)/2_1_floorplan.def
+
+CELL_MODELS          = $(CHECK_DIR)/cell_models.v
+CELL_MODEL_LIBS      = $(filter-out $(MACRO_LIB),$(LIB_FILES))
+RESET_CHECK_SOURCES ?= $(SYNTH_FILES)
+
+BUMP_FEEDS           = $(LAYOUT_DIR)/bump_feeds.toml
+POWER_SOURCES        = signoff/power_sources.toml
+
+CLEAN_DIRS          += $(CHECK_DIR)
+
+.PHONY: checks check-reset check-reset-netlist check-scan check-shares
+.PHONY: power-sources check-power-sources
+
+checks: check-reset check-reset-netlist check-scan check-shares check-power-sources
+
+# ----------------------------------------------------------------------------
+# Netlist, scan chains and cell models
+# ----------------------------------------------------------------------------
+
+$(CHECK_NETLIST) $(CHECK_CHAINS) &: $(CHECK_DB) scripts/scan_chains.tcl flow/layout_settings.tcl
+	@mkdir -p $(CHECK_DIR)
+	@echo "checks: netlist and scan chains of $(CHECK_DB)"
+	@SCAN_DB=$(CHECK_DB) SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) \
+	  $(PNR) scripts/scan_chains.tcl > $(CHECK_DIR)/$(CHECK_LAYOUT)_chains.log 2>&1 \
+	  || { tail -30 $(CHECK_DIR)/$(CHECK_LAYOUT)_chains.log; exit 1; }
+	@grep '^scan chains:' $(CHECK_DIR)/$(CHECK_LAYOUT)_chains.log
+
+# The kit's Verilog models cover RVT alone, so the models of the LVT and SLVT
+# cells come from their Liberty. That leaves out the clock-gate cell, whose
+# model is in tb/.
+$(CELL_MODELS): $(CELL_MODEL_LIBS)
+	@mkdir -p $(@D)
+	@echo "checks: cell models from Liberty"
+	@yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# Seen to fail on bad inputs, each a copy given in RESET_CHECK_SOURCES in place
+# of the original: out_stage.sv without the reset of blk_valid left blk0_valid
+# and blk1_valid unknown for 137 cycles; reg_file.sv without the reset of the
+# group mode left 42 clock-gate enables unknown after the reset ended.
+check-reset:
+	@SIMULATE="$(RESET_CHECK_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/reset_rtl \
+	  DESIGN_FILES="$(RESET_CHECK_SOURCES)" scripts/reset_check.sh
+
+check-reset-netlist: $(CELL_MODELS) $(CHECK_NETLIST)
+	@SIMULATE="$(RESET_CHECK_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/reset_$(CHECK_LAYOUT) \
+	  DESIGN_FILES="$(CELL_MODELS) $(CHECK_NETLIST)" scripts/reset_check.sh
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+
+# Seen to fail on bad inputs: a copy of the netlist with one flop's SE tied low
+# gave chain 4 unknown at scan_out throughout (257 mismatches), and a chain
+# table with chain 2 one flop short gave 129 mismatches on that chain.
+check-scan: $(CELL_MODELS) $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@SIMULATE="$(SCAN_FLUSH_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/scan_$(CHECK_LAYOUT) \
+	  NETLIST=$(CHECK_NETLIST) CELL_MODELS=$(CELL_MODELS) CHAINS=$(CHECK_CHAINS) \
+	  scripts/scan_flush.sh
+
+# ----------------------------------------------------------------------------
+# SLVT, strap and utilization shares
+# ----------------------------------------------------------------------------
+
+# Seen to fail on bad inputs: a copy of the placed DEF with every INVx1 and
+# AO32x1 made SLVT and the M6 straps four times as wide failed the SLVT share
+# (32.5 %) and the M6 strap share (23.4 %), and the placed DEF given as the
+# floorplan failed the utilization (51.9 %).
+check-shares: $(FLOORPLAN_DEF) $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@SHARES_DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  $(PNR) scripts/check_shares.tcl > $(CHECK_DIR)/shares_$(CHECK_LAYOUT).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|shares:|     )' $(CHECK_DIR)/shares_$(CHECK_LAYOUT).log \
+	  || tail -20 $(CHECK_DIR)/shares_$(CHECK_LAYOUT).log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off power sources
+# ----------------------------------------------------------------------------
+
+$(BUMP_FEEDS): $(LAYOUT_DIR)/3_pdn.odb
+
+power-sources: $(BUMP_FEEDS)
+	@python3 scripts/power_sources.py --feeds $(BUMP_FEEDS) --table $(POWER_SOURCES)
+
+# Seen to fail on bad inputs: feed points with one row moved off the 40 um
+# pitch, a table with one coordinate changed, and a configuration that does
+# not include the table.
+check-power-sources: $(BUMP_FEEDS)
+	@python3 scripts/power_sources.py --feeds $(BUMP_FEEDS) --table $(POWER_SOURCES) \
+	  --config $(SIGNOFF_CONFIG) --check
