@@ -1,0 +1,534 @@
+# ----------------------------------------------------------------------------
+# pcs_model.py
+# Reference model of the line and the receive PCS
+# ----------------------------------------------------------------------------
+
+MASK32 = 0xFFFFFFFF
+MASK58 = (1 << 58) - 1
+MASK64 = (1 << 64) - 1
+
+MODE_100G = 0
+MODE_40G = 1
+MODE_QUAD = 2
+MODE_OFF = 3
+
+# Marker values {M2, M1, M0} per logical lane
+MARKER_100G = [
+    0x2168C1, 0x8E719D, 0xE84B59, 0x7B954D, 0x0907F5,
+    0xC214DD, 0x264A9A, 0x66457B, 0x7624A0, 0xFBC968,
+    0x996CFD, 0x5591B9, 0xB2B95C, 0xBDF81A, 0xCAC783,
+    0xCD3635, 0x4C31C4, 0xB7D6AD, 0x2A665F, 0xE5F0C0,
+]
+MARKER_40G = [0x477690, 0xE6C4F0, 0x9B65C5, 0x3D79A2]
+
+TYPE_IDLE = 0x1E
+TYPE_START = 0x78
+TYPE_ORDERED = 0x4B
+TERMINATE_TYPES = [0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF]
+
+KIND_DATA = 0
+KIND_START = 1
+KIND_TERMINATE = 2
+KIND_IDLE = 3
+KIND_ORDERED = 4
+
+# Lane word rates as fractions of core_clk
+RATE_25G = (75, 128)
+RATE_10G = (15, 64)
+
+
+# ============================================================================
+# Small helpers
+# ============================================================================
+
+def xorshift(x):
+    x ^= (x << 13) & MASK32
+    x ^= x >> 17
+    x ^= (x << 5) & MASK32
+    return x
+
+
+def prng_seed(seed, tx, port):
+    x = (seed * 0x9E3779B1 + tx * 0x85EBCA6B + port * 0xC2B2AE35 + 0x165667B1) & MASK32
+    if x == 0:
+        x = 1
+    for _ in range(4):
+        x = xorshift(x)
+    return x
+
+
+def block_hash(seq, port):
+    return (((seq ^ (port << 28)) & MASK32) * 0x9E3779B1 + 0x7F4A7C15) & MASK32
+
+
+def filler_bit(position, lane_id):
+    # Bits ahead of a lane's first block: a mixed counter, so no header pattern repeats
+    h = (position * 0x9E3779B1 + lane_id * 0x7F4A7C15) & MASK32
+    h ^= h >> 15
+    h = (h * 0x85EBCA6B) & MASK32
+    h ^= h >> 13
+    return h & 1
+
+
+def data_block(payload):
+    return 2 | (payload << 2)
+
+
+def control_block(payload):
+    return 1 | (payload << 2)
+
+
+def block_kind(block):
+    header = block & 3
+    kind_type = (block >> 2) & 0xFF
+    if header == 2:
+        return KIND_DATA
+    if header != 1:
+        return None
+    if kind_type == TYPE_START:
+        return KIND_START
+    if kind_type == TYPE_IDLE:
+        return KIND_IDLE
+    if kind_type == TYPE_ORDERED:
+        return KIND_ORDERED
+    if kind_type in TERMINATE_TYPES:
+        return KIND_TERMINATE
+    return None
+
+
+def idle_block():
+    return control_block(TYPE_IDLE)
+
+
+def error_block():
+    codes = 0
+    for c in range(8):
+        codes |= 0x1E << (7 * c)
+    return control_block(TYPE_IDLE | (codes << 8))
+
+
+def block_parity(block):
+    parity = 0
+    for j in range(8):
+        bit = 0
+        for m in range(8):
+            bit ^= (block >> (j + 2 + 8 * m)) & 1
+        parity |= bit << j
+    parity ^= (block & 1) << 3
+    parity ^= ((block >> 1) & 1) << 4
+    return parity
+
+
+def marker_block(lane, bip, forty):
+    pattern = MARKER_40G[lane] if forty else MARKER_100G[lane]
+    payload = pattern | (bip << 24) | ((~pattern & 0xFFFFFF) << 32) | ((~bip & 0xFF) << 56)
+    return control_block(payload)
+
+
+# ============================================================================
+# Scrambler x^58 + x^39 + 1 (bit 0 of history = newest bit)
+# ============================================================================
+
+def scramble(block, history):
+    payload = block >> 2
+    out = 0
+    for j in range(64):
+        s = ((payload >> j) & 1) ^ ((history >> 38) & 1) ^ ((history >> 57) & 1)
+        out |= s << j
+        history = ((history << 1) | s) & MASK58
+    return (block & 3) | (out << 2), history
+
+
+def descramble(block, history):
+    payload = block >> 2
+    out = 0
+    for j in range(64):
+        s = (payload >> j) & 1
+        out |= (s ^ ((history >> 38) & 1) ^ ((history >> 57) & 1)) << j
+        history = ((history << 1) | s) & MASK58
+    return (block & 3) | (out << 2), history
+
+
+def scrambler_seed(seed, tx, port):
+    x = prng_seed(seed, tx, port + 8)
+    high = xorshift(x)
+    low = xorshift(high)
+    value = ((high << 32) | low) & MASK58
+    return value if value else 1
+
+
+# ============================================================================
+# Frame source of one port
+# ============================================================================
+
+class PortSource:
+    def __init__(self, seed, tx, port):
+        self.tx = tx
+        self.port = port
+        self.prng = prng_seed(seed, tx, port)
+        self.seq = 0
+        self.frame = 0
+        self.restart()
+
+    def restart(self):
+        self.state = 0
+        self.count = 0
+
+    def draw(self):
+        self.prng = xorshift(self.prng)
+        return self.prng
+
+    def payload56(self, seq):
+        h = block_hash(seq, self.port)
+        return (seq & MASK32) | (self.port << 32) | ((h >> 12) << 36)
+
+    def next_block(self):
+        # States: 0 start, 1 data, 2 terminate, 3 idles, 4 first ordered set,
+        # 5 second ordered set, 6 idles after the ordered sets
+        seq = self.seq
+        if self.state == 0:
+            self.data_count = 1 + self.draw() % 24
+            self.terminate_bytes = self.draw() % 8
+            self.idles_before = 1 + self.draw() % 4
+            self.with_ordered = (self.draw() % 8) == 0
+            self.idles_after = 1 + self.draw() % 3
+            self.frame += 1
+            block = control_block(TYPE_START | (self.payload56(seq) << 8))
+            kind = KIND_START
+            self.state = 1
+            self.count = self.data_count
+        elif self.state == 1:
+            h = block_hash(seq, self.port)
+            block = data_block((seq & MASK32) | (self.port << 32) | ((h >> 4) << 36))
+            kind = KIND_DATA
+            self.count -= 1
+            if self.count == 0:
+                self.state = 2
+        elif self.state == 2:
+            k = self.terminate_bytes
+            data = self.payload56(seq) & ((1 << (8 * k)) - 1)
+            block = control_block(TERMINATE_TYPES[k] | (data << 8))
+            kind = KIND_TERMINATE
+            self.state = 3
+            self.count = self.idles_before
+        elif self.state == 3:
+            block = idle_block()
+            kind = KIND_IDLE
+            self.count -= 1
+            if self.count == 0:
+                self.state = 4 if self.with_ordered else 0
+        elif self.state in (4, 5):
+            block = control_block(TYPE_ORDERED | ((self.frame & 0xFFFFFF) << 8))
+            kind = KIND_ORDERED
+            self.state += 1
+            self.count = self.idles_after
+        else:
+            block = idle_block()
+            kind = KIND_IDLE
+            self.count -= 1
+            if self.count == 0:
+                self.state = 0
+        self.seq += 1
+        return block, seq, kind
+
+
+# ============================================================================
+# Transmit PCS of one group (one 100G or 40G port, or four single-lane ports)
+# ============================================================================
+
+class Transmitter:
+    def __init__(self, seed, tx, mode, interval, lane_map=None):
+        self.seed = seed
+        self.tx = tx
+        self.sources = [PortSource(seed, tx, p) for p in range(4)]
+        self.expected = [dict() for _ in range(4)]
+        self.bip_inject = {}
+        self.marker_corrupt = {}
+        self.header_corrupt = {}
+        self.lastbit = {}
+        self.configure(mode, interval, lane_map)
+
+    def configure(self, mode, interval, lane_map=None):
+        self.mode = mode
+        self.interval = interval
+        self.lanes = 20 if mode == MODE_100G else 4
+        if lane_map is None:
+            lane_map = list(range(self.lanes))
+        # lane_map[position] = PCS lane; at 100G position = 5 * tx_lane + interleave position
+        self.lane_map = lane_map
+        self.history = [scrambler_seed(self.seed, self.tx, p) for p in range(4)]
+        for source in self.sources:
+            source.restart()
+        self.round = 0
+        self.lane_blocks = [0] * 4
+        self.bip = [0] * 20
+        self.blocks = {}
+
+    def store(self, lane, index, block):
+        self.blocks[(lane, index)] = block
+
+    def next_scrambled(self, port, lane, index):
+        block, seq, kind = self.sources[port].next_block()
+        scrambled, self.history[port] = scramble(block, self.history[port])
+        if kind == KIND_DATA and self.header_corrupt.get(lane, 0) > 0:
+            self.header_corrupt[lane] -= 1
+            header = 0 if self.header_corrupt[lane] % 2 else 3
+            scrambled = (scrambled & ~3) | header
+            block = (block & ~3) | header
+        self.expected[port][seq] = (block, kind, lane, index)
+        return scrambled
+
+    def produce_round(self):
+        r = self.round
+        forty = self.mode == MODE_40G
+        if r % self.interval == 0:
+            for lane in range(self.lanes):
+                bip = self.bip[lane]
+                if self.bip_inject.get(lane, 0) > 0:
+                    self.bip_inject[lane] -= 1
+                    bip ^= 1
+                block = marker_block(lane, bip, forty)
+                if self.marker_corrupt.get(lane, 0) > 0:
+                    self.marker_corrupt[lane] -= 1
+                    block ^= 0xFF << 2
+                self.bip[lane] = block_parity(block)
+                self.store(lane, r, block)
+        else:
+            for lane in range(self.lanes):
+                block = self.next_scrambled(0, lane, r)
+                self.bip[lane] ^= block_parity(block)
+                self.store(lane, r, block)
+        self.round += 1
+
+    def block(self, lane, index):
+        if self.mode == MODE_QUAD:
+            while self.lane_blocks[lane] <= index:
+                b = self.lane_blocks[lane]
+                self.store(lane, b, self.next_scrambled(lane, lane, b))
+                self.lane_blocks[lane] += 1
+        else:
+            while self.round <= index:
+                self.produce_round()
+        return self.blocks[(lane, index)]
+
+
+# ============================================================================
+# Line: eight lane inputs with skew, rate offset and valid pattern
+# ============================================================================
+
+class LineLane:
+    def __init__(self, index, transmitter, position, skew_bits=0, ppm=0, ten_gig=False,
+                 phase=0, start_delay=0, noise=False):
+        self.index = index
+        self.transmitter = transmitter
+        self.position = position
+        self.skew_bits = skew_bits
+        self.ppm = ppm
+        self.rate = RATE_10G if ten_gig else RATE_25G
+        self.accumulator = phase
+        self.start_delay = start_delay
+        self.noise = noise
+        self.drifts = []
+        self.restart()
+
+    def restart(self):
+        tx = self.transmitter
+        self.readers = []
+        if tx.mode == MODE_100G:
+            for k in range(5):
+                interleave = (k - self.skew_bits) % 5
+                lane = tx.lane_map[5 * self.position + interleave]
+                self.readers.append([lane, (k - self.skew_bits - interleave) // 5])
+        else:
+            lane = tx.lane_map[self.position] if tx.mode == MODE_40G else self.position
+            self.readers.append([lane, -self.skew_bits])
+        if self.noise:
+            for reader in self.readers:
+                reader[1] = -(1 << 40)
+
+    def valid(self, cycle):
+        if self.transmitter.mode == MODE_OFF or cycle < self.start_delay:
+            return False
+        ppm = self.ppm
+        for first, last, extra in self.drifts:
+            if first <= cycle < last:
+                ppm += extra
+        self.accumulator += self.rate[0] * (1000000 + ppm)
+        den = self.rate[1] * 1000000
+        if self.accumulator >= den:
+            self.accumulator -= den
+            return True
+        return False
+
+    def take(self, reader, count, cycle, slot_id):
+        lane, pointer = reader
+        tx = self.transmitter
+        bits = 0
+        for n in range(count):
+            p = pointer + n
+            if p < 0:
+                bit = filler_bit(p, slot_id)
+            else:
+                index, offset = divmod(p, 66)
+                bit = (tx.block(lane, index) >> offset) & 1
+                if offset == 65:
+                    tx.lastbit[(lane, index)] = cycle
+            bits |= bit << n
+        reader[1] = pointer + count
+        return bits
+
+    def word(self, cycle):
+        if self.transmitter.mode == MODE_100G:
+            word = 0
+            for k, reader in enumerate(self.readers):
+                bits = self.take(reader, 8, cycle, 5 * self.index + k)
+                for m in range(8):
+                    word |= ((bits >> m) & 1) << (k + 5 * m)
+            return word
+        return self.take(self.readers[0], 40, cycle, 5 * self.index)
+
+
+class Line:
+    def __init__(self, lanes):
+        self.lanes = lanes
+
+    def step(self, cycle):
+        valid = 0
+        data = 0
+        for lane in self.lanes:
+            if lane is not None and lane.valid(cycle):
+                valid |= 1 << lane.index
+                data |= lane.word(cycle) << (40 * lane.index)
+        return valid, data
+
+
+# ============================================================================
+# Receive reference: slot streams, block lock, marker lock, deskew, reorder
+# ============================================================================
+
+def slot_streams(words, xbar, hundred):
+    """words: list of (valid, data); xbar: input lane for each group lane."""
+    slots = [[] for _ in range(20)]
+    for valid, data in words:
+        for p in range(4):
+            lane = xbar[p]
+            if not (valid >> lane) & 1:
+                continue
+            word = (data >> (40 * lane)) & ((1 << 40) - 1)
+            if hundred:
+                for k in range(5):
+                    slots[5 * p + k].extend((word >> (k + 5 * m)) & 1 for m in range(8))
+            else:
+                slots[5 * p].extend((word >> b) & 1 for b in range(40))
+    return slots
+
+
+def block_lock(bits):
+    for start in range(len(bits) - 66 * 64):
+        if all(bits[start + 66 * j] != bits[start + 66 * j + 1] for j in range(64)):
+            return start
+    return None
+
+
+def blocks_from(bits, start):
+    out = []
+    for b in range(start, len(bits) - 65, 66):
+        out.append(sum(bits[b + i] << i for i in range(66)))
+    return out
+
+
+def marker_lane(block, forty):
+    patterns = MARKER_40G if forty else MARKER_100G
+    payload = block >> 2
+    low = payload & 0xFFFFFF
+    high = (payload >> 32) & 0xFFFFFF
+    if (block & 3) != 1 or high != (~low & 0xFFFFFF):
+        return None
+    return patterns.index(low) if low in patterns else None
+
+
+def receive_port(words, xbar, mode, interval):
+    """Returns the descrambled block stream of a 100G or 40G port, markers removed,
+    the BIP mismatches per logical lane and the slot of each logical lane."""
+    hundred = mode == MODE_100G
+    forty = mode == MODE_40G
+    lanes = 20 if hundred else 4
+    active = range(20) if hundred else (0, 5, 10, 15)
+    streams = slot_streams(words, xbar, hundred)
+    per_lane = {}
+    for slot in active:
+        start = block_lock(streams[slot])
+        blocks = blocks_from(streams[slot], start)
+        first = next(i for i, b in enumerate(blocks) if marker_lane(b, forty) is not None)
+        lane = marker_lane(blocks[first], forty)
+        # arrival of each marker in slot bits, for matching rounds across slots
+        scale = 5 if hundred else 1
+        arrival = (start + 66 * first) * scale
+        per_lane[lane] = (slot, blocks[first:], arrival)
+    assert sorted(per_lane) == list(range(lanes)), "marker lock did not find every lane"
+    latest = max(arrival for _, _, arrival in per_lane.values())
+    period_bits = 66 * interval * (5 if hundred else 1)
+    aligned = {}
+    for lane, (slot, blocks, arrival) in per_lane.items():
+        skip = 0
+        while arrival + period_bits * skip < latest - period_bits // 2:
+            skip += 1
+        aligned[lane] = blocks[interval * skip:]
+    rounds = min(len(b) for b in aligned.values())
+    rounds -= rounds % interval
+    stream = []
+    bip_errors = [0] * lanes
+    parity = [None] * lanes
+    history = 0
+    for r in range(rounds):
+        for lane in range(lanes):
+            block = aligned[lane][r]
+            if r % interval == 0:
+                assert marker_lane(block, forty) == lane, "marker missing in round"
+                bip = (block >> 26) & 0xFF
+                if parity[lane] is not None and parity[lane] != bip:
+                    bip_errors[lane] += 1
+                parity[lane] = block_parity(block)
+                continue
+            parity[lane] ^= block_parity(block)
+            plain, history = descramble(block, history)
+            stream.append(plain)
+    slots = {lane: per_lane[lane][0] for lane in per_lane}
+    return stream, bip_errors, slots
+
+
+# ============================================================================
+# Rate-matching rules (the bench's checker follows the same order)
+# ============================================================================
+
+def deletable(expected, index):
+    block = expected[index]
+    if block == idle_block():
+        return True
+    return (block_kind(block) == KIND_ORDERED and index > 0 and expected[index - 1] == block)
+
+
+def check_rate_matched(expected, output):
+    """Checks that output is expected with idles inserted or deleted only as allowed.
+    Returns (None, inserted, deleted) or (error text, ...)."""
+    e = 0
+    previous = None
+    inserted = 0
+    deleted = 0
+    for n, block in enumerate(output):
+        if e < len(expected) and block == expected[e]:
+            e += 1
+        elif (block == idle_block() and previous is not None
+              and block_kind(previous) in (KIND_IDLE, KIND_TERMINATE, KIND_ORDERED)):
+            inserted += 1
+        else:
+            skipped = 0
+            while e < len(expected) and deletable(expected, e) and block != expected[e]:
+                e += 1
+                skipped += 1
+            if e >= len(expected) or block != expected[e] or skipped > 32:
+                return "output block %d: %017x not allowed" % (n, block), inserted, deleted
+            deleted += skipped
+            e += 1
+        previous = block
+    return None, inserted, deleted

@@ -1,0 +1,1358 @@
+// ----------------------------------------------------------------------------
+// waveney_pcs_tb.sv
+// Self-checking top-level testbench of the receive PCS
+// ----------------------------------------------------------------------------
+
+module waveney_pcs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  `include "waveney_pcs_tb_line.svh"
+  `include "waveney_pcs_tb_check.svh"
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [9:0] REG_ID              = 10'h000;
+  localparam logic [9:0] REG_MARKER_INTERVAL = 10'h001;
+  localparam logic [9:0] REG_SCRATCH         = 10'h002;
+  localparam logic [9:0] GROUP_BASE [2]      = '{10'h040, 10'h080};
+  localparam int         REG_CTRL            = 'h00;
+  localparam int         REG_XBAR            = 'h01;
+  localparam int         REG_STATUS          = 'h02;
+  localparam int         REG_BLOCK_LOCK      = 'h03;
+  localparam int         REG_AM_LOCK         = 'h04;
+  localparam int         REG_SH_ERRORS       = 'h05;
+  localparam int         REG_MARKER_ERRORS   = 'h06;
+  localparam int         REG_DESKEW_OVERFLOWS = 'h07;
+  localparam int         REG_RM_OVERFLOWS    = 'h08;
+  localparam int         REG_IDLES_INSERTED  = 'h0C;
+  localparam int         REG_IDLES_DELETED   = 'h10;
+  localparam int         REG_BIP_ERRORS      = 'h14;
+  localparam int         REG_SLOT_LANE       = 'h28;
+  localparam logic [31:0] ID_VALUE           = 32'h57504353;
+
+  localparam logic [1:0] OP_READ             = 2'b00;
+  localparam logic [1:0] OP_WRITE            = 2'b01;
+  localparam logic [1:0] OP_OK               = 2'b10;
+  localparam logic [1:0] OP_ERROR            = 2'b11;
+
+  localparam real        RING_PERIOD_NS      = 10.0;
+  localparam real        BITS_PER_NS         = 25.78125;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         ring_clk;
+  logic         core_rst_n;
+  logic         ring_rst_n;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic [319:0] lane_data;
+  logic [7:0]   lane_valid;
+  logic [131:0] blk0_data;
+  logic [131:0] blk1_data;
+  logic [1:0]   blk0_valid;
+  logic [1:0]   blk1_valid;
+  logic [3:0]   blk0_port;
+  logic [3:0]   blk1_port;
+  logic         blk0_ready;
+  logic         blk1_ready;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+
+  waveney_pcs dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .lane_data      (lane_data),
+    .lane_valid     (lane_valid),
+    .blk0_data      (blk0_data),
+    .blk1_data      (blk1_data),
+    .blk0_valid     (blk0_valid),
+    .blk1_valid     (blk1_valid),
+    .blk0_port      (blk0_port),
+    .blk1_port      (blk1_port),
+    .blk0_ready     (blk0_ready),
+    .blk1_ready     (blk1_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Run parameters
+  // ==========================================================================
+
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  longint      cycle;
+  longint      watchdog_cycles;
+  longint      lock_timeout;
+  int          marker_interval;
+  int          measure_periods;
+  int          spread_limit;
+  int unsigned bench_prng;
+
+  // Lengths in core cycles unless named in marker periods; tune here for speed
+  task automatic set_parameters();
+    marker_interval = 256;
+    measure_periods = 4;
+    spread_limit    = 7;
+    lock_timeout    = 60000;
+    watchdog_cycles = 400000;
+    case (test_name)
+      "workload": begin
+        marker_interval = 4096;
+        measure_periods = 2;
+        lock_timeout    = 900000;
+        watchdog_cycles = 1500000;
+      end
+      "permuted":      measure_periods = 4;
+      "forty_hundred": spread_limit    = 10;
+      "quad": begin
+        measure_periods = 20000;                   // cycles
+        spread_limit    = 34;
+      end
+      "bip_markers":   measure_periods = 5;
+      "resets":        watchdog_cycles = 300000;
+      "ready":         measure_periods = 6000;    // cycles of random stalls
+      "reconfigure":   watchdog_cycles = 600000;
+      "line_errors":   watchdog_cycles = 600000;
+      "skew_drift":    measure_periods = 6;
+      default: ;
+    endcase
+    void'($value$plusargs("marker_interval=%d", marker_interval));
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ps = int'(period_ns * 500.0);
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    core_clk = 1'b0;
+    forever begin
+      #(low_ps * 1ps) core_clk = 1'b1;
+      #(high_ps * 1ps) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.3ns;
+    forever begin
+      #(RING_PERIOD_NS / 2.0 * 1ns) ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0 * 1ns) ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (line_errors != 0)
+      bench_error($sformatf("line model read %0d overwritten blocks", line_errors));
+    $display("FIGURE cycles %0d", cycle);
+    if (check_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s (%0d errors)", first_error, check_errors);
+    $finish;
+  endtask
+
+  task automatic fatal(input string text);
+    bench_error(text);
+    finish_run();
+  endtask
+
+  always @(posedge core_clk)
+    if (cycle > watchdog_cycles)
+      fatal($sformatf("watchdog: run exceeded %0d core cycles", watchdog_cycles));
+
+  function automatic int unsigned bench_draw();
+    bench_prng = xorshift(bench_prng);
+    return bench_prng;
+  endfunction
+
+  // ==========================================================================
+  // Line and ready drivers, output checker (inputs change at the falling edge)
+  // ==========================================================================
+
+  int     ready_mode   [2];
+  int     ready_low    [2];
+  int     ready_high   [2];
+  int     stall_request[2];
+  longint core_reset_cycle;
+  longint restart_cycle[2];
+  logic   ready_now    [2];
+
+  always @(negedge core_clk) begin
+    logic [7:0]   valid;
+    logic [319:0] data;
+
+    // next ready: stalls of n <= 4 cycles, then at least 3n high
+    for (int g = 0; g < 2; g++) begin
+      if (stall_request[g] > 0) begin
+        ready_low[g] = stall_request[g];
+        stall_request[g] = 0;
+      end
+      if (ready_low[g] > 0) begin
+        ready_now[g] = 1'b0;
+        ready_low[g] = ready_low[g] - 1;
+        if (ready_low[g] == 0)
+          ready_high[g] = 0;
+      end else begin
+        ready_now[g] = 1'b1;
+        ready_high[g] = ready_high[g] + 1;
+        if (ready_mode[g] == 1 && ready_high[g] >= 12 && bench_draw() % 4 == 0) begin
+          ready_low[g] = 1 + int'(bench_draw() % 4);
+          ready_high[g] = -3 * ready_low[g];
+        end
+      end
+    end
+    blk0_ready <= ready_now[0];
+    blk1_ready <= ready_now[1];
+
+    // presented blocks, taken at the next rising edge when ready is high
+    if (core_rst_n == 1'b0 && cycle - core_reset_cycle > 4 && (blk0_valid != 0 || blk1_valid != 0))
+      bench_error($sformatf("cycle %0d: block valid while the core is in reset", cycle));
+    for (int g = 0; g < 2; g++)
+      if (cycle - restart_cycle[g] < 16 && cycle > restart_cycle[g] && (g == 0 ? blk0_valid : blk1_valid) != 0)
+        bench_error($sformatf("cycle %0d group %0d: block valid during the group restart", cycle, g));
+    if (core_rst_n == 1'b1) begin
+      check_output(0, blk0_data, blk0_valid, blk0_port, ready_now[0], cycle);
+      check_output(1, blk1_data, blk1_valid, blk1_port, ready_now[1], cycle);
+    end
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++)
+        if (check_synced[g][p] != 0 && loss_allowed[g] == 0 && stall_limit[g] > 0
+            && cycle - check_last_cycle[g][p] == longint'(stall_limit[g]))
+          bench_error($sformatf("cycle %0d group %0d port %0d: no block for %0d cycles", cycle, g, p, stall_limit[g]));
+
+    // next line word
+    line_step(cycle, valid, data);
+    lane_valid <= valid;
+    lane_data <= data;
+  end
+
+  // ==========================================================================
+  // Ring master: one access outstanding, the ring closes back to the bench
+  // ==========================================================================
+
+  typedef struct {
+    int          action;      // 0 idle, 1 word, 2 release reset, 3 assert reset
+    logic [47:0] word;
+    int          outcome;     // 0 nothing, 1 reply, 2 forwarded next cycle, 3 reply or none
+  } ring_step_t;
+
+  ring_step_t  ring_queue [$];
+  longint      ring_cycle;
+  int          ring_outstanding;
+  logic [47:0] ring_request;
+  int          ring_replies;
+  logic [47:0] ring_reply;
+  int          ring_forward_due;
+  logic [47:0] ring_forward_word;
+  longint      ring_forward_cycle;
+  longint      ring_reset_cycle;
+  int          ring_in_reset;
+  int          ring_taken;
+
+  always @(negedge ring_clk) begin
+    ring_step_t  step;
+    logic [47:0] word;
+    ring_cycle = ring_cycle + 1;
+
+    // words coming back
+    if (ring_in_reset != 0 && ring_cycle - ring_reset_cycle > 4 && ring_out_valid === 1'b1)
+      bench_error($sformatf("ring cycle %0d: ring_out_valid during the ring reset", ring_cycle));
+    if (ring_out_valid === 1'b1 && (ring_in_reset == 0 || ring_cycle - ring_reset_cycle <= 4)) begin
+      word = ring_out_data;
+      if (ring_forward_due != 0 && ring_forward_cycle == ring_cycle) begin
+        if (word != ring_forward_word)
+          bench_error($sformatf("ring cycle %0d: forwarded word %012x, expected %012x", ring_cycle, word, ring_forward_word));
+        ring_forward_due = 0;
+      end else if (ring_outstanding != 0 && word[47] == 1'b1) begin
+        if (word[45:32] != {4'd0, ring_request[41:32]})
+          bench_error($sformatf("ring cycle %0d: reply %012x to request %012x", ring_cycle, word, ring_request));
+        if (word[47:46] == OP_ERROR && word[31:0] != 32'd0)
+          bench_error($sformatf("ring cycle %0d: error reply %012x with data", ring_cycle, word));
+        if (word[47:46] == OP_OK && ring_request[46] == 1'b1 && word[31:0] != ring_request[31:0])
+          bench_error($sformatf("ring cycle %0d: write reply %012x to %012x", ring_cycle, word, ring_request));
+        ring_reply = word;
+        ring_replies = ring_replies + 1;
+        ring_outstanding = 0;
+      end else if (ring_in_reset == 0) begin
+        bench_error($sformatf("ring cycle %0d: unexpected word %012x on ring_out", ring_cycle, word));
+      end
+    end
+    if (ring_forward_due != 0 && ring_cycle >= ring_forward_cycle) begin
+      bench_error($sformatf("ring cycle %0d: forwarded word %012x did not come back", ring_cycle, ring_forward_word));
+      ring_forward_due = 0;
+    end
+
+    // next word
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 48'd0;
+    if (ring_queue.size() > 0) begin
+      step = ring_queue.pop_front();
+      if (step.action == 3) begin
+        ring_rst_n <= 1'b0;
+        ring_in_reset = 1;
+        ring_reset_cycle = ring_cycle;
+        ring_outstanding = 0;
+        ring_forward_due = 0;
+      end
+      if (step.action == 2) begin
+        ring_rst_n <= 1'b1;
+        ring_in_reset = 0;
+      end
+      if (step.action == 1 || (step.action == 2 && step.word != 48'd0)) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= step.word;
+        if (step.outcome == 1 || step.outcome == 3) begin
+          ring_outstanding = 1;
+          ring_request = step.word;
+          ring_taken = ring_taken + 1;
+        end
+        if (step.outcome == 2) begin
+          ring_forward_due = 1;
+          ring_forward_cycle = ring_cycle + 1;
+          ring_forward_word = step.word[47] ? step.word : {step.word[47:46], step.word[45:42] - 4'd1, step.word[41:0]};
+        end
+      end
+    end
+  end
+
+  function automatic logic [47:0] ring_word(input logic [1:0] op, input logic [3:0] hop, input logic [9:0] address,
+                                            input logic [31:0] data);
+    return {op, hop, address, data};
+  endfunction
+
+  task automatic ring_push(input int action, input logic [47:0] word, input int outcome);
+    ring_step_t step;
+    step.action = action;
+    step.word = word;
+    step.outcome = outcome;
+    ring_queue.push_back(step);
+  endtask
+
+  task automatic ring_wait_idle();
+    wait (ring_queue.size() == 0);
+    @(negedge ring_clk);
+  endtask
+
+  // One access; returns the reply
+  task automatic ring_access(input logic [1:0] op, input logic [9:0] address, input logic [31:0] data,
+                             output logic [47:0] reply);
+    int count;
+    int waited;
+    ring_wait_idle();
+    count = ring_replies;
+    ring_push(1, ring_word(op, 4'd0, address, data), 1);
+    waited = 0;
+    while (ring_replies == count) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+      if (waited > 400)
+        fatal($sformatf("no ring reply to %012x", ring_word(op, 4'd0, address, data)));
+    end
+    reply = ring_reply;
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] data);
+    logic [47:0] reply;
+    ring_access(OP_READ, address, 32'd0, reply);
+    if (reply[47:46] != OP_OK)
+      bench_error($sformatf("cycle %0d: read of %03x answered with an error", cycle, address));
+    data = reply[31:0];
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [47:0] reply;
+    ring_access(OP_WRITE, address, data, reply);
+    if (reply[47:46] != OP_OK)
+      bench_error($sformatf("cycle %0d: write of %03x answered with an error", cycle, address));
+  endtask
+
+  task automatic reg_expect(input logic [9:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != value)
+      bench_error($sformatf("cycle %0d: %s reads %08x, expected %08x under mask %08x", cycle, what, data, value, mask));
+  endtask
+
+  function automatic logic [9:0] group_address(input int g, input int offset);
+    return GROUP_BASE[g] + 10'(offset);
+  endfunction
+
+  // Group registers; a write to CTRL or XBAR restarts the group
+  task automatic group_write(input int g, input int offset, input logic [31:0] data);
+    reg_write(group_address(g, offset), data);
+    if (offset == REG_CTRL || offset == REG_XBAR)
+      restart_cycle[g] = cycle;
+  endtask
+
+  task automatic group_read(input int g, input int offset, output logic [31:0] data);
+    reg_read(group_address(g, offset), data);
+  endtask
+
+  // ==========================================================================
+  // Line and group set-up
+  // ==========================================================================
+
+  int xbar_select [2][4];
+
+  // Skews in ns per transmitter lane; lane_map gives PCS lanes by position
+  task automatic line_group(input int tx, input int mode, input int ppm, input real skew0, input real skew1,
+                            input real skew2, input real skew3);
+    real skews [4];
+    skews = '{skew0, skew1, skew2, skew3};
+    tx_configure(tx, mode, marker_interval);
+    for (int i = 0; i < 8; i++)
+      if (lane_tx[i] == tx) begin
+        lane_skew[i] = int'(skews[lane_position[i]] * BITS_PER_NS);
+        lane_ppm[i] = ppm;
+        lane_accumulator[i] = longint'(bench_draw() % 32'd128) * 1000000;
+        lane_restart(i);
+      end
+  endtask
+
+  function automatic void shuffle_lanes(input int tx, input int count);
+    int j;
+    int swap;
+    for (int lane = count - 1; lane > 0; lane--) begin
+      j = int'(bench_draw() % (lane + 1));
+      swap = tx_lane_map[tx][lane];
+      tx_lane_map[tx][lane] = tx_lane_map[tx][j];
+      tx_lane_map[tx][j] = swap;
+    end
+  endfunction
+
+  // Last-arriving PCS lane: the smallest reader position after the skew
+  function automatic void find_last_lanes();
+    longint lowest;
+    for (int tx = 0; tx < 2; tx++) begin
+      lowest = longint'(1) <<< 50;
+      last_lane[tx] = 0;
+      for (int i = 0; i < 8; i++)
+        if (lane_tx[i] == tx && lane_noise[i] == 0)
+          for (int k = 0; k < reader_count[i]; k++)
+            if (reader_pointer[i][k] < lowest) begin
+              lowest = reader_pointer[i][k];
+              last_lane[tx] = reader_lane[i][k];
+            end
+    end
+  endfunction
+
+  // Checker sources follow the crossbar selects and the transmitter lanes
+  function automatic void map_group(input int g, input int mode);
+    int input_lane;
+    group_mode[g] = mode;
+    for (int p = 0; p < 4; p++) begin
+      input_lane = xbar_select[g][(mode == MODE_QUAD) ? p : 0];
+      check_source_tx[g][p] = lane_tx[input_lane];
+      check_source_port[g][p] = (mode == MODE_QUAD) ? lane_position[input_lane] : 0;
+    end
+    check_reset_group(g);
+  endfunction
+
+  task automatic configure_group(input int g, input int mode, input logic [3:0] port_10g, input int x0, input int x1,
+                                 input int x2, input int x3);
+    xbar_select[g] = '{x0, x1, x2, x3};
+    loss_allowed[g] = 1;
+    map_group(g, mode);
+    group_write(g, REG_XBAR, {16'd0, 4'(x3), 4'(x2), 4'(x1), 4'(x0)});
+    group_write(g, REG_CTRL, {24'd0, port_10g, 2'b00, 2'(mode)});
+  endtask
+
+  function automatic longint period_cycles(input int mode);
+    // marker period: interval blocks of 66 bits per PCS lane, line word rate 75/128
+    if (mode == MODE_100G)
+      return longint'(real'(marker_interval) * 66.0 * 5.0 / (40.0 * 75.0 / 128.0));
+    return longint'(real'(marker_interval) * 66.0 / (40.0 * 75.0 / 128.0));
+  endfunction
+
+  task automatic core_cycles(input longint count);
+    for (longint n = 0; n < count; n++)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_up(input int g, input logic [3:0] mask, input longint timeout);
+    logic [31:0] status;
+    logic [31:0] block_lock;
+    logic [31:0] am_lock;
+    longint      start;
+    start = cycle;
+    forever begin
+      group_read(g, REG_STATUS, status);
+      if ((status[3:0] & mask) == mask)
+        break;
+      if (cycle - start > timeout) begin
+        group_read(g, REG_BLOCK_LOCK, block_lock);
+        group_read(g, REG_AM_LOCK, am_lock);
+        if (group_mode[g] != MODE_QUAD)
+          check_slot_lanes(g);
+        fatal($sformatf("group %0d: ports %04b not up after %0d cycles (STATUS %08x, BLOCK_LOCK %05x, AM_LOCK %05x)",
+                        g, mask, timeout, status, block_lock[19:0], am_lock[19:0]));
+      end
+      core_cycles(200);
+    end
+    $display("cycle %0d: group %0d ports %04b up", cycle, g, mask);
+  endtask
+
+  task automatic wait_synced(input int g, input int p, input longint timeout);
+    longint start;
+    start = cycle;
+    while (check_synced[g][p] == 0) begin
+      if (cycle - start > timeout)
+        fatal($sformatf("group %0d port %0d: no recognisable output %0d cycles after lock", g, p, timeout));
+      core_cycles(50);
+    end
+  endtask
+
+  // Strict checking from here: no loss, no resynchronisation
+  task automatic hold_lossless(input int g, input int ports);
+    for (int p = 0; p < ports; p++)
+      wait_synced(g, p, 4000);
+    loss_allowed[g] = 0;
+  endtask
+
+  task automatic latency_start(input int g);
+    for (int p = 0; p < 4; p++) begin
+      latency_max[g][p] = -1;
+      latency_min[g][p] = 1 << 30;
+      latency_count[g][p] = 0;
+    end
+    latency_enable[g] = 1;
+  endtask
+
+  task automatic rate_start(input int g, input int minimum);
+    gap_minimum[g] = minimum;
+    rate_periods[g] = -1;
+    rate_enable[g] = 1;
+  endtask
+
+  function automatic real rate_of(input int g);
+    if (rate_periods[g] < 1)
+      return 0.0;
+    return real'(rate_last_blocks[g] - rate_first_blocks[g]) / real'(rate_last_cycle[g] - rate_first_cycle[g]);
+  endfunction
+
+  // Latency figures over the groups and ports that measured it
+  task automatic report_latency(input int limit);
+    longint worst;
+    longint spread;
+    longint count;
+    worst = -1;
+    spread = 0;
+    count = 0;
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++)
+        if (latency_count[g][p] > 0) begin
+          $display("group %0d port %0d: latency %0d to %0d cycles over %0d blocks of the last-arriving lane",
+                   g, p, latency_min[g][p], latency_max[g][p], latency_count[g][p]);
+          if (latency_max[g][p] > worst)
+            worst = latency_max[g][p];
+          if (latency_max[g][p] - latency_min[g][p] > spread)
+            spread = latency_max[g][p] - latency_min[g][p];
+          count = count + latency_count[g][p];
+        end
+    if (count == 0) begin
+      bench_error("no latency measured");
+      return;
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE latency_spread_cycles %0d", spread);
+    if (worst > 36)
+      bench_error($sformatf("latency %0d cycles above the limit of 36", worst));
+    if (spread > longint'(limit))
+      bench_error($sformatf("latency spread %0d cycles above %0d", spread, limit));
+  endtask
+
+  task automatic expect_counters_zero(input int g);
+    reg_expect(group_address(g, REG_SH_ERRORS), 32'hFFFF, 0, $sformatf("group %0d SH_ERRORS", g));
+    reg_expect(group_address(g, REG_MARKER_ERRORS), 32'hFFFF, 0, $sformatf("group %0d MARKER_ERRORS", g));
+    reg_expect(group_address(g, REG_DESKEW_OVERFLOWS), 32'hFFFF, 0, $sformatf("group %0d DESKEW_OVERFLOWS", g));
+    reg_expect(group_address(g, REG_RM_OVERFLOWS), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[0]", g));
+  endtask
+
+  task automatic report_rate_match(input int g, input int p);
+    logic [31:0] inserted;
+    logic [31:0] deleted;
+    group_read(g, REG_IDLES_INSERTED + p, inserted);
+    group_read(g, REG_IDLES_DELETED + p, deleted);
+    $display("group %0d port %0d: %0d blocks, idles inserted %0d deleted %0d (registers %0d %0d), %0d resyncs",
+             g, p, check_blocks[g][p], check_inserted[g][p], check_deleted[g][p], inserted[15:0], deleted[15:0],
+             check_resyncs[g][p]);
+  endtask
+
+  // Expected SLOT_LANE of every active slot from the bench's own lane map
+  task automatic check_slot_lanes(input int g);
+    logic [31:0] data;
+    int          input_lane;
+    for (int s = 0; s < 20; s++) begin
+      if (group_mode[g] == MODE_40G && s % 5 != 0)
+        continue;
+      input_lane = xbar_select[g][s / 5];
+      group_read(g, REG_SLOT_LANE + s, data);
+      if (data[8] != 1'b1 || int'(data[4:0]) != reader_lane[input_lane][(group_mode[g] == MODE_40G) ? 0 : s % 5])
+        bench_error($sformatf("group %0d SLOT_LANE[%0d] = %08x, expected lane %0d valid", g, s, data,
+                              reader_lane[input_lane][(group_mode[g] == MODE_40G) ? 0 : s % 5]));
+    end
+  endtask
+
+  function automatic int slot_of_lane(input int g, input int lane);
+    for (int s = 0; s < 20; s++)
+      if (reader_lane[xbar_select[g][s / 5]][(group_mode[g] == MODE_40G) ? 0 : s % 5] == lane
+          && (group_mode[g] == MODE_100G || s % 5 == 0))
+        return s;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_up();
+    logic [47:0] reply;
+    core_reset_cycle = 0;
+    ring_in_reset = 1;
+    ring_reset_cycle = 0;
+    repeat (3) @(negedge ring_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ring_push(2, 48'd0, 0);
+    repeat (3)
+      ring_push(0, 48'd0, 0);
+    ring_wait_idle();
+
+    // core answers errors during its reset extension
+    repeat (40) begin
+      ring_access(OP_READ, REG_ID, 32'd0, reply);
+      if (reply[47:46] == OP_OK)
+        break;
+    end
+    if (reply[47:46] != OP_OK || reply[31:0] != ID_VALUE)
+      fatal($sformatf("ID reads %012x", reply));
+  endtask
+
+  task automatic set_marker_interval();
+    reg_write(REG_MARKER_INTERVAL, 32'(marker_interval));
+    restart_cycle[0] = cycle;
+    restart_cycle[1] = cycle;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    line_group(0, MODE_100G, 100, 37.0, 180.0, 0.0, 95.0);
+    line_group(1, MODE_100G, -100, 120.0, 0.0, 180.0, 61.0);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[0] = 100;
+    stall_limit[1] = 100;
+    core_cycles(period_cycles(MODE_100G) / 2);
+    for (int g = 0; g < 2; g++) begin
+      latency_start(g);
+      rate_start(g, 8);
+    end
+    while (rate_periods[0] < measure_periods || rate_periods[1] < measure_periods) begin
+      core_cycles(1000);
+      if (cycle > watchdog_cycles - 20000)
+        fatal($sformatf("only %0d and %0d whole marker periods seen", rate_periods[0], rate_periods[1]));
+    end
+    report_latency(spread_limit);
+    $display("group 0: %0.4f blocks per cycle, group 1: %0.4f, over %0d periods; marker gaps %0d to %0d cycles",
+             rate_of(0), rate_of(1), measure_periods, gap_shortest[0], gap_longest[0]);
+    $display("FIGURE blocks_per_cycle %0.4f", (rate_of(0) < rate_of(1)) ? rate_of(0) : rate_of(1));
+    if (rate_of(0) < 1.42 || rate_of(1) < 1.42)
+      bench_error("throughput below 1.42 blocks per cycle");
+    for (int g = 0; g < 2; g++) begin
+      expect_counters_zero(g);
+      report_rate_match(g, 0);
+    end
+  endtask
+
+  task automatic run_permuted();
+    shuffle_lanes(0, 20);
+    shuffle_lanes(1, 20);
+    lane_position = '{1, 3, 0, 2, 2, 0, 3, 1};
+    line_group(0, MODE_100G, 0, 90.0, 50.0, 0.0, 0.0);
+    line_group(1, MODE_100G, 0, 12.0, 160.0, 77.0, 0.0);
+
+    // inputs 2 and 3 share a valid pattern and differ by whole 64-bit slot words
+    lane_skew[2] = 0;
+    lane_skew[3] = 640;
+    lane_accumulator[3] = lane_accumulator[2];
+    lane_start = '{3, 7, 0, 0, 0, 2, 5, 11};
+    for (int i = 0; i < 8; i++)
+      lane_start[i] = lane_start[i] + int'(cycle);
+    for (int i = 0; i < 8; i++)
+      lane_restart(i);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 2, 3, 1, 0);
+    configure_group(1, MODE_100G, 4'd0, 6, 4, 7, 5);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[0] = 100;
+    stall_limit[1] = 100;
+    check_slot_lanes(0);
+    check_slot_lanes(1);
+    core_cycles(period_cycles(MODE_100G));
+    for (int g = 0; g < 2; g++) begin
+      latency_start(g);
+      rate_start(g, 8);
+    end
+    core_cycles(period_cycles(MODE_100G) * measure_periods);
+    report_latency(spread_limit);
+    for (int g = 0; g < 2; g++) begin
+      $display("group %0d: %0.4f blocks per cycle over %0d marker periods", g, rate_of(g), rate_periods[g]);
+      if (rate_of(g) < 1.4205 * (1.0 - 1.0 / real'(marker_interval)) - 0.002)
+        bench_error($sformatf("group %0d: %0.4f blocks per cycle, below the paced rate", g, rate_of(g)));
+      expect_counters_zero(g);
+      report_rate_match(g, 0);
+    end
+  endtask
+
+  task automatic run_forty_hundred();
+    tx_lane_map[0][0] = 3;
+    tx_lane_map[0][1] = 1;
+    tx_lane_map[0][2] = 0;
+    tx_lane_map[0][3] = 2;
+    line_group(0, MODE_40G, 50, 0.0, 180.0, 60.0, 121.0);
+    line_group(1, MODE_100G, -50, 150.0, 0.0, 30.0, 90.0);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_40G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[0] = 100;
+    stall_limit[1] = 100;
+    check_slot_lanes(0);
+    core_cycles(period_cycles(MODE_100G));
+    latency_start(0);
+    latency_start(1);
+    rate_start(0, 5);
+    rate_start(1, 8);
+    core_cycles(period_cycles(MODE_100G) * measure_periods);
+    report_latency(spread_limit);
+    $display("group 0: %0.4f, group 1: %0.4f blocks per cycle", rate_of(0), rate_of(1));
+    if (rate_of(0) < 0.5682 * (1.0 - 1.0 / real'(marker_interval)) - 0.002)
+      bench_error($sformatf("group 0 at 40G: %0.4f blocks per cycle, below the paced rate", rate_of(0)));
+    expect_counters_zero(0);
+    expect_counters_zero(1);
+  endtask
+
+  task automatic run_quad();
+    logic [31:0] status;
+    real         rate;
+    real         nominal;
+    longint      start;
+    lane_ten_gig[3] = 1;
+    lane_noise[2] = 1;
+    line_group(0, MODE_QUAD, 0, 0.0, 0.0, 0.0, 0.0);
+    lane_ppm[0] = 100;
+    lane_ppm[1] = -100;
+    for (int i = 0; i < 4; i++)
+      lane_restart(i);
+    tx_configure(1, MODE_OFF, marker_interval);
+    find_last_lanes();
+    configure_group(0, MODE_QUAD, 4'b1000, 0, 1, 2, 3);
+    configure_group(1, MODE_OFF, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b1011, lock_timeout);
+    for (int p = 0; p < 4; p++)
+      if (p != 2)
+        wait_synced(0, p, 4000);
+    loss_allowed[0] = 0;
+    stall_limit[0] = 300;
+    core_cycles(2000);
+    latency_start(0);
+    for (int p = 0; p < 4; p++)
+      port_window_blocks[0][p] = 0;
+    start = cycle;
+    core_cycles(longint'(measure_periods));
+    report_latency(spread_limit);
+    for (int p = 0; p < 4; p++) begin
+      if (p == 2)
+        continue;
+      rate = real'(port_window_blocks[0][p]) / real'(cycle - start);
+      nominal = (p == 3) ? 1250.0 / 8800.0 : 3125.0 / 8800.0;
+      $display("group 0 port %0d: %0.5f blocks per cycle, nominal %0.5f", p, rate, nominal);
+      if (rate < nominal * 0.995 || rate > nominal * 1.005)
+        bench_error($sformatf("port %0d paced at %0.5f blocks per cycle, nominal %0.5f", p, rate, nominal));
+      report_rate_match(0, p);
+      reg_expect(group_address(0, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("RM_OVERFLOWS[%0d]", p));
+    end
+    if (check_blocks[0][2] != 0)
+      bench_error($sformatf("port 2 without signal delivered %0d blocks", check_blocks[0][2]));
+    group_read(0, REG_STATUS, status);
+    if (status[3:0] != 4'b1011)
+      bench_error($sformatf("group 0 STATUS %08x, expected ports 0, 1 and 3 up", status));
+  endtask
+
+  task automatic run_bip_markers();
+    logic [31:0] data;
+    logic [31:0] am_lock;
+    int          lane_errors [20];
+    int          slot;
+    int          seen_drop;
+    longint      start;
+    shuffle_lanes(0, 20);
+    line_group(0, MODE_100G, 0, 40.0, 0.0, 130.0, 75.0);
+    tx_configure(1, MODE_OFF, marker_interval);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_OFF, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    core_cycles(2 * period_cycles(MODE_100G));
+    for (int lane = 0; lane < 20; lane++)
+      reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 0, $sformatf("BIP_ERRORS[%0d] before injection", lane));
+
+    // BIP3 errors: lane 2 once, lane 9 twice, lane 17 three times
+    lane_errors = '{default: 0};
+    lane_errors[2] = 1;
+    lane_errors[9] = 2;
+    lane_errors[17] = 3;
+    for (int lane = 0; lane < 20; lane++)
+      bip_inject[0][lane] = lane_errors[lane];
+    core_cycles(measure_periods * period_cycles(MODE_100G));
+    for (int lane = 0; lane < 20; lane++)
+      reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 32'(lane_errors[lane]),
+                 $sformatf("BIP_ERRORS[%0d]", lane));
+    reg_expect(group_address(0, REG_MARKER_ERRORS), 32'hFFFF, 0, "MARKER_ERRORS after BIP errors");
+    reg_expect(group_address(0, REG_STATUS), 32'h1, 32'h1, "STATUS after BIP errors");
+
+    // four corrupted markers on lane 11: marker lock of its slot alone is lost and regained
+    slot = slot_of_lane(0, 11);
+    loss_allowed[0] = 1;
+    marker_corrupt[0][11] = 4;
+    seen_drop = 0;
+    start = cycle;
+    while (seen_drop == 0) begin
+      group_read(0, REG_AM_LOCK, am_lock);
+      if (am_lock[slot] == 1'b0) begin
+        seen_drop = 1;
+        if (am_lock[19:0] != (20'hFFFFF & ~(20'd1 << slot)))
+          bench_error($sformatf("AM_LOCK %05x after corrupted markers on lane 11 (slot %0d)", am_lock[19:0], slot));
+      end else if (am_lock[19:0] != 20'hFFFFF) begin
+        bench_error($sformatf("AM_LOCK %05x: another slot lost marker lock", am_lock[19:0]));
+        seen_drop = 1;
+      end
+      if (cycle - start > 8 * period_cycles(MODE_100G))
+        fatal("marker lock of lane 11 not dropped after four corrupted markers");
+    end
+    $display("cycle %0d: slot %0d lost marker lock", cycle, slot);
+    start = cycle;
+    forever begin
+      group_read(0, REG_AM_LOCK, am_lock);
+      if (am_lock[19:0] == 20'hFFFFF)
+        break;
+      if (cycle - start > lock_timeout)
+        fatal($sformatf("marker lock not regained (AM_LOCK %05x)", am_lock[19:0]));
+      core_cycles(200);
+    end
+    $display("cycle %0d: slot %0d regained marker lock", cycle, slot);
+    group_read(0, REG_SLOT_LANE + slot, data);
+    if (data[8] != 1'b1 || data[4:0] != 5'd11)
+      bench_error($sformatf("SLOT_LANE[%0d] = %08x after relock, expected lane 11", slot, data));
+    reg_expect(group_address(0, REG_MARKER_ERRORS), 32'hFFFF, 4, "MARKER_ERRORS after four corrupted markers");
+    wait_up(0, 4'b0001, lock_timeout);
+    check_synced[0][0] = 0;
+    hold_lossless(0, 1);
+    core_cycles(2 * period_cycles(MODE_100G));
+  endtask
+
+  // Ring reset, with the words at edges k, k+1 and k+2 discarded and the one at k+3 taken
+  task automatic ring_reset_then(input logic [47:0] first_access, input int cycles_low);
+    int count;
+    int waited;
+    ring_wait_idle();
+    ring_push(3, 48'd0, 0);
+    repeat (cycles_low)
+      ring_push(0, 48'd0, 0);
+    count = ring_replies;
+    ring_push(2, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0001), 0);
+    ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0002), 0);
+    ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0003), 0);
+    ring_push(1, first_access, 1);
+    waited = 0;
+    while (ring_replies == count) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+      if (waited > 400)
+        fatal("no reply to the first access after the ring reset");
+    end
+    if (ring_reply[47:46] != OP_OK)
+      bench_error($sformatf("first access after the ring reset answered %012x", ring_reply));
+  endtask
+
+  task automatic scratch_expect(input logic [31:0] value, input string when);
+    reg_expect(REG_SCRATCH, 32'hFFFFFFFF, value, $sformatf("SCRATCH %s", when));
+  endtask
+
+  task automatic core_reset_pulse(input int cycles_low);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    loss_allowed[0] = 1;
+    loss_allowed[1] = 1;
+    core_cycles(longint'(cycles_low));
+    core_rst_n = 1'b1;
+  endtask
+
+  // Accesses right after a core reset: errors while the core is held, then OK
+  task automatic access_after_core_reset(input int error_first);
+    logic [47:0] reply;
+    int          errors_seen;
+    errors_seen = 0;
+    forever begin
+      ring_access(OP_READ, REG_SCRATCH, 32'd0, reply);
+      if (reply[47:46] == OP_OK)
+        break;
+      errors_seen = errors_seen + 1;
+      if (errors_seen > 20)
+        fatal("core still answering errors 20 accesses after its reset");
+    end
+    if (errors_seen == 0 && error_first != 0)
+      bench_error("first access after the core reset was not answered with an error");
+    if (reply[31:0] != 32'd0)
+      bench_error($sformatf("SCRATCH %08x after the core reset", reply[31:0]));
+    $display("cycle %0d: %0d error replies after the core reset", cycle, errors_seen);
+  endtask
+
+  task automatic quad_traffic_again();
+    set_marker_interval();
+    configure_group(0, MODE_QUAD, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_OFF, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b1111, lock_timeout);
+    hold_lossless(0, 4);
+  endtask
+
+  task automatic run_resets();
+    logic [47:0] reply;
+    int          count;
+    int          waited;
+    line_group(0, MODE_QUAD, 0, 0.0, 3.0, 7.0, 11.0);
+    tx_configure(1, MODE_OFF, marker_interval);
+    find_last_lanes();
+    quad_traffic_again();
+    stall_limit[0] = 300;
+
+    // forwarding: a request for a later node and another node's reply
+    ring_wait_idle();
+    ring_push(1, ring_word(OP_WRITE, 4'd3, REG_SCRATCH, 32'h12345678), 2);
+    ring_push(0, 48'd0, 0);
+    ring_push(1, ring_word(OP_OK, 4'd5, 10'h155, 32'hCAFEF00D), 2);
+    ring_push(0, 48'd0, 0);
+    ring_wait_idle();
+    repeat (2) @(negedge ring_clk);
+    scratch_expect(0, "after forwarded writes");
+    ring_access(OP_READ, 10'h3FF, 32'd0, reply);
+    if (reply[47:46] != OP_ERROR)
+      bench_error($sformatf("read of an unmapped address answered %012x", reply));
+    ring_access(OP_WRITE, REG_ID, 32'h0, reply);
+    if (reply[47:46] != OP_ERROR)
+      bench_error($sformatf("write to ID answered %012x", reply));
+    reg_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+
+    // ring reset alone after an even and an odd number of accesses
+    reg_write(REG_SCRATCH, 32'h00000001);
+    if (ring_taken % 2 != 0)
+      scratch_expect(1, "before the ring reset");
+    ring_reset_then(ring_word(OP_READ, 4'd0, REG_SCRATCH, 32'd0), 8);
+    if (ring_reply[31:0] != 32'h1)
+      bench_error($sformatf("SCRATCH %08x in the first access after a ring reset (even count)", ring_reply[31:0]));
+    if (ring_taken % 2 == 0)
+      scratch_expect(1, "before the ring reset");
+    ring_reset_then(ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'h3), 8);
+    scratch_expect(3, "after a ring reset (odd count)");
+
+    // ring reset in mid-access, odd and even counts; the write is executed once
+    for (int n = 0; n < 2; n++) begin
+      if ((ring_taken + 1) % 2 != n)
+        scratch_expect((n == 0) ? 32'h3 : 32'h55, "before the ring reset");
+      ring_wait_idle();
+      ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'h55 + n), 3);
+      ring_push(0, 48'd0, 0);
+      ring_wait_idle();
+      ring_reset_then(ring_word(OP_READ, 4'd0, REG_SCRATCH, 32'd0), 10);
+      if (ring_reply[31:0] != 32'h55 + n)
+        bench_error($sformatf("SCRATCH %08x after a ring reset in mid-access, expected %08x", ring_reply[31:0], 32'h55 + n));
+      scratch_expect(32'h55 + n, "after a ring reset in mid-access");
+    end
+    if (check_errors == 0)
+      $display("cycle %0d: ring resets passed with traffic lossless", cycle);
+
+    // core reset alone in mid-access (minimum pulse) after odd and even counts
+    for (int n = 0; n < 2; n++) begin
+      if (ring_taken % 2 != n)
+        scratch_expect(32'h56, "before the core reset");
+      ring_wait_idle();
+      count = ring_replies;
+      ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'h77), 1);
+      @(negedge ring_clk);
+      core_reset_pulse(2);
+      waited = 0;
+      while (ring_replies == count) begin
+        @(negedge ring_clk);
+        waited = waited + 1;
+        if (waited > 400)
+          fatal("no reply to the access in flight at the core reset");
+      end
+      access_after_core_reset(0);
+      scratch_expect(0, "after a core reset in mid-access");
+      reg_write(REG_SCRATCH, 32'h56);
+    end
+
+    // accesses while the core is in reset: errors, nothing executed
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    repeat (2) @(negedge ring_clk);
+    ring_access(OP_WRITE, REG_SCRATCH, 32'hBAD00001, reply);
+    if (reply[47:46] != OP_ERROR)
+      bench_error($sformatf("write during the core reset answered %012x", reply));
+    ring_access(OP_READ, REG_ID, 32'd0, reply);
+    if (reply[47:46] != OP_ERROR)
+      bench_error($sformatf("read during the core reset answered %012x", reply));
+    core_cycles(20);
+    core_rst_n = 1'b1;
+    access_after_core_reset(1);
+    scratch_expect(0, "after writes during the core reset");
+
+    // traffic after the core reset, then a ring reset in mid-traffic
+    quad_traffic_again();
+    core_cycles(3000);
+    ring_reset_then(ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'h99), 3);
+    scratch_expect(32'h99, "after a short ring reset");
+    core_cycles(3000);
+    for (int p = 0; p < 4; p++)
+      report_rate_match(0, p);
+  endtask
+
+  task automatic run_ready();
+    logic [31:0] overflows;
+    int          errors_before;
+    line_group(0, MODE_100G, 100, 0.0, 44.0, 101.0, 23.0);
+    line_group(1, MODE_100G, -100, 60.0, 0.0, 10.0, 33.0);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[1] = 100;
+
+    // stalls within the limit
+    ready_mode[0] = 1;
+    core_cycles(longint'(measure_periods));
+    ready_mode[0] = 0;
+    core_cycles(100);
+    reg_expect(group_address(0, REG_RM_OVERFLOWS), 32'hFFFF, 0, "RM_OVERFLOWS[0] after stalls within the limit");
+    if (check_error_blocks[0][0] != 0)
+      bench_error("error block after stalls within the limit");
+
+    // stalls beyond the limit: error block at the cut, one count each
+    overflow_allowed[0] = 1;
+    for (int n = 0; n < 2; n++) begin
+      errors_before = check_error_blocks[0][0];
+      stall_request[0] = 24 + 8 * n;
+      core_cycles(2000);
+      if (check_error_blocks[0][0] == errors_before)
+        bench_error($sformatf("no error block after a stall of %0d cycles", 24 + 8 * n));
+      if (check_synced[0][0] == 0)
+        bench_error("stream not resumed at a start block after the overflow");
+    end
+    group_read(0, REG_RM_OVERFLOWS, overflows);
+    $display("group 0: %0d error blocks, RM_OVERFLOWS[0] = %0d", check_error_blocks[0][0], overflows[15:0]);
+    if (int'(overflows[15:0]) != check_error_blocks[0][0])
+      bench_error($sformatf("RM_OVERFLOWS[0] = %0d, error blocks seen %0d", overflows[15:0], check_error_blocks[0][0]));
+    reg_expect(group_address(1, REG_RM_OVERFLOWS), 32'hFFFF, 0, "RM_OVERFLOWS of group 1");
+    report_rate_match(0, 0);
+  endtask
+
+  task automatic run_reconfigure();
+    line_group(0, MODE_100G, 0, 0.0, 80.0, 40.0, 140.0);
+    line_group(1, MODE_100G, 100, 20.0, 0.0, 170.0, 90.0);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[1] = 100;
+    core_cycles(2000);
+
+    // 40G
+    loss_allowed[0] = 1;
+    line_group(0, MODE_40G, 0, 0.0, 80.0, 40.0, 140.0);
+    find_last_lanes();
+    configure_group(0, MODE_40G, 4'd0, 0, 1, 2, 3);
+    wait_up(0, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    core_cycles(2000);
+
+    // quad, port 1 at 10G
+    loss_allowed[0] = 1;
+    lane_ten_gig[1] = 1;
+    line_group(0, MODE_QUAD, 0, 0.0, 8.0, 4.0, 14.0);
+    find_last_lanes();
+    configure_group(0, MODE_QUAD, 4'b0010, 0, 1, 2, 3);
+    wait_up(0, 4'b1111, lock_timeout);
+    hold_lossless(0, 4);
+    core_cycles(2000);
+
+    // back to 100G
+    loss_allowed[0] = 1;
+    lane_ten_gig[1] = 0;
+    line_group(0, MODE_100G, 0, 0.0, 80.0, 40.0, 140.0);
+    find_last_lanes();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    wait_up(0, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    core_cycles(2000);
+    reg_expect(group_address(1, REG_STATUS), 32'h1, 32'h1, "group 1 STATUS after the reconfigurations");
+    if (check_resyncs[1][0] != 0)
+      bench_error("group 1 lost blocks while group 0 was reconfigured");
+    expect_counters_zero(1);
+    report_rate_match(1, 0);
+  endtask
+
+  task automatic run_line_errors();
+    logic [31:0] data;
+    logic [31:0] block_lock;
+    longint      start;
+    int          slot;
+    int          seen_drop;
+    int          slow_lane;
+    line_group(0, MODE_100G, 0, 30.0, 0.0, 180.0, 100.0);
+    line_group(1, MODE_100G, 0, 0.0, 50.0, 20.0, 100.0);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[1] = 100;
+    core_cycles(1000);
+
+    // five invalid sync headers on lane 7: counted, passed through, lock kept
+    header_corrupt[0][7] = 5;
+    core_cycles(2 * period_cycles(MODE_100G));
+    reg_expect(group_address(0, REG_SH_ERRORS), 32'hFFFF, 5, "SH_ERRORS after five invalid headers");
+    reg_expect(group_address(0, REG_STATUS), 32'h1, 32'h1, "STATUS after five invalid headers");
+
+    // 24 invalid headers in a row on lane 3: block lock lost and regained
+    slot = slot_of_lane(0, 3);
+    loss_allowed[0] = 1;
+    header_corrupt[0][3] = 24;
+    seen_drop = 0;
+    start = cycle;
+    while (seen_drop == 0) begin
+      group_read(0, REG_BLOCK_LOCK, block_lock);
+      seen_drop = (block_lock[slot] == 1'b0) ? 1 : 0;
+      if (cycle - start > 4 * period_cycles(MODE_100G))
+        fatal($sformatf("block lock of slot %0d kept after 24 invalid headers", slot));
+    end
+    $display("cycle %0d: slot %0d lost block lock", cycle, slot);
+    group_read(0, REG_SH_ERRORS, data);
+    if (data[15:0] < 16 + 5 || data[15:0] > 24 + 5)
+      bench_error($sformatf("SH_ERRORS %0d after a burst of 24 invalid headers", data[15:0]));
+    wait_up(0, 4'b0001, lock_timeout);
+    $display("cycle %0d: group 0 aligned again", cycle);
+    check_synced[0][0] = 0;
+    hold_lossless(0, 1);
+    core_cycles(1000);
+
+    // skew grown past the deskew bank: one lane 10% slow, then as much faster
+    slow_lane = 2;
+    loss_allowed[0] = 1;
+    drift_first[slow_lane] = cycle;
+    drift_last[slow_lane] = cycle + 5000;
+    drift_ppm[slow_lane] = -100000;
+    core_cycles(5000);
+    group_read(0, REG_DESKEW_OVERFLOWS, data);
+    $display("cycle %0d: DESKEW_OVERFLOWS %0d", cycle, data[15:0]);
+    if (data[15:0] == 0)
+      bench_error("no deskew overflow with the skew beyond the bank");
+    drift_first[slow_lane] = cycle;
+    drift_last[slow_lane] = cycle + 5000;
+    drift_ppm[slow_lane] = 100000;
+    core_cycles(5000);
+    wait_up(0, 4'b0001, lock_timeout);
+    check_synced[0][0] = 0;
+    hold_lossless(0, 1);
+    core_cycles(1000);
+
+    // crossbar change: group 0 takes group 1's lanes in reverse order
+    configure_group(0, MODE_100G, 4'd0, 7, 6, 5, 4);
+    wait_up(0, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    core_cycles(2 * period_cycles(MODE_100G));
+    if (check_resyncs[1][0] != 0)
+      bench_error("group 1 lost blocks during the errors on group 0");
+    reg_expect(group_address(1, REG_SH_ERRORS), 32'hFFFF, 0, "group 1 SH_ERRORS");
+    report_rate_match(0, 0);
+  endtask
+
+  task automatic run_skew_drift();
+    int late;
+    int early;
+    line_group(0, MODE_100G, 0, 0.0, 100.0, 180.0, 20.0);
+    line_group(1, MODE_100G, 0, 180.0, 30.0, 0.0, 90.0);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[0] = 100;
+    stall_limit[1] = 100;
+    core_cycles(period_cycles(MODE_100G));
+    latency_start(0);
+    latency_start(1);
+
+    // 4 ns = 103 bits: 0.5% of the lane rate for 880 cycles
+    late = 2;
+    early = 6;
+    drift_first[late] = cycle + 500;
+    drift_last[late] = cycle + 1380;
+    drift_ppm[late] = -5000;
+    drift_first[early] = cycle + 500;
+    drift_last[early] = cycle + 1380;
+    drift_ppm[early] = -5000;
+    drift_first[5] = cycle + 2000;
+    drift_last[5] = cycle + 2880;
+    drift_ppm[5] = 5000;
+    core_cycles(period_cycles(MODE_100G) * measure_periods);
+    report_latency(spread_limit);
+    expect_counters_zero(0);
+    expect_counters_zero(1);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    bench_prng = prng_seed(seed, 7, 7);
+    set_parameters();
+    cycle = 0;
+    check_errors = 0;
+    first_error = "";
+    ring_cycle = 0;
+    ring_outstanding = 0;
+    ring_replies = 0;
+    ring_forward_due = 0;
+    ring_taken = 0;
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 48'd0;
+    lane_valid = 8'd0;
+    lane_data = 320'd0;
+    blk0_ready = 1'b1;
+    blk1_ready = 1'b1;
+    for (int g = 0; g < 2; g++) begin
+      ready_mode[g] = 0;
+      ready_low[g] = 0;
+      ready_high[g] = 0;
+      stall_request[g] = 0;
+      restart_cycle[g] = -100;
+      held_ready[g] = 1'b1;
+      held_valid[g] = 2'b00;
+      loss_allowed[g] = 1;
+      overflow_allowed[g] = 0;
+      stall_limit[g] = 0;
+      latency_enable[g] = 0;
+      rate_enable[g] = 0;
+      blocks_total[g] = 0;
+      group_mode[g] = MODE_OFF;
+      for (int p = 0; p < 4; p++) begin
+        check_source_tx[g][p] = g;
+        check_source_port[g][p] = p;
+        check_blocks[g][p] = 0;
+        check_resyncs[g][p] = 0;
+        check_inserted[g][p] = 0;
+        check_deleted[g][p] = 0;
+        check_error_blocks[g][p] = 0;
+        check_last_cycle[g][p] = 0;
+        port_window_blocks[g][p] = 0;
+      end
+      check_reset_group(g);
+    end
+    line_init(seed);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "workload":      run_workload();
+      "permuted":      run_permuted();
+      "forty_hundred": run_forty_hundred();
+      "quad":          run_quad();
+      "bip_markers":   run_bip_markers();
+      "resets":        run_resets();
+      "ready":         run_ready();
+      "reconfigure":   run_reconfigure();
+      "line_errors":   run_line_errors();
+      "skew_drift":    run_skew_drift();
+      default:         bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,321 @@
+// ----------------------------------------------------------------------------
+// waveney_pcs_tb_check.svh
+// Output block checker, latency and throughput
+// ----------------------------------------------------------------------------
+
+localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
+
+// ============================================================================
+// State per output group and port
+// ============================================================================
+
+int          check_source_tx   [2][4];
+int          check_source_port [2][4];
+int          check_synced      [2][4];
+int          check_want_start  [2][4];
+longint      check_next        [2][4];
+int          check_previous    [2][4];
+int          check_presync     [2][4];
+longint      check_last_cycle  [2][4];
+longint      check_blocks      [2][4];
+int          check_resyncs     [2][4];
+int          check_inserted    [2][4];
+int          check_deleted     [2][4];
+int          check_error_blocks[2][4];
+int          group_mode        [2];
+int          loss_allowed      [2];
+int          overflow_allowed  [2];
+int          stall_limit       [2];
+int          check_errors;
+string       first_error;
+
+// latency of the last-arriving lane
+int          last_lane         [2];
+int          latency_enable    [2];
+longint      latency_max       [2][4];
+longint      latency_min       [2][4];
+longint      latency_count     [2][4];
+
+// throughput over whole marker periods
+int          rate_enable       [2];
+int          gap_minimum       [2];
+longint      zero_run          [2];
+longint      blocks_total      [2];
+longint      rate_first_cycle  [2];
+longint      rate_first_blocks [2];
+longint      rate_last_cycle   [2];
+longint      rate_last_blocks  [2];
+int          rate_periods      [2];
+longint      gap_shortest      [2];
+longint      gap_longest       [2];
+longint      port_window_blocks[2][4];
+
+function automatic void bench_error(input string text);
+  check_errors = check_errors + 1;
+  if (check_errors == 1)
+    first_error = text;
+  if (check_errors <= 30)
+    $display("ERROR %s", text);
+endfunction
+
+function automatic void check_reset_group(input int g);
+  for (int p = 0; p < 4; p++) begin
+    check_synced[g][p] = 0;
+    check_want_start[g][p] = 0;
+    check_presync[g][p] = 0;
+    latency_max[g][p] = -1;
+    latency_min[g][p] = 1 << 30;
+    latency_count[g][p] = 0;
+  end
+  rate_periods[g] = 0;
+  zero_run[g] = 0;
+  gap_shortest[g] = 1 << 30;
+  gap_longest[g] = 0;
+endfunction
+
+// ============================================================================
+// Block identification
+// ============================================================================
+
+function automatic int identified(input int tx, input int port, input logic [65:0] block, output longint seq);
+  logic [31:0] h;
+  int          kind;
+  kind = block_kind(block);
+  seq = longint'(block[33:2]);
+  if (kind == KIND_DATA) begin
+    h = block_hash(seq, port);
+    return (block[37:34] == 4'(port) && block[65:38] == h[31:4]) ? 1 : 0;
+  end
+  if (kind == KIND_START) begin
+    seq = longint'(block[41:10]);
+    h = block_hash(seq, port);
+    return (block[45:42] == 4'(port) && block[65:46] == h[31:12]) ? 1 : 0;
+  end
+  return 0;
+endfunction
+
+function automatic int expected_at(input int tx, input int port, input longint e);
+  return (expect_seq[tx][port][int'(e % EXPECT_DEPTH)] == e) ? 1 : 0;
+endfunction
+
+function automatic int deletable_at(input int tx, input int port, input longint e);
+  int slot;
+  int earlier;
+  if (expected_at(tx, port, e) == 0)
+    return 0;
+  slot = int'(e % EXPECT_DEPTH);
+  if (expect_kind[tx][port][slot] == KIND_IDLE)
+    return 1;
+  earlier = int'((e + EXPECT_DEPTH - 1) % EXPECT_DEPTH);
+  return (expect_kind[tx][port][slot] == KIND_ORDERED && expected_at(tx, port, e - 1) != 0
+          && expect_block[tx][port][earlier] == expect_block[tx][port][slot]) ? 1 : 0;
+endfunction
+
+function automatic void record_latency(input int g, input int p, input longint e, input longint cycle);
+  int     tx;
+  int     port;
+  int     slot;
+  int     lane;
+  int     kind;
+  longint index;
+  longint arrived;
+  longint latency;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  slot = int'(e % EXPECT_DEPTH);
+  kind = expect_kind[tx][port][slot];
+  if (latency_enable[g] == 0 || kind == KIND_IDLE || kind == KIND_ORDERED)
+    return;
+  lane = expect_lane[tx][port][slot];
+  index = expect_index[tx][port][slot];
+  if (group_mode[g] != MODE_QUAD && lane != last_lane[tx])
+    return;
+  if (line_tag[tx][lane][int'(index % ROUND_DEPTH)] != index)
+    return;
+  arrived = line_lastbit[tx][lane][int'(index % ROUND_DEPTH)];
+  if (arrived < 0)
+    return;
+  latency = cycle - arrived;
+  if (latency > latency_max[g][p])
+    latency_max[g][p] = latency;
+  if (latency < latency_min[g][p])
+    latency_min[g][p] = latency;
+  latency_count[g][p] = latency_count[g][p] + 1;
+endfunction
+
+// ============================================================================
+// One block taken from the output
+// ============================================================================
+
+function automatic void acquire(input int g, input int p, input logic [65:0] block, input longint cycle);
+  int     tx;
+  int     port;
+  int     kind;
+  longint seq;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  kind = block_kind(block);
+  if (check_want_start[g][p] != 0) begin
+    if (kind == KIND_IDLE)
+      return;
+    if (kind != KIND_START || identified(tx, port, block, seq) == 0 || seq < check_next[g][p]) begin
+      bench_error($sformatf("cycle %0d group %0d port %0d: after the error block %017x, expected a later start block",
+                            cycle, g, p, block));
+      check_want_start[g][p] = 0;
+      return;
+    end
+  end else if (identified(tx, port, block, seq) == 0) begin
+    check_presync[g][p] = check_presync[g][p] + 1;
+    if (check_presync[g][p] == 400)
+      bench_error($sformatf("cycle %0d group %0d port %0d: 400 blocks without a recognisable data block",
+                            cycle, g, p));
+    return;
+  end
+  if (expected_at(tx, port, seq) == 0 || expect_block[tx][port][int'(seq % EXPECT_DEPTH)] != block) begin
+    bench_error($sformatf("cycle %0d group %0d port %0d: block %017x names sequence %0d but differs from it",
+                          cycle, g, p, block, seq));
+    return;
+  end
+  check_want_start[g][p] = 0;
+  check_synced[g][p] = 1;
+  check_presync[g][p] = 0;
+  check_next[g][p] = seq + 1;
+  check_previous[g][p] = kind;
+  record_latency(g, p, seq, cycle);
+endfunction
+
+function automatic void check_block(input int g, input int p, input logic [65:0] block, input longint cycle);
+  int     tx;
+  int     port;
+  int     kind;
+  int     skipped;
+  longint e;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  kind = block_kind(block);
+  check_blocks[g][p] = check_blocks[g][p] + 1;
+  check_last_cycle[g][p] = cycle;
+  port_window_blocks[g][p] = port_window_blocks[g][p] + 1;
+  if (check_synced[g][p] == 0) begin
+    acquire(g, p, block, cycle);
+    return;
+  end
+  e = check_next[g][p];
+
+  // in order
+  if (expected_at(tx, port, e) != 0 && block == expect_block[tx][port][int'(e % EXPECT_DEPTH)]) begin
+    check_next[g][p] = e + 1;
+    check_previous[g][p] = kind;
+    record_latency(g, p, e, cycle);
+    return;
+  end
+
+  // idle inserted between frames
+  if (block == IDLE_BLOCK && (check_previous[g][p] == KIND_IDLE || check_previous[g][p] == KIND_TERMINATE
+                              || check_previous[g][p] == KIND_ORDERED)) begin
+    check_inserted[g][p] = check_inserted[g][p] + 1;
+    check_previous[g][p] = KIND_IDLE;
+    return;
+  end
+
+  // idles or repeated ordered sets deleted
+  skipped = 0;
+  while (skipped < 32 && deletable_at(tx, port, e) != 0 && block != expect_block[tx][port][int'(e % EXPECT_DEPTH)]) begin
+    e = e + 1;
+    skipped = skipped + 1;
+  end
+  if (skipped > 0 && expected_at(tx, port, e) != 0 && block == expect_block[tx][port][int'(e % EXPECT_DEPTH)]) begin
+    check_deleted[g][p] = check_deleted[g][p] + skipped;
+    check_next[g][p] = e + 1;
+    check_previous[g][p] = kind;
+    record_latency(g, p, e, cycle);
+    return;
+  end
+
+  // error block at a rate-match overflow
+  if (block == ERROR_BLOCK && overflow_allowed[g] != 0) begin
+    check_error_blocks[g][p] = check_error_blocks[g][p] + 1;
+    check_synced[g][p] = 0;
+    check_want_start[g][p] = 1;
+    return;
+  end
+
+  e = check_next[g][p];
+  if (loss_allowed[g] != 0) begin
+    check_synced[g][p] = 0;
+    check_resyncs[g][p] = check_resyncs[g][p] + 1;
+    acquire(g, p, block, cycle);
+    return;
+  end
+  if (expected_at(tx, port, e) == 0)
+    bench_error($sformatf("cycle %0d group %0d port %0d: block %017x, expected sequence %0d no longer held",
+                          cycle, g, p, block, e));
+  else
+    bench_error($sformatf("cycle %0d group %0d port %0d: block %017x, expected sequence %0d block %017x (after kind %0d)",
+                          cycle, g, p, block, e, expect_block[tx][port][int'(e % EXPECT_DEPTH)], check_previous[g][p]));
+  check_synced[g][p] = 0;
+endfunction
+
+// ============================================================================
+// One output cycle of a group
+// ============================================================================
+
+logic [131:0] held_data  [2];
+logic [1:0]   held_valid [2];
+logic [3:0]   held_port  [2];
+logic         held_ready [2];
+
+function automatic void check_output(input int g, input logic [131:0] data, input logic [1:0] valid,
+                                     input logic [3:0] port_tag, input logic ready, input longint cycle);
+  int count;
+  int p;
+  if (valid[1] && !valid[0])
+    bench_error($sformatf("cycle %0d group %0d: valid[1] without valid[0]", cycle, g));
+  if (held_ready[g] == 1'b0 && held_valid[g][0] == 1'b1
+      && (valid != held_valid[g] || data != held_data[g] || port_tag != held_port[g]))
+    bench_error($sformatf("cycle %0d group %0d: presented blocks changed while ready was low: valid %b port %h data %033x, then valid %b port %h data %033x",
+                          cycle, g, held_valid[g], held_port[g], held_data[g], valid, port_tag, data));
+  held_data[g] = data;
+  held_valid[g] = valid;
+  held_port[g] = port_tag;
+  held_ready[g] = ready;
+  if (!ready)
+    return;
+  count = 0;
+  for (int b = 0; b < 2; b++) begin
+    if (!valid[b])
+      continue;
+    count = count + 1;
+    p = int'(port_tag[2 * b +: 2]);
+    if (group_mode[g] == MODE_QUAD) begin
+      check_block(g, p, data[66 * b +: 66], cycle);
+    end else begin
+      if (p != 0)
+        bench_error($sformatf("cycle %0d group %0d: port tag %0d outside quad mode", cycle, g, p));
+      check_block(g, 0, data[66 * b +: 66], cycle);
+    end
+  end
+
+  // marker gaps and whole-period throughput
+  if (count == 0) begin
+    zero_run[g] = zero_run[g] + 1;
+    return;
+  end
+  if (zero_run[g] >= longint'(gap_minimum[g]) && rate_enable[g] != 0) begin
+    if (zero_run[g] < gap_shortest[g])
+      gap_shortest[g] = zero_run[g];
+    if (zero_run[g] > gap_longest[g])
+      gap_longest[g] = zero_run[g];
+    if (rate_periods[g] < 0) begin
+      rate_first_cycle[g] = cycle - zero_run[g];
+      rate_first_blocks[g] = blocks_total[g];
+      rate_periods[g] = 0;
+    end else begin
+      rate_last_cycle[g] = cycle - zero_run[g];
+      rate_last_blocks[g] = blocks_total[g];
+      rate_periods[g] = rate_periods[g] + 1;
+    end
+  end
+  zero_run[g] = 0;
+  blocks_total[g] = blocks_total[g] + longint'(count);
+endfunction

@@ -1,0 +1,518 @@
+// ----------------------------------------------------------------------------
+// waveney_pcs_tb_line.svh
+// Transmit PCS and line model of the testbench
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Constants
+// ============================================================================
+
+localparam longint ROUND_DEPTH  = 256;        // line blocks kept per PCS lane
+localparam longint EXPECT_DEPTH = 4096;       // expected blocks kept per port
+localparam int TX_LANES       = 20;
+
+localparam int MODE_100G      = 0;
+localparam int MODE_40G       = 1;
+localparam int MODE_QUAD      = 2;
+localparam int MODE_OFF       = 3;
+
+localparam int KIND_DATA      = 0;
+localparam int KIND_START     = 1;
+localparam int KIND_TERMINATE = 2;
+localparam int KIND_IDLE      = 3;
+localparam int KIND_ORDERED   = 4;
+localparam int KIND_OTHER     = 5;
+
+localparam logic [65:0] IDLE_BLOCK = {56'd0, 8'h1E, 2'b01};
+
+localparam logic [23:0] PATTERN_100G [20] = '{
+  24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D, 24'h0907F5,
+  24'hC214DD, 24'h264A9A, 24'h66457B, 24'h7624A0, 24'hFBC968,
+  24'h996CFD, 24'h5591B9, 24'hB2B95C, 24'hBDF81A, 24'hCAC783,
+  24'hCD3635, 24'h4C31C4, 24'hB7D6AD, 24'h2A665F, 24'hE5F0C0
+};
+
+localparam logic [23:0] PATTERN_40G [4] = '{
+  24'h477690, 24'hE6C4F0, 24'h9B65C5, 24'h3D79A2
+};
+
+localparam logic [7:0] TERMINATE_TYPE [8] = '{
+  8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF
+};
+
+// ============================================================================
+// State
+// ============================================================================
+
+// transmitters
+int unsigned line_seed;
+int          tx_mode         [2];
+int          tx_interval     [2];
+int          tx_lanes        [2];
+int          tx_lane_map     [2][TX_LANES];
+longint      tx_round        [2];
+longint      tx_lane_blocks  [2][4];
+logic [7:0]  tx_bip          [2][TX_LANES];
+logic [57:0] tx_history      [2][4];
+int          bip_inject      [2][TX_LANES];
+int          marker_corrupt  [2][TX_LANES];
+int          header_corrupt  [2][TX_LANES];
+
+// per-port frame sources
+int unsigned source_prng     [2][4];
+longint      source_seq      [2][4];
+int          source_frame    [2][4];
+int          source_state    [2][4];
+int          source_count    [2][4];
+int          source_data     [2][4];
+int          source_bytes    [2][4];
+int          source_idles    [2][4];
+int          source_ordered  [2][4];
+int          source_after    [2][4];
+
+// line blocks, tagged with their block index, and the cycle of their last bit
+logic [65:0] line_block      [2][TX_LANES][ROUND_DEPTH];
+longint      line_tag        [2][TX_LANES][ROUND_DEPTH];
+longint      line_lastbit    [2][TX_LANES][ROUND_DEPTH];
+
+// expected receive stream per port (unscrambled, markers excluded)
+logic [65:0] expect_block    [2][4][EXPECT_DEPTH];
+longint      expect_seq      [2][4][EXPECT_DEPTH];
+int          expect_kind     [2][4][EXPECT_DEPTH];
+int          expect_lane     [2][4][EXPECT_DEPTH];
+longint      expect_index    [2][4][EXPECT_DEPTH];
+
+// input lanes
+int          lane_tx         [8];
+int          lane_position   [8];
+int          lane_skew       [8];
+int          lane_ppm        [8];
+int          lane_ten_gig    [8];
+longint      lane_accumulator[8];
+int          lane_start      [8];
+int          lane_noise      [8];
+int          lane_enable     [8];
+longint      drift_first     [8];
+longint      drift_last      [8];
+int          drift_ppm       [8];
+int          reader_count    [8];
+int          reader_lane     [8][5];
+longint      reader_pointer  [8][5];
+longint      reader_index    [8][5];
+int          reader_offset   [8][5];
+logic [65:0] reader_block    [8][5];
+int          line_errors;
+
+// ============================================================================
+// Helpers
+// ============================================================================
+
+function automatic int unsigned xorshift(input int unsigned x);
+  x = x ^ (x << 13);
+  x = x ^ (x >> 17);
+  x = x ^ (x << 5);
+  return x;
+endfunction
+
+function automatic int unsigned prng_seed(input int unsigned seed, input int tx, input int port);
+  int unsigned x;
+  x = seed * 32'h9E3779B1 + 32'(tx) * 32'h85EBCA6B + 32'(port) * 32'hC2B2AE35 + 32'h165667B1;
+  if (x == 0)
+    x = 1;
+  for (int i = 0; i < 4; i++)
+    x = xorshift(x);
+  return x;
+endfunction
+
+function automatic logic [31:0] block_hash(input longint seq, input int port);
+  logic [31:0] value;
+  value = 32'(seq) ^ (32'(port) << 28);
+  return value * 32'h9E3779B1 + 32'h7F4A7C15;
+endfunction
+
+function automatic logic filler_bit(input longint position, input int lane_id);
+  logic [31:0] h;
+  h = 32'(position * 64'h9E3779B1 + longint'(lane_id) * 64'h7F4A7C15);
+  h = h ^ (h >> 15);
+  h = h * 32'h85EBCA6B;
+  h = h ^ (h >> 13);
+  return h[0];
+endfunction
+
+function automatic logic [57:0] scrambler_seed(input int unsigned seed, input int tx, input int port);
+  int unsigned high;
+  int unsigned low;
+  logic [63:0] value;
+  high = xorshift(prng_seed(seed, tx, port + 8));
+  low = xorshift(high);
+  value = {high, low};
+  return (value[57:0] == 0) ? 58'd1 : value[57:0];
+endfunction
+
+function automatic logic [7:0] block_parity(input logic [65:0] block);
+  logic [7:0] parity;
+  parity = block[9:2] ^ block[17:10] ^ block[25:18] ^ block[33:26] ^ block[41:34] ^ block[49:42] ^ block[57:50]
+           ^ block[65:58];
+  parity[3] = parity[3] ^ block[0];
+  parity[4] = parity[4] ^ block[1];
+  return parity;
+endfunction
+
+function automatic logic [65:0] marker_block(input int lane, input logic [7:0] bip, input bit forty);
+  logic [23:0] pattern;
+  pattern = forty ? PATTERN_40G[lane] : PATTERN_100G[lane];
+  return {~bip, ~pattern, bip, pattern, 2'b01};
+endfunction
+
+function automatic int block_kind(input logic [65:0] block);
+  if (block[1:0] == 2'b10)
+    return KIND_DATA;
+  if (block[1:0] != 2'b01)
+    return KIND_OTHER;
+  case (block[9:2])
+    8'h78:   return KIND_START;
+    8'h1E:   return (block[65:10] == 56'd0) ? KIND_IDLE : KIND_OTHER;
+    8'h4B:   return KIND_ORDERED;
+    8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: return KIND_TERMINATE;
+    default: return KIND_OTHER;
+  endcase
+endfunction
+
+function automatic logic [57:0] reverse58(input logic [57:0] value);
+  logic [57:0] reversed;
+  for (int i = 0; i < 58; i++)
+    reversed[i] = value[57 - i];
+  return reversed;
+endfunction
+
+// Scrambler history kept oldest bit first: bit k is the bit sent 58 - k places before the block.
+// Bits 0 to 38 of a payload depend on the history alone, bits 39 to 63 also on bits 0 to 24.
+function automatic logic [65:0] scramble(input int tx, input int port, input logic [65:0] block);
+  logic [121:0] history_bits;
+  history_bits = {64'd0, tx_history[tx][port]};
+  history_bits[96:58] = block[40:2] ^ history_bits[57:19] ^ history_bits[38:0];
+  history_bits[121:97] = block[65:41] ^ history_bits[82:58] ^ history_bits[63:39];
+  tx_history[tx][port] = history_bits[121:64];
+  return {history_bits[121:58], block[1:0]};
+endfunction
+
+// ============================================================================
+// Frame source: start, data, terminate, idles, sometimes two ordered sets
+// ============================================================================
+
+function automatic int unsigned source_draw(input int tx, input int port);
+  source_prng[tx][port] = xorshift(source_prng[tx][port]);
+  return source_prng[tx][port];
+endfunction
+
+function automatic logic [55:0] source_payload(input longint seq, input int port);
+  logic [31:0] h;
+  h = block_hash(seq, port);
+  return {h[31:12], 4'(port), 32'(seq)};
+endfunction
+
+function automatic void source_next(input int tx, input int port, output logic [65:0] block,
+                                    output longint seq, output int kind);
+  logic [31:0] h;
+  logic [55:0] data;
+  int          k;
+  seq = source_seq[tx][port];
+  case (source_state[tx][port])
+    0: begin
+      source_data[tx][port]    = 1 + int'(source_draw(tx, port) % 24);
+      source_bytes[tx][port]   = int'(source_draw(tx, port) % 8);
+      source_idles[tx][port]   = 1 + int'(source_draw(tx, port) % 4);
+      source_ordered[tx][port] = (source_draw(tx, port) % 8 == 0) ? 1 : 0;
+      source_after[tx][port]   = 1 + int'(source_draw(tx, port) % 3);
+      source_frame[tx][port]   = source_frame[tx][port] + 1;
+      block = {source_payload(seq, port), 8'h78, 2'b01};
+      kind = KIND_START;
+      source_state[tx][port] = 1;
+      source_count[tx][port] = source_data[tx][port];
+    end
+    1: begin
+      h = block_hash(seq, port);
+      block = {h[31:4], 4'(port), 32'(seq), 2'b10};
+      kind = KIND_DATA;
+      source_count[tx][port] = source_count[tx][port] - 1;
+      if (source_count[tx][port] == 0)
+        source_state[tx][port] = 2;
+    end
+    2: begin
+      k = source_bytes[tx][port];
+      data = source_payload(seq, port);
+      for (int b = k; b < 7; b++)
+        data[8 * b +: 8] = 8'd0;
+      block = {data, TERMINATE_TYPE[k], 2'b01};
+      kind = KIND_TERMINATE;
+      source_state[tx][port] = 3;
+      source_count[tx][port] = source_idles[tx][port];
+    end
+    3, 6: begin
+      block = IDLE_BLOCK;
+      kind = KIND_IDLE;
+      source_count[tx][port] = source_count[tx][port] - 1;
+      if (source_count[tx][port] == 0)
+        source_state[tx][port] = (source_state[tx][port] == 3 && source_ordered[tx][port] != 0) ? 4 : 0;
+    end
+    default: begin
+      block = {32'd0, 24'(source_frame[tx][port]), 8'h4B, 2'b01};
+      kind = KIND_ORDERED;
+      source_state[tx][port] = source_state[tx][port] + 1;
+      source_count[tx][port] = source_after[tx][port];
+    end
+  endcase
+  source_seq[tx][port] = seq + 1;
+endfunction
+
+// ============================================================================
+// Transmitter: scrambling, markers with BIP3, distribution to PCS lanes
+// ============================================================================
+
+function automatic void line_store(input int tx, input int lane, input longint index, input logic [65:0] block);
+  int slot;
+  slot = int'(index % ROUND_DEPTH);
+  line_block[tx][lane][slot] = block;
+  line_tag[tx][lane][slot] = index;
+  line_lastbit[tx][lane][slot] = -1;
+endfunction
+
+function automatic logic [65:0] next_scrambled(input int tx, input int port, input int lane, input longint index);
+  logic [65:0] block;
+  logic [65:0] scrambled;
+  longint      seq;
+  int          kind;
+  int          slot;
+  source_next(tx, port, block, seq, kind);
+  scrambled = scramble(tx, port, block);
+  if (kind == KIND_DATA && header_corrupt[tx][lane] > 0) begin
+    header_corrupt[tx][lane] = header_corrupt[tx][lane] - 1;
+    scrambled[1:0] = (header_corrupt[tx][lane] % 2 != 0) ? 2'b00 : 2'b11;
+    block[1:0] = scrambled[1:0];
+  end
+  slot = int'(seq % EXPECT_DEPTH);
+  expect_block[tx][port][slot] = block;
+  expect_seq[tx][port][slot] = seq;
+  expect_kind[tx][port][slot] = kind;
+  expect_lane[tx][port][slot] = lane;
+  expect_index[tx][port][slot] = index;
+  return scrambled;
+endfunction
+
+function automatic void produce_round(input int tx);
+  longint      r;
+  logic [7:0]  bip;
+  logic [65:0] block;
+  r = tx_round[tx];
+  if (r % longint'(tx_interval[tx]) == 0) begin
+    for (int lane = 0; lane < tx_lanes[tx]; lane++) begin
+      bip = tx_bip[tx][lane];
+      if (bip_inject[tx][lane] > 0) begin
+        bip_inject[tx][lane] = bip_inject[tx][lane] - 1;
+        bip[0] = ~bip[0];
+      end
+      block = marker_block(lane, bip, tx_mode[tx] == MODE_40G);
+      if (marker_corrupt[tx][lane] > 0) begin
+        marker_corrupt[tx][lane] = marker_corrupt[tx][lane] - 1;
+        block[9:2] = ~block[9:2];
+      end
+      tx_bip[tx][lane] = block_parity(block);
+      line_store(tx, lane, r, block);
+    end
+  end else begin
+    for (int lane = 0; lane < tx_lanes[tx]; lane++) begin
+      block = next_scrambled(tx, 0, lane, r);
+      tx_bip[tx][lane] = tx_bip[tx][lane] ^ block_parity(block);
+      line_store(tx, lane, r, block);
+    end
+  end
+  tx_round[tx] = r + 1;
+endfunction
+
+function automatic logic [65:0] line_get(input int tx, input int lane, input longint index);
+  int slot;
+  if (tx_mode[tx] == MODE_QUAD) begin
+    while (tx_lane_blocks[tx][lane] <= index) begin
+      line_store(tx, lane, tx_lane_blocks[tx][lane],
+                 next_scrambled(tx, lane, lane, tx_lane_blocks[tx][lane]));
+      tx_lane_blocks[tx][lane] = tx_lane_blocks[tx][lane] + 1;
+    end
+  end else begin
+    while (tx_round[tx] <= index)
+      produce_round(tx);
+  end
+  slot = int'(index % ROUND_DEPTH);
+  if (line_tag[tx][lane][slot] != index)
+    line_errors = line_errors + 1;
+  return line_block[tx][lane][slot];
+endfunction
+
+// Sets a transmitter's mode; its lanes restart from their skew
+function automatic void tx_configure(input int tx, input int mode, input int interval);
+  tx_mode[tx] = mode;
+  tx_interval[tx] = interval;
+  tx_lanes[tx] = (mode == MODE_100G) ? 20 : 4;
+  tx_round[tx] = 0;
+  for (int port = 0; port < 4; port++) begin
+    tx_history[tx][port] = reverse58(scrambler_seed(line_seed, tx, port));
+    tx_lane_blocks[tx][port] = 0;
+    source_state[tx][port] = 0;
+    source_count[tx][port] = 0;
+  end
+  for (int lane = 0; lane < TX_LANES; lane++) begin
+    tx_bip[tx][lane] = 8'd0;
+    for (longint i = 0; i < ROUND_DEPTH; i++)
+      line_tag[tx][lane][i] = -1;
+  end
+endfunction
+
+function automatic void tx_reset(input int tx);
+  for (int port = 0; port < 4; port++) begin
+    source_prng[tx][port] = prng_seed(line_seed, tx, port);
+    source_seq[tx][port] = 0;
+    source_frame[tx][port] = 0;
+    for (longint i = 0; i < EXPECT_DEPTH; i++)
+      expect_seq[tx][port][i] = -1;
+  end
+  for (int lane = 0; lane < TX_LANES; lane++) begin
+    tx_lane_map[tx][lane] = lane;
+    bip_inject[tx][lane] = 0;
+    marker_corrupt[tx][lane] = 0;
+    header_corrupt[tx][lane] = 0;
+  end
+endfunction
+
+// ============================================================================
+// Input lanes: readers of the PCS lanes, valid pattern at a rate offset
+// ============================================================================
+
+function automatic void lane_restart(input int i);
+  int tx;
+  int interleave;
+  tx = lane_tx[i];
+  if (tx_mode[tx] == MODE_100G) begin
+    reader_count[i] = 5;
+    for (int k = 0; k < 5; k++) begin
+      interleave = ((k - lane_skew[i]) % 5 + 5) % 5;
+      reader_lane[i][k] = tx_lane_map[tx][5 * lane_position[i] + interleave];
+      reader_pointer[i][k] = longint'(k - lane_skew[i] - interleave) / longint'(5);
+    end
+  end else begin
+    reader_count[i] = 1;
+    reader_lane[i][0] = (tx_mode[tx] == MODE_40G) ? tx_lane_map[tx][lane_position[i]] : lane_position[i];
+    reader_pointer[i][0] = -longint'(lane_skew[i]);
+  end
+  if (lane_noise[i] != 0)
+    for (int k = 0; k < 5; k++)
+      reader_pointer[i][k] = -(longint'(1) <<< 40);
+  for (int k = 0; k < 5; k++) begin
+    reader_index[i][k] = -1;
+    reader_offset[i][k] = 66;
+  end
+endfunction
+
+function automatic logic lane_valid_step(input int i, input longint cycle);
+  longint ppm;
+  longint numerator;
+  longint denominator;
+  if (lane_enable[i] == 0 || tx_mode[lane_tx[i]] == MODE_OFF || cycle < longint'(lane_start[i]))
+    return 1'b0;
+  ppm = longint'(lane_ppm[i]);
+  if (cycle >= drift_first[i] && cycle < drift_last[i])
+    ppm = ppm + longint'(drift_ppm[i]);
+  numerator = (lane_ten_gig[i] != 0) ? 15 : 75;
+  denominator = (lane_ten_gig[i] != 0) ? 64 : 128;
+  lane_accumulator[i] = lane_accumulator[i] + numerator * (1000000 + ppm);
+  if (lane_accumulator[i] >= denominator * 1000000) begin
+    lane_accumulator[i] = lane_accumulator[i] - denominator * 1000000;
+    return 1'b1;
+  end
+  return 1'b0;
+endfunction
+
+// Reads the next count bits of a slot's PCS lane; bits ahead of the lane's first block are filler
+function automatic logic [39:0] lane_take(input int i, input int k, input int count, input longint cycle);
+  logic [39:0] bits;
+  longint      pointer;
+  int          offset;
+  int          piece;
+  int          n;
+  int          tx;
+  int          lane;
+  tx = lane_tx[i];
+  lane = reader_lane[i][k];
+  pointer = reader_pointer[i][k];
+  bits = 40'd0;
+  n = 0;
+  while (n < count && pointer < 0) begin
+    bits[n] = filler_bit(pointer, 5 * i + k);
+    pointer = pointer + 1;
+    n = n + 1;
+  end
+  reader_pointer[i][k] = pointer;
+  while (n < count) begin
+    if (reader_offset[i][k] == 66) begin
+      reader_index[i][k] = reader_index[i][k] + 1;
+      reader_offset[i][k] = 0;
+      reader_block[i][k] = line_get(tx, lane, reader_index[i][k]);
+    end
+    offset = reader_offset[i][k];
+    piece = 66 - offset;
+    if (piece > count - n)
+      piece = count - n;
+    bits = bits | ((40'(reader_block[i][k] >> offset) & ((40'd1 << piece) - 40'd1)) << n);
+    offset = offset + piece;
+    n = n + piece;
+    if (offset == 66)
+      line_lastbit[tx][lane][int'(reader_index[i][k] % ROUND_DEPTH)] = cycle;
+    reader_offset[i][k] = offset;
+  end
+  return bits;
+endfunction
+
+function automatic logic [39:0] lane_word(input int i, input longint cycle);
+  logic [39:0] word;
+  logic [7:0]  bits [5];
+  if (reader_count[i] == 1)
+    return lane_take(i, 0, 40, cycle);
+  for (int k = 0; k < 5; k++)
+    bits[k] = 8'(lane_take(i, k, 8, cycle));
+  for (int m = 0; m < 8; m++)
+    word[5 * m +: 5] = {bits[4][m], bits[3][m], bits[2][m], bits[1][m], bits[0][m]};
+  return word;
+endfunction
+
+// One core cycle of the line; data of lanes without valid is left at zero
+function automatic void line_step(input longint cycle, output logic [7:0] valid, output logic [319:0] data);
+  valid = 8'd0;
+  data = 320'd0;
+  for (int i = 0; i < 8; i++) begin
+    if (lane_valid_step(i, cycle)) begin
+      valid[i] = 1'b1;
+      data[40 * i +: 40] = lane_word(i, cycle);
+    end
+  end
+endfunction
+
+function automatic void line_init(input int unsigned seed);
+  line_seed = seed;
+  line_errors = 0;
+  for (int tx = 0; tx < 2; tx++) begin
+    tx_reset(tx);
+    tx_configure(tx, MODE_OFF, 16);
+  end
+  for (int i = 0; i < 8; i++) begin
+    lane_tx[i] = i / 4;
+    lane_position[i] = i % 4;
+    lane_skew[i] = 0;
+    lane_ppm[i] = 0;
+    lane_ten_gig[i] = 0;
+    lane_accumulator[i] = 0;
+    lane_start[i] = 0;
+    lane_noise[i] = 0;
+    lane_enable[i] = 1;
+    drift_first[i] = 0;
+    drift_last[i] = 0;
+    drift_ppm[i] = 0;
+  end
+endfunction
