@@ -393,6 +393,8 @@ module lock_engine
   assign lock_slot       = 5'(FIRST_SLOT) + {3'd0, current};
   assign block_lock_slot = lock_slot;
 
-  assign busy = (state != IDLE) || block_lock_valid || lock_valid || |(slot_active & ~slot_locked);
+  // A claim is cleared only by a clock edge that sees the slot locked, so
+  // the engine's clock keeps running while any claim is held.
+  assign busy = (state != IDLE) || block_lock_valid || lock_valid || |claimed || |(slot_active & ~slot_locked);
 
 endmodule

@@ -43,7 +43,6 @@ module datapath_checks_tb;
   logic [63:0] partial;
   logic        word_done;
   logic        hold_full;
-  logic [6:0]  hold_index;
   logic [63:0] hold_data;
   logic        tap_valid;
   logic [39:0] tap_data;
@@ -61,7 +60,6 @@ module datapath_checks_tb;
     .partial    (partial),
     .word_done  (word_done),
     .hold_full  (hold_full),
-    .hold_index (hold_index),
     .hold_data  (hold_data),
     .tap_valid  (tap_valid),
     .tap_data   (tap_data),

@@ -242,6 +242,9 @@ module datapath_tb;
   logic [99:0]       slot_lane;
   logic              deskew_overflow;
 
+  // A round opens with lane 0 in the first output position
+  assign out_first = out_valid[0] && out_lane[4:0] == 5'd0;
+
   reorder reorder (
     .clk             (clk),
     .rst             (rst),
@@ -264,7 +267,6 @@ module datapath_tb;
     .block           (out_block),
     .lane            (out_lane),
     .marker          (out_marker),
-    .round_start     (out_first),
     .port_up         (port_up),
     .lane_drop       (lane_drop),
     .block_lock      (block_lock),

@@ -45,11 +45,23 @@ module lock_engine_tb;
 
   always #1 clk = ~clk;
 
+  // Engine clock gated by busy, as in the group
+  logic engine_enable;
+  logic engine_clk;
+
+  always_latch begin
+    if (!clk) begin
+      engine_enable = busy | rst;
+    end
+  end
+
+  assign engine_clk = clk & engine_enable;
+
   lock_engine #(
     .FIRST_SLOT (FIRST_SLOT),
     .SLOT_COUNT (SLOT_COUNT)
   ) dut (
-    .clk              (clk),
+    .clk              (engine_clk),
     .rst              (rst),
     .mode             (mode),
     .marker_interval  (marker_interval),
@@ -91,6 +103,7 @@ module lock_engine_tb;
   int           block_limit   [SLOT_COUNT];
   bit           block_exact   [SLOT_COUNT];
   logic [1:0]   last_state;
+  int           last_locked;
 
   int           errors;
   int           cycle;
@@ -239,6 +252,7 @@ module lock_engine_tb;
         return;
       end
       lock_reports[slot]++;
+      last_locked = slot;
       address = full_address(slot, lock_addr);
       block   = (address - longint'(offset[slot])) / 66;
       blocks  = int'(block - (start_bits[slot] - longint'(offset[slot])) / 66);
@@ -377,12 +391,15 @@ module lock_engine_tb;
 
   // Drop one locked slot; the engine must find it again
   task automatic relock(int slot, bit check_idle);
+    int reports_before;
     @(negedge clk);
+    reports_before = lock_reports[slot];
     slot_locked[slot] = 1'b0;
     expect_lock[slot] = 1'b1;
     wait_locks(check_idle);
-    if (lock_reports[slot] != 2) begin
-      $error("%s: slot %0d reported %0d times, expected 2", case_name, slot, lock_reports[slot]);
+    if (lock_reports[slot] != reports_before + 1) begin
+      $error("%s: slot %0d reported %0d times, expected %0d", case_name, slot, lock_reports[slot],
+             reports_before + 1);
       errors++;
     end
   endtask
@@ -450,6 +467,9 @@ module lock_engine_tb;
     wait_locks(1'b1);
     check_counts();
     relock(int'($urandom() % SLOT_COUNT), 1'b1);
+
+    // The slot locked last, after which the engine's clock stops
+    relock(last_locked, 1'b1);
   endtask
 
   // The engine starts on slot 1, which carries a bad stream. Slot 2 is
