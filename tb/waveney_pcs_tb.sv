@@ -41,6 +41,8 @@ module waveney_pcs_tb;
 
   localparam real        RING_PERIOD_NS      = 10.0;
   localparam real        BITS_PER_NS         = 25.78125;
+  localparam real        BITS_PER_NS_40G     = 10.3125;
+  localparam int         MARKER_MINIMUM      = 128;
 
   // ==========================================================================
   // Ports
@@ -103,6 +105,7 @@ module waveney_pcs_tb;
   longint      watchdog_cycles;
   longint      lock_timeout;
   int          marker_interval;
+  int          interval_written;
   int          measure_periods;
   int          spread_limit;
   int unsigned bench_prng;
@@ -136,6 +139,11 @@ module waveney_pcs_tb;
       default: ;
     endcase
     void'($value$plusargs("marker_interval=%d", marker_interval));
+
+    // The register stores at least 128, and the lines follow the stored value
+    interval_written = marker_interval;
+    if (marker_interval < MARKER_MINIMUM)
+      marker_interval = MARKER_MINIMUM;
   endtask
 
   // ==========================================================================
@@ -435,7 +443,7 @@ module waveney_pcs_tb;
     tx_configure(tx, mode, marker_interval);
     for (int i = 0; i < 8; i++)
       if (lane_tx[i] == tx) begin
-        lane_skew[i] = int'(skews[lane_position[i]] * BITS_PER_NS);
+        lane_skew[i] = int'(skews[lane_position[i]] * ((mode == MODE_40G) ? BITS_PER_NS_40G : BITS_PER_NS));
         lane_ppm[i] = ppm;
         lane_accumulator[i] = longint'(bench_draw() % 32'd128) * 1000000;
         lane_restart(i);
@@ -485,9 +493,11 @@ module waveney_pcs_tb;
                                  input int x2, input int x3);
     xbar_select[g] = '{x0, x1, x2, x3};
     loss_allowed[g] = 1;
-    map_group(g, mode);
     group_write(g, REG_XBAR, {16'd0, 4'(x3), 4'(x2), 4'(x1), 4'(x0)});
     group_write(g, REG_CTRL, {24'd0, port_10g, 2'b00, 2'(mode)});
+
+    // Blocks of the old mode leave until the writes restart the group
+    map_group(g, mode);
   endtask
 
   function automatic longint period_cycles(input int mode);
@@ -662,7 +672,8 @@ module waveney_pcs_tb;
   endtask
 
   task automatic set_marker_interval();
-    reg_write(REG_MARKER_INTERVAL, 32'(marker_interval));
+    reg_write(REG_MARKER_INTERVAL, 32'(interval_written));
+    reg_expect(REG_MARKER_INTERVAL, 32'hFFFF, 32'(marker_interval), "MARKER_INTERVAL");
     restart_cycle[0] = cycle;
     restart_cycle[1] = cycle;
   endtask

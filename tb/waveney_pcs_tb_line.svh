@@ -420,8 +420,14 @@ function automatic logic lane_valid_step(input int i, input longint cycle);
   ppm = longint'(lane_ppm[i]);
   if (cycle >= drift_first[i] && cycle < drift_last[i])
     ppm = ppm + longint'(drift_ppm[i]);
-  numerator = (lane_ten_gig[i] != 0) ? 15 : 75;
-  denominator = (lane_ten_gig[i] != 0) ? 64 : 128;
+  // 40GBASE-R lanes and 10G ports run at 10.3125 Gb/s
+  if (lane_ten_gig[i] != 0 || tx_mode[lane_tx[i]] == MODE_40G) begin
+    numerator = 15;
+    denominator = 64;
+  end else begin
+    numerator = 75;
+    denominator = 128;
+  end
   lane_accumulator[i] = lane_accumulator[i] + numerator * (1000000 + ppm);
   if (lane_accumulator[i] >= denominator * 1000000) begin
     lane_accumulator[i] = lane_accumulator[i] - denominator * 1000000;
