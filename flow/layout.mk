@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # layout.mk
-# Floorplan, power grid, scan and placement stages
+# Floorplan, grid, scan, placement, clock tree and routing stages
 # ----------------------------------------------------------------------------
 
 # The including Makefile gives the platform (TECH_LEF, SC_LEFS, MACRO_LEF, LIB_FILES,
@@ -71,6 +71,22 @@ $(STAMP_DIR)/place.sum:       flow/place.tcl $(LAYOUT_TIMING) FORCE
 $(STAMP_DIR)/picture.sum:     flow/picture.tcl FORCE
 	$(content_stamp)
 
+# From the clock tree on, both corners are loaded
+LAYOUT_CORNERS = flow/layout_corners.tcl $(FAST_LIB_FILES) $(RCX_RULES)
+
+$(STAMP_DIR)/cts.sum:         flow/cts.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/route.sum:       flow/route.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/eco.sum:         flow/eco.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/final.sum:       flow/final.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/gds.sum:         $(KLAYOUT_TECH_FILE) $(GDS_FILES) $(GDS_MERGE) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/gds_check.sum:   scripts/check_gds_layers.py $(KIT_LAYER_MAP) FORCE
+	$(content_stamp)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -96,27 +112,89 @@ $(LAYOUT_DIR)/4_2_scan.odb: $(STAMP_DIR)/scan_stitch.sum $(LAYOUT_DIR)/4_1_gpl.o
 $(LAYOUT_DIR)/4_3_place.odb: $(STAMP_DIR)/place.sum $(LAYOUT_DIR)/4_2_scan.odb
 	$(call run_stage,flow/place.tcl,4_3_place)
 
+$(LAYOUT_DIR)/4_4_cts.odb: $(STAMP_DIR)/cts.sum $(LAYOUT_DIR)/4_3_place.odb
+	$(call run_stage,flow/cts.tcl,4_4_cts)
+
+# Routing runs on more threads than the other stages
+ROUTE_THREADS ?= 8
+
+$(LAYOUT_DIR)/5_route.odb: export NUM_CORES = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/5_route.odb: $(STAMP_DIR)/route.sum $(LAYOUT_DIR)/4_4_cts.odb
+	$(call run_stage,flow/route.tcl,5_route)
+
+$(LAYOUT_DIR)/5_3_eco.odb: export NUM_CORES = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sum $(LAYOUT_DIR)/5_route.odb
+	$(call run_stage,flow/eco.tcl,5_3_eco)
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMP_DIR)/final.sum $(LAYOUT_DIR)/5_3_eco.odb
+	$(call run_stage,flow/final.tcl,6_final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The deskew macro has no layout in the kit and streams as an empty cell,
+# which the decks take as a black box
+GDS_FILES       = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_MERGE       = $(FLOW_HOME)/util/def2stream.py
+GDS_ALLOW_EMPTY = $(MACRO_NAME).*
+MACRO_NAME      = fakeregfile_128x64
+KIT_LAYER_MAP   = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+PDK_ROOT       ?= /opt/pdk
+KLAYOUT        ?= klayout
+PYTHON_EXE     ?= python3
+
+$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum $(LAYOUT_DIR)/6_final.odb
+	@echo "layout: GDS merge"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(LAYOUT_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd tech_file=$(KLAYOUT_TECH_FILE) \
+	  -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(GDS_MERGE) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_gds.log; rm -f $@; exit 1; }
+
+# Layer check of the stream: nothing on the dropped layers
+$(LAYOUT_DIR)/6_final_layers.txt: $(STAMP_DIR)/gds_check.sum $(LAYOUT_DIR)/6_final.gds
+	@echo "layout: scripts/check_gds_layers.py"
+	@$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(LAYOUT_DIR)/6_final.gds \
+	  --layer-map $(KIT_LAYER_MAP) > $@.new; status=$$?; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
 # The viewer reads the DEF, since it cannot read the placer's database
-$(LAYOUT_DIR)/4_3_place.png: $(STAMP_DIR)/picture.sum $(LAYOUT_DIR)/4_3_place.odb
-	@echo "layout: flow/picture.tcl"
-	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
-	  > $(LOG_DIR)/4_3_picture.log 2>&1 || { tail -30 $(LOG_DIR)/4_3_picture.log; exit 1; }
+$(LAYOUT_DIR)/%.png: $(STAMP_DIR)/picture.sum $(LAYOUT_DIR)/%.def
+	@echo "layout: flow/picture.tcl for $*"
+	@PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(LOG_DIR)/$*_picture.log 2>&1 || { tail -30 $(LOG_DIR)/$*_picture.log; exit 1; }
 
 $(LAYOUT_DIR)/2_1_floorplan.def:   $(LAYOUT_DIR)/2_1_floorplan.odb
 $(LAYOUT_DIR)/4_2_scan.def:        $(LAYOUT_DIR)/4_2_scan.odb
 $(LAYOUT_DIR)/4_3_place.def:       $(LAYOUT_DIR)/4_3_place.odb
+$(LAYOUT_DIR)/4_4_cts.def:         $(LAYOUT_DIR)/4_4_cts.odb
+$(LAYOUT_DIR)/5_route.def:         $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/5_3_eco.def:         $(LAYOUT_DIR)/5_3_eco.odb
+$(LAYOUT_DIR)/6_final.def:         $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/6_final.v:           $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/bump_feeds.tcl:      $(LAYOUT_DIR)/3_pdn.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn scan place layout layout-check layout-ci clean-layout readme-picture
+.PHONY: floorplan pdn scan place cts route eco final gds layout layout-check layout-ci clean-layout readme-picture
 
 floorplan:    $(LAYOUT_DIR)/2_3_scan_swap.odb
 pdn:          $(LAYOUT_DIR)/3_pdn.odb
 scan:         $(LAYOUT_DIR)/4_2_scan.odb
 place:        $(LAYOUT_DIR)/4_3_place.odb
+cts:          $(LAYOUT_DIR)/4_4_cts.odb
+route:        $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.png
+eco:          $(LAYOUT_DIR)/5_3_eco.odb
+final:        $(LAYOUT_DIR)/6_final.odb
+gds:          $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final_layers.txt
 layout:       $(LAYOUT_DIR)/4_3_place.odb $(LAYOUT_DIR)/4_3_place.png layout-check
 
 # The floorplan check on the placed design, or in CI on the stitched one

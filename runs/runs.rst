@@ -4,7 +4,10 @@ Runs
 
 Each run below is named in the documents by its id. Hold and routing figures appear once a run
 reaches the clock tree and routing. Slack is the worst setup slack in func mode at SS with ideal
-clocks where the run ended before the clock tree.
+clocks where the run ended before the clock tree. From the clock tree on, clocks are propagated,
+WNS and TNS are setup at SS and Hold is the worst hold slack of SS and FF, on placement
+estimates after the tree and on the flow's extraction after routing. Overflow is that of global
+route, and DRC counts the router's markers.
 
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 Run     Commit   Stage reached       WNS (ps)    TNS      Hold    Overflow  DRC  Area (um2)  Record
@@ -12,4 +15,20 @@ Run     Commit   Stage reached       WNS (ps)    TNS      Hold    Overflow  DRC 
 s1      d2a026e  synthesis           -107 (est)  -        -       -         -    28,685      s1_first_synthesis.rst
 p1      d2a026e  detailed placement  +49.6       0        -       -         -    32,119      p2_placement.rst
 p2      5327f79  detailed placement  +45.9       0        -       -         -    26,270      p2_placement.rst
+c1      5327f79  clock tree          +5.1        0        +10.0   -         -    27,888      c3_clock_tree.rst
+c2      5327f79  clock tree          +4.8        0        +5.2    -         -    27,827      c3_clock_tree.rst
+c3      5327f79  clock tree          +58.6       0        +5.2    -         -    27,310      c3_clock_tree.rst
+r1      5327f79  detailed route      -           -        -       0         175  -           r2_routing.rst
+r2      5327f79  fill                +67.6       0        +5.9    0         0    27,473      r2_routing.rst
+e1      5327f79  ECO (copy)          +67.7       0        +10.1   0         0    -           r2_routing.rst
+f1      5327f79  GDS                 +67.6       0        +5.9    0         0    27,473      f1_final_gds.rst
+v1      5327f79  sign-off timing     +80.7       0        +5.9    -         -    -           r4_port_buffers.rst
+r3      5327f79  GDS                 +65.9       0        +3.3    0         0    27,517      r4_port_buffers.rst
+v2      5327f79  sign-off timing     +73.8       0        +2.2    -         -    -           r4_port_buffers.rst
+r4      5327f79  GDS                 +61.4       0        +6.0    0         0    27,504      r4_port_buffers.rst
+v3      5327f79  sign-off timing     +71.8       0        +3.2    -         -    -           r4_port_buffers.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
+
+Runs c1 to r4 used the placement of p2, and their stage scripts were not yet committed. Runs v1
+to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only the slack, clocks
+(v1) and electrical checks run; the record names what each failed.
