@@ -324,7 +324,8 @@ class LineLane:
         self.position = position
         self.skew_bits = skew_bits
         self.ppm = ppm
-        self.rate = RATE_10G if ten_gig else RATE_25G
+        # 40GBASE-R lanes and 10G ports run at 10.3125 Gb/s
+        self.rate = RATE_10G if ten_gig or transmitter.mode == MODE_40G else RATE_25G
         self.accumulator = phase
         self.start_delay = start_delay
         self.noise = noise
