@@ -28,7 +28,7 @@ The findings of the first review are listed below with their fixes and the runs 
      - High
      - The marker round is read through the lane monitor at its place and leaves as a gap of one
        round of block slots. Each port's output is paced at its nominal rate on core_clk.
-     - workload, forty
+     - workload, forty_hundred
    * - R2
      - 100G with the straight lane map. Four slots of one macro complete a word on the same input
        word (four writes on one write port), and reads in lane order need two words per cycle
@@ -45,7 +45,7 @@ The findings of the first review are listed below with their fixes and the runs 
        marker periods.
      - High
      - The marker round is read through the lane monitor, checked and then removed.
-     - bip_marker
+     - bip_markers
    * - R4
      - Quad mode, port 0 at +100 ppm and port 3 at -100 ppm, served one block per port in turn.
        Every port runs at the slowest rate, port 0 gains a block every 12.8 us and overflows, and
@@ -63,7 +63,7 @@ The findings of the first review are listed below with their fixes and the runs 
      - The core acknowledges every request that it sees in reset with an error and never
        executes it later. The request toggle keeps its value through a ring reset alone (see
        R15). The first word taken after a ring reset is specified.
-     - core_reset, ring_reset
+     - resets
    * - R6
      - ready held low for 6 to 10 cycles at 100G overflows the 16-block queue in mid-frame, and
        the cut is not marked.
@@ -79,7 +79,7 @@ The findings of the first review are listed below with their fixes and the runs 
      - Medium
      - A write to a group's CTRL or XBAR restarts that group alone, and every clock gate is
        forced open during reset.
-     - reconfig, and the four-state reset simulation
+     - reconfigure, and the four-state reset simulation
    * - R8
      - The flip-flops alone (about 12,300 at 0.36 um2) take 64% of the planned 7,000 um2 of
        cells, and 40 lock engines come to 30,000 to 37,000 cells, so the total at 40 engines is
@@ -160,7 +160,7 @@ The cases found in the changed plan are listed below in the same form.
      - High
      - The request toggle keeps its value through a ring reset alone. The core reset is
        extended by 64 core cycles and its level is synchronized into the ring domain.
-     - core_reset, ring_reset
+     - resets
    * - R16
      - At 100G the queue cannot recover between permitted ready stalls, because the pacer never
        sends faster than the nominal rate, so a run of permitted stalls overflows it.

@@ -126,9 +126,8 @@ Mode  Longest ready-low time (core_clk)
 Quad  2 cycles
 ====  =================================
 
- Every cycle with ready low counts, whether or
-not blocks are presented. Within these limits no block is lost, and the slots missed during a stall
-are repaid at up to two blocks per cycle.
+Every cycle with ready low counts, whether or not blocks are presented. Within these limits no
+block is lost, and the slots missed during a stall are repaid at up to two blocks per cycle.
 
 Beyond these limits the port's rate-match queue can overflow. Blocks are then discarded up to the
 next start block (type 0x78), and one error block takes the place of the cut. The error block is a

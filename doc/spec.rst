@@ -218,10 +218,10 @@ E = LOCK_ENGINES / 2 engines, and engine k serves the slots floor(20k / E) to
 floor(20(k + 1) / E) - 1 that are active in the mode. An engine serves at most four slots, and the
 four wide slots are five apart, which puts them on four different engines.
 
-.. note::
-
-   LOCK_ENGINES is set from the first synthesis' cell count, as the value that comes nearest
-   50,000 cells. Value: (set from the first synthesis).
+LOCK_ENGINES is set from the first synthesis' cell count, as the value that comes nearest 50,000
+cells. That synthesis (run s1, 20 engines) came to 189,434 cells, of which the engines took
+27,420, so every other unit together already exceeded the planned figure. LOCK_ENGINES is
+therefore 10, the least value, with four slots per engine at 100G.
 
 An engine takes the next active slot of its range that is not locked, runs block lock and then, at
 100G and 40G, marker lock on it, reports the result and moves on. It gives up a slot after
@@ -580,33 +580,32 @@ model and are estimates.
 The self-checking top-level testbench is written from the specification, independently of the
 RTL, against a reference model. A run is selected with ``+test=NAME``. The runs are listed below.
 
-============  ===============================================================================
-Run           Covers
-============  ===============================================================================
-workload      Both groups at 100G with the straight lane map, 180 ns of lane skew, 100 ppm
-              offsets and a marker interval of 4096. Throughput, latency and the activity for
-              power
-permuted      100G with a permuted lane map and lane valid phases offset between lanes, so that
-              slots of one bank complete words in the same cycle. Throughput and no lost word
-forty         40G, latency over several marker rounds
-quad          Four ports at +100 and -100 ppm, 25G and 10G, one port without signal. The others
-              lossless with constant latency
-bip_marker    BIP errors on chosen lanes with exact counts. Four corrupted markers on one lane,
-              loss and regain of that lane alone
-core_reset    Core reset alone in mid-traffic and mid-access, after odd and even access counts,
-              a two-cycle pulse, and an access in the first ring cycle after it ends
-ring_reset    Ring reset alone in mid-traffic and mid-access, words before the first accepted
-              edge, and an access on that edge
-ready         Ready low within the interface's limits (lossless) and beyond them (error block,
-              counter, pacer restart)
-reconfig      Group 0 moved across 100G, 40G and quad while group 1 carries 100G without loss
-errors        Invalid sync headers, unmapped and read-only addresses, a second request while
-              busy, counter clear against an event, counter saturation
-skew_drift    Skew changed by 4 ns after lock, latency constant against the last-arriving lane
-============  ===============================================================================
+=============  ==============================================================================
+Run            Covers
+=============  ==============================================================================
+workload       Both groups at 100G with the straight lane map, 180 ns of lane skew, +100 and
+               -100 ppm offsets and a marker interval of 4096. Throughput, latency and the
+               activity for power
+permuted       100G with a permuted crossbar and PCS lane map and lane valid phases offset
+               between lanes, so that slots of one bank complete words in the same cycle
+forty_hundred  Group 0 at 40G and group 1 at 100G, latency over several marker rounds
+quad           Four ports at +100 and -100 ppm, 25G and 10G, one port without signal. The others
+               lossless with constant latency
+bip_markers    BIP errors on chosen lanes with exact counts. Four corrupted markers on one lane,
+               loss and regain of that lane alone
+resets         Core reset alone and ring reset alone, in mid-traffic and mid-access, after odd
+               and even access counts, and an access in the first cycle after each reset ends
+ready          Ready low within the interface's limits (lossless) and beyond them (error block,
+               counter, pacer restart)
+reconfigure    Group 0 moved across 100G, 40G and quad while group 1 carries 100G without loss
+line_errors    Invalid sync headers, loss and regain of block lock, deskew overflow and a
+               crossbar change
+skew_drift     Skew changed by 4 ns after lock, latency within the limit against the
+               last-arriving lane
+=============  ==============================================================================
 
-Assertions in the testbench check that no macro port gets two accesses in one cycle and that no
-address is read and written in one cycle.
+Assertions in the deskew RAM wrapper and the bank check that no macro port gets two accesses in
+one cycle and that no address is read and written in one cycle.
 
 12.2 Latency and throughput
 ---------------------------
