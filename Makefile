@@ -121,7 +121,7 @@ export SDC_FILE SHIFT_SDC_FILE SYNTH_NETLIST
 CLEAN_DIRS = $(PLATFORM_DIR) $(SYNTH_DIR)
 
 # Checks of the function group run in CI
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 -include flow/layout.mk
 
@@ -138,8 +138,11 @@ include scripts/checks.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT    = $(BUILD)/signoff
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off on the final layout, then the project's own checks of it
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; \
+	$(MAKE) -k checks CHECK_LAYOUT=6_final || status=1 ; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

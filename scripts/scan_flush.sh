@@ -18,7 +18,7 @@ log=$CHECK_DIR/scan_flush.log
 # File list
 mkdir -p "$CHECK_DIR"
 rm -f "$log"
-for file in "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NETLIST" \
+for file in "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/ICGx3_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NETLIST" \
             tb/scan_flush_tb.sv "$CHAINS"; do
   if [ ! -r "$file" ]; then
     echo "scan flush: cannot read $file"
@@ -26,7 +26,7 @@ for file in "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NE
     exit 1
   fi
 done
-printf '%s\n' "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NETLIST" \
+printf '%s\n' "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/ICGx3_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NETLIST" \
   tb/scan_flush_tb.sv > "$list"
 
 # Run and verdict

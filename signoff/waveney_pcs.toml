@@ -112,3 +112,20 @@ reason = "scan flip-flops and chains are added after synthesis"
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset ports, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_file.ack_toggle", "u_reg_file.rst", "u_ring_node.req_toggle"]
+reason = "request and acknowledge toggles of the ring access, and the core-in-reset level, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.rsp_error", "u_reg_file.rsp_data"]
+to     = ["u_ring_node.reply_error", "u_ring_node.reply_data"]
+reason = "reply held stable by the core until the ring has seen the acknowledge toggle through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_op", "u_ring_node.req_data", "u_ring_node.req_addr"]
+to     = ["u_reg_file.capture_write", "u_reg_file.capture_data", "u_reg_file.capture_addr"]
+reason = "request held stable by the ring node until the acknowledge returns, taken by the core only after the request toggle has passed its synchronizer"

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// ICGx3_ASAP7_75t_L.sv
+// Stronger clock-gate cell model, as ICGx1
+// ----------------------------------------------------------------------------
+
+module ICGx3_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

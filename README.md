@@ -18,14 +18,18 @@ figure, with the commit and run that made it; open items stand in `signoff/pendi
 | Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | dcf7636, bench run b1 (workload) |
 | Latency, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs | dcf7636, bench run b1 |
 | Latency spread after lock | constant | 3 cycles in the workload, 5 at most (not met) | dcf7636, bench run b1 |
-| Cells | planned 50,000, ceiling 100,000 (150,000 synthesized) | 148,084 synthesized, 155,309 placed | 5327f79, run p2 |
-| Setup slack, func, SS | >= 0 at sign-off | +45.9 ps placed (ideal clocks), +67.6 ps routed (flow extraction) | 5327f79, runs p2 and r2 |
-| Utilization at the floorplan | 46% | 46.01% | 5327f79, run p2 |
-| Width to height | 1.0 to 1.3 | 1.248 (253.7 x 203.3 um die) | 5327f79, run p2 |
-| M6 / M7 strap track share | <= 20% each | 11.9% / 11.7% | 5327f79, run p2 |
-| SLVT share of cells | <= 25% | 0.4% placed, 0.7% routed | 5327f79, runs p2 and r2 |
+| Cells | planned 50,000, ceiling 100,000 (150,000 synthesized) | 145,976 synthesized, 154,499 placed | 7418d32, run h1 |
+| Setup slack, func, SS | >= 0 at sign-off | +46.9 ps placed (ideal clocks), +45.9 ps routed (flow extraction) | 7418d32, run h1 |
+| Hold slack, func, FF | >= 0 at sign-off | +6.7 ps routed (flow extraction) | 7418d32, run h1 |
+| Utilization at the floorplan | 46% | 45.98% | 7418d32, run h1 |
+| Width to height | 1.0 to 1.3 | 1.247 (252.8 x 202.8 um die) | 7418d32, run h1 |
+| M6 / M7 strap track share | <= 20% each | 11.9% / 11.7% | 7418d32, run h1 |
+| SLVT share of cells | <= 25% | 0.5% placed | 7418d32, run h1 |
 | Static IR drop per rail, TT | <= 3% | not yet measured at sign-off | |
-| Routed, DRC and LVS clean on M1 to M7 | no layer above M7 | not yet routed | |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | routed with no router violation; GDS layer check passes | 7418d32, run h1 |
+
+The RTL is frozen at commit 7418d32. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Use
 
