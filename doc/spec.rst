@@ -607,6 +607,11 @@ skew_drift     Skew changed by 4 ns after lock, latency within the limit against
 Assertions in the deskew RAM wrapper and the bank check that no macro port gets two accesses in
 one cycle and that no address is read and written in one cycle.
 
+One case is in the test plan but not in the bench, because the function it needs is not built: a
+10GBASE-R port 200 ppm faster than core_clk carrying 68-byte frames with 12-byte gaps that start
+inside a block, so that no block is wholly idle. Without deletion of idle characters inside mixed
+blocks, its queue is expected to overflow (section 8).
+
 12.2 Latency and throughput
 ---------------------------
 
