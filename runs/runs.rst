@@ -28,6 +28,7 @@ v2      5327f79  sign-off timing     +73.8       0        +2.2    -         -   
 r4      5327f79  GDS                 +61.4       0        +6.0    0         0    27,504      r4_port_buffers.rst
 v3      5327f79  sign-off timing     +71.8       0        +3.2    -         -    -           r4_port_buffers.rst
 h1      7418d32  GDS                 +45.9       0        +6.7    0         0    27,438      h1_rebuild.rst
+v4      7418d32  sign-off (partial)  +57.6       0        +4.6    -         -    -           v4_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Runs c1 to r4 used the placement of p2, and their stage scripts were not yet committed. Runs v1

@@ -11,7 +11,11 @@ seven-layer metal stack (M1 to M7).
 ![Placed layout](runs/layout.png)
 
 **The block is not signed off.** The table below gives each target against the latest measured
-figure, with the commit and run that made it; open items stand in `signoff/pending`.
+figure, with the commit and run that made it; open items stand in `signoff/pending`. The last
+whole sign-off run (v4, `runs/v4_signoff.rst`) passed lock, design, size, placement, structure,
+grid, bench, coverage, macros, equiv, rtl, lvs, electrical, parasitics, slack and corners; its
+crossings failure is mended (run x1), and drc, routing, power, ir, gatesim, clocks, the
+constraint checks, mutants and goals had not finished when it was recorded.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
@@ -19,8 +23,9 @@ figure, with the commit and run that made it; open items stand in `signoff/pendi
 | Latency, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs | dcf7636, bench run b1 |
 | Latency spread after lock | constant | 3 cycles in the workload, 5 at most (not met) | dcf7636, bench run b1 |
 | Cells | planned 50,000, ceiling 100,000 (150,000 synthesized) | 145,976 synthesized, 154,499 placed | 7418d32, run h1 |
-| Setup slack, func, SS | >= 0 at sign-off | +46.9 ps placed (ideal clocks), +45.9 ps routed (flow extraction) | 7418d32, run h1 |
-| Hold slack, func, FF | >= 0 at sign-off | +6.7 ps routed (flow extraction) | 7418d32, run h1 |
+| Setup slack, func, SS | >= 0 at sign-off | +57.6 ps (sign-off timing, extracted) | 7418d32, runs h1 and v4 |
+| Hold slack, func, SS and FF | >= 0 at sign-off | +23.4 ps at SS, +4.6 ps at FF | 7418d32, runs h1 and v4 |
+| Setup and hold, shift | >= 0 at sign-off | +653.5 ps setup at SS, +4.6 ps hold at FF | 7418d32, runs h1 and v4 |
 | Utilization at the floorplan | 46% | 45.98% | 7418d32, run h1 |
 | Width to height | 1.0 to 1.3 | 1.247 (252.8 x 202.8 um die) | 7418d32, run h1 |
 | M6 / M7 strap track share | <= 20% each | 11.9% / 11.7% | 7418d32, run h1 |
