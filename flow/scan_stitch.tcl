@@ -186,6 +186,8 @@ proc port_net {name} {
   return [$term getNet]
 }
 
+set scan_enable          [[$block findBTerm $scan_enable_port] getNet]
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set index 0
 foreach chain $chains {
   set previous [port_net "$scan_in_port\[$index\]"]
@@ -196,11 +198,19 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The output port was tied low until now
+  # The last flop has no reset, so its QN would leave scan_out unknown after a
+  # functional reset. An AND with scan_en holds the port low outside shift.
   set out_term [$block findBTerm "$scan_out_port\[$index\]"]
   set tie_net  [$out_term getNet]
+  set gate     [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+  set gated    [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $scan_enable
+  [$gate findITerm B] connect $previous
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[[lindex $chain end] getLocation]
+  $gate setPlacementStatus PLACED
   $out_term disconnect
-  $out_term connect $previous
+  $out_term connect $gated
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     foreach term [$tie_net getITerms] {

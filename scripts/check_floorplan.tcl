@@ -481,6 +481,15 @@ proc source_of {net} {
   return {none {}}
 }
 
+# The AND that holds scan_out low outside shift, entered on its chain input
+proc scan_out_gate {inst pin} {
+  if {![regexp {^AND2} [cell_of $inst]] || $pin ne "B"} {
+    return 0
+  }
+  lassign [source_of [[$inst findITerm A] getNet]] kind port inversions
+  return [expr {$kind eq "port" && $port eq $::scan_enable_port && $inversions == 0}]
+}
+
 # Walks a net forward through buffers and inverters to the scan inputs and scan
 # outputs that it feeds
 proc scan_loads {net} {
@@ -494,7 +503,7 @@ proc scan_loads {net} {
     set pin  [[$term getMTerm] getName]
     if {$cell in $::scan_cells && $pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp $::buffer_cells $cell]} {
+    } elseif {[regexp $::buffer_cells $cell] || [scan_out_gate $inst $pin]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$out getNet]]

@@ -57,6 +57,25 @@ proc output_net {inst} {
   return NULL
 }
 
+# True for a net that only buffers carry from the scan enable port
+proc from_scan_enable {net} {
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] {
+      return [expr {[$term getName] eq $::scan_enable_port}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9])} [cell_name [$driver getInst]]]} {
+      return 0
+    }
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Loads of a net that continue a chain, found through buffers and inverters that
 # repair may have put on it. Each is {kind name inversions}, kind flop or scan
 # output port.
@@ -81,6 +100,9 @@ proc chain_loads {net inversions} {
       lappend loads {*}[chain_loads [output_net $inst] $inversions]
     } elseif {[regexp {^INV} $cell]} {
       lappend loads {*}[chain_loads [output_net $inst] [expr {$inversions + 1}]]
+    } elseif {[regexp {^AND2} $cell] && [[$term getMTerm] getName] eq "B" &&
+              [from_scan_enable [[$inst findITerm A] getNet]]} {
+      lappend loads {*}[chain_loads [output_net $inst] $inversions]
     }
   }
   return $loads
