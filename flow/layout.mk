@@ -197,7 +197,9 @@ final:        $(LAYOUT_DIR)/6_final.odb
 gds:          $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final_layers.txt
 layout:       $(LAYOUT_DIR)/4_3_place.odb $(LAYOUT_DIR)/4_3_place.png layout-check
 
-# The floorplan check on the placed design, or in CI on the stitched one
+# The floorplan check on the placed design, or in CI on the stitched one.
+# Seen to fail on a bad input: a copy of the stitched DEF with scan_en taken off
+# the AND at the end of chain 0 failed the chain check (chain 0 ends at '').
 CHECK_PLACED_DEF ?= $(LAYOUT_DIR)/4_3_place.def
 
 layout-check: $(LAYOUT_DIR)/2_1_floorplan.def $(CHECK_PLACED_DEF)
