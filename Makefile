@@ -138,9 +138,11 @@ include scripts/checks.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT    = $(BUILD)/signoff
 
-# The whole sign-off on the final layout, then the project's own checks of it
+# The whole sign-off on the final layout, then the hand-off views and the
+# project's own checks of it
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; \
+	$(MAKE) views || status=1 ; \
 	$(MAKE) -k checks CHECK_LAYOUT=6_final || status=1 ; \
 	exit $$status
 

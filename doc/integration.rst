@@ -11,20 +11,36 @@ interface specification.
 1 Views
 =======
 
-The Makefile builds the hand-off views below from a clean checkout and the installed tools.
+The Makefile builds the hand-off views below from a clean checkout and the installed tools
+(``make views``, also run by ``make signoff``). They are written to ``build/flow/views/``.
 
-=========  ==========================================================================
-View       Contents
-=========  ==========================================================================
-GDS        The routed block on M1 to M7, with no shape on M8, M9, V7 or V8. The kit has
-           no layout for the deskew macro, so the GDS holds it as an empty cell
-LEF        Abstract with signal pins, M7 supply pins and obstructions on M1 to M7
-Liberty    Timing model of the block at each sign-off corner (SS for setup, SS and FF
-           for hold)
-Netlist    Verilog of the routed block, with the scan chains stitched
-SPEF       Parasitics extracted from the routed layout
-SDC        One set of constraints per mode, ``func`` and ``shift``
-=========  ==========================================================================
+=================================  ==================================================================
+File                               Contents
+=================================  ==================================================================
+``waveney_pcs.gds``                The routed block on M1 to M7, with no shape on M8, M9, V7 or V8.
+                                   The kit has no layout for the deskew macro, so the GDS holds it
+                                   as an empty cell
+``waveney_pcs.lef``                Abstract with the signal pins, the M7 supply straps as VDD and
+                                   VSS pins, and obstructions over the whole outline on M1 to M7
+``waveney_pcs_ss.lib``             Timing model at SS (setup and hold), functional mode
+``waveney_pcs_ff.lib``             Timing model at FF (hold), functional mode
+``waveney_pcs.v``                  Verilog of the routed block, with the scan chains stitched
+``waveney_pcs.spef``               Parasitics extracted from the routed layout
+``waveney_pcs_func.sdc``           Functional constraints, written from the routed block
+``waveney_pcs_shift.sdc``          Scan shift constraints, written from the routed block
+=================================  ==================================================================
+
+Each timing model is written in a session that holds its own corner alone, so the FF model carries
+no slow delays. The models are written without a driving cell on the inputs, so that the chip's
+timing counts its own drivers. Both read the parasitics of the one extraction corner that the
+flow's rules hold. The models cover the functional mode only: scan_en has no arc, and scan_out is
+held low outside shift. Scan shift at the chip level is timed on the netlist, the SPEF and the
+shift SDC. The SDC files give the port budgets as plain delays against a register clock pin of the
+block, so they need the routed netlist and nothing else.
+
+The SS model holds a small hold requirement at some scan_in ports when they are driven with no
+delay (4.9 ps at SS on the layout of run g1, read from the model session). With the BUFx2 driver
+that the sign-off run assumes, the same paths have positive hold slack.
 
 The deskew macro has only a typical Liberty view, derated by 10%. Timing through it and IR figures
 that include it are estimates.

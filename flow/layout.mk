@@ -161,6 +161,81 @@ $(LAYOUT_DIR)/6_final_layers.txt: $(STAMP_DIR)/gds_check.sum $(LAYOUT_DIR)/6_fin
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR      = $(LAYOUT_DIR)/views
+VIEWS_SDC_FILE = constraints/views.sdc
+VIEW_MODELS    = $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef)
+VIEW_SDCS      = $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+
+$(STAMP_DIR)/views_lef.sum:     flow/views_lef.tcl $(LAYOUT_SETTINGS) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/views_liberty.sum: flow/views_liberty.tcl $(VIEWS_SDC_FILE) $(LAYOUT_TIMING) $(FAST_LIB_FILES) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/views_sdc.sum:     flow/views_sdc.tcl $(SHIFT_SDC_FILE) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(STAMP_DIR)/views_check.sum:   flow/views_check.tcl flow/layout_settings.tcl $(TECH_LEF) FORCE
+	$(content_stamp)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views_lef.sum $(LAYOUT_DIR)/6_final.odb
+	$(call run_stage,flow/views_lef.tcl,views_lef)
+
+# Each corner's model is written in a session that holds that corner's
+# libraries alone. The settings are private, so that a stage rebuilt on the
+# way keeps its own.
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export VIEW_CORNER = ss
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export LIB_FILES   = $(SLOW_LIB_FILES)
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export SDC_FILE    = $(VIEWS_SDC_FILE)
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export VIEW_CORNER = ff
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export LIB_FILES   = $(FAST_LIB_FILES)
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export SDC_FILE    = $(VIEWS_SDC_FILE)
+
+# One model session at a time, for memory
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: | $(VIEWS_DIR)/$(DESIGN)_ss.lib
+
+$(VIEW_MODELS): $(STAMP_DIR)/views_liberty.sum $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+	$(call run_stage,flow/views_liberty.tcl,views_liberty_$(VIEW_CORNER))
+
+# Netlist, parasitics and GDS as the flow wrote them. The GDS is
+# handed off only once its layer check has passed.
+$(VIEWS_DIR)/$(DESIGN).gds:       $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final_layers.txt
+$(VIEWS_DIR)/$(DESIGN).v:         $(LAYOUT_DIR)/6_final.v
+$(VIEWS_DIR)/$(DESIGN).spef:      $(LAYOUT_DIR)/6_final.spef
+
+$(VIEW_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's constraints written out from the routed block
+$(VIEWS_DIR)/$(DESIGN)_func.sdc:  private export VIEW_MODE = func
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: private export VIEW_MODE = shift
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: private export SDC_FILE  = $(SHIFT_SDC_FILE)
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: | $(VIEWS_DIR)/$(DESIGN)_func.sdc
+
+$(VIEW_SDCS): $(STAMP_DIR)/views_sdc.sum $(LAYOUT_DIR)/6_final.odb
+	$(call run_stage,flow/views_sdc.tcl,views_sdc_$(VIEW_MODE))
+
+# The abstract and both models read back in fresh sessions, the slow one first,
+# since the fast session compares its arcs with the slow one's. Seen to fail on
+# copies of the views with a shape on M8, a pin left out, the VSS straps moved
+# to M6, a port and one bus bit's timing taken out of a model, the slow model
+# given as the fast one, and a model with an unclosed bracket.
+VIEWS_CHECK_DIR = $(LAYOUT_DIR)/views_check
+
+$(VIEWS_CHECK_DIR)/report.txt: $(STAMP_DIR)/views_check.sum $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(LAYOUT_DIR)/6_final.v
+	$(if $(PNR),,$(error PNR is not set by the tools' make include))
+	@mkdir -p $(@D)
+	@echo "layout: flow/views_check.tcl"
+	@rm -f $@.new
+	@for corner in ss ff; do \
+	  VIEW_CORNER=$$corner $(PNR) flow/views_check.tcl > $(@D)/check_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|     )' $(@D)/check_$$corner.log | tee -a $@.new; \
+	  if [ $$status -ne 0 ]; then grep -vE '^(PASS|FAIL|     )' $(@D)/check_$$corner.log | tail -2; rm -f $@.new; exit 1; fi; \
+	done; mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -178,13 +253,14 @@ $(LAYOUT_DIR)/5_route.def:         $(LAYOUT_DIR)/5_route.odb
 $(LAYOUT_DIR)/5_3_eco.def:         $(LAYOUT_DIR)/5_3_eco.odb
 $(LAYOUT_DIR)/6_final.def:         $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.v:           $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/6_final.spef:        $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/bump_feeds.tcl:      $(LAYOUT_DIR)/3_pdn.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn scan place cts route eco final gds layout layout-check layout-ci clean-layout readme-picture
+.PHONY: floorplan pdn scan place cts route eco final gds views layout layout-check layout-ci clean-layout readme-picture
 
 floorplan:    $(LAYOUT_DIR)/2_3_scan_swap.odb
 pdn:          $(LAYOUT_DIR)/3_pdn.odb
@@ -195,6 +271,7 @@ route:        $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.png
 eco:          $(LAYOUT_DIR)/5_3_eco.odb
 final:        $(LAYOUT_DIR)/6_final.odb
 gds:          $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final_layers.txt
+views:        $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDCS) $(VIEWS_CHECK_DIR)/report.txt
 layout:       $(LAYOUT_DIR)/4_3_place.odb $(LAYOUT_DIR)/4_3_place.png layout-check
 
 # The floorplan check on the placed design, or in CI on the stitched one.
