@@ -131,7 +131,8 @@ by a write to its CTRL or XBAR, without disturbing the other.
 The block has 16 scan chains, scan_in[i] to scan_out[i]. Fifteen run on core_clk and one on
 ring_clk. The chains are stitched by location after placement, so their lengths are reported with
 the results. scan_en shifts the chains and also opens every clock gate. It must be 0 in functional
-operation. The ``shift`` constraints cover scan shift at 100 MHz.
+operation. Each chain ends in an AND with scan_en, so scan_out is 0 outside shift and is never
+unknown after a functional reset. The ``shift`` constraints cover scan shift at 100 MHz.
 
 9 Status
 ========

@@ -22,8 +22,7 @@ core_rst_n          in   1      async      north  Core domain reset, active low
 ring_rst_n          in   1      async      north  Ring domain reset, active low
 scan_en             in   1                 north  Scan enable, also the clock gates' test enable
 scan_in             in   16                north  Scan chain inputs
-scan_out            out  16                north  Scan chain outputs (0 before the chains are
-                                                  stitched)
+scan_out            out  16                north  Scan chain outputs, 0 while scan_en is 0
 lane_data           in   320    core_clk   west   Eight 40-bit SerDes words, lane n in
                                                   [40n+39:40n]
 lane_valid          in   8      core_clk   west   Word valid, bit n for lane n
