@@ -334,9 +334,9 @@ the port's received payload bit sequence with markers excluded. Sync headers pas
 port has its own 58-bit history (four in quad mode), and the second block of a cycle uses the
 first block's bits when both are of one port.
 
-The history is cleared by reset and is not fed while the port is down. The first block after a
-port comes up is therefore descrambled against a cleared or stale history and can be wrong, as in
-any self-synchronizing receiver.
+The history has no reset and is not fed while the port is down. The first block after reset or
+after a port comes up is therefore descrambled against an unknown or stale history and can be
+wrong, as in any self-synchronizing receiver.
 
 8 Rate matching and pacing
 ==========================
@@ -584,22 +584,27 @@ RTL, against a reference model. A run is selected with ``+test=NAME``. The runs 
 Run            Covers
 =============  ==============================================================================
 workload       Both groups at 100G with the straight lane map, 180 ns of lane skew, +100 and
-               -100 ppm offsets and a marker interval of 4096. Throughput, latency and the
-               activity for power
+               -100 ppm offsets and a marker interval of 4096. The faster group fills its gaps
+               with identical ordered sets alone. Throughput, latency and the activity for power
 permuted       100G with a permuted crossbar and PCS lane map and lane valid phases offset
-               between lanes, so that slots of one bank complete words in the same cycle
-forty_hundred  Group 0 at 40G and group 1 at 100G, latency over several marker rounds
+               between lanes, so that slots of one bank complete words in the same cycle. False
+               markers that must not confirm a marker lock
+forty_hundred  Group 0 first at 100G with one PCS lane number missing (every slot locks, the port
+               stays down), then at 40G. Group 1 at 100G with a rotated PCS lane map. Latency
+               over several marker rounds
 quad           Four ports at +100 and -100 ppm, 25G and 10G, one port without signal. The others
-               lossless with constant latency
+               lossless with constant latency. Both groups take the same lanes and settings and
+               must give the same outputs and counters in every cycle
 bip_markers    BIP errors on chosen lanes with exact counts. Four corrupted markers on one lane,
                loss and regain of that lane alone
 resets         Core reset alone and ring reset alone, in mid-traffic and mid-access, after odd
-               and even access counts, and an access in the first cycle after each reset ends
-ready          Ready low within the interface's limits (lossless) and beyond them (error block,
-               counter, pacer restart)
+               and even access counts, and an access in the first cycle after each reset ends.
+               A write during a core reset gets an error reply and is not executed
+ready          Ready low within the interface's limits (lossless) and 16 stalls beyond them
+               (error block, counter, pacer restart each)
 reconfigure    Group 0 moved across 100G, 40G and quad while group 1 carries 100G without loss
 line_errors    Invalid sync headers, loss and regain of block lock, deskew overflow and a
-               crossbar change
+               crossbar change. BIP counts after re-alignment
 skew_drift     Skew changed by 4 ns after lock, latency within the limit against the
                last-arriving lane
 =============  ==============================================================================

@@ -217,11 +217,20 @@ module waveney_pcs_tb;
   longint restart_cycle[2];
   logic   ready_now    [2];
 
+  // Longest ready-low time by mode
+  function automatic int longest_stall(input int g);
+    case (group_mode[g])
+      MODE_40G:  return 4;
+      MODE_QUAD: return 2;
+      default:   return 3;
+    endcase
+  endfunction
+
   always @(negedge core_clk) begin
     logic [7:0]   valid;
     logic [319:0] data;
 
-    // next ready: stalls of n <= 4 cycles, then at least 3n high
+    // next ready: stalls of n cycles up to the interface's limit, then at least 3n high
     for (int g = 0; g < 2; g++) begin
       if (stall_request[g] > 0) begin
         ready_low[g] = stall_request[g];
@@ -236,7 +245,7 @@ module waveney_pcs_tb;
         ready_now[g] = 1'b1;
         ready_high[g] = ready_high[g] + 1;
         if (ready_mode[g] == 1 && ready_high[g] >= 12 && bench_draw() % 4 == 0) begin
-          ready_low[g] = 1 + int'(bench_draw() % 4);
+          ready_low[g] = 1 + int'(bench_draw() % 32'(longest_stall(g)));
           ready_high[g] = -3 * ready_low[g];
         end
       end
@@ -251,6 +260,8 @@ module waveney_pcs_tb;
       if (cycle - restart_cycle[g] < 16 && cycle > restart_cycle[g] && (g == 0 ? blk0_valid : blk1_valid) != 0)
         bench_error($sformatf("cycle %0d group %0d: block valid during the group restart", cycle, g));
     if (core_rst_n == 1'b1) begin
+      if (twin_enable != 0)
+        check_twin(blk0_data, blk0_valid, blk0_port, blk1_data, blk1_valid, blk1_port, cycle);
       check_output(0, blk0_data, blk0_valid, blk0_port, ready_now[0], cycle);
       check_output(1, blk1_data, blk1_valid, blk1_port, ready_now[1], cycle);
     end
@@ -288,6 +299,7 @@ module waveney_pcs_tb;
   longint      ring_reset_cycle;
   int          ring_in_reset;
   int          ring_taken;
+  real         ring_request_ns;
 
   always @(negedge ring_clk) begin
     ring_step_t  step;
@@ -344,6 +356,7 @@ module waveney_pcs_tb;
         if (step.outcome == 1 || step.outcome == 3) begin
           ring_outstanding = 1;
           ring_request = step.word;
+          ring_request_ns = $realtime + RING_PERIOD_NS / 2.0;
           ring_taken = ring_taken + 1;
         end
         if (step.outcome == 2) begin
@@ -461,6 +474,22 @@ module waveney_pcs_tb;
     end
   endfunction
 
+  // PCS lane (s + shift) mod 20 on slot s of the group whose lanes come from inputs x0 to x3
+  function automatic void rotate_lanes(input int tx, input int shift, input int x0, input int x1, input int x2,
+                                       input int x3);
+    int inputs [4];
+    int interleave;
+    inputs = '{x0, x1, x2, x3};
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 5; k++) begin
+        interleave = ((k - lane_skew[inputs[p]]) % 5 + 5) % 5;
+        tx_lane_map[tx][5 * lane_position[inputs[p]] + interleave] = (5 * p + k + shift) % 20;
+      end
+    for (int i = 0; i < 8; i++)
+      if (lane_tx[i] == tx)
+        lane_restart(i);
+  endfunction
+
   // Last-arriving PCS lane: the smallest reader position after the skew
   function automatic void find_last_lanes();
     longint lowest;
@@ -498,6 +527,10 @@ module waveney_pcs_tb;
 
     // Blocks of the old mode leave until the writes restart the group
     map_group(g, mode);
+
+    // The restart clears the lock state. Block lock takes 64 blocks, longer than these reads.
+    reg_expect(group_address(g, REG_BLOCK_LOCK), 32'hFFFFF, 0, $sformatf("group %0d BLOCK_LOCK after a restart", g));
+    reg_expect(group_address(g, REG_AM_LOCK), 32'hFFFFF, 0, $sformatf("group %0d AM_LOCK after a restart", g));
   endtask
 
   function automatic longint period_cycles(input int mode);
@@ -609,6 +642,14 @@ module waveney_pcs_tb;
     reg_expect(group_address(g, REG_MARKER_ERRORS), 32'hFFFF, 0, $sformatf("group %0d MARKER_ERRORS", g));
     reg_expect(group_address(g, REG_DESKEW_OVERFLOWS), 32'hFFFF, 0, $sformatf("group %0d DESKEW_OVERFLOWS", g));
     reg_expect(group_address(g, REG_RM_OVERFLOWS), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[0]", g));
+
+    // ports 1 to 3 exist only in quad mode
+    if (group_mode[g] != MODE_QUAD)
+      for (int p = 1; p < 4; p++) begin
+        reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[%0d]", g, p));
+        reg_expect(group_address(g, REG_IDLES_INSERTED + p), 32'hFFFF, 0, $sformatf("group %0d IDLES_INSERTED[%0d]", g, p));
+        reg_expect(group_address(g, REG_IDLES_DELETED + p), 32'hFFFF, 0, $sformatf("group %0d IDLES_DELETED[%0d]", g, p));
+      end
   endtask
 
   task automatic report_rate_match(input int g, input int p);
@@ -683,6 +724,8 @@ module waveney_pcs_tb;
   // ==========================================================================
 
   task automatic run_workload();
+    // The faster line fills its gaps with ordered sets alone, so only their repeats can be deleted.
+    tx_ordered_gaps[0] = 1;
     line_group(0, MODE_100G, 100, 37.0, 180.0, 0.0, 95.0);
     line_group(1, MODE_100G, -100, 120.0, 0.0, 180.0, 61.0);
     find_last_lanes();
@@ -720,6 +763,11 @@ module waveney_pcs_tb;
   task automatic run_permuted();
     shuffle_lanes(0, 20);
     shuffle_lanes(1, 20);
+
+    // A false marker five rounds after the markers of periods 1 and 3, while the engines take
+    // their first slots. Only a block one interval after the candidate confirms it.
+    tx_false_markers[0] = 16'b1010;
+    tx_false_markers[1] = 16'b1010;
     lane_position = '{1, 3, 0, 2, 2, 0, 3, 1};
     line_group(0, MODE_100G, 0, 90.0, 50.0, 0.0, 0.0);
     line_group(1, MODE_100G, 0, 12.0, 160.0, 77.0, 0.0);
@@ -762,22 +810,62 @@ module waveney_pcs_tb;
   endtask
 
   task automatic run_forty_hundred();
+    logic [31:0] am_lock;
+    logic [31:0] status;
+    longint      start;
+
+    // Group 0 first at 100G with PCS lane 18 sent in place of lane 19. Every slot locks, but
+    // with a lane number missing the port must not align. Group 1 carries PCS lane (s + 5)
+    // mod 20 on slot s.
+    line_group(0, MODE_100G, 50, 0.0, 180.0, 60.0, 121.0);
+    tx_lane_map[0][19] = 18;
+    for (int i = 0; i < 4; i++)
+      lane_restart(i);
+    line_group(1, MODE_100G, -50, 150.0, 0.0, 30.0, 90.0);
+    rotate_lanes(1, 5, 4, 5, 6, 7);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(1, 1);
+    stall_limit[1] = 100;
+    check_slot_lanes(1);
+    start = cycle;
+    forever begin
+      group_read(0, REG_AM_LOCK, am_lock);
+      if (am_lock[19:0] == 20'hFFFFF)
+        break;
+      if (cycle - start > lock_timeout)
+        fatal($sformatf("group 0 with lane 19 missing: AM_LOCK %05x after %0d cycles", am_lock[19:0], lock_timeout));
+      core_cycles(200);
+    end
+    check_slot_lanes(0);
+    start = cycle;
+    while (cycle - start < period_cycles(MODE_100G)) begin
+      group_read(0, REG_STATUS, status);
+      if (status[0] != 1'b0) begin
+        bench_error($sformatf("cycle %0d: group 0 aligned with PCS lane 19 missing", cycle));
+        break;
+      end
+      core_cycles(200);
+    end
+    if (check_blocks[0][0] != 0)
+      bench_error($sformatf("group 0 delivered %0d blocks with PCS lane 19 missing", check_blocks[0][0]));
+    $display("cycle %0d: group 0 locked every slot and stayed down without lane 19", cycle);
+
+    // then 40G
+    tx_lane_map[0][19] = 19;
     tx_lane_map[0][0] = 3;
     tx_lane_map[0][1] = 1;
     tx_lane_map[0][2] = 0;
     tx_lane_map[0][3] = 2;
     line_group(0, MODE_40G, 50, 0.0, 180.0, 60.0, 121.0);
-    line_group(1, MODE_100G, -50, 150.0, 0.0, 30.0, 90.0);
     find_last_lanes();
-    set_marker_interval();
     configure_group(0, MODE_40G, 4'd0, 0, 1, 2, 3);
-    configure_group(1, MODE_100G, 4'd0, 4, 5, 6, 7);
     wait_up(0, 4'b0001, lock_timeout);
-    wait_up(1, 4'b0001, lock_timeout);
     hold_lossless(0, 1);
-    hold_lossless(1, 1);
     stall_limit[0] = 100;
-    stall_limit[1] = 100;
     check_slot_lanes(0);
     core_cycles(period_cycles(MODE_100G));
     latency_start(0);
@@ -795,6 +883,7 @@ module waveney_pcs_tb;
 
   task automatic run_quad();
     logic [31:0] status;
+    logic [31:0] value [2];
     real         rate;
     real         nominal;
     longint      start;
@@ -807,37 +896,59 @@ module waveney_pcs_tb;
       lane_restart(i);
     tx_configure(1, MODE_OFF, marker_interval);
     find_last_lanes();
+
+    // Both groups take the same lanes with the same settings, and the interval write restarts
+    // them in the same cycle.
     configure_group(0, MODE_QUAD, 4'b1000, 0, 1, 2, 3);
-    configure_group(1, MODE_OFF, 4'd0, 4, 5, 6, 7);
-    wait_up(0, 4'b1011, lock_timeout);
-    for (int p = 0; p < 4; p++)
-      if (p != 2)
-        wait_synced(0, p, 4000);
-    loss_allowed[0] = 0;
-    stall_limit[0] = 300;
+    configure_group(1, MODE_QUAD, 4'b1000, 0, 1, 2, 3);
+    set_marker_interval();
+    twin_enable = 1;
+    for (int g = 0; g < 2; g++)
+      wait_up(g, 4'b1011, lock_timeout);
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 4; p++)
+        if (p != 2)
+          wait_synced(g, p, 4000);
+      loss_allowed[g] = 0;
+      stall_limit[g] = 300;
+    end
     core_cycles(2000);
-    latency_start(0);
-    for (int p = 0; p < 4; p++)
-      port_window_blocks[0][p] = 0;
+    for (int g = 0; g < 2; g++) begin
+      latency_start(g);
+      for (int p = 0; p < 4; p++)
+        port_window_blocks[g][p] = 0;
+    end
     start = cycle;
     core_cycles(longint'(measure_periods));
     report_latency(spread_limit);
-    for (int p = 0; p < 4; p++) begin
-      if (p == 2)
-        continue;
-      rate = real'(port_window_blocks[0][p]) / real'(cycle - start);
-      nominal = (p == 3) ? 1250.0 / 8800.0 : 3125.0 / 8800.0;
-      $display("group 0 port %0d: %0.5f blocks per cycle, nominal %0.5f", p, rate, nominal);
-      if (rate < nominal * 0.995 || rate > nominal * 1.005)
-        bench_error($sformatf("port %0d paced at %0.5f blocks per cycle, nominal %0.5f", p, rate, nominal));
-      report_rate_match(0, p);
-      reg_expect(group_address(0, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("RM_OVERFLOWS[%0d]", p));
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p == 2)
+          continue;
+        rate = real'(port_window_blocks[g][p]) / real'(cycle - start);
+        nominal = (p == 3) ? 1250.0 / 8800.0 : 3125.0 / 8800.0;
+        $display("group %0d port %0d: %0.5f blocks per cycle, nominal %0.5f", g, p, rate, nominal);
+        if (rate < nominal * 0.995 || rate > nominal * 1.005)
+          bench_error($sformatf("group %0d port %0d paced at %0.5f blocks per cycle, nominal %0.5f", g, p, rate, nominal));
+        report_rate_match(g, p);
+        reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[%0d]", g, p));
+      end
+      if (check_blocks[g][2] != 0)
+        bench_error($sformatf("group %0d port 2 without signal delivered %0d blocks", g, check_blocks[g][2]));
+      group_read(g, REG_STATUS, status);
+      if (status[3:0] != 4'b1011)
+        bench_error($sformatf("group %0d STATUS %08x, expected ports 0, 1 and 3 up", g, status));
     end
-    if (check_blocks[0][2] != 0)
-      bench_error($sformatf("port 2 without signal delivered %0d blocks", check_blocks[0][2]));
-    group_read(0, REG_STATUS, status);
-    if (status[3:0] != 4'b1011)
-      bench_error($sformatf("group 0 STATUS %08x, expected ports 0, 1 and 3 up", status));
+
+    // same events counted in both groups
+    for (int offset = REG_SH_ERRORS; offset < REG_BIP_ERRORS; offset++) begin
+      for (int g = 0; g < 2; g++)
+        group_read(g, offset, value[g]);
+      if (value[0] != value[1])
+        bench_error($sformatf("register %03x reads %08x in group 0 and %08x in group 1", group_address(0, offset),
+                              value[0], value[1]));
+    end
+    $display("cycle %0d: %0d cycles in which the groups differ", cycle, twin_mismatches);
   endtask
 
   task automatic run_bip_markers();
@@ -912,6 +1023,12 @@ module waveney_pcs_tb;
     check_synced[0][0] = 0;
     hold_lossless(0, 1);
     core_cycles(2 * period_cycles(MODE_100G));
+
+    // The port was down while lane 11 relocked, and the first marker of every lane after it came
+    // back up is not compared.
+    for (int lane = 0; lane < 20; lane++)
+      reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 32'(lane_errors[lane]),
+                 $sformatf("BIP_ERRORS[%0d] after the port came back up", lane));
   endtask
 
   // Ring reset, with the words at edges k, k+1 and k+2 discarded and the one at k+3 taken
@@ -984,6 +1101,7 @@ module waveney_pcs_tb;
     logic [47:0] reply;
     int          count;
     int          waited;
+    real         released_ns;
     line_group(0, MODE_QUAD, 0, 0.0, 3.0, 7.0, 11.0);
     tx_configure(1, MODE_OFF, marker_interval);
     find_last_lanes();
@@ -1072,6 +1190,31 @@ module waveney_pcs_tb;
     access_after_core_reset(1);
     scratch_expect(0, "after writes during the core reset");
 
+    // Core reset released just after a ring edge. A write on the seventh ring edge still comes
+    // before the node can see the reset end (64 core cycles and two ring cycles later), so it is
+    // refused and never executed.
+    ring_wait_idle();
+    core_rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    core_cycles(2);
+    @(posedge ring_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_ns = $realtime;
+    count = ring_replies;
+    repeat (6)
+      ring_push(0, 48'd0, 0);
+    ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hBAD00002), 1);
+    wait (ring_replies != count);
+    $display("cycle %0d: write %0.1f ns after the core reset release answered %012x", cycle,
+             ring_request_ns - released_ns, ring_reply);
+    if (ring_request_ns - released_ns >= 64.0 * period_ns + 2.0 * RING_PERIOD_NS)
+      bench_error($sformatf("the write came %0.1f ns after the release, too late for the test", ring_request_ns - released_ns));
+    else if (ring_reply[47:46] != OP_ERROR)
+      bench_error($sformatf("write before the node could see the end of the core reset answered %012x", ring_reply));
+    access_after_core_reset(0);
+    scratch_expect(0, "after a write refused at the end of a core reset");
+
     // traffic after the core reset, then a ring reset in mid-traffic
     quad_traffic_again();
     core_cycles(3000);
@@ -1085,6 +1228,7 @@ module waveney_pcs_tb;
   task automatic run_ready();
     logic [31:0] overflows;
     int          errors_before;
+    longint      start;
     line_group(0, MODE_100G, 100, 0.0, 44.0, 101.0, 23.0);
     line_group(1, MODE_100G, -100, 60.0, 0.0, 10.0, 33.0);
     find_last_lanes();
@@ -1106,16 +1250,22 @@ module waveney_pcs_tb;
     if (check_error_blocks[0][0] != 0)
       bench_error("error block after stalls within the limit");
 
-    // stalls beyond the limit: error block at the cut, one count each
+    // Stalls beyond the limit, of lengths that move the cut around the queue. Each gives one
+    // error block at the cut and one count.
     overflow_allowed[0] = 1;
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < 16; n++) begin
       errors_before = check_error_blocks[0][0];
-      stall_request[0] = 24 + 8 * n;
-      core_cycles(2000);
-      if (check_error_blocks[0][0] == errors_before)
-        bench_error($sformatf("no error block after a stall of %0d cycles", 24 + 8 * n));
-      if (check_synced[0][0] == 0)
-        bench_error("stream not resumed at a start block after the overflow");
+      stall_request[0] = 20 + (7 * n) % 19;
+      start = cycle;
+      core_cycles(100);
+      while (check_error_blocks[0][0] == errors_before || check_synced[0][0] == 0) begin
+        if (cycle - start > 2000) begin
+          bench_error($sformatf("no error block and start block after a stall of %0d cycles", 20 + (7 * n) % 19));
+          break;
+        end
+        core_cycles(20);
+      end
+      core_cycles(200);
     end
     group_read(0, REG_RM_OVERFLOWS, overflows);
     $display("group 0: %0d error blocks, RM_OVERFLOWS[0] = %0d", check_error_blocks[0][0], overflows[15:0]);
@@ -1220,7 +1370,9 @@ module waveney_pcs_tb;
     $display("cycle %0d: group 0 aligned again", cycle);
     check_synced[0][0] = 0;
     hold_lossless(0, 1);
-    core_cycles(1000);
+
+    // a marker of every lane passes before the next loss
+    core_cycles(period_cycles(MODE_100G));
 
     // skew grown past the deskew bank: one lane 10% slow, then as much faster
     slow_lane = 2;
@@ -1250,6 +1402,11 @@ module waveney_pcs_tb;
     if (check_resyncs[1][0] != 0)
       bench_error("group 1 lost blocks during the errors on group 0");
     reg_expect(group_address(1, REG_SH_ERRORS), 32'hFFFF, 0, "group 1 SH_ERRORS");
+
+    // No BIP3 was wrong. The port went down in mid-period, and the first marker of each lane
+    // after it came back up is not compared.
+    for (int lane = 0; lane < 20; lane++)
+      reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 0, $sformatf("group 0 BIP_ERRORS[%0d]", lane));
     report_rate_match(0, 0);
   endtask
 
@@ -1311,6 +1468,9 @@ module waveney_pcs_tb;
     ring_replies = 0;
     ring_forward_due = 0;
     ring_taken = 0;
+    ring_request_ns = 0.0;
+    twin_enable = 0;
+    twin_mismatches = 0;
     scan_en = 1'b0;
     scan_in = 16'd0;
     ring_in_valid = 1'b0;

@@ -50,6 +50,10 @@ longint      gap_shortest      [2];
 longint      gap_longest       [2];
 longint      port_window_blocks[2][4];
 
+// two groups on the same lanes
+int          twin_enable;
+longint      twin_mismatches;
+
 function automatic void bench_error(input string text);
   check_errors = check_errors + 1;
   if (check_errors == 1)
@@ -318,4 +322,32 @@ function automatic void check_output(input int g, input logic [131:0] data, inpu
   end
   zero_run[g] = 0;
   blocks_total[g] = blocks_total[g] + longint'(count);
+endfunction
+
+// ============================================================================
+// Two groups on the same lanes with the same settings
+// ============================================================================
+
+// After a common restart both groups must present the same blocks in the same cycles. The
+// first block of a port after it comes up can be wrongly descrambled, so block contents are
+// compared once both checkers follow that port.
+function automatic void check_twin(input logic [131:0] data0, input logic [1:0] valid0, input logic [3:0] port0,
+                                   input logic [131:0] data1, input logic [1:0] valid1, input logic [3:0] port1,
+                                   input longint cycle);
+  logic same;
+  int   p;
+  same = (valid0 == valid1);
+  for (int b = 0; b < 2; b++) begin
+    p = int'(port0[2 * b +: 2]);
+    if (valid0[b] && port0[2 * b +: 2] != port1[2 * b +: 2])
+      same = 1'b0;
+    if (valid0[b] && check_synced[0][p] != 0 && check_synced[1][p] != 0 && data0[66 * b +: 66] != data1[66 * b +: 66])
+      same = 1'b0;
+  end
+  if (same)
+    return;
+  twin_mismatches = twin_mismatches + 1;
+  if (twin_mismatches <= 3)
+    bench_error($sformatf("cycle %0d: the groups differ: valid %b %b, ports %h %h, data %033x %033x",
+                          cycle, valid0, valid1, port0, port1, data0, data1));
 endfunction
