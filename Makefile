@@ -137,11 +137,12 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT    = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 # The whole sign-off on the final layout, then the hand-off views and the
 # project's own checks of it
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) ; status=$$? ; \
 	$(MAKE) views || status=1 ; \
 	$(MAKE) -k checks CHECK_LAYOUT=6_final || status=1 ; \
 	exit $$status

@@ -557,13 +557,28 @@ threshold, and SLVT is used only where repair needs it, up to 25% of cells.
 
 The grid uses the M1 and M2 follow-pin rails, M5 vertical straps that also cross the macros to join
 their horizontal M4 supply pins, and M6 horizontal and M7 vertical straps. The straps take at most
-15% of the M6 and M7 tracks, against the specification's limit of 20%. Both layers have a 64 nm
-track pitch. A VDD and VSS pair that removes t tracks therefore needs a pitch of at least t / 0.15
-tracks (0.427t um).
+18% of the M6 and M7 tracks, against the specification's limit of 20%. Both layers have a 64 nm
+track pitch. A VDD and VSS pair that removes t tracks therefore needs a pitch of at least t / 0.18
+tracks (0.356t um).
+
+==========  ===========  =========  ====================
+Layer       Width (um)   Pitch      Share of tracks
+==========  ===========  =========  ====================
+M5          0.216        3.24 um    (not limited)
+M6          0.416        6.40 um    17.2%
+M7          0.544        7.68 um    17.5%
+==========  ===========  =========  ====================
+
+The table above gives the straps. Most of the static drop builds up where the current spreads out
+from the bumps on M7 and M6, so those layers take most of their allowed share. 0.544 um is the
+widest M7 wire, so M7 gets its metal from the pitch, which also puts two straps of each rail under
+every bump pad. M5 is not limited, and its wider straps carry the current down to the rails and to
+the macros' M4 pins.
 
 Supply is fed at M7 bump points on a 40 um grid, VDD and VSS alternating, and the same points are
-the sign-off power sources. The M7 straps are placed so that every feed point lands on a strap of
-its own rail. At the planning size the grid holds 5 by 4 points.
+the sign-off power sources. A bump's pad is taken as 16 um square. It lands on every M7 strap of
+its rail that it covers, along the pad's whole length, so each such strap gets a feed point every
+2 um over 16 um. At the final size the grid holds 6 by 5 bumps.
 
 The static IR drop limit is 3% of 0.7 V, 21 mV per rail at TT. Sign-off adds the specification's
 1.5 mW per macro to the macro's own Liberty power from the workload's activity. The Liberty charges

@@ -45,7 +45,7 @@ set routing_layers       {M1 M2 M3 M4 M5 M6 M7}
 set signal_layer_min     M2
 set signal_layer_max     M7
 set clock_layer_min      M4
-set strap_share_target   0.15     ;# share of an M6 or M7 layer's tracks
+set strap_share_target   0.18     ;# share of an M6 or M7 layer's tracks
 set strap_share_limit    0.20
 set bump_pitch           40.0
 

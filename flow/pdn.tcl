@@ -23,14 +23,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Straps per layer, VDD and VSS side by side once per pitch. M6 and M7 take about 12 %
-# of their tracks each, leaving room under the 15 % target; the denser M5 lowers the
-# drop from the bumps to the rails.
+# Straps per layer, VDD and VSS side by side once per pitch. Most of the static drop
+# builds up where the current spreads out from the bumps on M7 and M6, so both take
+# close to the 18 % target of their tracks, at the widest allowed M7 width. The M7
+# pitch puts two straps of each rail under every bump pad. The dense, wide M5 carries
+# the current down to the rails and the macros' M4 pins.
 #                layer  width  spacing  pitch  offset
 set straps {
-                 M5     0.120  0.072    3.24   0.300
-                 M6     0.288  0.096    7.20   1.500
-                 M7     0.544  0.096   11.52   2.000
+                 M5     0.216  0.072    3.24   0.300
+                 M6     0.416  0.096    6.40   1.500
+                 M7     0.544  0.096    7.68   2.000
 }
 
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
@@ -126,6 +128,11 @@ set columns    [expr {max(1, int($die_width / $bump_pitch))}]
 set rows       [expr {max(1, int($die_height / $bump_pitch))}]
 set pad_half   8.0
 
+# A bump's pad (16 um) lands on every strap of its rail under it, along its
+# whole length, so each strap under the pad gets a feed point every 2 um
+set pad_step   2.0
+set pad_steps  [expr {int($pad_half / $pad_step)}]
+
 set strap_x {}
 foreach net_name {VDD VSS} {
   set centres {}
@@ -159,7 +166,10 @@ for {set column 0} {$column < $columns} {incr column} {
       set under [list $nearest]
     }
     foreach x $under {
-      lappend feeds [list $net_name M7 [format %.3f $x] [format %.3f $bump_y]]
+      for {set step -$pad_steps} {$step <= $pad_steps} {incr step} {
+        set y [expr {$bump_y + $step * $pad_step}]
+        lappend feeds [list $net_name M7 [format %.3f $x] [format %.3f $y]]
+      }
     }
   }
 }

@@ -75,7 +75,7 @@ foreach {name value} [list core_utilization 0.46 aspect_ratio_min 1.0 aspect_rat
 if {$routing_layers ne {M1 M2 M3 M4 M5 M6 M7}} {
   lappend problems "routing layers are $routing_layers"
 }
-if {$strap_share_target > 0.15 || $strap_share_limit > 0.20} {
+if {$strap_share_target > 0.18 || $strap_share_limit > 0.20} {
   lappend problems "strap share target $strap_share_target, limit $strap_share_limit"
 }
 verdict "settings" $problems
@@ -227,8 +227,8 @@ foreach layer_name {M6 M7} {
     [expr {100 * $share}]]
   if {[llength $spans] == 0} {
     lappend problems "no straps on $layer_name"
-  } elseif {$share > 0.15} {
-    lappend problems [format "%s straps take %.1f %% of the tracks, over 15 %%" $layer_name [expr {100 * $share}]]
+  } elseif {$share > 0.18} {
+    lappend problems [format "%s straps take %.1f %% of the tracks, over 18 %%" $layer_name [expr {100 * $share}]]
   }
 }
 verdict "strap share" $problems

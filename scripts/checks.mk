@@ -105,8 +105,8 @@ power-sources: $(BUMP_FEEDS)
 	@python3 scripts/power_sources.py --feeds $(BUMP_FEEDS) --table $(POWER_SOURCES)
 
 # Seen to fail on bad inputs: feed points with one row moved off the 40 um
-# pitch, a table with one coordinate changed, and a configuration that does
-# not include the table.
+# pitch, one feed point moved 10 um out of its pad, a table with one
+# coordinate changed, and a configuration that does not include the table.
 check-power-sources: $(BUMP_FEEDS)
 	@python3 scripts/power_sources.py --feeds $(BUMP_FEEDS) --table $(POWER_SOURCES) \
 	  --config $(SIGNOFF_CONFIG) --check

@@ -13,6 +13,7 @@ from pathlib import Path
 NETS        = ("VDD", "VSS")
 FEED_LAYER  = "M7"
 BUMP_PITCH  = 40.0
+PAD_HALF    = 8.0
 TOLERANCE   = 0.001
 
 BANNER = """\
@@ -45,6 +46,7 @@ def read_feeds(path):
 
     seen = {}
     rows = set()
+    columns = set()
     for net in NETS:
         points = sources[net]
         if not isinstance(points, list) or not points:
@@ -58,14 +60,31 @@ def read_feeds(path):
                 fail(f"{path}: point {point} is given for {seen[key]} and {net}")
             seen[key] = net
             rows.add(point[2])
+            columns.add(point[1])
 
-    # Bump rows lie on the bump pitch
-    first = min(rows)
-    for y in rows:
-        steps = (y - first) / BUMP_PITCH
-        if abs(steps - round(steps)) * BUMP_PITCH > TOLERANCE:
-            fail(f"{path}: row at y = {y} is off the {BUMP_PITCH:g} um bump pitch")
+    # Every point lies under a bump pad, and the pads lie on the bump pitch
+    for name, values in (("row", rows), ("column", columns)):
+        centres = pad_centres(sorted(values))
+        for low, high in centres:
+            if high - low > 2 * PAD_HALF + TOLERANCE:
+                fail(f"{path}: points from {low} to {high} span more than one {2 * PAD_HALF:g} um pad")
+        first = (centres[0][0] + centres[0][1]) / 2
+        for low, high in centres:
+            steps = ((low + high) / 2 - first) / BUMP_PITCH
+            if abs(steps - round(steps)) * BUMP_PITCH > PAD_HALF:
+                fail(f"{path}: pad {name} at {(low + high) / 2:.3f} is off the {BUMP_PITCH:g} um bump pitch")
     return {net: sources[net] for net in NETS}
+
+
+# Groups of coordinates closer than a pad to their neighbours, as (lowest, highest)
+def pad_centres(values):
+    groups = [[values[0], values[0]]]
+    for value in values[1:]:
+        if value - groups[-1][1] > PAD_HALF:
+            groups.append([value, value])
+        else:
+            groups[-1][1] = value
+    return groups
 
 
 def table_text(sources, feeds_path):
