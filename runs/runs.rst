@@ -29,7 +29,17 @@ r4      5327f79  GDS                 +61.4       0        +6.0    0         0   
 v3      5327f79  sign-off timing     +71.8       0        +3.2    -         -    -           r4_port_buffers.rst
 h1      7418d32  GDS                 +45.9       0        +6.7    0         0    27,438      h1_rebuild.rst
 v4      7418d32  sign-off (partial)  +57.6       0        +4.6    -         -    -           v4_signoff.rst
+v5      7418d32  sign-off (verdict)  +57.6       0        +4.6    -         0    -           v5_signoff.rst
+g1      ad72df6  GDS                 +41.2       0        +6.0    0         0    27,511      g1_scan_out_gate.rst
+i1-d    e833a34  GDS (copy)          +33.1       0        +5.9    0         0    27,623      i1_power_grid.rst
+i1-a    e833a34  GDS (copy)          +31.3       0        +4.0    0         0    -           i1_power_grid.rst
+i1-b    e833a34  GDS (copy)          +35.3       0        +6.6    0         0    -           i1_power_grid.rst
+i1-c    e833a34  GDS (copy)          +70.5       0        +5.9    0         0    -           i1_power_grid.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
+
+Runs i1-a to i1-d rebuilt the layout from the grid stage in scratch copies of commit e833a34
+with the grid edits that their record gives. Variant c was then committed as 4e12cdd. Run v5 is
+the whole sign-off on the layout of h1.
 
 Runs c1 to r4 used the placement of p2, and their stage scripts were not yet committed. Runs v1
 to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only the slack, clocks
