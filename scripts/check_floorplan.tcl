@@ -487,7 +487,7 @@ proc scan_out_gate {inst pin} {
     return 0
   }
   lassign [source_of [[$inst findITerm A] getNet]] kind port inversions
-  return [expr {$kind eq "port" && $port eq $::scan_enable_port && $inversions == 0}]
+  return [expr {$kind eq "port" && $port eq $::scan_enable_port && $inversions % 2 == 0}]
 }
 
 # Walks a net forward through buffers and inverters to the scan inputs and scan

@@ -57,15 +57,19 @@ proc output_net {inst} {
   return NULL
 }
 
-# True for a net that only buffers carry from the scan enable port
+# True for a net that buffers and pairs of inverters carry from the scan enable port
 proc from_scan_enable {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     foreach term [$net getBTerms] {
-      return [expr {[$term getName] eq $::scan_enable_port}]
+      return [expr {[$term getName] eq $::scan_enable_port && $inversions % 2 == 0}]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9])} [cell_name [$driver getInst]]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9]|INV)} [cell_name [$driver getInst]]]} {
       return 0
+    }
+    if {[regexp {^INV} [cell_name [$driver getInst]]]} {
+      incr inversions
     }
     foreach term [[$driver getInst] getITerms] {
       if {[$term isInputSignal]} {
