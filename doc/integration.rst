@@ -39,7 +39,7 @@ shift SDC. The SDC files give the port budgets as plain delays against a registe
 block, so they need the routed netlist and nothing else.
 
 The SS model holds a small hold requirement at some scan_in ports when they are driven with no
-delay (4.9 ps at SS on the layout of run g1, read from the model session). With the BUFx2 driver
+delay (5.7 ps at SS on the layout of run v6, read from the model session). With the BUFx2 driver
 that the sign-off run assumes, the same paths have positive hold slack.
 
 The deskew macro has only a typical Liberty view, derated by 10%. Timing through it and IR figures
@@ -137,5 +137,8 @@ unknown after a functional reset. The ``shift`` constraints cover scan shift at 
 9 Status
 ========
 
-The block is not signed off. A later table of the README will give the sign-off figures. Until
-then every figure in these notes is a plan figure.
+The routed block passes the sign-off command (run v6) and the project's own checks. Two items of
+the specification stay open: the latency after lock varies by a few cycles, and idle characters
+inside mixed blocks are not deleted, so a 10G or 25G stream without whole idle blocks that runs
+faster than core_clk can overflow its rate-match queue. The README gives the figures with the runs
+that made them.

@@ -35,9 +35,11 @@ i1-d    e833a34  GDS (copy)          +33.1       0        +5.9    0         0   
 i1-a    e833a34  GDS (copy)          +31.3       0        +4.0    0         0    -           i1_power_grid.rst
 i1-b    e833a34  GDS (copy)          +35.3       0        +6.6    0         0    -           i1_power_grid.rst
 i1-c    e833a34  GDS (copy)          +70.5       0        +5.9    0         0    -           i1_power_grid.rst
+v6      21b49f7  sign-off PASS       +77.4       0        +2.9    0         0    27,410      v6_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
-Runs i1-a to i1-d rebuilt the layout from the grid stage in scratch copies of commit e833a34
+Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
+routing figures of the same build. Runs i1-a to i1-d rebuilt the layout from the grid stage in scratch copies of commit e833a34
 with the grid edits that their record gives. Variant c was then committed as 4e12cdd. Run v5 is
 the whole sign-off on the layout of h1.
 

@@ -10,28 +10,40 @@ seven-layer metal stack (M1 to M7).
 
 ![Placed layout](runs/layout.png)
 
-**The block is not signed off.** The table below gives each target against the latest measured
-figure, with the commit and run that made it; open items stand in `signoff/pending`. The last
-whole sign-off run (v4, `runs/v4_signoff.rst`) passed lock, design, size, placement, structure,
-grid, bench, coverage, macros, equiv, rtl, lvs, electrical, parasitics, slack and corners; its
-crossings failure is mended (run x1), and drc, routing, power, ir, gatesim, clocks, the
-constraint checks, mutants and goals had not finished when it was recorded.
+**Sign-off passes, and two targets of the specification stay open.** Run v6, `make signoff`
+from a clean checkout of commit 21b49f7, gave SIGNOFF PASS with 28 checks passed
+(`runs/v6_signoff.rst`), and every project check passed on its layout. Still open, and listed in
+`signoff/pending`: the latency varies by a few cycles after lock instead of staying constant, and
+idle characters inside mixed blocks are not deleted, so some legal 10G and 25G streams can
+overflow the rate-match queue. The block is therefore not complete against the specification.
+
+The table below gives each target against the latest measured figure, with the commit and run
+that made it.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | dcf7636, bench run b1 (workload) |
-| Latency, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs | dcf7636, bench run b1 |
-| Latency spread after lock | constant | 3 cycles in the workload, 5 at most (not met) | dcf7636, bench run b1 |
-| Cells | planned 50,000, ceiling 100,000 (150,000 synthesized) | 145,976 synthesized, 154,499 placed | 7418d32, run h1 |
-| Setup slack, func, SS | >= 0 at sign-off | +57.6 ps (sign-off timing, extracted) | 7418d32, runs h1 and v4 |
-| Hold slack, func, SS and FF | >= 0 at sign-off | +23.4 ps at SS, +4.6 ps at FF | 7418d32, runs h1 and v4 |
-| Setup and hold, shift | >= 0 at sign-off | +653.5 ps setup at SS, +4.6 ps hold at FF | 7418d32, runs h1 and v4 |
-| Utilization at the floorplan | 46% | 45.98% | 7418d32, run h1 |
-| Width to height | 1.0 to 1.3 | 1.247 (252.8 x 202.8 um die) | 7418d32, run h1 |
-| M6 / M7 strap track share | <= 20% each | 11.9% / 11.7% | 7418d32, run h1 |
-| SLVT share of cells | <= 25% | 0.5% placed | 7418d32, run h1 |
-| Static IR drop per rail, TT | <= 3% | not yet measured at sign-off | |
-| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | routed with no router violation; GDS layer check passes | 7418d32, run h1 |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks | 21b49f7, run v6 |
+| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | 21b49f7, run v6 (workload) |
+| Latency, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs | 21b49f7, run v6 |
+| Latency after lock | constant | varies by 3 cycles in the workload, 6 at most over the runs (not met) | 21b49f7, run v6 |
+| Setup slack, func, SS | >= 0 | +77.4 ps | 21b49f7, run v6 |
+| Hold slack, func, SS and FF | >= 0 | +12.4 ps at SS, +2.9 ps at FF | 21b49f7, run v6 |
+| Setup and hold, shift | >= 0 | +646.9 ps setup at SS, +2.9 ps hold at FF | 21b49f7, run v6 |
+| Static IR drop per rail, TT | <= 3% | VDD 1.70%, VSS 2.19% (estimate, typical-only macro model) | 21b49f7, run v6 |
+| Power, workload at TT | (reported) | 96.9 mW, of which 27.1 mW in the ten macros (estimate) | 21b49f7, run v6 |
+| Cells | planned 50,000, ceiling 100,000 (150,000 synthesized) | 145,966 synthesized, 166,768 placed with taps and fill | 21b49f7, run v6 |
+| Utilization at the floorplan | 46% | 45.98% | 21b49f7, run v6 |
+| Width to height | 1.0 to 1.3 | 1.247 (252.8 x 202.8 um die) | 21b49f7, run v6 |
+| M6 / M7 strap track share | <= 20% each | 17.2% / 17.5% | 21b49f7, run v6 |
+| SLVT share of cells | <= 25% | 0.88% | 21b49f7, run v6 |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; 0 router violations; DRC and LVS pass | 21b49f7, run v6 |
+| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist | d1fa8bf checks on the layout of v6 |
+| No unknown control output after reset | four-state check | passes on the RTL and the final netlist | d1fa8bf checks on the layout of v6 |
+| Coverage | >= 90% lines and branches | 98.6% / 98.3% | 21b49f7, run v6 |
+| Mutants | >= 26 of 30, >= 14 of 20 control | 28 of 30, 20 of 20 | 21b49f7, run v6 |
+| Bench time | < 40 s together | 31.8 s | 21b49f7, run v6 |
+
+The routed layout of run v6 is in `runs/v6_routed.png`. The hold slack at FF (+2.9 ps) is thin.
 
 The RTL is frozen at commit 7418d32. A later RTL change needs a reason from a report, a review
 finding or a failing test.
@@ -47,7 +59,11 @@ scan stitching with the floorplan check, the equivalence check of the stitched n
 RTL, and the sign-off command's early run on the stitched layout.
 
 Other targets: `make synth`, `make layout` (through detailed placement, with the picture and the
-floorplan check), `make signoff` (the full sign-off run).
+floorplan check), `make gds`, `make views` (the hand-off views in `build/flow/views/`, listed in
+the integration notes) and `make signoff`, which rebuilds everything, runs the whole sign-off,
+writes the views and runs the project's own checks (`make checks`). `SIGNOFF_FLAGS` passes options
+to the sign-off command, such as `--record` after a change that moves its figures. A whole run
+takes about two hours on 12 cores.
 
 ## Tools
 
