@@ -152,7 +152,7 @@ The cases found in the changed plan are listed below in the same form.
      - Partly fixed. The second of two identical consecutive ordered-set blocks is deleted,
        which covers continuous Remote Fault. Deletion of idle characters inside mixed blocks,
        with re-encoding, is not built and stays open as a known limitation.
-     - No run yet. The open part is listed as a miss
+     - workload (gaps of identical ordered sets only). The open part is listed as a miss
    * - R15
      - A reset of one domain alone creates or loses an access. A ring reset that returns the
        request toggle to 0 creates an access, and a short core reset pulse that the ring never
