@@ -3,8 +3,9 @@ Waveney-PCS design review
 =========================
 
 The plan was reviewed before design work by working concrete cases through it, and the plan was
-then changed as stated below. The changed plan was reviewed again in the same way. No requirement
-was eased. Run names refer to the testbench runs of the specification, section 12.
+then changed as stated below. The changed plan was reviewed again in the same way, and so was the
+later change of the power grid (section 3). No requirement was eased. Run names refer to the
+testbench runs of the specification, section 12.
 
 1 Plan review
 =============
@@ -168,3 +169,68 @@ The cases found in the changed plan are listed below in the same form.
      - Slots missed while ready is low are owed and repaid at up to two blocks per cycle. The
        interface states the minimum high time of 3n cycles after an n-cycle stall.
      - ready
+
+3 Review of the power-grid change
+=================================
+
+Sign-off run v5 failed the static drop (5.07%), and the power grid and its feed model were
+changed (specification, section 11). The changed grid was reviewed in the same way, from the
+requirements and the specification alone. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R17
+     - Counting 11 or 12 tracks for each 0.544 um M7 strap and 9 or 10 for each 0.416 um M6
+       strap, a pair takes 18.3 to 20% of the tracks, over the 18% target, and one extra pair at
+       a core edge breaks the 20% limit.
+     - High
+     - None needed in the built grid. The two straps of a pair share the tracks of their 96 nm
+       gap, so a pair takes 21 or 22 tracks, and the project's share check counts 17.2% on M6
+       and 17.5% on M7 over the whole layer. The counting rule is now stated in the
+       specification.
+     - check-shares, run v6
+   * - R18
+     - The requirements give bump feed points, and the block's GDS holds no pad. Fed at one point
+       a bump, the drop under the macro rows is estimated at about 30 mV, over the 21 mV limit.
+     - High
+     - Kept, and stated as a condition on the chip: each bump's pad must contact the M7 straps of
+       its rail over 16 um. The integration notes give the drop under other feed models (about
+       4.1% at one point a bump). No grid that meets 3% with one point a bump was found in this
+       work.
+     - IR of run v6; solves in the integration notes, section 5
+   * - R19
+     - The 7.68 um M7 pitch does not divide the 40 um bump pitch, and each column holds bumps of
+       both rails, so a VSS bump can lie 2.24 um from the nearest VSS strap.
+     - Medium
+     - Open. An M7 pair pitch of 8.00 um, with a pair straddling each bump column, would put every
+       bump within 0.32 um of a strap of its rail. Not built yet.
+     - None yet
+   * - R20
+     - No fixed via rule of the technology LEF fits a 0.416 um M6 strap crossing a 0.216 um M5
+       strap, where all macro current passes.
+     - Medium
+     - None needed. The grid stage generates a via array at each crossing. The sign-off grid check
+       finds each supply net in one piece, and its static solve passes current through every
+       M5 to M6 crossing.
+     - grid, ir and drc of run v6
+   * - R21
+     - The requirements set the static drop at 1.5 mW per deskew macro, and sign-off adds 1.5 mW
+       to each macro's Liberty power (2.7 mW in the workload).
+     - Low
+     - Kept as margin. The locked limits add the 1.5 mW to the Liberty figure (finding R10 of
+       the plan), so the drop is judged at the larger power.
+     - IR of run v6
+   * - R22
+     - The specification called the M5 straps wider, though they are the narrowest of the three
+       layers, and did not state their cost in M5 tracks.
+     - Low
+     - The specification now says that they were widened from 0.120 um and take about 21% of the
+       M5 tracks.
+     - Specification, section 11

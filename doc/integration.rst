@@ -91,10 +91,28 @@ including words for other nodes.
 5 Power
 =======
 
-Power is fed from M7 bump points on a 40 um grid over the block, VDD and VSS alternating. The same
-points are the sources of the block's IR-drop sign-off. The block's static IR drop is held to 3% of
-0.7 V (21 mV per rail at TT) from those points, with 1.5 mW for each of the ten deskew macros. The
-drop from the supply to the bump points belongs to the chip, and the two add.
+Power is fed from M7 bump points on a 40 um grid over the block, VDD and VSS alternating, with the
+grid centred on the die (6 by 5 bumps). The same points are the sources of the block's IR-drop
+sign-off. The block's static IR drop is held to 3% of 0.7 V (21 mV per rail at TT) from those
+points, with the deskew macros' Liberty power plus 1.5 mW for each of the ten. The drop from the
+supply to the bump points belongs to the chip, and the two add.
+
+The sign-off takes each bump's pad as 16 um square, landing on every M7 strap of its rail under
+it along the pad's whole length. The block's GDS holds no pad, so the chip's bump construction
+must give at least that contact. The figures below show how much the drop depends on it. They
+come from scratch solves on the layout of run v6 with the workload's instance power of run v5
+(94.4 mW, so they read about 3% low) and are estimates.
+
+=============================================  ======  ======
+Feed model                                     VDD     VSS
+=============================================  ======  ======
+16 um pad, along the straps (sign-off, v6)     1.70%   2.19%
+Every strap under the pad, at the pad centre   2.54%   2.99%
+One point a bump, on the nearest strap         4.08%   3.89%
+=============================================  ======  ======
+
+The first row is sign-off's own figure. A chip that feeds each bump through a single via stack
+misses the 3% limit on both rails.
 
 6 Metal stack
 =============

@@ -558,7 +558,9 @@ threshold, and SLVT is used only where repair needs it, up to 25% of cells.
 The grid uses the M1 and M2 follow-pin rails, M5 vertical straps that also cross the macros to join
 their horizontal M4 supply pins, and M6 horizontal and M7 vertical straps. The straps take at most
 18% of the M6 and M7 tracks, against the specification's limit of 20%. Both layers have a 64 nm
-track pitch. A VDD and VSS pair that removes t tracks therefore needs a pitch of at least t / 0.18
+track pitch. A track counts as taken when a 32 nm signal wire on it would come closer than the
+72 nm wide-wire spacing to a strap. The tracks in the 96 nm gap between the VDD and VSS straps of
+a pair count once. A pair that removes t tracks therefore needs a pitch of at least t / 0.18
 tracks (0.356t um).
 
 ==========  ===========  =========  ====================
@@ -572,13 +574,18 @@ M7          0.544        7.68 um    17.5%
 The table above gives the straps. Most of the static drop builds up where the current spreads out
 from the bumps on M7 and M6, so those layers take most of their allowed share. 0.544 um is the
 widest M7 wire, so M7 gets its metal from the pitch, which also puts two straps of each rail under
-every bump pad. M5 is not limited, and its wider straps carry the current down to the rails and to
-the macros' M4 pins.
+every bump pad. The M5 straps were widened from 0.120 to 0.216 um to carry the current down to the
+rails and to the macros' M4 pins. They take about 21% of the M5 tracks, which have no limit, and
+the block still routes with no overflow.
 
 Supply is fed at M7 bump points on a 40 um grid, VDD and VSS alternating, and the same points are
-the sign-off power sources. A bump's pad is taken as 16 um square. It lands on every M7 strap of
-its rail that it covers, along the pad's whole length, so each such strap gets a feed point every
-2 um over 16 um. At the final size the grid holds 6 by 5 bumps.
+the sign-off power sources. The bump grid is centred on the die, so at the final size it holds 6
+by 5 bumps. A bump's pad is taken as 16 um square. It lands on every M7 strap of its rail that it
+covers, along the pad's whole length, so each such strap gets a feed point every 2 um over 16 um.
+The pad itself is not part of the block's GDS, which holds nothing above M7. The chip's bump
+construction must give that contact. The static drop depends on it: with one point a bump on the
+nearest strap of its rail, a solve on the same layout gave about 4% (integration notes,
+section 5).
 
 The static IR drop limit is 3% of 0.7 V, 21 mV per rail at TT. Sign-off adds the specification's
 1.5 mW per macro to the macro's own Liberty power from the workload's activity. The Liberty charges

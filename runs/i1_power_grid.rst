@@ -39,3 +39,12 @@ understate the drop by about that share.
 
 Variant c went into the flow (commit 4e12cdd). Its figures are those of the whole sign-off run
 v6, which alone signs IR off.
+
+Feed model
+==========
+
+After run v6, the same scratch solve was repeated on v6's layout with the workload's instance
+power of v5 (94.4 mW) and two stricter feed models: every strap under the pad fed only at the
+pad's centre gave 2.54% on VDD and 2.99% on VSS, and one point a bump on the nearest strap of its
+rail gave 4.08% and 3.89%. The pass of run v6 (1.70% and 2.19%) therefore rests on the 16 um pad
+model, which the specification and the integration notes now state as a condition on the chip.
