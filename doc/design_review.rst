@@ -209,9 +209,11 @@ requirements and the specification alone. The findings are listed below.
      - The 7.68 um M7 pitch does not divide the 40 um bump pitch, and each column holds bumps of
        both rails, so a VSS bump can lie 2.24 um from the nearest VSS strap.
      - Medium
-     - Open. An M7 pair pitch of 8.00 um, with a pair straddling each bump column, would put every
-       bump within 0.32 um of a strap of its rail. Not built yet.
-     - None yet
+     - Tried and not taken. An M7 pitch of 8.00 um puts every bump within 0.6 um of a strap of
+       its rail, but a scratch solve of that layout gave the same drop as the built grid, 1.73%
+       and 2.20% with pads and 3.98% and 4.14% with one point a bump. Alignment alone does not
+       remove the dependence on the pad (R18).
+     - Run i1-e
    * - R20
      - No fixed via rule of the technology LEF fits a 0.416 um M6 strap crossing a 0.216 um M5
        strap, where all macro current passes.

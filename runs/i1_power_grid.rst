@@ -48,3 +48,9 @@ power of v5 (94.4 mW) and two stricter feed models: every strap under the pad fe
 pad's centre gave 2.54% on VDD and 2.99% on VSS, and one point a bump on the nearest strap of its
 rail gave 4.08% and 3.89%. The pass of run v6 (1.70% and 2.19%) therefore rests on the 16 um pad
 model, which the specification and the integration notes now state as a condition on the chip.
+
+Run i1-e rebuilt the layout of v6's grid from the grid stage in a scratch copy with the M7 pair
+pitch at 8.00 um, which divides the bump pitch, so that every bump lies within 0.6 um of a strap
+of its rail (review finding R19). Setup came out at +57.4 ps and FF hold at +3.0 ps. The same
+solve gave 1.73% and 2.20% with the pad model and 3.98% and 4.14% with one point a bump, against
+1.67% and 2.17%, and 4.08% and 3.89%, on v6's grid. The aligned grid was not taken.

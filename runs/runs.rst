@@ -35,6 +35,7 @@ i1-d    e833a34  GDS (copy)          +33.1       0        +5.9    0         0   
 i1-a    e833a34  GDS (copy)          +31.3       0        +4.0    0         0    -           i1_power_grid.rst
 i1-b    e833a34  GDS (copy)          +35.3       0        +6.6    0         0    -           i1_power_grid.rst
 i1-c    e833a34  GDS (copy)          +70.5       0        +5.9    0         0    -           i1_power_grid.rst
+i1-e    cc7768b  GDS (copy)          +57.4       0        +3.0    0         0    -           i1_power_grid.rst
 v6      21b49f7  sign-off PASS       +77.4       0        +2.9    0         0    27,410      v6_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 

@@ -46,8 +46,8 @@ that made it.
 The routed layout of run v6 is in `runs/v6_routed.png`. The hold slack at FF (+2.9 ps) is thin.
 The IR figures take each bump's pad as 16 um square, landing on the M7 straps under it. The GDS
 holds no pad, so the chip's bump construction must give that contact. Fed at one point a bump,
-the drop would be about 4% (estimate, integration notes section 5, review finding R18), and a grid
-aligned to the bump pitch (finding R19) is not built yet.
+the drop would be about 4% (estimate, integration notes section 5, review finding R18). A grid
+aligned to the bump pitch gave the same figures (finding R19, run i1-e).
 
 The RTL is frozen at commit 7418d32. A later RTL change needs a reason from a report, a review
 finding or a failing test.
