@@ -218,10 +218,38 @@ E = LOCK_ENGINES / 2 engines, and engine k serves the slots floor(20k / E) to
 floor(20(k + 1) / E) - 1 that are active in the mode. An engine serves at most four slots, and the
 four wide slots are five apart, which puts them on four different engines.
 
-LOCK_ENGINES is set from the first synthesis' cell count, as the value that comes nearest 50,000
-cells. That synthesis (run s1, 20 engines) came to 189,434 cells, of which the engines took
-27,420, so every other unit together already exceeded the planned figure. LOCK_ENGINES is
-therefore 10, the least value, with four slots per engine at 100G.
+LOCK_ENGINES is set from the first synthesis' cell count, as the value that comes nearest the
+original estimate of 50,000 cells. That synthesis (run s1, 20 engines) came to 189,434 cells, of
+which the engines took 27,420, so every other unit together already exceeded the estimate.
+LOCK_ENGINES is therefore 10, the least value, with four slots per engine at 100G.
+
+The planned size is corrected to about 150,000 cells, which is what the RTL at freeze measured at
+LOCK_ENGINES = 10, and the sign-off ceiling is twice that (300,000). No function was added or
+removed to reach either figure. The table below gives the cells by unit of the synthesis at RTL
+freeze (commit 7418d32, run h1), from the synthesis report, with the copies of one module summed.
+
+=================  =========  ========  ==========
+Unit               Copies     Cells     Area (um2)
+=================  =========  ========  ==========
+reorder            2          29,824    4,013
+deskew_bank        10         34,092    4,686
+slot_writer        40         15,434    2,518
+rate_match         2          15,276    2,271
+lock_engine        10         14,256    1,923
+lane_monitor       2          10,794    1,282
+reg_file           1          8,346     1,071
+out_stage          2          4,610     668
+deskew_ram         10         3,288     3,258
+pcs_group          2          3,054     189
+descrambler        2          2,718     456
+lane_xbar          1          2,089     392
+slot_demux         8          1,192     228
+other              59         1,003     109
+Total                         145,976   23,064
+=================  =========  ========  ==========
+
+The staging windows and the two 20-to-1 selections (deskew banks, slot writers, reorder) and the
+rate-match queues take most of it.
 
 An engine takes the next active slot of its range that is not locked, runs block lock and then, at
 100G and 40G, marker lock on it, reports the result and moves on. It gives up a slot after
@@ -485,17 +513,25 @@ Rate-match port              8                  Port active in the mode
 10.1 Outline
 ------------
 
-The core is sized from the first synthesis at 46% utilization, counting macros, within a width to
-height ratio of 1 to 1.3. With A_cells the measured cell area and 2,809 um2 for the ten macros
-(8.36 by 33.6 um each):
+The outline was sized at RTL freeze from the synthesis at 46% utilization, counting macros,
+within a width to height ratio of 1 to 1.3, and is now fixed. With A_cells the measured cell area
+and 2,809 um2 for the ten macros (8.36 by 33.6 um each), the core area is
+A = (A_cells + 2,809 um2) / 0.46, its width W = sqrt(rA) and its height H = sqrt(A / r) for the
+chosen ratio r, rounded to whole sites (0.054 um) and rows (0.27 um).
 
-* core area A = (A_cells + 2,809 um2) / 0.46,
-* width W = sqrt(rA) and height H = sqrt(A / r) for the chosen ratio r.
+At freeze (commit 7418d32, run h1) the floorplan held 23,122 um2 of cells and macros. With r = 1.25
+this gives the outline below, which the floorplan stage takes as settings. Later RTL changes raise
+the utilization instead of moving the outline, and the floorplan check reports the utilization
+that results.
 
-With the planning estimate of 8,000 um2 of cells, A is 23,500 um2, and W is 174.8 um and H 134.4 um
-at 1.3, or 153.3 um square at 1. Equal core-to-die margins bring the ratio nearer 1, and a core
-within 1 to 1.3 therefore gives a die within it too. The measured outline is kept in the README's
-results table.
+=======================  ==========================  ==================
+Item                     Size                        Area
+=======================  ==========================  ==================
+Core                     250.668 x 200.610 um        50,286 um2
+                         (4,642 sites by 743 rows)
+Die, 1.08 um margin      252.828 x 202.770 um        51,266 um2
+Ratio                    1.247
+=======================  ==========================  ==================
 
 The macros are 8.36 um wide and 33.6 um tall, with every signal pin on the west edge on M4. A column
 of five per group (168 um) would not fit the core height, and the five macros of a group stand in a

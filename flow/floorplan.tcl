@@ -49,7 +49,7 @@ set macro_width  [to_um [$macro_master_obj getWidth]]
 set macro_height [to_um [$macro_master_obj getHeight]]
 
 # ----------------------------------------------------------------------------
-# Outline
+# Outline, frozen in the settings
 # ----------------------------------------------------------------------------
 
 set site ""
@@ -61,28 +61,26 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_room  [expr {$macro_row_east - $macro_row_west_min}]
+set row_room [expr {$macro_row_east - $macro_row_west_min}]
 
 # A single macro has its own pin channel on the west. A pair faces one shared channel,
 # the west macro mirrored so that its pins face east. Each unit ends in a halo.
 set single_unit [expr {$macro_channel + $macro_width + $macro_halo}]
 set pair_unit   [expr {2 * $macro_width + $macro_channel + $macro_halo}]
 
-# Widen towards the aspect limit first, and pair the macros only if that is short
-set units        {single single single single single}
-set row_span     [expr {$macros_per_row * $single_unit}]
-set aspect_ratio [expr {max($aspect_ratio_target, pow($row_span / $row_room, 2) / $core_area)}]
-if {$aspect_ratio > $aspect_ratio_max} {
-  set units        {pair pair single}
-  set row_span     [expr {2 * $pair_unit + $single_unit}]
-  set aspect_ratio [expr {min($aspect_ratio_max, \
-                     max($aspect_ratio_target, pow($row_span / $row_room, 2) / $core_area))}]
+# Pair the macros only if a row of singles does not fit the frozen width
+set units    {single single single single single}
+set row_span [expr {$macros_per_row * $single_unit}]
+if {$row_span > $row_room * $core_width} {
+  set units    {pair pair single}
+  set row_span [expr {2 * $pair_unit + $single_unit}]
 }
 set paired_macros [expr {"pair" in $units}]
 
-set core_width  [expr {$site_width * ceil(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || \
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

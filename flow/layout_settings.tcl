@@ -8,11 +8,16 @@
 # ----------------------------------------------------------------------------
 
 set design_name          waveney_pcs
-set core_utilization     0.46
+set core_margin          1.08     ;# die edge to core, four rows
+
+# The outline is frozen at RTL freeze (commit 7418d32, run h1). There, 23,122 um2 of
+# cells and macros at 46% utilization and a width-to-height target of 1.25 gave a
+# core of 4,642 sites by 743 rows, and a die of 252.828 x 202.770 um (51,266 um2,
+# ratio 1.247). Later RTL changes raise the utilization instead of moving the outline.
+set core_width           250.668  ;# 4,642 sites of 0.054 um
+set core_height          200.610  ;# 743 rows of 0.270 um
 set aspect_ratio_min     1.0
 set aspect_ratio_max     1.3
-set aspect_ratio_target  1.25
-set core_margin          1.08     ;# die edge to core, four rows
 set site_name            asap7sc7p5t
 
 # ----------------------------------------------------------------------------

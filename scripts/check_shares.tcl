@@ -5,8 +5,8 @@
 
 set slvt_limit         0.25
 set strap_limit        0.20
-set utilization_target 0.46
-set utilization_margin 0.005
+set frozen_core_width  250.668
+set frozen_core_height 200.610
 
 set failures 0
 
@@ -167,10 +167,13 @@ if {[llength $unknown] > 0} {
 } elseif {$components == 0} {
   verdict "utilization" 0 "no components in $::env(FLOORPLAN_DEF)"
 } else {
-  set utilization [expr {$cell_area / $core_area}]
-  verdict "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-    [format "%.2f %% at the floorplan (%.1f um2 in %d components over %.1f um2 of core), target %.0f %%" \
-      [expr {100 * $utilization}] $cell_area $components $core_area [expr {100 * $utilization_target}]]
+  set core_width  [expr {double([$core dx]) / $dbu}]
+  set core_height [expr {double([$core dy]) / $dbu}]
+  verdict "outline" [expr {abs($core_width - $frozen_core_width) < 0.001 && \
+                           abs($core_height - $frozen_core_height) < 0.001}] \
+    [format "core %.3f x %.3f um, frozen at %.3f x %.3f um; utilization %.2f %% at the floorplan (%.1f um2 in %d components over %.1f um2 of core)" \
+      $core_width $core_height $frozen_core_width $frozen_core_height \
+      [expr {100 * $cell_area / $core_area}] $cell_area $components $core_area]
 }
 
 # Placed figure, for the record only

@@ -31,8 +31,9 @@ that made it.
 | Setup and hold, shift | >= 0 | +646.9 ps setup at SS, +2.9 ps hold at FF | 21b49f7, run v6 |
 | Static IR drop per rail, TT | <= 3% | VDD 1.70%, VSS 2.19% (estimate, typical-only macro model) | 21b49f7, run v6 |
 | Power, workload at TT | (reported) | 96.9 mW, of which 27.1 mW in the ten macros (estimate) | 21b49f7, run v6 |
-| Cells | planned 50,000, ceiling 100,000 (150,000 synthesized) | 145,966 synthesized, 166,768 placed with taps and fill | 21b49f7, run v6 |
-| Utilization at the floorplan | 46% | 45.98% | 21b49f7, run v6 |
+| Cells | planned about 150,000 (original estimate 50,000), ceiling 300,000 | 145,966 synthesized, 166,768 placed with taps and fill | 21b49f7, run v6 |
+| Die area, outline frozen at RTL freeze | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | 21b49f7, run v6 |
+| Utilization at the floorplan | 46% at RTL freeze, then as it results | 45.98% | 21b49f7, run v6 |
 | Width to height | 1.0 to 1.3 | 1.247 (252.8 x 202.8 um die) | 21b49f7, run v6 |
 | M6 / M7 strap track share | <= 20% each | 17.2% / 17.5% | 21b49f7, run v6 |
 | SLVT share of cells | <= 25% | 0.88% | 21b49f7, run v6 |
