@@ -236,3 +236,30 @@ requirements and the specification alone. The findings are listed below.
      - The specification now says that they were widened from 0.120 um and take about 21% of the
        M5 tracks.
      - Specification, section 11
+
+4 Review of the closure changes
+===============================
+
+The changes made after run v6 to reach constant latency, idle deletion inside mixed blocks, a ring
+crossing that holds at any clock ratio and a fixed outline were reviewed in the same way. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R23
+     - The floorplan stage derived the outline from the netlist's area at 46%. Any RTL change
+       after freeze therefore moved the outline, the macro rows and every pin. Adding 2,000 um2
+       of cells, for example, would give a die of about 55,600 um2, over the 51,300 um2 of the
+       outline frozen at RTL freeze.
+     - Medium
+     - The core size (4,642 sites by 743 rows) is a setting of the floorplan stage, with its
+       derivation at freeze beside it. The floorplan checks hold the core to it and report the
+       utilization that results.
+     - check-shares (outline), floorplan check, sign-off goal die_area_um2
