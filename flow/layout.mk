@@ -166,17 +166,20 @@ $(LAYOUT_DIR)/6_final_layers.txt: $(STAMP_DIR)/gds_check.sum $(LAYOUT_DIR)/6_fin
 
 VIEWS_DIR      = $(LAYOUT_DIR)/views
 VIEWS_SDC_FILE = constraints/views.sdc
-VIEW_MODELS    = $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
+VIEW_CORNERS   = ss tt ff
+VIEW_MODELS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_COPIES    = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef)
 VIEW_SDCS      = $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+VIEW_FILES     = $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDCS)
 
 $(STAMP_DIR)/views_lef.sum:     flow/views_lef.tcl $(LAYOUT_SETTINGS) FORCE
 	$(content_stamp)
-$(STAMP_DIR)/views_liberty.sum: flow/views_liberty.tcl $(VIEWS_SDC_FILE) $(LAYOUT_TIMING) $(FAST_LIB_FILES) FORCE
+$(STAMP_DIR)/views_liberty.sum: flow/views_liberty.tcl $(VIEWS_SDC_FILE) $(LAYOUT_TIMING) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) FORCE
 	$(content_stamp)
 $(STAMP_DIR)/views_sdc.sum:     flow/views_sdc.tcl $(SHIFT_SDC_FILE) $(LAYOUT_TIMING) FORCE
 	$(content_stamp)
-$(STAMP_DIR)/views_check.sum:   flow/views_check.tcl flow/layout_settings.tcl $(TECH_LEF) FORCE
+$(STAMP_DIR)/views_check.sum:   flow/views_check.tcl scripts/check_gds_view.py scripts/check_gds_layers.py \
+                                flow/layout_settings.tcl $(TECH_LEF) $(RCX_RULES) FORCE
 	$(content_stamp)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views_lef.sum $(LAYOUT_DIR)/6_final.odb
@@ -185,21 +188,22 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views_lef.sum $(LAYOUT_DIR)/6_final.odb
 # Each corner's model is written in a session that holds that corner's
 # libraries alone. The settings are private, so that a stage rebuilt on the
 # way keeps its own.
-$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export VIEW_CORNER = ss
-$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export LIB_FILES   = $(SLOW_LIB_FILES)
-$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export SDC_FILE    = $(VIEWS_SDC_FILE)
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export VIEW_CORNER = ff
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export LIB_FILES   = $(FAST_LIB_FILES)
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export SDC_FILE    = $(VIEWS_SDC_FILE)
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: private export LIB_FILES = $(SLOW_LIB_FILES)
+$(VIEWS_DIR)/$(DESIGN)_tt.lib: private export LIB_FILES = $(TYPICAL_LIB_FILES)
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: private export LIB_FILES = $(FAST_LIB_FILES)
+$(VIEW_MODELS): private export VIEW_CORNER = $(patsubst $(DESIGN)_%.lib,%,$(@F))
+$(VIEW_MODELS): private export SDC_FILE    = $(VIEWS_SDC_FILE)
 
 # One model session at a time, for memory
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: | $(VIEWS_DIR)/$(DESIGN)_ss.lib
+$(VIEWS_DIR)/$(DESIGN)_tt.lib: | $(VIEWS_DIR)/$(DESIGN)_ss.lib
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: | $(VIEWS_DIR)/$(DESIGN)_tt.lib
 
 $(VIEW_MODELS): $(STAMP_DIR)/views_liberty.sum $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
 	$(call run_stage,flow/views_liberty.tcl,views_liberty_$(VIEW_CORNER))
 
 # Netlist, parasitics and GDS as the flow wrote them. The GDS is
-# handed off only once its layer check has passed.
+# handed off only once its layer check has passed. The extraction rules
+# hold one process corner, so one SPEF serves SS, TT and FF.
 $(VIEWS_DIR)/$(DESIGN).gds:       $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final_layers.txt
 $(VIEWS_DIR)/$(DESIGN).v:         $(LAYOUT_DIR)/6_final.v
 $(VIEWS_DIR)/$(DESIGN).spef:      $(LAYOUT_DIR)/6_final.spef
@@ -217,23 +221,39 @@ $(VIEWS_DIR)/$(DESIGN)_shift.sdc: | $(VIEWS_DIR)/$(DESIGN)_func.sdc
 $(VIEW_SDCS): $(STAMP_DIR)/views_sdc.sum $(LAYOUT_DIR)/6_final.odb
 	$(call run_stage,flow/views_sdc.tcl,views_sdc_$(VIEW_MODE))
 
-# The abstract and both models read back in fresh sessions, the slow one first,
-# since the fast session compares its arcs with the slow one's. Seen to fail on
-# copies of the views with a shape on M8, a pin left out, the VSS straps moved
-# to M6, a port and one bus bit's timing taken out of a model, the slow model
-# given as the fast one, and a model with an unclosed bracket.
-VIEWS_CHECK_DIR = $(LAYOUT_DIR)/views_check
+# Every view read back in fresh sessions: the GDS against the abstract, the
+# netlist with its parasitics and both modes' constraints, then the abstract
+# with each model, SS first, since each later corner compares its arcs with
+# the slower ones. CHECK_VIEWS_DIR points the check at copies of the views.
+# Seen to fail on such copies: the SS model cut off halfway (a string without
+# end), no TT model (missing), the shift SDC given as the functional one
+# (core_clk at 10 ns, scan_en at 1), and an abstract with a VDD shape on M8
+# and lane_data[7] on M5.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+VIEWS_CHECK_DIR ?= $(LAYOUT_DIR)/views_check
 
-$(VIEWS_CHECK_DIR)/report.txt: $(STAMP_DIR)/views_check.sum $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(LAYOUT_DIR)/6_final.v
+$(VIEWS_CHECK_DIR)/report.txt: $(STAMP_DIR)/views_check.sum $(VIEW_FILES)
+	@$(MAKE) --no-print-directory check-views
+
+check-views:
 	$(if $(PNR),,$(error PNR is not set by the tools' make include))
-	@mkdir -p $(@D)
-	@echo "layout: flow/views_check.tcl"
-	@rm -f $@.new
-	@for corner in ss ff; do \
-	  VIEW_CORNER=$$corner $(PNR) flow/views_check.tcl > $(@D)/check_$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|     )' $(@D)/check_$$corner.log | tee -a $@.new; \
-	  if [ $$status -ne 0 ]; then grep -vE '^(PASS|FAIL|     )' $(@D)/check_$$corner.log | tail -2; rm -f $@.new; exit 1; fi; \
-	done; mv $@.new $@
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "layout: flow/views_check.tcl on $(CHECK_VIEWS_DIR)"
+	@rm -f $(VIEWS_CHECK_DIR)/report.txt $(VIEWS_CHECK_DIR)/report.txt.new $(VIEWS_CHECK_DIR)/arcs_*.txt
+	@$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(CHECK_VIEWS_DIR)/$(DESIGN).gds \
+	  --layer-map $(KIT_LAYER_MAP) > $(VIEWS_CHECK_DIR)/check_gds.log 2>&1; status=$$?; \
+	  $(PYTHON_EXE) scripts/check_gds_view.py --gds $(CHECK_VIEWS_DIR)/$(DESIGN).gds --top $(DESIGN) \
+	  --lef $(CHECK_VIEWS_DIR)/$(DESIGN).lef --layer-map $(KIT_LAYER_MAP) >> $(VIEWS_CHECK_DIR)/check_gds.log 2>&1 \
+	  || status=1; sed -E 's/^(PASS|FAIL): /\1 gds layers: /' $(VIEWS_CHECK_DIR)/check_gds.log \
+	  | tee $(VIEWS_CHECK_DIR)/report.txt.new; \
+	  if [ $$status -ne 0 ]; then rm -f $(VIEWS_CHECK_DIR)/report.txt.new; exit 1; fi
+	@for part in netlist $(VIEW_CORNERS); do \
+	  VIEW_CHECK=$$part VIEWS_DIR=$(CHECK_VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	    $(PNR) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/check_$$part.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|     )' $(VIEWS_CHECK_DIR)/check_$$part.log | tee -a $(VIEWS_CHECK_DIR)/report.txt.new; \
+	  if [ $$status -ne 0 ]; then grep -vE '^(PASS|FAIL|     )' $(VIEWS_CHECK_DIR)/check_$$part.log | tail -3; \
+	    rm -f $(VIEWS_CHECK_DIR)/report.txt.new; exit 1; fi; \
+	done; mv $(VIEWS_CHECK_DIR)/report.txt.new $(VIEWS_CHECK_DIR)/report.txt
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -260,7 +280,7 @@ $(LAYOUT_DIR)/bump_feeds.tcl:      $(LAYOUT_DIR)/3_pdn.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn scan place cts route eco final gds views layout layout-check layout-ci clean-layout readme-picture
+.PHONY: floorplan pdn scan place cts route eco final gds views check-views layout layout-check layout-ci clean-layout readme-picture
 
 floorplan:    $(LAYOUT_DIR)/2_3_scan_swap.odb
 pdn:          $(LAYOUT_DIR)/3_pdn.odb
@@ -271,7 +291,7 @@ route:        $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.png
 eco:          $(LAYOUT_DIR)/5_3_eco.odb
 final:        $(LAYOUT_DIR)/6_final.odb
 gds:          $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final_layers.txt
-views:        $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDCS) $(VIEWS_CHECK_DIR)/report.txt
+views:        $(VIEW_FILES) $(VIEWS_CHECK_DIR)/report.txt
 layout:       $(LAYOUT_DIR)/4_3_place.odb $(LAYOUT_DIR)/4_3_place.png layout-check
 
 # The floorplan check on the placed design, or in CI on the stitched one.

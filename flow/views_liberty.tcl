@@ -12,7 +12,7 @@ set view_corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 load_stage 6_final.odb
 
-# The rules hold one process corner, so both models read the same parasitics
+# The rules hold one process corner, so every model reads the same parasitics
 read_spef [file join $results_dir 6_final.spef]
 
 report_clock_latency
@@ -21,5 +21,6 @@ report_worst_slack -min
 
 set views_dir [file join $results_dir views]
 file mkdir $views_dir
-write_timing_model -library_name $design_name -cell_name $design_name \
+# The library is named after its corner, so that a chip session can hold all three
+write_timing_model -library_name ${design_name}_$view_corner -cell_name $design_name \
   [file join $views_dir ${design_name}_$view_corner.lib]
