@@ -255,6 +255,13 @@ check-views:
 	    rm -f $(VIEWS_CHECK_DIR)/report.txt.new; exit 1; fi; \
 	done; mv $(VIEWS_CHECK_DIR)/report.txt.new $(VIEWS_CHECK_DIR)/report.txt
 
+# Pin map of the integration notes, written from the abstract. RUN names the
+# run whose layout it shows.
+pin-map: $(VIEWS_DIR)/$(DESIGN).lef
+	$(if $(RUN),,$(error give RUN, the run whose abstract the pin map shows))
+	$(PYTHON_EXE) scripts/pin_map.py --lef $< --top $(DESIGN) --run $(RUN) > doc/pin_map.rst.new
+	mv doc/pin_map.rst.new doc/pin_map.rst
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
@@ -280,7 +287,7 @@ $(LAYOUT_DIR)/bump_feeds.tcl:      $(LAYOUT_DIR)/3_pdn.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan pdn scan place cts route eco final gds views check-views layout layout-check layout-ci clean-layout readme-picture
+.PHONY: floorplan pdn scan place cts route eco final gds views check-views pin-map layout layout-check layout-ci clean-layout readme-picture
 
 floorplan:    $(LAYOUT_DIR)/2_3_scan_swap.odb
 pdn:          $(LAYOUT_DIR)/3_pdn.odb
