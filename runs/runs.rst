@@ -37,6 +37,7 @@ i1-b    e833a34  GDS (copy)          +35.3       0        +6.6    0         0   
 i1-c    e833a34  GDS (copy)          +70.5       0        +5.9    0         0    -           i1_power_grid.rst
 i1-e    cc7768b  GDS (copy)          +57.4       0        +3.0    0         0    -           i1_power_grid.rst
 v6      21b49f7  sign-off PASS       +77.4       0        +2.9    0         0    27,410      v6_signoff.rst
+w1      92f9f7d  hand-off views      +70.5       0        +5.9    0         0    27,410      w1_views.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -47,3 +48,6 @@ the whole sign-off on the layout of h1.
 Runs c1 to r4 used the placement of p2, and their stage scripts were not yet committed. Runs v1
 to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only the slack, clocks
 (v1) and electrical checks run; the record names what each failed.
+
+Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. Its WNS and hold
+are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
