@@ -5,158 +5,379 @@ Waveney-PCS integration notes
 Waveney-PCS is one flat hard block, ``waveney_pcs``, the receive half of the gearbox retimer. The
 chip carries four instances, two per direction. Each instance takes eight SerDes lanes on its west
 edge, delivers two groups of blocks to the transmit PCS on its east edge, and is one node of the
-chip's register ring on its north edge. Its ports, registers and protocols are specified in the
-interface specification.
+chip's register ring on its north edge. The block is 252.828 um wide and 202.770 um tall, and uses
+M1 to M7 of the seven-layer stack. Its ports, registers and protocols are specified in the
+interface specification, which governs wherever these notes repeat it.
 
-1 Views
-=======
+The figures below name the run that made them. Run v6 is the whole sign-off of the block. Run w1
+rebuilt the same layout from the same scripts and wrote the hand-off views of section 9.
 
-The Makefile builds the hand-off views below from a clean checkout and the installed tools
-(``make views``, also run by ``make signoff``). They are written to ``build/flow/views/``.
-
-=================================  ==================================================================
-File                               Contents
-=================================  ==================================================================
-``waveney_pcs.gds``                The routed block on M1 to M7, with no shape on M8, M9, V7 or V8.
-                                   The kit has no layout for the deskew macro, so the GDS holds it
-                                   as an empty cell
-``waveney_pcs.lef``                Abstract with the signal pins, the M7 supply straps as VDD and
-                                   VSS pins, and obstructions over the whole outline on M1 to M7
-``waveney_pcs_ss.lib``             Timing model at SS (setup and hold), functional mode
-``waveney_pcs_ff.lib``             Timing model at FF (hold), functional mode
-``waveney_pcs.v``                  Verilog of the routed block, with the scan chains stitched
-``waveney_pcs.spef``               Parasitics extracted from the routed layout
-``waveney_pcs_func.sdc``           Functional constraints, written from the routed block
-``waveney_pcs_shift.sdc``          Scan shift constraints, written from the routed block
-=================================  ==================================================================
-
-Each timing model is written in a session that holds its own corner alone, so the FF model carries
-no slow delays. The models are written without a driving cell on the inputs, so that the chip's
-timing counts its own drivers. Both read the parasitics of the one extraction corner that the
-flow's rules hold. The models cover the functional mode only: scan_en has no arc, and scan_out is
-held low outside shift. Scan shift at the chip level is timed on the netlist, the SPEF and the
-shift SDC. The SDC files give the port budgets as plain delays against a register clock pin of the
-block, so they need the routed netlist and nothing else.
-
-The SS model holds a small hold requirement at some scan_in ports when they are driven with no
-delay (5.7 ps at SS on the layout of run v6, read from the model session). With the BUFx2 driver
-that the sign-off run assumes, the same paths have positive hold slack.
-
-The deskew macro has only a typical Liberty view, derated by 10%. Timing through it and IR figures
-that include it are estimates.
-
-2 Pins
+1 Pins
 ======
 
-The pins sit on three edges, as listed below. The south edge has no pins.
+1.1 Pin map
+-----------
 
-=====  ======================================================================================
-Edge   Pins
-=====  ======================================================================================
-West   lane_data and lane_valid, lane n in the n-th eighth of the edge from the north (328)
-East   blk0_* in the north half, blk1_* in the south half (278)
-North  ring_in_*, ring_out_*, core_clk, ring_clk, core_rst_n, ring_rst_n, scan_en, scan_in,
-       scan_out, west of the macro row, with core_clk nearest the centre (135)
-=====  ======================================================================================
+Every signal pin sits on the die edge, on M4 on the west and east edges and on M5 on the north
+edge. The south edge has no pins. Lane n occupies the n-th eighth of the west edge from the north,
+with its valid first. The blocks of group 0 leave in the north half of the east edge and those of
+group 1 in the south half. The north pins lie west of the macro row, with the clocks and resets
+at their east end.
 
-The SerDes FIFOs abut the west edge. The port budgets are 360 ps for the lane inputs, 410 ps for
-the block outputs and the ready inputs, and 5 ns for the ring ports.
+.. include:: pin_map.rst
 
-3 Clocking
-==========
+1.2 Port budgets
+----------------
 
-core_clk runs at 1.1 GHz and ring_clk at 100 MHz. The two are asynchronous, and the chip's
-constraints must treat them as such. Inside the block each clock tree starts at its north pin, and
-its insertion delay is part of the Liberty view. For scan shift both clocks run at 100 MHz.
+Each port is timed against the mean clock arrival at the block's own registers, with the budgets
+below. A budget is the time that the outside takes of the port's clock period. The SerDes FIFOs
+abut the west edge.
 
-The only crossings between the two domains are inside the block, and each passes a two-stage
-synchronizer. No port of one domain is timed against the other clock.
+================================  =========  =================  =================
+Ports                             Clock      Functional budget  Scan shift budget
+================================  =========  =================  =================
+lane_data, lane_valid             core_clk   360 ps             360 ps
+blk*_data, blk*_valid, blk*_port  core_clk   410 ps             410 ps
+blk*_ready                        core_clk   410 ps             410 ps
+ring_in_*, ring_out_*             ring_clk   5 ns               5 ns
+scan_in, scan_out                 own chain  300 ps             3 ns
+================================  =========  =================  =================
 
-4 Register ring
-===============
+Every minimum delay is 0 against the same reference. scan_in[15] and scan_out[15] belong to the
+chain on ring_clk and the other scan ports to core_clk. The resets are asynchronous and carry no
+budget.
 
-The block is one node of the daisy-chained register ring. ring_out of the previous node drives
-ring_in, and ring_out drives the next node. Each node adds one ring_clk cycle for a word that it
-forwards.
+2 Clocks
+========
 
-The master addresses this block with a hop count equal to the number of nodes between the master
-and this block, 0 for the first node after the master. The master must keep at most one access
-outstanding on the ring. An error reply means that the access was not executed, which happens for
-an unmapped or read-only address, a request to a busy node or a request while the core is in
-reset. The master can repeat the access.
+The block has two clocks, each taken from its own north pin, with no phase relation between them.
+The chip's constraints must treat them as asynchronous, because the only crossings between the
+two domains are inside the block, each through a two-stage synchronizer.
 
-A ring reset of this block discards every word that reaches it until the node takes words again,
-including words for other nodes.
+=========  ============  ===========  ===========  ==============================================
+Clock      Pin at x      Functional   Scan shift   Domain
+=========  ============  ===========  ===========  ==============================================
+core_clk   134.844 um    909 ps       10 ns        Data path, lock engines, registers, counters
+ring_clk   132.876 um    10 ns        10 ns        Register ring node
+=========  ============  ===========  ===========  ==============================================
 
-5 Power
-=======
+Each tree starts at its pin. The core_clk tree is routed on M5 and M6, and the deskew macros'
+clock pins hang on it through their clock gates. The insertion delay that the block presents is
+given below from the model sessions of run w1, as the earliest and latest register or macro clock
+pin with the 5% derates. The Liberty models carry the insertion as their clock tree paths.
 
-Power is fed from M7 bump points on a 40 um grid over the block, VDD and VSS alternating, with the
-grid centred on the die (6 by 5 bumps). The same points are the sources of the block's IR-drop
-sign-off. The block's static IR drop is held to 3% of 0.7 V (21 mV per rail at TT) from those
-points, with the deskew macros' Liberty power plus 1.5 mW for each of the ten. The drop from the
-supply to the bump points belongs to the chip, and the two add.
+======  ==================  ==================
+Corner  core_clk            ring_clk
+======  ==================  ==================
+SS      368 to 514 ps       161 to 201 ps
+TT      271 to 378 ps       119 to 144 ps
+FF      215 to 301 ps       94 to 113 ps
+======  ==================  ==================
 
-The sign-off takes each bump's pad as 16 um square, landing on every M7 strap of its rail under
-it along the pad's whole length. The block's GDS holds no pad, so the chip's bump construction
-must give at least that contact. The figures below show how much the drop depends on it. They
-come from scratch solves on the layout of run v6 with the workload's instance power of run v5
-(94.4 mW, so they read about 3% low) and are estimates.
+In run v6 the core_clk tree had a mean insertion of 410 ps at SS, and every register on a port
+path lay within 16.4 ps of that mean, against the sign-off limit of 45.5 ps. The latest pins of
+core_clk are the macros' read clocks, which carry no port path.
+
+3 Resets and the register ring
+==============================
+
+3.1 Reset sequence
+------------------
+
+core_rst_n and ring_rst_n are asynchronous and active low. Each pulse must last at least two
+cycles of its own clock, with that clock running. Each reset passes a two-stage synchronizer in
+its own domain and reaches the flip-flops as a synchronous reset. The steps below bring up one
+instance.
+
+#. Assert both resets together at power-up, so that both sides of the ring crossing start from
+   a known state.
+#. Release them in any order. The node takes ring words once its own reset has ended, and executes
+   requests for this block once it also sees the core out of reset (table below).
+#. Write CTRL and XBAR of each group. Each write restarts its group, which then locks.
+#. Poll STATUS until the ports are up. Lock at 100G takes up to the acquisition time of the
+   specification, section 4 (1.68 ms at the reset marker interval).
+
+Either reset can later be applied alone. The effect of each, and the first access that the block
+accepts after it, are given below. Edge k is the first rising ring_clk edge at which ring_rst_n is
+sampled high after its reset, and the counts are those of the interface specification, sections
+4.5 and 5.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - While it lasts
+     - First access accepted after it
+   * - ring_rst_n alone
+     - Every ring word is discarded without reply, words for other nodes too, and ring_out_valid
+       is 0. The core runs on with its configuration and counters.
+     - The word presented on edge k + 3. Words on edges k to k + 2 are discarded. No access is
+       replayed or invented.
+   * - core_rst_n alone
+     - Data path, lock state, configuration and counters are cleared, both blk*_valid are 0 and
+       lane words are ignored. Requests for this block get an error reply and are never executed.
+       Words for other nodes pass.
+     - The first request for this block that the node takes after it sees the end of the core's
+       internal reset. That reset ends 64 core_clk cycles after the synchronized core_rst_n
+       rises, and the node sees it two to three ring_clk cycles later, within about 100 ns of
+       core_rst_n rising at the nominal clocks.
+   * - Both together
+     - As both of the above.
+     - The later of the two rows above.
+
+An error reply means that the access was not executed, and the master can repeat it. After a core
+reset every register holds its reset value, so each group runs at 100G with the default crossbar
+until CTRL and XBAR are written. A group delivers blocks again once its port is locked and aligned.
+
+3.2 Ring word
+-------------
+
+The block is one node of the daisy-chained ring. ring_out of the previous node drives ring_in, and
+ring_out drives the next node. A word is present on a ring_clk cycle in which its valid is 1, and
+its 48 bits are laid out as below.
+
+=======  =======  ==========================================================================
+Bits     Field    Meaning
+=======  =======  ==========================================================================
+[47:46]  op       2'b00 read request, 2'b01 write request, 2'b10 reply OK, 2'b11 reply error
+[45:42]  hop      Nodes still to pass before the target
+[41:32]  address  Word address
+[31:0]   data     Write data in a request, read or write data in a reply, 0 in an error reply
+=======  =======  ==========================================================================
+
+The master addresses this block with hop equal to the number of nodes between the master and this
+block, 0 for the first node after the master. Each node adds one ring_clk cycle to a word that it
+forwards. The master must keep at most one access outstanding on the ring and must not rely on a
+fixed reply delay. The register map is in the interface specification, section 6.
+
+4 Output interface limits
+=========================
+
+4.1 Ready
+---------
+
+blk*_ready is back-pressure only. The longest time that it may stay low depends on the group's
+mode, as given below, and after a stall of n cycles it must stay high for at least 3n cycles before
+the next stall. Every cycle with ready low counts, whether or not blocks are presented.
+
+====  =================================
+Mode  Longest ready-low time (core_clk)
+====  =================================
+100G  3 cycles
+40G   4 cycles
+Quad  2 cycles
+====  =================================
+
+Within these limits no block is lost. Beyond them the port's rate-match queue can overflow, and
+the block then discards up to the next start block, puts one error block at the cut and counts
+the event in RM_OVERFLOWS.
+
+4.2 Marker gap
+--------------
+
+At 100G and 40G each received marker round leaves the block as a gap in blk*_valid at its place in
+the stream, once per marker period. The gap has the length below.
+
+====  =================  ===============
+Mode  Gap (block slots)  Gap (core_clk)
+====  =================  ===============
+100G  20                 about 14 cycles
+40G   4                  about 7 cycles
+====  =================  ===============
+
+The spacing of the gaps follows the received markers, and it varies by the idle and ordered-set
+blocks that rate matching inserted or deleted. The gap is therefore no place for the transmit
+PCS's own markers. The transmit PCS must insert its markers by its own count, with its own buffer
+of at least one round, and take up the gap by its own idle insertion and deletion.
+
+5 Power connection
+==================
+
+5.1 Bumps
+---------
+
+Supply is fed from bumps on a 40 um grid centred on the die, VDD and VSS alternating, which gives
+6 by 5 bumps over the block. The same points are the sources of the block's IR-drop sign-off. The
+bump centres are given below in um from the block's south-west corner.
+
+=========  =======  =======  =======  =======  =======  =======
+y \\ x     26.414   66.414   106.414  146.414  186.414  226.414
+=========  =======  =======  =======  =======  =======  =======
+181.385    VDD      VSS      VDD      VSS      VDD      VSS
+141.385    VSS      VDD      VSS      VDD      VSS      VDD
+101.385    VDD      VSS      VDD      VSS      VDD      VSS
+61.385     VSS      VDD      VSS      VDD      VSS      VDD
+21.385     VDD      VSS      VDD      VSS      VDD      VSS
+=========  =======  =======  =======  =======  =======  =======
+
+5.2 Pad condition and static drop
+---------------------------------
+
+The block's static IR drop is held to 3% of 0.7 V (21 mV per rail at TT) from the bumps, with the
+deskew macros' Liberty power plus the specification's 1.5 mW for each of the ten. The sign-off
+takes each bump's pad as 16 um square, landing on every M7 strap of its rail under it along the
+pad's whole length, which gives 288 feed points a rail. The block's GDS holds no pad, so the
+chip's bump construction must give at least that contact. The drop from the supply to the bumps
+belongs to the chip, and the two add.
+
+The drop under other feed models is given below beside the sign-off figure. The other rows come
+from scratch solves on the layout of run v6 with the workload's instance power of run v5
+(94.4 mW), recorded with run i1, so they read about 3% low. All rest on a typical-only macro model
+and are estimates.
 
 =============================================  ======  ======
 Feed model                                     VDD     VSS
 =============================================  ======  ======
-16 um pad, along the straps (sign-off, v6)     1.70%   2.19%
+16 um pad along the straps (sign-off, run v6)  1.70%   2.19%
 Every strap under the pad, at the pad centre   2.54%   2.99%
 One point a bump, on the nearest strap         4.08%   3.89%
 =============================================  ======  ======
 
-The first row is sign-off's own figure. A chip that feeds each bump through a single via stack
-misses the 3% limit on both rails.
+A chip that feeds each bump through a single via stack misses the 3% limit on both rails.
 
-6 Metal stack
-=============
+5.3 Straps and keep-outs
+------------------------
 
-The product uses a seven-layer stack, M1 to M7, without M8 and M9. The set-up (technology LEF,
-routing and via layers, extraction tables) is generated by script from the installed kit at build
-time. The script only removes layers and vias, so the kit's DRC and LVS decks apply unchanged.
+The grid uses the M1 and M2 follow-pin rails, M5 vertical straps, and the M6 horizontal and M7
+vertical straps listed below, VSS and VDD side by side once per pitch. The LEF abstract gives the
+M6 and M7 straps as the VDD and VSS pins (USE POWER and USE GROUND), so that the chip's grid and
+bump tools find them. Positions are strap centres from the block's south-west corner.
 
-Signals and the power grid share M1 to M7, and the block's M6 and M7 carry straps as well as
-signals. Nothing of the chip may be routed over the block.
+=====  ==========  ===========  =========  =========  =========  ========  ============
+Layer  Direction   Width (um)   Pitch      First VSS  First VDD  Per rail  Track share
+=====  ==========  ===========  =========  =========  =========  ========  ============
+M6     horizontal  0.416        6.40 um    y 2.580    y 3.092    32        17.2%
+M7     vertical    0.544        7.68 um    x 3.080    x 3.720    33        17.5%
+=====  ==========  ===========  =========  =========  =========  ========  ============
 
-7 Reset sequencing
-==================
+The M6 straps run from x 1.27 um to 251.26 um and the M7 straps from y 1.07 um to 201.70 um. The
+track shares are those of run v6, against the specification's limit of 20%. The abstract blocks
+M1 to M7 over the whole outline, so nothing of the chip may be routed over the block on any layer
+of the stack. The block holds no shape on M8, M9, V7 or V8.
 
-core_rst_n and ring_rst_n are asynchronous and active low, and each pulse must last at least two
-cycles of its own clock with that clock running. The steps below bring up one instance.
+6 Power
+=======
 
-* At power-up, assert both resets together, so that both sides of the ring crossing start from a
-  known state.
-* Release them in any order. The ring node takes its first word on the fourth rising ring_clk edge
-  at which ring_rst_n is sampled high.
-* The core ends its internal reset 64 core_clk cycles after core_rst_n is synchronized. Requests
-  that reach the node within about 100 ns of core_rst_n rising can get an error reply.
-* Write CTRL and XBAR of each group, then poll STATUS until the ports are up. Lock at 100G takes up
-  to the acquisition time given in the specification, section 4.
+The workload of run v6 (both groups at 100G, the activity of the testbench's sustained run) gives
+the power at TT below. It rests on a typical-only macro model and is an estimate.
 
-Either reset can later be applied alone. A core reset stops both groups and clears their
-configuration and counters, and a ring reset leaves the core running. A single group is restarted
-by a write to its CTRL or XBAR, without disturbing the other.
+===============================================  ========
+Part                                             Power
+===============================================  ========
+Internal                                         56.6 mW
+Switching                                        23.8 mW
+Leakage                                          1.5 mW
+Deskew macros, 1.5 mW each by the specification  15.0 mW
+Total                                            96.9 mW
+===============================================  ========
 
-8 Scan
+Of the total, the clock network takes 16.9 mW and the ten deskew macros 27.1 mW, their Liberty
+power included.
+
+7 Scan
 ======
 
-The block has 16 scan chains, scan_in[i] to scan_out[i]. Fifteen run on core_clk and one on
-ring_clk. The chains are stitched by location after placement, so their lengths are reported with
-the results. scan_en shifts the chains and also opens every clock gate. It must be 0 in functional
-operation. Each chain ends in an AND with scan_en, so scan_out is 0 outside shift and is never
-unknown after a functional reset. The ``shift`` constraints cover scan shift at 100 MHz.
+The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched by location after placement.
+scan_en is active high. At 1 it shifts every chain and opens every clock gate, and it must be 0 in
+functional operation. Each chain ends in an AND with scan_en, so scan_out is 0 whenever scan_en is
+0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of run
+w1, which equal those of run v6, are listed below. A chain that inverts delivers at scan_out the
+complement of the bit that entered at scan_in.
 
-9 Status
-========
+========  =========  =====  ========
+Chains    Clock      Flops  Inverts
+========  =========  =====  ========
+0         core_clk   1,836  No
+1 to 14   core_clk   1,837  Yes
+15        ring_clk   135    Yes
+========  =========  =====  ========
 
-The routed block passes the sign-off command (run v6) and the project's own checks. Two items of
-the specification stay open: the latency after lock varies by a few cycles, and idle characters
-inside mixed blocks are not deleted, so a 10G or 25G stream without whole idle blocks that runs
-faster than core_clk can overflow its rate-match queue. The README gives the figures with the runs
-that made them.
+No chain ends on a synchronizer's first stage. Scan shift at the chip level is timed on the
+netlist, the SPEF and the shift SDC of section 9, since the models cover the functional mode only.
+
+8 Layout checks
+===============
+
+Sign-off runs the platform's DRC deck on a fifth of the die's 10 um windows (110 of 546) and judges no
+rule that stock blocks break too. Run w1 left the 115,493 markers below in 13 such rules, the same
+count as run v6, and none in any other rule.
+
+=================  =======  ============================================
+Rule               Markers  Stock class
+=================  =======  ============================================
+V2.M3.AUX.2        46,868   Via arrays of the supply grid
+V5.M6.AUX.2        35,426   Via arrays of the supply grid
+V6.M7.AUX.2        14,328   Via arrays of the supply grid
+LIG.S.4-5          6,569    The kit's cells and their abutment
+M1.S.2             6,563    The kit's cells and their abutment
+M4.S.5             4,370    Wire spacing that the router is not given
+M5.S.5             1,198    Wire spacing that the router is not given
+M4.S.3             75       Wire spacing that the router is not given
+M4.S.4             55       Wire spacing that the router is not given
+LIG.LISD.S.7       16       The kit's cells and their abutment
+V0.S.1             13       The kit's cells and their abutment
+GATE.S.1           11       The kit's cells and their abutment
+GATE.ACTIVE.S.4    1        The kit's cells and their abutment
+=================  =======  ============================================
+
+The stock classes are the cell rules (GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5,
+LIG.SDT.S.8, NSELECT.W.1, PSELECT.W.1, V0.S.1, V1.S.4, M1.S.2, M1.S.4-5 and M1.S.6), the spacing
+rules S.3, S.4 and S.5 of M4 to M7, the grid's via-array rules V1.M2.AUX.2 to V7.M8.AUX.2 and
+M5.W.2, and the rules of M8 and M9. The deskew macro has no layout in the kit and is checked as
+its LEF pins. The kit has no antenna rules, and LVS traces metal and vias to the cells' pins only.
+
+9 Hand-off views
+================
+
+``make views`` writes the views below to ``build/flow/views/`` from the routed database, in a
+clean checkout. Each is then read back and checked against the others, and the check fails on a
+missing or unreadable view. None of them is committed.
+
+=========================  ============  ======================================================
+File                       Corner, mode  How it is made
+=========================  ============  ======================================================
+``waveney_pcs.gds``        All           The routed block merged with the kit's cell layouts,
+                                         handed off after its layer check. The deskew macro is
+                                         an empty cell
+``waveney_pcs.lef``        All           Abstract of the routed block. Signal pins on their
+                                         edges and layers, the M6 and M7 straps as VDD and VSS,
+                                         M1 to M7 blocked over the outline
+``waveney_pcs_ss.lib``     SS, func      Timing model written in a session holding the SS
+                                         libraries alone (0.63 V, 100 C)
+``waveney_pcs_tt.lib``     TT, func      The same at TT (0.70 V, 25 C)
+``waveney_pcs_ff.lib``     FF, func      The same at FF (0.77 V, 0 C)
+``waveney_pcs.v``          All           Netlist of the routed block with the scan chains,
+                                         without taps, decap and fill
+``waveney_pcs.spef``       SS, TT, FF    Parasitics of the routed block. The kit's extraction
+                                         rules hold one process corner, which the flow and
+                                         sign-off use at every corner
+``waveney_pcs_func.sdc``   func          Functional constraints, resolved from the routed block
+``waveney_pcs_shift.sdc``  shift         Scan shift constraints, resolved from the routed block
+=========================  ============  ======================================================
+
+The models are written from the functional constraints without a driving cell on the inputs, so
+that the chip's timing counts its own drivers. Each port with a budget has its setup and hold
+constraints or its clock-to-output arcs from its own clock. scan_en has no arc, and scan_out is 0
+in the functional mode. The writer leaves out exceptions with -through or -to, which can only
+make a model tighter. The functional constraints have them only on the crossings inside the block.
+The SDC files give the budgets of section 1.2 as plain delays against a register clock pin of the
+block, so they need the routed netlist and nothing else.
+
+Driven with no cell and no delay, scan_in[14] misses hold at SS by 5.7 ps into the first flop of
+chain 14 (run w1, model session). With the BUFx2 driver that sign-off assumes the same path holds,
+so any buffer at the chip's scan input covers it.
+
+The deskew macro has only a typical Liberty view, derated by 10% at every corner. Figures that
+rest on it are estimates. They are the timing of paths through the macros (the worst FF hold of
+run v6, +2.9 ps, ends at a macro's write data), the macros' share of the power of section 6, and
+the IR drop of section 5.
+
+10 Open items
+=============
+
+The block passed the sign-off command in run v6. Two targets of the specification stay open. The
+latency after lock varies by a few cycles instead of staying constant, and idle characters inside
+mixed blocks are not deleted, so a 10GBASE-R or 25GBASE-R stream without whole idle blocks that
+runs faster than core_clk can overflow its rate-match queue. The static drop passes only with the
+pad contact of section 5.2. The README gives the figures with the runs that made them.
