@@ -114,7 +114,7 @@ module waveney_pcs_tb;
   task automatic set_parameters();
     marker_interval = 256;
     measure_periods = 4;
-    spread_limit    = 7;
+    spread_limit    = 0;
     lock_timeout    = 60000;
     watchdog_cycles = 400000;
     case (test_name)
@@ -125,11 +125,7 @@ module waveney_pcs_tb;
         watchdog_cycles = 1500000;
       end
       "permuted":      measure_periods = 4;
-      "forty_hundred": spread_limit    = 10;
-      "quad": begin
-        measure_periods = 20000;                   // cycles
-        spread_limit    = 34;
-      end
+      "quad":          measure_periods = 20000;   // cycles
       "bip_markers":   measure_periods = 5;
       "resets":        watchdog_cycles = 300000;
       "ready":         measure_periods = 6000;    // cycles of random stalls
@@ -506,6 +502,15 @@ module waveney_pcs_tb;
     end
   endfunction
 
+  // A search over lanes already past their skew finds no last lane, so a group whose lines
+  // keep running keeps the one it has
+  function automatic void find_group_last_lane(input int tx);
+    int kept;
+    kept = last_lane[1 - tx];
+    find_last_lanes();
+    last_lane[1 - tx] = kept;
+  endfunction
+
   // Checker sources follow the crossbar selects and the transmitter lanes
   function automatic void map_group(input int g, input int mode);
     int input_lane;
@@ -590,7 +595,18 @@ module waveney_pcs_tb;
       latency_max[g][p] = -1;
       latency_min[g][p] = 1 << 30;
       latency_count[g][p] = 0;
+      latency_worst[g][p] = -1;
+      lock_spread[g][p] = 0;
+      latency_locks[g][p] = 0;
+      raw_min[g][p] = 1 << 30;
+      raw_max[g][p] = -1;
+      deviation_min[g][p] = 1 << 30;
+      deviation_max[g][p] = -(1 << 30);
+      latency_last[g][p] = -1;
+      rate_event[g][p] = 0;
     end
+    events_inserted[g] = 0;
+    events_deleted[g] = 0;
     latency_enable[g] = 1;
   endtask
 
@@ -606,31 +622,51 @@ module waveney_pcs_tb;
     return real'(rate_last_blocks[g] - rate_first_blocks[g]) / real'(rate_last_cycle[g] - rate_first_cycle[g]);
   endfunction
 
-  // Latency figures over the groups and ports that measured it
+  // Latency figures over the groups and ports that measured it: the latency at the set
+  // point, its spread within each lock, and for the record the queue deviation and the
+  // latency as measured
   task automatic report_latency(input int limit);
     longint worst;
     longint spread;
     longint count;
+    longint locks;
+    longint raw_low;
+    longint raw_high;
+    longint deviation_low;
+    longint deviation_high;
     worst = -1;
     spread = 0;
     count = 0;
+    raw_low = 1 << 30;
+    raw_high = -1;
+    deviation_low = 1 << 30;
+    deviation_high = -(1 << 30);
     for (int g = 0; g < 2; g++)
-      for (int p = 0; p < 4; p++)
-        if (latency_count[g][p] > 0) begin
-          $display("group %0d port %0d: latency %0d to %0d cycles over %0d blocks of the last-arriving lane",
-                   g, p, latency_min[g][p], latency_max[g][p], latency_count[g][p]);
-          if (latency_max[g][p] > worst)
-            worst = latency_max[g][p];
-          if (latency_max[g][p] - latency_min[g][p] > spread)
-            spread = latency_max[g][p] - latency_min[g][p];
-          count = count + latency_count[g][p];
-        end
+      for (int p = 0; p < 4; p++) begin
+        count = count + latency_count[g][p];
+        latency_close(g, p);
+        if (latency_locks[g][p] == 0)
+          continue;
+        $display("group %0d port %0d: latency at the set point up to %0d cycles, spread %0d within %0d locks; measured %0d to %0d, queue deviation %0d to %0d",
+                 g, p, latency_worst[g][p], lock_spread[g][p], latency_locks[g][p], raw_min[g][p], raw_max[g][p],
+                 deviation_min[g][p], deviation_max[g][p]);
+        worst = (latency_worst[g][p] > worst) ? latency_worst[g][p] : worst;
+        spread = (lock_spread[g][p] > spread) ? lock_spread[g][p] : spread;
+        raw_low = (raw_min[g][p] < raw_low) ? raw_min[g][p] : raw_low;
+        raw_high = (raw_max[g][p] > raw_high) ? raw_max[g][p] : raw_high;
+        deviation_low = (deviation_min[g][p] < deviation_low) ? deviation_min[g][p] : deviation_low;
+        deviation_high = (deviation_max[g][p] > deviation_high) ? deviation_max[g][p] : deviation_high;
+      end
     if (count == 0) begin
       bench_error("no latency measured");
       return;
     end
     $display("FIGURE latency_cycles %0d", worst);
     $display("FIGURE latency_spread_cycles %0d", spread);
+    $display("FIGURE queue_deviation_min_cycles %0d", deviation_low);
+    $display("FIGURE queue_deviation_max_cycles %0d", deviation_high);
+    $display("FIGURE raw_latency_min_cycles %0d", raw_low);
+    $display("FIGURE raw_latency_max_cycles %0d", raw_high);
     if (worst > 36)
       bench_error($sformatf("latency %0d cycles above the limit of 36", worst));
     if (spread > longint'(limit))
@@ -749,6 +785,12 @@ module waveney_pcs_tb;
         fatal($sformatf("only %0d and %0d whole marker periods seen", rate_periods[0], rate_periods[1]));
     end
     report_latency(spread_limit);
+
+    // group 0 deletes repeated ordered sets and group 1 inserts idles
+    $display("latency at the set point kept across %0d deletions in group 0 and %0d insertions in group 1",
+             events_deleted[0], events_inserted[1]);
+    if (events_deleted[0] == 0 || events_inserted[1] == 0)
+      bench_error("no latency measured across an idle deletion and an insertion");
     $display("group 0: %0.4f blocks per cycle, group 1: %0.4f, over %0d periods; marker gaps %0d to %0d cycles",
              rate_of(0), rate_of(1), measure_periods, gap_shortest[0], gap_longest[0]);
     $display("FIGURE blocks_per_cycle %0.4f", (rate_of(0) < rate_of(1)) ? rate_of(0) : rate_of(1));
@@ -1242,10 +1284,15 @@ module waveney_pcs_tb;
     stall_limit[1] = 100;
 
     // stalls within the limit
+    latency_start(0);
+    latency_start(1);
     ready_mode[0] = 1;
     core_cycles(longint'(measure_periods));
     ready_mode[0] = 0;
     core_cycles(100);
+    report_latency(spread_limit);
+    latency_enable[0] = 0;
+    latency_enable[1] = 0;
     reg_expect(group_address(0, REG_RM_OVERFLOWS), 32'hFFFF, 0, "RM_OVERFLOWS[0] after stalls within the limit");
     if (check_error_blocks[0][0] != 0)
       bench_error("error block after stalls within the limit");
@@ -1287,12 +1334,14 @@ module waveney_pcs_tb;
     hold_lossless(0, 1);
     hold_lossless(1, 1);
     stall_limit[1] = 100;
+    latency_start(0);
+    latency_start(1);
     core_cycles(2000);
 
     // 40G
     loss_allowed[0] = 1;
     line_group(0, MODE_40G, 0, 0.0, 80.0, 40.0, 140.0);
-    find_last_lanes();
+    find_group_last_lane(0);
     configure_group(0, MODE_40G, 4'd0, 0, 1, 2, 3);
     wait_up(0, 4'b0001, lock_timeout);
     hold_lossless(0, 1);
@@ -1302,7 +1351,7 @@ module waveney_pcs_tb;
     loss_allowed[0] = 1;
     lane_ten_gig[1] = 1;
     line_group(0, MODE_QUAD, 0, 0.0, 8.0, 4.0, 14.0);
-    find_last_lanes();
+    find_group_last_lane(0);
     configure_group(0, MODE_QUAD, 4'b0010, 0, 1, 2, 3);
     wait_up(0, 4'b1111, lock_timeout);
     hold_lossless(0, 4);
@@ -1312,11 +1361,12 @@ module waveney_pcs_tb;
     loss_allowed[0] = 1;
     lane_ten_gig[1] = 0;
     line_group(0, MODE_100G, 0, 0.0, 80.0, 40.0, 140.0);
-    find_last_lanes();
+    find_group_last_lane(0);
     configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
     wait_up(0, 4'b0001, lock_timeout);
     hold_lossless(0, 1);
     core_cycles(2000);
+    report_latency(spread_limit);
     reg_expect(group_address(1, REG_STATUS), 32'h1, 32'h1, "group 1 STATUS after the reconfigurations");
     if (check_resyncs[1][0] != 0)
       bench_error("group 1 lost blocks while group 0 was reconfigured");

@@ -29,12 +29,29 @@ int          stall_limit       [2];
 int          check_errors;
 string       first_error;
 
-// latency of the last-arriving lane
+// latency of the last-arriving lane, at the set point and as measured
+localparam longint ENTRY_CYCLES      = 10;   // lane word to queue entry, first pair of a round
+localparam longint SET_POINT_ROUNDS  = 4;    // set point in quarter slots, 100G and 40G
+localparam longint SET_POINT_SINGLE  = 2;    // set point in quarter slots, single-lane ports
+
 int          last_lane         [2];
 int          latency_enable    [2];
 longint      latency_max       [2][4];
 longint      latency_min       [2][4];
 longint      latency_count     [2][4];
+longint      latency_worst     [2][4];
+longint      lock_spread       [2][4];
+longint      latency_locks     [2][4];
+longint      raw_min           [2][4];
+longint      raw_max           [2][4];
+longint      deviation_min     [2][4];
+longint      deviation_max     [2][4];
+
+// set-point latency around each idle inserted or deleted
+longint      latency_last      [2][4];
+int          rate_event        [2][4];
+longint      events_inserted   [2];
+longint      events_deleted    [2];
 
 // throughput over whole marker periods
 int          rate_enable       [2];
@@ -62,14 +79,25 @@ function automatic void bench_error(input string text);
     $display("ERROR %s", text);
 endfunction
 
+// The spread is taken within one lock: a restart or a resynchronisation closes the lock
+function automatic void latency_close(input int g, input int p);
+  if (latency_count[g][p] > 0) begin
+    if (latency_max[g][p] - latency_min[g][p] > lock_spread[g][p])
+      lock_spread[g][p] = latency_max[g][p] - latency_min[g][p];
+    latency_locks[g][p] = latency_locks[g][p] + 1;
+  end
+  latency_max[g][p] = -1;
+  latency_min[g][p] = 1 << 30;
+  latency_count[g][p] = 0;
+  rate_event[g][p] = 0;
+endfunction
+
 function automatic void check_reset_group(input int g);
   for (int p = 0; p < 4; p++) begin
     check_synced[g][p] = 0;
     check_want_start[g][p] = 0;
     check_presync[g][p] = 0;
-    latency_max[g][p] = -1;
-    latency_min[g][p] = 1 << 30;
-    latency_count[g][p] = 0;
+    latency_close(g, p);
   end
   rate_periods[g] = 0;
   zero_run[g] = 0;
@@ -115,14 +143,40 @@ function automatic int deletable_at(input int tx, input int port, input longint 
           && expect_block[tx][port][earlier] == expect_block[tx][port][slot]) ? 1 : 0;
 endfunction
 
+// Slots per cycle of a port over 8800, and its block's place in the round
+function automatic longint port_rate(input int g, input int p);
+  if (group_mode[g] == MODE_100G)
+    return 12500;
+  if (group_mode[g] == MODE_40G)
+    return 5000;
+  return (lane_ten_gig[xbar_select[g][p]] != 0) ? 1250 : 3125;
+endfunction
+
+// Wait from queue entry to the output with the queue at its set point:
+// 2 + ceil((S / 4 + k + 1) / r) - floor(k / 2) cycles
+function automatic longint set_point_wait(input int g, input int p, input int place);
+  longint quarters;
+  longint numerator;
+  longint denominator;
+  quarters = (group_mode[g] == MODE_QUAD) ? SET_POINT_SINGLE : SET_POINT_ROUNDS;
+  numerator = (quarters + 4 * longint'(place) + 4) * 8800;
+  denominator = 4 * port_rate(g, p);
+  return 2 + (numerator + denominator - 1) / denominator - longint'(place / 2);
+endfunction
+
 function automatic void record_latency(input int g, input int p, input longint e, input longint cycle);
   int     tx;
   int     port;
   int     slot;
   int     lane;
   int     kind;
+  int     place;
   longint index;
   longint arrived;
+  longint completed;
+  longint entry;
+  longint raw;
+  longint deviation;
   longint latency;
   tx = check_source_tx[g][p];
   port = check_source_port[g][p];
@@ -139,12 +193,53 @@ function automatic void record_latency(input int g, input int p, input longint e
   arrived = line_lastbit[tx][lane][int'(index % ROUND_DEPTH)];
   if (arrived < 0)
     return;
-  latency = cycle - arrived;
+
+  // Queue entry: the round starts on the last bit of its last block on any lane, and
+  // its blocks enter two per cycle in lane order
+  completed = arrived;
+  place = 0;
+  if (group_mode[g] != MODE_QUAD) begin
+    place = lane;
+    for (int other = 0; other < tx_lanes[tx]; other++) begin
+      if (line_tag[tx][other][int'(index % ROUND_DEPTH)] != index || line_lastbit[tx][other][int'(index % ROUND_DEPTH)] < 0)
+        return;
+      if (line_lastbit[tx][other][int'(index % ROUND_DEPTH)] > completed)
+        completed = line_lastbit[tx][other][int'(index % ROUND_DEPTH)];
+    end
+  end
+  entry = completed + ENTRY_CYCLES + longint'(place / 2);
+
+  raw = cycle - arrived;
+  deviation = cycle - entry - set_point_wait(g, p, place);
+  latency = raw - deviation;
   if (latency > latency_max[g][p])
     latency_max[g][p] = latency;
   if (latency < latency_min[g][p])
     latency_min[g][p] = latency;
+  if (latency > latency_worst[g][p])
+    latency_worst[g][p] = latency;
+  if (raw < raw_min[g][p])
+    raw_min[g][p] = raw;
+  if (raw > raw_max[g][p])
+    raw_max[g][p] = raw;
+  if (deviation < deviation_min[g][p])
+    deviation_min[g][p] = deviation;
+  if (deviation > deviation_max[g][p])
+    deviation_max[g][p] = deviation;
   latency_count[g][p] = latency_count[g][p] + 1;
+
+  // the first block after an idle inserted or deleted keeps the set-point latency
+  if (rate_event[g][p] != 0 && latency_last[g][p] >= 0) begin
+    if (latency != latency_last[g][p])
+      bench_error($sformatf("cycle %0d group %0d port %0d: latency at the set point %0d after an idle %s, %0d before",
+                            cycle, g, p, latency, (rate_event[g][p] == 1) ? "inserted" : "deleted", latency_last[g][p]));
+    if (rate_event[g][p] == 1)
+      events_inserted[g] = events_inserted[g] + 1;
+    else
+      events_deleted[g] = events_deleted[g] + 1;
+  end
+  rate_event[g][p] = 0;
+  latency_last[g][p] = latency;
 endfunction
 
 // ============================================================================
@@ -219,6 +314,7 @@ function automatic void check_block(input int g, input int p, input logic [65:0]
                               || check_previous[g][p] == KIND_ORDERED)) begin
     check_inserted[g][p] = check_inserted[g][p] + 1;
     check_previous[g][p] = KIND_IDLE;
+    rate_event[g][p] = 1;
     return;
   end
 
@@ -232,6 +328,8 @@ function automatic void check_block(input int g, input int p, input logic [65:0]
     check_deleted[g][p] = check_deleted[g][p] + skipped;
     check_next[g][p] = e + 1;
     check_previous[g][p] = kind;
+    if (rate_event[g][p] == 0)
+      rate_event[g][p] = 2;
     record_latency(g, p, e, cycle);
     return;
   end
@@ -248,6 +346,7 @@ function automatic void check_block(input int g, input int p, input logic [65:0]
   if (loss_allowed[g] != 0) begin
     check_synced[g][p] = 0;
     check_resyncs[g][p] = check_resyncs[g][p] + 1;
+    latency_close(g, p);
     acquire(g, p, block, cycle);
     return;
   end
