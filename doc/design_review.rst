@@ -236,3 +236,64 @@ requirements and the specification alone. The findings are listed below.
      - The specification now says that they were widened from 0.120 um and take about 21% of the
        M5 tracks.
      - Specification, section 11
+
+4 Review of the latency after lock
+==================================
+
+The latency of the last-arriving lane moved by up to 6 cycles in run v6. Its cause was measured
+in run l1, and the set point and the latency at it were defined in the specification (sections
+2.2, 8 and 12.2). The definition was then worked through the same runs. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R23
+     - Latency of the last-arriving lane moved by 3 cycles in the workload and by up to 6 in
+       forty_hundred and quad (run v6). The stages before the queue were constant in every run
+       at 100G and 40G (run l1). The whole movement came from the rate-match queue: each round's
+       arrival phase against the pacer, one slot for each idle inserted or deleted, and the slots
+       owed after a stall. The specification gave the set point as a band, so no latency at the
+       set point was defined.
+     - High
+     - The set point is one level in quarter slots. A block's queue entry, its wait at the set
+       point and its queue deviation are defined, and the latency at the set point is its latency
+       less that deviation. The bench reports it with its spread within each lock, fails any
+       spread, and reports the deviation and the latency as measured.
+     - All runs that measure latency, spread 0 (run l1). The workload compares the latency at
+       the set point across 20 deletions and 21 insertions
+   * - R24
+     - Quad mode, three or four ports with traffic. A port's window moves in the cycle after it
+       is served, so a block that waited once for an output position delays the port's next
+       block, which can then lose the round-robin. Blocks entered the queue up to 2 cycles late
+       in quad and up to 3 in reconfigure (run l1), against at most one cycle of arbitration in
+       section 5.
+     - Medium
+     - None in this round. One cycle is inherent with two output positions when three or four
+       ports complete a block in the same cycle. Serving first a port whose block has already
+       waited would keep the rest within that cycle, and needs the window's next block to be
+       known in the cycle of the move.
+     - Instrumented build of run l1 only. The ports do not show it
+   * - R25
+     - The paced queue takes up any variation before it, so the ports cannot show it, and the
+       sign-off bench may not reach inside the design. A bench that took the queue entry from the
+       specification would report a spread of 0 whatever the stages before the queue did.
+     - Medium
+     - The entry of section 2.2 was compared with the verification observation point
+       (descrambler output) in an instrumented build, and matched in every block at 100G and
+       40G. No standing check repeats the comparison, so a change of those stages needs it again.
+     - Run l1
+   * - R26
+     - Section 5 spaced rounds at least 5 cycles apart at 40G, and a round can complete one lane
+       word (4 cycles) after the one before, which would have started a round a cycle late. The
+       RTL spaces them 4 cycles apart.
+     - Low
+     - The specification now gives 4 cycles, as built, and derives that the spacing never delays
+       a round at 100G (13 cycles at least between completions) or at 40G.
+     - forty_hundred, spread 0 at 40G (run l1)
