@@ -519,6 +519,7 @@ module waveney_pcs_tb;
       input_lane = xbar_select[g][(mode == MODE_QUAD) ? p : 0];
       check_source_tx[g][p] = lane_tx[input_lane];
       check_source_port[g][p] = (mode == MODE_QUAD) ? lane_position[input_lane] : 0;
+      port_ten_gig[g][p] = lane_ten_gig[input_lane];
     end
     check_reset_group(g);
   endfunction

@@ -23,6 +23,7 @@ int          check_inserted    [2][4];
 int          check_deleted     [2][4];
 int          check_error_blocks[2][4];
 int          group_mode        [2];
+int          port_ten_gig      [2][4];
 int          loss_allowed      [2];
 int          overflow_allowed  [2];
 int          stall_limit       [2];
@@ -149,7 +150,7 @@ function automatic longint port_rate(input int g, input int p);
     return 12500;
   if (group_mode[g] == MODE_40G)
     return 5000;
-  return (lane_ten_gig[xbar_select[g][p]] != 0) ? 1250 : 3125;
+  return (port_ten_gig[g][p] != 0) ? 1250 : 3125;
 endfunction
 
 // Wait from queue entry to the output with the queue at its set point:
