@@ -279,16 +279,17 @@ below.
        ports complete a block in the same cycle. Serving first a port whose block has already
        waited would keep the rest within that cycle, and needs the window's next block to be
        known in the cycle of the move.
-     - Instrumented build of run l1 only. The ports do not show it
+     - Queue-entry check, quad and reconfigure runs (run l1). The ports do not show it
    * - R25
      - The paced queue takes up any variation before it, so the ports cannot show it, and the
        sign-off bench may not reach inside the design. A bench that took the queue entry from the
        specification would report a spread of 0 whatever the stages before the queue did.
      - Medium
-     - The entry of section 2.2 was compared with the verification observation point
-       (descrambler output) in an instrumented build, and matched in every block at 100G and
-       40G. No standing check repeats the comparison, so a change of those stages needs it again.
-     - Run l1
+     - A check of the project's own binds a comparison into the testbench outside sign-off,
+       at the verification observation point (descrambler output), and compares every block's
+       entry with section 2.2 in the seven runs that measure latency. Every block matched at
+       100G and 40G.
+     - Queue-entry check (run l1). It fails the quad and reconfigure runs on R24
    * - R26
      - Section 5 spaced rounds at least 5 cycles apart at 40G, and a round can complete one lane
        word (4 cycles) after the one before, which would have started a round a cycle late. The

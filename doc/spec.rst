@@ -694,10 +694,12 @@ Figure                               Value
 
 The testbench sees only the ports, so it takes each block's queue entry from section 2.2: the
 lane word that completes the block's round, plus 10 + floor(k/2) cycles. A variation before the
-queue cannot be seen at the ports, because the paced queue takes it up. The entry was compared
-with the verification observation point of section 2.2 in an instrumented build of the same runs
-(run l1). It matched in every block at 100G and 40G. For single-lane ports the arbitration wait
-of section 5 was seen to add 0 to 3 cycles, and the testbench's figure leaves that wait out.
+queue cannot be seen at the ports, because the paced queue takes it up. The queue-entry check of
+section 12.3 therefore compares every block's entry at the verification observation point with
+section 2.2 in the same runs. In run l1 every block matched at 100G and 40G. Blocks of
+single-lane ports entered up to 3 cycles late, against the one cycle of arbitration that
+section 5 allows, so that check fails the quad and reconfigure runs. The testbench's figure
+leaves the arbitration wait out.
 
 The workload checks that the latency at the set point is the same for the first block after each
 idle deleted in group 0 and each idle inserted in group 1 as for the block before it. The figures
@@ -730,6 +732,9 @@ electrical rules, the layout and IR drop. The project's own scripts cover the re
 * a short four-state simulation in which no control output is unknown after reset,
 * the floorplan check of utilization, outline ratio, keep-outs, channel widths, pin sides, macro
   orientation, chains and routing layers, which also runs in CI on the placed design,
-* the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8).
+* the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8),
+* the queue-entry check, which binds a comparison into the testbench at the descrambler's output
+  and compares the queue entry of every block of the runs that measure latency with section 2.2
+  (exactly at 100G and 40G, at most one cycle later for a single-lane port).
 
 The block is flat and needs no timing across a hierarchy.

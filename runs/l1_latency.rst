@@ -67,6 +67,27 @@ one cycle of arbitration. One cycle is inherent when three or four ports complet
 same cycle, because only two blocks leave the reorder in a cycle. The excess over one cycle is
 listed as finding R24 of the design review.
 
+Queue-entry check
+=================
+
+The instrumented comparison was then made a check of the project's own (``make
+check-latency-entry``, specification section 12.3). It binds the comparison into the testbench
+outside sign-off and compares every block of every lane, not only the last-arriving lane's, in the
+seven runs that measure latency. Its lines at commit 129ac75 are given below.
+
+::
+
+   latency entry: workload passed, ENTRY 316314 blocks compared, 0 early, 0 to 3 cycles late: 316314 0 0 0, later 0
+   latency entry: quad failed, ENTRY 31506 blocks compared, 0 early, 0 to 3 cycles late: 28160 3158 188 0, later 0
+   latency entry: reconfigure failed, ENTRY 58234 blocks compared, 0 early, 0 to 3 cycles late: 57869 330 34 1, later 0
+   LATENCY ENTRY CHECK FAIL
+
+The permuted, forty_hundred, ready and skew_drift runs passed with every block in its cycle. The
+quad and reconfigure runs fail on the arbitration wait of finding R24. On a bad input, a copy of
+reorder.sv that spaced 100G rounds 14 cycles apart instead of 11, the check failed every run
+(159,447 of 311,997 workload blocks one or two cycles late), while the testbench passed every run
+with a spread of 0. That is the weakness of a port-level figure that finding R25 records.
+
 Results
 =======
 
@@ -104,9 +125,8 @@ Not checked
 
 * The testbench sees only the ports, and the sign-off rules keep it from reaching inside the
   design. A variation before the queue is taken up by the paced queue and cannot be seen at the
-  ports, so the bench takes the entry cycle from the specification. Its spread of 0 rests on the
-  instrumented comparison of this run, and a later change of the stages before the queue needs
-  the same comparison. No standing check of the project does it.
+  ports, so the bench takes the entry cycle from the specification. Its spread of 0 holds only
+  together with the queue-entry check, which runs outside sign-off and outside CI.
 * The quad arbitration wait of 0 to 3 cycles is left out of the bench's figure, for the same
-  reason.
+  reason, and fails the queue-entry check.
 * The RTL was not changed, so synthesis, layout and timing were not rerun.

@@ -27,10 +27,10 @@ POWER_SOURCES        = signoff/power_sources.toml
 
 CLEAN_DIRS          += $(CHECK_DIR)
 
-.PHONY: checks check-reset check-reset-netlist check-scan check-shares
+.PHONY: checks check-reset check-reset-netlist check-scan check-shares check-latency-entry
 .PHONY: power-sources check-power-sources
 
-checks: check-reset check-reset-netlist check-scan check-shares check-power-sources
+checks: check-reset check-reset-netlist check-scan check-shares check-power-sources check-latency-entry
 
 # ----------------------------------------------------------------------------
 # Netlist, scan chains and cell models
@@ -67,6 +67,20 @@ check-reset:
 check-reset-netlist: $(CELL_MODELS) $(CHECK_NETLIST)
 	@SIMULATE="$(RESET_CHECK_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/reset_$(CHECK_LAYOUT) \
 	  DESIGN_FILES="$(CELL_MODELS) $(CHECK_NETLIST)" scripts/reset_check.sh
+
+# ----------------------------------------------------------------------------
+# Queue entry against the specification
+# ----------------------------------------------------------------------------
+
+# The testbench sees only the ports, where the paced queue hides any variation
+# before it, so this check compares each measured block's queue entry at the
+# descrambler's output with the entry that the testbench takes from the
+# specification. Seen to fail on a bad input: a copy of reorder.sv that spaced
+# 100G rounds 14 cycles apart made 159,447 of 311,997 workload blocks enter one
+# or two cycles late, while the testbench still passed with a spread of 0.
+check-latency-entry:
+	@BUILD_COMMAND="$(LATENCY_ENTRY_BUILD)" CHECK_DIR=$(CHECK_DIR)/latency_entry \
+	  DESIGN_FILES="$(SYNTH_FILES)" scripts/latency_entry.sh
 
 # ----------------------------------------------------------------------------
 # Scan flush
