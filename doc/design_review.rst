@@ -270,15 +270,16 @@ below.
        the set point across 20 deletions and 21 insertions
    * - R24
      - Quad mode, three or four ports with traffic. A port's window moves in the cycle after it
-       is served, so a block that waited once for an output position delays the port's next
-       block, which can then lose the round-robin. Blocks entered the queue up to 2 cycles late
-       in quad and up to 3 in reconfigure (run l1), against at most one cycle of arbitration in
-       section 5.
+       is served, so a port is served at most every second cycle, while two of its blocks can
+       complete in consecutive cycles. A block that waited once for an output position delays
+       the port's next block further. Blocks entered the queue up to 2 cycles late in quad and
+       up to 3 in reconfigure (run l1), against at most one cycle of arbitration in section 5.
      - Medium
      - None in this round. One cycle is inherent with two output positions when three or four
-       ports complete a block in the same cycle. Serving first a port whose block has already
-       waited would keep the rest within that cycle, and needs the window's next block to be
-       known in the cycle of the move.
+       ports complete a block in the same cycle. Serving first a port whose block has waited
+       was tried and taken back: it left 24 blocks two cycles late in quad. The bound needs a
+       port to be served in consecutive cycles, with its window's next block known in the cycle
+       of the move.
      - Queue-entry check, quad and reconfigure runs (run l1). The ports do not show it
    * - R25
      - The paced queue takes up any variation before it, so the ports cannot show it, and the

@@ -59,13 +59,21 @@ skew_drift     2,385       0           0           0
 
 The single-lane ports of quad mode are the exception. Their blocks entered the queue up to 2
 cycles late in the quad run, and up to 3 in the quad part of the reconfigure run, where all four
-ports carry traffic. A port is served at most
-every second cycle, because its window moves in the cycle after it is served. A block that waits
-once for one of the two output positions makes the port's next block wait too when it follows two
-cycles later, and that block can then lose the round-robin to two other ports. Section 5 allows
-one cycle of arbitration. One cycle is inherent when three or four ports complete a block in the
-same cycle, because only two blocks leave the reorder in a cycle. The excess over one cycle is
-listed as finding R24 of the design review.
+ports carry traffic. A port is served at most every second cycle, because its window moves in
+the cycle after it is served. The 66-bit blocks of a 25G port end on 40-bit words that are one
+or two words apart, so two blocks of a port can complete in consecutive cycles, and the second
+then waits a cycle. When the first has also waited for one of the two output positions, the second
+waits two. Section 5 allows one cycle of arbitration. One cycle is inherent when three or four
+ports complete a block in the same cycle, because only two blocks leave the reorder in a cycle.
+The excess over one cycle is listed as finding R24 of the design review.
+
+One fix was tried and not kept. A port that had been served two cycles before, or had lost both
+positions in the cycle before, was served first. At most two such ports request in a cycle, so
+none of them lost a position again. Blocks two cycles late fell from 188 to 24 in the quad run,
+and from 35 to 38 blocks two or three cycles late in the reconfigure run, because the wait of a
+port's second block in consecutive cycles remains. The bound of one cycle needs a port to be
+served in consecutive cycles, with its window's next block known in the cycle of the move. The
+change was taken back, and its timing was not checked.
 
 Queue-entry check
 =================
@@ -73,7 +81,8 @@ Queue-entry check
 The instrumented comparison was then made a check of the project's own (``make
 check-latency-entry``, specification section 12.3). It binds the comparison into the testbench
 outside sign-off and compares every block of every lane, not only the last-arriving lane's, in the
-seven runs that measure latency. Its lines at commit 129ac75 are given below.
+seven runs that measure latency. Its lines on the RTL of commit 7418d32 and the bench of commit
+7ea4ebd are given below.
 
 ::
 
@@ -130,3 +139,7 @@ Not checked
 * The quad arbitration wait of 0 to 3 cycles is left out of the bench's figure, for the same
   reason, and fails the queue-entry check.
 * The RTL was not changed, so synthesis, layout and timing were not rerun.
+
+The coverage and mutants checks of sign-off passed on the changed bench (commit ce8b8ad): 98.6%
+of lines and 98.3% of branches, and 28 of 30 mutants and 20 of 20 in control logic, the same as
+run b4. The two survivors are those of run b4.
