@@ -70,8 +70,8 @@ The excess over one cycle is listed as finding R24 of the design review.
 One fix was tried and not kept. A port that had been served two cycles before, or had lost both
 positions in the cycle before, was served first. At most two such ports request in a cycle, so
 none of them lost a position again. Blocks two cycles late fell from 188 to 24 in the quad run,
-and from 35 to 38 blocks two or three cycles late in the reconfigure run, because the wait of a
-port's second block in consecutive cycles remains. The bound of one cycle needs a port to be
+but blocks two or three cycles late went from 35 to 38 in the reconfigure run, because the wait
+of a port's second block in consecutive cycles remains. The bound of one cycle needs a port to be
 served in consecutive cycles, with its window's next block known in the cycle of the move. The
 change was taken back, and its timing was not checked.
 
