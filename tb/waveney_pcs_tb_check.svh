@@ -80,7 +80,7 @@ function automatic void bench_error(input string text);
     $display("ERROR %s", text);
 endfunction
 
-// The spread is taken within one lock: a restart or a resynchronisation closes the lock
+// A restart or a resynchronisation ends a lock, and the spread is taken within each lock
 function automatic void latency_close(input int g, input int p);
   if (latency_count[g][p] > 0) begin
     if (latency_max[g][p] - latency_min[g][p] > lock_spread[g][p])
@@ -144,7 +144,7 @@ function automatic int deletable_at(input int tx, input int port, input longint 
           && expect_block[tx][port][earlier] == expect_block[tx][port][slot]) ? 1 : 0;
 endfunction
 
-// Slots per cycle of a port over 8800, and its block's place in the round
+// Slots per cycle of a port, over 8800
 function automatic longint port_rate(input int g, input int p);
   if (group_mode[g] == MODE_100G)
     return 12500;
