@@ -126,8 +126,9 @@ Runs that measure latency                    5                  7
 ===========================================  =================  =================
 
 The ten runs took 53 s in the sign-off bench check under heavy machine load, against 40 s in the
-run before. Run side by side under the same load, the workload took 31.5 s before the change and
-30.0 s after it.
+run before. Run one after another, side by side under the same load, the ten runs of the bench
+before the change took 44.3 s and those after it 44.8 s, so the bench is as fast as before and
+the 40 s of the specification depend on the machine's load.
 
 Not checked
 ===========
