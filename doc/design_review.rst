@@ -242,7 +242,9 @@ requirements and the specification alone. The findings are listed below.
 
 The changes made after run v6 to reach constant latency, idle deletion inside mixed blocks, a ring
 crossing that holds at any clock ratio and a fixed outline were reviewed in the same way. The
-findings are listed below.
+latency of the last-arriving lane moved by up to 6 cycles in run v6. Its cause was measured in run
+l1, and the set point and the latency at it were defined in the specification (sections 2.2, 8
+and 12.2). The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +256,51 @@ findings are listed below.
      - Fix
      - Test or run
    * - R23
+     - Latency of the last-arriving lane moved by 3 cycles in the workload and by up to 6 in
+       forty_hundred and quad (run v6). The stages before the queue were constant in every run
+       at 100G and 40G (run l1). The whole movement came from the rate-match queue: each round's
+       arrival phase against the pacer, one slot for each idle inserted or deleted, and the slots
+       owed after a stall. The specification gave the set point as a band, so no latency at the
+       set point was defined.
+     - High
+     - The set point is one level in quarter slots. A block's queue entry, its wait at the set
+       point and its queue deviation are defined, and the latency at the set point is its latency
+       less that deviation. The bench reports it with its spread within each lock, fails any
+       spread, and reports the deviation and the latency as measured.
+     - All runs that measure latency, spread 0 (run l1). The workload compares the latency at
+       the set point across 20 deletions and 21 insertions
+   * - R24
+     - Quad mode, three or four ports with traffic. A port's window moves in the cycle after it
+       is served, so a port is served at most every second cycle, while two of its blocks can
+       complete in consecutive cycles. A block that waited once for an output position delays
+       the port's next block further. Blocks entered the queue up to 2 cycles late in quad and
+       up to 3 in reconfigure (run l1), against at most one cycle of arbitration in section 5.
+     - Medium
+     - None in this round. One cycle is inherent with two output positions when three or four
+       ports complete a block in the same cycle. Serving first a port whose block has waited
+       was tried and taken back: it left 24 blocks two cycles late in quad. The bound needs a
+       port to be served in consecutive cycles, with its window's next block known in the cycle
+       of the move.
+     - Queue-entry check, quad and reconfigure runs (run l1). The ports do not show it
+   * - R25
+     - The paced queue takes up any variation before it, so the ports cannot show it, and the
+       sign-off bench may not reach inside the design. A bench that took the queue entry from the
+       specification would report a spread of 0 whatever the stages before the queue did.
+     - Medium
+     - A check of the project's own binds a comparison into the testbench outside sign-off,
+       at the verification observation point (descrambler output), and compares every block's
+       entry with section 2.2 in the seven runs that measure latency. Every block matched at
+       100G and 40G.
+     - Queue-entry check (run l1). It fails the quad and reconfigure runs on R24
+   * - R26
+     - Section 5 spaced rounds at least 5 cycles apart at 40G, and a round can complete one lane
+       word (4 cycles) after the one before, which would have started a round a cycle late. The
+       RTL spaces them 4 cycles apart.
+     - Low
+     - The specification now gives 4 cycles, as built, and derives that the spacing never delays
+       a round at 100G (13 cycles at least between completions) or at 40G.
+     - forty_hundred, spread 0 at 40G (run l1)
+   * - R27
      - The floorplan stage derived the outline from the netlist's area at 46%. Any RTL change
        after freeze therefore moved the outline, the macro rows and every pin. Adding 2,000 um2
        of cells, for example, would give a die of about 55,600 um2, over the 51,300 um2 of the
