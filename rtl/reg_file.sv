@@ -15,7 +15,12 @@ module reg_file (
   output logic         ack_toggle,
   output logic [31:0]  rsp_data,
   output logic         rsp_error,
+
+  // reset handshake with the ring node
   output logic         core_in_reset,
+  input  logic         core_reset_ack,
+  input  logic         ring_in_reset,
+  output logic         ring_reset_ack,
 
   // events, per group
   input  logic [1:0]   sh_error,
@@ -64,16 +69,13 @@ module reg_file (
   localparam logic [5:0]  ADDR_GROUP_LAST = 6'h3B;
 
   localparam int          COUNTERS        = 35;
-  localparam logic [6:0]  EXTEND_CYCLES   = 7'd64;
   localparam logic [4:0]  RESTART_CYCLES  = 5'd16;
 
   // ==========================================================================
-  // Core reset and its extension
+  // Core reset
   // ==========================================================================
 
   logic       sync_reset;
-  logic [6:0] extend_count;
-  logic       reset_next;
 
   reset_sync u_reset_sync (
     .clk   (core_clk),
@@ -81,23 +83,61 @@ module reg_file (
     .rst   (sync_reset)
   );
 
-  // held 64 cycles longer, so that the ring domain sees even a short pulse
+  always_ff @(posedge core_clk) begin
+    rst <= sync_reset;
+  end
+
+  // ==========================================================================
+  // Reset handshake
+  // ==========================================================================
+
+  logic       core_reset_acked;
+  logic       ring_reset_seen;
+  logic [1:0] ring_reset_tail;
+  logic       ring_hold;
+  logic       link_hold;
+  logic       busy;
+
+  sync_cell u_core_reset_ack_sync (
+    .clk (core_clk),
+    .d   (core_reset_ack),
+    .q   (core_reset_acked)
+  );
+
+  sync_cell u_ring_reset_sync (
+    .clk (core_clk),
+    .d   (ring_in_reset),
+    .q   (ring_reset_seen)
+  );
+
+  // held until the ring node has seen the core reset
   always_ff @(posedge core_clk) begin
     if (sync_reset) begin
-      extend_count <= EXTEND_CYCLES;
-    end else if (extend_count != 7'd0) begin
-      extend_count <= extend_count - 7'd1;
+      core_in_reset <= 1'b1;
+    end else if (core_reset_acked) begin
+      core_in_reset <= 1'b0;
     end
   end
 
-  assign reset_next = sync_reset | (extend_count != 7'd0);
-
+  // The ring node clears its request toggle in the cycle in which
+  // ring_in_reset falls, and that change can pass its synchronizer one cycle
+  // after the level, so the hold lasts two cycles beyond the level.
   always_ff @(posedge core_clk) begin
-    rst <= reset_next;
+    ring_reset_tail <= {ring_reset_tail[0], ring_reset_seen};
   end
 
-  // level for the ring node's synchronizer
-  assign core_in_reset = rst;
+  assign ring_hold = ring_reset_seen | (ring_reset_tail != 2'b00);
+  assign link_hold = core_in_reset | ring_hold;
+
+  // Given once no access is in the pipeline. A core reset clears it, so that
+  // the ring node starts its next handshake from a known level at power-up.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ring_reset_ack <= 1'b0;
+    end else begin
+      ring_reset_ack <= ring_hold & ~busy;
+    end
+  end
 
   // ==========================================================================
   // Request capture
@@ -120,7 +160,8 @@ module reg_file (
   );
 
   assign request_seen = request_sync != ack_toggle;
-  assign take         = request_seen & ~capture_valid & ~execute_valid & ~reply_valid;
+  assign busy         = capture_valid | execute_valid | reply_valid;
+  assign take         = request_seen & ~busy & ~link_hold;
 
   // Held request is qualified by the synchronized toggle. The captured
   // request stays until the next take, so the stages below read it freely.
@@ -330,7 +371,7 @@ module reg_file (
     end
 
     always_ff @(posedge core_clk) begin
-      group_rst[g] <= reset_next | (restart_next != 5'd0);
+      group_rst[g] <= sync_reset | (restart_next != 5'd0);
     end
 
     // read words by offset, 20 bits wide at most
@@ -388,11 +429,11 @@ module reg_file (
     end
   end
 
-  // While in reset every new toggle is acknowledged with an error and the
-  // request is dropped. Reply data changes only with the toggle, so it is
-  // stable while the acknowledge crosses.
+  // While the crossing is held every new toggle is acknowledged with an error
+  // and the request is dropped. Reply data changes only with the toggle, so
+  // it is stable while the acknowledge crosses.
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (rst || (link_hold && !busy)) begin
       ack_toggle <= request_sync;
       if (request_sync != ack_toggle) begin
         rsp_error <= 1'b1;

@@ -6,7 +6,12 @@
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+
+  // reset handshake with the core
   input  logic        core_in_reset,
+  output logic        core_reset_ack,
+  output logic        ring_in_reset,
+  input  logic        ring_reset_ack,
 
   // ring
   input  logic        ring_in_valid,
@@ -34,6 +39,9 @@ module ring_node (
 
   logic        rst;
   logic        core_reset_seen;
+  logic        ring_reset_acked;
+  logic        ring_reset_acked_q;
+  logic        hold;
   logic        ack_sync;
 
   logic [1:0]  in_op;
@@ -59,7 +67,7 @@ module ring_node (
   // Resets and synchronizers
   // ==========================================================================
 
-  // first word taken on the 4th edge with ring_rst_n high
+  // words forwarded from the 4th edge with ring_rst_n high
   reset_sync u_reset_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -72,11 +80,43 @@ module ring_node (
     .q   (core_reset_seen)
   );
 
+  sync_cell u_ring_reset_ack_sync (
+    .clk (ring_clk),
+    .d   (ring_reset_ack),
+    .q   (ring_reset_acked)
+  );
+
   sync_cell u_ack_sync (
     .clk (ring_clk),
     .d   (ack_toggle),
     .q   (ack_sync)
   );
+
+  // ==========================================================================
+  // Reset handshake
+  // ==========================================================================
+
+  always_ff @(posedge ring_clk) begin
+    core_reset_ack <= core_reset_seen;
+  end
+
+  // A new handshake starts only after the core has dropped its acknowledge
+  // of the last one, so a high acknowledge always answers this ring_in_reset.
+  always_ff @(posedge ring_clk) begin
+    if (rst && !ring_reset_acked) begin
+      ring_in_reset <= 1'b1;
+    end else if (!rst && ring_reset_acked) begin
+      ring_in_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_acked_q <= ring_reset_acked;
+  end
+
+  // The node takes no request until the core has dropped its acknowledge,
+  // and one cycle more for the acknowledge toggle that it sent before.
+  assign hold = ring_in_reset | ring_reset_acked | ring_reset_acked_q;
 
   // ==========================================================================
   // Input decode
@@ -106,7 +146,7 @@ module ring_node (
   // idle only when the core has answered the last toggle
   assign idle = (req_toggle == ack_sync) & ~waiting & ~reply_full;
 
-  assign accept = in_for_node & idle & ~core_reset_seen;
+  assign accept = in_for_node & idle & ~core_reset_seen & ~hold & ~rst;
   assign refuse = in_for_node & ~accept;
 
   // reply data is qualified by the synchronized acknowledge
@@ -116,21 +156,18 @@ module ring_node (
   // Request toggle and held request
   // ==========================================================================
 
-  // The toggle keeps its value through a ring reset alone, so that the core
-  // sees no new request. It is cleared only while the core is in reset too,
-  // which the core absorbs by following the toggle during its reset.
+  // Cleared only while the core holds its side, where it answers every
+  // toggle change with an error and runs nothing
   always_ff @(posedge ring_clk) begin
-    if (rst) begin
-      if (core_reset_seen) begin
-        req_toggle <= 1'b0;
-      end
+    if (ring_in_reset && ring_reset_acked) begin
+      req_toggle <= 1'b0;
     end else if (accept) begin
       req_toggle <= ~req_toggle;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (accept && !rst) begin
+    if (accept) begin
       req_op   <= in_op == OP_WRITE;
       req_addr <= in_addr;
       req_data <= ring_in_data[31:0];

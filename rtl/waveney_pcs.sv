@@ -43,6 +43,9 @@ module waveney_pcs
   // ==========================================================================
 
   logic         core_in_reset;
+  logic         core_reset_ack;
+  logic         ring_in_reset;
+  logic         ring_reset_ack;
   logic         req_toggle;
   logic         req_op;
   logic [9:0]   req_addr;
@@ -55,6 +58,9 @@ module waveney_pcs
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .core_in_reset  (core_in_reset),
+    .core_reset_ack (core_reset_ack),
+    .ring_in_reset  (ring_in_reset),
+    .ring_reset_ack (ring_reset_ack),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -91,6 +97,9 @@ module waveney_pcs
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .core_in_reset   (core_in_reset),
+    .core_reset_ack  (core_reset_ack),
+    .ring_in_reset   (ring_in_reset),
+    .ring_reset_ack  (ring_reset_ack),
     .req_toggle      (req_toggle),
     .req_op          (req_op),
     .req_addr        (req_addr),
