@@ -27,7 +27,7 @@ POWER_SOURCES        = signoff/power_sources.toml
 
 CLEAN_DIRS          += $(CHECK_DIR)
 
-.PHONY: checks check-reset check-reset-netlist check-scan check-shares
+.PHONY: checks check-ring check-reset check-reset-netlist check-scan check-shares
 .PHONY: power-sources check-power-sources
 
 checks: check-reset check-reset-netlist check-scan check-shares check-power-sources
@@ -51,6 +51,18 @@ $(CELL_MODELS): $(CELL_MODEL_LIBS)
 	@mkdir -p $(@D)
 	@echo "checks: cell models from Liberty"
 	@yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# ----------------------------------------------------------------------------
+# Ring crossing unit bench
+# ----------------------------------------------------------------------------
+
+# Ring periods from 0.93 to 201 ns against the 909 ps core clock. Seen to fail
+# at 10 of the 12 periods on the RTL of 92f9f7d, whose fixed 64-cycle stretch
+# of the core reset let the core replay a write after a core pulse inside a
+# ring reset from 37.1 ns, let the node miss a one-cycle core reset from
+# 97.7 ns, and answered the first access after a joint reset with an error.
+check-ring:
+	@tb/unit/control_ring_run.sh
 
 # ----------------------------------------------------------------------------
 # Four-state reset check

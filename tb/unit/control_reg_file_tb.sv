@@ -56,6 +56,13 @@ module control_reg_file_tb;
     cycle <= cycle + 1;
   end
 
+  // ring node stand-in: acknowledges the core reset three cycles later
+  logic [2:0] node_seen = '0;
+
+  always @(posedge core_clk) begin
+    node_seen <= {node_seen[1:0], core_in_reset};
+  end
+
   reg_file dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -67,6 +74,9 @@ module control_reg_file_tb;
     .rsp_data        (rsp_data),
     .rsp_error       (rsp_error),
     .core_in_reset   (core_in_reset),
+    .core_reset_ack  (node_seen[2]),
+    .ring_in_reset   (1'b0),
+    .ring_reset_ack  (),
     .sh_error        (sh_error),
     .marker_error    (marker_error),
     .bip_error       (bip_error),
@@ -240,7 +250,7 @@ module control_reg_file_tb;
       fail("reset not asserted");
     end
 
-    // rst falls after the 68th edge: 2 synchronizer, 1 fan-out, 64 extension, 1 output
+    // rst falls after the 4th edge: 2 synchronizer, 1 fan-out, 1 output
     core_rst_n = 1'b1;
     edges      = 0;
     while (rst !== 1'b0 && edges < 200) begin
@@ -250,11 +260,11 @@ module control_reg_file_tb;
         fail("group resets differ from the core reset");
       end
     end
-    if (edges != 68) begin
-      fail($sformatf("core reset fell after %0d edges, want 68", edges));
+    if (edges != 4) begin
+      fail($sformatf("core reset fell after %0d edges, want 4", edges));
     end
 
-    // two-cycle pulse gives the full extension
+    // a two-cycle pulse gives two cycles of reset
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (2) @(negedge core_clk);
@@ -269,7 +279,7 @@ module control_reg_file_tb;
       @(negedge core_clk);
       edges++;
     end
-    if (edges < 66 || edges > 67) begin
+    if (edges < 2 || edges > 3) begin
       fail($sformatf("reset from a two-cycle pulse lasted %0d cycles", edges));
     end
   endtask

@@ -20,6 +20,9 @@ module control_ring_tb;
   localparam logic [1:0] OP_OK    = 2'b10;
   localparam logic [1:0] OP_ERROR = 2'b11;
 
+  localparam logic [9:0] ADDR_ID      = 10'h000;
+  localparam logic [9:0] ADDR_SCRATCH = 10'h002;
+
   real          ring_half_ns = 5.0;
 
   logic         core_clk   = 1'b0;
@@ -40,6 +43,9 @@ module control_ring_tb;
   logic [31:0]  rsp_data;
   logic         rsp_error;
   logic         core_in_reset;
+  logic         core_reset_ack;
+  logic         ring_in_reset;
+  logic         ring_reset_ack;
   logic         rst;
   logic [1:0]   group_rst;
   logic [3:0]   mode;
@@ -49,9 +55,9 @@ module control_ring_tb;
 
   int unsigned  ring_cycle;
   int           errors;
+  real          ring_period_ns = 10.0;
 
   initial begin
-    real ring_period_ns;
     if ($value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
       ring_half_ns = ring_period_ns / 2.0;
     end
@@ -74,6 +80,9 @@ module control_ring_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .core_in_reset  (core_in_reset),
+    .core_reset_ack (core_reset_ack),
+    .ring_in_reset  (ring_in_reset),
+    .ring_reset_ack (ring_reset_ack),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -98,6 +107,9 @@ module control_ring_tb;
     .rsp_data        (rsp_data),
     .rsp_error       (rsp_error),
     .core_in_reset   (core_in_reset),
+    .core_reset_ack  (core_reset_ack),
+    .ring_in_reset   (ring_in_reset),
+    .ring_reset_ack  (ring_reset_ack),
     .sh_error        (2'b00),
     .marker_error    (2'b00),
     .bip_error       (40'd0),
@@ -118,23 +130,63 @@ module control_ring_tb;
   );
 
   // ==========================================================================
-  // Monitors
+  // Scoreboard
   // ==========================================================================
 
+  // Every request for the node carries its own data word, so an execution
+  // names the request that it belongs to.
   typedef struct {
     int unsigned edge_number;
     logic [47:0] word;
   } ring_word_t;
 
-  typedef struct {
-    logic        write;
-    logic [9:0]  addr;
-    logic [31:0] data;
-  } execution_t;
+  int          accepted    [logic [31:0]];
+  int          executions  [logic [31:0]];
+  int          ok_replies  [logic [31:0]];
+  int          err_replies [logic [31:0]];
+  realtime     executed_at [logic [31:0]];
+  realtime     last_core_reset_at = -1.0;
+  logic [31:0] last_accepted;
+  bit          accepted_any;
+  ring_word_t  out_log [$];
+  bit          checking_x;
+  int          phantoms;
+  int          replays;
 
-  ring_word_t out_log [$];
-  execution_t executed [$];
-  bit         checking_x;
+  // accesses taken by the node, sampled before the edge that takes them
+  always @(posedge ring_clk) begin
+    if (u_node.accept === 1'b1) begin
+      accepted[ring_in_data[31:0]] = accepted.exists(ring_in_data[31:0]) ? accepted[ring_in_data[31:0]] + 1 : 1;
+      last_accepted = ring_in_data[31:0];
+      accepted_any  = 1'b1;
+    end
+  end
+
+  // replies from the node's reply register, and requests refused in place
+  logic [47:0] reply_log   [$];
+  logic [31:0] refused_log [$];
+
+  always @(posedge ring_clk) begin
+    if (u_node.rst === 1'b0 && u_node.reply_full === 1'b1 && ring_in_valid === 1'b0) begin
+      reply_log.push_back(u_node.reply_word);
+    end
+    if (u_node.rst === 1'b0 && u_node.refuse === 1'b1) begin
+      refused_log.push_back(ring_in_data[31:0]);
+    end
+  end
+
+  // set once the node has seen the last core reset
+  bit          core_seen;
+
+  always @(negedge core_rst_n) begin
+    core_seen = 1'b0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (u_node.core_reset_seen === 1'b1) begin
+      core_seen = 1'b1;
+    end
+  end
 
   // words leaving the node, stamped with the edge that registered them
   always @(negedge ring_clk) begin
@@ -148,10 +200,27 @@ module control_ring_tb;
 
   // accesses executed by the core; in reset every register's reset wins
   always @(posedge core_clk) begin
+    if (u_reg.rst === 1'b1) begin
+      last_core_reset_at = $realtime;
+    end
     if (u_reg.execute_valid === 1'b1 && u_reg.rst === 1'b0) begin
-      executed.push_back('{u_reg.capture_write, u_reg.capture_addr, u_reg.capture_data});
+      logic [31:0] data;
+      data = u_reg.capture_data;
+      if (!accepted.exists(data)) begin
+        phantoms++;
+        fail($sformatf("phantom access: 0x%03x data 0x%08x never taken by the node", u_reg.capture_addr, data));
+      end else if (executions.exists(data)) begin
+        replays++;
+        fail($sformatf("access with data 0x%08x executed again", data));
+      end
+      executions[data]  = executions.exists(data) ? executions[data] + 1 : 1;
+      executed_at[data] = $realtime;
     end
   end
+
+  function automatic int count_of(ref int table_in [logic [31:0]], input logic [31:0] key);
+    return table_in.exists(key) ? table_in[key] : 0;
+  endfunction
 
   // ==========================================================================
   // Helpers
@@ -165,6 +234,13 @@ module control_ring_tb;
   function automatic logic [47:0] ring_word(input logic [1:0] op, input logic [3:0] hop,
                                             input logic [9:0] addr, input logic [31:0] data);
     return {op, hop, addr, data};
+  endfunction
+
+  logic [31:0] tag_next = 32'h1000_0000;
+
+  function automatic logic [31:0] new_tag();
+    tag_next++;
+    return tag_next;
   endfunction
 
   // presents a word now, to the next rising edge
@@ -197,18 +273,30 @@ module control_ring_tb;
     end
   endtask
 
-  function automatic logic [9:0] group_address(input int g);
-    return 10'(64 * (g + 1));
-  endfunction
+  // waits until no reply is due and the node can take a request
+  task automatic settle();
+    int guard = 0;
+    idle(2);
+    while ((u_node.waiting || u_node.reply_full || u_node.hold || u_node.rst || u_node.core_reset_seen ||
+            req_toggle !== u_node.ack_sync || u_reg.link_hold || u_reg.busy) && guard < 40 * TIMEOUT) begin
+      idle(1);
+      guard++;
+    end
+    idle(2);
+    if (guard >= 40 * TIMEOUT) begin
+      fail("crossing never returned to idle");
+    end
+  endtask
 
-  function automatic int executions_of(input logic write, input logic [9:0] addr, input logic [31:0] data);
-    int count = 0;
-    foreach (executed[i]) begin
-      if (executed[i].write == write && executed[i].addr == addr && executed[i].data == data) begin
-        count++;
+  // the reply to a word presented at edge_number, if any
+  function automatic int reply_index(input logic [31:0] data, input logic [9:0] addr, input logic [1:0] op);
+    foreach (out_log[i]) begin
+      if (out_log[i].word[47] && out_log[i].word[45:42] == 4'd0 && out_log[i].word[41:32] == addr &&
+          (out_log[i].word[47:46] == OP_ERROR || op == OP_READ || out_log[i].word[31:0] == data)) begin
+        return i;
       end
     end
-    return count;
+    return -1;
   endfunction
 
   // one request, exactly one reply
@@ -238,7 +326,7 @@ module control_ring_tb;
 
   task automatic read_expect(input logic [9:0] addr, input logic [31:0] expected);
     logic [47:0] reply;
-    ring_access(OP_READ, addr, 32'd0, reply);
+    ring_access(OP_READ, addr, new_tag(), reply);
     if (reply[47:46] !== OP_OK || reply[31:0] !== expected) begin
       fail($sformatf("read 0x%03x: reply 0x%012x, want data 0x%08x", addr, reply, expected));
     end
@@ -254,14 +342,96 @@ module control_ring_tb;
 
   task automatic refused(input logic [1:0] op, input logic [9:0] addr);
     logic [47:0] reply;
-    ring_access(op, addr, 32'h1234_5678, reply);
+    ring_access(op, addr, new_tag(), reply);
     if (reply !== ring_word(OP_ERROR, 4'd0, addr, 32'd0)) begin
       fail($sformatf("access 0x%03x: reply 0x%012x, want an error reply", addr, reply));
     end
   endtask
 
-  // ring_rst_n low from the next edge; returns at the falling edge before
-  // k, the first edge that samples it high
+  // accesses so far, odd or even
+  task automatic set_parity(input bit odd);
+    if (req_toggle !== odd) begin
+      read_expect(ADDR_ID, 32'h5750_4353);
+    end
+    if (req_toggle !== odd) begin
+      fail("request toggle parity");
+    end
+  endtask
+
+  // A write to SCRATCH on every free edge from the next one until the node
+  // takes one, called at a falling edge. Writes before edge discard_before get no
+  // reply, the other refused ones an error reply in their own place, and the
+  // taken one runs once and is answered OK. Returns the edge that took it.
+  task automatic first_access(input string when, input int unsigned discard_before,
+                              output int unsigned taken_edge);
+    int unsigned edge_number;
+    logic [31:0] data;
+    logic [31:0] sent [int unsigned];
+    int          guard;
+    int          start;
+    start      = out_log.size();
+    taken_edge = 0;
+    guard      = 0;
+    do begin
+      // one access outstanding at most, as the master keeps it
+      if (u_node.waiting === 1'b1 || u_node.reply_full === 1'b1) begin
+        present(1'b0, 48'd0, edge_number);
+      end else begin
+        data = new_tag();
+        present(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, data), edge_number);
+        sent[edge_number] = data;
+      end
+      @(posedge ring_clk);
+      if (u_node.accept === 1'b1 || accepted.exists(data)) begin
+        taken_edge = edge_number;
+      end
+      @(negedge ring_clk);
+      guard++;
+    end while (taken_edge == 0 && guard < 40 * TIMEOUT);
+    present(1'b0, 48'd0, edge_number);
+    if (taken_edge == 0) begin
+      fail($sformatf("%s: no request taken", when));
+      return;
+    end
+    idle(TIMEOUT);
+
+    foreach (sent[sent_edge]) begin
+      int ok_found    = 0;
+      int error_found = 0;
+      int at_edge     = 0;
+      for (int i = start; i < out_log.size(); i++) begin
+        if (out_log[i].word == ring_word(OP_OK, 4'd0, ADDR_SCRATCH, sent[sent_edge])) begin
+          ok_found++;
+        end
+        if (out_log[i].edge_number == sent_edge) begin
+          at_edge++;
+          if (out_log[i].word == ring_word(OP_ERROR, 4'd0, ADDR_SCRATCH, 32'd0)) begin
+            error_found++;
+          end
+        end
+      end
+      if (sent_edge == taken_edge) begin
+        if (ok_found != 1 || count_of(executions, sent[sent_edge]) != 1) begin
+          fail($sformatf("%s: first taken write at edge %0d has %0d OK replies and %0d executions",
+                         when, sent_edge, ok_found, count_of(executions, sent[sent_edge])));
+        end
+      end else begin
+        if (ok_found != 0 || count_of(executions, sent[sent_edge]) != 0) begin
+          fail($sformatf("%s: refused write at edge %0d answered OK or executed", when, sent_edge));
+        end
+        if (sent_edge < discard_before && at_edge != 0) begin
+          fail($sformatf("%s: word at edge %0d answered while the node is in reset", when, sent_edge));
+        end
+        if (sent_edge >= discard_before && error_found != 1) begin
+          fail($sformatf("%s: refused write at edge %0d without its error reply in place", when, sent_edge));
+        end
+      end
+    end
+    read_expect(ADDR_SCRATCH, sent[taken_edge]);
+  endtask
+
+  // ring_rst_n low from the next edge for low_cycles edges; returns at the
+  // falling edge before k, the first edge that samples it high
   task automatic ring_reset(input int low_cycles, output int unsigned first_high_edge);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
@@ -270,13 +440,20 @@ module control_ring_tb;
     first_high_edge = ring_cycle + 1;
   endtask
 
-  // accesses so far, odd or even
-  task automatic set_parity(input bit odd);
-    if (req_toggle !== odd) begin
-      read_expect(10'h000, 32'h5750_4353);
-    end
-    if (req_toggle !== odd) begin
-      fail("request toggle parity");
+  // core_rst_n low for low_cycles core cycles from the next falling edge
+  task automatic core_reset(input int low_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (low_cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // every access taken by the node has been answered or cut by a reset, and
+  // the node and the core agree on the toggles
+  task automatic check_quiet(input string when);
+    settle();
+    if (req_toggle !== ack_toggle) begin
+      fail($sformatf("%s: toggles differ, request %b acknowledge %b", when, req_toggle, ack_toggle));
     end
   endtask
 
@@ -290,23 +467,22 @@ module control_ring_tb;
     core_rst_n = 1'b1;
     repeat (2) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    wait (rst == 1'b0);
-    repeat (6) @(negedge ring_clk);
+    settle();
     checking_x = 1'b1;
     if ($isunknown({req_toggle, ack_toggle}) || req_toggle !== ack_toggle) begin
       fail($sformatf("toggles after power-up: request %b acknowledge %b", req_toggle, ack_toggle));
     end
-    if (executed.size() != 0) begin
+    if (executions.size() != 0) begin
       fail("core executed an access at power-up");
     end
   endtask
 
   task automatic test_read_write();
     $display("test read_write");
-    read_expect(10'h000, 32'h5750_4353);
+    read_expect(ADDR_ID, 32'h5750_4353);
     read_expect(10'h001, 32'd16384);
-    write_expect(10'h002, 32'h89AB_CDEF);
-    read_expect(10'h002, 32'h89AB_CDEF);
+    write_expect(ADDR_SCRATCH, 32'h89AB_CDEF);
+    read_expect(ADDR_SCRATCH, 32'h89AB_CDEF);
     write_expect(10'h045, 32'h0000_0045);
   endtask
 
@@ -317,7 +493,7 @@ module control_ring_tb;
     int unsigned edge_number;
     int          executed_before;
     $display("test forwarding");
-    executed_before = executed.size();
+    executed_before = executions.size();
     out_log.delete();
 
     // back to back: requests for later nodes and replies of any hop
@@ -347,7 +523,7 @@ module control_ring_tb;
         end
       end
     end
-    if (executed.size() != executed_before) begin
+    if (executions.size() != executed_before) begin
       fail("a forwarded word reached the core");
     end
   endtask
@@ -359,40 +535,42 @@ module control_ring_tb;
     refused(OP_WRITE, 10'h0FF);
     refused(OP_WRITE, 10'h000);
     refused(OP_WRITE, 10'h043);
-    read_expect(10'h000, 32'h5750_4353);
+    read_expect(ADDR_ID, 32'h5750_4353);
   endtask
 
   task automatic test_busy();
     int unsigned read_edge;
     int unsigned write_edge;
     int unsigned edge_number;
+    logic [31:0] value;
     logic [47:0] stream [$];
     $display("test busy");
-    write_expect(10'h002, 32'h0000_1111);
+    value = new_tag();
+    write_expect(ADDR_SCRATCH, value);
 
     // second request while the first waits: refused at once
     out_log.delete();
-    drive(1'b1, ring_word(OP_READ, 4'd0, 10'h002, 32'd0), read_edge);
-    drive(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, 32'h0000_2222), write_edge);
+    drive(1'b1, ring_word(OP_READ, 4'd0, ADDR_SCRATCH, new_tag()), read_edge);
+    drive(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, 32'h0000_2222), write_edge);
     idle(TIMEOUT / 2);
     if (out_log.size() != 2) begin
       fail($sformatf("%0d words for two requests", out_log.size()));
     end else begin
-      if (out_log[0].word !== ring_word(OP_ERROR, 4'd0, 10'h002, 32'd0) || out_log[0].edge_number != write_edge) begin
+      if (out_log[0].word !== ring_word(OP_ERROR, 4'd0, ADDR_SCRATCH, 32'd0) || out_log[0].edge_number != write_edge) begin
         fail($sformatf("busy refusal 0x%012x at edge %0d, want edge %0d", out_log[0].word,
                        out_log[0].edge_number, write_edge));
       end
-      if (out_log[1].word !== ring_word(OP_OK, 4'd0, 10'h002, 32'h0000_1111)) begin
+      if (out_log[1].word !== ring_word(OP_OK, 4'd0, ADDR_SCRATCH, value)) begin
         fail($sformatf("read reply 0x%012x", out_log[1].word));
       end
     end
-    if (executions_of(1'b1, 10'h002, 32'h0000_2222) != 0) begin
+    if (count_of(executions, 32'h0000_2222) != 0) begin
       fail("refused write executed");
     end
 
     // reply held while words pass, sent in the first free cycle
     out_log.delete();
-    drive(1'b1, ring_word(OP_READ, 4'd0, 10'h002, 32'd0), read_edge);
+    drive(1'b1, ring_word(OP_READ, 4'd0, ADDR_SCRATCH, new_tag()), read_edge);
     for (int i = 0; i < 12; i++) begin
       logic [47:0] word;
       word = ring_word(OP_OK, 4'd7, 10'(i), 32'(i));
@@ -409,161 +587,164 @@ module control_ring_tb;
           fail($sformatf("passing word %0d delayed or changed", i));
         end
       end
-      if (out_log[12].word !== ring_word(OP_OK, 4'd0, 10'h002, 32'h0000_1111) ||
-          out_log[12].edge_number != edge_number + 1) begin
-        fail($sformatf("held reply 0x%012x at edge %0d, want edge %0d", out_log[12].word,
-                       out_log[12].edge_number, edge_number + 1));
+      if (out_log[12].word !== ring_word(OP_OK, 4'd0, ADDR_SCRATCH, value)) begin
+        fail($sformatf("held reply 0x%012x", out_log[12].word));
       end
     end
   endtask
 
-  // The node's reset takes three edges to act, so ring_rst_n falls at a
-  // chosen edge around the request to catch the node in each state.
+  // Ring reset of 1 to 4 cycles, falling at a chosen edge around a write,
+  // after odd and even access counts. The write runs at most once, is
+  // answered only if it ran, and the first request taken afterwards runs.
   task automatic test_ring_reset_mid_access();
     int unsigned request_edge;
     int unsigned first_high_edge;
     int unsigned edge_number;
+    int unsigned taken_edge;
     logic [31:0] value;
-    logic [47:0] reply;
-    int          executed_before;
+    int          worst;
     $display("test ring_reset_mid_access");
-    write_expect(group_address(0), 32'd1);
+    write_expect(10'h040, 32'd1);
+    worst = 0;
 
-    for (int parity = 0; parity < 2; parity++) begin
-      for (int phase = -3; phase <= 2; phase++) begin
-        set_parity(parity[0]);
-        value           = 32'hA000_0000 + 32'(16 * parity + phase + 3);
-        executed_before = executed.size();
-        out_log.delete();
+    for (int low = 1; low <= 4; low += 3) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int phase = -3; phase <= 4; phase++) begin
+          set_parity(parity[0]);
+          value = new_tag();
+          out_log.delete();
 
-        // ring_rst_n first sampled low at request_edge + phase
-        request_edge = ring_cycle + 6;
-        fork
-          begin
-            before_edge(request_edge);
-            present(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, value), edge_number);
-            idle(1);
+          // ring_rst_n first sampled low at request_edge + phase
+          request_edge = ring_cycle + 6;
+          fork
+            begin
+              before_edge(request_edge);
+              present(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, value), edge_number);
+              idle(1);
+            end
+            begin
+              before_edge(request_edge + phase - 1);
+              ring_reset(low, first_high_edge);
+            end
+          join
+
+          // requests from edge k + 3, the first that a reset of any length lets through
+          if (ring_cycle + 1 < first_high_edge + 3) begin
+            before_edge(first_high_edge + 3);
           end
-          begin
-            before_edge(request_edge + phase - 1);
-            ring_reset(3, first_high_edge);
+          first_access($sformatf("ring reset %0d cycles phase %0d %0s", low, phase, parity != 0 ? "odd" : "even"),
+                       first_high_edge + 3, taken_edge);
+          if (taken_edge < first_high_edge + 3) begin
+            fail($sformatf("request taken at edge k + %0d after a ring reset", taken_edge - first_high_edge));
           end
-        join
+          if (int'(taken_edge - first_high_edge) > worst) begin
+            worst = taken_edge - first_high_edge;
+          end
 
-        // first request on the first accepting edge
-        before_edge(first_high_edge + 3);
-        present(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, value ^ 32'h0F00_0000), edge_number);
-        idle(TIMEOUT / 2);
-
-        $display("ring reset phase %0d, %0s accesses: %0d replies for the cut access, %0d executions",
-                 phase, parity != 0 ? "odd" : "even", out_log.size() - 1, executions_of(1'b1, 10'h002, value));
-
-        // at most one reply for the access cut by the reset, one for the next
-        if (out_log.size() == 2 && (out_log[0].word !== ring_word(OP_OK, 4'd0, 10'h002, value) ||
-                                    executions_of(1'b1, 10'h002, value) != 1)) begin
-          fail($sformatf("parity %0d phase %0d: reply 0x%012x for the access cut by the reset",
-                         parity, phase, out_log[0].word));
+          // the cut write: at most once, and an OK reply only if it ran
+          if (count_of(executions, value) > 1) begin
+            fail($sformatf("phase %0d: cut write replayed", phase));
+          end
+          foreach (out_log[i]) begin
+            if (out_log[i].word == ring_word(OP_OK, 4'd0, ADDR_SCRATCH, value) && count_of(executions, value) != 1) begin
+              fail($sformatf("phase %0d: cut write answered OK but not executed", phase));
+            end
+          end
+          check_quiet("ring reset");
         end
-        if (out_log.size() < 1 || out_log.size() > 2 ||
-            out_log[out_log.size() - 1].word !== ring_word(OP_OK, 4'd0, 10'h002, value ^ 32'h0F00_0000) ||
-            out_log[out_log.size() - 1].edge_number <= first_high_edge + 3) begin
-          fail($sformatf("parity %0d phase %0d: first access after ring reset not answered", parity, phase));
-        end
-
-        // no replay, no phantom
-        if (executions_of(1'b1, 10'h002, value) > 1) begin
-          fail($sformatf("parity %0d phase %0d: write replayed", parity, phase));
-        end
-        if (executions_of(1'b1, 10'h002, value ^ 32'h0F00_0000) != 1) begin
-          fail($sformatf("parity %0d phase %0d: write after reset executed %0d times", parity, phase,
-                         executions_of(1'b1, 10'h002, value ^ 32'h0F00_0000)));
-        end
-        if (executed.size() - executed_before != 1 + executions_of(1'b1, 10'h002, value)) begin
-          fail($sformatf("parity %0d phase %0d: phantom access", parity, phase));
-        end
-        read_expect(10'h002, value ^ 32'h0F00_0000);
       end
     end
+    $display("ring reset: first request taken at edge k + %0d at most", worst);
 
     // core kept its configuration
-    read_expect(group_address(0), 32'd1);
+    read_expect(10'h040, 32'd1);
     if (group_rst !== 2'b00) begin
       fail("group reset during a ring reset");
     end
-    write_expect(group_address(0), 32'd0);
+    write_expect(10'h040, 32'd0);
   endtask
 
-  // Core reset at a range of times around the request: the reply is an
-  // error unless the access finished first, and nothing runs after reset.
+  // Core reset of 1, 2 and 6 cycles at a range of times around a write,
+  // after odd and even counts. The write gets an error reply unless it ran
+  // before the reset, and the first request taken afterwards runs.
   task automatic test_core_reset_mid_access();
     int unsigned request_edge;
+    int unsigned taken_edge;
     logic [31:0] value;
-    int          executed_at_reset;
+    logic [47:0] reply;
     int          error_replies;
     int          ok_replies;
     int          guard;
+    int          lengths [3] = '{1, 2, 6};
+    real         step_ns;
     $display("test core_reset_mid_access");
 
     error_replies = 0;
     ok_replies    = 0;
-    for (int offset_ps = -4000; offset_ps <= 7000; offset_ps += 500) begin
-      if (ring_half_ns + offset_ps / 1000.0 < 0.5) begin
-        continue;
-      end
-      value = 32'hC000_0000 + 32'(offset_ps + 4000);
-      write_expect(10'h002, 32'h1234);
-      out_log.delete();
-      fork
-        begin
-          drive(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, value), request_edge);
-          idle(1);
-        end
-        begin
-          @(negedge ring_clk);
-          #(ring_half_ns + offset_ps / 1000.0);
-          core_rst_n = 1'b0;
-          #(4 * CORE_HALF_NS);
-          core_rst_n = 1'b1;
-        end
-        begin
-          wait (core_rst_n == 1'b0);
-          wait (rst == 1'b1);
-          executed_at_reset = executed.size();
-        end
-      join
-      idle(1);
-      guard = 0;
-      while (out_log.size() == 0 && guard < TIMEOUT) begin
-        idle(1);
-        guard++;
-      end
-      if (out_log.size() != 1) begin
-        fail($sformatf("offset %0d ps: %0d replies", offset_ps, out_log.size()));
-      end else if (out_log[0].word[47:46] == OP_ERROR) begin
-        error_replies++;
-        if (out_log[0].word !== ring_word(OP_ERROR, 4'd0, 10'h002, 32'd0)) begin
-          fail("error reply fields");
-        end
-      end else if (out_log[0].word !== ring_word(OP_OK, 4'd0, 10'h002, value)) begin
-        fail($sformatf("offset %0d ps: reply 0x%012x", offset_ps, out_log[0].word));
-      end else begin
-        ok_replies++;
-      end
+    step_ns       = ring_period_ns / 3.0 > 0.3 ? ring_period_ns / 3.0 : 0.3;
+    foreach (lengths[n]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (real offset_ns = -ring_period_ns; offset_ns <= 4.0 * ring_period_ns; offset_ns += step_ns) begin
+          set_parity(parity[0]);
+          value = new_tag();
+          out_log.delete();
+          reply_log.delete();
+          refused_log.delete();
+          fork
+            begin
+              drive(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, value), request_edge);
+              idle(1);
+            end
+            begin
+              @(negedge ring_clk);
+              #(ring_half_ns + offset_ns + ring_period_ns);
+              core_reset(lengths[n]);
+            end
+          join
 
-      // access on the first edge at which the node sees the core out of reset
-      wait (rst == 1'b0);
-      while (u_node.core_reset_seen !== 1'b0) begin
-        idle(1);
-      end
-      out_log.delete();
-      present(1'b1, ring_word(OP_READ, 4'd0, 10'h002, 32'd0), request_edge);
-      idle(TIMEOUT / 2);
-      if (out_log.size() != 1 || out_log[0].word !== ring_word(OP_OK, 4'd0, 10'h002, 32'd0)) begin
-        fail($sformatf("offset %0d ps: first access after the core reset", offset_ps));
-      end
-      for (int i = executed_at_reset; i < executed.size(); i++) begin
-        if (executed[i].data == value) begin
-          fail($sformatf("offset %0d ps: write executed after the core reset", offset_ps));
+          // the node sees every core reset, however short
+          guard = 0;
+          while (!core_seen && guard < 20 * TIMEOUT) begin
+            idle(1);
+            guard++;
+          end
+          if (!core_seen) begin
+            fail($sformatf("core reset %0d cycles at %0.2f ns never seen by the node", lengths[n], offset_ns));
+          end
+          // requests on every edge until one is taken
+          @(negedge ring_clk);
+          first_access($sformatf("core reset %0d cycles at %0.2f ns", lengths[n], offset_ns), 0, taken_edge);
+          // the cut write: refused in place, or one reply from the reply register
+          settle();
+          if (!accepted.exists(value)) begin
+            if (!(value inside {refused_log})) begin
+              fail($sformatf("core reset %0d cycles at %0.2f ns: write neither taken nor refused", lengths[n], offset_ns));
+            end
+            error_replies++;
+          end else if (reply_log.size() == 0) begin
+            fail($sformatf("core reset %0d cycles at %0.2f ns: no reply", lengths[n], offset_ns));
+          end else begin
+            reply = reply_log[0];
+            if (reply[47:46] == OP_ERROR) begin
+              error_replies++;
+              if (reply !== ring_word(OP_ERROR, 4'd0, ADDR_SCRATCH, 32'd0)) begin
+                fail("error reply fields");
+              end
+              if (count_of(executions, value) != 0 && executed_at[value] > last_core_reset_at) begin
+                fail($sformatf("core reset %0d cycles at %0.2f ns: write answered with an error ran", lengths[n], offset_ns));
+              end
+            end else if (reply !== ring_word(OP_OK, 4'd0, ADDR_SCRATCH, value) || count_of(executions, value) != 1) begin
+              fail($sformatf("core reset %0d cycles at %0.2f ns: reply 0x%012x, %0d executions", lengths[n], offset_ns,
+                             reply, count_of(executions, value)));
+            end else begin
+              ok_replies++;
+            end
+          end
+
+          if (count_of(executions, value) > 1) begin
+            fail($sformatf("core reset at %0.2f ns: write replayed", offset_ns));
+          end
+          check_quiet("core reset");
         end
       end
     end
@@ -573,188 +754,114 @@ module control_ring_tb;
     end
   endtask
 
-  // Requests every other cycle across a two-cycle core reset pulse: the node
-  // refuses them while it sees the reset, and every request gets one reply.
-  task automatic test_short_core_reset();
-    int unsigned edges [$];
-    bit          seen_at [$];
-    int unsigned edge_number;
-    int          seen_cycles;
-    logic        toggle_before;
-    int          ok_replies;
-    int          executed_before;
-    $display("test short_core_reset");
-    write_expect(10'h002, 32'h5678);
-
-    executed_before = executed.size();
-    seen_cycles     = 0;
-    out_log.delete();
-    fork
-      begin
-        @(negedge core_clk);
-        core_rst_n = 1'b0;
-        repeat (2) @(negedge core_clk);
-        core_rst_n = 1'b1;
-      end
-      begin
-        for (int i = 0; i < 12; i++) begin
-          drive(1'b1, ring_word(OP_READ, 4'd0, 10'h000, 32'd0), edge_number);
-          edges.push_back(edge_number);
-          seen_at.push_back(u_node.core_reset_seen);
-          toggle_before = req_toggle;
-          idle(1);
-          if (seen_at[i] && req_toggle !== toggle_before) begin
-            fail("request passed to the core while the core reset was seen");
-          end
-          seen_cycles += int'(seen_at[i]);
-        end
-        idle(TIMEOUT / 2);
-      end
-    join
-
-    if (seen_cycles == 0) begin
-      fail("two-cycle core reset not seen by the ring");
-    end
-    if (out_log.size() != edges.size()) begin
-      fail($sformatf("%0d replies for %0d requests", out_log.size(), edges.size()));
-    end
-    ok_replies = 0;
-    foreach (out_log[i]) begin
-      if (out_log[i].word[47:46] == OP_OK) begin
-        ok_replies++;
-      end
-    end
-    foreach (edges[i]) begin
-      bit answered = 1'b0;
-      foreach (out_log[j]) begin
-        if (out_log[j].edge_number == edges[i]) begin
-          answered = out_log[j].word[47:46] == OP_ERROR;
-        end
-      end
-      if (seen_at[i] && !answered) begin
-        fail($sformatf("request at edge %0d not refused at once while the core reset was seen", edges[i]));
-      end
-    end
-    if (ok_replies == 0 || executed.size() - executed_before != ok_replies) begin
-      fail($sformatf("%0d OK replies, %0d executions", ok_replies, executed.size() - executed_before));
-    end
-    read_expect(10'h002, 32'd0);
-    $display("%0d of %0d requests met the core reset", seen_cycles, edges.size());
-  endtask
-
-  // The core clock is held so that the acknowledge is still outstanding
-  // when a ring reset ends: the node must refuse until it arrives.
+  // The core clock stops with an access in flight and a ring reset follows:
+  // the node refuses until the core has acknowledged, and the cut write runs
+  // once at most.
   task automatic test_ring_reset_slow_core();
     int unsigned first_high_edge;
     int unsigned edge_number;
+    int unsigned taken_edge;
+    logic [31:0] value;
     $display("test ring_reset_slow_core");
-    write_expect(10'h002, 32'h0000_5EED);
-
+    value = new_tag();
     out_log.delete();
-    drive(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, 32'h5105_0001), edge_number);
+    drive(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, value), edge_number);
     core_clock_on = 1'b0;
     idle(1);
     ring_reset(3, first_high_edge);
     before_edge(first_high_edge + 3);
-    present(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, 32'h5105_0002), edge_number);
+    present(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, new_tag()), edge_number);
     idle(4);
-    core_clock_on = 1'b1;
-    idle(TIMEOUT / 2);
-
-    if (out_log.size() != 1 || out_log[0].word !== ring_word(OP_ERROR, 4'd0, 10'h002, 32'd0) ||
+    if (out_log.size() != 1 || out_log[0].word !== ring_word(OP_ERROR, 4'd0, ADDR_SCRATCH, 32'd0) ||
         out_log[0].edge_number != first_high_edge + 3) begin
-      fail("request while the acknowledge is outstanding not refused at once");
+      fail("request while the core has not acknowledged the ring reset not refused at once");
     end
-    if (executions_of(1'b1, 10'h002, 32'h5105_0001) != 1 || executions_of(1'b1, 10'h002, 32'h5105_0002) != 0) begin
-      fail("slow acknowledge: wrong executions");
+    core_clock_on = 1'b1;
+    first_access("ring reset with the core clock stopped", 0, taken_edge);
+    if (count_of(executions, value) > 1) begin
+      fail("slow core: cut write replayed");
     end
-    read_expect(10'h002, 32'h5105_0001);
+    check_quiet("slow core");
   endtask
 
-  // A short core reset inside a ring reset, after an odd number of accesses:
-  // the node clears its toggle, and the core must see that before its
-  // extended reset ends, or it would run the held request again.
-  task automatic test_core_pulse_in_ring_reset();
+  // Both domains reset, overlapping in either order, after odd and even
+  // counts: no access runs and the toggles meet again.
+  task automatic test_joint_resets();
     int unsigned first_high_edge;
+    int unsigned taken_edge;
     int          executed_before;
-    $display("test core_pulse_in_ring_reset");
-    write_expect(10'h002, 32'h0DD0_0DD0);
-    set_parity(1'b1);
-
-    executed_before = executed.size();
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (4) @(negedge ring_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (2) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    wait (rst == 1'b1);
-    wait (rst == 1'b0);
-    repeat (6) @(negedge ring_clk);
-    ring_reset(1, first_high_edge);
-    idle(4);
-
-    if (executed.size() != executed_before) begin
-      fail($sformatf("%0d accesses run by a core reset inside a ring reset", executed.size() - executed_before));
+    $display("test joint_resets");
+    for (int order = 0; order < 3; order++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        set_parity(parity[0]);
+        executed_before = executions.size();
+        case (order)
+          0: begin
+            // short core pulse inside a ring reset
+            @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            repeat (2) @(negedge ring_clk);
+            core_reset(2);
+            repeat (6) @(negedge ring_clk);
+            ring_reset(1, first_high_edge);
+          end
+          1: begin
+            // one-cycle ring pulse inside a core reset
+            fork
+              core_reset(int'(8.0 * ring_period_ns / (2.0 * CORE_HALF_NS)) + 4);
+              begin
+                repeat (2) @(negedge ring_clk);
+                ring_reset(1, first_high_edge);
+              end
+            join
+          end
+          default: begin
+            // released together
+            @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            core_rst_n = 1'b0;
+            repeat (3) @(negedge ring_clk);
+            core_rst_n      = 1'b1;
+            ring_rst_n      = 1'b1;
+            first_high_edge = ring_cycle + 1;
+          end
+        endcase
+        @(negedge ring_clk);
+        first_access($sformatf("joint reset %0d %0s", order, parity != 0 ? "odd" : "even"), first_high_edge + 3,
+                     taken_edge);
+        if (executions.size() != executed_before + 2) begin
+          fail($sformatf("joint reset %0d: %0d accesses run, want the first after reset and its read",
+                         order, executions.size() - executed_before));
+        end
+        check_quiet("joint reset");
+      end
     end
-    if (req_toggle !== 1'b0 || ack_toggle !== 1'b0) begin
-      fail("toggles not cleared by the joint reset");
-    end
-    read_expect(10'h002, 32'd0);
   endtask
 
-  // Edges k, k+1 and k+2 after ring_rst_n rises discard, k+3 takes.
+  // Edges k, k+1 and k+2 after ring_rst_n rises discard every word; from
+  // k+3 words for other nodes pass.
   task automatic test_first_word();
     int unsigned first_high_edge;
     int unsigned edge_number;
-    int          executed_before;
+    int unsigned taken_edge;
     $display("test first_word");
 
-    // passing words
     out_log.delete();
     ring_reset(4, first_high_edge);
     present(1'b1, ring_word(OP_OK, 4'd1, 10'd0, 32'd0), edge_number);
     drive(1'b1, ring_word(OP_WRITE, 4'd2, 10'd1, 32'd1), edge_number);
-    drive(1'b1, ring_word(OP_OK, 4'd1, 10'd2, 32'd2), edge_number);
+    drive(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, new_tag()), edge_number);
     if (edge_number != first_high_edge + 2) begin
       fail("bench timing of the discarded words");
     end
     drive(1'b1, ring_word(OP_OK, 4'd1, 10'd3, 32'd3), edge_number);
-    idle(4);
+    idle(TIMEOUT / 2);
     if (out_log.size() != 1 || out_log[0].word !== ring_word(OP_OK, 4'd1, 10'd3, 32'd3) ||
         out_log[0].edge_number != first_high_edge + 3) begin
       fail($sformatf("%0d words after ring reset, first at edge %0d, want one at edge %0d",
                      out_log.size(), out_log.size() > 0 ? out_log[0].edge_number : 0, first_high_edge + 3));
     end
-
-    // request on the third edge: discarded without a reply
-    executed_before = executed.size();
-    out_log.delete();
-    ring_reset(4, first_high_edge);
-    before_edge(first_high_edge + 2);
-    present(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, 32'hDDDD_0002), edge_number);
-    if (edge_number != first_high_edge + 2) begin
-      fail("bench timing of the discarded request");
-    end
-    idle(TIMEOUT / 2);
-    if (out_log.size() != 0 || executed.size() != executed_before) begin
-      fail("request before the first accepting edge was answered or executed");
-    end
-
-    // request on the fourth edge: taken
-    out_log.delete();
-    ring_reset(4, first_high_edge);
-    before_edge(first_high_edge + 3);
-    present(1'b1, ring_word(OP_WRITE, 4'd0, 10'h002, 32'hDDDD_0003), edge_number);
-    if (edge_number != first_high_edge + 3) begin
-      fail("bench timing of the first request");
-    end
-    idle(TIMEOUT / 2);
-    if (out_log.size() != 1 || out_log[0].word !== ring_word(OP_OK, 4'd0, 10'h002, 32'hDDDD_0003)) begin
-      fail("request on the first accepting edge not answered");
-    end
-    read_expect(10'h002, 32'hDDDD_0003);
+    check_quiet("first word");
   endtask
 
   // ==========================================================================
@@ -762,6 +869,7 @@ module control_ring_tb;
   // ==========================================================================
 
   initial begin
+    $display("ring period %0.3f ns, core period %0.3f ns", ring_period_ns, 2.0 * CORE_HALF_NS);
     test_power_up();
     test_read_write();
     test_forwarding();
@@ -770,10 +878,12 @@ module control_ring_tb;
     test_ring_reset_mid_access();
     test_ring_reset_slow_core();
     test_core_reset_mid_access();
-    test_short_core_reset();
-    test_core_pulse_in_ring_reset();
+    test_joint_resets();
     test_first_word();
 
+    if (phantoms != 0 || replays != 0) begin
+      $display("%0d phantom and %0d replayed accesses", phantoms, replays);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -783,7 +893,7 @@ module control_ring_tb;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("BENCH FAIL watchdog");
     $finish;
   end
