@@ -1031,7 +1031,8 @@ module waveney_pcs_tb;
                  $sformatf("BIP_ERRORS[%0d] after the port came back up", lane));
   endtask
 
-  // Ring reset, with the words at edges k, k+1 and k+2 discarded and the one at k+3 taken
+  // Ring reset, with the words at edges k, k+1 and k+2 discarded and the first request
+  // for the node at k+7, once the core has acknowledged the reset and seen it end
   task automatic ring_reset_then(input logic [47:0] first_access, input int cycles_low);
     int count;
     int waited;
@@ -1043,6 +1044,8 @@ module waveney_pcs_tb;
     ring_push(2, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0001), 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0002), 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0003), 0);
+    repeat (4)
+      ring_push(0, 48'd0, 0);
     ring_push(1, first_access, 1);
     waited = 0;
     while (ring_replies == count) begin
@@ -1190,9 +1193,10 @@ module waveney_pcs_tb;
     access_after_core_reset(1);
     scratch_expect(0, "after writes during the core reset");
 
-    // Core reset released just after a ring edge. A write on the seventh ring edge still comes
-    // before the node can see the reset end (64 core cycles and two ring cycles later), so it is
-    // refused and never executed.
+    // Core reset released just after a ring edge. A write on the second ring edge still comes
+    // before the node can see the reset end (core_in_reset falls only after the node has
+    // acknowledged it, and the node needs two more of its edges), so it is refused and never
+    // executed.
     ring_wait_idle();
     core_rst_n = 1'b0;
     core_reset_cycle = cycle;
@@ -1202,13 +1206,12 @@ module waveney_pcs_tb;
     core_rst_n = 1'b1;
     released_ns = $realtime;
     count = ring_replies;
-    repeat (6)
-      ring_push(0, 48'd0, 0);
+    ring_push(0, 48'd0, 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hBAD00002), 1);
     wait (ring_replies != count);
     $display("cycle %0d: write %0.1f ns after the core reset release answered %012x", cycle,
              ring_request_ns - released_ns, ring_reply);
-    if (ring_request_ns - released_ns >= 64.0 * period_ns + 2.0 * RING_PERIOD_NS)
+    if (ring_request_ns - released_ns >= 2.0 * RING_PERIOD_NS)
       bench_error($sformatf("the write came %0.1f ns after the release, too late for the test", ring_request_ns - released_ns));
     else if (ring_reply[47:46] != OP_ERROR)
       bench_error($sformatf("write before the node could see the end of the core reset answered %012x", ring_reply));
