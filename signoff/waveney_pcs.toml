@@ -115,8 +115,13 @@ reason = "asynchronous reset ports, each into a two-flop synchronizer of its own
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_file.ack_toggle", "u_reg_file.rst", "u_ring_node.req_toggle"]
-reason = "request and acknowledge toggles of the ring access, and the core-in-reset level, each into a two-flop synchronizer of the other domain"
+from   = ["u_reg_file.ack_toggle", "u_ring_node.req_toggle"]
+reason = "request and acknowledge toggles of the ring access, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_file.core_in_reset", "u_ring_node.core_reset_ack", "u_ring_node.ring_in_reset", "u_reg_file.ring_reset_ack"]
+reason = "reset handshake levels: each domain holds its side of the crossing in reset until the other has acknowledged through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
