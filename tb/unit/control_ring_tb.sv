@@ -605,9 +605,9 @@ module control_ring_tb;
     int          worst;
     $display("test ring_reset_mid_access");
     write_expect(10'h040, 32'd1);
-    worst = 0;
 
     for (int low = 1; low <= 4; low += 3) begin
+      worst = 0;
       for (int parity = 0; parity < 2; parity++) begin
         for (int phase = -3; phase <= 4; phase++) begin
           set_parity(parity[0]);
@@ -653,8 +653,8 @@ module control_ring_tb;
           check_quiet("ring reset");
         end
       end
+      $display("ring reset of %0d cycles: first request taken at edge k + %0d at most", low, worst);
     end
-    $display("ring reset: first request taken at edge k + %0d at most", worst);
 
     // core kept its configuration
     read_expect(10'h040, 32'd1);
@@ -752,6 +752,40 @@ module control_ring_tb;
     if (error_replies == 0 || ok_replies == 0) begin
       fail("core reset times do not cover both outcomes");
     end
+  endtask
+
+  // A long core reset released at a range of times within a ring_clk cycle:
+  // requests on every free edge after the release, the first taken no later
+  // than edge ceil(5 T_c / T_r) + 4, and never on the second.
+  task automatic test_core_reset_release();
+    int unsigned release_edge;
+    int unsigned taken_edge;
+    int          bound;
+    int          worst;
+    $display("test core_reset_release");
+    bound = $ceil(5.0 * 2.0 * CORE_HALF_NS / ring_period_ns) + 4;
+    worst = 0;
+    for (int step = 0; step < 8; step++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (8) @(negedge ring_clk);
+      repeat (20) @(negedge core_clk);
+      @(posedge ring_clk);
+      #(ring_period_ns * (real'(step) + 0.5) / 8.0);
+      core_rst_n   = 1'b1;
+      release_edge = ring_cycle;
+      @(negedge ring_clk);
+      first_access($sformatf("core reset released %0d/8 into a ring cycle", step), 0, taken_edge);
+      if (int'(taken_edge - release_edge) > bound || taken_edge - release_edge <= 2) begin
+        fail($sformatf("first request after the core reset taken on edge %0d after the release, want 3 to %0d",
+                       taken_edge - release_edge, bound));
+      end
+      if (int'(taken_edge - release_edge) > worst) begin
+        worst = taken_edge - release_edge;
+      end
+      check_quiet("core reset release");
+    end
+    $display("core reset release: first request taken on ring edge %0d after core_rst_n rises at most", worst);
   endtask
 
   // The core clock stops with an access in flight and a ring reset follows:
@@ -878,6 +912,7 @@ module control_ring_tb;
     test_ring_reset_mid_access();
     test_ring_reset_slow_core();
     test_core_reset_mid_access();
+    test_core_reset_release();
     test_joint_resets();
     test_first_word();
 
