@@ -1032,7 +1032,7 @@ module waveney_pcs_tb;
   endtask
 
   // Ring reset, with the words at edges k, k+1 and k+2 discarded and the first request
-  // for the node at k+7, once the core has acknowledged the reset and seen it end
+  // for the node at k+8, by when the core has acknowledged the reset and seen it end
   task automatic ring_reset_then(input logic [47:0] first_access, input int cycles_low);
     int count;
     int waited;
@@ -1044,7 +1044,7 @@ module waveney_pcs_tb;
     ring_push(2, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0001), 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0002), 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0003), 0);
-    repeat (4)
+    repeat (5)
       ring_push(0, 48'd0, 0);
     ring_push(1, first_access, 1);
     waited = 0;
