@@ -3,8 +3,8 @@ Waveney-PCS design review
 =========================
 
 The plan was reviewed before design work by working concrete cases through it, and the plan was
-then changed as stated below. The changed plan was reviewed again in the same way, and so was the
-later change of the power grid (section 3). No requirement was eased. Run names refer to the
+then changed as stated below. The changed plan was reviewed again in the same way, and so were the
+later changes of the power grid (section 3) and of the ring crossing's resets (section 4). No requirement was eased. Run names refer to the
 testbench runs of the specification, section 12.
 
 1 Plan review
@@ -236,3 +236,55 @@ requirements and the specification alone. The findings are listed below.
      - The specification now says that they were widened from 0.120 um and take about 21% of the
        M5 tracks.
      - Specification, section 11
+
+4 Review of the ring crossing's resets
+======================================
+
+The ring crossing's unit bench, run at ring_clk periods from just above the core_clk period to
+201 ns, failed on the crossing of finding R15. The crossing was changed to a reset handshake in each
+direction (specification, section 9.2) and reviewed again from the specification and the unit
+bench. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R23
+     - A phantom access for ring_clk periods above about 19 ns. The core reset was stretched by a
+       fixed 64 core cycles (58 ns). A two-cycle core pulse inside a ring reset ended before the
+       node saw it, and the node then cleared its request toggle while the core was running, which
+       ran the last request again. A one-cycle core reset was never seen by the node above a 58 ns
+       ring period.
+     - High
+     - The stretch is removed. Each domain holds its side of the crossing until the other has
+       acknowledged through its synchronizer. The core answers every request that it sees while
+       held with an error, and the node clears its toggle only after the core has acknowledged.
+     - Ring unit bench at twelve periods from 0.93 to 201 ns (make check-ring): runs x0 (ten
+       fail on the old crossing) and x1 (all pass); resets
+   * - R24
+     - The first request for the node after a ring reset was stated at edge k + 3. The handshake
+       needs the core's acknowledgement and its release, so at the nominal clocks a request on
+       edges k + 3 to k + 6 gets an error reply.
+     - Medium
+     - The interface bounds the first request taken after each reset for any ratio of the clock
+       periods (k + 8 at the nominal clocks for a reset of four cycles or more), and the resets run
+       presents its first access there.
+     - Ring unit bench, run x1; resets
+   * - R25
+     - A core reset pulse while the core still acknowledges a ring reset that has just ended
+       clears that acknowledgement early. If a second ring reset follows within the handshake's
+       round trip, the node can take the core's renewed acknowledgement for the new reset and
+       clear its toggle after the core has released its side, which runs the last request again
+       after it was answered with an error. The clear of the acknowledgement at a core reset is
+       what makes the handshake start from a known level at power-up.
+     - Medium
+     - Open. It needs a core reset and two ring resets within about two round trips of the
+       handshake. Resets of one domain at a time, and the joint resets of the unit bench, do not
+       meet it.
+     - None in the repository. A bounded model check in a scratch folder found it (run x1)
+

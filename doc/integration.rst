@@ -130,12 +130,12 @@ signals. Nothing of the chip may be routed over the block.
 core_rst_n and ring_rst_n are asynchronous and active low, and each pulse must last at least two
 cycles of its own clock with that clock running. The steps below bring up one instance.
 
-* At power-up, assert both resets together, so that both sides of the ring crossing start from a
-  known state.
-* Release them in any order. The ring node takes its first word on the fourth rising ring_clk edge
-  at which ring_rst_n is sampled high.
-* The core ends its internal reset 64 core_clk cycles after core_rst_n is synchronized. Requests
-  that reach the node within about 100 ns of core_rst_n rising can get an error reply.
+* At power-up, hold both resets low together until each clock has run at least eight cycles, so
+  that both sides of the ring crossing start from a known state.
+* Release them in any order. The ring node forwards words from the fourth rising ring_clk edge at
+  which ring_rst_n is sampled high, and takes requests for itself once the core has acknowledged
+  both resets, by the ninth such edge at the nominal clocks. Requests before then get an error
+  reply (interface specification, section 5.3).
 * Write CTRL and XBAR of each group, then poll STATUS until the ports are up. Lock at 100G takes up
   to the acquisition time given in the specification, section 4.
 

@@ -51,8 +51,10 @@ core_clk runs at 1.1 GHz (909 ps) and ring_clk at 100 MHz, with no phase relatio
 For scan shift both run at 100 MHz with scan_en at 1.
 
 core_rst_n and ring_rst_n are asynchronous and active low. A pulse must last at least two cycles of
-its own clock, with that clock running. The resets may be asserted and released in any order. The
-effect of each reset alone is stated with the port that it concerns (sections 4.5 and 5.3).
+its own clock, with that clock running. The resets may be asserted and released in any order, and
+neither clock period needs any relation to the other. At power-up both resets must be held low
+together until each clock has run at least eight cycles. The effect of each reset alone is stated
+with the port that it concerns (sections 4.5 and 5.3).
 
 3 Lane input interface
 ======================
@@ -194,18 +196,37 @@ later. The master must not rely on a fixed reply delay.
 ----------
 
 ring_rst_n passes a two-stage synchronizer and one more register. Let edge k be the first rising
-ring_clk edge at which ring_rst_n is sampled high after a reset. Words presented on edges k, k + 1
-and k + 2 are discarded, and the node takes its first word on edge k + 3. Every word before that,
-including words for other nodes, is discarded without reply, and ring_out_valid is 0 throughout.
-After a ring reset alone the node is idle, the core keeps its configuration and counters, and no
-access is replayed or invented.
+ring_clk edge at which ring_rst_n is sampled high after a reset in which it was sampled low on n
+edges. The node is in reset on edges k + 3 - n to k + 2. Every word on those edges is discarded
+without reply, which for n of 3 or more means every word on edges k, k + 1 and k + 2, and
+ring_out_valid is 0 throughout. Words for other nodes are forwarded from edge k + 3.
+
+The node then takes no request for itself until the core has acknowledged the reset and seen it
+end. Until then each request with hop 0 gets an error reply in its own place and is not executed.
+Let T_r be the ring_clk period, T_c the core_clk period and r = k + 3 - n the first edge of the
+node's reset. ring_in_reset falls on edge t = max(k + 3, r + 3 + ceil(7 T_c / T_r)) at the
+latest, and the first request is taken no later than edge t + 4 + ceil(6 T_c / T_r). Both bounds
+allow one extra edge in each synchronizer. At the nominal clocks the bound is k + 8 for n of 4 or
+more. The ring crossing's unit bench, which has no metastable delay, measured k + 7 for n of 4 and
+k + 9 for n of 1 (run x1). A request taken from then on is executed.
+
+After a ring reset alone the core keeps its configuration and counters. An access that the core
+had already taken when it saw the reset is executed once and its reply is dropped. Any other
+request taken before the reset is never executed, and no access is replayed or invented.
 
 While the node sees the core in reset, it answers every request with hop 0 with an error reply and
-passes nothing to the core. Words for other nodes are forwarded as usual. A request that reached
-the core before the reset is answered with an error and never executed later. The core's internal
-reset ends 64 core_clk cycles after the synchronized core_rst_n rises, and the node sees the end
-two to three ring_clk cycles later, which is within about 100 ns of core_rst_n rising at the nominal
-clocks. A request taken after that is executed.
+passes nothing to the core. Words for other nodes are forwarded as usual. A request that the node
+took before it saw the reset is answered with an error if it reaches the core while the core holds
+its side of the crossing, and is never executed later.
+
+The core holds its side until the synchronized core_rst_n is high and the node's acknowledgement,
+sent one ring_clk cycle after the node first sees core_in_reset, has passed the core's
+synchronizer. core_in_reset then falls, and the node takes requests again from the fourth
+ring_clk edge after the fall at the latest. For a core reset that outlasts the acknowledgement's
+round trip, the first request is taken no later than the (ceil(5 T_c / T_r) + 4)th ring_clk edge
+after core_rst_n rises, the fifth at the nominal clocks (the fourth in run x1). A request on the
+second ring_clk edge after core_rst_n rises is always refused. A request taken after the node has
+seen the end of the reset is executed.
 
 6 Registers
 ===========
@@ -297,6 +318,8 @@ A reply and a passing word due in one cycle    The passing word goes first, the 
 Request while the core is in reset             Error reply, not executed
 Request on the ring before edge k + 3 after    Discarded without reply
 a ring reset
+Request from edge k + 3 until the core has     Error reply in its own place, not executed
+acknowledged a ring reset and seen it end
 Group restart while traffic runs               That group's valid falls within two cycles, its
                                                blocks in flight are lost, the other group goes on
                                                without loss
@@ -305,5 +328,5 @@ runs
 Write to MARKER_INTERVAL while traffic runs    Both groups restart
 Two crossbar outputs selecting one input lane  Allowed. Both group lanes receive the same words
 Access to a group during its restart           Executed as usual
-Core reset during a group restart              The core reset applies, with its full extension
+Core reset during a group restart              The core reset applies
 =============================================  ==================================================

@@ -423,9 +423,25 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Cells and ne
 derates, and the macros 10% because they ship only a typical view. Setup is signed off at SS
 (0.63 V, 100 C), hold at SS and FF, and power and IR drop at TT. In ``shift`` mode scan_en is 1.
 
-The crossings between the domains are the ring node's request toggle and the register file's
-acknowledge toggle, each through a two-stage synchronizer, with address, data and reply held
-stable and qualified by them, and the two reset levels of section 9.2.
+The crossings between the domains are listed below. Each single bit passes the two-stage
+synchronizer wrapper of the receiving domain, and held data is taken only after its qualifying
+toggle has passed one.
+
+=======================  ========  ========  ============  ==========================================
+Signal                   From      To        Scheme        Use
+=======================  ========  ========  ============  ==========================================
+req_toggle               ring_clk  core_clk  synchronizer  A new request for the register file
+ack_toggle               core_clk  ring_clk  synchronizer  The register file has answered the request
+req_op, req_addr,        ring_clk  core_clk  qualified     Held by the node until the request is
+req_data                                                   answered
+rsp_data, rsp_error      core_clk  ring_clk  qualified     Held by the register file until the next
+                                                           acknowledge
+core_in_reset            core_clk  ring_clk  synchronizer  The core holds its side of the crossing
+core_reset_ack           ring_clk  core_clk  synchronizer  The node has seen core_in_reset
+ring_in_reset            ring_clk  core_clk  synchronizer  The node holds its side of the crossing
+ring_reset_ack           core_clk  ring_clk  synchronizer  The core has seen ring_in_reset
+core_rst_n, ring_rst_n   port      own       reset         Reset synchronizer of each domain
+=======================  ========  ========  ============  ==========================================
 
 9.2 Resets
 ----------
@@ -435,20 +451,45 @@ domain and reaches the flip-flops as a synchronous reset through registered fan-
 ASAP7 scan flip-flops have no asynchronous reset. A pulse must last at least two cycles of its own
 clock, with the clock running.
 
-The core's internal reset stays asserted for 64 core_clk cycles after the synchronized core_rst_n
-rises, and a core-in-reset level is synchronized into the ring domain. Even a two-cycle pulse is
-therefore seen by the ring node for ring_clk periods up to 25 ns.
+Each domain holds its own side of the ring crossing in reset until the other domain has
+acknowledged the reset through its synchronizer, so correct operation does not depend on the ratio
+of the two clock periods. Two level handshakes do this.
+
+* Core side. core_in_reset rises with the synchronized core reset and falls only once that reset
+  has ended and core_reset_ack, which the node returns one ring_clk cycle after it sees
+  core_in_reset, has passed the core's synchronizer. The node refuses every request for itself
+  while it sees core_in_reset.
+* Ring side. ring_in_reset rises with the node's reset, but only once ring_reset_ack from the
+  last handshake has fallen. The core returns ring_reset_ack once no access is in its pipeline,
+  and drops it three core_clk cycles after it sees ring_in_reset fall. ring_in_reset falls once the
+  node's reset has ended and ring_reset_ack has been seen. The node takes no request for itself
+  from the rise of ring_in_reset until one cycle after it sees ring_reset_ack fall.
+
+While its side is held, the core takes no request. It loads its acknowledge toggle from the
+synchronized request toggle, and so answers every request that it sees in that time with an error
+and never runs it. The node clears its request toggle while ring_in_reset and ring_reset_ack are
+both high, and the core answers that change in the same way. A reset of either domain
+therefore never replays or invents an access.
 
 * A core reset alone clears the data path, lock state, configuration and counters, and holds both
-  blk*_valid low. While the node sees it, each request to this block gets an error reply and
-  nothing is passed to the core. A request that reaches the core while it is in reset is
-  acknowledged with an error and is never executed later.
-* A ring reset alone returns the ring node to idle. The core keeps running with its configuration.
-  The node's request toggle keeps its value, so no access is replayed or invented. It is cleared
-  only while the core is also in reset, which is the case at power-up.
+  blk*_valid low. The node answers each request for itself with an error while it sees
+  core_in_reset. A request that the node took before it saw the reset is answered with an error
+  if it reaches the core while the core holds its side, and is never run later.
+* A ring reset alone returns the node to idle, and the core keeps running with its configuration.
+  An access that the core had already taken runs, and its reply is dropped. A pending request that
+  it had not taken is answered with an error that the node drops, and never runs.
+* When both domains are reset, each handshake runs as above in any order of the two resets. At
+  power-up both resets must be held low together until each clock has run at least eight cycles,
+  so that every synchronizer holds a level set by a reset.
 
 No port accepts a transfer while the logic behind it is in reset. The ring-side timing after each
 reset is specified in the interface specification.
+
+A core reset pulse that arrives while the core still holds ring_reset_ack high for a ring reset
+that has just ended clears that acknowledge early. If a second ring reset follows within the
+handshake's round trip, the node can take the core's renewed acknowledge as an answer to the new
+reset and clear its request toggle after the core has released its side, which runs the last
+request again after it was answered with an error. This case is open (design review, section 4).
 
 9.3 Group restart
 -----------------
@@ -661,6 +702,8 @@ electrical rules, the layout and IR drop. The project's own scripts cover the re
 
 * a scan shift simulation through all chains,
 * a short four-state simulation in which no control output is unknown after reset,
+* the ring crossing's unit bench, which runs the node and the register file at twelve ring_clk
+  periods from 0.93 to 201 ns against the 909 ps core_clk,
 * the floorplan check of utilization, outline ratio, keep-outs, channel widths, pin sides, macro
   orientation, chains and routing layers, which also runs in CI on the placed design,
 * the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8).
