@@ -6,7 +6,7 @@ The ring crossing's unit bench runs the ring node and the register file at twelv
 from 0.93 to 201 ns against the 909 ps core_clk (``make check-ring``). It keeps a scoreboard of
 every request that the node takes and every access that the core runs, and presents requests on
 every free edge after each reset until the node takes one. Run x0 ran it on the RTL of 92f9f7d,
-with the handshake ports tied off in a scratch copy, and run x1 on the RTL of 01e21e3 with the
+with the handshake ports tied off in a scratch copy, and run x1 on the RTL of 561736f with the
 bench of 494481f.
 
 Run x0 failed at 10 of the 12 periods. The core reset was stretched by a fixed 64 core cycles
