@@ -101,7 +101,8 @@ module ring_node (
   end
 
   // A new handshake starts only after the core has dropped its acknowledge
-  // of the last one, so a high acknowledge always answers this ring_in_reset.
+  // of the last one, so that a high acknowledge answers this ring_in_reset.
+  // A core reset also drops it, which design review case R25 leaves open.
   always_ff @(posedge ring_clk) begin
     if (rst && !ring_reset_acked) begin
       ring_in_reset <= 1'b1;
