@@ -59,14 +59,15 @@ Bench runs passed               10 of 10                10 of 10
 Mutants, all                    28 of 30 (93.3%)        28 of 30 (93.3%)
 Mutants, control                20 of 20 (100%)         20 of 20 (100%)
 Lines / branches covered        98.6% / 98.3%           98.8% / 98.5%
-Bench time (sign-off check)     32.3 s                  54 s, under heavy load
+Bench time (sign-off check)     32.3 s                  54 and 55 s, under load
 ==============================  ======================  ======================
 
-The two survivors are those of run b4. The ten bench runs took 54 s of simulation in the sign-off
-check, over the 40 s that the bench may take, while the machine ran other jobs at a load of 8 to
-18. The workload alone took 30 s of it and is unchanged by this work, so the figure is not
-compared with b4's. The four-state reset check passes, with both toggles, ring_in_reset and
-core_in_reset known and low after reset.
+The two survivors are those of run b4. The ten bench runs took 54 s and 55 s of simulation in two
+sign-off checks, over the 40 s that the bench may take, while the machine ran other jobs at a load
+of 8 to 18. The bench of 92f9f7d, run beside them at the same load, took 50 s, and every run
+simulated the same time as before (the resets run 11 us, the workload 530 us), so the excess is
+the load's. The four-state reset check passes, with both toggles, ring_in_reset and core_in_reset
+known and low after reset.
 
 Not run: synthesis, the layout and the sign-off command's crossings, timing and equivalence
 checks of the new netlist. The new crossing names are listed in the sign-off configuration but
