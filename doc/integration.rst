@@ -89,10 +89,10 @@ cycles of its own clock, with that clock running. Each reset passes a two-stage 
 its own domain and reaches the flip-flops as a synchronous reset. The steps below bring up one
 instance.
 
-#. Assert both resets together at power-up, so that both sides of the ring crossing start from
-   a known state.
-#. Release them in any order. The node takes ring words once its own reset has ended, and executes
-   requests for this block once it also sees the core out of reset (table below).
+#. At power-up, hold both resets low together until each clock has run at least eight cycles, so
+   that both sides of the ring crossing start from a known state.
+#. Release them in any order. The node forwards ring words from edge k + 3 and takes requests for
+   this block once the core has acknowledged both resets (table below).
 #. Write CTRL and XBAR of each group. Each write restarts its group, which then locks.
 #. Poll STATUS until the ports are up. Lock at 100G takes up to the acquisition time of the
    specification, section 4 (1.68 ms at the reset marker interval).
@@ -100,7 +100,7 @@ instance.
 Either reset can later be applied alone. The effect of each, and the first access that the block
 accepts after it, are given below. Edge k is the first rising ring_clk edge at which ring_rst_n is
 sampled high after its reset, and the counts are those of the interface specification, sections
-4.5 and 5.3.
+4.5 and 5.3, which derives them for any ratio of the two clock periods T_c and T_r.
 
 .. list-table::
    :header-rows: 1
@@ -112,16 +112,16 @@ sampled high after its reset, and the counts are those of the interface specific
    * - ring_rst_n alone
      - Every ring word is discarded without reply, words for other nodes too, and ring_out_valid
        is 0. The core runs on with its configuration and counters.
-     - The word presented on edge k + 3. Words on edges k to k + 2 are discarded. No access is
-       replayed or invented.
+     - Words for other nodes from edge k + 3. Requests for this block from edge k + 8 at the
+       latest at the nominal clocks, once the core has acknowledged the reset. Earlier requests
+       get an error reply and are not executed. No access is replayed or invented.
    * - core_rst_n alone
      - Data path, lock state, configuration and counters are cleared, both blk*_valid are 0 and
        lane words are ignored. Requests for this block get an error reply and are never executed.
        Words for other nodes pass.
-     - The first request for this block that the node takes after it sees the end of the core's
-       internal reset. That reset ends 64 core_clk cycles after the synchronized core_rst_n
-       rises, and the node sees it two to three ring_clk cycles later, within about 100 ns of
-       core_rst_n rising at the nominal clocks.
+     - The core holds its side of the crossing until the node has acknowledged the reset. The
+       first request is taken by the fifth ring_clk edge after core_rst_n rises at the nominal
+       clocks, and by the (ceil(5 T_c / T_r) + 4)th edge at any ratio of the two periods.
    * - Both together
      - As both of the above.
      - The later of the two rows above.
