@@ -21,16 +21,19 @@ FLOORPLAN_DEF        = $(LAYOUT_DIR)/2_1_floorplan.def
 CELL_MODELS          = $(CHECK_DIR)/cell_models.v
 CELL_MODEL_LIBS      = $(filter-out $(MACRO_LIB),$(LIB_FILES))
 RESET_CHECK_SOURCES ?= $(SYNTH_FILES)
+GATE_CHECK_SOURCES  ?= $(SYNTH_FILES)
+GATE_CHECK_RUNS     ?= resets reconfigure
+GATE_CHECK_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 BUMP_FEEDS           = $(LAYOUT_DIR)/bump_feeds.toml
 POWER_SOURCES        = signoff/power_sources.toml
 
 CLEAN_DIRS          += $(CHECK_DIR)
 
-.PHONY: checks check-reset check-reset-netlist check-scan check-shares
+.PHONY: checks check-reset check-reset-netlist check-scan check-shares check-gates
 .PHONY: power-sources check-power-sources
 
-checks: check-reset check-reset-netlist check-scan check-shares check-power-sources
+checks: check-reset check-reset-netlist check-gates check-scan check-shares check-power-sources
 
 # ----------------------------------------------------------------------------
 # Netlist, scan chains and cell models
@@ -67,6 +70,21 @@ check-reset:
 check-reset-netlist: $(CELL_MODELS) $(CHECK_NETLIST)
 	@SIMULATE="$(RESET_CHECK_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/reset_$(CHECK_LAYOUT) \
 	  DESIGN_FILES="$(CELL_MODELS) $(CHECK_NETLIST)" scripts/reset_check.sh
+
+# ----------------------------------------------------------------------------
+# Clock gates under the bench
+# ----------------------------------------------------------------------------
+
+# The sign-off bench may not reach inside the design, so this check binds its
+# watch into every clock-gate cell and repeats two of the bench's runs.
+# Seen to fail on bad inputs, each a copy given in GATE_CHECK_SOURCES in place
+# of the original: pcs_group.sv with the busy term of engine 4's gate enable
+# stuck at 1, and rate_match.sv with the test enable of port 3's gate stuck at
+# 1 (run b5).
+check-gates:
+	@SIMULATE="$(GATE_CHECK_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/gates \
+	  DESIGN_FILES="$(GATE_CHECK_SOURCES)" GATE_CHECK_RUNS="$(GATE_CHECK_RUNS)" \
+	  GATE_CHECK_PERIOD_NS=$(GATE_CHECK_PERIOD_NS) scripts/gate_check.sh
 
 # ----------------------------------------------------------------------------
 # Scan flush

@@ -176,6 +176,8 @@ module waveney_pcs_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  `include "waveney_pcs_tb_gates.svh"
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -183,6 +185,7 @@ module waveney_pcs_tb;
   task automatic finish_run();
     if (line_errors != 0)
       bench_error($sformatf("line model read %0d overwritten blocks", line_errors));
+    gates_report();
     $display("FIGURE cycles %0d", cycle);
     if (check_errors == 0)
       $display("BENCH PASS");
@@ -522,6 +525,7 @@ module waveney_pcs_tb;
                                  input int x2, input int x3);
     xbar_select[g] = '{x0, x1, x2, x3};
     loss_allowed[g] = 1;
+    gates_expect(g, GATES_FREE);
     group_write(g, REG_XBAR, {16'd0, 4'(x3), 4'(x2), 4'(x1), 4'(x0)});
     group_write(g, REG_CTRL, {24'd0, port_10g, 2'b00, 2'(mode)});
 
@@ -531,6 +535,8 @@ module waveney_pcs_tb;
     // The restart clears the lock state. Block lock takes 64 blocks, longer than these reads.
     reg_expect(group_address(g, REG_BLOCK_LOCK), 32'hFFFFF, 0, $sformatf("group %0d BLOCK_LOCK after a restart", g));
     reg_expect(group_address(g, REG_AM_LOCK), 32'hFFFFF, 0, $sformatf("group %0d AM_LOCK after a restart", g));
+    if (mode == MODE_OFF)
+      gates_expect(g, GATES_OFF);
   endtask
 
   function automatic longint period_cycles(input int mode);
@@ -583,6 +589,8 @@ module waveney_pcs_tb;
     for (int p = 0; p < ports; p++)
       wait_synced(g, p, 4000);
     loss_allowed[g] = 0;
+    if (ports == ((group_mode[g] == MODE_QUAD) ? 4 : 1))
+      gates_expect(g, GATES_LOCKED);
   endtask
 
   task automatic latency_start(input int g);
@@ -713,6 +721,8 @@ module waveney_pcs_tb;
   endtask
 
   task automatic set_marker_interval();
+    gates_expect(0, GATES_FREE);
+    gates_expect(1, GATES_FREE);
     reg_write(REG_MARKER_INTERVAL, 32'(interval_written));
     reg_expect(REG_MARKER_INTERVAL, 32'hFFFF, 32'(marker_interval), "MARKER_INTERVAL");
     restart_cycle[0] = cycle;
