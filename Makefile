@@ -153,9 +153,10 @@ signoff: gds
 
 .PHONY: ci ci-function ci-early
 
-# Bench, design and lock on the RTL; the flow through scan stitching with the
-# floorplan check; equivalence of its netlist; early sign-off on its DEF
-ci: ci-function layout-ci equiv ci-early
+# Bench, design and lock on the RTL, and the clock gates under the bench; the
+# flow through scan stitching with the floorplan check; equivalence of its
+# netlist; early sign-off on its DEF
+ci: ci-function check-gates layout-ci equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function

@@ -59,7 +59,7 @@ The test command, which CI runs from a clean clone through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the
-layout flow through scan stitching with the floorplan check, the equivalence check of the stitched
+project's clock-gate check of the bench (`make check-gates`), the layout flow through scan stitching with the floorplan check, the equivalence check of the stitched
 netlist against the RTL, and the sign-off command's early run on the stitched layout. A trial from
 a clean clone with an empty HOME took 18 minutes (commit eede10e).
 
