@@ -661,6 +661,10 @@ electrical rules, the layout and IR drop. The project's own scripts cover the re
 
 * a scan shift simulation through all chains,
 * a short four-state simulation in which no control output is unknown after reset,
+* a clock-gate check, also run in CI, which repeats the resets and reconfigure runs of the
+  testbench with a watch bound into every clock-gate cell. It requires each test enable to be low
+  while scan_en is 0, every gate of a group in mode off to stay closed, and every lock-engine gate
+  to stay closed while all ports of the mode are up and lossless,
 * the floorplan check of utilization, outline ratio, keep-outs, channel widths, pin sides, macro
   orientation, chains and routing layers, which also runs in CI on the placed design,
 * the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8).
