@@ -20,8 +20,8 @@ mkdir -p "$CHECK_DIR"
 rm -f "$CHECK_DIR"/*.log
 for file in $DESIGN_FILES $bench_files; do
   if [ ! -r "$file" ]; then
-    echo "gate check: cannot read $file"
-    echo "GATE CHECK FAIL"
+    echo "gate check: cannot read $file" >&2
+    echo "GATE CHECK FAIL" >&2
     exit 1
   fi
   echo "$file"
