@@ -13,3 +13,6 @@ SCAN_FLUSH_SIMULATE  = $(SIMULATE_COMMAND) --seed 1 --top scan_flush_tb -nospeci
 LATENCY_ENTRY_BUILD  = $(SIMULATION_TOOL) verilate --binary --timing -j $(THREADS) --timescale 1ns/1ps \
                        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
                        --top-module waveney_pcs_tb
+
+# The bench from an all-X start, one thread a run
+GATE_CHECK_SIMULATE  = $(SIMULATE_COMMAND) --seed 1 --threads 1 --top waveney_pcs_tb -f
