@@ -107,6 +107,313 @@ module rate_match
   end
 
   // ==========================================================================
+  // Half-block alignment (quad mode)
+  // ==========================================================================
+
+  // A block is taken as two halves of four characters. A half is a kind and
+  // 32 bits: data bytes at [8j+:8], control codes at [7j+:7], and for a start
+  // or an ordered set the three data bytes in [31:8] with the O code in
+  // [3:0]. A terminate half has kind {1, position}. Deleting or inserting an
+  // idle half leaves the port half a block out of step, and the half that
+  // waits for its partner is held here until another half restores the step.
+  localparam logic [2:0] HALF_DATA      = 3'd0;
+  localparam logic [2:0] HALF_CONTROL   = 3'd1;
+  localparam logic [2:0] HALF_START     = 3'd2;
+  localparam logic [2:0] HALF_ORDERED   = 3'd3;
+
+  localparam logic [34:0] IDLE_HALF = {HALF_CONTROL, 32'd0};
+
+  function automatic logic is_idle_half(input logic [34:0] half);
+    return half[34:32] == HALF_CONTROL && half[27:0] == 28'd0;
+  endfunction
+
+  function automatic logic is_edge_half(input logic [34:0] half);
+    return half[34:32] == HALF_START || half[34:32] == HALF_ORDERED;
+  endfunction
+
+  // In a block, a terminate's control codes sit four bits lower when it is
+  // in the second half, below the type byte's share of the first half
+  function automatic logic [31:0] terminate_mask(input logic [1:0] position);
+    return (32'd1 << {position, 3'd0}) - 32'd1;
+  endfunction
+
+  function automatic logic [34:0] tail_half(input logic [23:0] tail, input logic [1:0] position);
+    logic [31:0] mask;
+    mask = terminate_mask(position);
+    return {1'b1, position, ({8'd0, tail} & mask) | ({4'd0, tail, 4'd0} & ~mask)};
+  endfunction
+
+  function automatic logic [23:0] half_tail(input logic [34:0] half);
+    logic [31:0] mask;
+    mask = terminate_mask(half[33:32]);
+    return 24'((half[31:0] & mask) | ((half[31:0] & ~mask) >> 4));
+  endfunction
+
+  // Block into two halves, and whether it has that form
+  function automatic logic [70:0] split_block(input logic [65:0] value);
+    logic        known;
+    logic [34:0] first;
+    logic [34:0] second;
+    logic [34:0] control_first;
+    logic [34:0] control_second;
+    logic [34:0] ordered_first;
+    logic [34:0] data_first;
+    known          = 1'b1;
+    control_first  = {HALF_CONTROL, 4'd0, value[37:10]};
+    control_second = {HALF_CONTROL, 4'd0, value[65:38]};
+    ordered_first  = {HALF_ORDERED, value[33:10], 4'd0, value[37:34]};
+    data_first     = {HALF_DATA, value[41:10]};
+    first          = {HALF_DATA, value[33:2]};
+    second         = {HALF_DATA, value[65:34]};
+    if (value[1:0] == SYNC_CONTROL) begin
+      case (value[9:2])
+        8'h1E: {first, second} = {control_first, control_second};
+        8'h2D: {first, second} = {control_first, HALF_ORDERED, value[65:42], 4'd0, value[41:38]};
+        8'h33: {first, second} = {control_first, HALF_START, value[65:42], 8'd0};
+        8'h66: {first, second} = {ordered_first, HALF_START, value[65:42], 8'd0};
+        8'h55: {first, second} = {ordered_first, HALF_ORDERED, value[65:42], 4'd0, value[41:38]};
+        8'h78: {first, second} = {HALF_START, value[33:10], 8'd0, HALF_DATA, value[65:34]};
+        8'h4B: {first, second} = {ordered_first, control_second};
+        8'h87: {first, second} = {3'b100, 4'd0, value[37:10], control_second};
+        8'h99: {first, second} = {3'b101, 4'd0, value[37:10], control_second};
+        8'hAA: {first, second} = {3'b110, 4'd0, value[37:10], control_second};
+        8'hB4: {first, second} = {3'b111, 4'd0, value[37:10], control_second};
+        8'hCC: {first, second} = {data_first, tail_half(value[65:42], 2'd0)};
+        8'hD2: {first, second} = {data_first, tail_half(value[65:42], 2'd1)};
+        8'hE1: {first, second} = {data_first, tail_half(value[65:42], 2'd2)};
+        8'hFF: {first, second} = {data_first, tail_half(value[65:42], 2'd3)};
+        default: known = 1'b0;
+      endcase
+    end else if (value[1:0] != SYNC_DATA) begin
+      known = 1'b0;
+    end
+    return {known, first, second};
+  endfunction
+
+  // Two halves into one block; a pair that no block type holds gives the
+  // error block
+  function automatic logic [65:0] join_halves(input logic [34:0] first, input logic [34:0] second);
+    logic [65:0] value;
+    logic [7:0]  terminate_type;
+    value = ERROR_BLOCK;
+    if (first[34]) begin
+      case (first[33:32])
+        2'd0:    terminate_type = 8'h87;
+        2'd1:    terminate_type = 8'h99;
+        2'd2:    terminate_type = 8'hAA;
+        default: terminate_type = 8'hB4;
+      endcase
+      if (second[34:32] == HALF_CONTROL)
+        value = {second[27:0], first[27:0], terminate_type, SYNC_CONTROL};
+    end else if (second[34]) begin
+      case (second[33:32])
+        2'd0:    terminate_type = 8'hCC;
+        2'd1:    terminate_type = 8'hD2;
+        2'd2:    terminate_type = 8'hE1;
+        default: terminate_type = 8'hFF;
+      endcase
+      if (first[34:32] == HALF_DATA)
+        value = {half_tail(second), first[31:0], terminate_type, SYNC_CONTROL};
+    end else begin
+      case ({first[33:32], second[33:32]})
+        {HALF_DATA[1:0], HALF_DATA[1:0]}:
+          value = {second[31:0], first[31:0], SYNC_DATA};
+        {HALF_CONTROL[1:0], HALF_CONTROL[1:0]}:
+          value = {second[27:0], first[27:0], TYPE_IDLE, SYNC_CONTROL};
+        {HALF_CONTROL[1:0], HALF_ORDERED[1:0]}:
+          value = {second[31:8], second[3:0], first[27:0], 8'h2D, SYNC_CONTROL};
+        {HALF_CONTROL[1:0], HALF_START[1:0]}:
+          value = {second[31:8], 4'd0, first[27:0], 8'h33, SYNC_CONTROL};
+        {HALF_ORDERED[1:0], HALF_START[1:0]}:
+          value = {second[31:8], 4'd0, first[3:0], first[31:8], 8'h66, SYNC_CONTROL};
+        {HALF_ORDERED[1:0], HALF_ORDERED[1:0]}:
+          value = {second[31:8], second[3:0], first[3:0], first[31:8], 8'h55, SYNC_CONTROL};
+        {HALF_START[1:0], HALF_DATA[1:0]}:
+          value = {second[31:0], first[31:8], TYPE_START, SYNC_CONTROL};
+        {HALF_ORDERED[1:0], HALF_CONTROL[1:0]}:
+          value = {second[27:0], first[3:0], first[31:8], TYPE_ORDERED, SYNC_CONTROL};
+        default: ;
+      endcase
+    end
+    return value;
+  endfunction
+
+  // Held half of each port, and whether the last half taken was a terminate
+  logic [PORTS-1:0] held;
+  logic [34:0]      held_half [PORTS];
+  logic [PORTS-1:0] after_terminate;
+
+  // Edits asked by the set point, and those made here
+  logic [PORTS-1:0] shift_insert_want;
+  logic [PORTS-1:0] shift_delete_want;
+  logic [PORTS-1:0] shift_inserted;
+  logic [PORTS-1:0] shift_deleted;
+
+  logic [1:0]   split_known;
+  logic [34:0]  split_first  [2];
+  logic [34:0]  split_second [2];
+  logic [1:0]   edit_port    [2];
+  logic [1:0]   edit_held;
+  logic [34:0]  edit_prior   [2];
+  logic [1:0]   edit_before;
+  logic [1:0]   delete_first;
+  logic [1:0]   delete_second;
+  logic [1:0]   insert_half;
+  logic [34:0]  join_first   [2];
+  logic [34:0]  join_second  [2];
+  logic [1:0]   keep_raw;
+  logic [1:0]   next_held;
+  logic [34:0]  next_half    [2];
+  logic [1:0]   edit_valid;
+  logic [34:0]  out_first    [2];
+  logic [34:0]  out_second   [2];
+  logic [1:0]   out_deletable;
+  logic [1:0]   out_insertable;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      {split_known[i], split_first[i], split_second[i]} = split_block(in_block[66 * i +: 66]);
+      edit_port[i]   = in_port[2 * i +: 2];
+      edit_held[i]   = held[edit_port[i]];
+      edit_prior[i]  = held_half[edit_port[i]];
+      edit_before[i] = edit_held[i] ? edit_prior[i][34] : after_terminate[edit_port[i]];
+
+      // Never delete the last idle half between a terminate and a start or
+      // ordered set, and delete a second half only when no terminate
+      // precedes it, because the half after it is not yet known.
+      delete_first[i]  = split_known[i] && is_idle_half(split_first[i]) &&
+                         !(edit_before[i] && is_edge_half(split_second[i]));
+      delete_second[i] = split_known[i] && is_idle_half(split_second[i]) &&
+                         (split_first[i][34:32] == HALF_CONTROL || split_first[i][34:32] == HALF_ORDERED);
+      insert_half[i]   = split_known[i] && !edit_held[i] &&
+                         (split_first[i][34] || split_first[i][34:32] == HALF_CONTROL ||
+                          split_first[i][34:32] == HALF_ORDERED) &&
+                         (split_second[i][34:32] == HALF_CONTROL || is_edge_half(split_second[i]));
+      if (!(quad && in_valid[i] && shift_delete_want[edit_port[i]])) begin
+        delete_first[i]  = 1'b0;
+        delete_second[i] = 1'b0;
+      end
+      if (!(quad && in_valid[i] && shift_insert_want[edit_port[i]])) begin
+        insert_half[i] = 1'b0;
+      end
+      if (delete_first[i]) begin
+        delete_second[i] = 1'b0;
+      end
+
+      // Block out, and the half left over
+      keep_raw[i]    = !edit_held[i] && !delete_first[i] && !delete_second[i] && !insert_half[i];
+      join_first[i]  = edit_held[i] ? edit_prior[i] : split_first[i];
+      join_second[i] = (edit_held[i] && !delete_first[i]) ? split_first[i] :
+                       edit_held[i] ? split_second[i] : IDLE_HALF;
+      next_held[i]   = edit_held[i] ? !(delete_first[i] || delete_second[i]) :
+                       (delete_first[i] || delete_second[i] || insert_half[i]);
+      next_half[i]   = delete_second[i] && !edit_held[i] ? split_first[i] : split_second[i];
+      edit_valid[i]  = in_valid[i] && (edit_held[i] || !(delete_first[i] || delete_second[i]));
+
+      // A block without the two-half form passes, and a held half is dropped
+      if (!split_known[i]) begin
+        keep_raw[i]  = 1'b1;
+        next_held[i] = 1'b0;
+      end
+
+      // Whether the queue stages may delete the block, or insert after it
+      out_first[i]      = keep_raw[i] ? split_first[i] : join_first[i];
+      out_second[i]     = keep_raw[i] ? split_second[i] : join_second[i];
+      out_deletable[i]  = (split_known[i] || !keep_raw[i]) &&
+                          ((is_idle_half(out_first[i]) && is_idle_half(out_second[i])) ||
+                           (out_first[i][34:32] == HALF_ORDERED && out_second[i][34:32] == HALF_CONTROL));
+      out_insertable[i] = out_deletable[i] || ((split_known[i] || !keep_raw[i]) &&
+                          ((out_first[i][34] && out_second[i][34:32] == HALF_CONTROL) ||
+                           (out_first[i][34:32] == HALF_DATA && out_second[i][34])));
+    end
+  end
+
+  // The queue stages edit whole blocks one and two cycles later. Edits here
+  // wait while either holds a block that they may edit, so that one request
+  // never makes two edits.
+  logic [PORTS-1:0] near_deletable;
+  logic [PORTS-1:0] near_insertable;
+  logic [PORTS-1:0] stage_deletable;
+  logic [PORTS-1:0] stage_insertable;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      near_deletable[p]  <= (edit_valid[0] && edit_port[0] == p[1:0] && out_deletable[0]) ||
+                            (edit_valid[1] && edit_port[1] == p[1:0] && out_deletable[1]);
+      near_insertable[p] <= (edit_valid[0] && edit_port[0] == p[1:0] && out_insertable[0]) ||
+                            (edit_valid[1] && edit_port[1] == p[1:0] && out_insertable[1]);
+    end
+    stage_deletable  <= near_deletable;
+    stage_insertable <= near_insertable;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      shift_inserted[p] = 1'b0;
+      shift_deleted[p]  = 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        if (edit_port[i] == p[1:0]) begin
+          shift_inserted[p] = shift_inserted[p] | insert_half[i];
+          shift_deleted[p]  = shift_deleted[p] | delete_first[i] | delete_second[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rst || !quad || !port_up[p]) begin
+        held[p]            <= 1'b0;
+        after_terminate[p] <= 1'b0;
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          if (in_valid[i] && edit_port[i] == p[1:0]) begin
+            held[p]            <= next_held[i];
+            after_terminate[p] <= split_known[i] && next_half[i][34];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (in_valid[i] && edit_port[i] == p[1:0]) begin
+          held_half[p] <= next_half[i];
+        end
+      end
+    end
+  end
+
+  // Registered stream after the edits, the input of the queue stages
+  logic [1:0]   align_valid;
+  logic [131:0] align_block;
+  logic [3:0]   align_port;
+  logic         align_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      align_valid <= 2'b00;
+      align_gap   <= 1'b0;
+    end else begin
+      align_valid <= edit_valid;
+      align_gap   <= in_gap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    align_port <= in_port;
+    for (int i = 0; i < 2; i++) begin
+      if (keep_raw[i]) begin
+        align_block[66 * i +: 66] <= in_block[66 * i +: 66];
+      end else begin
+        align_block[66 * i +: 66] <= join_halves(join_first[i], join_second[i]);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Input stage: block classes
   // ==========================================================================
 
@@ -121,13 +428,13 @@ module rate_match
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      raw_block[i]   = in_block[66 * i +: 66];
-      raw_port[i]    = quad ? in_port[2 * i +: 2] : 2'd0;
+      raw_block[i]   = align_block[66 * i +: 66];
+      raw_port[i]    = quad ? align_port[2 * i +: 2] : 2'd0;
       raw_ordered[i] = control_type(raw_block[i][9:0], TYPE_ORDERED);
     end
     raw_repeat[0] = raw_ordered[0] && last_ordered_valid[raw_port[0]] &&
                     last_ordered[raw_port[0]] == raw_block[0][65:10];
-    if (in_valid[0] && raw_port[0] == raw_port[1]) begin
+    if (align_valid[0] && raw_port[0] == raw_port[1]) begin
       raw_repeat[1] = raw_ordered[1] && raw_ordered[0] && raw_block[0][65:10] == raw_block[1][65:10];
     end else begin
       raw_repeat[1] = raw_ordered[1] && last_ordered_valid[raw_port[1]] &&
@@ -152,22 +459,23 @@ module rate_match
       stage_gap      <= 1'b0;
       stage_arriving <= '0;
     end else begin
-      stage_valid <= in_valid & {2{active}};
-      stage_gap   <= in_gap && (hundred || forty);
+      stage_valid <= align_valid & {2{active}};
+      stage_gap   <= align_gap && (hundred || forty);
       for (int p = 0; p < PORTS; p++) begin
-        stage_arriving[p] <= active && ((in_valid[0] && raw_port[0] == p[1:0]) ||
-                                        (in_valid[1] && raw_port[1] == p[1:0]));
+        stage_arriving[p] <= active && ((align_valid[0] && raw_port[0] == p[1:0]) ||
+                                        (align_valid[1] && raw_port[1] == p[1:0]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_block <= in_block;
+    stage_block <= align_block;
     for (int i = 0; i < 2; i++) begin
       stage_port[i]      <= raw_port[i];
       stage_delete_ok[i] <= is_idle(raw_block[i]) || raw_repeat[i];
       stage_insert_ok[i] <= is_idle(raw_block[i]) || raw_ordered[i] || is_terminate(raw_block[i][9:0]);
-      stage_start[i]     <= control_type(raw_block[i][9:0], TYPE_START);
+      stage_start[i]     <= control_type(raw_block[i][9:0], TYPE_START) ||
+                            control_type(raw_block[i][9:0], 8'h33) || control_type(raw_block[i][9:0], 8'h66);
     end
   end
 
@@ -326,8 +634,8 @@ module rate_match
     logic raw_mine_first;
     logic raw_mine_second;
 
-    assign raw_mine_first  = in_valid[0] && raw_port[0] == p[1:0];
-    assign raw_mine_second = in_valid[1] && raw_port[1] == p[1:0];
+    assign raw_mine_first  = align_valid[0] && raw_port[0] == p[1:0];
+    assign raw_mine_second = align_valid[1] && raw_port[1] == p[1:0];
 
     logic        ordered_valid;
     logic [55:0] ordered;
@@ -406,6 +714,10 @@ module rate_match
     end
 
     assign sent = load_ok ? grant[p] : 2'd0;
+
+    // Half edits go to the alignment stage
+    assign shift_insert_want[p] = insert_request && !refill && !discard && !near_insertable[p] && !stage_insertable[p];
+    assign shift_delete_want[p] = delete_request && !refill && !discard && !near_deletable[p] && !stage_deletable[p];
 
     // ------------------------------------------------------------------------
     // Write plan
@@ -680,8 +992,8 @@ module rate_match
           insert_request <= below;
           delete_request <= above;
         end else begin
-          insert_request <= insert_left;
-          delete_request <= delete_left;
+          insert_request <= insert_left && !shift_inserted[p];
+          delete_request <= delete_left && !shift_deleted[p];
         end
         had_input <= arriving[p];
 
@@ -696,8 +1008,8 @@ module rate_match
 
         // Events
         overflow_event <= overflow_now;
-        insert_event   <= insert_now;
-        delete_event   <= delete_now;
+        insert_event   <= insert_now || shift_inserted[p];
+        delete_event   <= delete_now || shift_deleted[p];
       end
     end
 
