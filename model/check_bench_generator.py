@@ -87,6 +87,51 @@ def check_model():
 
 
 # ============================================================================
+# Idles in groups of four: the model's edits keep the frames, and the check
+# refuses edits that break them
+# ============================================================================
+
+def check_groups():
+    import random
+    draw = random.Random(5)
+    for stream in (pcs_model.STREAM_START4, pcs_model.STREAM_LENGTHS):
+        source = pcs_model.CharacterSource(stream, 2)
+        sent = [source.next_block() for _ in range(4000)]
+        if any(pcs_model.encode_characters(pcs_model.block_characters(b)) != b for b in sent):
+            fail("stream %d: a block does not survive decoding and encoding" % stream)
+        if stream == pcs_model.STREAM_START4 and pcs_model.idle_block() in sent:
+            fail("stream %d holds a whole idle block" % stream)
+        aligner = pcs_model.HalfAligner()
+        output = []
+        edits = {"delete": 0, "insert": 0}
+        for block in sent:
+            out, edit = aligner.take(block, delete=draw.random() < 0.03, insert=draw.random() < 0.03)
+            output += out
+            if edit:
+                edits[edit] += 1
+        error, inserted, deleted = pcs_model.check_characters(sent, output)
+        if error or (inserted, deleted) != (edits["insert"], edits["delete"]) or not inserted or not deleted:
+            fail("stream %d: %s, %d and %d groups seen for %s" % (stream, error, inserted, deleted, edits))
+        if pcs_model.error_block() in output:
+            fail("stream %d: an edit left a pair that no block type holds" % stream)
+
+        # two idles fewer, and one data byte changed
+        chars = [c for b in sent[:40] for c in pcs_model.block_characters(b)]
+        short = list(chars)
+        gap = short.index(pcs_model.IDLE_CHAR)
+        del short[gap:gap + 2]
+        short += [pcs_model.IDLE_CHAR] * 2
+        changed = list(chars)
+        changed[20] = (pcs_model.CHAR_DATA, changed[20][1] ^ 1)
+        for bad in (short, changed):
+            blocks = [pcs_model.encode_characters(bad[j:j + 8]) for j in range(0, len(bad), 8)]
+            if pcs_model.check_characters(sent[:40], blocks)[0] is None:
+                fail("stream %d: the character check passed a broken stream" % stream)
+        print("stream %d: %d groups inserted and %d deleted, frames intact; broken streams refused"
+              % (stream, inserted, deleted))
+
+
+# ============================================================================
 # Unit benches of the testbench parts
 # ============================================================================
 
@@ -114,6 +159,7 @@ def main():
     check_cases()
     check_package()
     check_model()
+    check_groups()
     run_units()
     print("PASS")
 

@@ -63,6 +63,26 @@ CASES = {
             (1, 0, 4000, 0, 0, 0, 0, 0, (0, 0, 0)),
         ],
     },
+    "line_quad_streams": {
+        "seed":     9,
+        "cycles":   2400,
+        "tx": [
+            {"mode": wm.MODE_QUAD, "interval": 16, "lane_map": list(range(4)), "stream": wm.STREAM_START4,
+             "bip_inject": {}, "marker_corrupt": {}, "header_corrupt": {}},
+            {"mode": wm.MODE_QUAD, "interval": 16, "lane_map": list(range(4)), "stream": wm.STREAM_LENGTHS,
+             "bip_inject": {}, "marker_corrupt": {}, "header_corrupt": {}},
+        ],
+        "lanes": [
+            (0, 0, 0, 200, 1, 0, 0, 0, (0, 0, 0)),
+            (0, 1, 0, -200, 1, 3000000, 0, 0, (0, 0, 0)),
+            (0, 2, 0, 200, 0, 0, 0, 0, (0, 0, 0)),
+            (0, 3, 0, -200, 0, 11000000, 0, 0, (0, 0, 0)),
+            (1, 0, 0, 200, 1, 0, 0, 0, (0, 0, 0)),
+            (1, 1, 0, -200, 1, 0, 0, 0, (0, 0, 0)),
+            (1, 2, 0, 200, 0, 0, 0, 0, (0, 0, 0)),
+            (1, 3, 0, -200, 0, 70000000, 0, 0, (0, 0, 0)),
+        ],
+    },
 }
 
 
@@ -73,7 +93,8 @@ def word32(value):
 def build(case):
     transmitters = []
     for t, spec in enumerate(case["tx"]):
-        tx = wm.Transmitter(case["seed"], t, spec["mode"], spec["interval"], list(spec["lane_map"]))
+        tx = wm.Transmitter(case["seed"], t, spec["mode"], spec["interval"], list(spec["lane_map"]),
+                            spec.get("stream", 0))
         tx.bip_inject = dict(spec["bip_inject"])
         tx.marker_corrupt = dict(spec["marker_corrupt"])
         tx.header_corrupt = dict(spec["header_corrupt"])
@@ -99,6 +120,7 @@ def config_words(case):
         for table in ("bip_inject", "marker_corrupt", "header_corrupt"):
             words += [spec[table].get(lane, 0) for lane in range(20)]
     words += [case["cycles"], EXPECT_PER_PORT]
+    words += [spec.get("stream", 0) for spec in case["tx"]]
     return words
 
 

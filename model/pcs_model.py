@@ -162,7 +162,8 @@ def scrambler_seed(seed, tx, port):
 # ============================================================================
 
 class PortSource:
-    def __init__(self, seed, tx, port):
+    def __init__(self, seed, tx, port, stream=0):
+        self.stream = stream
         self.tx = tx
         self.port = port
         self.prng = prng_seed(seed, tx, port)
@@ -173,6 +174,7 @@ class PortSource:
     def restart(self):
         self.state = 0
         self.count = 0
+        self.characters = CharacterSource(self.stream, self.port)
 
     def draw(self):
         self.prng = xorshift(self.prng)
@@ -186,6 +188,10 @@ class PortSource:
         # States: 0 start, 1 data, 2 terminate, 3 idles, 4 first ordered set,
         # 5 second ordered set, 6 idles after the ordered sets
         seq = self.seq
+        if self.stream != 0:
+            block = self.characters.next_block()
+            self.seq += 1
+            return block, seq, block_kind(block)
         if self.state == 0:
             self.data_count = 1 + self.draw() % 24
             self.terminate_bytes = self.draw() % 8
@@ -237,10 +243,10 @@ class PortSource:
 # ============================================================================
 
 class Transmitter:
-    def __init__(self, seed, tx, mode, interval, lane_map=None):
+    def __init__(self, seed, tx, mode, interval, lane_map=None, stream=0):
         self.seed = seed
         self.tx = tx
-        self.sources = [PortSource(seed, tx, p) for p in range(4)]
+        self.sources = [PortSource(seed, tx, p, stream) for p in range(4)]
         self.expected = [dict() for _ in range(4)]
         self.bip_inject = {}
         self.marker_corrupt = {}
@@ -532,4 +538,250 @@ def check_rate_matched(expected, output):
             deleted += skipped
             e += 1
         previous = block
+    return None, inserted, deleted
+
+
+# ============================================================================
+# Character streams of single-lane ports and their 64B/66B blocks
+# ============================================================================
+
+CHAR_DATA = 0
+CHAR_CONTROL = 1
+CHAR_START = 2
+CHAR_ORDERED = 3
+CHAR_TERMINATE = 4
+
+IDLE_CHAR = (CHAR_CONTROL, 0)
+START_CHAR = (CHAR_START, 0xFB)
+TERMINATE_CHAR = (CHAR_TERMINATE, 0xFD)
+
+STREAM_BLOCKS = 0
+STREAM_START4 = 1
+STREAM_LENGTHS = 2
+
+
+def stream_byte(n, port):
+    h = block_hash(n // 8, port)
+    pattern = ((h >> 4) << 36) | (port << 32) | ((n // 8) & MASK32)
+    return (pattern >> (8 * (n % 8))) & 0xFF
+
+
+class CharacterSource:
+    """Frames counted from the start to the last data byte (frame length plus eight), each
+    followed by a terminate and idles. Gaps are 12 characters, shortened or stretched to the
+    next column of four by the deficit idle count. The first start is in character 4."""
+
+    def __init__(self, stream, port):
+        self.stream = stream
+        self.port = port
+        self.char = 0
+        self.deficit = 0
+        self.frame = 0
+        self.length = 76 if stream == STREAM_START4 else 72
+        self.left = 0
+        self.ending = 2
+        self.gap = 4
+
+    def next_char(self):
+        n = self.char
+        if self.left > 0:
+            value = START_CHAR if self.left == self.length else (CHAR_DATA, stream_byte(n, self.port))
+            self.left -= 1
+            if self.left == 0:
+                self.gap = 12
+                remainder = (n + 1 + 12) % 4
+                if remainder:
+                    if self.deficit + remainder <= 3:
+                        self.gap = 12 - remainder
+                        self.deficit += remainder
+                    else:
+                        self.gap = 16 - remainder
+                        self.deficit -= 4 - remainder
+                self.ending = 1
+        elif self.ending == 1:
+            value = TERMINATE_CHAR
+            self.ending = 2
+            self.gap -= 1
+        else:
+            value = IDLE_CHAR
+            self.gap -= 1
+        if self.left == 0 and self.ending == 2 and self.gap == 0:
+            self.frame += 1
+            self.length = 76 if self.stream == STREAM_START4 else 72 + self.frame % 9
+            self.left = self.length
+        self.char = n + 1
+        return value
+
+    def next_block(self):
+        return encode_characters([self.next_char() for _ in range(8)])
+
+
+def encode_characters(chars):
+    """Clause 49 block of eight characters; the error block where no type holds them."""
+    kinds = [kind for kind, _ in chars]
+    values = [value for _, value in chars]
+    if all(k == CHAR_DATA for k in kinds):
+        return data_block(sum(v << (8 * j) for j, v in enumerate(values)))
+    if all(k == CHAR_CONTROL for k in kinds):
+        return control_block(TYPE_IDLE | (sum(v << (7 * j) for j, v in enumerate(values)) << 8))
+    if kinds[0] == CHAR_START and all(k == CHAR_DATA for k in kinds[1:]):
+        return control_block(TYPE_START | (sum(values[j] << (8 * j) for j in range(1, 8))))
+    if (kinds[:4] == [CHAR_CONTROL] * 4 and kinds[4] == CHAR_START
+            and kinds[5:] == [CHAR_DATA] * 3):
+        codes = sum(values[j] << (7 * j) for j in range(4))
+        return control_block(0x33 | (codes << 8) | (sum(values[j] << (8 * (j - 5)) for j in range(5, 8)) << 40))
+    if CHAR_TERMINATE in kinds:
+        t = kinds.index(CHAR_TERMINATE)
+        if kinds[:t] == [CHAR_DATA] * t and kinds[t + 1:] == [CHAR_CONTROL] * (7 - t):
+            payload = TERMINATE_TYPES[t]
+            for j in range(8):
+                if j < t:
+                    payload |= values[j] << (8 + 8 * j)
+                if j > t:
+                    payload |= values[j] << (8 + 7 * j)
+            return control_block(payload)
+    return error_block()
+
+
+def block_characters(block):
+    """Characters of a block, or None for a block without a Clause 49 form."""
+    header = block & 3
+
+    def byte(position):
+        return (block >> (2 + 8 * position)) & 0xFF
+
+    def code(j):
+        return (CHAR_CONTROL, (block >> (10 + 7 * j)) & 0x7F)
+
+    def ordered(bit):
+        return (CHAR_ORDERED, (block >> bit) & 0xF)
+
+    if header == 2:
+        return [(CHAR_DATA, byte(j)) for j in range(8)]
+    if header != 1:
+        return None
+    kind = byte(0)
+    high = [(CHAR_DATA, (block >> (42 + 8 * j)) & 0xFF) for j in range(3)]
+    low = [(CHAR_DATA, byte(j)) for j in range(1, 4)]
+    if kind == TYPE_IDLE:
+        return [code(j) for j in range(8)]
+    if kind == 0x2D:
+        return [code(j) for j in range(4)] + [ordered(38)] + high
+    if kind == 0x33:
+        return [code(j) for j in range(4)] + [START_CHAR] + high
+    if kind == 0x66:
+        return [ordered(34)] + low + [START_CHAR] + high
+    if kind == 0x55:
+        return [ordered(34)] + low + [ordered(38)] + high
+    if kind == TYPE_ORDERED:
+        return [ordered(34)] + low + [code(j) for j in range(4, 8)]
+    if kind == TYPE_START:
+        return [START_CHAR] + [(CHAR_DATA, byte(j)) for j in range(1, 8)]
+    if kind in TERMINATE_TYPES:
+        t = TERMINATE_TYPES.index(kind)
+        return ([(CHAR_DATA, (block >> (10 + 8 * j)) & 0xFF) for j in range(t)] + [TERMINATE_CHAR]
+                + [code(j) for j in range(t + 1, 8)])
+    return None
+
+
+# ============================================================================
+# Idle insertion and deletion in groups of four (quad mode)
+# ============================================================================
+
+def halves(block):
+    chars = block_characters(block)
+    return None if chars is None else (tuple(chars[:4]), tuple(chars[4:]))
+
+
+def half_kind(half):
+    kinds = [k for k, _ in half]
+    if CHAR_TERMINATE in kinds:
+        return "terminate"
+    return {CHAR_DATA: "data", CHAR_CONTROL: "control", CHAR_START: "start",
+            CHAR_ORDERED: "ordered"}[kinds[0]]
+
+
+IDLE_HALF = (IDLE_CHAR,) * 4
+
+
+class HalfAligner:
+    """One port's alignment stage: it passes blocks, deletes or inserts one idle half when
+    asked and allowed, and holds the half that waits for its partner."""
+
+    def __init__(self):
+        self.held = None
+        self.after_terminate = False
+
+    def take(self, block, delete=False, insert=False):
+        """Returns (blocks out, edit made: 'delete', 'insert' or None)."""
+        split = halves(block)
+        if split is None:
+            self.held = None
+            self.after_terminate = False
+            return [block], None
+        first, second = split
+        before = half_kind(self.held) == "terminate" if self.held else self.after_terminate
+        edit = None
+        if delete and first == IDLE_HALF and not (before and half_kind(second) in ("start", "ordered")):
+            edit, kept = "delete", [second]
+        elif delete and second == IDLE_HALF and half_kind(first) in ("control", "ordered"):
+            edit, kept = "delete", [first]
+        elif (insert and self.held is None and half_kind(first) in ("control", "ordered", "terminate")
+              and half_kind(second) in ("control", "ordered", "start")):
+            edit, kept = "insert", [first, IDLE_HALF, second]
+        else:
+            kept = [first, second]
+        if self.held is None and edit is None:
+            out = [block]
+            self.held = None
+        else:
+            queue = ([self.held] if self.held else []) + kept
+            out = [encode_characters(list(queue[0]) + list(queue[1]))] if len(queue) >= 2 else []
+            self.held = queue[2] if len(queue) == 3 else (queue[0] if len(queue) == 1 else None)
+        self.after_terminate = half_kind(kept[-1]) == "terminate"
+        return out, edit
+
+
+def check_characters(expected, output):
+    """Checks a single-lane port's output against its expected blocks: every character other
+    than an idle in order, idles of each gap changed only in fours, and the second of two
+    equal ordered sets deletable. Returns (None or error text, groups inserted, groups deleted)."""
+    sent = [c for block in expected for c in block_characters(block)]
+    e = 0
+    net = 0
+    inserted = 0
+    deleted = 0
+    last_set = None
+    for n, block in enumerate(output):
+        chars = block_characters(block)
+        if chars is None:
+            return "output block %d: %017x has no character form" % (n, block), inserted, deleted
+        for value in chars:
+            while True:
+                if e >= len(sent):
+                    return None, inserted, deleted
+                wanted = sent[e]
+                if value == wanted:
+                    if wanted[0] == CHAR_ORDERED:
+                        last_set = tuple(sent[e:e + 4])
+                    if wanted[0] in (CHAR_START, CHAR_ORDERED):
+                        if net % 4:
+                            return "output block %d: gap changed by %d idles" % (n, net), inserted, deleted
+                        inserted += max(net, 0) // 4
+                        deleted += max(-net, 0) // 4
+                        net = 0
+                    e += 1
+                    break
+                if value == IDLE_CHAR and wanted[0] in (CHAR_START, CHAR_ORDERED):
+                    net += 1
+                    break
+                if value != IDLE_CHAR and wanted == IDLE_CHAR:
+                    net -= 1
+                    e += 1
+                    continue
+                if value != IDLE_CHAR and wanted[0] == CHAR_ORDERED and tuple(sent[e:e + 4]) == last_set:
+                    e += 4
+                    continue
+                return ("output block %d: %017x differs at character %d" % (n, block, e),
+                        inserted, deleted)
     return None, inserted, deleted

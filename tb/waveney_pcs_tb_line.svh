@@ -27,6 +27,21 @@ localparam int KIND_OTHER     = 5;
 
 localparam logic [65:0] IDLE_BLOCK = {56'd0, 8'h1E, 2'b01};
 
+// Characters: {kind[2:0], value[7:0]}; a control code or O code sits in the value
+localparam int CHAR_DATA      = 0;
+localparam int CHAR_CONTROL   = 1;
+localparam int CHAR_START     = 2;
+localparam int CHAR_ORDERED   = 3;
+localparam int CHAR_TERMINATE = 4;
+
+localparam logic [10:0] IDLE_CHAR = {3'd1, 8'h00};
+
+// Character streams: frames sized in characters from the start to the last data byte, which
+// is the frame length plus eight of preamble and delimiter
+localparam int STREAM_BLOCKS  = 0;          // block-level frames of the frame source
+localparam int STREAM_START4  = 1;          // 68-byte frames, 12-character gaps, starts in character 4
+localparam int STREAM_LENGTHS = 2;          // frames of 64 to 72 bytes in turn, gaps of 12 kept by
+                                            // the deficit idle count
 localparam logic [23:0] PATTERN_100G [20] = '{
   24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D, 24'h0907F5,
   24'hC214DD, 24'h264A9A, 24'h66457B, 24'h7624A0, 24'hFBC968,
@@ -53,6 +68,7 @@ int          tx_interval     [2];
 int          tx_lanes        [2];
 int          tx_lane_map     [2][TX_LANES];
 int          tx_ordered_gaps [2];
+int          tx_stream       [2];
 logic [15:0] tx_false_markers[2];
 longint      tx_round        [2];
 longint      tx_lane_blocks  [2][4];
@@ -73,6 +89,12 @@ int          source_bytes    [2][4];
 int          source_idles    [2][4];
 int          source_ordered  [2][4];
 int          source_after    [2][4];
+longint      source_char     [2][4];
+int          source_left     [2][4];
+int          source_gap      [2][4];
+int          source_length   [2][4];
+int          source_deficit  [2][4];
+int          source_ending   [2][4];
 
 // line blocks, tagged with their block index, and the cycle of their last bit
 logic [65:0] line_block      [2][TX_LANES][ROUND_DEPTH];
@@ -201,6 +223,190 @@ function automatic logic [65:0] scramble(input int tx, input int port, input log
 endfunction
 
 // ============================================================================
+// Character streams and their 64B/66B blocks
+// ============================================================================
+
+// Data byte at character n of a port: byte n mod 8 of the data block pattern of block n / 8
+function automatic logic [7:0] stream_byte(input longint n, input int port);
+  logic [31:0] h;
+  logic [63:0] pattern;
+  h = block_hash(n / 8, port);
+  pattern = {h[31:4], 4'(port), 32'(n / 8)};
+  return pattern[8 * int'(n % 8) +: 8];
+endfunction
+
+// Next character: frames of source_length characters, then a terminate and idles
+function automatic logic [10:0] stream_next(input int tx, input int port);
+  logic [10:0] value;
+  longint      n;
+  int          remainder;
+  n = source_char[tx][port];
+  if (source_left[tx][port] > 0) begin
+    value = (source_left[tx][port] == source_length[tx][port]) ? {3'(CHAR_START), 8'hFB}
+                                                                 : {3'(CHAR_DATA), stream_byte(n, port)};
+    source_left[tx][port] = source_left[tx][port] - 1;
+    if (source_left[tx][port] == 0) begin
+      // gap of 12 from the terminate, shortened or stretched to the next column of four
+      source_gap[tx][port] = 12;
+      remainder = int'((n + 1 + 12) % 4);
+      if (remainder != 0) begin
+        if (source_deficit[tx][port] + remainder <= 3) begin
+          source_gap[tx][port] = 12 - remainder;
+          source_deficit[tx][port] = source_deficit[tx][port] + remainder;
+        end else begin
+          source_gap[tx][port] = 16 - remainder;
+          source_deficit[tx][port] = source_deficit[tx][port] - (4 - remainder);
+        end
+      end
+      source_ending[tx][port] = 1;
+    end
+  end else if (source_ending[tx][port] == 1) begin
+    value = {3'(CHAR_TERMINATE), 8'hFD};
+    source_ending[tx][port] = 2;
+    source_gap[tx][port] = source_gap[tx][port] - 1;
+  end else begin
+    value = IDLE_CHAR;
+    source_gap[tx][port] = source_gap[tx][port] - 1;
+  end
+  if (source_left[tx][port] == 0 && source_ending[tx][port] == 2 && source_gap[tx][port] == 0) begin
+    source_frame[tx][port] = source_frame[tx][port] + 1;
+    if (tx_stream[tx] == STREAM_START4)
+      source_length[tx][port] = 76;
+    else
+      source_length[tx][port] = 72 + source_frame[tx][port] % 9;
+    source_left[tx][port] = source_length[tx][port];
+  end
+  source_char[tx][port] = n + 1;
+  return value;
+endfunction
+
+function automatic void stream_restart(input int tx, input int port);
+  source_char[tx][port] = 0;
+  source_deficit[tx][port] = 0;
+  source_length[tx][port] = (tx_stream[tx] == STREAM_START4) ? 76 : 72;
+  source_left[tx][port] = 0;
+  source_ending[tx][port] = 2;
+  // the first frame starts in character 4
+  source_gap[tx][port] = 4;
+endfunction
+
+// Block of eight characters, for the forms that the streams use
+function automatic logic [65:0] encode_characters(input logic [10:0] chars [8]);
+  logic [65:0] block;
+  int          terminate;
+  int          controls;
+  int          datas;
+  terminate = -1;
+  controls = 0;
+  datas = 0;
+  for (int j = 0; j < 8; j++) begin
+    if (chars[j][10:8] == 3'(CHAR_TERMINATE))
+      terminate = j;
+    if (chars[j][10:8] == 3'(CHAR_CONTROL))
+      controls = controls + 1;
+    if (chars[j][10:8] == 3'(CHAR_DATA))
+      datas = datas + 1;
+  end
+  block = {{8{7'h1E}}, 8'h1E, 2'b01};
+  if (datas == 8) begin
+    for (int j = 0; j < 8; j++)
+      block[2 + 8 * j +: 8] = chars[j][7:0];
+    block[1:0] = 2'b10;
+  end else if (controls == 8) begin
+    for (int j = 0; j < 8; j++)
+      block[10 + 7 * j +: 7] = chars[j][6:0];
+  end else if (chars[0][10:8] == 3'(CHAR_START) && datas == 7) begin
+    block = {chars[7][7:0], chars[6][7:0], chars[5][7:0], chars[4][7:0], chars[3][7:0], chars[2][7:0],
+             chars[1][7:0], 8'h78, 2'b01};
+  end else if (chars[4][10:8] == 3'(CHAR_START) && controls == 4 && datas == 3) begin
+    block = {chars[7][7:0], chars[6][7:0], chars[5][7:0], 4'd0, chars[3][6:0], chars[2][6:0], chars[1][6:0],
+             chars[0][6:0], 8'h33, 2'b01};
+  end else if (terminate >= 0 && datas == terminate && controls == 7 - terminate) begin
+    block = {56'd0, TERMINATE_TYPE[terminate], 2'b01};
+    for (int j = 0; j < 8; j++) begin
+      if (j < terminate)
+        block[10 + 8 * j +: 8] = chars[j][7:0];
+      if (j > terminate)
+        block[10 + 7 * j +: 7] = chars[j][6:0];
+    end
+  end
+  return block;
+endfunction
+
+// Characters of a block: 1 when the block has one of the forms of Clause 49
+function automatic int block_characters(input logic [65:0] block, output logic [10:0] chars [8]);
+  logic [10:0] data [8];
+  logic [10:0] control [8];
+  int          terminate;
+  for (int j = 0; j < 8; j++) begin
+    data[j] = {3'(CHAR_DATA), block[2 + 8 * j +: 8]};
+    control[j] = {3'(CHAR_CONTROL), 1'b0, block[10 + 7 * j +: 7]};
+    chars[j] = data[j];
+  end
+  if (block[1:0] == 2'b10)
+    return 1;
+  if (block[1:0] != 2'b01)
+    return 0;
+  // payload bytes after the type: byte m of the block is block[2 + 8m +: 8]
+  terminate = -1;
+  case (block[9:2])
+    8'h1E: begin
+      for (int j = 0; j < 8; j++)
+        chars[j] = control[j];
+    end
+    8'h2D: begin
+      for (int j = 0; j < 4; j++)
+        chars[j] = control[j];
+      chars[4] = {3'(CHAR_ORDERED), 4'd0, block[41:38]};
+      for (int j = 5; j < 8; j++)
+        chars[j] = {3'(CHAR_DATA), block[42 + 8 * (j - 5) +: 8]};
+    end
+    8'h33: begin
+      for (int j = 0; j < 4; j++)
+        chars[j] = control[j];
+      chars[4] = {3'(CHAR_START), 8'hFB};
+      for (int j = 5; j < 8; j++)
+        chars[j] = {3'(CHAR_DATA), block[42 + 8 * (j - 5) +: 8]};
+    end
+    8'h66, 8'h55, 8'h4B: begin
+      chars[0] = {3'(CHAR_ORDERED), 4'd0, block[37:34]};
+      for (int j = 1; j < 4; j++)
+        chars[j] = {3'(CHAR_DATA), block[10 + 8 * (j - 1) +: 8]};
+      if (block[9:2] == 8'h4B) begin
+        for (int j = 4; j < 8; j++)
+          chars[j] = control[j];
+      end else begin
+        chars[4] = (block[9:2] == 8'h66) ? {3'(CHAR_START), 8'hFB} : {3'(CHAR_ORDERED), 4'd0, block[41:38]};
+        for (int j = 5; j < 8; j++)
+          chars[j] = {3'(CHAR_DATA), block[42 + 8 * (j - 5) +: 8]};
+      end
+    end
+    8'h78: begin
+      chars[0] = {3'(CHAR_START), 8'hFB};
+      for (int j = 1; j < 8; j++)
+        chars[j] = {3'(CHAR_DATA), block[10 + 8 * (j - 1) +: 8]};
+    end
+    default: begin
+      for (int t = 0; t < 8; t++)
+        if (block[9:2] == TERMINATE_TYPE[t])
+          terminate = t;
+      if (terminate < 0)
+        return 0;
+      for (int j = 0; j < 8; j++) begin
+        if (j < terminate)
+          chars[j] = {3'(CHAR_DATA), block[10 + 8 * j +: 8]};
+        else if (j == terminate)
+          chars[j] = {3'(CHAR_TERMINATE), 8'hFD};
+        else
+          chars[j] = control[j];
+      end
+    end
+  endcase
+  return 1;
+endfunction
+
+
+// ============================================================================
 // Frame source: start, data, terminate, then idles or ordered sets
 // ============================================================================
 
@@ -219,8 +425,17 @@ function automatic void source_next(input int tx, input int port, output logic [
                                     output longint seq, output int kind);
   logic [31:0] h;
   logic [55:0] data;
+  logic [10:0] chars [8];
   int          k;
   seq = source_seq[tx][port];
+  if (tx_stream[tx] != STREAM_BLOCKS) begin
+    for (int j = 0; j < 8; j++)
+      chars[j] = stream_next(tx, port);
+    block = encode_characters(chars);
+    kind = block_kind(block);
+    source_seq[tx][port] = seq + 1;
+    return;
+  end
   case (source_state[tx][port])
     0: begin
       source_data[tx][port]    = 1 + int'(source_draw(tx, port) % 24);
@@ -383,6 +598,7 @@ function automatic void tx_configure(input int tx, input int mode, input int int
     tx_lane_blocks[tx][port] = 0;
     source_state[tx][port] = 0;
     source_count[tx][port] = 0;
+    stream_restart(tx, port);
   end
   for (int lane = 0; lane < TX_LANES; lane++) begin
     tx_bip[tx][lane] = 8'd0;
@@ -400,6 +616,7 @@ function automatic void tx_reset(input int tx);
       expect_seq[tx][port][i] = -1;
   end
   tx_ordered_gaps[tx] = 0;
+  tx_stream[tx] = STREAM_BLOCKS;
   tx_false_markers[tx] = 16'd0;
   for (int lane = 0; lane < TX_LANES; lane++) begin
     tx_lane_map[tx][lane] = lane;

@@ -8,7 +8,7 @@ module bench_line_tb;
   `include "waveney_pcs_tb_line.svh"
 
   localparam int MAX_CYCLES   = 4096;
-  localparam int CONFIG_WORDS = 255;
+  localparam int CONFIG_WORDS = 257;
   localparam int EXPECT_WORDS = 8 * 256;
 
   logic [31:0]  config_word [CONFIG_WORDS];
@@ -66,6 +66,8 @@ module bench_line_tb;
     int          slot;
     $readmemh({folder, "/", case_name, "_config.hex"}, config_word);
     line_init(config_word[0]);
+    tx_stream[0] = int'(config_word[255]);
+    tx_stream[1] = int'(config_word[256]);
     w = 1;
     for (int tx = 0; tx < 2; tx++) begin
       for (int lane = 0; lane < 20; lane++)
@@ -154,6 +156,7 @@ module bench_line_tb;
     check_vectors();
     check_line("line_hundred_forty");
     check_line("line_quad_hundred");
+    check_line("line_quad_streams");
     if (errors == 0)
       $display("UNIT PASS");
     else
