@@ -68,7 +68,8 @@
       "+test=ready",
       "+test=reconfigure",
       "+test=line_errors",
-      "+test=skew_drift"
+      "+test=skew_drift",
+      "+test=mixed_idles"
     ]
   },
   "spec": "doc/spec.rst",

@@ -136,6 +136,10 @@ module waveney_pcs_tb;
       "reconfigure":   watchdog_cycles = 600000;
       "line_errors":   watchdog_cycles = 600000;
       "skew_drift":    measure_periods = 6;
+      "mixed_idles": begin
+        measure_periods = 50000;                   // cycles
+        spread_limit    = 34;
+      end
       default: ;
     endcase
     void'($value$plusargs("marker_interval=%d", marker_interval));
@@ -1447,6 +1451,93 @@ module waveney_pcs_tb;
     expect_counters_zero(1);
   endtask
 
+  // Group 0 carries 68-byte frames with 12-character gaps, every start in character 4, so that
+  // no block is wholly idle. Group 1 carries frames of 64 to 72 bytes in turn with the gaps of
+  // the deficit idle count, so that the terminate takes every position. Ports 0 and 1 are
+  // 10GBASE-R and ports 2 and 3 25GBASE-R, the even ports 200 ppm faster than core_clk and the
+  // odd ones 200 ppm slower.
+  task automatic run_mixed_idles();
+    real    expected;
+    real    rate;
+    real    nominal;
+    int     edits;
+    longint start;
+    int     inserted [2][4];
+    int     deleted  [2][4];
+    logic [31:0] overflows;
+    tx_stream[0] = STREAM_START4;
+    tx_stream[1] = STREAM_LENGTHS;
+    for (int i = 0; i < 8; i++)
+      lane_ten_gig[i] = (i % 4 < 2) ? 1 : 0;
+    line_group(0, MODE_QUAD, 0, 0.0, 0.0, 0.0, 0.0);
+    line_group(1, MODE_QUAD, 0, 0.0, 0.0, 0.0, 0.0);
+    for (int i = 0; i < 8; i++) begin
+      lane_ppm[i] = (i % 2 == 0) ? 200 : -200;
+      lane_restart(i);
+    end
+    find_last_lanes();
+    configure_group(0, MODE_QUAD, 4'b0011, 0, 1, 2, 3);
+    configure_group(1, MODE_QUAD, 4'b0011, 4, 5, 6, 7);
+    for (int g = 0; g < 2; g++)
+      wait_up(g, 4'b1111, lock_timeout);
+    for (int g = 0; g < 2; g++) begin
+      hold_lossless(g, 4);
+      stall_limit[g] = 300;
+    end
+    core_cycles(2000);
+    for (int g = 0; g < 2; g++) begin
+      latency_start(g);
+      for (int p = 0; p < 4; p++) begin
+        port_window_blocks[g][p] = 0;
+        inserted[g][p] = check_inserted[g][p];
+        deleted[g][p] = check_deleted[g][p];
+      end
+    end
+    start = cycle;
+    core_cycles(longint'(measure_periods));
+    report_latency(spread_limit);
+
+    // Groups of four idles that 200 ppm needs over the window. The count may fall short by the
+    // set-point band (two slots, four groups) and one whole-block edit, which leaves no bound at
+    // 10G, where the window needs only about three groups.
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++) begin
+        report_rate_match(g, p);
+        reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[%0d]", g, p));
+        rate = real'(port_window_blocks[g][p]) / real'(cycle - start);
+        nominal = (p < 2) ? 1250.0 / 8800.0 : 3125.0 / 8800.0;
+        if (rate < nominal * 0.995 || rate > nominal * 1.005)
+          bench_error($sformatf("group %0d port %0d paced at %0.5f blocks per cycle, nominal %0.5f", g, p, rate, nominal));
+        expected = real'(cycle - start) * nominal * 8.0 * 200.0e-6 / 4.0;
+        edits = (p % 2 == 0) ? check_deleted[g][p] - deleted[g][p] : check_inserted[g][p] - inserted[g][p];
+        $display("group %0d port %0d: %0d groups of four idles %s, %0.1f expected", g, p, edits,
+                 (p % 2 == 0) ? "deleted" : "inserted", expected);
+        if (real'(edits) < expected - 6.0)
+          bench_error($sformatf("group %0d port %0d: %0d groups of four idles %s, %0.1f expected", g, p, edits,
+                                (p % 2 == 0) ? "deleted" : "inserted", expected));
+        if (check_resyncs[g][p] != 0 || check_error_blocks[g][p] != 0)
+          bench_error($sformatf("group %0d port %0d: %0d resyncs, %0d error blocks", g, p, check_resyncs[g][p],
+                                check_error_blocks[g][p]));
+      end
+
+    // A stall far beyond the quad limit overflows every port of group 0. Each puts one error block
+    // at the cut and resumes at a block that holds a start, here in character 4 (type 0x33) or,
+    // half a block out of step, in character 0.
+    overflow_allowed[0] = 1;
+    stall_request[0] = 60;
+    core_cycles(3000);
+    for (int p = 0; p < 4; p++) begin
+      group_read(0, REG_RM_OVERFLOWS + p, overflows);
+      $display("group 0 port %0d: %0d error blocks after the long stall, RM_OVERFLOWS %0d", p,
+               check_error_blocks[0][p], overflows[15:0]);
+      if (check_error_blocks[0][p] == 0 || int'(overflows[15:0]) != check_error_blocks[0][p])
+        bench_error($sformatf("group 0 port %0d: %0d error blocks, RM_OVERFLOWS %0d after the long stall", p,
+                              check_error_blocks[0][p], overflows[15:0]));
+      if (check_synced[0][p] == 0)
+        bench_error($sformatf("group 0 port %0d: no output in step after the long stall", p));
+    end
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1521,6 +1612,7 @@ module waveney_pcs_tb;
       "reconfigure":   run_reconfigure();
       "line_errors":   run_line_errors();
       "skew_drift":    run_skew_drift();
+      "mixed_idles":   run_mixed_idles();
       default:         bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -22,6 +22,10 @@ int          check_resyncs     [2][4];
 int          check_inserted    [2][4];
 int          check_deleted     [2][4];
 int          check_error_blocks[2][4];
+int          check_char        [2][4];
+longint      check_taken       [2][4];
+int          check_gap_net     [2][4];
+logic [43:0] check_ordered     [2][4];
 int          group_mode        [2];
 int          loss_allowed      [2];
 int          overflow_allowed  [2];
@@ -188,6 +192,217 @@ function automatic void acquire(input int g, input int p, input logic [65:0] blo
   record_latency(g, p, seq, cycle);
 endfunction
 
+// ============================================================================
+// Single-lane ports: characters in order, idles between frames in fours
+// ============================================================================
+
+// Rate matching in quad mode may delete or insert four idle characters, which moves the
+// stream by half a block, so these ports are compared character by character.
+function automatic int expected_char(input int tx, input int port, input longint e, input int c,
+                                     output logic [10:0] value);
+  logic [10:0] chars [8];
+  value = 11'd0;
+  if (expected_at(tx, port, e) == 0)
+    return 0;
+  if (block_characters(expect_block[tx][port][int'(e % EXPECT_DEPTH)], chars) == 0)
+    return 0;
+  value = chars[c];
+  return 1;
+endfunction
+
+function automatic void char_advance(input int g, input int p, input longint cycle);
+  check_taken[g][p] = check_next[g][p];
+  check_char[g][p] = check_char[g][p] + 1;
+  if (check_char[g][p] == 8) begin
+    check_char[g][p] = 0;
+    check_next[g][p] = check_next[g][p] + 1;
+  end
+endfunction
+
+// The idles of a gap may change only in fours
+function automatic int gap_close(input int g, input int p, input longint cycle);
+  int net;
+  net = check_gap_net[g][p];
+  check_gap_net[g][p] = 0;
+  if (net % 4 != 0) begin
+    bench_error($sformatf("cycle %0d group %0d port %0d: gap changed by %0d idle characters", cycle, g, p, net));
+    return 0;
+  end
+  if (net > 0)
+    check_inserted[g][p] = check_inserted[g][p] + net / 4;
+  else
+    check_deleted[g][p] = check_deleted[g][p] - net / 4;
+  return 1;
+endfunction
+
+// One received character against the expected stream; 0 on a mismatch
+function automatic int char_step(input int g, input int p, input logic [10:0] value, input longint cycle);
+  int          tx;
+  int          port;
+  int          skipped;
+  logic [10:0] wanted;
+  logic [10:0] ordered [4];
+  logic [43:0] set;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  skipped = 0;
+  forever begin
+    if (expected_char(tx, port, check_next[g][p], check_char[g][p], wanted) == 0)
+      return 0;
+    if (value == wanted) begin
+      if (wanted[10:8] == 3'(CHAR_ORDERED)) begin
+        for (int j = 0; j < 4; j++)
+          void'(expected_char(tx, port, check_next[g][p], check_char[g][p] + j, ordered[j]));
+        check_ordered[g][p] = {ordered[3], ordered[2], ordered[1], ordered[0]};
+      end
+      if (wanted[10:8] == 3'(CHAR_START) || wanted[10:8] == 3'(CHAR_ORDERED))
+        if (gap_close(g, p, cycle) == 0)
+          return 0;
+      char_advance(g, p, cycle);
+      return 1;
+    end
+
+    // an idle received where a start or an ordered set is due was inserted
+    if (value == IDLE_CHAR && (wanted[10:8] == 3'(CHAR_START) || wanted[10:8] == 3'(CHAR_ORDERED))) begin
+      check_gap_net[g][p] = check_gap_net[g][p] + 1;
+      return 1;
+    end
+
+    // idles and the second of two equal ordered sets may have been deleted
+    if (skipped >= 64 || value == IDLE_CHAR)
+      return 0;
+    if (wanted == IDLE_CHAR) begin
+      check_gap_net[g][p] = check_gap_net[g][p] - 1;
+      char_advance(g, p, cycle);
+      skipped = skipped + 1;
+      continue;
+    end
+    if (wanted[10:8] == 3'(CHAR_ORDERED) && check_char[g][p] % 4 == 0) begin
+      for (int j = 0; j < 4; j++)
+        void'(expected_char(tx, port, check_next[g][p], check_char[g][p] + j, ordered[j]));
+      set = {ordered[3], ordered[2], ordered[1], ordered[0]};
+      if (set == check_ordered[g][p]) begin
+        for (int j = 0; j < 4; j++)
+          char_advance(g, p, cycle);
+        skipped = skipped + 4;
+        continue;
+      end
+    end
+    return 0;
+  end
+endfunction
+
+// A data block found in the expected stream, in step or half a block out of step
+function automatic void acquire_characters(input int g, input int p, input logic [65:0] block, input longint cycle);
+  int          tx;
+  int          port;
+  longint      seq;
+  logic [10:0] chars [8];
+  logic [10:0] wanted;
+  int          same;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  if (block[1:0] == 2'b10 && identified(tx, port, block, seq) != 0 && expected_at(tx, port, seq) != 0
+      && expect_block[tx][port][int'(seq % EXPECT_DEPTH)] == block) begin
+    check_next[g][p] = seq + 1;
+    check_char[g][p] = 0;
+  end else if (block[1:0] == 2'b10 && block_characters(block, chars) != 0) begin
+    seq = longint'(block[65:34]);
+    same = (seq > 0 && expected_at(tx, port, seq) != 0 && expected_at(tx, port, seq - 1) != 0) ? 1 : 0;
+    for (int j = 0; j < 4 && same != 0; j++) begin
+      void'(expected_char(tx, port, seq - 1, 4 + j, wanted));
+      if (wanted != chars[j])
+        same = 0;
+      void'(expected_char(tx, port, seq, j, wanted));
+      if (wanted != chars[4 + j])
+        same = 0;
+    end
+    if (same == 0) begin
+      check_presync[g][p] = check_presync[g][p] + 1;
+      if (check_presync[g][p] == 400)
+        bench_error($sformatf("cycle %0d group %0d port %0d: 400 blocks without a recognisable data block",
+                              cycle, g, p));
+      return;
+    end
+    check_next[g][p] = seq;
+    check_char[g][p] = 4;
+  end else begin
+    check_presync[g][p] = check_presync[g][p] + 1;
+    if (check_presync[g][p] == 400)
+      bench_error($sformatf("cycle %0d group %0d port %0d: 400 blocks without a recognisable data block",
+                            cycle, g, p));
+    return;
+  end
+  check_synced[g][p] = 1;
+  check_presync[g][p] = 0;
+  check_gap_net[g][p] = 0;
+  check_ordered[g][p] = 44'd0;
+endfunction
+
+function automatic void check_characters(input int g, input int p, input logic [65:0] block, input longint cycle);
+  int          tx;
+  int          port;
+  logic [10:0] chars [8];
+  longint      e;
+  int          c;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  if (check_synced[g][p] == 0) begin
+    // after an error block the output resumes at a block that holds a start
+    if (check_want_start[g][p] != 0 && block != IDLE_BLOCK) begin
+      check_want_start[g][p] = 0;
+      if (block_characters(block, chars) == 0 || (chars[0][10:8] != 3'(CHAR_START) && chars[4][10:8] != 3'(CHAR_START)))
+        bench_error($sformatf("cycle %0d group %0d port %0d: after the error block %017x, expected a start",
+                              cycle, g, p, block));
+    end
+    acquire_characters(g, p, block, cycle);
+    return;
+  end
+  e = check_next[g][p];
+  c = check_char[g][p];
+
+  // error block at a rate-match overflow
+  if (block == ERROR_BLOCK && overflow_allowed[g] != 0) begin
+    check_error_blocks[g][p] = check_error_blocks[g][p] + 1;
+    check_synced[g][p] = 0;
+    check_want_start[g][p] = 1;
+    return;
+  end
+
+  // a block without the character form passes unchanged, in step
+  if (block_characters(block, chars) == 0) begin
+    if (c == 0 && expected_at(tx, port, e) != 0 && expect_block[tx][port][int'(e % EXPECT_DEPTH)] == block) begin
+      check_next[g][p] = e + 1;
+      return;
+    end
+  end else begin
+    // An output block's latency runs from the arrival of the last character that it holds
+    check_taken[g][p] = -1;
+    for (int j = 0; j < 8; j++)
+      if (char_step(g, p, chars[j], cycle) == 0) begin
+        break;
+      end else if (j == 7) begin
+        if (check_taken[g][p] >= 0)
+          record_latency(g, p, check_taken[g][p], cycle);
+        return;
+      end
+  end
+
+  if (loss_allowed[g] != 0) begin
+    check_synced[g][p] = 0;
+    check_resyncs[g][p] = check_resyncs[g][p] + 1;
+    acquire_characters(g, p, block, cycle);
+    return;
+  end
+  if (expected_at(tx, port, e) == 0)
+    bench_error($sformatf("cycle %0d group %0d port %0d: block %017x, expected sequence %0d no longer held",
+                          cycle, g, p, block, e));
+  else
+    bench_error($sformatf("cycle %0d group %0d port %0d: block %017x, expected sequence %0d character %0d of %017x",
+                          cycle, g, p, block, e, c, expect_block[tx][port][int'(e % EXPECT_DEPTH)]));
+  check_synced[g][p] = 0;
+endfunction
+
 function automatic void check_block(input int g, input int p, input logic [65:0] block, input longint cycle);
   int     tx;
   int     port;
@@ -200,6 +415,10 @@ function automatic void check_block(input int g, input int p, input logic [65:0]
   check_blocks[g][p] = check_blocks[g][p] + 1;
   check_last_cycle[g][p] = cycle;
   port_window_blocks[g][p] = port_window_blocks[g][p] + 1;
+  if (group_mode[g] == MODE_QUAD) begin
+    check_characters(g, p, block, cycle);
+    return;
+  end
   if (check_synced[g][p] == 0) begin
     acquire(g, p, block, cycle);
     return;

@@ -18,8 +18,9 @@ module bench_check_tb;
     return expect_block[0][0][int'(seq % EXPECT_DEPTH)];
   endfunction
 
-  function automatic void start_case();
+  function automatic void start_case(input int stream = STREAM_BLOCKS);
     line_init(3);
+    tx_stream[0] = stream;
     tx_configure(0, MODE_QUAD, 16);
     for (longint b = 0; b < 600; b++)
       void'(line_get(0, 0, b));
@@ -30,6 +31,9 @@ module bench_check_tb;
     loss_allowed[0] = 0;
     overflow_allowed[0] = 0;
     latency_enable[0] = 0;
+    check_inserted[0][0] = 0;
+    check_deleted[0][0] = 0;
+    check_error_blocks[0][0] = 0;
     check_errors = 0;
   endfunction
 
@@ -53,6 +57,36 @@ module bench_check_tb;
       check_block(0, 0, sent(seq), seq);
       if (seq == at && change == 2)
         check_block(0, 0, IDLE_BLOCK, seq);
+    end
+  endfunction
+
+  // Characters of blocks 0 to 399 with count idles taken out of the first gap after block from,
+  // and a data bit flipped at character flip, sent again as blocks
+  function automatic void send_characters(input longint from, input int count, input int flip);
+    logic [10:0] chars  [8];
+    logic [10:0] stream [3200];
+    logic [10:0] group  [8];
+    int          size;
+    int          removed;
+    size = 0;
+    removed = 0;
+    for (longint seq = 0; seq < 400; seq++) begin
+      void'(block_characters(sent(seq), chars));
+      for (int j = 0; j < 8; j++) begin
+        if (seq >= from && removed < count && chars[j] == IDLE_CHAR) begin
+          removed = removed + 1;
+          continue;
+        end
+        stream[size] = chars[j];
+        size = size + 1;
+      end
+    end
+    if (flip >= 0)
+      stream[flip][0] = ~stream[flip][0];
+    for (int n = 0; n + 8 <= size; n = n + 8) begin
+      for (int j = 0; j < 8; j++)
+        group[j] = stream[n + j];
+      check_block(0, 0, encode_characters(group), longint'(n / 8));
     end
   endfunction
 
@@ -134,6 +168,23 @@ module bench_check_tb;
     send(0, 200, -1, 0);
     send(260, 500, -1, 0);
     expect_outcome("gap while loss is allowed", 0);
+
+    // character streams: four idles out of a gap, half a block out of step from there on
+    start_case(STREAM_START4);
+    send_characters(100, 4, -1);
+    expect_outcome("four idles out of a gap", 0);
+    if (check_deleted[0][0] != 1) begin
+      failures = failures + 1;
+      $display("CHECKER groups of four deleted %0d", check_deleted[0][0]);
+    end
+
+    start_case(STREAM_START4);
+    send_characters(100, 2, -1);
+    expect_outcome("two idles out of a gap", 1);
+
+    start_case(STREAM_START4);
+    send_characters(100, 4, 1200);
+    expect_outcome("data byte changed half a block out of step", 1);
 
     if (failures == 0)
       $display("UNIT PASS");
