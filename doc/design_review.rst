@@ -151,9 +151,9 @@ The cases found in the changed plan are listed below in the same form.
        is faster than the core reference.
      - High
      - Partly fixed. The second of two identical consecutive ordered-set blocks is deleted,
-       which covers continuous Remote Fault. Deletion of idle characters inside mixed blocks,
-       with re-encoding, is not built and stays open as a known limitation.
-     - workload (gaps of identical ordered sets only). The open part is listed as a miss
+       which covers continuous Remote Fault. Deletion of idle characters inside mixed blocks
+       follows in section 4 (R23).
+     - workload (gaps of identical ordered sets only), and mixed_idles for the rest (R23)
    * - R15
      - A reset of one domain alone creates or loses an access. A ring reset that returns the
        request toggle to 0 creates an access, and a short core reset pulse that the ring never
@@ -236,3 +236,53 @@ requirements and the specification alone. The findings are listed below.
      - The specification now says that they were widened from 0.120 um and take about 21% of the
        M5 tracks.
      - Specification, section 11
+
+4 Idle characters inside mixed blocks
+=====================================
+
+Finding R14 was left partly open. The change that closes it, the half-block alignment stage of
+the specification, section 8.1, was worked through the cases below, which are listed in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R23
+     - A 10GBASE-R port 200 ppm faster than core_clk carries 68-byte frames with 12-character
+       gaps, every start in character 4. Its blocks are data, type 0x87 (terminate in character 0)
+       and type 0x33 (start in character 4), with no whole idle block and no repeated ordered set,
+       so nothing is deleted. The queue of 4 entries gains a block every 5,000 blocks and
+       overflows after about 12,500 blocks (80 us).
+     - High
+     - Each single-lane port deletes or inserts four idle characters at a time and re-encodes
+       its blocks half a block later until another group of four restores the step. The level
+       counts the queued blocks only.
+     - mixed_idles (group 0)
+   * - R24
+     - Out of step, deleting the one idle half between a terminate half and a start half puts
+       them into one block (terminate in character 0, start in character 4), which no block type
+       holds. A second half deleted after a terminate can meet a start that is not yet known.
+     - Medium
+     - The last idle half between a terminate and a start or ordered set is never deleted, and a
+       second half is deleted only when the first is control or an ordered set. A pair that no
+       type holds would leave as the error block, which the check refuses.
+     - mixed_idles (group 1, terminate in every position), the reference model's self-check
+   * - R25
+     - After an overflow the queue discarded blocks up to the next type 0x78. A port whose starts
+       all fall in character 4 never has one, so it would not resume.
+     - Medium
+     - The queue resumes at a block of type 0x78, 0x33 or 0x66.
+     - mixed_idles (stall of 60 cycles on group 0)
+   * - R26
+     - A whole idle block is deleted wherever it stands, so a gap can shrink to a terminate
+       followed by a start in the next block. A stream of type 0x55 blocks (continuous Local
+       Fault) holds nothing that can be deleted.
+     - Low
+     - None. Both limits are stated in the specification, section 8.1.
+     - None

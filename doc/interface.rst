@@ -94,6 +94,12 @@ invalid sync header passes unchanged and is counted. The first block after a por
 wrongly descrambled, because the descrambler's history is not yet filled. Idle and ordered-set
 blocks may have been inserted or deleted between frames by rate matching.
 
+In quad mode rate matching may also delete or insert four idle characters between frames. The
+port's blocks are then re-encoded half a block later as valid Clause 49 blocks, until another
+group of four restores the step. Every data character, ordered set, start and terminate leaves in
+its order and unchanged, a start may fall in character 0 or 4, and the idles of a gap change by
+a multiple of four. The rules are given in the specification, section 8.1.
+
 The output of each port is paced at its nominal block rate on core_clk: 1.4205 blocks per cycle at
 100G, 0.5682 at 40G, 0.3551 at 25G and 0.1420 at 10G. valid is 0 in cycles in which no block is
 due.
@@ -129,7 +135,8 @@ Every cycle with ready low counts, whether or not blocks are presented. Within t
 block is lost, and the slots missed during a stall are repaid at up to two blocks per cycle.
 
 Beyond these limits the port's rate-match queue can overflow. Blocks are then discarded up to the
-next start block (type 0x78), and one error block takes the place of the cut. The error block is a
+next block that holds a start (type 0x78, 0x33 or 0x66), and one error block takes the place of
+the cut. The error block is a
 control block (sync header 2'b01) of type 0x1E whose bits [65:10] hold eight /E/ codes of 7'h1E.
 The port's RM_OVERFLOWS counter counts once, and the port's pacer starts again once its queue
 holds the start level of the specification, section 8.
@@ -239,9 +246,11 @@ G + 0x06      MARKER_ERRORS      CNT     0                      Markers that do 
                                                                 lane's pattern
 G + 0x07      DESKEW_OVERFLOWS   CNT     0                      Cycles with a deskew slot overflow
 G + 0x08 + p  RM_OVERFLOWS[p]    CNT     0                      Rate-match overflows of port p
-G + 0x0C + p  IDLES_INSERTED[p]  CNT     0                      Idle blocks inserted for port p
-G + 0x10 + p  IDLES_DELETED[p]   CNT     0                      Idle or ordered-set blocks deleted
-                                                                for port p
+G + 0x0C + p  IDLES_INSERTED[p]  CNT     0                      Insertions for port p, of an idle
+                                                                block or of four idle characters
+G + 0x10 + p  IDLES_DELETED[p]   CNT     0                      Deletions for port p, of an idle or
+                                                                ordered-set block or of four idle
+                                                                characters
 G + 0x14 + L  BIP_ERRORS[L]      CNT     0                      Markers of logical lane L (0 to 19)
                                                                 whose BIP3 differs
 G + 0x28 + s  SLOT_LANE[s]       RO      0                      Slot s (0 to 19): [4:0] logical

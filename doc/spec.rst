@@ -134,15 +134,23 @@ Selection                                      2       2       2       2
 Realignment                                    1       1       1       1
 Lane monitor                                   1       1       1       1
 Descrambler                                    1       1       1       1
+Half-block alignment                           1       1       1       1
 Rate-match queue entry                         1       1       1       1
 Wait for the block's slot                      17      11      5       13
 Output register                                1       1       1       1
-Total                                          30      24      18      26
+Total                                          31      25      19      27
 =============================================  ======  ======  ======  ======
 
 The wait terms are (3 + 20) / 1.4205 = 16.2, (2 + 4) / 0.5682 = 10.6, 1.75 / 0.3551 = 4.9 and
-1.75 / 0.1420 = 12.3 cycles. The 100G budget leaves 6 cycles below the limit. The measured figure
+1.75 / 0.1420 = 12.3 cycles. The 100G budget leaves 5 cycles below the limit. The measured figure
 is kept in the README's results table.
+
+The half-block alignment stage registers every block in every mode, and only edits in quad mode
+(section 8). When a single-lane port is half a block out of step, an output block carries the
+second half of one received block and the first half of the next. Its latency is counted from
+the lane word that carries the last bit of the later one, so the held half adds nothing to the
+budget. The held half itself leaves one block period (2.8 cycles at 25G, 7.0 at 10G) after its
+own block arrived.
 
 3 Deskew memory
 ===============
@@ -367,7 +375,15 @@ Rate matching follows the rules below.
   the second of two identical consecutive ordered-set blocks (type 0x4B).
 * Below the band, an idle block is inserted after an idle, terminate (types 0x87, 0x99, 0xAA,
   0xB4, 0xCC, 0xD2, 0xE1, 0xFF) or ordered-set block.
-* Nothing is inserted or deleted inside a frame.
+* In quad mode four idle characters (half a block) can also be deleted or inserted, as given
+  below, so that a stream without whole idle blocks is matched too.
+* Nothing is inserted or deleted inside a frame. Data characters, ordered sets, starts and
+  terminates are never changed.
+
+At 100G and 40G no half-block edit is needed. Clause 82 aligns every start to the first character
+of a block, and a terminate is followed by idles up to the next block boundary, so every gap of
+the minimum inter-packet gap holds a whole idle block. Whole idle blocks are therefore enough for
+the 200 ppm of those ports.
 
 The pacer starts when the queue first holds its start level. If the queue runs empty with a slot
 due, the pacer stops and starts again in the same way. This happens only at start-up or after an
@@ -395,14 +411,57 @@ every unit run, and a bound for longer stalls of a 25G port cannot be derived wi
 The limits stated in the interface (section 4.4) follow: 3 cycles at 100G, 4 at 40G and 2 in quad
 mode.
 
-If the queue overflows, blocks are discarded up to the next start block (type 0x78), one error
-block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes 0x1E) takes the place of the
-cut, the port's RM_OVERFLOWS counts once, and the pacer starts again from its start level.
+If the queue overflows, blocks are discarded up to the next block that holds a start (type 0x78,
+0x33 or 0x66), one error block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes
+0x1E) takes the place of the cut, the port's RM_OVERFLOWS counts once, and the pacer starts again
+from its start level.
 
-Deletion of idle characters inside mixed blocks, with re-encoding, is not built. A legal stream
-without whole idle blocks or repeated ordered sets and faster than the core reference (for
-example 10GBASE-R with 12-byte gaps that start inside a block) can therefore overflow the queue.
-This is a known limitation.
+8.1 Groups of four idles
+------------------------
+
+A single-lane port of 10GBASE-R or 25GBASE-R may start a frame in character 4 (Clause 49, types
+0x33 and 0x66), and a stream of 68-byte frames with 12-character gaps, all started in character
+4, holds no whole idle block. Each single-lane port therefore has a half-block alignment stage
+ahead of its queue. The stage splits each block into two halves of four characters, and keeps a
+state of one bit per port: in step, or half a block out of step with one half held. Out of step,
+each output block is re-encoded from the held half and the first half of the received block, and
+the second half is held. A start may then fall in character 0 (type 0x78) where it was received in
+character 4, and the other way round.
+
+The edits of the stage are listed below. A half is idle when it holds four idle control codes.
+
+====================  ====================================================  ===========
+Edit                  Allowed when                                          State after
+====================  ====================================================  ===========
+Delete first half     It is idle, and it is not the last idle half between  Toggles
+                      a terminate and a start or an ordered set
+Delete second half    It is idle, and the first half is control or an       Toggles
+                      ordered set
+Insert four idles     In step, the first half is control, an ordered set    Out of step
+                      or a terminate, and the second half is control, an
+                      ordered set or a start
+====================  ====================================================  ===========
+
+A second half is deleted only when no terminate precedes it, because the half after it is not yet
+known. Out of step, an insertion is made by the queue as a whole idle block, which is eight
+characters. Every edit counts once in IDLES_INSERTED or IDLES_DELETED. A request of the set point
+makes one edit. The stage waits while the next two blocks of the port in the queue stages may take
+a whole-block edit, which they make first.
+
+The level of section 8 counts only the blocks in the queue. A deletion in step removes one output
+block and leaves a half held, and the next deletion restores the step without changing the queue,
+so two groups of four move the level by one slot. An insertion in step changes only the state.
+
+A received block without a Clause 49 form (an invalid sync header or an unknown type) passes
+unchanged. If a half is held, it is dropped first and the port is back in step, because the frame
+around such a block is already damaged. A pair of halves that no block type holds, which a legal
+stream never gives, leaves as the error block. The stage clears its state while its port is down
+and outside quad mode.
+
+Two limits remain. A whole idle block is deleted wherever it stands, so a gap can shrink to a
+terminate followed by a start in the next block. A stream of ordered sets in both halves of every
+block (type 0x55), such as continuous Local Fault, holds neither an idle nor a repeated block of
+type 0x4B, and nothing in it is deleted.
 
 9 Clocks, resets and modes
 ==========================
@@ -629,21 +688,35 @@ line_errors    Invalid sync headers, loss and regain of block lock, deskew overf
                crossbar change. BIP counts after re-alignment
 skew_drift     Skew changed by 4 ns after lock, latency within the limit against the
                last-arriving lane
+mixed_idles    Both groups in quad mode, ports 0 and 1 at 10G and ports 2 and 3 at 25G, the even
+               ports 200 ppm faster than core_clk and the odd ports 200 ppm slower. Group 0
+               carries 68-byte frames with 12-character gaps, every start in character 4, so
+               that no block is wholly idle. Group 1 carries frames of 64 to 72 bytes in turn
+               with the gaps of the deficit idle count, so that the terminate takes every
+               position. Over 50,000 cycles every port is paced within 0.5% of its rate with
+               no overflow and no loss, and makes the groups of four that 200 ppm needs, less
+               at most six (a bound at 25G only, because 10G needs about three in the window).
+               Then a stall of 60 cycles overflows the ports of group 0, and each must resume
+               at a block that holds a start
 =============  ==============================================================================
 
 Assertions in the deskew RAM wrapper and the bank check that no macro port gets two accesses in
 one cycle and that no address is read and written in one cycle.
 
-One case is in the test plan but not in the bench, because the function it needs is not built: a
-10GBASE-R port 200 ppm faster than core_clk carrying 68-byte frames with 12-byte gaps that start
-inside a block, so that no block is wholly idle. Without deletion of idle characters inside mixed
-blocks, its queue is expected to overflow (section 8).
+At 100G and 40G the checker compares whole blocks with the expected stream. Single-lane ports are
+compared character by character, because their blocks are re-encoded when the port is half a
+block out of step (section 8.1). Every character other than an idle must arrive in order, starts
+and terminates included, and the idles of each gap may change only by a multiple of four. An idle
+block and the second of two equal ordered sets may be deleted. The reference model holds the
+same character streams, encoder, alignment stage and check, and its self-check shows that the
+check refuses a gap changed by two idles and a changed data byte.
 
 12.2 Latency and throughput
 ---------------------------
 
 The latency of a block is the cycle in which it is presented with blk*_valid and taken, less the
-cycle in which the lane word that carries its last bit was presented with lane_valid. Every run that
+cycle in which the lane word that carries its last bit was presented with lane_valid. For a block
+re-encoded from two received blocks, the later one counts. Every run that
 measures latency prints ``FIGURE latency_cycles N``, the largest latency of a block of the
 last-arriving lane after lock over several marker rounds, and ``FIGURE latency_spread_cycles N``,
 the largest less the smallest.
