@@ -380,10 +380,11 @@ Rate matching follows the rules below.
 * Nothing is inserted or deleted inside a frame. Data characters, ordered sets, starts and
   terminates are never changed.
 
-At 100G and 40G no half-block edit is needed. Clause 82 aligns every start to the first character
-of a block, and a terminate is followed by idles up to the next block boundary, so every gap of
-the minimum inter-packet gap holds a whole idle block. Whole idle blocks are therefore enough for
-the 200 ppm of those ports.
+At 100G and 40G whole idle blocks are enough. Clause 82 puts every start in character 0 of a
+block, so an edit must be a whole block of eight idles to keep the starts in place, and a group of
+four is never needed. The gap after a terminate is filled to the end of its block, and a mean
+inter-packet gap of 12 characters puts whole idle blocks into a large share of the gaps, far more
+often than the one block in 5,000 that 200 ppm needs.
 
 The pacer starts when the queue first holds its start level. If the queue runs empty with a slot
 due, the pacer stops and starts again in the same way. This happens only at start-up or after an
