@@ -151,9 +151,9 @@ The cases found in the changed plan are listed below in the same form.
        is faster than the core reference.
      - High
      - Partly fixed. The second of two identical consecutive ordered-set blocks is deleted,
-       which covers continuous Remote Fault. Deletion of idle characters inside mixed blocks,
-       with re-encoding, is not built and stays open as a known limitation.
-     - workload (gaps of identical ordered sets only). The open part is listed as a miss
+       which covers continuous Remote Fault. Deletion of idle characters inside mixed blocks
+       follows in section 4 (R23).
+     - workload (gaps of identical ordered sets only), and mixed_idles for the rest (R23)
    * - R15
      - A reset of one domain alone creates or loses an access. A ring reset that returns the
        request toggle to 0 creates an access, and a short core reset pulse that the ring never
@@ -241,7 +241,9 @@ requirements and the specification alone. The findings are listed below.
 ===============================
 
 The changes made after run v6 to reach constant latency, idle deletion inside mixed blocks, a ring
-crossing that holds at any clock ratio and a fixed outline were reviewed in the same way. The
+crossing that holds at any clock ratio and a fixed outline were reviewed in the same way.
+Finding R14 was left partly open, and the change that closes it, the half-block alignment stage of
+the specification, section 8.1, was worked through findings R31 to R34. The
 latency of the last-arriving lane moved by up to 6 cycles in run v6. Its cause was measured in run
 l1, and the set point and the latency at it were defined in the specification (sections 2.2, 8
 and 12.2). The ring crossing's unit bench, run at ring_clk periods from just above the core_clk
@@ -345,3 +347,36 @@ handshake in each direction (specification, section 9.2). The findings are liste
        handshake. Resets of one domain at a time, and the joint resets of the unit bench, do not
        meet it.
      - None in the repository. A bounded model check in a scratch folder found it (run x1)
+   * - R31
+     - A 10GBASE-R port 200 ppm faster than core_clk carries 68-byte frames with 12-character
+       gaps, every start in character 4. Its blocks are data, type 0x87 (terminate in character 0)
+       and type 0x33 (start in character 4), with no whole idle block and no repeated ordered set,
+       so nothing is deleted. The queue of 4 entries gains a block every 5,000 blocks and
+       overflows after about 12,500 blocks (80 us).
+     - High
+     - Each single-lane port deletes or inserts four idle characters at a time and re-encodes
+       its blocks half a block later until another group of four restores the step. The level
+       counts the queued blocks only.
+     - mixed_idles (group 0)
+   * - R32
+     - Out of step, deleting the one idle half between a terminate half and a start half puts
+       them into one block (terminate in character 0, start in character 4), which no block type
+       holds. A second half deleted after a terminate can meet a start that is not yet known.
+     - Medium
+     - The last idle half between a terminate and a start or ordered set is never deleted, and a
+       second half is deleted only when the first is control or an ordered set. A pair that no
+       type holds would leave as the error block, which the check refuses.
+     - mixed_idles (group 1, terminate in every position), the reference model's self-check
+   * - R33
+     - After an overflow the queue discarded blocks up to the next type 0x78. A port whose starts
+       all fall in character 4 never has one, so it would not resume.
+     - Medium
+     - The queue resumes at a block of type 0x78, 0x33 or 0x66.
+     - mixed_idles (stall of 60 cycles on group 0)
+   * - R34
+     - A whole idle block is deleted wherever it stands, so a gap can shrink to a terminate
+       followed by a start in the next block. A stream of type 0x55 blocks (continuous Local
+       Fault) holds nothing that can be deleted.
+     - Low
+     - None. Both limits are stated in the specification, section 8.1.
+     - None
