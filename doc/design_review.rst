@@ -284,8 +284,10 @@ handshake in each direction (specification, section 9.2). The findings are liste
        ports complete a block in the same cycle. Serving first a port whose block has waited
        was tried and taken back: it left 24 blocks two cycles late in quad. The bound needs a
        port to be served in consecutive cycles, with its window's next block known in the cycle
-       of the move.
-     - Queue-entry check, quad and reconfigure runs (run l1). The ports do not show it
+       of the move. Making up the wait in the queue (a block counted only 3 - w cycles after
+       its write) made every entry exact, but cost the four-entry queue the room for 200 ppm at
+       25G and for two-cycle stalls, and was not taken (run l2). Open.
+     - Queue-entry check, quad and reconfigure runs (runs l1 and l2). The ports do not show it
    * - R25
      - The paced queue takes up any variation before it, so the ports cannot show it, and the
        sign-off bench may not reach inside the design. A bench that took the queue entry from the
