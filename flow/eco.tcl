@@ -22,16 +22,21 @@ report_corners 5_3_eco_before
 # ----------------------------------------------------------------------------
 
 # Only what misses on the extracted wires is repaired; a routed design that
-# meets setup and hold at both corners passes through unchanged.
-set hold_margin 0      ;# ps, the clock tree and global route kept 5 in hand
+# meets setup and keeps its hold margin at both corners passes through
+# unchanged. Sign-off read FF hold 3 ps below the flow in run v6 (+2.9 against
+# +5.9 on the same layout in run w1), and detailed routing took 7 ps of hold
+# at FF after global route in run m2, so hold is kept to 8 ps here.
+set hold_margin 8      ;# ps
 
 set missed 0
-foreach check {max min} {
-  foreach corner $corners {
-    set path [lindex [find_timing_paths -path_delay $check -corner $corner -sort_by_slack] 0]
-    if {$path ne "" && [get_property $path slack] < 0} {
-      set missed 1
-    }
+foreach corner $corners {
+  set path [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
+  if {$path ne "" && [get_property $path slack] < 0} {
+    set missed 1
+  }
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+  if {$path ne "" && [get_property $path slack] < $hold_margin} {
+    set missed 1
   }
 }
 
@@ -77,7 +82,7 @@ if {$missed} {
   global_connect
   check_placement -verbose
 } else {
-  puts "eco: setup and hold met at both corners on extracted wires, nothing to repair"
+  puts "eco: setup met and hold within its margin at both corners on extracted wires, nothing to repair"
 }
 
 # ----------------------------------------------------------------------------
