@@ -26,7 +26,7 @@ for period in 0.93 1.31 2.77 6.1 10.0 14.3 19.7 23.9 37.1 58.3 97.7 201.1; do
   ./obj/ring_sim +ring_period_ns=$period > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
-    echo "PASS ring period $period ns: $(grep -E '^ring reset of|^core reset' "$log" | tr '\n' ';')"
+    echo "PASS ring period $period ns: $(grep -E '^ring reset (of|pair)|^core reset' "$log" | tr '\n' ';')"
   else
     echo "FAIL ring period $period ns (exit $status), see $work/$log"
     grep -m 3 'BENCH FAIL' "$log"

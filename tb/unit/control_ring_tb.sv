@@ -175,6 +175,16 @@ module control_ring_tb;
     end
   end
 
+  // requests that the core answered with an error while the bench watches
+  bit          watching_errors;
+  bit          error_answered [logic [31:0]];
+
+  always @(posedge ring_clk) begin
+    if (watching_errors && u_node.reply_ready === 1'b1 && u_node.rsp_error === 1'b1) begin
+      error_answered[u_node.req_data] = 1'b1;
+    end
+  end
+
   // set once the node has seen the last core reset
   bit          core_seen;
 
@@ -872,6 +882,70 @@ module control_ring_tb;
     end
   endtask
 
+  // Design review case R30. A ring reset, a one-cycle core reset pulse while
+  // the core acknowledges it, and a second ring reset within the handshake's
+  // round trip, with a write presented on every free edge. A write that the
+  // core answered with an error must never run later.
+  task automatic test_ring_reset_pair();
+    int unsigned first_high_edge;
+    int unsigned second_high_edge;
+    int unsigned edge_number;
+    real         core_step_ns;
+    int          trials;
+    int          misses;
+    $display("test ring_reset_pair");
+    core_step_ns = (2.0 * ring_period_ns + 8.0 * 2.0 * CORE_HALF_NS) / 12.0;
+    if (core_step_ns < 2.0 * CORE_HALF_NS) begin
+      core_step_ns = 2.0 * CORE_HALF_NS;
+    end
+    trials = 0;
+    misses = 0;
+    for (int core_step = 0; core_step <= 12; core_step++) begin
+      for (int ring_step = 0; ring_step <= 8; ring_step++) begin
+        settle();
+        error_answered.delete();
+        watching_errors = 1'b1;
+        ring_reset(1, first_high_edge);
+        @(posedge ring_reset_ack);
+        fork
+          begin
+            #(core_step * core_step_ns);
+            core_reset(1);
+          end
+          begin
+            repeat (ring_step) @(negedge ring_clk);
+            ring_reset(1, second_high_edge);
+          end
+          begin
+            // one access outstanding at most, as the master keeps it
+            repeat (40) begin
+              @(negedge ring_clk);
+              if (u_node.waiting === 1'b1 || u_node.reply_full === 1'b1) begin
+                present(1'b0, 48'd0, edge_number);
+              end else begin
+                present(1'b1, ring_word(OP_WRITE, 4'd0, ADDR_SCRATCH, new_tag()), edge_number);
+              end
+            end
+            @(negedge ring_clk);
+            present(1'b0, 48'd0, edge_number);
+          end
+        join
+        settle();
+        watching_errors = 1'b0;
+        trials++;
+        foreach (error_answered[tag]) begin
+          if (executions.exists(tag)) begin
+            misses++;
+            fail($sformatf("ring reset pair, core reset %0.2f ns and ring reset %0d edges after the acknowledge: write 0x%08x answered with an error ran",
+                           core_step * core_step_ns, ring_step, tag));
+          end
+        end
+        check_quiet("ring reset pair");
+      end
+    end
+    $display("ring reset pair: %0d of %0d trials ran a write answered with an error", misses, trials);
+  endtask
+
   // Edges k, k+1 and k+2 after ring_rst_n rises discard every word; from
   // k+3 words for other nodes pass.
   task automatic test_first_word();
@@ -914,6 +988,7 @@ module control_ring_tb;
     test_core_reset_mid_access();
     test_core_reset_release();
     test_joint_resets();
+    test_ring_reset_pair();
     test_first_word();
 
     if (phantoms != 0 || replays != 0) begin
