@@ -129,10 +129,11 @@ module reg_file (
   assign ring_hold = ring_reset_seen | (ring_reset_tail != 2'b00);
   assign link_hold = core_in_reset | ring_hold;
 
-  // Given once no access is in the pipeline. A core reset clears it, so that
-  // the ring node starts its next handshake from a known level at power-up.
+  // Given once no access is in the pipeline. A core reset clears it in the
+  // same cycles in which core_in_reset is high, so that the ring node can tell
+  // a cleared level from an answer.
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (sync_reset) begin
       ring_reset_ack <= 1'b0;
     end else begin
       ring_reset_ack <= ring_hold & ~busy;

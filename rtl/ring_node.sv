@@ -41,6 +41,8 @@ module ring_node (
   logic        core_reset_seen;
   logic        ring_reset_acked;
   logic        ring_reset_acked_q;
+  logic        reset_pending;
+  logic        handshake_start;
   logic        hold;
   logic        ack_sync;
 
@@ -100,11 +102,29 @@ module ring_node (
     core_reset_ack <= core_reset_seen;
   end
 
-  // A new handshake starts only after the core has dropped its acknowledge
-  // of the last one, so that a high acknowledge answers this ring_in_reset.
-  // A core reset also drops it, which design review case R30 leaves open.
+  // A handshake starts only once the node has seen, on this edge and the
+  // one before, both the core out of reset and its acknowledge low. A core
+  // reset forces that acknowledge low, so a low level seen during a core
+  // reset is no answer (design review case R30). core_reset_ack is
+  // core_reset_seen one edge later.
+  assign handshake_start = (rst | reset_pending) & ~ring_reset_acked & ~ring_reset_acked_q &
+                           ~core_reset_seen & ~core_reset_ack;
+
+  // a reset waiting for its handshake
   always_ff @(posedge ring_clk) begin
-    if (rst && !ring_reset_acked) begin
+    if (handshake_start || (ring_in_reset && ring_reset_acked)) begin
+      reset_pending <= 1'b0;
+    end else if (rst || (core_reset_seen && ring_in_reset)) begin
+      reset_pending <= 1'b1;
+    end
+  end
+
+  // A core reset drops ring_in_reset, and the handshake runs again after it.
+  // This also sets a known level at power-up.
+  always_ff @(posedge ring_clk) begin
+    if (core_reset_seen) begin
+      ring_in_reset <= 1'b0;
+    end else if (handshake_start) begin
       ring_in_reset <= 1'b1;
     end else if (!rst && ring_reset_acked) begin
       ring_in_reset <= 1'b0;
@@ -117,7 +137,7 @@ module ring_node (
 
   // The node takes no request until the core has dropped its acknowledge,
   // and one cycle more for the acknowledge toggle that it sent before.
-  assign hold = ring_in_reset | ring_reset_acked | ring_reset_acked_q;
+  assign hold = reset_pending | ring_in_reset | ring_reset_acked | ring_reset_acked_q;
 
   // ==========================================================================
   // Input decode
