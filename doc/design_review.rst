@@ -343,10 +343,12 @@ handshake in each direction (specification, section 9.2). The findings are liste
        after it was answered with an error. The clear of the acknowledgement at a core reset is
        what makes the handshake start from a known level at power-up.
      - Medium
-     - Open. It needs a core reset and two ring resets within about two round trips of the
-       handshake. Resets of one domain at a time, and the joint resets of the unit bench, do not
-       meet it.
-     - None in the repository. A bounded model check in a scratch folder found it (run x1)
+     - The core clears ring_reset_ack in exactly the cycles in which core_in_reset is high, and
+       the node starts a handshake only after it has seen both low on two consecutive edges. While
+       it sees core_in_reset the node holds ring_in_reset low and keeps the reset pending, and the
+       handshake runs after the core reset. No new crossing.
+     - Ring unit bench, ring_reset_pair, 117 trials at each of twelve periods: 7 and 2 trials
+       fail at 0.93 and 1.31 ns before, none after (run x2); resets
    * - R31
      - A 10GBASE-R port 200 ppm faster than core_clk carries 68-byte frames with 12-character
        gaps, every start in character 4. Its blocks are data, type 0x87 (terminate in character 0)

@@ -213,7 +213,10 @@ end. Until then each request with hop 0 gets an error reply in its own place and
 Let T_r be the ring_clk period, T_c the core_clk period and r = k + 3 - n the first edge of the
 node's reset. ring_in_reset falls on edge t = max(k + 3, r + 3 + ceil(7 T_c / T_r)) at the
 latest, and the first request is taken no later than edge t + 4 + ceil(6 T_c / T_r). Both bounds
-allow one extra edge in each synchronizer. At the nominal clocks the bound is k + 8 for n of 4 or
+allow one extra edge in each synchronizer. They hold as given when the core is out of reset and
+the last handshake has ended. Otherwise the node keeps the reset pending, ring_in_reset rises on
+the first edge s at which the node has seen core_in_reset and ring_reset_ack low on that edge and
+the one before, and both bounds hold with r replaced by s. At the nominal clocks the bound is k + 8 for n of 4 or
 more. The ring crossing's unit bench, which has no metastable delay, measured k + 7 for n of 4 and
 k + 9 for n of 1 (run x1). A request taken from then on is executed.
 

@@ -579,11 +579,19 @@ of the two clock periods. Two level handshakes do this.
   has ended and core_reset_ack, which the node returns one ring_clk cycle after it sees
   core_in_reset, has passed the core's synchronizer. The node refuses every request for itself
   while it sees core_in_reset.
-* Ring side. ring_in_reset rises with the node's reset, but only once ring_reset_ack from the
-  last handshake has fallen. The core returns ring_reset_ack once no access is in its pipeline,
-  and drops it three core_clk cycles after it sees ring_in_reset fall. ring_in_reset falls once the
+* Ring side. ring_in_reset rises with the node's reset once the node has seen ring_reset_ack and
+  core_in_reset low on that edge and the one before. A reset that cannot start its handshake at
+  once keeps it pending. The core returns ring_reset_ack once no access is in its pipeline, and
+  drops it three core_clk cycles after it sees ring_in_reset fall. ring_in_reset falls once the
   node's reset has ended and ring_reset_ack has been seen. The node takes no request for itself
-  from the rise of ring_in_reset until one cycle after it sees ring_reset_ack fall.
+  from its reset until one cycle after it sees ring_reset_ack fall.
+
+A core reset forces ring_reset_ack low in exactly the cycles in which core_in_reset is high. The
+node therefore never takes a level cleared by a core reset as the end of the last handshake, and
+a high ring_reset_ack that it sees after starting a handshake always answers that handshake. While
+the node sees core_in_reset it holds ring_in_reset low, and a handshake that the core had not yet
+answered runs again after the core reset. This also gives ring_in_reset a known level at
+power-up. The argument allows each synchronizer one extra edge.
 
 While its side is held, the core takes no request. It loads its acknowledge toggle from the
 synchronized request toggle, and so answers every request that it sees in that time with an error
@@ -598,18 +606,12 @@ therefore never replays or invents an access.
 * A ring reset alone returns the node to idle, and the core keeps running with its configuration.
   An access that the core had already taken runs, and its reply is dropped. A pending request that
   it had not taken is answered with an error that the node drops, and never runs.
-* When both domains are reset, each handshake runs as above in any order of the two resets. At
+* When both domains are reset, in either order, the ring handshake runs after the core's. At
   power-up both resets must be held low together until each clock has run at least eight cycles,
   so that every synchronizer holds a level set by a reset.
 
 No port accepts a transfer while the logic behind it is in reset. The ring-side timing after each
 reset is specified in the interface specification.
-
-A core reset pulse that arrives while the core still holds ring_reset_ack high for a ring reset
-that has just ended clears that acknowledge early. If a second ring reset follows within the
-handshake's round trip, the node can take the core's renewed acknowledge as an answer to the new
-reset and clear its request toggle after the core has released its side, which runs the last
-request again after it was answered with an error. This case is open (design review, section 4).
 
 9.3 Group restart
 -----------------
