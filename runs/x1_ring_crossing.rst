@@ -76,3 +76,5 @@ bounded model check of the two modules with free clocks, run in a scratch folder
 the repository, found that a core reset pulse shortly after a ring reset, followed by a second
 ring reset within the handshake's round trip, can run the last request again. With resets of one
 domain at a time it found no failure in 72 steps.
+
+Run x2 reproduced that case in the unit bench and closed it.
