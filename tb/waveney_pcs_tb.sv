@@ -949,6 +949,11 @@ module waveney_pcs_tb;
     line_group(0, MODE_QUAD, 0, 0.0, 0.0, 0.0, 0.0);
     lane_ppm[0] = 100;
     lane_ppm[1] = -100;
+
+    // Port 3 fills its gaps with pairs of ordered sets alone and runs fast enough to need
+    // several deletions in the window, each of which must take the second of a pair.
+    lane_ppm[3] = 2000;
+    tx_sequence_gaps[0][3] = 1;
     for (int i = 0; i < 4; i++)
       lane_restart(i);
     tx_configure(1, MODE_OFF, marker_interval);
@@ -990,6 +995,9 @@ module waveney_pcs_tb;
         report_rate_match(g, p);
         reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[%0d]", g, p));
       end
+      $display("group %0d port 3: %0d repeated ordered sets deleted", g, check_sets_deleted[g][3]);
+      if (check_sets_deleted[g][3] == 0)
+        bench_error($sformatf("group %0d port 3 deleted no repeated ordered set", g));
       if (check_blocks[g][2] != 0)
         bench_error($sformatf("group %0d port 2 without signal delivered %0d blocks", g, check_blocks[g][2]));
       group_read(g, REG_STATUS, status);
@@ -1656,6 +1664,7 @@ module waveney_pcs_tb;
         check_resyncs[g][p] = 0;
         check_inserted[g][p] = 0;
         check_deleted[g][p] = 0;
+        check_sets_deleted[g][p] = 0;
         check_error_blocks[g][p] = 0;
         check_last_cycle[g][p] = 0;
         port_window_blocks[g][p] = 0;

@@ -21,6 +21,7 @@ longint      check_blocks      [2][4];
 int          check_resyncs     [2][4];
 int          check_inserted    [2][4];
 int          check_deleted     [2][4];
+int          check_sets_deleted[2][4];
 int          check_error_blocks[2][4];
 int          check_char        [2][4];
 longint      check_taken       [2][4];
@@ -441,6 +442,8 @@ function automatic void check_characters(input int g, input int p, input logic [
   logic [10:0] chars [8];
   longint      e;
   int          c;
+  longint      ahead;
+  int          sets;
   tx = check_source_tx[g][p];
   port = check_source_port[g][p];
   if (check_synced[g][p] == 0) begin
@@ -463,6 +466,21 @@ function automatic void check_characters(input int g, input int p, input logic [
     check_synced[g][p] = 0;
     check_want_start[g][p] = 1;
     return;
+  end
+
+  // the second of two identical ordered-set blocks deleted whole, in step
+  ahead = e;
+  sets = 0;
+  while (c == 0 && sets < 32 && expected_at(tx, port, ahead) != 0
+         && block != expect_block[tx][port][int'(ahead % EXPECT_DEPTH)]
+         && expect_kind[tx][port][int'(ahead % EXPECT_DEPTH)] == KIND_ORDERED && deletable_at(tx, port, ahead) != 0) begin
+    ahead = ahead + 1;
+    sets = sets + 1;
+  end
+  if (sets > 0 && expected_at(tx, port, ahead) != 0 && block == expect_block[tx][port][int'(ahead % EXPECT_DEPTH)]) begin
+    e = ahead;
+    check_next[g][p] = e;
+    check_sets_deleted[g][p] = check_sets_deleted[g][p] + sets;
   end
 
   // a block without the character form passes unchanged, in step

@@ -68,6 +68,7 @@ int          tx_interval     [2];
 int          tx_lanes        [2];
 int          tx_lane_map     [2][TX_LANES];
 int          tx_ordered_gaps [2];
+int          tx_sequence_gaps[2][4];
 int          tx_stream       [2];
 logic [15:0] tx_false_markers[2];
 longint      tx_round        [2];
@@ -464,8 +465,10 @@ function automatic void source_next(input int tx, input int port, output logic [
         data[8 * b +: 8] = 8'd0;
       block = {data, TERMINATE_TYPE[k], 2'b01};
       kind = KIND_TERMINATE;
-      source_state[tx][port] = (tx_ordered_gaps[tx] != 0) ? 7 : 3;
+      source_state[tx][port] = (tx_ordered_gaps[tx] != 0 || tx_sequence_gaps[tx][port] != 0) ? 7 : 3;
       source_count[tx][port] = source_idles[tx][port] + ((tx_ordered_gaps[tx] != 0) ? 1 : 0);
+      if (tx_sequence_gaps[tx][port] != 0)
+        source_count[tx][port] = 2 * source_idles[tx][port];
     end
     3, 6: begin
       block = IDLE_BLOCK;
@@ -477,6 +480,12 @@ function automatic void source_next(input int tx, input int port, output logic [
     // gap of identical ordered sets alone
     7: begin
       block = {32'd0, 24'(source_frame[tx][port]), 8'h4B, 2'b01};
+
+      // Two sequence ordered sets in turn, each sent twice. Error codes fill characters 4 to 7,
+      // so that no four idles can be deleted and only the second of a pair can.
+      if (tx_sequence_gaps[tx][port] != 0)
+        block = {{4{7'h1E}}, 4'd0, 24'(source_frame[tx][port]) ^ ((((source_count[tx][port] - 1) / 2) % 2 != 0) ? 24'h800000 : 24'd0),
+                 8'h4B, 2'b01};
       kind = KIND_ORDERED;
       source_count[tx][port] = source_count[tx][port] - 1;
       if (source_count[tx][port] == 0)
@@ -616,6 +625,8 @@ function automatic void tx_reset(input int tx);
       expect_seq[tx][port][i] = -1;
   end
   tx_ordered_gaps[tx] = 0;
+  for (int port = 0; port < 4; port++)
+    tx_sequence_gaps[tx][port] = 0;
   tx_stream[tx] = STREAM_BLOCKS;
   tx_false_markers[tx] = 16'd0;
   for (int lane = 0; lane < TX_LANES; lane++) begin
