@@ -950,9 +950,9 @@ module waveney_pcs_tb;
     lane_ppm[0] = 100;
     lane_ppm[1] = -100;
 
-    // Port 3 fills its gaps with pairs of ordered sets alone and runs fast enough to need
-    // several deletions in the window, each of which must take the second of a pair.
-    lane_ppm[3] = 2000;
+    // Port 3 fills its gaps with ordered sets alone and runs fast enough to need several
+    // deletions in the window, each of which must take the second of two identical ones.
+    lane_ppm[3] = 3000;
     tx_sequence_gaps[0][3] = 1;
     for (int i = 0; i < 4; i++)
       lane_restart(i);

@@ -468,7 +468,7 @@ function automatic void source_next(input int tx, input int port, output logic [
       source_state[tx][port] = (tx_ordered_gaps[tx] != 0 || tx_sequence_gaps[tx][port] != 0) ? 7 : 3;
       source_count[tx][port] = source_idles[tx][port] + ((tx_ordered_gaps[tx] != 0) ? 1 : 0);
       if (tx_sequence_gaps[tx][port] != 0)
-        source_count[tx][port] = 2 * source_idles[tx][port];
+        source_count[tx][port] = 3 * source_idles[tx][port];
     end
     3, 6: begin
       block = IDLE_BLOCK;
@@ -481,10 +481,11 @@ function automatic void source_next(input int tx, input int port, output logic [
     7: begin
       block = {32'd0, 24'(source_frame[tx][port]), 8'h4B, 2'b01};
 
-      // Two sequence ordered sets in turn, each sent twice. Error codes fill characters 4 to 7,
-      // so that no four idles can be deleted and only the second of a pair can.
+      // Two sequence ordered sets in turn, the first sent twice and the second once. Error
+      // codes fill characters 4 to 7, so that no four idles can be deleted and only the second
+      // of a pair can.
       if (tx_sequence_gaps[tx][port] != 0)
-        block = {{4{7'h1E}}, 4'd0, 24'(source_frame[tx][port]) ^ ((((source_count[tx][port] - 1) / 2) % 2 != 0) ? 24'h800000 : 24'd0),
+        block = {{4{7'h1E}}, 4'd0, 24'(source_frame[tx][port]) ^ (((source_count[tx][port] - 1) % 3 == 0) ? 24'h800000 : 24'd0),
                  8'h4B, 2'b01};
       kind = KIND_ORDERED;
       source_count[tx][port] = source_count[tx][port] - 1;
