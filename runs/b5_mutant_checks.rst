@@ -87,3 +87,45 @@ gates and the rate-match port gates. Their enables follow the traffic cycle by c
 testbench does not model. A gate whose input clock never runs in the two runs is not judged on its
 test enable either. The check binds the model of the x1 clock-gate cell only, and the gate count
 catches a change of cell in the RTL.
+
+Survivor 109: ordered sets in the second input position
+=======================================================
+
+The mutants check at commit fbe0b87 caught 28 of the 30 drawn mutants and 19 of the 20 in control
+logic. Beside the two clock-gate survivors (now numbered 12 and 14) it left one in the rate
+matching:
+
+::
+
+   note: survivor 109 (control): rtl/rate_match.sv:638:
+         g_group[0].u_group.u_rate_match.port_logic[3].raw_mine_second stuck at 0
+
+The port's history of its last ordered set then ignores every block that arrives in the second of
+the two input positions, so that the second of two identical 0x4B blocks can be missed as a repeat,
+or an ordered set taken for a repeat of an older one. No run had a quad port that needed a
+deletion in a gap of ordered sets alone. A 0x4B block whose last four characters are idles also
+allows the deletion of four idles, and the half-block stage usually reaches it before the queue
+stages do, so a whole repeated ordered set is seldom deleted in quad mode. In the quad run before
+this change no deletion fell on port 3 at all.
+
+The quad run now sends port 3 (10GBASE-R on lane 3, in both groups) 3000 ppm fast, with every gap
+between frames filled with sequence ordered sets in threes: one set twice, then a second set once.
+Characters 4 to 7 of each ordered-set block hold error codes, so that no four idles can be deleted
+and section 8 leaves only the second of two identical 0x4B blocks. The offset is fifteen times the
+specified 200 ppm, to give nine deletions in the 20,000-cycle window instead of one. The rules
+checked do not depend on it. The checker takes a whole 0x4B block as deleted only where the
+expected stream holds the same block just before it, and the run fails unless port 3 of each
+group deleted at least one. The two groups are still compared cycle by cycle.
+
+The check was seen to fail on the survivor in a private build, with a copy of the rate matching
+in which port 3's ``raw_mine_second`` is held at 0 in group 0 alone. Port 3's block came in the
+second position 1,053 times in the run. The group comparison caught it, and the stream checker
+did not, because each changed deletion was still a legal one.
+
+======================================  =========  ===========================================
+Build                                   Result     First error
+======================================  =========  ===========================================
+Design                                  PASS       none, 9 sets deleted on port 3 of each group
+Group 0 port 3 ``raw_mine_second`` 0    FAIL       cycle 5479, the groups differ in port 3's
+                                                   ordered set (58 cycles in all)
+======================================  =========  ===========================================
