@@ -129,3 +129,8 @@ Design                                  PASS       none, 9 sets deleted on port 
 Group 0 port 3 ``raw_mine_second`` 0    FAIL       cycle 5479, the groups differ in port 3's
                                                    ordered set (58 cycles in all)
 ======================================  =========  ===========================================
+
+The sign-off's design and bench checks passed at commit d89cd29, with every run's BENCH PASS. The
+quad run still simulates 28,067 cycles and took 1.6 to 1.9 s alone. The runs took 64 s in all,
+while a mutants check ran beside them on a loaded machine (load average 13 to 15 on 15 cores), so
+the 40 s budget of the bench is still to be measured on a quiet machine.
