@@ -134,3 +134,7 @@ The sign-off's design and bench checks passed at commit d89cd29, with every run'
 quad run still simulates 28,067 cycles and took 1.6 to 1.9 s alone. The runs took 64 s in all,
 while a mutants check ran beside them on a loaded machine (load average 13 to 15 on 15 cores), so
 the 40 s budget of the bench is still to be measured on a quiet machine.
+
+In the mutants check at commit 0162493 the quad run fails on mutant 109 itself, in the mutated
+netlist, with the same first error at cycle 5479. The check's overall figures were not yet
+available when this record was written, so the mutants figure after the change is still open.
