@@ -38,6 +38,14 @@ i1-c    e833a34  GDS (copy)          +70.5       0        +5.9    0         0   
 i1-e    cc7768b  GDS (copy)          +57.4       0        +3.0    0         0    -           i1_power_grid.rst
 v6      21b49f7  sign-off PASS       +77.4       0        +2.9    0         0    27,410      v6_signoff.rst
 w1      92f9f7d  hand-off views      +70.5       0        +5.9    0         0    27,410      w1_views.rst
+l1      ce8b8ad  bench               -           -        -       -         -    -           l1_latency.rst
+x0      92f9f7d  ring unit bench     -           -        -       -         -    -           x1_ring_crossing.rst
+x1      561736f  ring unit bench     -           -        -       -         -    -           x1_ring_crossing.rst
+b5      df8a9c0  clock-gate check    -           -        -       -         -    -           b5_mutant_checks.rst
+l2      f643f23  bench (side branch) -           -        -       -         -    -           l2_quad_entry.rst
+x2      14ffd18  ring unit bench     -           -        -       -         -    -           x2_ring_reset_case.rst
+m2      fbe0b87  GDS                 +36.5       0        +1.0    0         0    28,162      m3_closure_layout.rst
+m3      5931696  GDS (ECO rerun)     +36.2       0        +10.1   0         0    28,331      m3_closure_layout.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -51,3 +59,9 @@ to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only th
 
 Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. Its WNS and hold
 are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
+
+Runs l1, l2, x0 to x2 and b5 are bench, unit-bench and project-check runs of the changes after
+run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Runs m2 and
+m3 are the first layout of the RTL after freeze, in the frozen outline; m3 reran the ECO and
+final stages of m2's build with the hold margin of the ECO stage. Their area is the flow's design
+area after routing (m2) and after the ECO (m3).
