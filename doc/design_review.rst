@@ -384,3 +384,19 @@ handshake in each direction (specification, section 9.2). The findings are liste
      - Low
      - None. Both limits are stated in the specification, section 8.1.
      - None
+   * - R35
+     - The four-state reset check of the final netlist of run v7 finds every one of the 30 clock
+       gates with an unknown enable from the first core cycle after reset, while every output is
+       known and the check of the RTL passes. It passed on the netlist of run v6, before the
+       core reset path changed (the fixed 64-cycle extension removed, group resets following
+       the synchronized reset).
+     - High
+     - Open. The cause was not found in run v7.
+     - check-reset-netlist, run v7
+   * - R36
+     - With the RTL after freeze, the routed layout kept only +1.0 ps of hold at FF on the flow's
+       extraction (run m2), and sign-off reads FF hold about 3 ps below the flow.
+     - Medium
+     - The ECO stage repairs hold below 8 ps at both corners on the routed database as well as
+       any miss (2,213 hold buffers in run m3).
+     - Runs m3 and v7 (hold +9.9 ps at FF in sign-off)

@@ -376,8 +376,15 @@ the IR drop of section 5.
 10 Open items
 =============
 
-The block passed the sign-off command in run v6. Two targets of the specification stay open. The
-latency after lock varies by a few cycles instead of staying constant, and idle characters inside
-mixed blocks are not deleted, so a 10GBASE-R or 25GBASE-R stream without whole idle blocks that
-runs faster than core_clk can overflow its rate-match queue. The static drop passes only with the
-pad contact of section 5.2. The README gives the figures with the runs that made them.
+Run v7 (commit c8a18cb) passed the sign-off command with 28 checks, and two of the project's own
+checks failed on its layout, so the block is not signed off. The four-state reset check of the
+final netlist finds every clock-gate enable unknown after reset, with every output known, and
+its cause is not yet found. A single-lane port's latency at the set point varies by up to 3
+cycles with its wait for the reorder's two output positions, while it is constant at 100G and
+40G. The static drop passes only with the pad contact of section 5.2. Idle characters inside
+mixed blocks are now inserted and deleted in groups of four on single-lane ports. The figures of
+sections 2, 6, 7 and 8 are those of runs v6 and w1, on the layout before the changes after
+freeze; run v7 gives 98.4 mW at TT, 1.78% and 2.33% of drop, a core_clk insertion of 419.8 ps at
+SS with the port registers within 15.1 ps, DRC markers only in 11 stock rules (111,951), and
+chains of 1,877 or 1,878 flops on core_clk and 141 on ring_clk. The README and the run record of
+v7 give the figures with their runs.

@@ -856,19 +856,25 @@ leaves the arbitration wait out.
 
 The workload checks that the latency at the set point is the same for the first block after each
 idle deleted in group 0 and each idle inserted in group 1 as for the block before it. The figures
-of run l1 are given below, in cycles.
+of run v7 are given below, in cycles.
 
 =============  ===============  ======  ===============  ===============
 Run            Set point, max   Spread  Queue deviation  As measured
 =============  ===============  ======  ===============  ===============
-workload       24               0       -2 to 2          19 to 25
-permuted       27               0       -1 to 1          20 to 28
-forty_hundred  18               0       -2 to 4          16 to 22
-quad           23               0       -4 to 4          13 to 25
-ready          22               0       -1 to 4          15 to 26
-reconfigure    25               0       -6 to 3          15 to 27
-skew_drift     24               0       -2 to 1          16 to 25
+workload       25               0       -2 to 2          20 to 26
+permuted       28               0       -1 to 1          21 to 29
+forty_hundred  19               0       -2 to 4          17 to 23
+quad           24               0       -4 to 11         14 to 35
+ready          23               0       -1 to 4          16 to 27
+reconfigure    26               0       -6 to 3          16 to 28
+skew_drift     25               0       -2 to 1          17 to 26
+mixed_idles    24               0       -8 to 10         15 to 34
 =============  ===============  ======  ===============  ===============
+
+The spread of 0 rests on the queue entry that the testbench takes from section 2.2. The
+queue-entry check finds every block at that entry at 100G and 40G, and single-lane blocks up to 3
+cycles later in the quad and reconfigure runs (run v7), so the latency at the set point of a
+single-lane port varies by up to 3 cycles. This is open (design review, finding R24).
 
 A block that half-block alignment re-encodes from two received blocks (section 8.1) counts from the
 later of the two.

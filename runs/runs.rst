@@ -46,6 +46,7 @@ l2      f643f23  bench (side branch) -           -        -       -         -   
 x2      14ffd18  ring unit bench     -           -        -       -         -    -           x2_ring_reset_case.rst
 m2      fbe0b87  GDS                 +36.5       0        +1.0    0         0    28,162      m3_closure_layout.rst
 m3      5931696  GDS (ECO rerun)     +36.2       0        +10.1   0         0    28,331      m3_closure_layout.rst
+v7      c8a18cb  sign-off PASS       +48.5       0        +9.9    0         0    28,375      v7_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -65,3 +66,7 @@ run v6, with no layout. Run l2's RTL change stays on a side branch and was not t
 m3 are the first layout of the RTL after freeze, in the frozen outline; m3 reran the ECO and
 final stages of m2's build with the hold margin of the ECO stage. Their area is the flow's design
 area after routing (m2) and after the ECO (m3).
+
+Run v7 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
+routing figures of the same build. Two of the project's checks failed on its layout, as its
+record gives.
