@@ -14,6 +14,7 @@ module rate_match
   input  logic [1:0]   in_valid,
   input  logic [131:0] in_block,
   input  logic [3:0]   in_port,
+  input  logic [3:0]   in_waited,
   input  logic         in_gap,
   input  logic [3:0]   port_up,
   input  logic         load_ok,
@@ -142,6 +143,7 @@ module rate_match
   logic [1:0]   stage_delete_ok;
   logic [1:0]   stage_insert_ok;
   logic [1:0]   stage_start;
+  logic [1:0]   stage_waited  [2];
 
   // Ports with a block in the stage, decoded ahead for the arbitration
   logic [PORTS-1:0] stage_arriving;
@@ -168,6 +170,7 @@ module rate_match
       stage_delete_ok[i] <= is_idle(raw_block[i]) || raw_repeat[i];
       stage_insert_ok[i] <= is_idle(raw_block[i]) || raw_ordered[i] || is_terminate(raw_block[i][9:0]);
       stage_start[i]     <= control_type(raw_block[i][9:0], TYPE_START);
+      stage_waited[i]    <= in_waited[2 * i +: 2];
     end
   end
 
@@ -417,6 +420,7 @@ module rate_match
     // anyway. In quad mode an arriving port is always granted a position
     // when it wants one (see the arbitration).
     logic [1:0]      sent_bound;
+    logic [2:0]      backlog;
     logic [1:0]      mine;
     logic            gap_in;
     logic [4:0]      space;
@@ -435,7 +439,7 @@ module rate_match
     assign mine[1]     = stage_valid[1] && stage_port[1] == p[1:0];
     assign arriving[p] = stage_arriving[p];
     assign gap_in      = stage_gap && p == 0;
-    assign space       = size - count + 5'(sent_bound);
+    assign space       = size - count - 5'(backlog) + 5'(sent_bound);
 
     always_comb begin
       item_count    = 2'd0;
@@ -487,6 +491,41 @@ module rate_match
     assign plan_items[p] = items;
 
     // ------------------------------------------------------------------------
+    // Presence of written entries
+    // ------------------------------------------------------------------------
+
+    // In quad mode a block's entries are counted and can be read only
+    // QUAD_WAIT_MAX - w cycles after their write, w being the block's
+    // arbitration wait in the reorder. Every block of the port then becomes
+    // present a fixed time after its last lane word. Entries not yet present
+    // still take queue space.
+    logic [1:0]                  waited;
+    logic [1:0]                  delay;
+    logic [QUAD_WAIT_MAX:1]      due_arrival;
+    logic [QUAD_WAIT_MAX:1][1:0] due_items;
+    logic                        present_arrival;
+    logic [2:0]                  present_items;
+
+    assign waited          = mine[0] ? stage_waited[0] : stage_waited[1];
+    assign delay           = quad ? 2'(QUAD_WAIT_MAX) - waited : 2'd0;
+    assign present_arrival = (arriving[p] && delay == 2'd0) || due_arrival[1];
+    assign present_items   = ((delay == 2'd0) ? 3'(item_count) : 3'd0) + 3'(due_items[1]);
+
+    always_ff @(posedge port_clock[p]) begin
+      if (rst) begin
+        due_arrival <= '0;
+        due_items   <= '0;
+        backlog     <= 3'd0;
+      end else begin
+        for (int k = 1; k <= QUAD_WAIT_MAX; k++) begin
+          due_arrival[k] <= ((k < QUAD_WAIT_MAX) ? due_arrival[k + 1] : 1'b0) || (arriving[p] && delay == 2'(k));
+          due_items[k]   <= ((k < QUAD_WAIT_MAX) ? due_items[k + 1] : 2'd0) | ((delay == 2'(k)) ? item_count : 2'd0);
+        end
+        backlog <= backlog + ((delay != 2'd0) ? 3'(item_count) : 3'd0) - 3'(due_items[1]);
+      end
+    end
+
+    // ------------------------------------------------------------------------
     // Set point decision at the start of each burst
     // ------------------------------------------------------------------------
 
@@ -503,7 +542,7 @@ module rate_match
     logic [2:0]        samples;
     logic signed [11:0] level_sum;
 
-    assign burst_start = arriving[p] && !had_input;
+    assign burst_start = present_arrival && !had_input;
     assign depth       = 8'(count) + (gap_pending ? 8'(round_slots) : 8'd0) + 8'(skip) - 8'(credit);
 
     // Pacer phase rounded up to quarter slots
@@ -542,7 +581,7 @@ module rate_match
     logic        refill_next;
     logic [14:0] phase_sum;
 
-    assign count_next = count + 5'(item_count) - 5'(sent);
+    assign count_next = count + 5'(present_items) - 5'(sent);
     assign used       = 5'(skip_use) + 5'(gap_use) + 5'(sent);
     assign owed       = credit - used;
     assign phase_sum  = 15'(phase) + 15'(rate);
@@ -562,7 +601,7 @@ module rate_match
     logic port_down;
 
     assign port_down = quad ? !port_up[p] : !port_up[0];
-    assign starved   = count == 5'd0 && !gap_pending && skip == 5'd0 && item_count == 2'd0 &&
+    assign starved   = count == 5'd0 && !gap_pending && skip == 5'd0 && present_items == 3'd0 &&
                        (credit != 5'd0 || port_down);
 
     always_comb begin
@@ -683,7 +722,7 @@ module rate_match
           insert_request <= insert_left;
           delete_request <= delete_left;
         end
-        had_input <= arriving[p];
+        had_input <= present_arrival;
 
         // Level samples
         if (refill || discard_after || insert_request || delete_request) begin
@@ -707,7 +746,7 @@ module rate_match
 
     // Clock on while anything can change
     assign port_enable[p] = rst || raw_mine_first || raw_mine_second || arriving[p] || gap_in ||
-                            had_input || count != 5'd0 || !refill || bank_write[p] ||
+                            had_input || count != 5'd0 || !refill || bank_write[p] || |due_arrival ||
                             overflow_event || insert_event || delete_event;
 
   end
