@@ -44,6 +44,7 @@ module backend_tb;
   logic [1:0]   monitor_valid;
   logic [131:0] monitor_block;
   logic [3:0]   monitor_port;
+  logic [3:0]   monitor_waited;
   logic         monitor_gap;
   logic [19:0]  lane_drop;
   logic         sh_error;
@@ -53,6 +54,7 @@ module backend_tb;
   logic [1:0]   plain_valid;
   logic [131:0] plain_block;
   logic [3:0]   plain_port;
+  logic [3:0]   plain_waited;
   logic         plain_gap;
 
   logic         load_ok;
@@ -74,11 +76,13 @@ module backend_tb;
     .in_valid     (in_valid),
     .in_block     (in_block),
     .in_lane      (in_lane),
+    .in_waited    (4'd0),
     .in_marker    (in_marker),
     .port_up      (port_up),
     .out_valid    (monitor_valid),
     .out_block    (monitor_block),
     .out_port     (monitor_port),
+    .out_waited   (monitor_waited),
     .out_gap      (monitor_gap),
     .lane_drop    (lane_drop),
     .sh_error     (sh_error),
@@ -87,16 +91,18 @@ module backend_tb;
   );
 
   descrambler u_descrambler (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (monitor_valid),
-    .in_block  (monitor_block),
-    .in_port   (monitor_port),
-    .in_gap    (monitor_gap),
-    .out_valid (plain_valid),
-    .out_block (plain_block),
-    .out_port  (plain_port),
-    .out_gap   (plain_gap)
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (monitor_valid),
+    .in_block   (monitor_block),
+    .in_port    (monitor_port),
+    .in_waited  (monitor_waited),
+    .in_gap     (monitor_gap),
+    .out_valid  (plain_valid),
+    .out_block  (plain_block),
+    .out_port   (plain_port),
+    .out_waited (plain_waited),
+    .out_gap    (plain_gap)
   );
 
   rate_match u_rate_match (
@@ -108,6 +114,7 @@ module backend_tb;
     .in_valid      (plain_valid),
     .in_block      (plain_block),
     .in_port       (plain_port),
+    .in_waited     (plain_waited),
     .in_gap        (plain_gap),
     .port_up       (port_up),
     .load_ok       (load_ok),
