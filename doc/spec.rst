@@ -110,12 +110,16 @@ taken. It is measured on the blocks of the last-arriving PCS lane after lock. Wi
 queue at its set point it is at most 36 core cycles and constant within a lock.
 
 The queue's own movement is taken out of the figure, and nothing else is. A block enters the queue
-in the cycle in which the descrambler presents it to rate matching, and its wait is the number of
-cycles from that entry to its output cycle. Its wait at the set point W_S is the wait that it
-would have with the queue's level at the set point of section 8. Its queue deviation is its wait
-less W_S, and its latency at the set point is its latency less its queue deviation. The
-descrambler's output (``out_valid`` and ``out_block`` of ``descrambler``) is named as the
-verification observation point of the queue entry.
+in the cycle in which it becomes present there, that is, in which rate matching adds it to the
+queue's count. From the next cycle it counts in the level and can be read. Its wait is the number of
+cycles from that entry to its output cycle. Its wait at the set point W_S is the wait that it would
+have with the queue's level at the set point of section 8. Its queue deviation is its wait less W_S,
+and its latency at the set point is its latency less its queue deviation. The entries that become
+present in a cycle (``present_items`` of each port in ``rate_match``) are named as the verification
+observation point of the queue entry, and the entries written into each port's queue (``plan_count``
+and ``plan_items``) tell which blocks they are. At 100G and 40G a block becomes present in the cycle
+after the descrambler presents it. A single-lane port's block becomes present D - w cycles after
+that, where w is its arbitration wait and D = 3 (section 5).
 
 The round sequencer starts a round in the fourth cycle after the lane word that completes the
 round, which is the word that carries the last bit of the round's last block on any lane. The read
@@ -124,23 +128,21 @@ therefore follows the last-arriving lane, whatever the skew is at the time. Roun
 after the one that completed the round before at 100G (eight lane words at a valid rate of
 75/128) and at least 4 at 40G (one word at 15/64), so the least spacing of rounds in section 5
 never delays a round. A round's blocks leave the reorder two per cycle in lane order. The block
-of logical lane k therefore enters the queue 10 + floor(k/2) cycles after the word that completes
-its round. A single-lane port's block enters 10 cycles after the word that carries its last bit,
-and one cycle later when more than two ports have a block to hand out in the same cycle
-(section 5).
+of logical lane k therefore enters the queue 11 + floor(k/2) cycles after the word that completes
+its round. A single-lane port's block enters 11 + D = 14 cycles after the word that carries its
+last bit, whatever its arbitration wait.
 
 The wait at the set point of the block in place k of its round (its logical lane at 100G and 40G,
 0 for a single-lane port) is
 
-* W_S(k) = 2 + ceil((S/4 + k + 1) / r) - floor(k/2) cycles,
+* W_S(k) = 1 + ceil((S/4 + k + 1) / r) - floor(k/2) cycles,
 
 where S is the set point in quarter slots and r the port's slots per cycle (12500/8800 at 100G).
-The block is in the rate-match input register in the cycle after its entry, can be read from the
-cycle after that, and is presented at the output in the cycle after its read. With the level at S
-when its round's first block is in the input register, S/4 slots and the k blocks ahead of it
-pass first, and its own slot is the next one. The level counts the pacer's phase, so the slot
-times are fixed to within a quarter slot, and the rounding takes the next whole cycle. W_S
-therefore includes the rate-match input register and the output register.
+The block can be read from the cycle after its entry and is presented at the output in the cycle
+after its read. With the level at S when its round's first block enters, S/4 slots and the k
+blocks ahead of it pass first, and its own slot is the next one. The level counts the pacer's
+phase, so the slot times are fixed to within a quarter slot, and the rounding takes the next whole
+cycle. W_S therefore includes the output register.
 
 The budget below counts one cycle for each register stage, for the last logical lane (k = 19 at
 100G, 3 at 40G, 0 for a single-lane port). The 100G budget leaves 9 cycles below the limit.
@@ -156,16 +158,17 @@ Selection                                      2       2       2       2
 Realignment                                    1       1       1       1
 Reorder output register                        1       1       1       1
 Lane monitor                                   1       1       1       1
-Descrambler, queue entry                       1       1       1       1
+Descrambler                                    1       1       1       1
+Rate-match input register, queue entry         1       1       1       1
 Place in the round, floor(k/2)                 9       1       0       0
-Queue wait at the set point, W_S(k)            8       10      7       13
-Total                                          27      21      17      23
+Arbitration wait made up in the queue, D       0       0       3       3
+Queue wait at the set point, W_S(k)            7       9       6       12
+Total                                          27      21      20      26
 =============================================  ======  ======  ======  ======
 
 The round starts, or a single-lane port's block is handed out, in the cycle after the slot
-writer's partial word takes the last bit. The wait terms are 2 + ceil(21 / 1.4205) - 9,
-2 + ceil(5 / 0.5682) - 1, 2 + ceil(1.5 / 0.3551) and 2 + ceil(1.5 / 0.1420) cycles. The
-arbitration wait of a single-lane port is not in the budget and adds at most one cycle.
+writer's partial word takes the last bit. The wait terms are 1 + ceil(21 / 1.4205) - 9,
+1 + ceil(5 / 0.5682) - 1, 1 + ceil(1.5 / 0.3551) and 1 + ceil(1.5 / 0.1420) cycles.
 
 The queue's deviation is what moves the latency as measured. Its level moves with the phase of
 each round's arrival against the pacer, by one slot with each idle inserted or deleted, and by
@@ -338,8 +341,27 @@ then rejoins at that round boundary. The output resumes at that boundary, and th
 marked by an error block.
 
 In quad mode each port's slot is handed out as soon as its next block is available. The two
-output positions of a cycle go to the ports in round-robin order, with at most one cycle of
-arbitration, and no port waits on another.
+output positions of a cycle go to the ports in round-robin order. A block can therefore wait for a
+position, and the reorder hands its arbitration wait w out with it. The wait is counted from the
+cycle in which the block became complete: the head block's from the rise of ``avail``, and the
+block behind it from the rise of ``deep``, which in quad mode means that two blocks are complete.
+The second count is needed because a port's window moves in the cycle after the port is served,
+so a port is served at most every second cycle, while two blocks of a 25G port can complete in
+consecutive cycles. Rate matching makes up the wait in its queue (section 8).
+
+The largest wait D is 3 cycles. One cycle is inherent, because three or four ports can complete a
+block in the same cycle and only two blocks leave the reorder. The excess comes from the serving
+rule above. When a port's block has waited for a position, the port's next block can already be
+complete and waits for the window to move, and then again for a position. The quad run gave waits
+of up to 2 cycles and the reconfigure run, with all four ports carrying traffic, up to 3. D is
+taken from these runs and is not proven. The reorder asserts that no block is handed out after a
+wait of more than D. The runs spread each lane's words evenly, as a rate generator does. A lane
+whose words come in long bursts completes up to 0.61 blocks per cycle, faster than the 0.5 at
+which its port can be served, and its waits then grow without bound. The count of the block
+behind the head also assumes that no third block is complete when the head is handed out. That
+needs a head block that waited at least 2 cycles, and the block two behind it complete by the
+cycle after the head is handed out. The queue-entry check (section 12.3) found every block in its
+cycle in the runs.
 
 6 Lane monitor
 ==============
@@ -402,9 +424,14 @@ denominator of 8800 and grants a block slot each time it wraps. At 100G it grant
 per cycle.
 
 Rate matching acts after descrambling, on a queue of 16 entries per group (four queues of four in
-quad mode). Its level is the number of slots until the last queued block of the port leaves, less
-the pacer's phase, in quarter slots. It is taken when a burst of blocks starts to arrive, which is
-the low point of each round.
+quad mode). A block is written into the queue in the cycle after the descrambler presents it, and
+at 100G and 40G it becomes present (counted and readable) in that cycle too. In quad mode it
+becomes present D - w cycles after its write, where w is the arbitration wait that the reorder
+gave it (section 5). Every block of a single-lane port then becomes present a fixed time after its
+last lane word. An entry that is not yet present still takes queue space. The level is the number
+of slots until the last present block of the port leaves, less the pacer's phase, in quarter
+slots. It is taken when a burst of blocks starts to become present, which is the low point of each
+round.
 
 The set point S is one level, the middle of the band in which rate matching holds the level, and
 the latency of section 2.2 is referred to it. Rate matching averages the level over eight bursts
@@ -444,15 +471,18 @@ interface asks for at least 3n cycles of ready high after a stall.
 
 The longest stall follows from the queue's peak. At 100G a round of 20 blocks arrives at two per
 cycle over 10 cycles while the pacer grants 1.4205 slots per cycle. With the level m just before a
-round, the peak is m + 11, m + 12 and m + 13 blocks for stalls of 2, 3 and 4 cycles that fall at
-the end of the round's arrival. The round start spreads over about two cycles (2.84 slots), so m
-stays at or below 4 slots but cannot be held at or below 3. A 3-cycle stall therefore fits the 16
-entries and a 4-cycle stall does not. At 40G the round is 4 blocks and the peak is about
-8 + ceil(0.568n), within 16 entries for stalls of up to 14 cycles. In quad mode each port's queue
-holds 4 entries and its own level plus ceil(0.355n) owed slots. Two-cycle stalls were lossless in
-every unit run, and a bound for longer stalls of a 25G port cannot be derived within 4 entries.
-The limits stated in the interface (section 4.4) follow: 3 cycles at 100G, 4 at 40G and 2 in quad
-mode.
+round, the peak is m + 11, m + 12 and m + 13 blocks for stalls of 2, 3 and 4 cycles that fall at the
+end of the round's arrival. The round start spreads over about two cycles (2.84 slots), so m stays
+at or below 4 slots but cannot be held at or below 3. A 3-cycle stall therefore fits the 16 entries
+and a 4-cycle stall does not. At 40G the round is 4 blocks and the peak is about 8 + ceil(0.568n),
+within 16 entries for stalls of up to 14 cycles. In quad mode each port's queue holds 4 entries and
+its own level plus ceil(0.355n) owed slots, and also the entries of up to two blocks of a 25G port
+that are not yet present. Two-cycle stalls were lossless in every unit run before blocks were held
+back by their arbitration wait. With the hold, a 25G port at +200 ppm overflowed its 4 entries in
+the unit runs even without a stall, and two-cycle stalls overflowed (run l2). The queue's room in
+quad mode is therefore short by about one entry, which is an open miss. A bound for longer stalls of
+a 25G port cannot be derived within 4 entries. The limits stated in the interface (section 4.4)
+follow: 3 cycles at 100G, 4 at 40G and 2 in quad mode.
 
 If the queue overflows, blocks are discarded up to the next start block (type 0x78), one error
 block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes 0x1E) takes the place of the
@@ -729,17 +759,15 @@ Figure                               Value
 ===================================  ==============================================================
 
 The testbench sees only the ports, so it takes each block's queue entry from section 2.2: the
-lane word that completes the block's round, plus 10 + floor(k/2) cycles. A variation before the
-queue cannot be seen at the ports, because the paced queue takes it up. The queue-entry check of
-section 12.3 therefore compares every block's entry at the verification observation point with
-section 2.2 in the same runs. In run l1 every block matched at 100G and 40G. Blocks of
-single-lane ports entered up to 3 cycles late, against the one cycle of arbitration that
-section 5 allows, so that check fails the quad and reconfigure runs. The testbench's figure
-leaves the arbitration wait out.
+lane word that completes the block's round, plus 11 + floor(k/2) cycles, and plus D = 3 for a
+single-lane port. A variation before the queue cannot be seen at the ports, because the paced
+queue takes it up. The queue-entry check of section 12.3 therefore compares every block's entry at
+the verification observation point with section 2.2 in the same runs. In run l2 every block
+matched in every mode.
 
 The workload checks that the latency at the set point is the same for the first block after each
 idle deleted in group 0 and each idle inserted in group 1 as for the block before it. The figures
-of run l1 are given below, in cycles.
+of run l2 are given below, in cycles.
 
 =============  ===============  ======  ===============  ===============
 Run            Set point, max   Spread  Queue deviation  As measured
@@ -747,9 +775,9 @@ Run            Set point, max   Spread  Queue deviation  As measured
 workload       24               0       -2 to 2          19 to 25
 permuted       27               0       -1 to 1          20 to 28
 forty_hundred  18               0       -2 to 4          16 to 22
-quad           23               0       -4 to 4          13 to 25
+quad           26               0       -4 to 4          16 to 28
 ready          22               0       -1 to 4          15 to 26
-reconfigure    25               0       -6 to 3          15 to 27
+reconfigure    26               0       -7 to 3          18 to 27
 skew_drift     24               0       -2 to 1          16 to 25
 =============  ===============  ======  ===============  ===============
 
@@ -769,8 +797,8 @@ electrical rules, the layout and IR drop. The project's own scripts cover the re
 * the floorplan check of utilization, outline ratio, keep-outs, channel widths, pin sides, macro
   orientation, chains and routing layers, which also runs in CI on the placed design,
 * the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8),
-* the queue-entry check, which binds a comparison into the testbench at the descrambler's output
-  and compares the queue entry of every block of the runs that measure latency with section 2.2
-  (exactly at 100G and 40G, at most one cycle later for a single-lane port).
+* the queue-entry check, which binds a comparison into the testbench at the rate-match queue and
+  compares the cycle in which every block of the runs that measure latency becomes present with
+  the entry of section 2.2, exactly in every mode.
 
 The block is flat and needs no timing across a hierarchy.
