@@ -284,7 +284,7 @@ and 12.2). The findings are listed below.
        (specification, sections 2.2, 5 and 8). The entries held back take queue space, and the
        quad queue's 4 entries overflowed in unit runs at +200 ppm and with two-cycle stalls
        (run l2, listed as open).
-     - Queue-entry check, every block in its cycle in all seven runs (run l2); it failed the
+     - Queue-entry check, every block in its cycle in all seven runs (run l2). It failed the
        quad and reconfigure runs before the fix (run l1)
    * - R25
      - The paced queue takes up any variation before it, so the ports cannot show it, and the

@@ -352,16 +352,17 @@ consecutive cycles. Rate matching makes up the wait in its queue (section 8).
 The largest wait D is 3 cycles. One cycle is inherent, because three or four ports can complete a
 block in the same cycle and only two blocks leave the reorder. The excess comes from the serving
 rule above. When a port's block has waited for a position, the port's next block can already be
-complete and waits for the window to move, and then again for a position. The quad run gave waits
-of up to 2 cycles and the reconfigure run, with all four ports carrying traffic, up to 3. D is
-taken from these runs and is not proven. The reorder asserts that no block is handed out after a
-wait of more than D. The runs spread each lane's words evenly, as a rate generator does. A lane
-whose words come in long bursts completes up to 0.61 blocks per cycle, faster than the 0.5 at
-which its port can be served, and its waits then grow without bound. The count of the block
-behind the head also assumes that no third block is complete when the head is handed out. That
-needs a head block that waited at least 2 cycles, and the block two behind it complete by the
-cycle after the head is handed out. The queue-entry check (section 12.3) found every block in its
-cycle in the runs.
+complete and waits for the window to move, and then again for a position. Removing the excess needs
+a port to be served in consecutive cycles, which the deskew bank's window does not allow, because
+its bypass relies on no slot being consumed in two cycles running. The quad run gave waits of up to
+2 cycles and the reconfigure run, with all four ports carrying traffic, up to 3. D is taken from
+these runs and is not proven. The reorder asserts that no block is handed out after a wait of more
+than D. The runs spread each lane's words evenly, as a rate generator does. A lane whose words come
+in long bursts completes up to 0.61 blocks per cycle, faster than the 0.5 at which its port can be
+served, and its waits then grow without bound. The count of the block behind the head also assumes
+that no third block is complete when the head is handed out. That needs a head block that waited at
+least 2 cycles, and the block two behind it complete by the cycle after the head is handed out. The
+queue-entry check (section 12.3) found every block in its cycle in the runs.
 
 6 Lane monitor
 ==============

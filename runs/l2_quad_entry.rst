@@ -65,9 +65,14 @@ Reconfigure, as measured      15 to 27          18 to 27
 Largest over the runs         27                27
 Spread, every run             0                 0
 Coverage, lines / branches    98.6% / 98.3%     98.6% / 98.2%
+Mutants, all / control        28 of 30 / 20     28 of 30 / 20
 ============================  ================  ================
 
-The ten runs took 47 s in the sign-off bench check, against 53 s under load in run l1.
+The two survivors of the mutants check are those of run b4, both in clock-gate enables. The ten
+runs took 47 s in the sign-off bench check, against 53 s under load in run l1. Run one after
+another under a load average of 15, the ten runs took 192 s and 220 s before the change and 241 s
+and 234 s after it, and the workload alone 112 s and 124 s before against 127 s and 105 s after.
+The difference is within the machine's load.
 
 Queue room in quad mode
 =======================
