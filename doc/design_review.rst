@@ -391,7 +391,10 @@ handshake in each direction (specification, section 9.2). The findings are liste
        core reset path changed (the fixed 64-cycle extension removed, group resets following
        the synchronized reset).
      - High
-     - Open. The cause was not found in run v7.
+     - Open. A probe of the same simulation shows group_rst unknown from 83 ns and the group's
+       restart counter from 84 ns, while the core reset and core_in_reset are known and low, so
+       the restart term, a register write strobe behind the ring crossing, is unknown as soon
+       as the reset ends. The removed 64-cycle extension had covered it.
      - check-reset-netlist, run v7
    * - R36
      - With the RTL after freeze, the routed layout kept only +1.0 ps of hold at FF on the flow's

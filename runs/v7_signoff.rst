@@ -134,8 +134,17 @@ Hand-off views                PASS (42 items: LEF, SS, TT and FF models, SDC per
 The four-state check of the final netlist passed on the layout of run v6. The RTL after freeze
 changed the core reset path (the fixed 64-cycle extension was removed, and the group resets now
 follow the synchronized reset), and the RTL check, which passes, resolves unknowns more
-optimistically than the netlist. The cause was not found in this run, and the check is listed
-as open (``reset_check_netlist``). The queue-entry failure is the arbitration wait of review
+optimistically than the netlist. A probe added to a scratch copy of the check's testbench on the
+same netlist showed the group reset of group 0 unknown from 83 ns and its restart counter from
+84 ns, while the core reset and core_in_reset were known and low::
+
+   t=80000 rst=0 group_rst[0]=0 core_in_reset=0 restart_count[0]=0
+   t=83000 rst=0 group_rst[0]=x core_in_reset=0 restart_count[0]=0
+   t=84000 rst=0 group_rst[0]=x core_in_reset=0 restart_count[0]=x
+
+The restart term, a register write strobe behind the ring crossing, is therefore unknown as soon
+as the reset ends, which the removed 64-cycle extension had covered. It is not yet fixed, and the
+check is listed as open (``reset_check_netlist``). The queue-entry failure is the arbitration wait of review
 finding R24 (``latency_entry_quad``).
 
 Against run v6
