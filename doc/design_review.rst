@@ -391,11 +391,22 @@ handshake in each direction (specification, section 9.2). The findings are liste
        core reset path changed (the fixed 64-cycle extension removed, group resets following
        the synchronized reset).
      - High
-     - Open. A probe of the same simulation shows group_rst unknown from 83 ns and the group's
-       restart counter from 84 ns, while the core reset and core_in_reset are known and low, so
-       the restart term, a register write strobe behind the ring crossing, is unknown as soon
-       as the reset ends. The removed 64-cycle extension had covered it.
-     - check-reset-netlist, run v7
+     - A probe of the same simulation traced it to the ring crossing. After a joint reset the
+       node's request toggle has no known level until the node's handshake clears it, but the
+       core leaves its hold as soon as the node has acknowledged the core reset, which happens
+       before the node's handshake has started. For some ring_clk cycles the core then takes any
+       difference between the toggle and its acknowledge as a request, with the held request of
+       an unknown address and data. In silicon that is an invented access after power-up; in the
+       netlist it made capture_valid and every write strobe unknown, and through the group
+       restart term every group reset and clock-gate enable. The RTL check missed it because a
+       simulator's if statement takes an unknown condition as false. Fix: the node sends a
+       registered ready level, low in its reset, while a reset waits for its handshake and
+       through the handshake, and high one ring_clk cycle after its hold ends; it takes a
+       request only while the level is high, and the core holds its side while it sees the level
+       low (specification, section 9.2). The first request after a ring reset moves by one
+       ring_clk edge (interface, section 5.3: k + 9 at the nominal clocks).
+     - check-reset-netlist, run v7 (fails) and run n1 (passes on the synthesized netlist of
+       the fix); ring unit bench, run x3; resets
    * - R36
      - With the RTL after freeze, the routed layout kept only +1.0 ps of hold at FF on the flow's
        extraction (run m2), and sign-off reads FF hold about 3 ps below the flow.

@@ -112,7 +112,7 @@ sampled high after its reset, and the counts are those of the interface specific
    * - ring_rst_n alone
      - Every ring word is discarded without reply, words for other nodes too, and ring_out_valid
        is 0. The core runs on with its configuration and counters.
-     - Words for other nodes from edge k + 3. Requests for this block from edge k + 8 at the
+     - Words for other nodes from edge k + 3. Requests for this block from edge k + 9 at the
        latest at the nominal clocks, once the core has acknowledged the reset. Earlier requests
        get an error reply and are not executed. No access is replayed or invented.
    * - core_rst_n alone

@@ -212,13 +212,15 @@ The node then takes no request for itself until the core has acknowledged the re
 end. Until then each request with hop 0 gets an error reply in its own place and is not executed.
 Let T_r be the ring_clk period, T_c the core_clk period and r = k + 3 - n the first edge of the
 node's reset. ring_in_reset falls on edge t = max(k + 3, r + 3 + ceil(7 T_c / T_r)) at the
-latest, and the first request is taken no later than edge t + 4 + ceil(6 T_c / T_r). Both bounds
+latest, and the first request is taken no later than edge t + 5 + ceil(6 T_c / T_r). Both bounds
 allow one extra edge in each synchronizer. They hold as given when the core is out of reset and
 the last handshake has ended. Otherwise the node keeps the reset pending, ring_in_reset rises on
 the first edge s at which the node has seen core_in_reset and ring_reset_ack low on that edge and
-the one before, and both bounds hold with r replaced by s. At the nominal clocks the bound is k + 8 for n of 4 or
-more. The ring crossing's unit bench, which has no metastable delay, measured k + 7 for n of 4 and
-k + 9 for n of 1 (run x1). A request taken from then on is executed.
+the one before, and both bounds hold with r replaced by s. At the nominal clocks the bound is k + 9 for n of 4 or
+more. The extra edge against the handshake's end is the node's ready level (specification, section
+9.2), which rises one edge after the node's hold ends and before the node takes a request. The
+ring crossing's unit bench, which has no metastable delay, measured k + 8 for n of 4 and k + 10 for
+n of 1 (run x3). A request taken from then on is executed.
 
 After a ring reset alone the core keeps its configuration and counters. An access that the core
 had already taken when it saw the reset is executed once and its reply is dropped. Any other
@@ -234,7 +236,7 @@ sent one ring_clk cycle after the node first sees core_in_reset, has passed the 
 synchronizer. core_in_reset then falls, and the node takes requests again from the fourth
 ring_clk edge after the fall at the latest. For a core reset that outlasts the acknowledgement's
 round trip, the first request is taken no later than the (ceil(5 T_c / T_r) + 4)th ring_clk edge
-after core_rst_n rises, the fifth at the nominal clocks (the fourth in run x1). A request on the
+after core_rst_n rises, the fifth at the nominal clocks (the fourth in runs x1 and x3). A request on the
 second ring_clk edge after core_rst_n rises is always refused. A request taken after the node has
 seen the end of the reset is executed.
 

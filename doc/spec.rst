@@ -560,6 +560,8 @@ core_in_reset            core_clk  ring_clk  synchronizer  The core holds its si
 core_reset_ack           ring_clk  core_clk  synchronizer  The node has seen core_in_reset
 ring_in_reset            ring_clk  core_clk  synchronizer  The node holds its side of the crossing
 ring_reset_ack           core_clk  ring_clk  synchronizer  The core has seen ring_in_reset
+ring_ready               ring_clk  core_clk  synchronizer  The node's request toggle holds a level
+                                                           kept since its last handshake
 core_rst_n, ring_rst_n   port      own       reset         Reset synchronizer of each domain
 =======================  ========  ========  ============  ==========================================
 
@@ -598,6 +600,16 @@ synchronized request toggle, and so answers every request that it sees in that t
 and never runs it. The node clears its request toggle while ring_in_reset and ring_reset_ack are
 both high, and the core answers that change in the same way. A reset of either domain
 therefore never replays or invents an access.
+
+The node's register ring_ready tells the core that the request toggle holds a level that the
+node has kept since its last handshake. It is low in the node's reset, while a reset waits for its
+handshake, and through the handshake, and rises one ring_clk cycle after the node's hold ends. The
+node takes a request for itself only while ring_ready is high, so the first toggle after a reset
+changes at least one ring_clk cycle after ring_ready rises, and the core, which also holds its side
+while it sees ring_ready low, never sees that toggle first. After a joint reset the request toggle
+has no known level until the handshake clears it, and the core leaves its own hold as soon as the
+node has acknowledged the core reset, before the node's handshake has started. Without
+ring_ready the core could take that unknown level as a request (design review case R35).
 
 * A core reset alone clears the data path, lock state, configuration and counters, and holds both
   blk*_valid low. The node answers each request for itself with an error while it sees

@@ -21,6 +21,7 @@ module reg_file (
   input  logic         core_reset_ack,
   input  logic         ring_in_reset,
   output logic         ring_reset_ack,
+  input  logic         ring_ready,
 
   // events, per group
   input  logic [1:0]   sh_error,
@@ -95,6 +96,7 @@ module reg_file (
   logic       ring_reset_seen;
   logic [1:0] ring_reset_tail;
   logic       ring_hold;
+  logic       ring_ready_seen;
   logic       link_hold;
   logic       busy;
 
@@ -108,6 +110,12 @@ module reg_file (
     .clk (core_clk),
     .d   (ring_in_reset),
     .q   (ring_reset_seen)
+  );
+
+  sync_cell u_ring_ready_sync (
+    .clk (core_clk),
+    .d   (ring_ready),
+    .q   (ring_ready_seen)
   );
 
   // held until the ring node has seen the core reset
@@ -127,7 +135,9 @@ module reg_file (
   end
 
   assign ring_hold = ring_reset_seen | (ring_reset_tail != 2'b00);
-  assign link_hold = core_in_reset | ring_hold;
+  // The answer to ring_in_reset follows ring_hold alone, since the node's
+  // handshake waits for it; requests also wait for the node's ready level.
+  assign link_hold = core_in_reset | ring_hold | ~ring_ready_seen;
 
   // Given once no access is in the pipeline. A core reset clears it in the
   // same cycles in which core_in_reset is high, so that the ring node can tell

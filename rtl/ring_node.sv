@@ -12,6 +12,7 @@ module ring_node (
   output logic        core_reset_ack,
   output logic        ring_in_reset,
   input  logic        ring_reset_ack,
+  output logic        ring_ready,
 
   // ring
   input  logic        ring_in_valid,
@@ -139,6 +140,17 @@ module ring_node (
   // and one cycle more for the acknowledge toggle that it sent before.
   assign hold = reset_pending | ring_in_reset | ring_reset_acked | ring_reset_acked_q;
 
+  // Tells the core that the request toggle holds a level that the node has
+  // kept since its last handshake. It falls with the node's reset and rises
+  // one cycle after the hold ends, and the node takes a request only while it
+  // is high, so the core sees it no later than the first toggle that follows.
+  // Until then the core answers every toggle change with an error, which
+  // covers a joint reset, where the toggle has no known level until the
+  // handshake clears it (design review case R35).
+  always_ff @(posedge ring_clk) begin
+    ring_ready <= ~rst & ~hold;
+  end
+
   // ==========================================================================
   // Input decode
   // ==========================================================================
@@ -167,7 +179,7 @@ module ring_node (
   // idle only when the core has answered the last toggle
   assign idle = (req_toggle == ack_sync) & ~waiting & ~reply_full;
 
-  assign accept = in_for_node & idle & ~core_reset_seen & ~hold & ~rst;
+  assign accept = in_for_node & idle & ~core_reset_seen & ~hold & ~rst & ring_ready;
   assign refuse = in_for_node & ~accept;
 
   // reply data is qualified by the synchronized acknowledge

@@ -46,6 +46,7 @@ module waveney_pcs
   logic         core_reset_ack;
   logic         ring_in_reset;
   logic         ring_reset_ack;
+  logic         ring_ready;
   logic         req_toggle;
   logic         req_op;
   logic [9:0]   req_addr;
@@ -61,6 +62,7 @@ module waveney_pcs
     .core_reset_ack (core_reset_ack),
     .ring_in_reset  (ring_in_reset),
     .ring_reset_ack (ring_reset_ack),
+    .ring_ready     (ring_ready),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -100,6 +102,7 @@ module waveney_pcs
     .core_reset_ack  (core_reset_ack),
     .ring_in_reset   (ring_in_reset),
     .ring_reset_ack  (ring_reset_ack),
+    .ring_ready      (ring_ready),
     .req_toggle      (req_toggle),
     .req_op          (req_op),
     .req_addr        (req_addr),

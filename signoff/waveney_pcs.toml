@@ -120,7 +120,7 @@ reason = "request and acknowledge toggles of the ring access, each into a two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_file.core_in_reset", "u_ring_node.core_reset_ack", "u_ring_node.ring_in_reset", "u_reg_file.ring_reset_ack"]
+from   = ["u_reg_file.core_in_reset", "u_ring_node.core_reset_ack", "u_ring_node.ring_in_reset", "u_reg_file.ring_reset_ack", "u_ring_node.ring_ready"]
 reason = "reset handshake levels: each domain holds its side of the crossing in reset until the other has acknowledged through a two-flop synchronizer"
 
 [[crossing]]

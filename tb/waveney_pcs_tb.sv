@@ -1097,7 +1097,8 @@ module waveney_pcs_tb;
   endtask
 
   // Ring reset, with the words at edges k, k+1 and k+2 discarded and the first request
-  // for the node at k+8, by when the core has acknowledged the reset and seen it end
+  // for the node at k+9, by when the core has acknowledged the reset and seen it end and
+  // the node's ready level has risen (interface specification, section 5.3)
   task automatic ring_reset_then(input logic [47:0] first_access, input int cycles_low);
     int count;
     int waited;
@@ -1109,7 +1110,7 @@ module waveney_pcs_tb;
     ring_push(2, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0001), 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0002), 0);
     ring_push(1, ring_word(OP_WRITE, 4'd0, REG_SCRATCH, 32'hDEAD0003), 0);
-    repeat (5)
+    repeat (6)
       ring_push(0, 48'd0, 0);
     ring_push(1, first_access, 1);
     waited = 0;

@@ -46,6 +46,7 @@ module control_ring_tb;
   logic         core_reset_ack;
   logic         ring_in_reset;
   logic         ring_reset_ack;
+  logic         ring_ready;
   logic         rst;
   logic [1:0]   group_rst;
   logic [3:0]   mode;
@@ -83,6 +84,7 @@ module control_ring_tb;
     .core_reset_ack (core_reset_ack),
     .ring_in_reset  (ring_in_reset),
     .ring_reset_ack (ring_reset_ack),
+    .ring_ready     (ring_ready),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -110,6 +112,7 @@ module control_ring_tb;
     .core_reset_ack  (core_reset_ack),
     .ring_in_reset   (ring_in_reset),
     .ring_reset_ack  (ring_reset_ack),
+    .ring_ready      (ring_ready),
     .sh_error        (2'b00),
     .marker_error    (2'b00),
     .bip_error       (40'd0),
