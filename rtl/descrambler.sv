@@ -9,10 +9,12 @@ module descrambler (
   input  logic [1:0]   in_valid,
   input  logic [131:0] in_block,
   input  logic [3:0]   in_port,
+  input  logic [3:0]   in_waited,
   input  logic         in_gap,
   output logic [1:0]   out_valid,
   output logic [131:0] out_block,
   output logic [3:0]   out_port,
+  output logic [3:0]   out_waited,
   output logic         out_gap
 );
 
@@ -88,6 +90,7 @@ module descrambler (
     out_block[67:66]  <= in_block[67:66];
     out_block[131:68] <= descramble(payload_second, prior_second);
     out_port          <= in_port;
+    out_waited        <= in_waited;
   end
 
 endmodule

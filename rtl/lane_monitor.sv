@@ -12,11 +12,13 @@ module lane_monitor
   input  logic [1:0]   in_valid,
   input  logic [131:0] in_block,
   input  logic [9:0]   in_lane,
+  input  logic [3:0]   in_waited,
   input  logic [1:0]   in_marker,
   input  logic [3:0]   port_up,
   output logic [1:0]   out_valid,
   output logic [131:0] out_block,
   output logic [3:0]   out_port,
+  output logic [3:0]   out_waited,
   output logic         out_gap,
   output logic [19:0]  lane_drop,
   output logic         sh_error,
@@ -277,6 +279,8 @@ module lane_monitor
     out_block[131:66] <= block[1];
     out_port[1:0]     <= forward[0] ? port[0] : port[1];
     out_port[3:2]     <= port[1];
+    out_waited[1:0]   <= forward[0] ? in_waited[1:0] : in_waited[3:2];
+    out_waited[3:2]   <= in_waited[3:2];
   end
 
 endmodule

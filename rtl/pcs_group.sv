@@ -191,6 +191,7 @@ module pcs_group
   logic [1:0]   order_valid;
   logic [131:0] order_block;
   logic [9:0]   order_lane;
+  logic [3:0]   order_waited;
   logic [1:0]   order_marker;
   logic [19:0]  lane_drop;
 
@@ -216,6 +217,7 @@ module pcs_group
     .valid           (order_valid),
     .block           (order_block),
     .lane            (order_lane),
+    .waited          (order_waited),
     .marker          (order_marker),
     .port_up         (port_up),
     .block_lock      (block_lock),
@@ -231,6 +233,7 @@ module pcs_group
   logic [1:0]   monitor_valid;
   logic [131:0] monitor_block;
   logic [3:0]   monitor_port;
+  logic [3:0]   monitor_waited;
   logic         monitor_gap;
 
   lane_monitor u_monitor (
@@ -240,11 +243,13 @@ module pcs_group
     .in_valid        (order_valid),
     .in_block        (order_block),
     .in_lane         (order_lane),
+    .in_waited       (order_waited),
     .in_marker       (order_marker),
     .port_up         (port_up),
     .out_valid       (monitor_valid),
     .out_block       (monitor_block),
     .out_port        (monitor_port),
+    .out_waited      (monitor_waited),
     .out_gap         (monitor_gap),
     .lane_drop       (lane_drop),
     .sh_error        (sh_error),
@@ -255,19 +260,22 @@ module pcs_group
   logic [1:0]   plain_valid;
   logic [131:0] plain_block;
   logic [3:0]   plain_port;
+  logic [3:0]   plain_waited;
   logic         plain_gap;
 
   descrambler u_descrambler (
-    .clk       (group_clk),
-    .rst       (rst),
-    .in_valid  (monitor_valid),
-    .in_block  (monitor_block),
-    .in_port   (monitor_port),
-    .in_gap    (monitor_gap),
-    .out_valid (plain_valid),
-    .out_block (plain_block),
-    .out_port  (plain_port),
-    .out_gap   (plain_gap)
+    .clk        (group_clk),
+    .rst        (rst),
+    .in_valid   (monitor_valid),
+    .in_block   (monitor_block),
+    .in_port    (monitor_port),
+    .in_waited  (monitor_waited),
+    .in_gap     (monitor_gap),
+    .out_valid  (plain_valid),
+    .out_block  (plain_block),
+    .out_port   (plain_port),
+    .out_waited (plain_waited),
+    .out_gap    (plain_gap)
   );
 
   logic         load_ok;
@@ -284,6 +292,7 @@ module pcs_group
     .in_valid      (plain_valid),
     .in_block      (plain_block),
     .in_port       (plain_port),
+    .in_waited     (plain_waited),
     .in_gap        (plain_gap),
     .port_up       (port_up),
     .load_ok       (load_ok),

@@ -14,6 +14,7 @@ module rate_match
   input  logic [1:0]   in_valid,
   input  logic [131:0] in_block,
   input  logic [3:0]   in_port,
+  input  logic [3:0]   in_waited,
   input  logic         in_gap,
   input  logic [3:0]   port_up,
   input  logic         load_ok,
@@ -30,9 +31,12 @@ module rate_match
   // ==========================================================================
 
   localparam int PORTS    = 4;
-  localparam int ENTRIES  = 16;
   localparam int BANK     = 4;
   localparam int DEBT_MAX = 8;
+
+  // Entries of a single-lane port's queue: the four that absorb 200 ppm and
+  // a two-cycle stall, and two for blocks held until their fixed entry time
+  localparam int QUAD_DEPTH = 6;
 
   localparam logic [1:0] ITEM_FIRST  = 2'd0;
   localparam logic [1:0] ITEM_SECOND = 2'd1;
@@ -390,6 +394,7 @@ module rate_match
   logic [1:0]   align_valid;
   logic [131:0] align_block;
   logic [3:0]   align_port;
+  logic [3:0]   align_waited;
   logic         align_gap;
 
   always_ff @(posedge clk) begin
@@ -403,7 +408,8 @@ module rate_match
   end
 
   always_ff @(posedge clk) begin
-    align_port <= in_port;
+    align_port   <= in_port;
+    align_waited <= in_waited;
     for (int i = 0; i < 2; i++) begin
       if (keep_raw[i]) begin
         align_block[66 * i +: 66] <= in_block[66 * i +: 66];
@@ -449,6 +455,7 @@ module rate_match
   logic [1:0]   stage_delete_ok;
   logic [1:0]   stage_insert_ok;
   logic [1:0]   stage_start;
+  logic [1:0]   stage_waited  [2];
 
   // Ports with a block in the stage, decoded ahead for the arbitration
   logic [PORTS-1:0] stage_arriving;
@@ -476,44 +483,52 @@ module rate_match
       stage_insert_ok[i] <= is_idle(raw_block[i]) || raw_ordered[i] || is_terminate(raw_block[i][9:0]);
       stage_start[i]     <= control_type(raw_block[i][9:0], TYPE_START) ||
                             control_type(raw_block[i][9:0], 8'h33) || control_type(raw_block[i][9:0], 8'h66);
+      stage_waited[i]    <= align_waited[2 * i +: 2];
     end
   end
 
   // ==========================================================================
-  // Queue storage, one bank of four entries per port clock
+  // Queue storage, one bank per port clock
   // ==========================================================================
 
-  // An entry holds a received block or stands for a constant block: the
-  // inserted idle or the error block at an overflow cut. Constants are
-  // tagged and made at the read, so the entry's data is written only from
-  // the two input blocks.
+  // At 100G and 40G the single queue takes the first four entries of every
+  // bank, and in quad mode each port takes all six of its own bank. An entry
+  // holds a received block or stands for a constant block: the inserted idle
+  // or the error block at an overflow cut. Constants are tagged and made at
+  // the read, so the entry's data is written only from the two input blocks.
   logic [PORTS-1:0]  port_clock;
   logic [PORTS-1:0]  port_enable;
   logic [PORTS-1:0]  bank_write;
-  logic [65:0]       entry_data     [ENTRIES];
-  logic [ENTRIES-1:0] entry_constant;
-  logic [ENTRIES-1:0] entry_error;
+  logic [65:0]       entry_data     [PORTS][QUAD_DEPTH];
+  logic [QUAD_DEPTH-1:0] entry_constant [PORTS];
+  logic [QUAD_DEPTH-1:0] entry_error    [PORTS];
 
   // Write plan of each port
   logic [3:0]       plan_pointer [PORTS];
   logic [1:0]       plan_count   [PORTS];
   logic [3:0][1:0]  plan_items   [PORTS];
 
+  function automatic logic [3:0] quad_step(input logic [3:0] pointer, input logic [1:0] added);
+    logic [3:0] sum;
+    sum = pointer + 4'(added);
+    return (sum >= 4'(QUAD_DEPTH)) ? sum - 4'(QUAD_DEPTH) : sum;
+  endfunction
+
   for (genvar q = 0; q < PORTS; q++) begin : bank
 
-    logic [BANK-1:0] slot_write;
-    logic [1:0]      slot_item [BANK];
+    logic [QUAD_DEPTH-1:0] slot_write;
+    logic [1:0]            slot_item [QUAD_DEPTH];
 
     always_comb begin
-      for (int i = 0; i < BANK; i++) begin
+      for (int i = 0; i < QUAD_DEPTH; i++) begin
         logic [3:0] offset;
         if (quad) begin
-          offset        = {2'b00, 2'(i) - plan_pointer[q][1:0]};
+          offset        = (4'(i) >= plan_pointer[q]) ? 4'(i) - plan_pointer[q] : 4'(i + QUAD_DEPTH) - plan_pointer[q];
           slot_write[i] = offset < {2'b00, plan_count[q]};
           slot_item[i]  = plan_items[q][offset[1:0]];
         end else begin
           offset        = 4'(BANK * q + i) - plan_pointer[0];
-          slot_write[i] = offset < {2'b00, plan_count[0]};
+          slot_write[i] = i < BANK && offset < {2'b00, plan_count[0]};
           slot_item[i]  = plan_items[0][offset[1:0]];
         end
       end
@@ -521,7 +536,7 @@ module rate_match
 
     assign bank_write[q] = |slot_write;
 
-    for (genvar i = 0; i < BANK; i++) begin : slot
+    for (genvar i = 0; i < QUAD_DEPTH; i++) begin : slot
 
       logic [65:0] slot_data;
       logic        slot_constant;
@@ -537,9 +552,9 @@ module rate_match
         end
       end
 
-      assign entry_data[BANK * q + i]     = slot_data;
-      assign entry_constant[BANK * q + i] = slot_constant;
-      assign entry_error[BANK * q + i]    = slot_error;
+      assign entry_data[q][i]     = slot_data;
+      assign entry_constant[q][i] = slot_constant;
+      assign entry_error[q][i]    = slot_error;
 
     end
 
@@ -588,7 +603,7 @@ module rate_match
         round_slots = 5'(ROUND_40G);
         start_level = 5'(START_40G);
       end
-      size = quad ? 5'd4 : (p == 0 ? 5'd16 : 5'd0);
+      size = quad ? 5'(QUAD_DEPTH) : (p == 0 ? 5'(PORTS * BANK) : 5'd0);
     end
 
     // ------------------------------------------------------------------------
@@ -616,11 +631,12 @@ module rate_match
 
     assign plan_pointer[p] = write_pointer;
 
-    // Heads: in quad mode each port reads its own bank
+    // Heads: an entry of the port's own bank in quad mode, else an entry of
+    // the single queue
     always_comb begin
       if (quad) begin
-        head_index[p] = {2'(p), read_pointer[1:0]};
-        next_index[p] = {2'(p), read_pointer[1:0] + 2'd1};
+        head_index[p] = read_pointer;
+        next_index[p] = quad_step(read_pointer, 2'd1);
       end else begin
         head_index[p] = read_pointer;
         next_index[p] = read_pointer + 4'd1;
@@ -729,6 +745,7 @@ module rate_match
     // anyway. In quad mode an arriving port is always granted a position
     // when it wants one (see the arbitration).
     logic [1:0]      sent_bound;
+    logic [2:0]      backlog;
     logic [1:0]      mine;
     logic            gap_in;
     logic [4:0]      space;
@@ -747,7 +764,7 @@ module rate_match
     assign mine[1]     = stage_valid[1] && stage_port[1] == p[1:0];
     assign arriving[p] = stage_arriving[p];
     assign gap_in      = stage_gap && p == 0;
-    assign space       = size - count + 5'(sent_bound);
+    assign space       = size - count - 5'(backlog) + 5'(sent_bound);
 
     always_comb begin
       item_count    = 2'd0;
@@ -799,6 +816,41 @@ module rate_match
     assign plan_items[p] = items;
 
     // ------------------------------------------------------------------------
+    // Presence of written entries
+    // ------------------------------------------------------------------------
+
+    // In quad mode a block's entries are counted and can be read only
+    // QUAD_WAIT_MAX - w cycles after their write, w being the block's
+    // arbitration wait in the reorder. Every block of the port then becomes
+    // present a fixed time after its last lane word. Entries not yet present
+    // still take queue space.
+    logic [1:0]                  waited;
+    logic [1:0]                  delay;
+    logic [QUAD_WAIT_MAX:1]      due_arrival;
+    logic [QUAD_WAIT_MAX:1][1:0] due_items;
+    logic                        present_arrival;
+    logic [2:0]                  present_items;
+
+    assign waited          = mine[0] ? stage_waited[0] : stage_waited[1];
+    assign delay           = quad ? 2'(QUAD_WAIT_MAX) - waited : 2'd0;
+    assign present_arrival = (arriving[p] && delay == 2'd0) || due_arrival[1];
+    assign present_items   = ((delay == 2'd0) ? 3'(item_count) : 3'd0) + 3'(due_items[1]);
+
+    always_ff @(posedge port_clock[p]) begin
+      if (rst) begin
+        due_arrival <= '0;
+        due_items   <= '0;
+        backlog     <= 3'd0;
+      end else begin
+        for (int k = 1; k <= QUAD_WAIT_MAX; k++) begin
+          due_arrival[k] <= ((k < QUAD_WAIT_MAX) ? due_arrival[k + 1] : 1'b0) || (arriving[p] && delay == 2'(k));
+          due_items[k]   <= ((k < QUAD_WAIT_MAX) ? due_items[k + 1] : 2'd0) | ((delay == 2'(k)) ? item_count : 2'd0);
+        end
+        backlog <= backlog + ((delay != 2'd0) ? 3'(item_count) : 3'd0) - 3'(due_items[1]);
+      end
+    end
+
+    // ------------------------------------------------------------------------
     // Set point decision at the start of each burst
     // ------------------------------------------------------------------------
 
@@ -815,7 +867,7 @@ module rate_match
     logic [2:0]        samples;
     logic signed [11:0] level_sum;
 
-    assign burst_start = arriving[p] && !had_input;
+    assign burst_start = present_arrival && !had_input;
     assign depth       = 8'(count) + (gap_pending ? 8'(round_slots) : 8'd0) + 8'(skip) - 8'(credit);
 
     // Pacer phase rounded up to quarter slots
@@ -854,7 +906,7 @@ module rate_match
     logic        refill_next;
     logic [14:0] phase_sum;
 
-    assign count_next = count + 5'(item_count) - 5'(sent);
+    assign count_next = count + 5'(present_items) - 5'(sent);
     assign used       = 5'(skip_use) + 5'(gap_use) + 5'(sent);
     assign owed       = credit - used;
     assign phase_sum  = 15'(phase) + 15'(rate);
@@ -874,7 +926,7 @@ module rate_match
     logic port_down;
 
     assign port_down = quad ? !port_up[p] : !port_up[0];
-    assign starved   = count == 5'd0 && !gap_pending && skip == 5'd0 && item_count == 2'd0 &&
+    assign starved   = count == 5'd0 && !gap_pending && skip == 5'd0 && present_items == 3'd0 &&
                        (credit != 5'd0 || port_down);
 
     always_comb begin
@@ -953,8 +1005,8 @@ module rate_match
 
         // Pointers and fill
         if (quad) begin
-          write_pointer <= {2'b00, write_pointer[1:0] + item_count};
-          read_pointer  <= {2'b00, read_pointer[1:0] + sent};
+          write_pointer <= quad_step(write_pointer, item_count);
+          read_pointer  <= quad_step(read_pointer, sent);
         end else begin
           write_pointer <= write_pointer + 4'(item_count);
           read_pointer  <= read_pointer + 4'(sent);
@@ -995,7 +1047,7 @@ module rate_match
           insert_request <= insert_left && !shift_inserted[p];
           delete_request <= delete_left && !shift_deleted[p];
         end
-        had_input <= arriving[p];
+        had_input <= present_arrival;
 
         // Level samples
         if (refill || discard_after || insert_request || delete_request) begin
@@ -1019,7 +1071,7 @@ module rate_match
 
     // Clock on while anything can change
     assign port_enable[p] = rst || raw_mine_first || raw_mine_second || arriving[p] || gap_in ||
-                            had_input || count != 5'd0 || !refill || bank_write[p] ||
+                            had_input || count != 5'd0 || !refill || bank_write[p] || |due_arrival ||
                             overflow_event || insert_event || delete_event;
 
   end
@@ -1091,33 +1143,39 @@ module rate_match
   // Read
   // ==========================================================================
 
-  logic [3:0] first_index;
-  logic [3:0] second_index;
-
-  assign first_index  = head_index[first_port];
-  // At 100G and 40G the heads do not wait for the grant
-  assign second_index = (double || !quad) ? next_index[first_port] : head_index[second_port];
-
-  // Selected entries, with the inserted idle and the error block made here
-  always_comb begin
-    if (!entry_constant[first_index]) begin
-      out_data[65:0] = entry_data[first_index];
-    end else if (entry_error[first_index]) begin
-      out_data[65:0] = ERROR_BLOCK;
+  function automatic logic [65:0] entry_value(input int q, input logic [2:0] index);
+    if (!entry_constant[q][index]) begin
+      return entry_data[q][index];
+    end else if (entry_error[q][index]) begin
+      return ERROR_BLOCK;
     end else begin
-      out_data[65:0] = IDLE_BLOCK;
+      return IDLE_BLOCK;
     end
+  endfunction
+
+  // Each port's head and next entry are picked from its pointer alone, so
+  // that the grant, which comes late, only chooses between ports.
+  logic [65:0] head_value [PORTS];
+  logic [65:0] next_value [PORTS];
+  logic [65:0] single_first;
+  logic [65:0] single_second;
+  logic [65:0] quad_first;
+  logic [65:0] quad_second;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      head_value[q] = entry_value(q, head_index[q][2:0]);
+      next_value[q] = entry_value(q, next_index[q][2:0]);
+    end
+    single_first  = entry_value(int'(head_index[0][3:2]), {1'b0, head_index[0][1:0]});
+    single_second = entry_value(int'(next_index[0][3:2]), {1'b0, next_index[0][1:0]});
   end
 
-  always_comb begin
-    if (!entry_constant[second_index]) begin
-      out_data[131:66] = entry_data[second_index];
-    end else if (entry_error[second_index]) begin
-      out_data[131:66] = ERROR_BLOCK;
-    end else begin
-      out_data[131:66] = IDLE_BLOCK;
-    end
-  end
+  assign quad_first  = head_value[first_port];
+  assign quad_second = double ? next_value[first_port] : head_value[second_port];
+
+  assign out_data[65:0]   = quad ? quad_first : single_first;
+  assign out_data[131:66] = quad ? quad_second : single_second;
 
   assign out_valid        = {second_valid, first_valid};
   assign out_port         = {second_port, first_port};

@@ -32,6 +32,7 @@ module reorder
   output logic [1:0]    valid,
   output logic [131:0]  block,
   output logic [9:0]    lane,
+  output logic [3:0]    waited,
   output logic [1:0]    marker,
   output logic [3:0]    port_up,
   input  logic [19:0]   lane_drop,
@@ -600,6 +601,55 @@ module reorder
     end
   end
 
+  // Arbitration wait of each port's blocks
+  // A port's head block is timed from the cycle in which it became
+  // complete, and the block behind it from the cycle in which deep rose. The
+  // second count carries the cycle after a hand-out, in which the window
+  // moves and the next block cannot request, into the next block's wait.
+  logic [3:0][2:0] head_age;
+  logic [3:0][2:0] behind_age;
+  logic [3:0]      head_complete;
+  logic [3:0][1:0] grant_wait;
+
+  function automatic logic [2:0] age_step(input logic [2:0] age);
+    age_step = (age == 3'd7) ? age : age + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rst || !quad || !joined[5*p] || drop[5*p]) begin
+        head_complete[p] <= 1'b0;
+        head_age[p] <= '0;
+        behind_age[p] <= '0;
+      end else if (consume[5*p]) begin
+        head_complete[p] <= deep[5*p];
+        head_age[p] <= deep[5*p] ? age_step(behind_age[p]) : 3'd0;
+        behind_age[p] <= '0;
+      end else begin
+        head_complete[p] <= head_complete[p] || avail[5*p];
+        head_age[p] <= (head_complete[p] || avail[5*p]) ? age_step(head_age[p]) : 3'd0;
+        behind_age[p] <= deep[5*p] ? age_step(behind_age[p]) : 3'd0;
+      end
+    end
+  end
+
+  // Taken beside the grant and picked by the selects in the next stage
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      grant_wait[p] <= (head_age[p] > 3'(QUAD_WAIT_MAX)) ? 2'(QUAD_WAIT_MAX) : head_age[p][1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (!(request[p] && ((first_found && first_port == 2'(p)) || (second_found && second_port == 2'(p)))
+                  && head_age[p] > 3'(QUAD_WAIT_MAX)))
+          else $error("reorder: port %0d handed out after %0d cycles of arbitration", p, head_age[p]);
+      end
+    end
+  end
+
   // ==========================================================================
   // Selection stage 1: slot selects and merge
   // ==========================================================================
@@ -684,8 +734,19 @@ module reorder
     end
   end
 
+  logic [3:0]                 picked_waited;
+
   always_ff @(posedge clk) begin
     picked_lane <= select_lane;
+    picked_waited <= '0;
+    for (int p = 0; p < 4; p++) begin
+      if (select_low[5*p]) begin
+        picked_waited[1:0] <= grant_wait[p];
+      end
+      if (select_high[5*p]) begin
+        picked_waited[3:2] <= grant_wait[p];
+      end
+    end
   end
 
   // ==========================================================================
@@ -704,9 +765,12 @@ module reorder
     end
   end
 
+  logic [3:0]       chosen_waited;
+
   always_ff @(posedge clk) begin
     chosen <= realigned;
     chosen_lane <= picked_lane;
+    chosen_waited <= picked_waited;
   end
 
   always_ff @(posedge clk) begin
@@ -726,6 +790,7 @@ module reorder
   always_ff @(posedge clk) begin
     block <= {chosen[1], chosen[0]};
     lane <= chosen_lane;
+    waited <= chosen_waited;
   end
 
   always_ff @(posedge clk) begin

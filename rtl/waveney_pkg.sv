@@ -52,6 +52,14 @@ package waveney_pkg;
   localparam int RATE_10G         = 1250;
 
   // ==========================================================================
+  // Quad mode
+  // ==========================================================================
+
+  // Largest arbitration wait of a single-lane port's block in the reorder,
+  // which rate matching makes up in its queue
+  localparam int QUAD_WAIT_MAX = 3;
+
+  // ==========================================================================
   // Alignment marker patterns (M0, M1, M2)
   // ==========================================================================
 
