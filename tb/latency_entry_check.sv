@@ -4,11 +4,12 @@
 // ----------------------------------------------------------------------------
 
 // Bound into the testbench by the project's own check, never by sign-off, because it looks
-// inside the design at the descrambler's output.
+// inside the design at the rate-match queue.
 module latency_entry_check;
 
   // Constants of the specification and of the testbench's line model
-  localparam longint ENTRY_CYCLES = 10;
+  localparam longint ENTRY_CYCLES = 12;
+  localparam longint QUAD_WAIT    = 3;
   localparam int     MODE_QUAD    = 2;
   localparam longint EXPECT_DEPTH = 4096;
   localparam longint ROUND_DEPTH  = 256;
@@ -19,7 +20,7 @@ module latency_entry_check;
   longint early;
   longint failures;
 
-  // Entry of one block taken from the descrambler of group g
+  // Presence of one block in a queue of group g
   function automatic void compare(input int g, input logic [65:0] block, input int p);
     int     tx;
     int     port;
@@ -32,7 +33,6 @@ module latency_entry_check;
     longint completed;
     longint expected;
     longint difference;
-    int     allowed;
     tx = waveney_pcs_tb.check_source_tx[g][p];
     port = waveney_pcs_tb.check_source_port[g][p];
     if (block[1:0] == 2'b10)
@@ -67,16 +67,17 @@ module latency_entry_check;
     if (completed < 0)
       return;
 
-    // A single-lane port may wait one cycle for an output position
+    // A single-lane port's block is present after the largest arbitration wait
     expected = completed + ENTRY_CYCLES + longint'(place / 2);
+    if (waveney_pcs_tb.group_mode[g] == MODE_QUAD)
+      expected = expected + QUAD_WAIT;
     difference = waveney_pcs_tb.cycle - expected;
-    allowed = (waveney_pcs_tb.group_mode[g] == MODE_QUAD) ? 1 : 0;
     compared = compared + 1;
     if (difference < 0)
       early = early + 1;
     else
       late[(difference < HISTOGRAM) ? int'(difference) : HISTOGRAM - 1] += 1;
-    if (difference < 0 || difference > longint'(allowed)) begin
+    if (difference != 0) begin
       failures = failures + 1;
       if (failures <= 10)
         $display("ENTRY cycle %0d group %0d port %0d lane %0d round %0d: entered %0d cycles after the specification's entry",
@@ -84,13 +85,35 @@ module latency_entry_check;
     end
   endfunction
 
-  task automatic sample(input int g, input logic [1:0] valid, input logic [131:0] blocks, input logic [3:0] ports);
-    if (waveney_pcs_tb.latency_enable[g] == 0)
-      return;
-    for (int b = 0; b < 2; b++)
-      if (valid[b])
-        compare(g, blocks[66 * b +: 66],
-                (waveney_pcs_tb.group_mode[g] == MODE_QUAD) ? int'(ports[2 * b +: 2]) : 0);
+  // Entries written into each port's queue, oldest first, in the order in which they become
+  // present. Bit 66 marks an inserted idle or an error block. A block is recorded as it was
+  // received from the descrambler two cycles before its write, so that a block that half-block
+  // alignment re-encodes is known by the later of its two received blocks.
+  logic [66:0]  written  [2][4][$];
+  logic [131:0] received [2][2];
+
+  task automatic write(input int g, input int p, input logic [1:0] count, input logic [3:0][1:0] items,
+                       input logic [131:0] blocks);
+    for (int j = 0; j < int'(count); j++)
+      if (items[j][1])
+        written[g][p].push_back({1'b1, 66'd0});
+      else
+        written[g][p].push_back({1'b0, blocks[66 * int'(items[j][0]) +: 66]});
+  endtask
+
+  task automatic present(input int g, input int p, input logic [2:0] count);
+    logic [66:0] entry;
+    for (int j = 0; j < int'(count); j++) begin
+      if (written[g][p].size() == 0) begin
+        failures = failures + 1;
+        $display("ENTRY cycle %0d group %0d port %0d: an entry became present that was never written",
+                 waveney_pcs_tb.cycle, g, p);
+        return;
+      end
+      entry = written[g][p].pop_front();
+      if (!entry[66] && waveney_pcs_tb.latency_enable[g] != 0)
+        compare(g, entry[65:0], (waveney_pcs_tb.group_mode[g] == MODE_QUAD) ? p : 0);
+    end
   endtask
 
   initial begin
@@ -101,14 +124,39 @@ module latency_entry_check;
       late[n] = 0;
   end
 
+  // Writes before presence, because an entry can become present in the cycle of its write
+  `define ENTRY_PORT(G, P) \
+    write(G, P, waveney_pcs_tb.dut.g_group[G].u_group.u_rate_match.plan_count[P], \
+          waveney_pcs_tb.dut.g_group[G].u_group.u_rate_match.plan_items[P], \
+          received[G][1]); \
+    present(G, P, waveney_pcs_tb.dut.g_group[G].u_group.u_rate_match.port_logic[P].present_items);
+
   always @(negedge waveney_pcs_tb.core_clk) begin
-    sample(0, waveney_pcs_tb.dut.g_group[0].u_group.u_descrambler.out_valid,
-           waveney_pcs_tb.dut.g_group[0].u_group.u_descrambler.out_block,
-           waveney_pcs_tb.dut.g_group[0].u_group.u_descrambler.out_port);
-    sample(1, waveney_pcs_tb.dut.g_group[1].u_group.u_descrambler.out_valid,
-           waveney_pcs_tb.dut.g_group[1].u_group.u_descrambler.out_block,
-           waveney_pcs_tb.dut.g_group[1].u_group.u_descrambler.out_port);
+    if (waveney_pcs_tb.dut.g_group[0].u_group.rst)
+      for (int p = 0; p < 4; p++)
+        written[0][p].delete();
+    else begin
+      `ENTRY_PORT(0, 0)
+      `ENTRY_PORT(0, 1)
+      `ENTRY_PORT(0, 2)
+      `ENTRY_PORT(0, 3)
+    end
+    if (waveney_pcs_tb.dut.g_group[1].u_group.rst)
+      for (int p = 0; p < 4; p++)
+        written[1][p].delete();
+    else begin
+      `ENTRY_PORT(1, 0)
+      `ENTRY_PORT(1, 1)
+      `ENTRY_PORT(1, 2)
+      `ENTRY_PORT(1, 3)
+    end
+    for (int g = 0; g < 2; g++)
+      received[g][1] = received[g][0];
+    received[0][0] = waveney_pcs_tb.dut.g_group[0].u_group.u_rate_match.in_block;
+    received[1][0] = waveney_pcs_tb.dut.g_group[1].u_group.u_rate_match.in_block;
   end
+
+  `undef ENTRY_PORT
 
   final begin
     $display("ENTRY %0d blocks compared, %0d early, 0 to 3 cycles late: %0d %0d %0d %0d, later %0d",

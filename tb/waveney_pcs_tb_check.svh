@@ -36,7 +36,8 @@ int          check_errors;
 string       first_error;
 
 // latency of the last-arriving lane, at the set point and as measured
-localparam longint ENTRY_CYCLES      = 10;   // lane word to queue entry, first pair of a round
+localparam longint ENTRY_CYCLES      = 12;   // lane word to queue entry, first pair of a round
+localparam longint QUAD_WAIT         = 3;    // largest arbitration wait of a single-lane port
 localparam longint SET_POINT_ROUNDS  = 4;    // set point in quarter slots, 100G and 40G
 localparam longint SET_POINT_SINGLE  = 2;    // set point in quarter slots, single-lane ports
 
@@ -159,7 +160,7 @@ function automatic longint port_rate(input int g, input int p);
 endfunction
 
 // Wait from queue entry to the output with the queue at its set point:
-// 3 + ceil((S / 4 + k + 1) / r) - floor(k / 2) cycles
+// 1 + ceil((S / 4 + k + 1) / r) - floor(k / 2) cycles
 function automatic longint set_point_wait(input int g, input int p, input int place);
   longint quarters;
   longint numerator;
@@ -167,7 +168,7 @@ function automatic longint set_point_wait(input int g, input int p, input int pl
   quarters = (group_mode[g] == MODE_QUAD) ? SET_POINT_SINGLE : SET_POINT_ROUNDS;
   numerator = (quarters + 4 * longint'(place) + 4) * 8800;
   denominator = 4 * port_rate(g, p);
-  return 3 + (numerator + denominator - 1) / denominator - longint'(place / 2);
+  return 1 + (numerator + denominator - 1) / denominator - longint'(place / 2);
 endfunction
 
 function automatic void record_latency(input int g, input int p, input longint e, input longint cycle);
@@ -201,7 +202,8 @@ function automatic void record_latency(input int g, input int p, input longint e
     return;
 
   // Queue entry: the round starts on the last bit of its last block on any lane, and
-  // its blocks enter two per cycle in lane order
+  // its blocks enter two per cycle in lane order. A single-lane port's block enters
+  // after the largest arbitration wait.
   completed = arrived;
   place = 0;
   if (group_mode[g] != MODE_QUAD) begin
@@ -214,6 +216,8 @@ function automatic void record_latency(input int g, input int p, input longint e
     end
   end
   entry = completed + ENTRY_CYCLES + longint'(place / 2);
+  if (group_mode[g] == MODE_QUAD)
+    entry = entry + QUAD_WAIT;
 
   raw = cycle - arrived;
   deviation = cycle - entry - set_point_wait(g, p, place);

@@ -44,6 +44,7 @@ module backend_tb;
   logic [1:0]   monitor_valid;
   logic [131:0] monitor_block;
   logic [3:0]   monitor_port;
+  logic [3:0]   monitor_waited;
   logic         monitor_gap;
   logic [19:0]  lane_drop;
   logic         sh_error;
@@ -53,6 +54,7 @@ module backend_tb;
   logic [1:0]   plain_valid;
   logic [131:0] plain_block;
   logic [3:0]   plain_port;
+  logic [3:0]   plain_waited;
   logic         plain_gap;
 
   logic         load_ok;
@@ -74,11 +76,13 @@ module backend_tb;
     .in_valid     (in_valid),
     .in_block     (in_block),
     .in_lane      (in_lane),
+    .in_waited    (4'd0),
     .in_marker    (in_marker),
     .port_up      (port_up),
     .out_valid    (monitor_valid),
     .out_block    (monitor_block),
     .out_port     (monitor_port),
+    .out_waited   (monitor_waited),
     .out_gap      (monitor_gap),
     .lane_drop    (lane_drop),
     .sh_error     (sh_error),
@@ -87,16 +91,18 @@ module backend_tb;
   );
 
   descrambler u_descrambler (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (monitor_valid),
-    .in_block  (monitor_block),
-    .in_port   (monitor_port),
-    .in_gap    (monitor_gap),
-    .out_valid (plain_valid),
-    .out_block (plain_block),
-    .out_port  (plain_port),
-    .out_gap   (plain_gap)
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (monitor_valid),
+    .in_block   (monitor_block),
+    .in_port    (monitor_port),
+    .in_waited  (monitor_waited),
+    .in_gap     (monitor_gap),
+    .out_valid  (plain_valid),
+    .out_block  (plain_block),
+    .out_port   (plain_port),
+    .out_waited (plain_waited),
+    .out_gap    (plain_gap)
   );
 
   rate_match u_rate_match (
@@ -108,6 +114,7 @@ module backend_tb;
     .in_valid      (plain_valid),
     .in_block      (plain_block),
     .in_port       (plain_port),
+    .in_waited     (plain_waited),
     .in_gap        (plain_gap),
     .port_up       (port_up),
     .load_ok       (load_ok),
@@ -599,6 +606,7 @@ module backend_tb;
   int starved_count  [4];
   int sample_low     [4];
   int sample_high    [4];
+  int held_max       [4];
 
   task automatic sample_events();
     if (sh_error) sh_count = sh_count + 1;
@@ -624,6 +632,13 @@ module backend_tb;
   assign probe_level[1]  = int'(u_rate_match.port_logic[1].level);
   assign probe_level[2]  = int'(u_rate_match.port_logic[2].level);
   assign probe_level[3]  = int'(u_rate_match.port_logic[3].level);
+
+  int probe_held [4];
+
+  assign probe_held[0] = int'(u_rate_match.port_logic[0].count) + int'(u_rate_match.port_logic[0].backlog);
+  assign probe_held[1] = int'(u_rate_match.port_logic[1].count) + int'(u_rate_match.port_logic[1].backlog);
+  assign probe_held[2] = int'(u_rate_match.port_logic[2].count) + int'(u_rate_match.port_logic[2].backlog);
+  assign probe_held[3] = int'(u_rate_match.port_logic[3].count) + int'(u_rate_match.port_logic[3].backlog);
 
   assign probe_count[0]  = int'(u_rate_match.port_logic[0].count);
   assign probe_count[1]  = int'(u_rate_match.port_logic[1].count);
@@ -688,6 +703,7 @@ module backend_tb;
     for (int p = 0; p < 4; p++) begin
       if (probe_count[p] < level_min[p]) level_min[p] = probe_count[p];
       if (probe_count[p] > level_max[p]) level_max[p] = probe_count[p];
+      if (probe_held[p] > held_max[p]) held_max[p] = probe_held[p];
       if (probe_start[p] != 0) begin
         if (probe_count[p] < starts_low[p]) starts_low[p] = probe_count[p];
         if (probe_count[p] > starts_high[p]) starts_high[p] = probe_count[p];
@@ -955,6 +971,7 @@ module backend_tb;
       delete_count[p]     = 0;
       level_min[p]        = 1000;
       level_max[p]        = 0;
+      held_max[p]         = 0;
       starts_low[p]       = 1000;
       starts_high[p]      = 0;
       starved_count[p]    = 0;
@@ -1019,7 +1036,8 @@ module backend_tb;
         $display("  port %0d: queue level %0d..%0d, at burst start %0d..%0d, starved slots %0d, lost slots %0d, longest pause %0d, shortest marker gap %0d, marker gaps %0d",
                  p, level_min[p], level_max[p], starts_low[p], starts_high[p], starved_count[p], lost_count[p], run_max[p],
                  gap_min[p] == 1000000 ? -1 : gap_min[p], gaps_seen[p]);
-        $display("  port %0d: level at burst start %0d..%0d quarter slots", p, sample_low[p], sample_high[p]);
+        $display("  port %0d: level at burst start %0d..%0d quarter slots, entries in use up to %0d", p, sample_low[p],
+                 sample_high[p], held_max[p]);
         expected_left = expected_block[p].size();
         if (expected_left > 40) begin
           report_error($sformatf("port %0d: %0d expected blocks never came out", p, expected_left));

@@ -266,6 +266,7 @@ module datapath_tb;
     .valid           (out_valid),
     .block           (out_block),
     .lane            (out_lane),
+    .waited          (),
     .marker          (out_marker),
     .port_up         (port_up),
     .lane_drop       (lane_drop),
