@@ -1153,29 +1153,30 @@ module rate_match
     end
   endfunction
 
-  // Each port's head and next entry are picked from its pointer alone, so
-  // that the grant, which comes late, only chooses between ports.
+  // Each bank's head and next entry are picked from pointers alone, so that
+  // the grant, which comes late, only chooses between banks. At 100G and 40G
+  // every bank takes the single queue's slot and the pointer picks the bank.
+  logic [2:0]  head_slot  [PORTS];
+  logic [2:0]  next_slot  [PORTS];
   logic [65:0] head_value [PORTS];
   logic [65:0] next_value [PORTS];
-  logic [65:0] single_first;
-  logic [65:0] single_second;
-  logic [65:0] quad_first;
-  logic [65:0] quad_second;
+  logic [1:0]  first_bank;
+  logic [1:0]  second_bank;
 
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      head_value[q] = entry_value(q, head_index[q][2:0]);
-      next_value[q] = entry_value(q, next_index[q][2:0]);
+      head_slot[q]  = quad ? head_index[q][2:0] : {1'b0, head_index[0][1:0]};
+      next_slot[q]  = quad ? next_index[q][2:0] : {1'b0, next_index[0][1:0]};
+      head_value[q] = entry_value(q, head_slot[q]);
+      next_value[q] = entry_value(q, next_slot[q]);
     end
-    single_first  = entry_value(int'(head_index[0][3:2]), {1'b0, head_index[0][1:0]});
-    single_second = entry_value(int'(next_index[0][3:2]), {1'b0, next_index[0][1:0]});
   end
 
-  assign quad_first  = head_value[first_port];
-  assign quad_second = double ? next_value[first_port] : head_value[second_port];
+  assign first_bank  = quad ? first_port : head_index[0][3:2];
+  assign second_bank = !quad ? next_index[0][3:2] : double ? first_port : second_port;
 
-  assign out_data[65:0]   = quad ? quad_first : single_first;
-  assign out_data[131:66] = quad ? quad_second : single_second;
+  assign out_data[65:0]   = head_value[first_bank];
+  assign out_data[131:66] = (double || !quad) ? next_value[second_bank] : head_value[second_bank];
 
   assign out_valid        = {second_valid, first_valid};
   assign out_port         = {second_port, first_port};
