@@ -615,9 +615,12 @@ module reorder
     age_step = (age == 3'd7) ? age : age + 3'd1;
   endfunction
 
+  // The counts clear a cycle after a drop, when the slot has left the
+  // joined state, to keep the late drop off them. A dropped port requests
+  // nothing in between.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (rst || !quad || !joined[5*p] || drop[5*p]) begin
+      if (rst || !quad || !joined[5*p]) begin
         head_complete[p] <= 1'b0;
         head_age[p] <= '0;
         behind_age[p] <= '0;
