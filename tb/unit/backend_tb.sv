@@ -260,6 +260,114 @@ module backend_tb;
   logic        expected_boundary [4][$];
   int          expected_lane     [4][$];
 
+  // ==========================================================================
+  // Character streams of single-lane ports
+  // ==========================================================================
+
+  // Half-block alignment re-encodes a single-lane port's blocks, so these
+  // ports are compared character by character. A character is a kind and a
+  // byte (a 7-bit code for control characters).
+  localparam logic [2:0] CHAR_DATA      = 3'd0;
+  localparam logic [2:0] CHAR_CONTROL   = 3'd1;
+  localparam logic [2:0] CHAR_START     = 3'd2;
+  localparam logic [2:0] CHAR_ORDERED   = 3'd3;
+  localparam logic [2:0] CHAR_TERMINATE = 3'd4;
+
+  localparam logic [10:0] IDLE_CHAR = {CHAR_CONTROL, 8'd0};
+
+  logic [10:0] expected_chars [4][$];
+  logic [10:0] ordered_chars  [4][4];
+  logic [10:0] ordered_last   [4][4];
+  int          ordered_fill   [4];
+  int          gap_net        [4];
+  int          idle_added     [4];
+  int          idle_removed   [4];
+
+  function automatic void block_characters(input logic [65:0] block, output logic [10:0] chars [8]);
+    logic [10:0] data    [8];
+    logic [10:0] control [8];
+    logic [7:0]  kinds   [8];
+    kinds = '{8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
+    for (int j = 0; j < 8; j++) begin
+      data[j]    = {CHAR_DATA, block[2 + 8 * j +: 8]};
+      control[j] = {CHAR_CONTROL, 1'b0, block[10 + 7 * j +: 7]};
+      chars[j]   = data[j];
+    end
+    if (block[1:0] != 2'b01) begin
+      return;
+    end
+    case (block[9:2])
+      8'h1E: begin
+        chars = control;
+      end
+      8'h2D, 8'h33: begin
+        for (int j = 0; j < 4; j++) chars[j] = control[j];
+        chars[4] = (block[9:2] == 8'h33) ? {CHAR_START, 8'hFB} : {CHAR_ORDERED, 4'd0, block[41:38]};
+        for (int j = 5; j < 8; j++) chars[j] = {CHAR_DATA, block[42 + 8 * (j - 5) +: 8]};
+      end
+      8'h66, 8'h55, 8'h4B: begin
+        chars[0] = {CHAR_ORDERED, 4'd0, block[37:34]};
+        for (int j = 1; j < 4; j++) chars[j] = {CHAR_DATA, block[10 + 8 * (j - 1) +: 8]};
+        if (block[9:2] == 8'h4B) begin
+          for (int j = 4; j < 8; j++) chars[j] = control[j];
+        end else begin
+          chars[4] = (block[9:2] == 8'h66) ? {CHAR_START, 8'hFB} : {CHAR_ORDERED, 4'd0, block[41:38]};
+          for (int j = 5; j < 8; j++) chars[j] = {CHAR_DATA, block[42 + 8 * (j - 5) +: 8]};
+        end
+      end
+      8'h78: begin
+        chars[0] = {CHAR_START, 8'hFB};
+        for (int j = 1; j < 8; j++) chars[j] = {CHAR_DATA, block[10 + 8 * (j - 1) +: 8]};
+      end
+      default: begin
+        for (int t = 0; t < 8; t++) begin
+          if (block[9:2] == kinds[t]) begin
+            for (int j = 0; j < 8; j++) begin
+              chars[j] = (j < t) ? {CHAR_DATA, block[10 + 8 * j +: 8]} : (j == t) ? {CHAR_TERMINATE, 8'hFD} : control[j];
+            end
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void expect_characters(input int p, input logic [65:0] block);
+    logic [10:0] chars [8];
+    block_characters(block, chars);
+    for (int j = 0; j < 8; j++) begin
+      expected_chars[p].push_back(chars[j]);
+    end
+  endfunction
+
+  // Expected character taken, with the last ordered set kept for the
+  // deletion of a repeat
+  function automatic void pop_character(input int p);
+    logic [10:0] value;
+    value = expected_chars[p].pop_front();
+    if (value[10:8] == CHAR_ORDERED) begin
+      ordered_fill[p] = 0;
+    end
+    if (ordered_fill[p] < 4) begin
+      ordered_chars[p][ordered_fill[p]] = value;
+      ordered_fill[p] = ordered_fill[p] + 1;
+      if (ordered_fill[p] == 4) begin
+        ordered_last[p] = ordered_chars[p];
+      end
+    end
+  endfunction
+
+  function automatic logic repeated_ordered(input int p);
+    if (expected_chars[p].size() < 4 || expected_chars[p][0][10:8] != CHAR_ORDERED) begin
+      return 1'b0;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (expected_chars[p][j] != ordered_last[p][j]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   int cycle;
 
   // ==========================================================================
@@ -394,16 +502,13 @@ module backend_tb;
       for (int k = 0; k < 4; k++) begin
         int p;
         p = (start + k) % 4;
-        while (port_ready[p].size() > 0 && taken < 2) begin
+        if (port_ready[p].size() > 0 && taken < 2) begin
           logic [65:0] block;
           block = port_ready[p].pop_front();
           in_valid[taken]            = 1'b1;
           in_block[66 * taken +: 66] = block;
           in_lane[5 * taken +: 5]    = 5'(p);
-          expected_block[p].push_back(descramble(p, block));
-          expected_cycle[p].push_back(cycle);
-          expected_boundary[p].push_back(1'b0);
-          expected_lane[p].push_back(p);
+          expect_characters(p, descramble(p, block));
           taken       = taken + 1;
           quad_rotate = (p + 1) % 4;
         end
@@ -496,8 +601,111 @@ module backend_tb;
     void'(expected_lane[p].pop_front());
   endfunction
 
+  // Every character other than an idle must arrive in order. Idles may be
+  // inserted or deleted, and so may a repeated ordered set, with each gap
+  // changed by a multiple of four idles.
+  function automatic void take_characters(input int p, input logic [65:0] block);
+    logic [10:0] chars [8];
+    int          first;
+    int          faults;
+    int          run;
+    run = cycle - last_take[p] - 1;
+    last_take[p] = cycle;
+    if (cycle > warmup && check_runs != 0 && run > allowed_run[p]) begin
+      report_error($sformatf("port %0d output pause of %0d cycles", p, run));
+    end
+    if (cycle > warmup && run > run_max[p]) run_max[p] = run;
+
+    if (block == ERROR) begin
+      overflow_seen[p] = overflow_seen[p] + 1;
+      resync[p]        = 1'b1;
+      return;
+    end
+    block_characters(block, chars);
+    first = 0;
+    faults = errors;
+
+    // Cut after an overflow: resume at the start of the block's frame
+    if (resync[p]) begin
+      int found;
+      first = 8;
+      for (int j = 0; j < 8; j++) begin
+        if (first == 8 && chars[j][10:8] == CHAR_START) first = j;
+      end
+      if (first == 8) begin
+        report_error($sformatf("port %0d block after error block holds no start", p));
+        return;
+      end
+      found = -1;
+      for (int k = 0; k + 8 - first <= expected_chars[p].size() && found < 0; k++) begin
+        found = k;
+        for (int j = first; j < 8; j++) begin
+          if (expected_chars[p][k + j - first] != chars[j]) found = -1;
+        end
+      end
+      if (found < 0) begin
+        report_error($sformatf("port %0d frame after error block not found", p));
+        return;
+      end
+      for (int k = 0; k < found; k++) pop_character(p);
+      resync[p]  = 1'b0;
+      gap_net[p] = 0;
+    end
+
+    for (int j = first; j < 8; j++) begin
+      logic [10:0] value;
+      value = chars[j];
+      if (expected_chars[p].size() > 0 && expected_chars[p][0] == value) begin
+        pop_character(p);
+      end else if (value == IDLE_CHAR) begin
+        gap_net[p] = gap_net[p] + 1;
+        idle_added[p] = idle_added[p] + 1;
+        continue;
+      end else begin
+        while (expected_chars[p].size() > 0 && expected_chars[p][0] != value) begin
+          if (expected_chars[p][0] == IDLE_CHAR) begin
+            pop_character(p);
+            gap_net[p] = gap_net[p] - 1;
+            idle_removed[p] = idle_removed[p] + 1;
+          end else if (repeated_ordered(p)) begin
+            for (int k = 0; k < 4; k++) pop_character(p);
+            gap_net[p] = gap_net[p] - 4;
+            deleted_seen[p] = deleted_seen[p] + 1;
+          end else begin
+            break;
+          end
+        end
+        if (expected_chars[p].size() > 0 && expected_chars[p][0] == value) begin
+          pop_character(p);
+        end else begin
+          report_error($sformatf("port %0d character %0d of %h: got %h expected %h", p, j, block, value,
+                                 expected_chars[p].size() > 0 ? expected_chars[p][0] : 11'd0));
+          if (expected_chars[p].size() > 0) pop_character(p);
+          continue;
+        end
+      end
+      if (value != IDLE_CHAR) begin
+        if (gap_net[p] % 4 != 0) begin
+          report_error($sformatf("port %0d gap changed by %0d idles before %h", p, gap_net[p], block));
+        end
+        gap_net[p] = 0;
+      end
+    end
+    if (errors == faults) begin
+      matched[p] = matched[p] + 1;
+    end
+  endfunction
+
   function automatic void take_block(input int p, input logic [65:0] block);
     int run;
+    if (mode == MODE_QUAD) begin
+      take_characters(p, block);
+      if (cycle > warmup && cycle <= stop_cycle) begin
+        port_taken[p] = port_taken[p] + 1;
+      end
+      blocks_taken = blocks_taken + 1;
+      return;
+    end
     run = cycle - last_take[p] - 1;
 
     // Cut after an overflow: expect the next start block
@@ -978,6 +1186,10 @@ module backend_tb;
       sample_low[p]       = 1000;
       sample_high[p]      = -1000;
       lost_count[p]       = 0;
+      ordered_fill[p]     = 4;
+      gap_net[p]          = 0;
+      idle_added[p]       = 0;
+      idle_removed[p]     = 0;
     end
 
     rst       = 1'b1;
@@ -1038,11 +1250,14 @@ module backend_tb;
                  gap_min[p] == 1000000 ? -1 : gap_min[p], gaps_seen[p]);
         $display("  port %0d: level at burst start %0d..%0d quarter slots, entries in use up to %0d", p, sample_low[p],
                  sample_high[p], held_max[p]);
-        expected_left = expected_block[p].size();
+        expected_left = (mode == MODE_QUAD) ? expected_chars[p].size() / 8 : expected_block[p].size();
         if (expected_left > 40) begin
           report_error($sformatf("port %0d: %0d expected blocks never came out", p, expected_left));
         end
-        if (inserted_seen[p] - deleted_seen[p] != insert_count[p] - delete_count[p]) begin
+        if (mode == MODE_QUAD) begin
+          $display("  port %0d: idle characters inserted %0d, deleted %0d, repeated ordered sets deleted %0d",
+                   p, idle_added[p], idle_removed[p], deleted_seen[p]);
+        end else if (inserted_seen[p] - deleted_seen[p] != insert_count[p] - delete_count[p]) begin
           report_error($sformatf("port %0d: net insertions %0d seen against %0d events", p,
                                  inserted_seen[p] - deleted_seen[p], insert_count[p] - delete_count[p]));
         end
