@@ -88,11 +88,14 @@ check-reset-netlist: $(CELL_MODELS) $(CHECK_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The testbench sees only the ports, where the paced queue hides any variation
-# before it, so this check compares each measured block's queue entry at the
-# descrambler's output with the entry that the testbench takes from the
-# specification. Seen to fail on a bad input: a copy of reorder.sv that spaced
-# 100G rounds 14 cycles apart made 159,447 of 311,997 workload blocks enter one
-# or two cycles late, while the testbench still passed with a spread of 0.
+# before it, so this check compares the cycle in which each measured block
+# becomes present in the rate-match queue with the entry that the testbench
+# takes from the specification. Seen to fail on bad inputs: a copy of
+# reorder.sv that spaced 100G rounds 14 cycles apart made 159,447 of 311,997
+# workload blocks enter one or two cycles late while the testbench passed with
+# a spread of 0 (observed then at the descrambler's output), and a copy that
+# handed every single-lane block out with no wait made 3,340 of 30,472 quad
+# blocks and 364 of 58,231 reconfigure blocks enter one to three cycles late.
 check-latency-entry:
 	@BUILD_COMMAND="$(LATENCY_ENTRY_BUILD)" CHECK_DIR=$(CHECK_DIR)/latency_entry \
 	  DESIGN_FILES="$(SYNTH_FILES)" scripts/latency_entry.sh
