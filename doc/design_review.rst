@@ -280,24 +280,25 @@ handshake in each direction (specification, section 9.2). The findings are liste
        the port's next block further. Blocks entered the queue up to 2 cycles late in quad and
        up to 3 in reconfigure (run l1), against at most one cycle of arbitration in section 5.
      - Medium
-     - None in this round. One cycle is inherent with two output positions when three or four
-       ports complete a block in the same cycle. Serving first a port whose block has waited
-       was tried and taken back: it left 24 blocks two cycles late in quad. The bound needs a
-       port to be served in consecutive cycles, with its window's next block known in the cycle
-       of the move. Making up the wait in the queue (a block counted only 3 - w cycles after
-       its write) made every entry exact, but cost the four-entry queue the room for 200 ppm at
-       25G and for two-cycle stalls, and was not taken (run l2). Open.
-     - Queue-entry check, quad and reconfigure runs (runs l1 and l2). The ports do not show it
+     - The wait is made up in the queue. The reorder hands each block's wait w out with it, and
+       rate matching counts a single-lane block only 3 - w cycles after its write, so every
+       block enters 15 cycles after its last lane word. The held blocks take at most two entries,
+       so each single-lane queue grows from four entries to six (specification, section 8). An
+       assertion in the reorder fails on a wait above 3. Making up the wait in four entries
+       (run l2) overflowed at 200 ppm and with two-cycle stalls and was not taken.
+     - Queue-entry check, every block in its cycle in the quad and reconfigure runs, and the
+       back end's unit runs tquad, tstallquad_two and tstallquad_two_worst with every block held
+       (run l3)
    * - R25
      - The paced queue takes up any variation before it, so the ports cannot show it, and the
        sign-off bench may not reach inside the design. A bench that took the queue entry from the
        specification would report a spread of 0 whatever the stages before the queue did.
      - Medium
      - A check of the project's own binds a comparison into the testbench outside sign-off,
-       at the verification observation point (descrambler output), and compares every block's
-       entry with section 2.2 in the seven runs that measure latency. Every block matched at
-       100G and 40G.
-     - Queue-entry check (run l1). It fails the quad and reconfigure runs on R24
+       at the verification observation point (the entries that become present in each rate-match
+       queue), and compares every block's entry with section 2.2 in the seven runs that measure
+       latency.
+     - Queue-entry check (runs l1 and l3). Every block matched in every mode in run l3
    * - R26
      - Section 5 spaced rounds at least 5 cycles apart at 40G, and a round can complete one lane
        word (4 cycles) after the one before, which would have started a round a cycle late. The

@@ -110,12 +110,13 @@ taken. It is measured on the blocks of the last-arriving PCS lane after lock. Wi
 queue at its set point it is at most 36 core cycles and constant within a lock.
 
 The queue's own movement is taken out of the figure, and nothing else is. A block enters the queue
-in the cycle in which the descrambler presents it to rate matching, and its wait is the number of
-cycles from that entry to its output cycle. Its wait at the set point W_S is the wait that it
+in the cycle in which rate matching first counts it in its port's level, and its wait is the number
+of cycles from that entry to its output cycle. Its wait at the set point W_S is the wait that it
 would have with the queue's level at the set point of section 8. Its queue deviation is its wait
-less W_S, and its latency at the set point is its latency less its queue deviation. The
-descrambler's output (``out_valid`` and ``out_block`` of ``descrambler``) is named as the
-verification observation point of the queue entry.
+less W_S, and its latency at the set point is its latency less its queue deviation. The count of
+entries that become present in each port's queue (``present_items`` of ``rate_match``, with the
+entries written in ``plan_count`` and ``plan_items``) is named as the verification observation
+point of the queue entry.
 
 The round sequencer starts a round in the fourth cycle after the lane word that completes the
 round, which is the word that carries the last bit of the round's last block on any lane. The read
@@ -124,25 +125,23 @@ therefore follows the last-arriving lane, whatever the skew is at the time. Roun
 after the one that completed the round before at 100G (eight lane words at a valid rate of
 75/128) and at least 4 at 40G (one word at 15/64), so the least spacing of rounds in section 5
 never delays a round. A round's blocks leave the reorder two per cycle in lane order. The block
-of logical lane k therefore enters the queue 10 + floor(k/2) cycles after the word that completes
-its round. A single-lane port's block enters 10 cycles after the word that carries its last bit,
-and one cycle later when more than two ports have a block to hand out in the same cycle
-(section 5).
+of logical lane k therefore enters the queue 12 + floor(k/2) cycles after the word that completes
+its round. A single-lane port's block leaves the reorder 0 to 3 cycles after it is complete
+(section 5), and rate matching holds it uncounted for the rest of the 3 cycles (section 8), so it
+enters the queue exactly 15 cycles after the word that carries its last bit.
 
 The wait at the set point of the block in place k of its round (its logical lane at 100G and 40G,
 0 for a single-lane port) is
 
-* W_S(k) = 3 + ceil((S/4 + k + 1) / r) - floor(k/2) cycles,
+* W_S(k) = 1 + ceil((S/4 + k + 1) / r) - floor(k/2) cycles,
 
 where S is the set point in quarter slots and r the port's slots per cycle (12500/8800 at 100G).
-The block is in the half-block alignment register in the cycle after its entry and in the
-rate-match input register in the cycle after that, can be read from the following cycle, and is
-presented at the output in the cycle after its read. With the level at S
-when its round's first block is in the input register, S/4 slots and the k blocks ahead of it
-pass first, and its own slot is the next one. The level counts the pacer's phase, so the slot
-times are fixed to within a quarter slot, and the rounding takes the next whole cycle. W_S
-therefore includes the half-block alignment register, the rate-match input register and the
-output register.
+The block is counted while it is in the rate-match input register, can be read from the following
+cycle, and is presented at the output in the cycle after its read. With the level at S when its
+round's first block is counted, S/4 slots and the k blocks ahead of it pass first, and its own
+slot is the next one. The level counts the pacer's phase, so the slot times are fixed to within a
+quarter slot, and the rounding takes the next whole cycle. W_S therefore includes the output
+register.
 
 The budget below counts one cycle for each register stage, for the last logical lane (k = 19 at
 100G, 3 at 40G, 0 for a single-lane port). The 100G budget leaves 8 cycles below the limit.
@@ -158,16 +157,18 @@ Selection                                      2       2       2       2
 Realignment                                    1       1       1       1
 Reorder output register                        1       1       1       1
 Lane monitor                                   1       1       1       1
-Descrambler, queue entry                       1       1       1       1
+Descrambler                                    1       1       1       1
+Half-block alignment register                  1       1       1       1
+Rate-match input register, queue entry         1       1       1       1
+Arbitration wait and hold, D                   0       0       3       3
 Place in the round, floor(k/2)                 9       1       0       0
-Queue wait at the set point, W_S(k)            9       11      8       14
-Total                                          28      22      18      24
+Queue wait at the set point, W_S(k)            7       9       6       12
+Total                                          28      22      21      27
 =============================================  ======  ======  ======  ======
 
-The round starts, or a single-lane port's block is handed out, in the cycle after the slot
-writer's partial word takes the last bit. The wait terms are 3 + ceil(21 / 1.4205) - 9,
-3 + ceil(5 / 0.5682) - 1, 3 + ceil(1.5 / 0.3551) and 3 + ceil(1.5 / 0.1420) cycles. The
-arbitration wait of a single-lane port is not in the budget and adds at most one cycle.
+The round starts, or a single-lane port's block can first be handed out, in the cycle after the
+slot writer's partial word takes the last bit. The wait terms are 1 + ceil(21 / 1.4205) - 9,
+1 + ceil(5 / 0.5682) - 1, 1 + ceil(1.5 / 0.3551) and 1 + ceil(1.5 / 0.1420) cycles.
 
 The queue's deviation is what moves the latency as measured. Its level moves with the phase of
 each round's arrival against the pacer, by one slot with each idle inserted or deleted, and by
@@ -346,9 +347,14 @@ is down (no output). The relocked slot skips blocks until its phase equals the n
 then rejoins at that round boundary. The output resumes at that boundary, and the cut is not
 marked by an error block.
 
-In quad mode each port's slot is handed out as soon as its next block is available. The two
-output positions of a cycle go to the ports in round-robin order, with at most one cycle of
-arbitration, and no port waits on another.
+In quad mode each port's slot is handed out as soon as its next block is available and the port
+wins one of the two output positions of the cycle, which go to the ports in round-robin order. A
+port is served at most every second cycle, because its window moves in the cycle after it is
+served, while two of its blocks can complete in consecutive cycles. A block can therefore wait
+several cycles, and D = 3 is the largest wait seen in every run, not a proven bound. The reorder
+times each of a port's two front blocks from the cycle in which it became complete and hands the
+wait w out with the block. Rate matching makes the wait up to D (section 8), so the wait never
+moves the latency, and an assertion in the reorder fails on a wait above D.
 
 6 Lane monitor
 ==============
@@ -410,10 +416,16 @@ core_clk, a fractional accumulator that adds the increment of section 1.1 in eac
 denominator of 8800 and grants a block slot each time it wraps. At 100G it grants one or two slots
 per cycle.
 
-Rate matching acts after descrambling, on a queue of 16 entries per group (four queues of four in
-quad mode). Its level is the number of slots until the last queued block of the port leaves, less
-the pacer's phase, in quarter slots. It is taken when a burst of blocks starts to arrive, which is
-the low point of each round.
+Rate matching acts after descrambling, on a queue of 16 entries per group at 100G and 40G, and of
+four queues of six entries in quad mode. Its level is the number of slots until the last counted
+block of the port leaves, less the pacer's phase, in quarter slots. It is taken when a burst of
+counted blocks starts, which is the low point of each round.
+
+At 100G and 40G a block is counted in the cycle of its write. In quad mode a block is written in
+the cycle in which it arrives, but is counted, and can be read, only D - w cycles later, where w
+is its wait for an output position of the reorder and D = 3 (section 5). Every block of a
+single-lane port is therefore counted a fixed time after the lane word that carries its last bit.
+Blocks written and not yet counted still take entries.
 
 The set point S is one level, the middle of the band in which rate matching holds the level, and
 the latency of section 2.2 is referred to it. Rate matching averages the level over eight bursts
@@ -466,11 +478,19 @@ round, the peak is m + 11, m + 12 and m + 13 blocks for stalls of 2, 3 and 4 cyc
 the end of the round's arrival. The round start spreads over about two cycles (2.84 slots), so m
 stays at or below 4 slots but cannot be held at or below 3. A 3-cycle stall therefore fits the 16
 entries and a 4-cycle stall does not. At 40G the round is 4 blocks and the peak is about
-8 + ceil(0.568n), within 16 entries for stalls of up to 14 cycles. In quad mode each port's queue
-holds 4 entries and its own level plus ceil(0.355n) owed slots. Two-cycle stalls were lossless in
-every unit run, and a bound for longer stalls of a 25G port cannot be derived within 4 entries.
-The limits stated in the interface (section 4.4) follow: 3 cycles at 100G, 4 at 40G and 2 in quad
-mode.
+8 + ceil(0.568n), within 16 entries for stalls of up to 14 cycles.
+
+In quad mode a port's queue holds its counted level plus ceil(0.355n) owed slots, and the blocks
+that are written but not yet counted. Before blocks were held, four entries took 200 ppm and
+two-cycle stalls in every unit run, with all four in use at the worst. A block is held in the
+cycles from its write to its count, which fall within D cycles, so the blocks held in one cycle
+completed within D = 3 consecutive cycles. When a 66-bit block completes in lane word j, the
+second block after it completes in word j + 3 or later, and lane words come at most one per
+cycle, so at most two blocks of a port are held at once. Each single-lane queue therefore has
+4 + 2 = 6 entries. In the unit runs every block is held the full D cycles, and at most 6 entries
+were in use with two-cycle stalls and 5 at 200 ppm without stalls (run l3). The size rests on
+these runs, and a bound for longer stalls of a 25G port is not derived. The limits stated in
+the interface (section 4.4) follow: 3 cycles at 100G, 4 at 40G and 2 in quad mode.
 
 If the queue overflows, blocks are discarded up to the next block that holds a start (type 0x78,
 0x33 or 0x66), one error block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes
@@ -858,17 +878,15 @@ Figure                               Value
 ===================================  ==============================================================
 
 The testbench sees only the ports, so it takes each block's queue entry from section 2.2: the
-lane word that completes the block's round, plus 10 + floor(k/2) cycles. A variation before the
-queue cannot be seen at the ports, because the paced queue takes it up. The queue-entry check of
-section 12.3 therefore compares every block's entry at the verification observation point with
-section 2.2 in the same runs. In run l1 every block matched at 100G and 40G. Blocks of
-single-lane ports entered up to 3 cycles late, against the one cycle of arbitration that
-section 5 allows, so that check fails the quad and reconfigure runs. The testbench's figure
-leaves the arbitration wait out.
+lane word that completes the block's round, plus 12 + floor(k/2) cycles, and 3 more for a
+single-lane port. A variation before the queue cannot be seen at the ports, because the paced
+queue takes it up. The queue-entry check of section 12.3 therefore compares every block's entry
+at the verification observation point with section 2.2 in the same runs. In run l3 every block
+entered in its cycle in every mode.
 
 The workload checks that the latency at the set point is the same for the first block after each
 idle deleted in group 0 and each idle inserted in group 1 as for the block before it. The figures
-of run v7 are given below, in cycles.
+of run l3 are given below, in cycles.
 
 =============  ===============  ======  ===============  ===============
 Run            Set point, max   Spread  Queue deviation  As measured
@@ -876,17 +894,18 @@ Run            Set point, max   Spread  Queue deviation  As measured
 workload       25               0       -2 to 2          20 to 26
 permuted       28               0       -1 to 1          21 to 29
 forty_hundred  19               0       -2 to 4          17 to 23
-quad           24               0       -4 to 11         14 to 35
+quad           27               0       -4 to 11         17 to 38
 ready          23               0       -1 to 4          16 to 27
-reconfigure    26               0       -6 to 3          16 to 28
+reconfigure    27               0       -7 to 3          19 to 28
 skew_drift     25               0       -2 to 1          17 to 26
-mixed_idles    24               0       -8 to 10         15 to 34
+mixed_idles    27               0       -8 to 10         17 to 37
 =============  ===============  ======  ===============  ===============
 
-The spread of 0 rests on the queue entry that the testbench takes from section 2.2. The
-queue-entry check finds every block at that entry at 100G and 40G, and single-lane blocks up to 3
-cycles later in the quad and reconfigure runs (run v7), so the latency at the set point of a
-single-lane port varies by up to 3 cycles. This is open (design review, finding R24).
+The spread of 0 rests on the queue entry that the testbench takes from section 2.2, and the
+queue-entry check finds every block at that entry in every mode (run l3). The quad figures include
+the 3 cycles of the arbitration wait and hold. As measured they reach 38 cycles, because the
+queue's deviation from its set point reaches 11 cycles in quad mode, while the latency at the set
+point stays within 36.
 
 A block that half-block alignment re-encodes from two received blocks (section 8.1) counts from the
 later of the two.
@@ -913,8 +932,8 @@ electrical rules, the layout and IR drop. The project's own scripts cover the re
 * the floorplan check of utilization, outline ratio, keep-outs, channel widths, pin sides, macro
   orientation, chains and routing layers, which also runs in CI on the placed design,
 * the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8),
-* the queue-entry check, which binds a comparison into the testbench at the descrambler's output
-  and compares the queue entry of every block of the runs that measure latency with section 2.2
-  (exactly at 100G and 40G, at most one cycle later for a single-lane port).
+* the queue-entry check, which binds a comparison into the testbench at the entries that become
+  present in each rate-match queue and compares the queue entry of every block of the runs that
+  measure latency with section 2.2, exactly in every mode.
 
 The block is flat and needs no timing across a hierarchy.

@@ -47,6 +47,7 @@ x2      14ffd18  ring unit bench     -           -        -       -         -   
 m2      fbe0b87  GDS                 +36.5       0        +1.0    0         0    28,162      m3_closure_layout.rst
 m3      5931696  GDS (ECO rerun)     +36.2       0        +10.1   0         0    28,331      m3_closure_layout.rst
 v7      c8a18cb  sign-off PASS       +48.5       0        +9.9    0         0    28,375      v7_signoff.rst
+l3      17adbd0  bench, synthesis    -55 (est)   -        -       -         -    24,819      l3_quad_queue.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -62,9 +63,11 @@ Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. It
 are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
 
 Runs l1, l2, x0 to x2 and b5 are bench, unit-bench and project-check runs of the changes after
-run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Runs m2 and
-m3 are the first layout of the RTL after freeze, in the frozen outline; m3 reran the ECO and
-final stages of m2's build with the hold margin of the ECO stage. Their area is the flow's design
+run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Run l3
+took that change with six-entry quad queues, and its WNS and area are the estimate and cell area
+of synthesis, with no layout. Runs m2 and m3 are the first layout of the RTL after freeze, in the
+frozen outline; m3 reran the ECO and final stages of m2's build with the hold margin of the ECO
+stage. Their area is the flow's design
 area after routing (m2) and after the ECO (m3).
 
 Run v7 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
