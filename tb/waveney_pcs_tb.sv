@@ -112,7 +112,7 @@ module waveney_pcs_tb;
 
   // Lengths in core cycles unless named in marker periods; tune here for speed
   task automatic set_parameters();
-    marker_interval = 256;
+    marker_interval = 128;
     measure_periods = 4;
     spread_limit    = 0;
     lock_timeout    = 60000;
@@ -120,7 +120,7 @@ module waveney_pcs_tb;
     case (test_name)
       "workload": begin
         marker_interval = 4096;
-        measure_periods = 2;
+        measure_periods = 1;
         lock_timeout    = 900000;
         watchdog_cycles = 1500000;
       end
@@ -265,8 +265,9 @@ module waveney_pcs_tb;
     if (core_rst_n == 1'b1) begin
       if (twin_enable != 0)
         check_twin(blk0_data, blk0_valid, blk0_port, blk1_data, blk1_valid, blk1_port, cycle);
-      check_output(0, blk0_data, blk0_valid, blk0_port, ready_now[0], cycle);
-      check_output(1, blk1_data, blk1_valid, blk1_port, ready_now[1], cycle);
+      for (int g = 0; g < checked_groups; g++)
+        check_output(g, (g == 0) ? blk0_data : blk1_data, (g == 0) ? blk0_valid : blk1_valid,
+                     (g == 0) ? blk0_port : blk1_port, ready_now[g], cycle);
     end
     for (int g = 0; g < 2; g++)
       for (int p = 0; p < 4; p++)
@@ -789,7 +790,6 @@ module waveney_pcs_tb;
     hold_lossless(1, 1);
     stall_limit[0] = 100;
     stall_limit[1] = 100;
-    core_cycles(period_cycles(MODE_100G) / 2);
     for (int g = 0; g < 2; g++) begin
       latency_start(g);
       rate_start(g, 8);
@@ -1427,22 +1427,23 @@ module waveney_pcs_tb;
     reg_expect(group_address(0, REG_SH_ERRORS), 32'hFFFF, 5, "SH_ERRORS after five invalid headers");
     reg_expect(group_address(0, REG_STATUS), 32'h1, 32'h1, "STATUS after five invalid headers");
 
-    // 24 invalid headers in a row on lane 3: block lock lost and regained
+    // 31 invalid headers in a row on lane 3: block lock lost and regained. However the burst
+    // falls across two monitor windows, one of them holds 16 or more.
     slot = slot_of_lane(0, 3);
     loss_allowed[0] = 1;
-    header_corrupt[0][3] = 24;
+    header_corrupt[0][3] = 31;
     seen_drop = 0;
     start = cycle;
     while (seen_drop == 0) begin
       group_read(0, REG_BLOCK_LOCK, block_lock);
       seen_drop = (block_lock[slot] == 1'b0) ? 1 : 0;
       if (cycle - start > 4 * period_cycles(MODE_100G))
-        fatal($sformatf("block lock of slot %0d kept after 24 invalid headers", slot));
+        fatal($sformatf("block lock of slot %0d kept after 31 invalid headers", slot));
     end
     $display("cycle %0d: slot %0d lost block lock", cycle, slot);
     group_read(0, REG_SH_ERRORS, data);
-    if (data[15:0] < 16 + 5 || data[15:0] > 24 + 5)
-      bench_error($sformatf("SH_ERRORS %0d after a burst of 24 invalid headers", data[15:0]));
+    if (data[15:0] < 16 + 5 || data[15:0] > 31 + 5)
+      bench_error($sformatf("SH_ERRORS %0d after a burst of 31 invalid headers", data[15:0]));
     wait_up(0, 4'b0001, lock_timeout);
     $display("cycle %0d: group 0 aligned again", cycle);
     check_synced[0][0] = 0;

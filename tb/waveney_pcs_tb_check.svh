@@ -77,6 +77,12 @@ longint      port_window_blocks[2][4];
 int          twin_enable;
 longint      twin_mismatches;
 
+// Loop bounds held in variables, so that the simulator keeps one copy of the block check
+// instead of unrolling it for every group and position. Each copy clears its locals at every
+// clock edge.
+int          checked_groups    = 2;
+int          block_positions   = 2;
+
 function automatic void bench_error(input string text);
   check_errors = check_errors + 1;
   if (check_errors == 1)
@@ -623,18 +629,17 @@ function automatic void check_output(input int g, input logic [131:0] data, inpu
   if (!ready)
     return;
   count = 0;
-  for (int b = 0; b < 2; b++) begin
+  for (int b = 0; b < block_positions; b++) begin
     if (!valid[b])
       continue;
     count = count + 1;
     p = int'(port_tag[2 * b +: 2]);
-    if (group_mode[g] == MODE_QUAD) begin
-      check_block(g, p, data[66 * b +: 66], cycle);
-    end else begin
+    if (group_mode[g] != MODE_QUAD) begin
       if (p != 0)
         bench_error($sformatf("cycle %0d group %0d: port tag %0d outside quad mode", cycle, g, p));
-      check_block(g, 0, data[66 * b +: 66], cycle);
+      p = 0;
     end
+    check_block(g, p, data[66 * b +: 66], cycle);
   end
 
   // marker gaps and whole-period throughput
