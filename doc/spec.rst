@@ -892,9 +892,10 @@ A block that half-block alignment re-encodes from two received blocks (section 8
 later of the two.
 
 The workload also prints ``FIGURE blocks_per_cycle X`` for the smaller of the two groups, counted
-over whole marker periods. The paced rate 1.4205 (1 - 1/M) reaches 1.42 only for M of 3,125 or
-more (12500 (M - 1) / M >= 12496). The workload uses 4,096 and gives 1.4201. Other runs
-may use shorter intervals within the bound of section 5.
+over one whole marker period from the first marker gap after lock. The paced rate 1.4205 (1 - 1/M)
+reaches 1.42 only for M of 3,125 or more (12500 (M - 1) / M >= 12496). The workload uses 4,096
+and gives 1.4201. The other runs use 128, the register's minimum, which section 5 allows with the
+full 180 ns of skew.
 
 12.3 Project scripts
 --------------------

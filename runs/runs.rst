@@ -47,6 +47,7 @@ x2      14ffd18  ring unit bench     -           -        -       -         -   
 m2      fbe0b87  GDS                 +36.5       0        +1.0    0         0    28,162      m3_closure_layout.rst
 m3      5931696  GDS (ECO rerun)     +36.2       0        +10.1   0         0    28,331      m3_closure_layout.rst
 v7      c8a18cb  sign-off PASS       +48.5       0        +9.9    0         0    28,375      v7_signoff.rst
+b6      9fd2676  bench               -           -        -       -         -    -           b6_bench_time.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -61,8 +62,8 @@ to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only th
 Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. Its WNS and hold
 are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
 
-Runs l1, l2, x0 to x2 and b5 are bench, unit-bench and project-check runs of the changes after
-run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Runs m2 and
+Runs l1, l2, x0 to x2, b5 and b6 are bench, unit-bench and project-check runs of the changes
+after run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Runs m2 and
 m3 are the first layout of the RTL after freeze, in the frozen outline; m3 reran the ECO and
 final stages of m2's build with the hold margin of the ECO stage. Their area is the flow's design
 area after routing (m2) and after the ECO (m3).
