@@ -1427,8 +1427,8 @@ module waveney_pcs_tb;
     reg_expect(group_address(0, REG_SH_ERRORS), 32'hFFFF, 5, "SH_ERRORS after five invalid headers");
     reg_expect(group_address(0, REG_STATUS), 32'h1, 32'h1, "STATUS after five invalid headers");
 
-    // 31 invalid headers in a row on lane 3: block lock lost and regained. However the burst
-    // falls across two monitor windows, one of them holds 16 or more.
+    // 31 invalid headers in a row on lane 3: block lock lost and regained. Wherever the burst
+    // falls across the monitor's windows of 64 blocks, one window holds 16 or more.
     slot = slot_of_lane(0, 3);
     loss_allowed[0] = 1;
     header_corrupt[0][3] = 31;
