@@ -97,6 +97,26 @@ mixed_idles    58,970     58,970     3.9        3.6        3.3        3.6
 Total          1,178,027  976,365    67.3       51.1       58.1       55.9
 =============  =========  =========  =========  =========  =========  =========
 
+The other function checks ran on the same commit, each with its own output folder. The figures
+are given below against run v7.
+
+=================================  ======================  ======================
+Figure                             v7                      b6
+=================================  ======================  ======================
+Lines / branches covered           98.7% / 97.7%           98.7% / 97.7%
+                                                           (1,487 of 1,506 and
+                                                           598 of 612)
+Mutants, all                       28 of 30                28 of 30
+Mutants, control                   20 of 20                20 of 20
+Clock-gate check                   PASS                    PASS, resets and
+                                                           reconfigure
+=================================  ======================  ======================
+
+The two survivors are still 12 and 14, which hold a clock gate open and which the clock-gate
+check catches (run b5). In the clock-gate check the reconfigure run now judges 44,785 group cycles
+with idle lock engines (52,761 in run b5), and the resets run 9,150 in mode off and 8,721 with idle
+engines.
+
 The simulated cycles fall by 17% and the check's total by 24%. The runs alone fall by less,
 because the load moved between the two series. The workload's figures are unchanged: 1.4201
 blocks per cycle in both groups, latency at the set point 25 cycles, spread 0 and queue deviation
@@ -113,5 +133,5 @@ taken: a workload interval nearer the bound of section 12.2 (3,584 still gives 1
 save about 12% of the workload), or shorter fixed windows in the quad and mixed_idles runs.
 
 The times were taken under load, not on a quiet machine as planned, and must be measured again
-there. The project's clock-gate check and queue-entry check, which repeat runs of this bench, and
-the sign-off's gatesim check were not run on the shortened runs.
+there. The project's queue-entry check, which binds into this bench, and the sign-off's gatesim
+check were not run on the shortened runs.
