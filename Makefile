@@ -151,17 +151,28 @@ signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-parts ci-function ci-layout ci-early
 
 # Bench, design and lock on the RTL; the ring crossing's unit bench and the clock
 # gates under the bench; the flow through scan stitching with the floorplan check;
-# equivalence of its netlist; early sign-off on its DEF
-ci: ci-function check-ring check-gates layout-ci equiv ci-early
+# equivalence of its netlist; early sign-off on its DEF. The function checks,
+# the two unit checks and the layout chain are independent and run side by side.
+CI_JOBS ?= 4
+
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-parts
+
+ci-parts: ci-function check-ring check-gates ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function
 
-ci-early: layout-ci
+ci-layout:
+	$(MAKE) layout-ci
+	$(MAKE) equiv
+	$(MAKE) ci-early
+
+ci-early: $(LAYOUT_DIR)/4_2_scan.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_2_scan.def --out $(SIGNOFF_OUT)/ci_early
 
 clean:
