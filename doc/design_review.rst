@@ -406,8 +406,8 @@ handshake in each direction (specification, section 9.2). The findings are liste
        request only while the level is high, and the core holds its side while it sees the level
        low (specification, section 9.2). The first request after a ring reset moves by one
        ring_clk edge (interface, section 5.3: k + 9 at the nominal clocks).
-     - check-reset-netlist, run v7 (fails) and run n1 (passes on the synthesized netlist of
-       the fix); ring unit bench, run x3; resets
+     - check-reset-netlist, run v7 (fails), run n1 (passes on the synthesized netlist of the
+       fix) and run v9 (passes on the final netlist); ring unit bench, runs x3 and v9; resets
    * - R36
      - With the RTL after freeze, the routed layout kept only +1.0 ps of hold at FF on the flow's
        extraction (run m2), and sign-off reads FF hold about 3 ps below the flow.

@@ -10,13 +10,12 @@ stands in the way of the release.
 1 Status
 ========
 
-Release 1.0 is not made, and no commit is tagged. The candidate is commit c8a18cb, from which
-run v7 rebuilt the block in a clean clone and ran ``make signoff``. The sign-off command gave
-SIGNOFF PASS with 28 checks passed, but two of the project's own checks failed on the layout (the
-four-state reset check of the final netlist and the queue-entry check in quad mode), so the block
-is not signed off. ``signoff run signoff/waveney_pcs.toml --release`` was started on the same
-build and stopped early to keep memory for run v7, so it has no verdict. With the items of
-section 4 open, it cannot pass, since a release allows nothing open.
+The candidate for release 1.0 is commit bce1237, from which run v9 rebuilt the block in a clean
+clone and ran ``make signoff``. The sign-off command gave SIGNOFF PASS with 28 checks passed,
+and every project check passed on the layout, so the block is signed off. The release also needs
+``signoff run signoff/waveney_pcs.toml --release`` on the same build, which allows nothing open.
+That run was started on the build of v9 once the sign-off had ended; its verdict is recorded in
+the run record of v9. Until it passes, release 1.0 is not made and no commit is tagged.
 
 2 Contents
 ==========
@@ -63,12 +62,20 @@ Commit     Change and reason
 14ffd18    A ring reset handshake starts only on an acknowledge that answers it. Reason: a core
            reset between two close ring resets could replay an access answered with an error
            (finding R30, unit bench case ring_reset_pair, run x2).
+acaaaef    The ring node sends a ready level, and the core holds its side of the crossing until
+           it sees it. Reason: after a joint reset the core could take the node's request
+           toggle, which had no known level yet, as a request; the four-state reset check of
+           the final netlist of run v7 failed on it (finding R35, runs n1 and x3).
+e029707,   Each single-lane block is counted in its rate-match queue a fixed time after its
+aefa43d,   last lane word, with its arbitration wait made up in the queue, and each single-lane
+17adbd0    port's queue has six entries. Reason: the queue-entry check failed the quad and
+           reconfigure runs, where a single-lane port's latency at the set point varied by up
+           to 3 cycles (findings R24 and R25, run l3).
 =========  ===================================================================================
 
 The ring node's comment that names the open review case changed with them (commits aa089fe and
-9fdd440).
-One further RTL change was tried and not taken: making up a single-lane port's arbitration wait
-in the rate-match queue (run l2), which cost the queue its room for 200 ppm and two-cycle stalls.
+9fdd440). One earlier form of the queue-entry change, with four entries a port, was not taken
+(run l2), because the queue then lost its room for 200 ppm and two-cycle stalls.
 
 4 Listed misses
 ===============
@@ -78,25 +85,21 @@ The items below stand in ``signoff/pending`` with their figures and causes.
 =====================  ===========================================================================
 Item                   Figure and cause
 =====================  ===========================================================================
-reset_check_netlist    Every one of the 30 clock gates has an unknown enable from the first cycle
-                       after reset in the four-state check of the final netlist (run v7). Outputs
-                       are known and the RTL check passes. The check passed in run v6, before the
-                       core reset path changed. Cause not yet found.
-latency_entry_quad     A single-lane port's block waits 0 to 3 cycles for one of the reorder's
-latency_spread         two output positions, so its latency at the set point varies by up to 3
-                       cycles in quad mode (176 and 35 blocks beyond one cycle in the quad and
-                       reconfigure runs of v7). Constant at 100G and 40G. Two fixes were tried
-                       (runs l1 and l2).
-bench_seconds          The bench takes 59 s in sign-off (run v7), against 40 s.
-ir_point_feeds         The drop passes (1.78% and 2.33% in run v7) with each bump's 16 um pad on
+bench_seconds          The bench's eleven runs take 52 s in sign-off (run v9), against 40 s. The
+                       workload spends most of its cycles in lock at the marker interval of
+                       4,096. Faster checking and a shorter interval in the other runs took it
+                       from 67 s to 51 s under the same load (run b6).
+ir_point_feeds         The drop passes (1.74% and 2.22% in run v9) with each bump's 16 um pad on
                        the M7 straps under it. Fed at one point a bump it is about 4%, so the
                        chip's bump construction must give the pad contact (finding R18).
 =====================  ===========================================================================
 
-Two weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
-several tens on each stream, because a longer run would lengthen the bench further. Both
-surviving mutants hold a clock gate open, which no port shows; the project's clock-gate check
-fails on both (run b5).
+Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
+several tens on each stream, to keep the bench short. Both surviving mutants hold a clock gate
+open, which no port shows; the project's clock-gate check fails on both (run b5). The largest
+wait of a single-lane block for the reorder, 3 cycles, is the largest seen in the runs and is
+asserted in the RTL, not proven. The four-state check of the final netlist watches the 30 clock
+gates that keep the cell that synthesis placed, not the 20 that the layout resized.
 
 5 Tools
 =======

@@ -49,6 +49,9 @@ m3      5931696  GDS (ECO rerun)     +36.2       0        +10.1   0         0   
 v7      c8a18cb  sign-off PASS       +48.5       0        +9.9    0         0    28,375      v7_signoff.rst
 l3      17adbd0  bench, synthesis    -55 (est)   -        -       -         -    24,819      l3_quad_queue.rst
 b6      9fd2676  bench               -           -        -       -         -    -           b6_bench_time.rst
+n1      acaaaef  reset check         -           -        -       -         -    -           n1_reset_netlist.rst
+x3      acaaaef  ring unit bench     -           -        -       -         -    -           n1_reset_netlist.rst
+v9      bce1237  sign-off PASS       +54.4       0        +9.6    0         0    29,419      v9_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -63,7 +66,7 @@ to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only th
 Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. Its WNS and hold
 are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
 
-Runs l1, l2, x0 to x2, b5 and b6 are bench, unit-bench and project-check runs of the changes
+Runs l1, l2, x0 to x3, b5, b6 and n1 are bench, unit-bench and project-check runs of the changes
 after run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Run
 l3 took that change with six-entry quad queues, and its WNS and area are the estimate and cell
 area of synthesis, with no layout. Runs m2 and m3 are the first layout of the RTL after freeze, in
@@ -74,3 +77,6 @@ area after routing (m2) and after the ECO (m3).
 Run v7 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
 routing figures of the same build. Two of the project's checks failed on its layout, as its
 record gives.
+
+Run v9 gives sign-off's own timing and the flow's area and routing figures of the same build, in
+the same way. Every project check passed on its layout.

@@ -8,56 +8,55 @@ macros hold the deskew banks, and each group delivers up to two descrambled 66-b
 cycle, rate-matched to the core clock, to the transmit PCS. The block is built flat on ASAP7 with a
 seven-layer metal stack (M1 to M7).
 
-![Routed layout of run v7](runs/layout.png)
+![Routed layout of run v9](runs/layout.png)
 
-**The sign-off command passes, but the block is not signed off.** Run v7, `make signoff` from a
-clean clone of commit c8a18cb, gave SIGNOFF PASS with 28 checks passed (`runs/v7_signoff.rst`).
-Two of the project's own checks failed on its layout: the four-state reset check of the final
-netlist (every clock-gate enable unknown after reset, cause not yet found), and the queue-entry
-check in quad mode (a single-lane port's latency at the set point varies by up to 3 cycles).
-The bench also runs longer than its 40 s budget. These, and the IR pass's dependence on the
-bump pad, are listed in `signoff/pending`. Release 1.0 is therefore not made: the release notes
-(`doc/release_notes.rst`) give what a release holds and what stands in its way, and
-`signoff run --release` was not run to its verdict.
+**The block is signed off.** Run v9, `make signoff` from a clean clone of commit bce1237, gave
+SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed on its
+layout (`runs/v9_signoff.rst`). Two items stay listed in `signoff/pending`: the bench runs
+longer than its 40 s budget (52 s in v9), and the IR figures rest on the bump pad's contact with
+the straps. Release 1.0 also needs `signoff run --release` on the same build to pass. That run
+was started on the build of v9 once its sign-off had ended, and had not ended at this commit;
+until it passes, no release is made (`doc/release_notes.rst`).
 
-The table below gives each target against the figure of run v7, `make signoff` from a clean
-clone of commit c8a18cb (`runs/v7_signoff.rst`).
+The table below gives each target against the figure of run v9, `make signoff` from a clean
+clone of commit bce1237 (`runs/v9_signoff.rst`).
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks | c8a18cb, run v7 |
-| Project checks | all pass | 9 of 11 pass; reset check of the final netlist and queue entry in quad mode fail | c8a18cb, run v7 |
-| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | c8a18cb, run v7 (workload) |
-| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs (as measured 20 to 35) | c8a18cb, run v7 |
-| Latency after lock | constant (spread 0) | 0 in every run at 100G and 40G; up to 3 cycles for single-lane ports (queue-entry check), not met | c8a18cb, run v7 |
-| Idle insertion and deletion, 200 ppm | no overflow on every legal stream | mixed_idles passes: groups of four inserted and deleted at +-200 ppm, frames intact | c8a18cb, run v7 |
-| Ring crossing at any clock ratio | no replayed or invented access | unit bench passes at ring periods 0.93 to 201 ns | c8a18cb, run v7 |
-| Setup slack, func, SS | >= 0 | +48.5 ps | c8a18cb, run v7 |
-| Hold slack, func, SS and FF | >= 0 | +28.1 ps at SS, +9.9 ps at FF | c8a18cb, run v7 |
-| Setup and hold, shift | >= 0 | +666.0 ps setup at SS, +9.9 ps hold at FF | c8a18cb, run v7 |
-| Static IR drop per rail, TT | <= 3% | VDD 1.78%, VSS 2.33% (estimate, typical-only macro model, 16 um pads) | c8a18cb, run v7 |
-| Power, workload at TT | (reported) | 98.4 mW, of which 27.0 mW in the ten macros (estimate) | c8a18cb, run v7 |
-| Cells | planned about 150,000 (original estimate 50,000), ceiling 300,000 | 151,463 synthesized, 174,401 placed with taps, hold buffers and fill | c8a18cb, run v7 |
-| Die area, outline frozen at RTL freeze | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | c8a18cb, run v7 |
-| Utilization at the floorplan | 46% at RTL freeze, then as it results | 47.34% | c8a18cb, run v7 |
-| Width to height | 1.0 to 1.3 | 1.247 | c8a18cb, run v7 |
-| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | c8a18cb, run v7 |
-| SLVT share of cells | <= 25% | 0.70% | c8a18cb, run v7 |
-| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; 0 router violations; DRC and LVS pass | c8a18cb, run v7 |
-| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist | c8a18cb, run v7 |
-| No unknown control output after reset | four-state check | passes on the RTL; fails on the final netlist (clock-gate enables) | c8a18cb, run v7 |
-| Coverage | >= 90% lines and branches | 98.7% / 97.7% | c8a18cb, run v7 |
-| Mutants | >= 85% of all, >= 70% of control | 28 of 30, 20 of 20; both survivors fail the clock-gate check | c8a18cb, run v7 |
-| Bench time | < 40 s together | 59 s (not met) | c8a18cb, run v7 |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks | bce1237, run v9 |
+| Project checks | all pass | 11 of 11 pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush, SLVT, straps, outline, power sources, queue entry, views) | bce1237, run v9 |
+| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | bce1237, run v9 (workload) |
+| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs (as measured 16 to 38, the queue's deviation included) | bce1237, run v9 |
+| Latency after lock | constant (spread 0) | 0 in every run; every block enters its rate-match queue in its cycle (queue-entry check, all seven runs) | bce1237, run v9 |
+| Idle insertion and deletion, 200 ppm | no overflow on every legal stream | mixed_idles passes: groups of four inserted and deleted at +-200 ppm, frames intact | bce1237, run v9 |
+| Ring crossing at any clock ratio | no replayed or invented access | unit bench passes at ring periods 0.93 to 201 ns; reset check of the final netlist passes | bce1237, run v9 |
+| Setup slack, func, SS | >= 0 | +54.4 ps | bce1237, run v9 |
+| Hold slack, func, SS and FF | >= 0 | +28.0 ps at SS, +9.6 ps at FF | bce1237, run v9 |
+| Setup and hold, shift | >= 0 | +630.9 ps setup at SS, +9.6 ps hold at FF | bce1237, run v9 |
+| Port-register skew | <= 45.5 ps | 10.3 ps func, 18.4 ps shift (SS) | bce1237, run v9 |
+| Static IR drop per rail, TT | <= 3% | VDD 1.74%, VSS 2.22% (estimate, typical-only macro model, 16 um pads) | bce1237, run v9 |
+| Power, workload at TT | (reported) | 96.3 mW, of which 26.5 mW in the ten macros (estimate) | bce1237, run v9 |
+| Cells | planned about 150,000 (original estimate 50,000), ceiling 300,000 | 159,008 synthesized, 181,815 placed with taps, hold buffers and fill | bce1237, run v9 |
+| Die area, outline frozen at RTL freeze | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | bce1237, run v9 |
+| Utilization at the floorplan | 46% at RTL freeze, then as it results | 49.47% | bce1237, run v9 |
+| Width to height | 1.0 to 1.3 | 1.247 | bce1237, run v9 |
+| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | bce1237, run v9 |
+| SLVT share of cells | <= 25% | 0.72% | bce1237, run v9 |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; 0 router violations; DRC (stock classes only) and LVS pass | bce1237, run v9 |
+| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist | bce1237, run v9 |
+| No unknown control output after reset | four-state check | passes on the RTL and on the final netlist | bce1237, run v9 |
+| Coverage | >= 90% lines and branches | 98.8% / 97.7% | bce1237, run v9 |
+| Mutants | >= 85% of all, >= 70% of control | 28 of 30, 20 of 20; both survivors fail the clock-gate check | bce1237, run v9 |
+| Bench time | < 40 s together | 52 s in sign-off (not met) | bce1237, run v9 |
 
-The routed layout of run v7 is in `runs/v7_routed.png`. The IR figures take each bump's pad as
+The routed layout of run v9 is in `runs/v9_routed.png`. The IR figures take each bump's pad as
 16 um square, landing on the M7 straps under it. The GDS holds no pad, so the chip's bump
 construction must give that contact. Fed at one point a bump, the drop would be about 4% (estimate,
 integration notes section 5, review finding R18). A grid aligned to the bump pitch gave the same
 figures (finding R19, run i1-e). Power, IR and timing through the deskew macros rest on the
 macro's typical-only model and are estimates.
 
-The RTL was frozen at commit 7418d32. The three changes made after it, each for a failing test or
+The RTL was frozen at commit 7418d32. The changes made after it, each for a failing test or
 review finding, are listed in the release notes.
 
 ## Use
@@ -68,10 +67,13 @@ The test command, which CI runs from a clean clone through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the
 ring crossing's unit bench over ring periods from 0.93 to 201 ns (`make check-ring`), the
-project's clock-gate check of the bench (`make check-gates`), the layout flow through scan
-stitching with the floorplan check, the equivalence check of the stitched netlist against the
-RTL, and the sign-off command's early run on the stitched layout. A trial from a clean clone with an empty HOME took about 20 minutes
-before the checks of this round were added (commit a07a7a3).
+project's clock-gate check of the bench (`make check-gates`), and, in order, the layout flow
+through scan stitching with the floorplan check, the equivalence check of the stitched netlist
+against the RTL and the sign-off command's early run on the stitched layout. The four parts run
+side by side (`CI_JOBS`, 4 by default). CI took 1,416 s when they ran one after another. A trial
+of the parallel form from a clean clone with an empty HOME (commit bce1237) passed in 1,978 s,
+on a machine that was running a whole sign-off at the same time, so it gives no time for CI
+alone.
 
 Other targets: `make synth`, `make layout` (through detailed placement, with the picture and the
 floorplan check), `make gds`, `make views` (the hand-off views in `build/flow/views/`, listed in
