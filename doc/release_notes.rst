@@ -98,8 +98,7 @@ Some weaknesses are also known. The mixed_idles run makes 38 groups of four in a
 several tens on each stream, to keep the bench short. Both surviving mutants hold a clock gate
 open, which no port shows; the project's clock-gate check fails on both (run b5). The largest
 wait of a single-lane block for the reorder, 3 cycles, is the largest seen in the runs and is
-asserted in the RTL, not proven. The four-state check of the final netlist watches the 30 clock
-gates that keep the cell that synthesis placed, not the 20 that the layout resized.
+asserted in the RTL, not proven.
 
 5 Tools
 =======

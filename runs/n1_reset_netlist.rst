@@ -62,3 +62,21 @@ Other checks on the fix
   one k + 8 (k + 7 in x1) from 6.1 ns on; k + 19 and k + 16 at 0.93 ns. First request after a core
   reset release unchanged (4th edge at 10 ns). Ring reset pair: 0 of 117 trials ran a write
   answered with an error, at every period.
+
+Gates of the larger cell (run n2)
+---------------------------------
+
+The check bound its watch to the clock-gate cell that synthesis places, so on a final netlist it
+missed the 20 gates that the layout resizes to the larger cell. It now binds the same watch to
+both cells. Run n2 ran the changed check on the final netlists of runs v9 and v7:
+
+==========================  ==========================  ==========================
+Figure                      v7 (c8a18cb)                v9 (bce1237)
+==========================  ==========================  ==========================
+Clock gates checked         50                          50
+Gates with unknown enable   50                          0
+Gate-cycle failures         19,680                      0
+Verdict                     RESET CHECK FAIL            RESET CHECK PASS
+==========================  ==========================  ==========================
+
+The check of the RTL passes with its 50 gates, all of the smaller cell.

@@ -52,6 +52,7 @@ b6      9fd2676  bench               -           -        -       -         -   
 n1      acaaaef  reset check         -           -        -       -         -    -           n1_reset_netlist.rst
 x3      acaaaef  ring unit bench     -           -        -       -         -    -           n1_reset_netlist.rst
 v9      bce1237  sign-off PASS       +54.4       0        +9.6    0         0    29,419      v9_signoff.rst
+n2      bce1237  reset check         -           -        -       -         -    -           n1_reset_netlist.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -66,7 +67,7 @@ to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only th
 Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. Its WNS and hold
 are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
 
-Runs l1, l2, x0 to x3, b5, b6 and n1 are bench, unit-bench and project-check runs of the changes
+Runs l1, l2, x0 to x3, b5, b6, n1 and n2 are bench, unit-bench and project-check runs of the changes
 after run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Run
 l3 took that change with six-entry quad queues, and its WNS and area are the estimate and cell
 area of synthesis, with no layout. Runs m2 and m3 are the first layout of the RTL after freeze, in

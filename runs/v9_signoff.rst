@@ -171,13 +171,16 @@ Notes
   fails on both (run b5).
 * The bench's runs took 52 s in sign-off, against the 40 s of the testbench budget, with the
   machine shared in the first 40 minutes. They stay listed (``bench_seconds``).
-* The reset check of the final netlist binds its watch to the clock-gate cell that synthesis
-  places. The layout resized 20 of the 50 gates to a larger cell, whose enables that check does
-  not watch; the RTL check and the clock-gate check watch all 50.
+* The reset check of the final netlist bound its watch to the clock-gate cell that synthesis
+  places, so it watched 30 of the 50 gates; the layout had resized the other 20 to a larger
+  cell. The check now watches both cells, and passed on this run's final netlist with all 50
+  (run n2).
 * ``signoff run signoff/waveney_pcs.toml --release -j 12 --out build/so_release`` was started
   on the same build once the sign-off had ended, beside the views and the project's checks. Two
   earlier starts beside the sign-off itself were stopped within ten minutes to keep memory for
   it. The release run had not ended when this record was written.
-* Two layout-tree targets run by hand during the release run (the routed picture) were given
-  the default thread count, so synthesis ran again in the same build. Its netlist came out
-  byte for byte the same (same checksum), and no layout stage reran.
+* The routed picture was made by hand in the same build during the release run, with the
+  default thread count, which changed synthesis's input stamp. Synthesis therefore ran again,
+  then once more in the project's checks at 8 threads. Its netlist came out the same each time
+  (the same checksum, and the floorplan stage's content stamp did not change), and no layout
+  stage reran.

@@ -74,7 +74,8 @@ check-ring:
 # Seen to fail on bad inputs, each a copy given in RESET_CHECK_SOURCES in place
 # of the original: out_stage.sv without the reset of blk_valid left blk0_valid
 # and blk1_valid unknown for 137 cycles; reg_file.sv without the reset of the
-# group mode left 42 clock-gate enables unknown after the reset ended.
+# group mode left 42 clock-gate enables unknown after the reset ended. On the
+# final netlist of run v7 all 50 gates of both cells were unknown (run n2).
 check-reset:
 	@SIMULATE="$(RESET_CHECK_SIMULATE)" CHECK_DIR=$(CHECK_DIR)/reset_rtl \
 	  DESIGN_FILES="$(RESET_CHECK_SOURCES)" scripts/reset_check.sh

@@ -59,6 +59,14 @@ module reset_check_tb;
     .gated_clk   (GCLK)
   );
 
+  // the layout resizes some gates to the larger cell
+  bind ICGx3_ASAP7_75t_L clock_gate_check u_gate_check (
+    .clk         (CLK),
+    .enable      (ENA),
+    .test_enable (SE),
+    .gated_clk   (GCLK)
+  );
+
   // ==========================================================================
   // Clocks and inputs
   // ==========================================================================
