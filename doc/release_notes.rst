@@ -10,12 +10,12 @@ stands in the way of the release.
 1 Status
 ========
 
-The candidate for release 1.0 is commit bce1237, from which run v9 rebuilt the block in a clean
-clone and ran ``make signoff``. The sign-off command gave SIGNOFF PASS with 28 checks passed,
-and every project check passed on the layout, so the block is signed off. The release also needs
-``signoff run signoff/waveney_pcs.toml --release`` on the same build, which allows nothing open.
-That run was started on the build of v9 once the sign-off had ended; its verdict is recorded in
-the run record of v9. Until it passes, release 1.0 is not made and no commit is tagged.
+Release 1.0 is commit bce1237 with the record of its sign-off run, tagged v1.0. Run v9 rebuilt
+the block from a clean clone of bce1237 and ran ``make signoff``: the sign-off command gave
+SIGNOFF PASS with 28 checks passed, and every project check passed on the layout.
+``signoff run signoff/waveney_pcs.toml --release`` on the same build then gave
+``SIGNOFF PASS waveney_pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The commit that carries the tag differs from bce1237 only in documents, run
+records, pictures and the project's own reset check (run n2).
 
 2 Contents
 ==========

@@ -175,12 +175,22 @@ Notes
   places, so it watched 30 of the 50 gates; the layout had resized the other 20 to a larger
   cell. The check now watches both cells, and passed on this run's final netlist with all 50
   (run n2).
-* ``signoff run signoff/waveney_pcs.toml --release -j 12 --out build/so_release`` was started
-  on the same build once the sign-off had ended, beside the views and the project's checks. Two
-  earlier starts beside the sign-off itself were stopped within ten minutes to keep memory for
-  it. The release run had not ended when this record was written.
 * The routed picture was made by hand in the same build during the release run, with the
   default thread count, which changed synthesis's input stamp. Synthesis therefore ran again,
   then once more in the project's checks at 8 threads. Its netlist came out the same each time
   (the same checksum, and the floorplan stage's content stamp did not change), and no layout
   stage reran.
+
+Release run
+===========
+
+``signoff run signoff/waveney_pcs.toml --release -j 12 --out build/so_release`` ran on the same
+build once the sign-off had ended, beside the views and the project's checks, and took
+155 minutes. Two earlier starts beside the sign-off itself were stopped within ten minutes to
+keep memory for it. The release run ended with::
+
+   SIGNOFF PASS waveney_pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed, the record check included (24 figures within 2% of runs/signoff.csv, which
+this run wrote), so the release bars were met. The two rows that stay in signoff/pending
+(bench_seconds and ir_point_feeds) are the project's own items and not checks of the command.

@@ -14,9 +14,8 @@ seven-layer metal stack (M1 to M7).
 SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed on its
 layout (`runs/v9_signoff.rst`). Two items stay listed in `signoff/pending`: the bench runs
 longer than its 40 s budget (52 s in v9), and the IR figures rest on the bump pad's contact with
-the straps. Release 1.0 also needs `signoff run --release` on the same build to pass. That run
-was started on the build of v9 once its sign-off had ended, and had not ended at this commit;
-until it passes, no release is made (`doc/release_notes.rst`).
+the straps. `signoff run --release` on the same build also passed (run record of v9), and
+release 1.0 is tagged v1.0 (`doc/release_notes.rst`).
 
 The table below gives each target against the figure of run v9, `make signoff` from a clean
 clone of commit bce1237 (`runs/v9_signoff.rst`).
