@@ -6,7 +6,7 @@
 module waveney_pcs
   import waveney_pkg::*;
 #(
-  parameter int LOCK_ENGINES = 10
+  parameter int LOCK_ENGINES = 20
 ) (
   input  logic          core_clk,
   input  logic          ring_clk,
