@@ -65,10 +65,10 @@ proc from_scan_enable {net} {
       return [expr {[$term getName] eq $::scan_enable_port && $inversions % 2 == 0}]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9]|INV)} [cell_name [$driver getInst]]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9]|INV|CKINVDC)} [cell_name [$driver getInst]]]} {
       return 0
     }
-    if {[regexp {^INV} [cell_name [$driver getInst]]]} {
+    if {[regexp {^(INV|CKINVDC)} [cell_name [$driver getInst]]]} {
       incr inversions
     }
     foreach term [[$driver getInst] getITerms] {
@@ -81,8 +81,8 @@ proc from_scan_enable {net} {
 }
 
 # Loads of a net that continue a chain, found through buffers and inverters that
-# repair may have put on it. Each is {kind name inversions}, kind flop or scan
-# output port.
+# repair may have put on it. Repair also inverts with the clock inverters
+# (CKINVDC). Each is {kind name inversions}, kind flop or scan output port.
 proc chain_loads {net inversions} {
   set loads {}
   foreach term [$net getBTerms] {
@@ -102,7 +102,7 @@ proc chain_loads {net inversions} {
       }
     } elseif {[regexp {^(BUF|HB[0-9])} $cell]} {
       lappend loads {*}[chain_loads [output_net $inst] $inversions]
-    } elseif {[regexp {^INV} $cell]} {
+    } elseif {[regexp {^(INV|CKINVDC)} $cell]} {
       lappend loads {*}[chain_loads [output_net $inst] [expr {$inversions + 1}]]
     } elseif {[regexp {^AND2} $cell] && [[$term getMTerm] getName] eq "B" &&
               [from_scan_enable [[$inst findITerm A] getNet]]} {
