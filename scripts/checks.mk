@@ -31,7 +31,7 @@ POWER_SOURCES        = signoff/power_sources.toml
 CLEAN_DIRS          += $(CHECK_DIR)
 
 .PHONY: checks check-ring check-reset check-reset-netlist check-scan check-shares check-latency-entry
-.PHONY: check-gates power-sources check-power-sources
+.PHONY: check-gates power-sources check-power-sources check-quad-wait
 
 checks: check-ring check-reset check-reset-netlist check-gates check-scan check-shares check-power-sources check-latency-entry
 
@@ -100,6 +100,22 @@ check-reset-netlist: $(CELL_MODELS) $(CHECK_NETLIST)
 check-latency-entry:
 	@BUILD_COMMAND="$(LATENCY_ENTRY_BUILD)" CHECK_DIR=$(CHECK_DIR)/latency_entry \
 	  DESIGN_FILES="$(SYNTH_FILES)" scripts/latency_entry.sh
+
+# ----------------------------------------------------------------------------
+# Quad arbitration wait bound
+# ----------------------------------------------------------------------------
+
+# Formal runs of the banks and the reorder in quad mode, each a task of
+# formal/quad_wait.sby and its own run in the record. Only an unbounded proof
+# passes, so a bounded run, a time-out or a counterexample fails the check.
+# The default is the interface's free lane pattern (q1), which is refuted on
+# the current RTL, and the one-port proofs of the condition found (q6p0 to
+# q6p3). Seen to fail on a bad input: the same one-port check with D = 1
+# (task q11) is refuted at step 18.
+QUAD_WAIT_RUNS ?= q1 q6p0 q6p1 q6p2 q6p3
+
+check-quad-wait:
+	@QUAD_WAIT_RUNS="$(QUAD_WAIT_RUNS)" CHECK_DIR=$(CHECK_DIR)/quad_wait formal/run_quad_wait.sh
 
 # ----------------------------------------------------------------------------
 # Clock gates under the bench
