@@ -15,6 +15,8 @@ module quad_wait #(
   parameter int START         = 1,
   parameter int COUNT_CHECK   = 0,
   parameter int FOCUS         = -1,
+  parameter int LOSS_CHECK    = 0,
+  parameter int REFERENCE     = 1,
   parameter int LOCK_BEHIND   = 264
 ) (
   input  logic        clk,
@@ -32,6 +34,7 @@ module quad_wait #(
 
   logic             rst;
   logic [3:0]       port_locked;
+  logic [3:0]       requested;
   logic [3:0]       granted;
   logic [3:0][2:0]  head_age;
   logic [3:0]       live;
@@ -49,6 +52,7 @@ module quad_wait #(
     .drop_request (drop_request),
     .rst          (rst),
     .port_locked  (port_locked),
+    .requested    (requested),
     .granted      (granted),
     .head_age     (head_age),
     .live         (live),
@@ -228,11 +232,44 @@ module quad_wait #(
       for (int p = 0; p < 4; p++) begin
         if ((FOCUS < 0 || FOCUS == p) && (START != 0 || started[p])) begin
           assert (!(granted[p] && head_age[p] > 3'(WAIT_LIMIT)));
-          assert (!(granted[p] && age[p][0] > 4'(WAIT_LIMIT)));
+          if (REFERENCE != 0) begin
+            assert (!(granted[p] && age[p][0] > 4'(WAIT_LIMIT)));
+          end
           if (COUNT_CHECK != 0) begin
             assert (!(granted[p] && 4'(head_age[p]) != age[p][0]));
           end
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Arbitration loss
+  // ==========================================================================
+
+  // A port that requests and loses is granted in the next cycle if it still
+  // requests, because the two ports that won cannot request then. The second
+  // form claims that a port never requests again after a loss, which must
+  // fail, so that the first is seen to hold on reachable losses.
+  logic [3:0] lost_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_before <= '0;
+    end else begin
+      lost_before <= requested & ~granted;
+    end
+  end
+
+  always_comb begin
+    if (!rst && LOSS_CHECK == 1) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (!(lost_before[p] && requested[p] && !granted[p]));
+      end
+    end
+    if (!rst && LOSS_CHECK == 2) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (!(lost_before[p] && requested[p]));
       end
     end
   end

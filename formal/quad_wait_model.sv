@@ -13,6 +13,7 @@ module quad_wait_model
   input  logic [3:0]       drop_request,
   output logic             rst,
   output logic [3:0]       port_locked,
+  output logic [3:0]       requested,
   output logic [3:0]       granted,
   output logic [3:0][2:0]  head_age,
   output logic [3:0]       live,
@@ -197,13 +198,14 @@ module quad_wait_model
   // Read through the hierarchy, as the reorder's own assertion reads them
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      granted[p]  = u_reorder.request[p]
-                 && ((u_reorder.first_found && u_reorder.first_port == 2'(p))
-                  || (u_reorder.second_found && u_reorder.second_port == 2'(p)));
-      head_age[p] = u_reorder.head_age[p];
-      live[p]     = u_reorder.quad_live[p];
-      moved[p]    = consume[5*p];
-      loaded[p]   = load[5*p];
+      requested[p] = u_reorder.request[p];
+      granted[p]   = u_reorder.request[p]
+                  && ((u_reorder.first_found && u_reorder.first_port == 2'(p))
+                   || (u_reorder.second_found && u_reorder.second_port == 2'(p)));
+      head_age[p]  = u_reorder.head_age[p];
+      live[p]      = u_reorder.quad_live[p];
+      moved[p]     = consume[5*p];
+      loaded[p]    = load[5*p];
     end
   end
 

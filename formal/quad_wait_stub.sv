@@ -15,6 +15,7 @@ module quad_wait_model (
   input  logic [3:0]       drop_request,
   output logic             rst,
   output logic [3:0]       port_locked,
+  output logic [3:0]       requested,
   output logic [3:0]       granted,
   output logic [3:0][2:0]  head_age,
   output logic [3:0]       live,
