@@ -415,3 +415,27 @@ handshake in each direction (specification, section 9.2). The findings are liste
      - The ECO stage repairs hold below 8 ps at both corners on the routed database as well as
        any miss (2,213 hold buffers in run m3).
      - Runs m3 and v7 (hold +9.9 ps at FF in sign-off)
+   * - R37
+     - At 10 lock engines the bench's eleven runs took 49.2 s together in the sign-off's bench
+       check on an idle machine (run b7), against the 40 s budget of the verification plan.
+       The workload keeps the marker interval of 4,096, and its ports came up at cycle 408,122
+       of 525,504, because an engine of four slots needs seven marker periods there.
+     - Low
+     - LOCK_ENGINES is 20, two slots per engine at 100G (specification, section 4). Ports come
+       up three marker periods after the first marker (cycle 177,374), acquisition at the reset
+       marker interval halves, and the engines add about 12,800 cells.
+     - Run b7 (36.8 s, every run passing with unchanged latency and throughput figures), run
+       v11
+   * - R38
+     - Quad mode, formal runs of the banks and the reorder (runs q1 to q15). D = 3 is not a bound
+       of the arbitration wait. The round-robin pointer moves past the last port granted, so a
+       port that comes last on every block is served every third cycle, 1/3 block per cycle,
+       while a 25.78125 Gb/s lane brings 0.355. With lanes at their nominal word rate and phases
+       that hold one port behind two others, its count reaches 4 (run q5). A port also goes live
+       while blocks stored during lock are complete but their window is not yet ready, and hands
+       them out with a wait above D or counted short (runs q1 and q3). Either way a block can
+       leave late and the latency after lock moves, which no testbench run has shown.
+     - High
+     - Open. The fix proposed is to serve the oldest head block first and to let a port go live
+       only in a cycle in which it holds no complete block. It is not in the signed-off RTL.
+     - Runs q1, q3 and q5 refute the bound; the reorder's assertion stands in the testbench

@@ -97,7 +97,7 @@ instance.
    this block once the core has acknowledged both resets (table below).
 #. Write CTRL and XBAR of each group. Each write restarts its group, which then locks.
 #. Poll STATUS until the ports are up. Lock at 100G takes up to the acquisition time of the
-   specification, section 4 (1.68 ms at the reset marker interval).
+   specification, section 4 (0.84 ms at the reset marker interval).
 
 Either reset can later be applied alone. The effect of each, and the first access that the block
 accepts after it, are given below. Edge k is the first rising ring_clk edge at which ring_rst_n is

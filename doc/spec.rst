@@ -255,35 +255,44 @@ E = LOCK_ENGINES / 2 engines, and engine k serves the slots floor(20k / E) to
 floor(20(k + 1) / E) - 1 that are active in the mode. An engine serves at most four slots, and the
 four wide slots are five apart, which puts them on four different engines.
 
-LOCK_ENGINES is set from the first synthesis' cell count, as the value that comes nearest the
-original estimate of 50,000 cells. That synthesis (run s1, 20 engines) came to 189,434 cells, of
-which the engines took 27,420, so every other unit together already exceeded the estimate.
-LOCK_ENGINES is therefore 10, the least value, with four slots per engine at 100G.
+LOCK_ENGINES was first set from the first synthesis' cell count, as the value that comes nearest
+the original estimate of 50,000 cells. That synthesis (run s1, 20 engines) came to 189,434 cells,
+of which the engines took 27,420, so every other unit together already exceeded the estimate, and
+the RTL was frozen at 10 engines with four slots each at 100G (about 150,000 cells, run h1).
 
-The planned size is corrected to about 150,000 cells, which is what the RTL at freeze measured at
-LOCK_ENGINES = 10, and the sign-off ceiling is twice that (300,000). No function was added or
-removed to reach either figure. The table below gives the cells by unit of the synthesis at RTL
-freeze (commit 7418d32, run h1), from the synthesis report, with the copies of one module summed.
+At 10 engines the top-level testbench missed its budget of 40 s for all runs together (49.2 s in
+the sign-off's bench check on an idle machine, run b7). Half of it was the workload run's lock,
+because the workload keeps the marker interval of 4,096 that its throughput needs, and an engine
+of four slots takes seven marker periods there. LOCK_ENGINES is therefore 20, with two slots per
+engine at 100G. Lock then takes three marker periods, acquisition at the reset marker interval
+halves (table below), and the bench check took 36.8 s (run b7). The 20 engines add about 12,800
+cells (7% of the area).
 
-=================  =========  ========  ==========
-Unit               Copies     Cells     Area (um2)
-=================  =========  ========  ==========
-reorder            2          29,824    4,013
-deskew_bank        10         34,092    4,686
-slot_writer        40         15,434    2,518
-rate_match         2          15,276    2,271
-lock_engine        10         14,256    1,923
-lane_monitor       2          10,794    1,282
-reg_file           1          8,346     1,071
-out_stage          2          4,610     668
-deskew_ram         10         3,288     3,258
-pcs_group          2          3,054     189
-descrambler        2          2,718     456
-lane_xbar          1          2,089     392
-slot_demux         8          1,192     228
-other              59         1,003     109
-Total                         145,976   23,064
-=================  =========  ========  ==========
+The planned size is about 171,500 cells, and the sign-off ceiling stays at 300,000, twice the size
+at freeze. No function was added or removed to reach either figure. The table below gives the
+cells by unit of the synthesis at LOCK_ENGINES = 20 (commit 1949159, run v11), from the synthesis
+report, with the copies of one module summed, and beside them the cells at freeze (commit
+7418d32, run h1, 10 engines).
+
+=================  =========  ========  ==========  =========
+Unit               Copies     Cells     Area (um2)  At freeze
+=================  =========  ========  ==========  =========
+reorder            2          30,030    4,073       29,824
+deskew_bank        10         34,326    4,688       34,092
+lock_engine        20         27,028    3,640       14,256
+rate_match         2          24,996    3,617       15,276
+slot_writer        40         15,374    2,512       15,434
+lane_monitor       2          10,636    1,288       10,794
+reg_file           1          8,256     1,064       8,346
+out_stage          2          6,880     926         4,610
+deskew_ram         10         3,388     3,263       3,288
+pcs_group          2          3,386     215         3,054
+descrambler        2          2,818     465         2,718
+lane_xbar          1          2,089     392         2,089
+slot_demux         8          1,192     228         1,192
+other              73         1,080     120         1,003
+Total                         171,479   26,490      145,976
+=================  =========  ========  ==========  =========
 
 The staging windows and the two 20-to-1 selections (deskew banks, slot writers, reorder) and the
 rate-match queues take most of it.
@@ -351,10 +360,17 @@ In quad mode each port's slot is handed out as soon as its next block is availab
 wins one of the two output positions of the cycle, which go to the ports in round-robin order. A
 port is served at most every second cycle, because its window moves in the cycle after it is
 served, while two of its blocks can complete in consecutive cycles. A block can therefore wait
-several cycles, and D = 3 is the largest wait seen in every run, not a proven bound. The reorder
+several cycles, and D = 3 is the largest wait seen in every run of the testbench. The reorder
 times each of a port's two front blocks from the cycle in which it became complete and hands the
-wait w out with the block. Rate matching makes the wait up to D (section 8), so the wait never
-moves the latency, and an assertion in the reorder fails on a wait above D.
+wait w out with the block. Rate matching makes the wait up to D (section 8), so a wait within D
+never moves the latency, and an assertion in the reorder fails on a wait above D.
+
+D = 3 is not a bound of the present arbitration. Formal runs of the banks and the reorder find
+waits of 4 and more for 25.78125 Gb/s lanes at their nominal word rate, where a port that comes
+last in the round-robin order on every block is served every third cycle, and for the first
+blocks of a port after lock (design review, finding R38). A block that waits longer than D leaves
+late, so the latency of a single-lane port is constant after lock only while its waits stay
+within D. This is an open fault of the RTL.
 
 6 Lane monitor
 ==============

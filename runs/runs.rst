@@ -53,6 +53,23 @@ n1      acaaaef  reset check         -           -        -       -         -   
 x3      acaaaef  ring unit bench     -           -        -       -         -    -           n1_reset_netlist.rst
 v9      bce1237  sign-off PASS       +54.4       0        +9.6    0         0    29,419      v9_signoff.rst
 n2      bce1237  reset check         -           -        -       -         -    -           n1_reset_netlist.rst
+b7-a    10192dc  bench               -           -        -       -         -    -           b7_bench_time.rst
+b7-b    1949159  bench               -           -        -       -         -    -           b7_bench_time.rst
+b7-c    1949159  bench, one by one   -           -        -       -         -    -           b7_bench_time.rst
+q1      0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q2      0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q3      0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q4      0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q5      0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q6      0319674  formal, undecided   -           -        -       -         -    -           q1_quad_wait.rst
+q7      0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q8      0319674  formal, bounded     -           -        -       -         -    -           q1_quad_wait.rst
+q10     0319674  formal, bounded     -           -        -       -         -    -           q1_quad_wait.rst
+q11     0319674  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q12     0319674  formal, undecided   -           -        -       -         -    -           q1_quad_wait.rst
+q13     01206e8  formal, proved      -           -        -       -         -    -           q1_quad_wait.rst
+q14     01206e8  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
+q15     01206e8  formal, undecided   -           -        -       -         -    -           q1_quad_wait.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -67,7 +84,7 @@ to v3 are sign-off's own timing of the final DEFs of f1, r3 and r4, with only th
 Run w1 rebuilt the layout of v6 from the same scripts for the hand-off views. Its WNS and hold
 are the flow's own, and its DRC is the count of sign-off's deck outside the stock rules.
 
-Runs l1, l2, x0 to x3, b5, b6, n1 and n2 are bench, unit-bench and project-check runs of the changes
+Runs l1, l2, x0 to x3, b5, b6, n1, n2 and b7 are bench, unit-bench and project-check runs of the changes
 after run v6, with no layout. Run l2's RTL change stays on a side branch and was not taken. Run
 l3 took that change with six-entry quad queues, and its WNS and area are the estimate and cell
 area of synthesis, with no layout. Runs m2 and m3 are the first layout of the RTL after freeze, in
@@ -81,3 +98,7 @@ record gives.
 
 Run v9 gives sign-off's own timing and the flow's area and routing figures of the same build, in
 the same way. Every project check passed on its layout.
+
+Runs q1 to q15 are formal runs of the quad arbitration wait on the RTL of commit 1949159, with
+the harness of the commit given. Their results are refuted, bounded to a depth, proved or
+undecided, as their record gives.
