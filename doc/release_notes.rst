@@ -2,7 +2,7 @@
 Waveney-PCS release notes
 ==========================
 
-Release 1.0 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
+Release 1.1 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
 flat hard block on ASAP7 with the seven-layer stack (M1 to M7), at 1.1 GHz, handed to chip
 integration with the views and notes listed below. These notes give its candidate and what
 stands in the way of the release.
@@ -10,12 +10,13 @@ stands in the way of the release.
 1 Status
 ========
 
-Release 1.0 is commit bce1237 with the record of its sign-off run, tagged v1.0. Run v9 rebuilt
-the block from a clean clone of bce1237 and ran ``make signoff``: the sign-off command gave
-SIGNOFF PASS with 28 checks passed, and every project check passed on the layout.
-``signoff run signoff/waveney_pcs.toml --release`` on the same build then gave
-``SIGNOFF PASS waveney_pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The commit that carries the tag differs from bce1237 only in documents, run
-records, pictures and the project's own reset check (run n2).
+Release 1.1 is commit 2c58e02 with the record of its sign-off run. Run v11 rebuilt the block from
+a clean clone of 2c58e02 and ran ``make signoff``: the sign-off command gave SIGNOFF PASS with 28
+checks passed, and every project check passed on the layout.
+
+Release 1.0 (tag v1.0) was commit bce1237, signed off in run v9 with 10 lock engines. Release 1.1
+differs from it in the number of lock engines (section 3), the project's scan-chain trace, the
+formal harness of the quad arbitration wait, and the documents and run records.
 
 2 Contents
 ==========
@@ -32,6 +33,7 @@ Constraints of each mode               ``constraints/``
 Seven-layer set-up, made at build      ``platform/``
 Layout stages, floorplan to ECO        ``flow/``
 Project checks                         ``scripts/``
+Formal harness of the quad wait        ``formal/``
 Sign-off configuration, open items     ``signoff/``
 Specification, interface, review,      ``doc/``
 integration notes and these notes
@@ -71,46 +73,56 @@ aefa43d,   last lane word, with its arbitration wait made up in the queue, and e
 17adbd0    port's queue has six entries. Reason: the queue-entry check failed the quad and
            reconfigure runs, where a single-lane port's latency at the set point varied by up
            to 3 cycles (findings R24 and R25, run l3).
+1949159    LOCK_ENGINES is 20 in place of 10, two slots per engine at 100G. Reason: the
+           testbench's runs took 49.2 s against the 40 s budget of the verification plan, half
+           of it in the workload's lock (finding R37, run b7). Acquisition at the reset marker
+           interval halves, and the block grows by about 12,500 cells.
 =========  ===================================================================================
 
 The ring node's comment that names the open review case changed with them (commits aa089fe and
 9fdd440). One earlier form of the queue-entry change, with four entries a port, was not taken
 (run l2), because the queue then lost its room for 200 ppm and two-cycle stalls.
 
-4 Listed misses
-===============
+4 Listed misses and open faults
+===============================
 
-The items below stand in ``signoff/pending`` with their figures and causes.
+The item below stands in ``signoff/pending`` with its figure and cause.
 
 =====================  ===========================================================================
 Item                   Figure and cause
 =====================  ===========================================================================
-bench_seconds          The bench's eleven runs take 52 s in sign-off (run v9), against 40 s. The
-                       workload spends most of its cycles in lock at the marker interval of
-                       4,096. Faster checking and a shorter interval in the other runs took it
-                       from 67 s to 51 s under the same load (run b6).
-ir_point_feeds         The drop passes (1.74% and 2.22% in run v9) with each bump's 16 um pad on
+ir_point_feeds         The drop passes (1.83% and 2.35% in run v11) with each bump's 16 um pad on
                        the M7 straps under it. Fed at one point a bump it is about 4%, so the
                        chip's bump construction must give the pad contact (finding R18).
 =====================  ===========================================================================
 
+One fault of the RTL is open. In quad mode the round-robin arbitration of the reorder can hold a
+port behind two others on every block, so that a 25.78125 Gb/s port's blocks wait more than the
+3 cycles that rate matching makes up, and a port can go live while blocks stored during lock are
+complete and hand them out late. The latency of such a port is then not constant after lock.
+No testbench run shows it. Formal runs refute the bound (finding R38, runs q1, q3 and q5), and
+the project's formal check ``make check-quad-wait`` fails on this release. The fix proposed is
+to serve the oldest head block first and to let a port go live only when it holds no complete
+block. It needs a new sign-off and is not in this release.
+
 Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
-several tens on each stream, to keep the bench short. Both surviving mutants hold a clock gate
-open, which no port shows; the project's clock-gate check fails on both (run b5). The largest
-wait of a single-lane block for the reorder, 3 cycles, is the largest seen in the runs and is
-asserted in the RTL, not proven.
+several tens on each stream, to keep the bench short. Both surviving mutants of run v11 hold a
+clock gate open, which no port shows; the project's clock-gate check fails on both (run b8).
 
 5 Tools
 =======
 
 The versions of the synthesis, layout, simulation and equivalence tools, and the step that each
-runs, are listed in ``tools/README.rst``. The other programs of the release run are given below.
+runs, are listed in ``tools/README.rst``. The other programs of the release run and of the formal
+runs are given below.
 
 ==============  ==========
 Program         Version
 ==============  ==========
 signoff         1.6d
 Verilator       5.046
+SymbiYosys      0.68
+Yosys           0.69
 OpenROAD        26Q2
 KLayout         0.30.8
 ==============  ==========

@@ -1,23 +1,23 @@
 name,figure,value
 waveney_pcs,bench_blocks_per_cycle,1.4201
-waveney_pcs,bench_cycles,525504
+waveney_pcs,bench_cycles,295757
 waveney_pcs,bench_latency_cycles,25
 waveney_pcs,bench_latency_spread_cycles,0
 waveney_pcs,bench_queue_deviation_max_cycles,2
 waveney_pcs,bench_queue_deviation_min_cycles,-2
 waveney_pcs,bench_raw_latency_max_cycles,26
 waveney_pcs,bench_raw_latency_min_cycles,20
-waveney_pcs,cell_area_um2,26397.8
+waveney_pcs,cell_area_um2,28327
 waveney_pcs,core_area_um2,50286.5
 waveney_pcs,die_area_um2,51265.9
 waveney_pcs,die_aspect_ratio,1.24687
 waveney_pcs,excepted_endpoints,342
 waveney_pcs,exceptions,14
-waveney_pcs,hold_slack_ns,0.009599
+waveney_pcs,hold_slack_ns,0.009076
 waveney_pcs,max_delays_ns,0.909
 waveney_pcs,period_ns,0.909
-waveney_pcs,power_mw,96.2678
-waveney_pcs,setup_slack_ns,0.054375
-waveney_pcs,synth_cells,159008
-waveney_pcs,timed_endpoints,120863
-waveney_pcs,wire_length_um,1.42876e+06
+waveney_pcs,power_mw,103.453
+waveney_pcs,setup_slack_ns,0.063635
+waveney_pcs,synth_cells,171469
+waveney_pcs,timed_endpoints,130203
+waveney_pcs,wire_length_um,1.45734e+06

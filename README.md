@@ -8,47 +8,52 @@ macros hold the deskew banks, and each group delivers up to two descrambled 66-b
 cycle, rate-matched to the core clock, to the transmit PCS. The block is built flat on ASAP7 with a
 seven-layer metal stack (M1 to M7).
 
-![Routed layout of run v9](runs/layout.png)
+![Routed layout of run v11](runs/layout.png)
 
-**The block is signed off.** Run v9, `make signoff` from a clean clone of commit bce1237, gave
+**The block is signed off.** Run v11, `make signoff` from a clean clone of commit 2c58e02, gave
 SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed on its
-layout (`runs/v9_signoff.rst`). Two items stay listed in `signoff/pending`: the bench runs
-longer than its 40 s budget (52 s in v9), and the IR figures rest on the bump pad's contact with
-the straps. `signoff run --release` on the same build also passed (run record of v9), and
-release 1.0 is tagged v1.0 (`doc/release_notes.rst`).
+layout (`runs/v11_signoff.rst`). One item stays listed in `signoff/pending`: the IR figures rest
+on the bump pad's contact with the straps. The bench now runs within its 40 s budget (29.0 s).
 
-The table below gives each target against the figure of run v9, `make signoff` from a clean
-clone of commit bce1237 (`runs/v9_signoff.rst`).
+One fault of the RTL is open. In quad mode the arbitration wait of a single-lane block is not
+bounded by the 3 cycles that rate matching makes up, so that a 25.78125 Gb/s port can lose its
+constant latency under some phases of the four lanes, and a port's first blocks after lock can
+leave late. No testbench run shows it; formal runs refute the bound (review finding R38,
+`runs/q1_quad_wait.rst`, `make check-quad-wait`, which fails).
+
+The table below gives each target against the figure of run v11, `make signoff` from a clean
+clone of commit 2c58e02 (`runs/v11_signoff.rst`), unless another run is named.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks | bce1237, run v9 |
-| Project checks | all pass | 11 of 11 pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush, SLVT, straps, outline, power sources, queue entry, views) | bce1237, run v9 |
-| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | bce1237, run v9 (workload) |
-| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs (as measured 16 to 38, the queue's deviation included) | bce1237, run v9 |
-| Latency after lock | constant (spread 0) | 0 in every run; every block enters its rate-match queue in its cycle (queue-entry check, all seven runs) | bce1237, run v9 |
-| Idle insertion and deletion, 200 ppm | no overflow on every legal stream | mixed_idles passes: groups of four inserted and deleted at +-200 ppm, frames intact | bce1237, run v9 |
-| Ring crossing at any clock ratio | no replayed or invented access | unit bench passes at ring periods 0.93 to 201 ns; reset check of the final netlist passes | bce1237, run v9 |
-| Setup slack, func, SS | >= 0 | +54.4 ps | bce1237, run v9 |
-| Hold slack, func, SS and FF | >= 0 | +28.0 ps at SS, +9.6 ps at FF | bce1237, run v9 |
-| Setup and hold, shift | >= 0 | +630.9 ps setup at SS, +9.6 ps hold at FF | bce1237, run v9 |
-| Port-register skew | <= 45.5 ps | 10.3 ps func, 18.4 ps shift (SS) | bce1237, run v9 |
-| Static IR drop per rail, TT | <= 3% | VDD 1.74%, VSS 2.22% (estimate, typical-only macro model, 16 um pads) | bce1237, run v9 |
-| Power, workload at TT | (reported) | 96.3 mW, of which 26.5 mW in the ten macros (estimate) | bce1237, run v9 |
-| Cells | planned about 150,000 (original estimate 50,000), ceiling 300,000 | 159,008 synthesized, 181,815 placed with taps, hold buffers and fill | bce1237, run v9 |
-| Die area, outline frozen at RTL freeze | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | bce1237, run v9 |
-| Utilization at the floorplan | 46% at RTL freeze, then as it results | 49.47% | bce1237, run v9 |
-| Width to height | 1.0 to 1.3 | 1.247 | bce1237, run v9 |
-| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | bce1237, run v9 |
-| SLVT share of cells | <= 25% | 0.72% | bce1237, run v9 |
-| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; 0 router violations; DRC (stock classes only) and LVS pass | bce1237, run v9 |
-| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist | bce1237, run v9 |
-| No unknown control output after reset | four-state check | passes on the RTL and on the final netlist | bce1237, run v9 |
-| Coverage | >= 90% lines and branches | 98.8% / 97.7% | bce1237, run v9 |
-| Mutants | >= 85% of all, >= 70% of control | 28 of 30, 20 of 20; both survivors fail the clock-gate check | bce1237, run v9 |
-| Bench time | < 40 s together | 52 s in sign-off (not met) | bce1237, run v9 |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks | 2c58e02, run v11 |
+| Project checks | all pass | 11 of 11 pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush, SLVT, straps, outline, power sources, queue entry, views) | 2c58e02, run v11 |
+| Formal check of the quad wait | bound D = 3 proven | fails: refuted for 25.78125 Gb/s lanes and for a port's first blocks (open fault R38) | 1949159, runs q1 to q15 |
+| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | 2c58e02, run v11 (workload) |
+| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs (as measured 15 to 38, the queue's deviation included) | 2c58e02, run v11 |
+| Latency after lock | constant (spread 0) | 0 in every run; every block enters its rate-match queue in its cycle (queue-entry check, all seven runs); not met in quad mode for the lane phases of finding R38 | 2c58e02, run v11; runs q1, q3, q5 |
+| Idle insertion and deletion, 200 ppm | no overflow on every legal stream | mixed_idles passes: groups of four inserted and deleted at +-200 ppm, frames intact | 2c58e02, run v11 |
+| Ring crossing at any clock ratio | no replayed or invented access | unit bench passes at ring periods 0.93 to 201 ns; reset check of the final netlist passes | 2c58e02, run v11 |
+| Setup slack, func, SS | >= 0 | +63.6 ps | 2c58e02, run v11 |
+| Hold slack, func, SS and FF | >= 0 | +25.7 ps at SS, +9.1 ps at FF | 2c58e02, run v11 |
+| Setup and hold, shift | >= 0 | +640.0 ps setup at SS, +9.1 ps hold at FF | 2c58e02, run v11 |
+| Port-register skew | <= 45.5 ps | 12.0 ps func and shift (SS) | 2c58e02, run v11 |
+| Static IR drop per rail, TT | <= 3% | VDD 1.83%, VSS 2.35% (estimate, typical-only macro model, 16 um pads) | 2c58e02, run v11 |
+| Power, workload at TT | (reported) | 103.5 mW, of which 27.7 mW in the ten macros (estimate) | 2c58e02, run v11 |
+| Cells | planned about 171,500 at 20 lock engines (original estimate 50,000), ceiling 300,000 | 171,469 synthesized, 193,945 placed with taps, hold buffers and fill | 2c58e02, run v11 |
+| Die area, outline frozen at RTL freeze | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | 2c58e02, run v11 |
+| Utilization at the floorplan | 46% at RTL freeze, then as it results | 52.79% | 2c58e02, run v11 |
+| Width to height | 1.0 to 1.3 | 1.247 | 2c58e02, run v11 |
+| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | 2c58e02, run v11 |
+| SLVT share of cells | <= 25% | 0.76% | 2c58e02, run v11 |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; 0 router violations; DRC (stock classes only) and LVS pass | 2c58e02, run v11 |
+| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist | 2c58e02, run v11 |
+| No unknown control output after reset | four-state check | passes on the RTL and on the final netlist | 2c58e02, run v11 |
+| Coverage | >= 90% lines and branches | 98.8% / 97.7% | 2c58e02, run v11 |
+| Mutants | >= 85% of all, >= 70% of control | 29 of 30, 19 of 20; both survivors fail the clock-gate check | 2c58e02, runs v11 and b8 |
+| Bench time | < 40 s together | 29.0 s in sign-off | 2c58e02, run v11 |
 
-The routed layout of run v9 is in `runs/v9_routed.png`. The IR figures take each bump's pad as
+The routed layout of run v11 is in `runs/v11_routed.png`. The IR figures take each bump's pad as
 16 um square, landing on the M7 straps under it. The GDS holds no pad, so the chip's bump
 construction must give that contact. Fed at one point a bump, the drop would be about 4% (estimate,
 integration notes section 5, review finding R18). A grid aligned to the bump pitch gave the same
@@ -77,12 +82,14 @@ floorplan check), `make gds`, `make views` (the hand-off views in `build/flow/vi
 the integration notes, section 9) and `make signoff`, which rebuilds everything, runs the whole
 sign-off, writes the views and runs the project's own checks (`make checks`). `SIGNOFF_FLAGS`
 passes options to the sign-off command, such as `--record` after a change that moves its figures.
+`make check-quad-wait` runs the formal check of the quad arbitration wait (SymbiYosys with ABC's
+bounded and unbounded engines); it is not part of `make checks` and fails on the present RTL.
 A whole run takes about two hours on 12 cores and up to 40 GB of memory.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, Verilator, OpenROAD
-(pictures), Python 3 and GNU make, and the synthesis, layout, simulation and equivalence tools
+(pictures), SymbiYosys with Yosys and ABC (formal runs), Python 3 and GNU make, and the synthesis, layout, simulation and equivalence tools
 listed in `tools/README.rst` with their versions and the step that each runs. The ASAP7 kit and
 its flow scripts are read from `$FLOW_HOME`; the seven-layer set-up is generated from them at build
 time.
@@ -93,6 +100,7 @@ time.
 |---|---|
 | `rtl/` | The RTL, one module per file |
 | `tb/` | The top-level testbench, the deskew macro model and unit benches |
+| `formal/` | Formal harness of the quad arbitration wait |
 | `model/` | The reference model and the generator of the bench's test vectors |
 | `tests/cases/` | Test vectors written by the model |
 | `constraints/` | Constraints of the functional and scan-shift modes |
