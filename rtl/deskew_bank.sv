@@ -27,6 +27,7 @@ module deskew_bank
   output logic [515:0] window,
   output logic [23:0]  offset,
   output logic [3:0]   avail,
+  output logic [3:0]   held,
   output logic [3:0]   deep,
   output logic [3:0]   overflow,
   input  logic [3:0]   load,
@@ -423,6 +424,7 @@ module deskew_bank
     assign window[129*i +: 129] = {word2[0], word1, word0};
     assign offset[6*i +: 6]     = start;
     assign avail[i]             = complete && !lost && (!EXTENDED || !quad || ready);
+    assign held[i]              = complete;
     assign deep[i]              = deep_flag;
     assign overflow[i]          = lost;
   end

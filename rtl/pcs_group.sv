@@ -89,6 +89,7 @@ module pcs_group
   logic [2579:0]   window;
   logic [119:0]    offset;
   logic [19:0]     avail;
+  logic [19:0]     held;
   logic [19:0]     deep;
   logic [19:0]     overflow;
   logic [19:0]     load;
@@ -117,6 +118,7 @@ module pcs_group
       .window      (window[516*bank +: 516]),
       .offset      (offset[24*bank +: 24]),
       .avail       (avail[4*bank +: 4]),
+      .held        (held[4*bank +: 4]),
       .deep        (deep[4*bank +: 4]),
       .overflow    (overflow[4*bank +: 4])
     );
@@ -208,6 +210,7 @@ module pcs_group
     .window          (window),
     .offset          (offset),
     .avail           (avail),
+    .held            (held),
     .deep            (deep),
     .overflow        (overflow),
     .load            (load),

@@ -22,6 +22,7 @@ module reorder
   input  logic [2579:0] window,
   input  logic [119:0]  offset,
   input  logic [19:0]   avail,
+  input  logic [19:0]   held,
   input  logic [19:0]   deep,
   input  logic [19:0]   overflow,
   output logic [19:0]   load,
@@ -539,14 +540,15 @@ module reorder
   // Single-lane port service
   // ==========================================================================
 
-  logic [1:0]  turn;
-  logic [3:0]  request;
-  logic [19:0] drain;
-  logic [3:0]  quad_live;
-  logic [1:0]  first_port;
-  logic [1:0]  second_port;
-  logic        first_found;
-  logic        second_found;
+  logic [1:0]      turn;
+  logic [3:0][2:0] head_age;
+  logic [3:0]      request;
+  logic [19:0]     drain;
+  logic [3:0]      quad_live;
+  logic [1:0]      first_port;
+  logic [1:0]      second_port;
+  logic            first_found;
+  logic            second_found;
 
   always_comb begin
     drain = '0;
@@ -556,36 +558,52 @@ module reorder
     end
   end
 
-  // Round robin over two output positions
-  logic [3:0][1:0] candidate_port;
+  // Oldest head block first over two output positions
+  // A port ranks ahead of another when its head block is older, or as old
+  // and nearer the turn. The ranking takes registers only, so the late
+  // requests pass through one level of selection.
+  logic [3:0][1:0] turn_distance;
+  logic [3:0][3:0] ahead;
+  logic [3:0][1:0] rivals;
+  logic [3:0]      first_grant;
+  logic [3:0]      second_grant;
 
   always_comb begin
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first_port = '0;
-    second_port = '0;
-    for (int k = 0; k < 4; k++) begin
-      candidate_port[k] = turn + 2'(k);
-      if (request[candidate_port[k]]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first_port = candidate_port[k];
-        end else if (!second_found) begin
-          second_found = 1'b1;
-          second_port = candidate_port[k];
-        end
+    for (int p = 0; p < 4; p++) begin
+      turn_distance[p] = 2'(p) - turn;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        ahead[p][q] = (head_age[p] > head_age[q]) || (head_age[p] == head_age[q] && turn_distance[p] < turn_distance[q]);
       end
     end
   end
 
-  // A port's output starts once it has waited for a block with its window
-  // settled, so that blocks stored while it locked leave without output
-  // rather than late
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      rivals[p] = '0;
+      for (int q = 0; q < 4; q++) begin
+        rivals[p] = rivals[p] + 2'(request[q] && ahead[q][p]);
+      end
+      first_grant[p]  = request[p] && rivals[p] == 2'd0;
+      second_grant[p] = request[p] && rivals[p] == 2'd1;
+    end
+  end
+
+  assign first_found  = |first_grant;
+  assign second_found = |second_grant;
+  assign first_port   = {first_grant[3] | first_grant[2], first_grant[3] | first_grant[1]};
+  assign second_port  = {second_grant[3] | second_grant[2], second_grant[3] | second_grant[1]};
+
+  // A port goes live in a cycle in which it holds no complete block, so
+  // that blocks stored while it locked leave without output rather than
+  // late. The bank's available flag cannot decide this, because it also
+  // waits for the window words.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (rst || !quad || !joined[5*p] || drop[5*p]) begin
         quad_live[p] <= 1'b0;
-      end else if (!avail[5*p] && !deep[5*p] && !consume[5*p] && settle[5*p] == 4'd0) begin
+      end else if (!held[5*p] && !consume[5*p] && settle[5*p] == 4'd0) begin
         quad_live[p] <= 1'b1;
       end
     end
@@ -606,7 +624,6 @@ module reorder
   // complete, and the block behind it from the cycle in which deep rose. The
   // second count carries the cycle after a hand-out, in which the window
   // moves and the next block cannot request, into the next block's wait.
-  logic [3:0][2:0] head_age;
   logic [3:0][2:0] behind_age;
   logic [3:0]      head_complete;
   logic [3:0][1:0] grant_wait;
