@@ -70,6 +70,7 @@ module quad_wait_model
   logic [2579:0] window;
   logic [119:0]  offset;
   logic [19:0]   avail;
+  logic [19:0]   held;
   logic [19:0]   deep;
   logic [19:0]   overflow;
   logic [19:0]   load;
@@ -100,6 +101,7 @@ module quad_wait_model
       .window      (window[516*bank +: 516]),
       .offset      (offset[24*bank +: 24]),
       .avail       (avail[4*bank +: 4]),
+      .held        (held[4*bank +: 4]),
       .deep        (deep[4*bank +: 4]),
       .overflow    (overflow[4*bank +: 4])
     );
@@ -108,6 +110,7 @@ module quad_wait_model
   assign window[2579:2064] = '0;
   assign offset[119:96]    = '0;
   assign avail[19:16]      = '0;
+  assign held[19:16]       = '0;
   assign deep[19:16]       = '0;
   assign overflow[19:16]   = '0;
   assign tap_addr[259:208] = '0;
@@ -173,6 +176,7 @@ module quad_wait_model
     .window          (window),
     .offset          (offset),
     .avail           (avail),
+    .held            (held),
     .deep            (deep),
     .overflow        (overflow),
     .load            (load),

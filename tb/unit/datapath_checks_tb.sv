@@ -95,6 +95,7 @@ module datapath_checks_tb;
     .window      (bank_window),
     .offset      (bank_offset),
     .avail       (bank_avail),
+    .held        (),
     .deep        (bank_deep),
     .overflow    (bank_overflow),
     .load        (4'b0000),

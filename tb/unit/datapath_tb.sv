@@ -196,6 +196,7 @@ module datapath_tb;
   logic [2579:0]      window;
   logic [119:0]       offset;
   logic [19:0]        avail;
+  logic [19:0]        held;
   logic [19:0]        deep;
   logic [19:0]        overflow;
   logic [19:0]        load;
@@ -217,6 +218,7 @@ module datapath_tb;
       .window      (window[516*b +: 516]),
       .offset      (offset[24*b +: 24]),
       .avail       (avail[4*b +: 4]),
+      .held        (held[4*b +: 4]),
       .deep        (deep[4*b +: 4]),
       .overflow    (overflow[4*b +: 4]),
       .load        (load[4*b +: 4]),
@@ -258,6 +260,7 @@ module datapath_tb;
     .window          (window),
     .offset          (offset),
     .avail           (avail),
+    .held            (held),
     .deep            (deep),
     .overflow        (overflow),
     .load            (load),
