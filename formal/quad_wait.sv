@@ -250,7 +250,8 @@ module quad_wait #(
   // A port that requests and loses is granted in the next cycle if it still
   // requests, because the two ports that won cannot request then. The second
   // form claims that a port never requests again after a loss, which must
-  // fail, so that the first is seen to hold on reachable losses.
+  // fail, so that the first is seen to hold on reachable losses. The third
+  // holds that no port loses to a port whose head block is younger.
   logic [3:0] lost_before;
 
   always_ff @(posedge clk) begin
@@ -270,6 +271,13 @@ module quad_wait #(
     if (!rst && LOSS_CHECK == 2) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(lost_before[p] && requested[p]));
+      end
+    end
+    if (!rst && LOSS_CHECK == 3) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          assert (!(requested[p] && !granted[p] && granted[q] && head_age[p] > head_age[q]));
+        end
       end
     end
   end
