@@ -357,20 +357,23 @@ then rejoins at that round boundary. The output resumes at that boundary, and th
 marked by an error block.
 
 In quad mode each port's slot is handed out as soon as its next block is available and the port
-wins one of the two output positions of the cycle, which go to the ports in round-robin order. A
-port is served at most every second cycle, because its window moves in the cycle after it is
-served, while two of its blocks can complete in consecutive cycles. A block can therefore wait
-several cycles, and D = 3 is the largest wait seen in every run of the testbench. The reorder
-times each of a port's two front blocks from the cycle in which it became complete and hands the
-wait w out with the block. Rate matching makes the wait up to D (section 8), so a wait within D
-never moves the latency, and an assertion in the reorder fails on a wait above D.
+wins one of the two output positions of the cycle. The positions go to the requesting ports whose
+head blocks have waited longest, and ports whose head blocks have waited equally long are taken
+in round-robin order. A port is served at most every second cycle, because its window moves in
+the cycle after it is served, while two of its blocks can complete in consecutive cycles. A block
+can therefore wait several cycles. The reorder times each of a port's two front blocks from the
+cycle in which it became complete and hands the wait w out with the block. Rate matching makes
+the wait up to D = 3 (section 8), so the wait never moves the latency, and an assertion in the
+reorder fails on a wait above D. D is not a proven bound. For lanes at up to the 25.78125 Gb/s
+word rate, bounded formal runs found no wait above D in 40 cycles (runs q17 and q18), and random
+runs found none above 2 in 20 million cycles (run q26). Lanes that present words in more
+consecutive cycles than that rate allows can exceed D (runs q16 and q29). Before this grant the
+round-robin order let a 25.78125 Gb/s port lose on every block and exceed D (design review,
+finding R38).
 
-D = 3 is not a bound of the present arbitration. Formal runs of the banks and the reorder find
-waits of 4 and more for 25.78125 Gb/s lanes at their nominal word rate, where a port that comes
-last in the round-robin order on every block is served every third cycle, and for the first
-blocks of a port after lock (design review, finding R38). A block that waits longer than D leaves
-late, so the latency of a single-lane port is constant after lock only while its waits stay
-within D. This is an open fault of the RTL.
+A port's output starts in the first cycle after its slot has joined and settled in which the
+slot holds no complete block. The blocks stored while the port locked are consumed without
+output before that, so that none of them leaves late.
 
 6 Lane monitor
 ==============
