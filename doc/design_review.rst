@@ -436,6 +436,12 @@ handshake in each direction (specification, section 9.2). The findings are liste
        them out with a wait above D or counted short (runs q1 and q3). Either way a block can
        leave late and the latency after lock moves, which no testbench run has shown.
      - High
-     - Open. The fix proposed is to serve the oldest head block first and to let a port go live
-       only in a cycle in which it holds no complete block. It is not in the signed-off RTL.
-     - Runs q1, q3 and q5 refute the bound; the reorder's assertion stands in the testbench
+     - The two output positions go to the requesting ports with the oldest head blocks, ties in
+       round-robin order, and each bank gives the reorder its complete-block flag, so that a
+       port goes live only in a cycle in which it holds no complete block (specification,
+       section 5). D stays 3 and is still not proven for every lane pattern: a lane that
+       presents words in more consecutive cycles than the 25.78125 Gb/s rate allows can exceed
+       it (runs q16 and q29).
+     - Runs q1, q3 and q5 refute the bound on the earlier RTL. On the fix, runs q17 and q18 find
+       no trace to step 39, q20 proves the oldest-first grant, random run q26 finds no wait
+       above 2 in 20 seeds of one million cycles, and run v12 signs it off

@@ -63,20 +63,20 @@ ring_clk   132.876 um    10 ns        10 ns        Register ring node
 
 Each tree starts at its pin. The core_clk tree is routed on M5 and M6, and the deskew macros'
 clock pins hang on it through their clock gates. The insertion delay that the block presents is
-given below from the model sessions of run v11, as the earliest and latest register or macro clock
+given below from the model sessions of run v12, as the earliest and latest register or macro clock
 pin with the 5% derates (rising edges). The Liberty models carry the insertion as their clock
 tree paths.
 
 ======  ==================  ==================
 Corner  core_clk            ring_clk
 ======  ==================  ==================
-SS      347 to 464 ps       165 to 190 ps
-TT      257 to 343 ps       122 to 141 ps
-FF      206 to 275 ps       97 to 113 ps
+SS      387 to 517 ps       147 to 170 ps
+TT      287 to 380 ps       109 to 127 ps
+FF      230 to 303 ps       88 to 102 ps
 ======  ==================  ==================
 
-In run v11 the core_clk tree had a mean insertion of 390.2 ps at SS, and every register on a port
-path lay within 12.0 ps of that mean in the functional mode and in shift, against the
+In run v12 the core_clk tree had a mean insertion of 430.7 ps at SS, and every register on a port
+path lay within 20.7 ps of that mean in the functional mode and in shift, against the
 sign-off limit of 45.5 ps. The latest pins of
 core_clk are the macros' read clocks, which carry no port path.
 
@@ -231,7 +231,7 @@ and are estimates.
 =============================================  ======  ======
 Feed model                                     VDD     VSS
 =============================================  ======  ======
-16 um pad along the straps (sign-off, run v11) 1.83%   2.35%
+16 um pad along the straps (sign-off, run v12) 1.82%   2.31%
 Every strap under the pad, at the pad centre   2.54%   2.99%
 One point a bump, on the nearest strap         4.08%   3.89%
 =============================================  ======  ======
@@ -254,27 +254,27 @@ M7     vertical    0.544        7.68 um    x 3.080    x 3.720    33        17.54
 =====  ==========  ===========  =========  =========  =========  ========  ============
 
 The M6 straps run from x 1.27 um to 251.26 um and the M7 straps from y 1.07 um to 201.70 um. The
-track shares are those of run v11, against the specification's limit of 20%. The abstract blocks
+track shares are those of run v12, against the specification's limit of 20%. The abstract blocks
 M1 to M7 over the whole outline, so nothing of the chip may be routed over the block on any layer
 of the stack. The block holds no shape on M8, M9, V7 or V8.
 
 6 Power
 =======
 
-The workload of run v11 (both groups at 100G, the activity of the testbench's sustained run) gives
+The workload of run v12 (both groups at 100G, the activity of the testbench's sustained run) gives
 the power at TT below. It rests on a typical-only macro model and is an estimate.
 
 ===============================================  ========
 Part                                             Power
 ===============================================  ========
-Internal                                         61.1 mW
-Switching                                        25.8 mW
+Internal                                         61.7 mW
+Switching                                        27.0 mW
 Leakage                                          1.6 mW
 Deskew macros, 1.5 mW each by the specification  15.0 mW
-Total                                            103.5 mW
+Total                                            105.2 mW
 ===============================================  ========
 
-Of the total, the clock network takes 16.8 mW and the ten deskew macros 27.7 mW, their Liberty
+Of the total, the clock network takes 17.3 mW and the ten deskew macros 27.8 mW, their Liberty
 power included.
 
 7 Scan
@@ -284,7 +284,7 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched by locati
 scan_en is active high. At 1 it shifts every chain and opens every clock gate, and it must be 0 in
 functional operation. Each chain ends in an AND with scan_en, so scan_out is 0 whenever scan_en is
 0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of run
-v11 are listed below. A chain that inverts delivers at scan_out the
+v12 are listed below. A chain that inverts delivers at scan_out the
 complement of the bit that entered at scan_in.
 
 ===================================  =========  =====  ========
@@ -302,23 +302,24 @@ netlist, the SPEF and the shift SDC of section 9, since the models cover the fun
 ===============
 
 Sign-off runs the platform's DRC deck on a fifth of the die's 10 um windows (110 of 546) and judges no
-rule that stock blocks break too. Run v11 left the 115,079 markers below in 11 such rules, and
+rule that stock blocks break too. Run v12 left the 117,323 markers below in 12 such rules, and
 none in any other rule.
 
 =================  =======  ============================================
 Rule               Markers  Stock class
 =================  =======  ============================================
-V2.M3.AUX.2        46,688   Via arrays of the supply grid
-V5.M6.AUX.2        34,726   Via arrays of the supply grid
-V6.M7.AUX.2        14,863   Via arrays of the supply grid
-M1.S.2             6,811    The kit's cells and their abutment
-LIG.S.4-5          6,742    The kit's cells and their abutment
-M4.S.5             3,973    Wire spacing that the router is not given
-M5.S.5             1,062    Wire spacing that the router is not given
-M4.S.3             99       Wire spacing that the router is not given
-M4.S.4             67       Wire spacing that the router is not given
-GATE.S.1           33       The kit's cells and their abutment
-V0.S.1             15       The kit's cells and their abutment
+V2.M3.AUX.2        46,904   Via arrays of the supply grid
+V5.M6.AUX.2        36,400   Via arrays of the supply grid
+V6.M7.AUX.2        14,503   Via arrays of the supply grid
+LIG.S.4-5          6,695    The kit's cells and their abutment
+M1.S.2             6,694    The kit's cells and their abutment
+M4.S.5             4,664    Wire spacing that the router is not given
+M5.S.5             1,281    Wire spacing that the router is not given
+M4.S.3             80       Wire spacing that the router is not given
+M4.S.4             46       Wire spacing that the router is not given
+LIG.LISD.S.7       32       The kit's cells and their abutment
+V0.S.1             21       The kit's cells and their abutment
+GATE.ACTIVE.S.4    3        The kit's cells and their abutment
 =================  =======  ============================================
 
 The stock classes are the cell rules (GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5,
@@ -364,26 +365,26 @@ make a model tighter. The functional constraints have them only on the crossings
 The SDC files give the budgets of section 1.2 as plain delays against a register clock pin of the
 block, so they need the routed netlist and nothing else.
 
-Driven with no cell and no delay, scan_in[10] misses hold by 4.3 ps at SS and 4.9 ps at TT into
-the first flop of chain 10 (run v11, model sessions). With the BUFx2 driver that sign-off assumes the same path holds,
-so any buffer at the chip's scan input covers it.
+Driven with no cell and no delay, every input holds at every corner, with at least 4.2 ps at FF
+(run v12, model sessions). In run v11 scan_in[10] missed hold by 4.3 ps at SS in the same
+sessions and held with the BUFx2 driver that sign-off assumes, so a buffer at the chip's scan
+inputs is advised.
 
 The deskew macro has only a typical Liberty view, derated by 10% at every corner. Figures that
 rest on it are estimates. They are the timing of paths through the macros (the minimum period
-of the macro's read clock, 0.752 ns at every corner in run v11), the macros' share of the power
-of section 6, and the IR drop of section 5. The views of run v11 passed their read-back check (42
+of the macro's read clock, 0.752 ns at every corner in run v12), the macros' share of the power
+of section 6, and the IR drop of section 5. The views of run v12 passed their read-back check (42
 items).
 
 10 Open items
 =============
 
-Run v11 (commit 2c58e02) passed the sign-off command with 28 checks, and every project check
+Run v12 (commit 4d5347a) passed the sign-off command with 28 checks, and every project check
 passed on its layout, so the block is signed off. The static drop passes only with the pad
 contact of section 5.2, which stays listed.
 
-One fault of the RTL is open (design review, finding R38). In quad mode a single-lane block can
-wait longer for the reorder than the 3 cycles that rate matching makes up, for 25.78125 Gb/s
-lanes under some phases of the four lanes and for a port's first blocks after lock. Such a block
-leaves late, so a single-lane port's latency is not constant after lock in those cases. The
-100G and 40G modes are not affected. The README and the run record of v11 give the figures
-with their runs.
+In quad mode a single-lane block's wait for the reorder stays within the 3 cycles that rate
+matching makes up in bounded formal runs and long random runs for lanes at up to the 25.78125
+Gb/s word rate, which is not a proof (design review, finding R38). A lane whose words arrive in
+more consecutive cycles than that rate allows can exceed it, and the block then leaves late. The
+README and the run record of v12 give the figures with their runs.

@@ -10,13 +10,14 @@ stands in the way of the release.
 1 Status
 ========
 
-Release 1.1 is commit 2c58e02 with the record of its sign-off run. Run v11 rebuilt the block from
-a clean clone of 2c58e02 and ran ``make signoff``: the sign-off command gave SIGNOFF PASS with 28
+Release 1.1 is commit 4d5347a with the record of its sign-off run. Run v12 rebuilt the block from
+a clean clone of 4d5347a and ran ``make signoff``: the sign-off command gave SIGNOFF PASS with 28
 checks passed, and every project check passed on the layout.
 
 Release 1.0 (tag v1.0) was commit bce1237, signed off in run v9 with 10 lock engines. Release 1.1
-differs from it in the number of lock engines (section 3), the project's scan-chain trace, the
-formal harness of the quad arbitration wait, and the documents and run records.
+differs from it in the number of lock engines and the quad grant (section 3), the project's
+scan-chain trace, the formal harness and random bench of the quad arbitration wait, and the
+documents and run records.
 
 2 Contents
 ==========
@@ -77,6 +78,11 @@ aefa43d,   last lane word, with its arbitration wait made up in the queue, and e
            testbench's runs took 49.2 s against the 40 s budget of the verification plan, half
            of it in the workload's lock (finding R37, run b7). Acquisition at the reset marker
            interval halves, and the block grows by about 12,500 cells.
+f37ea1a    In quad mode the two output positions go to the ports with the oldest head blocks,
+           and a port starts only in a cycle in which its slot holds no complete block.
+           Reason: formal runs refuted the wait bound of 3 cycles that rate matching makes up,
+           for 25.78125 Gb/s lanes under the round-robin grant and for a port's first blocks
+           after lock (finding R38, runs q1, q3 and q5).
 =========  ===================================================================================
 
 The ring node's comment that names the open review case changed with them (commits aa089fe and
@@ -91,23 +97,22 @@ The item below stands in ``signoff/pending`` with its figure and cause.
 =====================  ===========================================================================
 Item                   Figure and cause
 =====================  ===========================================================================
-ir_point_feeds         The drop passes (1.83% and 2.35% in run v11) with each bump's 16 um pad on
+ir_point_feeds         The drop passes (1.82% and 2.31% in run v12) with each bump's 16 um pad on
                        the M7 straps under it. Fed at one point a bump it is about 4%, so the
                        chip's bump construction must give the pad contact (finding R18).
 =====================  ===========================================================================
 
-One fault of the RTL is open. In quad mode the round-robin arbitration of the reorder can hold a
-port behind two others on every block, so that a 25.78125 Gb/s port's blocks wait more than the
-3 cycles that rate matching makes up, and a port can go live while blocks stored during lock are
-complete and hand them out late. The latency of such a port is then not constant after lock.
-No testbench run shows it. Formal runs refute the bound (finding R38, runs q1, q3 and q5), and
-the project's formal check ``make check-quad-wait`` fails on this release. The fix proposed is
-to serve the oldest head block first and to let a port go live only when it holds no complete
-block. It needs a new sign-off and is not in this release.
+The quad arbitration wait bound of 3 cycles is not proven. Bounded formal runs from reset to
+step 39 and random runs of 20 million cycles found no wait above it for lanes at up to the
+25.78125 Gb/s word rate, and the unbounded proofs were undecided at their time-out (record of
+runs q16 to q35). A lane whose words arrive in more consecutive cycles than that rate allows can
+exceed it, and its block then leaves late. The project's formal check ``make check-quad-wait``
+fails, because its default tasks include that free lane pattern and need unbounded proofs.
 
 Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
-several tens on each stream, to keep the bench short. Both surviving mutants of run v11 hold a
-clock gate open, which no port shows; the project's clock-gate check fails on both (run b8).
+several tens on each stream, to keep the bench short. Both surviving mutants of runs v11 and v12
+hold a clock gate open, which no port shows; the project's clock-gate check fails on both (run
+b8).
 
 5 Tools
 =======

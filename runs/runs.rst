@@ -72,6 +72,7 @@ q14     01206e8  formal, refuted     -           -        -       -         -   
 q15     01206e8  formal, undecided   -           -        -       -         -    -           q1_quad_wait.rst
 v10     1949159  lost, no verdict    -           -        -       -         -    -           v11_signoff.rst
 v11     2c58e02  sign-off PASS       +63.6       0        +9.1    0         0    31,348      v11_signoff.rst
+v12     4d5347a  sign-off PASS       +58.4       0        +9.2    0         0    31,725      v12_signoff.rst
 b8      1949159  clock-gate check    -           -        -       -         -    -           b8_mutant_gates.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
@@ -105,7 +106,8 @@ the same way. Every project check passed on its layout.
 Run v11 gives sign-off's own timing and the flow's area and routing figures of the same build, in
 the same way, and every project check passed on its layout. Run v10, the same sign-off on commit
 1949159, was lost with its machine before its verdict. Run b8 is the clock-gate check on the
-survivors of v11's mutants check.
+survivors of the mutants checks of v11 and v12, from commit 1949159 and from the clone of v12.
+Run v12 gives sign-off's own figures of the quad grant fix in the same way as v11.
 
 Runs q1 to q15 are formal runs of the quad arbitration wait on the RTL of commit 1949159, with
 the harness of the commit given. Their results are refuted, bounded to a depth, proved or
