@@ -105,14 +105,17 @@ ir_point_feeds         The drop passes (1.82% and 2.31% in run v12) with each bu
 The quad arbitration wait bound of 3 cycles is not proven. Bounded formal runs from reset to
 step 39 and random runs of 20 million cycles found no wait above it for lanes at up to the
 25.78125 Gb/s word rate, and the unbounded proofs were undecided at their time-out (record of
-runs q16 to q35). A lane whose words arrive in more consecutive cycles than that rate allows can
+runs q16 to q37). A lane whose words arrive in more consecutive cycles than that rate allows can
 exceed it, and its block then leaves late. The project's formal check ``make check-quad-wait``
 fails, because its default tasks include that free lane pattern and need unbounded proofs.
 
 Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
 several tens on each stream, to keep the bench short. Both surviving mutants of runs v11 and v12
 hold a clock gate open, which no port shows; the project's clock-gate check fails on both (run
-b8).
+b8). The data path unit bench (``tb/unit/datapath_run.sh``, not run in CI) fails its run
+quad_burst on the reorder's assertion with a wait of 5 cycles, on this RTL and the one before.
+That run brings a lane's words in 16 consecutive cycles at a time, faster than any lane
+rate, as the free pattern of the formal runs does (record of runs q16 to q37).
 
 5 Tools
 =======

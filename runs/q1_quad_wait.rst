@@ -263,7 +263,7 @@ check with the condition dropped, the free pattern of q2, is refuted at step 20.
 ============
 
 The items below were open on the RTL of these runs. Commit f37ea1a changed the grant and the start
-of a port for the second and third of them, and the record of runs q16 to q35 checks that RTL.
+of a port for the second and third of them, and the record of runs q16 to q37 checks that RTL.
 
 * The condition of one word in two cycles is not proven. Property directed reachability on the
   one-port harness had not closed: q6 was stopped after 8 minutes on port 0 and 23 on port 1,

@@ -70,6 +70,28 @@ q12     0319674  formal, undecided   -           -        -       -         -   
 q13     01206e8  formal, proved      -           -        -       -         -    -           q1_quad_wait.rst
 q14     01206e8  formal, refuted     -           -        -       -         -    -           q1_quad_wait.rst
 q15     01206e8  formal, undecided   -           -        -       -         -    -           q1_quad_wait.rst
+q16     d46f1c2  formal, refuted     -           -        -       -         -    -           q16_quad_fix.rst
+q17     d46f1c2  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q18     d46f1c2  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q19     d46f1c2  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q20     d46f1c2  formal, proved      -           -        -       -         -    -           q16_quad_fix.rst
+q21     01206e8  formal, refuted     -           -        -       -         -    -           q16_quad_fix.rst
+q22     d46f1c2  formal, proved      -           -        -       -         -    -           q16_quad_fix.rst
+q23     d46f1c2  formal, refuted     -           -        -       -         -    -           q16_quad_fix.rst
+q24     d46f1c2  formal, refuted     -           -        -       -         -    -           q16_quad_fix.rst
+q25     d46f1c2  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q26     4d5347a  random unit bench   -           -        -       -         -    -           q16_quad_fix.rst
+q27     d46f1c2  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q28     d46f1c2  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q29     d46f1c2  formal, refuted     -           -        -       -         -    -           q16_quad_fix.rst
+q30     01206e8  random unit bench   -           -        -       -         -    -           q16_quad_fix.rst
+q31     d46f1c2  formal, undecided   -           -        -       -         -    -           q16_quad_fix.rst
+q32     d46f1c2  formal, undecided   -           -        -       -         -    -           q16_quad_fix.rst
+q33     f37ea1a  bench, checks       -           -        -       -         -    -           q16_quad_fix.rst
+q34     f37ea1a  synthesis, reorder  -           -        -       -         -    -           q16_quad_fix.rst
+q35     4d5347a  random unit bench   -           -        -       -         -    -           q16_quad_fix.rst
+q36     2eee8db  formal, bounded     -           -        -       -         -    -           q16_quad_fix.rst
+q37     f37ea1a  mutants check       -           -        -       -         -    -           q16_quad_fix.rst
 v10     1949159  lost, no verdict    -           -        -       -         -    -           v11_signoff.rst
 v11     2c58e02  sign-off PASS       +63.6       0        +9.1    0         0    31,348      v11_signoff.rst
 v12     4d5347a  sign-off PASS       +58.4       0        +9.2    0         0    31,725      v12_signoff.rst
@@ -112,3 +134,7 @@ Run v12 gives sign-off's own figures of the quad grant fix in the same way as v1
 Runs q1 to q15 are formal runs of the quad arbitration wait on the RTL of commit 1949159, with
 the harness of the commit given. Their results are refuted, bounded to a depth, proved or
 undecided, as their record gives.
+
+Runs q16 to q37 check the fix of the quad arbitration wait, with no layout: formal runs of the
+quad wait harness, random, bench, check and mutant runs, and a synthesis of the reorder alone.
+Runs q21 and q30 are bad inputs on the earlier RTL, and run q35 on a scratch copy of the reorder.

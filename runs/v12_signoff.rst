@@ -5,7 +5,7 @@ Run v12: make signoff from a clean checkout, PASS
 Run v12 is ``make signoff SIGNOFF_FLAGS="--record -j 10" LAYOUT_THREADS=8 ROUTE_THREADS=12
 THREADS=8`` in a fresh clone of commit 4d5347a. Against run v11 its RTL grants the quad output
 positions to the oldest head blocks and starts a quad port only when it holds no complete block
-(review finding R38, commit f37ea1a, record of runs q16 to q36). The flow rebuilt the
+(review finding R38, commit f37ea1a, record of runs q16 to q37). The flow rebuilt the
 seven-layer set-up, synthesis and every layout stage to the GDS in 4 minutes, and the sign-off
 took 93 minutes. The hand-off views and the picture were made in the same build while the
 sign-off's last checks ran, with the same settings, and the project's checks followed. The
@@ -53,8 +53,8 @@ spread of 0 in every run, a die of 51,266 um2 (at most 51,300) and a ratio of 1.
 check counted 172,232 cells, buffers and ties aside, against the ceiling of 300,000.
 
 The bench check's eleven runs took 35.4 s together, against the 40 s of the testbench budget,
-with no note. Nine other sign-off checks ran beside it, and two formal runs of the quad wait were
-paused while it ran. The same check took 29.0 s in run v11 under like conditions, so the
+with no note. Nine other sign-off checks ran beside it, and the formal runs of the quad wait then
+on the machine were paused while it ran. The same check took 29.0 s in run v11 under like conditions, so the
 figure moves by about a fifth from run to run.
 
 Timing
@@ -137,7 +137,7 @@ Hand-off views                PASS (42 items: LEF, SS, TT and FF models, SDC per
 ============================  =====================================================
 
 The formal check of the quad arbitration wait (``make check-quad-wait``) is not part of
-``make checks``. Its results on this RTL are those of the record of runs q16 to q36.
+``make checks``. Its results on this RTL are those of the record of runs q16 to q37.
 
 Against runs v9 and v11
 =======================

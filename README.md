@@ -28,7 +28,7 @@ clone of commit 4d5347a (`runs/v12_signoff.rst`), unless another run is named.
 |---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 28 checks | 4d5347a, run v12 |
 | Project checks | all pass | 11 of 11 pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush, SLVT, straps, outline, power sources, queue entry, views) | 4d5347a, run v12 |
-| Quad arbitration wait | within D = 3 cycles | none above 3 in bounded formal runs to step 39 from reset, none above 2 in random runs of 20 million cycles, for lanes at up to 25.78125 Gb/s; unbounded proof undecided; exceeded by lanes faster than that rate | 4d5347a, runs q16 to q35 |
+| Quad arbitration wait | within D = 3 cycles | none above 3 in bounded formal runs to step 39 from reset, none above 2 in random runs of 20 million cycles, for lanes at up to 25.78125 Gb/s; unbounded proof undecided; exceeded by lanes faster than that rate | 4d5347a, runs q16 to q37 |
 | Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | 4d5347a, run v12 (workload) |
 | Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs (as measured 15 to 38, the queue's deviation included) | 4d5347a, run v12 |
 | Latency after lock | constant (spread 0) | 0 in every run; every block enters its rate-match queue in its cycle (queue-entry check, all seven runs) | 4d5347a, run v12 |
