@@ -13,6 +13,10 @@ stands in the way of the release.
 Release 1.1 is commit 4d5347a with the record of its sign-off run. Run v12 rebuilt the block from
 a clean clone of 4d5347a and ran ``make signoff``: the sign-off command gave SIGNOFF PASS with 28
 checks passed, and every project check passed on the layout.
+``signoff run signoff/waveney_pcs.toml --release`` on the same build then gave
+``SIGNOFF PASS waveney_pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``. The commit that carries the tag v1.1 differs from 4d5347a only in documents, run
+records, pictures and one added formal task (q36).
 
 Release 1.0 (tag v1.0) was commit bce1237, signed off in run v9 with 10 lock engines. Release 1.1
 differs from it in the number of lock engines and the quad grant (section 3), the project's

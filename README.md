@@ -14,12 +14,14 @@ seven-layer metal stack (M1 to M7).
 SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed on its
 layout (`runs/v12_signoff.rst`). One item stays listed in `signoff/pending`: the IR figures rest
 on the bump pad's contact with the straps. The bench runs within its 40 s budget (35.4 s in v12,
-29.0 s in v11).
+29.0 s in v11). `signoff run --release` on the same build also passed (run record of v12), and
+release 1.1 is tagged v1.1 (`doc/release_notes.rst`).
 
 In quad mode the reorder now serves the oldest head block first, so that a single-lane block's
-wait for an output position stays within the 3 cycles that rate matching makes up. That bound is
-shown by bounded formal runs and long random runs for lanes at up to the 25.78125 Gb/s word rate,
-not proven (review finding R38, `runs/q16_quad_fix.rst`).
+wait for an output position stays within the 3 cycles that rate matching makes up. Bounded formal
+runs and long random runs found no wait above that bound for lanes at up to the 25.78125 Gb/s
+word rate. The bound is not proven, and a lane that delivers words in more consecutive cycles
+than that rate allows can exceed it (review finding R38, `runs/q16_quad_fix.rst`).
 
 The table below gives each target against the figure of run v12, `make signoff` from a clean
 clone of commit 4d5347a (`runs/v12_signoff.rst`), unless another run is named.
