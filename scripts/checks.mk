@@ -28,6 +28,11 @@ GATE_CHECK_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("de
 BUMP_FEEDS           = $(LAYOUT_DIR)/bump_feeds.toml
 POWER_SOURCES        = signoff/power_sources.toml
 
+# Testbench folder and defines, those of a patched copy for its checks
+TB_DIR              ?= tb
+BENCH_DEFINES       ?=
+export TB_DIR BENCH_DEFINES
+
 CLEAN_DIRS          += $(CHECK_DIR)
 
 .PHONY: checks check-ring check-reset check-reset-netlist check-scan check-shares check-latency-entry
@@ -65,7 +70,7 @@ $(CELL_MODELS): $(CELL_MODEL_LIBS)
 # ring reset from 37.1 ns, let the node miss a one-cycle core reset from
 # 97.7 ns, and answered the first access after a joint reset with an error.
 check-ring:
-	@tb/unit/control_ring_run.sh
+	@$(TB_DIR)/unit/control_ring_run.sh
 
 # ----------------------------------------------------------------------------
 # Four-state reset check

@@ -6,13 +6,16 @@
 
 set -uo pipefail
 
+# Testbench folder: the release's, or a patched copy's
+tb=${TB_DIR:-tb}
+
 : "${SIMULATE:?the simulator command is not set}"
 : "${CHECK_DIR:?the work folder is not set}"
 : "${DESIGN_FILES:?the design files are not set}"
 : "${GATE_CHECK_RUNS:?the bench runs are not set}"
 : "${GATE_CHECK_PERIOD_NS:?the core clock period is not set}"
 
-bench_files="tb/fakeregfile_128x64.sv tb/ICGx1_ASAP7_75t_L.sv tb/clock_gate_watch.sv tb/waveney_pcs_tb.sv"
+bench_files="$tb/fakeregfile_128x64.sv $tb/ICGx1_ASAP7_75t_L.sv $tb/clock_gate_watch.sv $tb/waveney_pcs_tb.sv"
 list=$CHECK_DIR/files.f
 
 # File list
@@ -26,7 +29,10 @@ for file in $DESIGN_FILES $bench_files; do
   fi
   echo "$file"
 done > "$list"
-echo "+incdir+tb" >> "$list"
+echo "+incdir+$tb" >> "$list"
+for define in ${BENCH_DEFINES:-}; do
+  echo "$define" >> "$list"
+done
 
 # Runs side by side
 declare -A pids

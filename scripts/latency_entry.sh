@@ -6,12 +6,15 @@
 
 set -uo pipefail
 
+# Testbench folder: the release's, or a patched copy's
+tb=${TB_DIR:-tb}
+
 : "${BUILD_COMMAND:?the build command is not set}"
 : "${CHECK_DIR:?the work folder is not set}"
 : "${DESIGN_FILES:?the design files are not set}"
 
-bench_files="tb/fakeregfile_128x64.sv tb/ICGx1_ASAP7_75t_L.sv tb/ICGx3_ASAP7_75t_L.sv tb/waveney_pcs_tb.sv tb/latency_entry_check.sv"
-runs="workload permuted forty_hundred quad ready reconfigure skew_drift"
+bench_files="$tb/fakeregfile_128x64.sv $tb/ICGx1_ASAP7_75t_L.sv $tb/ICGx3_ASAP7_75t_L.sv $tb/waveney_pcs_tb.sv $tb/latency_entry_check.sv"
+runs=${LATENCY_ENTRY_RUNS:-"workload permuted forty_hundred quad ready reconfigure skew_drift"}
 
 # Build
 mkdir -p "$CHECK_DIR"
@@ -22,7 +25,7 @@ for file in $DESIGN_FILES $bench_files; do
     exit 1
   fi
 done
-if ! $BUILD_COMMAND --Mdir "$CHECK_DIR/obj" -o bench -Itb $DESIGN_FILES $bench_files > "$CHECK_DIR/build.log" 2>&1; then
+if ! $BUILD_COMMAND --Mdir "$CHECK_DIR/obj" -o bench -I$tb ${BENCH_DEFINES:-} $DESIGN_FILES $bench_files > "$CHECK_DIR/build.log" 2>&1; then
   tail -20 "$CHECK_DIR/build.log"
   echo "LATENCY ENTRY CHECK FAIL"
   exit 1

@@ -6,11 +6,14 @@
 
 set -uo pipefail
 
+# Testbench folder: the release's, or a patched copy's
+tb=${TB_DIR:-tb}
+
 : "${SIMULATE:?the simulator command is not set}"
 : "${CHECK_DIR:?the work folder is not set}"
 : "${DESIGN_FILES:?the design files are not set}"
 
-bench_files="tb/fakeregfile_128x64.sv tb/ICGx1_ASAP7_75t_L.sv tb/ICGx3_ASAP7_75t_L.sv tb/clock_gate_check.sv tb/reset_check_tb.sv"
+bench_files="$tb/fakeregfile_128x64.sv $tb/ICGx1_ASAP7_75t_L.sv $tb/ICGx3_ASAP7_75t_L.sv $tb/clock_gate_check.sv $tb/reset_check_tb.sv"
 list=$CHECK_DIR/files.f
 log=$CHECK_DIR/reset_check.log
 

@@ -6,6 +6,9 @@
 
 set -uo pipefail
 
+# Testbench folder: the release's, or a patched copy's
+tb=${TB_DIR:-tb}
+
 : "${SIMULATE:?the simulator command is not set}"
 : "${CHECK_DIR:?the work folder is not set}"
 : "${NETLIST:?the netlist is not set}"
@@ -18,16 +21,16 @@ log=$CHECK_DIR/scan_flush.log
 # File list
 mkdir -p "$CHECK_DIR"
 rm -f "$log"
-for file in "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/ICGx3_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NETLIST" \
-            tb/scan_flush_tb.sv "$CHAINS"; do
+for file in "$CELL_MODELS" $tb/ICGx1_ASAP7_75t_L.sv $tb/ICGx3_ASAP7_75t_L.sv $tb/fakeregfile_128x64.sv "$NETLIST" \
+            $tb/scan_flush_tb.sv "$CHAINS"; do
   if [ ! -r "$file" ]; then
     echo "scan flush: cannot read $file"
     echo "SCAN FLUSH FAIL"
     exit 1
   fi
 done
-printf '%s\n' "$CELL_MODELS" tb/ICGx1_ASAP7_75t_L.sv tb/ICGx3_ASAP7_75t_L.sv tb/fakeregfile_128x64.sv "$NETLIST" \
-  tb/scan_flush_tb.sv > "$list"
+printf '%s\n' "$CELL_MODELS" $tb/ICGx1_ASAP7_75t_L.sv $tb/ICGx3_ASAP7_75t_L.sv $tb/fakeregfile_128x64.sv "$NETLIST" \
+  $tb/scan_flush_tb.sv > "$list"
 
 # Run and verdict
 start=$(date +%s)
