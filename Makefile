@@ -131,6 +131,9 @@ include tools/equiv.mk
 # The project's own checks (make checks)
 include scripts/checks.mk
 
+# ECO 1 on the routed database of release 1.1 (make eco1)
+include eco/eco1.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
