@@ -45,3 +45,61 @@ ECO1_BRANCH ?= eco1-src
 eco1-patch:
 	git diff $(ECO1_BASE) $(ECO1_BRANCH) -- $(ECO1_COPIED) > $(ECO1_PATCH)
 	@echo "eco1: $(ECO1_PATCH) from $$(git rev-parse --short $(ECO1_BRANCH))"
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+ECO1_FLOW         = $(ECO1_DIR)/flow
+ECO1_START_DB     = $(LAYOUT_DIR)/6_final.odb
+SCAN_OUTPUT_PORTS = scan_out*
+
+# Synthesis of the copy, the patch and the equivalence job
+include tools/eco1.mk
+
+ECO1_STAMPS = $(ECO1_FLOW)/stamps/edit.sum $(ECO1_FLOW)/stamps/repair.sum $(ECO1_FLOW)/stamps/final.sum
+
+$(ECO1_STAMPS): private STAMP_DIR = $(ECO1_FLOW)/stamps
+$(ECO1_FLOW)/stamps/edit.sum:   eco/eco1_edit.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(ECO1_FLOW)/stamps/repair.sum: eco/eco1_repair.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+$(ECO1_FLOW)/stamps/final.sum:  eco/eco1_final.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
+	$(content_stamp)
+
+ECO1_LAYOUT = $(ECO1_FLOW)/eco1_route.odb $(ECO1_FLOW)/eco1_repair.odb $(ECO1_FLOW)/6_final.odb
+
+$(ECO1_LAYOUT): private LOG_DIR = $(ECO1_FLOW)/logs
+$(ECO1_LAYOUT): export RESULTS_DIR = $(ECO1_FLOW)
+$(ECO1_LAYOUT): export NUM_CORES = $(ROUTE_THREADS)
+
+# Logic change, scan, placement of the new cells and routing of the touched nets
+$(ECO1_FLOW)/eco1_route.odb: export ECO_START_DB = $(ECO1_START_DB)
+$(ECO1_FLOW)/eco1_route.odb: export ECO_PATCH    = $(ECO1_PATCH_FILE)
+$(ECO1_FLOW)/eco1_route.odb: $(ECO1_FLOW)/stamps/edit.sum $(ECO1_PATCH_FILE) $(ECO1_START_DB)
+	$(call run_stage,eco/eco1_edit.tcl,eco1_route)
+
+# Setup and hold repair of the new cells on extracted wires
+$(ECO1_FLOW)/eco1_repair.odb: $(ECO1_FLOW)/stamps/repair.sum $(ECO1_FLOW)/eco1_route.odb
+	$(call run_stage,eco/eco1_repair.tcl,eco1_repair)
+
+$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/stamps/final.sum $(ECO1_FLOW)/eco1_repair.odb
+	$(call run_stage,eco/eco1_final.tcl,eco1_final)
+
+$(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/6_final.spef: $(ECO1_FLOW)/6_final.odb
+
+# The release's merge rule on the ECO's DEF
+$(ECO1_FLOW)/stamps/gds.sum: private STAMP_DIR = $(ECO1_FLOW)/stamps
+$(ECO1_FLOW)/stamps/gds.sum: $(KLAYOUT_TECH_FILE) $(GDS_FILES) $(GDS_MERGE) FORCE
+	$(content_stamp)
+
+$(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/stamps/gds.sum $(ECO1_FLOW)/6_final.def
+	@echo "eco1: GDS merge"
+	@mkdir -p $(ECO1_FLOW)/logs
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(ECO1_FLOW)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd tech_file=$(KLAYOUT_TECH_FILE) \
+	  -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(GDS_MERGE) > $(ECO1_FLOW)/logs/6_gds.log 2>&1 || { tail -30 $(ECO1_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
+
+eco1: $(ECO1_FLOW)/6_final.gds
