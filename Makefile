@@ -169,7 +169,8 @@ ifndef ECO1_VIEWS_CALL
 views: eco1-views
 
 eco1-views: $(ECO1_FINAL) $(VIEW_FILES) $(VIEWS_CHECK_DIR)/report.txt
-	@$(MAKE) --no-print-directory views ECO1_VIEWS_CALL=1 LAYOUT_DIR=$(ECO1_FLOW) $(addprefix -o ,$(ECO1_FINAL))
+	@$(MAKE) --no-print-directory views ECO1_VIEWS_CALL=1 ECO1_DIR=$(BUILD)/eco1_views_call \
+	  LAYOUT_DIR=$(ECO1_FLOW) $(addprefix -o ,$(ECO1_FINAL))
 	python3 scripts/compare_views.py --before $(VIEWS_DIR) --after $(ECO1_FLOW)/views | tee $(ECO1_FLOW)/views_compare.txt
 endif
 

@@ -61,18 +61,32 @@ def liberty_pins(path):
 
 def liberty_tables(path):
     largest = {}
-    name = None
+    pin = None
+    related = ""
+    kind = ""
+    table = ""
     inside = False
     with open(path) as liberty:
         for line in liberty:
             match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
             if match:
-                name = match.group(2)
-            if name and re.match(r"\s*values\s*\(", line):
+                pin = match.group(2)
+                related = kind = ""
+            match = re.match(r"\s*related_pin\s*:\s*\"?([^\";]+)", line)
+            if match:
+                related = match.group(1)
+            match = re.match(r"\s*timing_type\s*:\s*\"?([^\";]+)", line)
+            if match:
+                kind = match.group(1)
+            match = re.match(r"\s*(\w+)\s*\([^)]*\)\s*\{", line)
+            if match:
+                table = match.group(1)
+            if pin and re.match(r"\s*values\s*\(", line):
                 inside = True
             if inside:
+                key = f"{pin} from {related or '-'} ({kind or 'combinational'}, {table})"
                 for number in re.findall(r"-?\d+\.\d*(?:[eE][-+]?\d+)?", line.split("values", 1)[-1]):
-                    largest[name] = max(largest.get(name, float("-inf")), float(number))
+                    largest[key] = max(largest.get(key, float("-inf")), float(number))
                 if ");" in line:
                     inside = False
     return largest
