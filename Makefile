@@ -181,7 +181,8 @@ $(ECO1_FLOW)/6_final_layers.txt: $(ECO1_FLOW)/6_final.gds scripts/check_gds_laye
 
 # The project's checks on the ECO's layout, with the patched copy's RTL,
 # testbench and vectors, and the release's floorplan and bump feeds
-ECO1_BENCH_DEFINES = +define+$(ECO1_BENCH_DEFINE)="$(ECO1_SRC)/$(ECO1_BENCH_CASES)"
+ECO1_LATENCY_ENTRY_RUNS = workload permuted forty_hundred quad ready reconfigure skew_drift slips
+ECO1_BENCH_DEFINES      = +define+$(ECO1_BENCH_DEFINE)="$(ECO1_SRC)/$(ECO1_BENCH_CASES)"
 
 checks-eco1: $(ECO1_FINAL)
 	$(MAKE) -k checks CHECK_DIR=$(ECO1_DIR)/checks CHECK_LAYOUT=6_final \
