@@ -61,17 +61,69 @@ with the port that it concerns (sections 4.5 and 5.3).
 
 Each lane delivers 40-bit words. Bit 0 of a word is the first bit received, and the words of a
 lane carry its bit stream in order. A word is taken in every cycle in which its lane_valid bit is
-1. The valid pattern of each lane is free and its phase against the other lanes is free. The
-nominal valid rate is 75/128 for a 25.78125 Gb/s lane and 15/64 for a 10.3125 Gb/s lane, each with
-its own offset of up to 100 ppm.
+1. The phase of a lane's valids against the other lanes is free. The nominal valid rate is 75/128
+for a 25.78125 Gb/s lane and 15/64 for a 10.3125 Gb/s lane.
 
 Register XBAR maps any input lane to each group lane. At 100G a group lane carries five PCS lanes
 bit-interleaved, and any PCS lane may arrive on any group lane and position, because marker lock
 finds the lane numbers. All four lanes of a 100G or 40G group run at one rate.
 
 The block tolerates 180 ns of skew between any two PCS lanes of a 100G or 40G port, and a change
-of skew after lock of at least 4 ns in either direction, without loss and with constant latency
-against the last-arriving lane.
+of skew after lock of 4 ns in either direction at up to 0.5% of the lane rate (4 ns in 800 ns or
+longer), without loss and with constant latency against the last-arriving lane.
+
+3.1 Lane word pattern
+---------------------
+
+Each lane must present its words in the pattern that a SerDes receive FIFO gives when the core
+reads it in every cycle in which it holds a word, with the FIFO's write pointer passed to core_clk
+through a two-stage synchronizer. The pattern is stated as spans. For every lane and every pair
+of its words k and k + m (m of 1 or more), word k + m is presented at least
+
+* ceil(m P) - 1 cycles after word k, and
+* ceil(m T - S) - 1 cycles after word k,
+
+with P, T and S as given in the table below. T is the word period with the lane 200 ppm fast
+against core_clk. P is T / 1.005, the fastest period of a lane whose skew is changing, and
+S = 4.4 cycles (4 ns) is the largest advance that a skew change gives. The first span therefore
+bounds short runs of words and the second the lane's average rate. The term -1 is the
+synchronizer's, which moves each word to a core_clk edge. The derivation is in the
+specification, section 2.3.
+
+The values of the pattern are given below in core_clk cycles. T and P are rounded down.
+
+================  ===================  ===============  ========  ========  ========
+Lane rate         Nominal valid rate   Nominal period   T         P         S
+================  ===================  ===============  ========  ========  ========
+25.78125 Gb/s     75/128               1.70667          1.706     1.697     4.4
+10.3125 Gb/s      15/64                4.26667          4.265     4.244     4.4
+================  ===================  ===============  ========  ========  ========
+
+At 25.78125 Gb/s, two words may come in consecutive cycles, but three words span at least 3
+cycles and four at least 5. At 10.3125 Gb/s, two words come at least 4 cycles apart. A lane whose
+valids follow its nominal rate up to 200 ppm fast, from any starting phase, lies within the
+pattern, and so does such a lane while its skew changes by 4 ns at 0.5% of its rate.
+
+Within the pattern every block enters its port's rate-match queue at its fixed cycle, so latency
+after lock is constant. A single-lane port's arbitration wait stays within D = 3 cycles, and no
+round start at 100G or 40G waits on the round spacing (specification, sections 2.3 and 5).
+LATENCY_SLIPS stays 0.
+
+3.2 Words outside the pattern
+-----------------------------
+
+A lane that presents words earlier than the pattern allows, for example in bursts, still has its
+blocks delivered intact and in order. The early words add to the lane's skew, which must stay
+within the usable depth of its deskew bank (specification, section 3.1). Beyond that depth the slot
+overflows, counts in DESKEW_OVERFLOWS and is relocked as a lost lane. Early blocks that overflow
+the port's rate-match queue are discarded as in section 4.4.
+
+A block whose round start (100G, 40G) or hand-out (quad) is held back by early words of its own or
+other lanes enters its rate-match queue after its fixed cycle. Its latency at the set point is
+larger by the cycles that it entered late, so the port's latency after lock is no longer constant.
+Each such block counts once in the port's LATENCY_SLIPS counter (section 6.3), also when the
+queue then discards it in an overflow. Blocks that enter at their fixed cycle again have the
+latency of the lock.
 
 4 Output interface
 ==================
@@ -281,11 +333,14 @@ G + 0x14 + L  BIP_ERRORS[L]      CNT     0                      Markers of logic
                                                                 whose BIP3 differs
 G + 0x28 + s  SLOT_LANE[s]       RO      0                      Slot s (0 to 19): [4:0] logical
                                                                 lane, [8] valid (marker lock)
+G + 0x3C + p  LATENCY_SLIPS[p]   CNT     0                      Blocks of port p that reached the
+                                                                rate-match queue after their fixed
+                                                                entry cycle (section 3.2)
 ============  =================  ======  =====================  ====================================
 
 STATUS port up means, at 100G and 40G, bit 0 set with every lane aligned, and in quad mode bit p set
-with port p block locked and delivering. Addresses 0x003 to 0x03F, G + 0x3C to G + 0x3F and 0x0C0
-to 0x3FF are unmapped.
+with port p block locked and delivering. Addresses 0x003 to 0x03F and 0x0C0 to 0x3FF are unmapped.
+Every offset of a group is mapped.
 
 MARKER_INTERVAL takes values of 128 and more, and a write of a smaller value stores 128. Alignment
 with the full 180 ns of skew needs at least 35 at 100G and 69 at 40G, as derived in the
@@ -310,10 +365,21 @@ of Clause 82.
 
 Counters are 16 bits wide in [15:0] and saturate at 0xFFFF. A write of any value clears a counter.
 Each event counts once. When two events of one counter fall in the same cycle (the two blocks of a
-cycle), the second is counted in a later cycle. BIP_ERRORS[L] counts at most once per marker round,
-and the first marker after the port aligns or the lane rejoins is not compared. DESKEW_OVERFLOWS
-counts once in a cycle in which one or more slots of the group overflow. A core reset clears every
+cycle), the second is counted in a later cycle, except in LATENCY_SLIPS, which adds both in that
+cycle. BIP_ERRORS[L] counts at most once per marker round, and the first marker after the port
+aligns or the lane rejoins is not compared. DESKEW_OVERFLOWS counts once in a cycle in which one or
+more slots of the group overflow. A core reset clears every
 counter, and a group restart or a ring reset does not.
+
+LATENCY_SLIPS[p] counts each block of port p that reaches its rate-match queue after its fixed entry
+cycle, in every mode (port 0 at 100G and 40G). The specification, section 2.4, defines it by the
+events that hold a block back. At 100G and 40G a late round counts each of its blocks, 20 or 4, two
+in each cycle in which they leave the reorder, so the whole round is added within 10 cycles at 100G
+and 2 at 40G. A lane lost in mid-round ends the count with the round's output. A block that rate
+matching then deletes, or that a queue overflow discards, still counts. The marker round, which never enters the queue, and the rounds
+that run without output while a port catches up after alignment, a lane's rejoin, a restart or a
+mode change, count nothing. In quad mode each late block counts once, and a port has at most one
+in a cycle. A late block is counted by the time it enters its queue.
 
 7 Requests that meet
 ====================
@@ -325,6 +391,8 @@ Case                                           Outcome
 =============================================  ==================================================
 Counter clear and an event in one core cycle   The event is counted after the clear. The counter
                                                reads 1, or 2 for two events in that cycle
+LATENCY_SLIPS clear while a late round leaves  The blocks counted in the clearing cycle and later
+                                               remain, the earlier ones are cleared
 Counter read and an event in one core cycle    The read returns the value before the event
 Two requests to this node at once              The first is executed, the second gets an error
                                                reply at once and is not executed

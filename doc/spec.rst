@@ -121,14 +121,14 @@ point of the queue entry.
 The round sequencer starts a round in the fourth cycle after the lane word that completes the
 round, which is the word that carries the last bit of the round's last block on any lane. The read
 therefore follows the last-arriving lane, whatever the skew is at the time. Rounds arrive every
-14.08 cycles at 100G and 7.04 at 40G. The word that completes a round comes at least 13 cycles
-after the one that completed the round before at 100G (eight lane words at a valid rate of
-75/128) and at least 4 at 40G (one word at 15/64), so the least spacing of rounds in section 5
-never delays a round. A round's blocks leave the reorder two per cycle in lane order. The block
-of logical lane k therefore enters the queue 12 + floor(k/2) cycles after the word that completes
-its round. A single-lane port's block leaves the reorder 0 to 3 cycles after it is complete
-(section 5), and rate matching holds it uncounted for the rest of the 3 cycles (section 8), so it
-enters the queue exactly 15 cycles after the word that carries its last bit.
+14.08 cycles at 100G and 7.04 at 40G. Within the lane word pattern the word that completes a round
+comes at least 13 cycles after the one that completed the round before at 100G and at least 4 at
+40G (section 2.3), so the least spacing of rounds in section 5 never delays a round. A round's
+blocks leave the reorder two per cycle in lane order. The block of logical lane k therefore enters
+the queue 12 + floor(k/2) cycles after the word that completes its round. Within the pattern a
+single-lane port's block leaves the reorder 0 to 3 cycles after it is complete (section 5), and rate
+matching holds it uncounted for the rest of the 3 cycles (section 8), so it enters the queue exactly
+15 cycles after the word that carries its last bit. Section 2.4 covers the blocks that enter later.
 
 The wait at the set point of the block in place k of its round (its logical lane at 100G and 40G,
 0 for a single-lane port) is
@@ -180,6 +180,123 @@ second half of one received block and the first half of the next. Its latency is
 the lane word that carries the last bit of the later one, so the held half adds nothing to the
 budget. The held half itself leaves one block period (2.8 cycles at 25G, 7.0 at 10G) after its
 own block arrived.
+
+2.3 Lane word pattern
+---------------------
+
+Each lane's words come from a SerDes receive FIFO that the SerDes writes on its recovered clock and
+the core reads in every cycle in which it holds a word. The write pointer passes to core_clk in
+Gray code through a two-stage synchronizer. Let word k be written at time w_k, counted in core
+cycles. The first stage takes the new pointer at the first core_clk edge after w_k, and the word is
+presented a fixed number of cycles after that edge. A pointer change that falls in the sampling
+aperture of an edge can resolve to the old value and is then taken one edge later. This is counted
+as a change just after that edge, because the aperture is a few picoseconds and the rounding of T
+and P below covers it. Word k is therefore presented in cycle e(k) = ceil(w_k) + L for a fixed L,
+and
+
+* e(k + m) - e(k) = ceil(w_(k+m)) - ceil(w_k) >= ceil(w_(k+m) - w_k) - 1.
+
+This is the burst term of 1 cycle. The spans below all exceed one cycle, so no two words become
+visible at one edge, and the reader, which takes one word per cycle, never holds a word back.
+
+The rate term follows from the lane's clock and skew. The SerDes writes one word per period of its
+recovered clock, which is at most 200 ppm fast against core_clk, the host reference of rate
+matching. With the nominal periods of 128/75 cycles (25.78125 Gb/s) and 64/15 cycles (10.3125
+Gb/s), the fastest period is T = 1.70633 and 4.26581 cycles. On top of that, a skew change moves
+the lane's delay d by up to S = 4 ns (4.4 cycles) after lock, and d changes by at most 0.005 cycles
+per cycle (0.5%, the 4 ns in 800 ns of the run skew_drift). Then
+
+* w_(k+m) - w_k >= m T + d(w_(k+m)) - d(w_k) >= max(m T / 1.005, m T - S),
+
+because the change of d over the span is at most S and at most 0.5% of the span. With P = T / 1.005
+(1.69784 and 4.24459 cycles), word k + m is presented at least max(ceil(m P), ceil(m T - S)) - 1
+cycles after word k. The interface specification, section 3.1, states this with T and P rounded
+down to 1.706 and 1.697 at 25.78125 Gb/s and to 4.265 and 4.244 at 10.3125 Gb/s. For every m the
+rounded spans lie at least 0.028 cycles (25 ps) below the exact ones, the least margin being at
+m = 33 (25.78125 Gb/s) and m = 41 (10.3125 Gb/s), so a pointer change up to 25 ps after an edge
+still meets the rule.
+
+The runs of section 12.1 that are not made to leave the pattern keep to it. A lane whose valids follow an accumulator at up to
+200 ppm fast from any starting phase has spans of at least floor(m T), which meets both terms. In
+mixed_idles the lanes are 200 ppm fast or slow. In skew_drift two lanes slow down by 0.5% for 880
+cycles, which only lengthens spans, and one lane speeds up by 0.5% for 880 cycles, an advance of
+4.4 cycles at 0.5%, which both terms admit.
+
+The pattern is checked against the round spacing of section 5 and the quad wait D below.
+
+* 100G. A round is complete when the slowest of its 20 PCS lanes is. The lane that completed a
+  round carries its next block 66 bits later at 8 bits per lane word, in the eighth or ninth word
+  after. The next round is therefore complete at least ceil(8 x 1.697) - 1 = 13 cycles later and
+  starts at least 13 cycles after the round before, against the spacing ROUND_GAP_100G of 11.
+* 40G. A PCS lane's next block ends 66 bits later at 40 bits per word, one or two words on, so the
+  next round starts at least ceil(4.244) - 1 = 4 cycles after the round before, against
+  ROUND_GAP_40G of 4. The 40G spacing has no margin. A lane that is more than 6% fast for two
+  words (P below 4) can hold a round.
+* Quad. At 25.78125 Gb/s two blocks of a port complete at least one cycle apart, because a block
+  is longer than a word, and a block and the second after it at least ceil(3 x 1.697) - 1 = 5
+  cycles apart, because 132 bits span at least three words. At 10.3125 Gb/s two blocks complete at
+  least ceil(4.244) - 1 = 4 cycles apart. Section 5 derives D = 3 from these spacings.
+
+The burst term is 1 on every span and is not widened into a window bound. A burst term of 2 would
+admit two 10.3125 Gb/s words in consecutive cycles. A 40G round could then be complete one cycle
+after the round before, and would start with the spacing of 4 cycles, 3 cycles late.
+
+2.4 Late blocks
+---------------
+
+A block enters its rate-match queue at the fixed cycle of section 2.2 unless the reorder hands it
+out late. Every stage from the reorder's selection to the queue entry is a register stage of fixed
+delay, and in quad mode rate matching holds each block D - w cycles, where w = min(head age, D) is
+the wait that the block carries from the reorder (section 8). LATENCY_SLIPS[p] counts the blocks of
+port p that the reorder hands out late, by the events below.
+
+* 100G and 40G. A round is late when every active slot's head block was already complete in the
+  cycle before the round's start. Every block of a late round that leaves the reorder with output
+  counts, two in each cycle of the round's selection. The marker round counts nothing, because the
+  lane monitor removes it and it never reaches the queue.
+* Quad. A block is late when it was complete more than w cycles before its hand-out, so that it
+  enters its queue a - w cycles late after a wait of a cycles. It counts once.
+
+These are the only causes of a late entry. At 100G and 40G the blocks of a round leave in fixed
+cycles after its start, so a block is late exactly when its round starts after the fourth cycle
+after the word that completes it, that is, when its data were complete and something held the
+start. A start also waits for alignment, for a parked slot near the round's phase and for a lane
+that is lost, but a round in which any of these holds has no output. A round gives output only
+when every active slot is joined, and then only the round spacing (the gap count, which covers the
+running round) can hold it. In quad mode the hand-out is the only variable term, and rate matching
+takes up a wait of up to w. A block handed out within w cycles of becoming complete enters on
+time, and one handed out later enters late by the difference.
+
+The rounds that run without output while a port catches up are excluded. After alignment, a
+lane's rejoin, a group restart or a mode change, the banks still hold the blocks stored while the
+lanes were parked, and rounds run without output until a round start has to wait for lane data
+(section 5). In quad mode a port's blocks stored while it locked are consumed without output
+before the port goes live. None of these blocks reaches a queue, and their early consumption is
+how the port reaches its fixed latency, not a change of it.
+
+Each deskew slot reports whether its head block was complete before the cycle's write, from its
+fill less the cycle's step. In the cycle before a 100G round can start, the slots of lanes 18 and
+19 are being consumed and their avail still shows the old block, while this flag shows the next.
+The reorder takes the flags of all active slots into one register, and a start with the flag set
+marks its round late.
+
+The head counts of section 5 can fall short of a block's true wait outside the lane pattern. They
+follow the window rather than the fill, and a third waiting block is timed only from the consume
+that makes it second. The reorder therefore keeps, for each wide slot, the held, deep and third
+flags (one, two and three blocks complete) and the consumes of the last four cycles. The block at
+the head was complete w + 1 cycles before the hand-out when the fill then held it beyond the
+blocks consumed since. Within the pattern the head counts are exact and the rule reduces to a wait
+above D.
+
+The late flag travels with its block through the two selection stages. Beside its output register
+the reorder gives each port's count of late blocks in that cycle (0 to 2 for port 0 at 100G and
+40G, 0 or 1 in quad mode). The register file registers the count once and adds it, saturating, so
+LATENCY_SLIPS includes a block two cycles after the block is in the reorder's output register. That
+is two cycles before its queue entry at 100G and 40G, and 2 + D - w cycles before it in quad mode.
+A late 100G round is added over its 10 cycles of selection, 20 blocks in all, and a 40G round over
+2 cycles. A lane lost in mid-round ends the round's output, and its count, at that point. A block
+that rate matching deletes, or that an overflow of the queue discards (section 8), is counted as
+it reaches the queue, because the count is taken where the reorder hands it out.
 
 3 Deskew memory
 ===============
@@ -245,7 +362,9 @@ At 100G the writes average 0.29 per cycle per macro, and the reads the same. At 
 completes a word in 6.8 cycles. The macro inputs need 50 ps of hold at all corners.
 
 Each slot reports ``avail`` when its window holds bits P to P + 65, and ``deep`` when its fill
-(stream address less P) passes the park threshold of section 5.
+(stream address less P) passes the park threshold of section 5. For the count of late blocks
+(section 2.4) each slot also reports ``complete_before``, a block complete at P before the cycle's
+write, and each wide slot ``third_complete``, a fill of three blocks.
 
 4 Lock engines
 ==============
@@ -364,12 +483,51 @@ the cycle after it is served, while two of its blocks can complete in consecutiv
 can therefore wait several cycles. The reorder times each of a port's two front blocks from the
 cycle in which it became complete and hands the wait w out with the block. Rate matching makes
 the wait up to D = 3 (section 8), so the wait never moves the latency, and an assertion in the
-reorder fails on a wait above D. D is not a proven bound. For lanes at up to the 25.78125 Gb/s
-word rate, bounded formal runs found no wait above D in 40 cycles (runs q17 and q18), and random
-runs found none above 2 in 20 million cycles (run q26). Lanes that present words in more
-consecutive cycles than that rate allows can exceed D (runs q16 and q29). Before this grant the
-round-robin order let a 25.78125 Gb/s port lose on every block and exceed D (design review,
-finding R38).
+reorder fails on a wait above D. Lanes that present words in more consecutive cycles than the lane
+word pattern allows can exceed D (runs q16 and q29), and their late blocks count in LATENCY_SLIPS
+(section 2.4). Before this grant the round-robin order let a 25.78125 Gb/s port lose on every
+block and exceed D (design review, finding R38).
+
+Within the lane word pattern no block waits more than D = 3 cycles. The argument rests on the
+spacings of section 2.3 and on three properties of the grant.
+
+* A port whose head block is complete requests in every cycle except the one after its own
+  hand-out, in which its window moves. This takes the bypass of section 3.2 to have the head's
+  window words ready when the block completes and two cycles after a hand-out.
+* A requesting port that is refused lost both positions to ports ranked ahead of it, whose head
+  blocks are at least as old as its own.
+* A port handed out in one cycle does not request in the next. A port that requests in two
+  consecutive cycles is therefore served in one of them, because the other three ports can take
+  at most three of the four positions.
+
+Let cycle c + 4 be the first in which some block, complete in cycle c, has not been handed out in
+cycles c to c + 3, and let it be block k of port p. The cases below follow from how many blocks of
+p that were not yet handed out stand ahead of block k in cycle c.
+
+* None. Block k requests in cycle c, or in c + 1 after a hand-out in c - 1, and is served within
+  two requesting cycles, by c + 2.
+* Two or more. Block k - 2 completed at least 5 cycles before c at 25.78125 Gb/s and was still
+  waiting in c - 1, so it broke the bound before cycle c + 4. At 10.3125 Gb/s even block k - 1
+  completed at least 4 cycles before c, so no block stands ahead of block k.
+* One, and p cannot request in c because block k - 2 was handed out in c - 1. Block k - 2
+  completed at least 5 cycles before c and waited until c - 1, above D, which is again earlier.
+* One, and block k - 1 requests in c. Block k - 1 is served in c or c + 1. If in c, block k
+  requests in c + 2 and c + 3 and is served by c + 3. So block k - 1 was refused in c and served in
+  c + 1, and block k was refused in c + 3, its first request.
+
+In that last case two ports q and r were served in c + 3 with heads at least 3 cycles old. Neither
+head can be older, since that would break the bound first, so both completed in c. The same cases
+for their blocks leave two ways to be served in c + 3: the block before was served in c + 1, or it
+was served in c and the block was refused in c + 2. Refusing q in c + 2 needs two other ports
+served in c + 2, but p is blocked by its hand-out in c + 1 and r is served in c + 3, which leaves
+one. So the blocks before those of q and r were both served in c + 1, together with block k - 1 of
+p, which makes three hand-outs in one cycle against two positions. No block therefore waits more
+than 3 cycles.
+
+The first property is the one that the argument does not derive from the spacings. The bounded
+formal runs and the random runs of the quad wait check the whole reorder and bank, and found no
+wait above D for lanes at up to the 25.78125 Gb/s word rate in 40 cycles (runs q17 and q18) and
+none above 2 in 20 million cycles (run q26). The unbounded proof of D is still undecided.
 
 A port's output starts in the first cycle after its slot has joined and settled in which the
 slot holds no complete block. The blocks stored while the port locked are consumed without
@@ -954,6 +1112,8 @@ electrical rules, the layout and IR drop. The project's own scripts cover the re
 * the SLVT share, the M6 and M7 strap share, and the GDS layers (no shape on M8, M9, V7 or V8),
 * the queue-entry check, which binds a comparison into the testbench at the entries that become
   present in each rate-match queue and compares the queue entry of every block of the runs that
-  measure latency with section 2.2, exactly in every mode.
+  measure latency with section 2.2, exactly in every mode. It also counts the late entries of each
+  port by the rules of section 2.4 and compares each LATENCY_SLIPS[p] with that count at the end
+  of every run.
 
 The block is flat and needs no timing across a hierarchy.
