@@ -1021,7 +1021,20 @@ mixed_idles    Both groups in quad mode, ports 0 and 1 at 10G and ports 2 and 3 
                at most six (a bound at 25G only, because 10G needs about three in the window).
                Then a stall of 60 cycles overflows the ports of group 0, and each must resume
                at a block that holds a start
+slips          One lane of each group outside the lane word pattern (interface, section 3.2):
+               group 0 at 100G and group 1 at 40G, then both in quad mode with a 25G and a 10G
+               port in bursts, port 3 of group 1 among them. Blocks intact and in order,
+               latency back to its value once the bursts end, early blocks lost only in a
+               counted queue overflow, and each LATENCY_SLIPS equal to the model's count
 =============  ==============================================================================
+
+Every run reads all eight LATENCY_SLIPS counters at its end and compares each with the expected
+count, which is 0 in every run other than slips. The lanes of the runs inside the pattern are
+driven at its edge: each word comes in the first cycle that both spans of interface section 3.1
+allow, with words held back a cycle at times, and a monitor checks every word of every run
+against the pattern. Two runs hold a lane outside it by design, port 3 of run quad at +3,000 ppm
+and the lane of line_errors that runs 10% slow and then 10% fast, and both read 0. The reorder's assertion of D stays on in every run, and is turned off only
+for the bursts of run slips.
 
 Assertions in the deskew RAM wrapper and the bank check that no macro port gets two accesses in
 one cycle and that no address is read and written in one cycle.
