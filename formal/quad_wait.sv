@@ -17,7 +17,10 @@ module quad_wait #(
   parameter int FOCUS         = -1,
   parameter int LOSS_CHECK    = 0,
   parameter int REFERENCE     = 1,
-  parameter int LOCK_BEHIND   = 264
+  parameter int LOCK_BEHIND   = 264,
+  parameter int LANE_FAST     = 4'b1111,
+  parameter int SPAN_BURST    = 1,
+  parameter int SLIP_COVER    = 0
 ) (
   input  logic        clk,
   input  logic [3:0]  lane_valid,
@@ -31,6 +34,7 @@ module quad_wait #(
   localparam int PATTERN_FREE   = 0;
   localparam int PATTERN_WINDOW = 1;
   localparam int PATTERN_FIFO   = 2;
+  localparam int PATTERN_SPANS  = 3;
 
   logic             rst;
   logic [3:0]       port_locked;
@@ -43,6 +47,7 @@ module quad_wait #(
   logic [3:0]       moved;
   logic [3:0]       loaded;
   logic [3:0][12:0] stream_count;
+  logic [3:0][1:0]  counted;
 
   quad_wait_model u_model (
     .clk          (clk),
@@ -60,7 +65,8 @@ module quad_wait #(
     .fill         (fill),
     .moved        (moved),
     .loaded       (loaded),
-    .stream_count (stream_count)
+    .stream_count (stream_count),
+    .counted      (counted)
   );
 
   // ==========================================================================
@@ -148,6 +154,47 @@ module quad_wait #(
     end
   end
 
+  // Word spans of the interface specification (section 3) at the lane's
+  // rate and 200 ppm, or wider with a larger burst term. Each period is taken a little short of the fastest
+  // one, so that the bound admits every lane that the interface admits and
+  // no other for the first 269 words at 25.78125 Gb/s and the first 380 at
+  // 10.3125 Gb/s. The second copy of each lane's bound, at the stated burst
+  // term of 1, only marks lanes that leave the interface's pattern.
+  localparam int FAST_PERIOD = 459;
+  localparam int FAST_SCALE  = 269;
+  localparam int SLOW_PERIOD = 1621;
+  localparam int SLOW_SCALE  = 380;
+
+  logic [3:0] lane_outside;
+
+  for (genvar p = 0; p < 4; p++) begin : g_spans
+    if (PATTERN == PATTERN_SPANS) begin : assumed
+      lane_spans #(
+        .PERIOD  (LANE_FAST[p] ? FAST_PERIOD : SLOW_PERIOD),
+        .SCALE   (LANE_FAST[p] ? FAST_SCALE : SLOW_SCALE),
+        .BURST   (SPAN_BURST),
+        .ASSUMED (1'b1)
+      ) u_assumed (
+        .clk    (clk),
+        .valid  (lane_valid[p]),
+        .legal  (),
+        .broken ()
+      );
+    end
+
+    lane_spans #(
+      .PERIOD  (LANE_FAST[p] ? FAST_PERIOD : SLOW_PERIOD),
+      .SCALE   (LANE_FAST[p] ? FAST_SCALE : SLOW_SCALE),
+      .BURST   (1),
+      .ASSUMED (1'b0)
+    ) u_stated (
+      .clk    (clk),
+      .valid  (lane_valid[p]),
+      .legal  (),
+      .broken (lane_outside[p])
+    );
+  end
+
   // ==========================================================================
   // Port start
   // ==========================================================================
@@ -226,9 +273,9 @@ module quad_wait #(
 
   // With FOCUS set, the script cuts the banks of the other three ports, so
   // that their available and deep flags are free in every cycle, and only
-  // the port in focus is checked.
+  // the port in focus is checked. Cover runs leave the bound out.
   always_comb begin
-    if (!rst) begin
+    if (!rst && SLIP_COVER == 0) begin
       for (int p = 0; p < 4; p++) begin
         if ((FOCUS < 0 || FOCUS == p) && (START != 0 || started[p])) begin
           assert (!(granted[p] && head_age[p] > 3'(WAIT_LIMIT)));
@@ -240,6 +287,26 @@ module quad_wait #(
           end
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Counted slips
+  // ==========================================================================
+
+  // The reorder's late-block count per port, which feeds LATENCY_SLIPS a few
+  // cycles after the hand-out. Runs that check every block also hold it at
+  // 0. Cover runs reach a count once a lane has left the stated pattern.
+  always_comb begin
+    if (!rst && SLIP_COVER == 0 && START != 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (FOCUS < 0 || FOCUS == p) begin
+          assert (counted[p] == 2'd0);
+        end
+      end
+    end
+    if (!rst && SLIP_COVER != 0) begin
+      cover (counted != '0 && lane_outside != '0);
     end
   end
 

@@ -21,7 +21,8 @@ module quad_wait_model
   output logic [3:0][12:0] fill,
   output logic [3:0]       moved,
   output logic [3:0]       loaded,
-  output logic [3:0][12:0] stream_count
+  output logic [3:0][12:0] stream_count,
+  output logic [3:0][1:0]  counted
 );
 
   // ==========================================================================
@@ -70,6 +71,8 @@ module quad_wait_model
   logic [2579:0] window;
   logic [119:0]  offset;
   logic [19:0]   avail;
+  logic [19:0]   complete_before;
+  logic [19:0]   third_complete;
   logic [19:0]   held;
   logic [19:0]   deep;
   logic [19:0]   overflow;
@@ -85,35 +88,39 @@ module quad_wait_model
     deskew_bank #(
       .BANK_INDEX (bank)
     ) u_bank (
-      .clk         (clk),
-      .rst         (rst),
-      .test_enable (1'b0),
-      .mode        (mode),
-      .in_valid    (slot_valid[4*bank +: 4]),
-      .in_data     (slot_data[160*bank +: 160]),
-      .tap_valid   (tap_valid[4*bank +: 4]),
-      .tap_data    (tap_data[160*bank +: 160]),
-      .tap_wide    (tap_wide[4*bank +: 4]),
-      .tap_addr    (tap_addr[52*bank +: 52]),
-      .load        (load[4*bank +: 4]),
-      .load_addr   (load_addr[52*bank +: 52]),
-      .consume     (consume[4*bank +: 4]),
-      .window      (window[516*bank +: 516]),
-      .offset      (offset[24*bank +: 24]),
-      .avail       (avail[4*bank +: 4]),
-      .held        (held[4*bank +: 4]),
-      .deep        (deep[4*bank +: 4]),
-      .overflow    (overflow[4*bank +: 4])
+      .clk             (clk),
+      .rst             (rst),
+      .test_enable     (1'b0),
+      .mode            (mode),
+      .in_valid        (slot_valid[4*bank +: 4]),
+      .in_data         (slot_data[160*bank +: 160]),
+      .tap_valid       (tap_valid[4*bank +: 4]),
+      .tap_data        (tap_data[160*bank +: 160]),
+      .tap_wide        (tap_wide[4*bank +: 4]),
+      .tap_addr        (tap_addr[52*bank +: 52]),
+      .load            (load[4*bank +: 4]),
+      .load_addr       (load_addr[52*bank +: 52]),
+      .consume         (consume[4*bank +: 4]),
+      .window          (window[516*bank +: 516]),
+      .offset          (offset[24*bank +: 24]),
+      .avail           (avail[4*bank +: 4]),
+      .complete_before (complete_before[4*bank +: 4]),
+      .third_complete  (third_complete[4*bank +: 4]),
+      .held            (held[4*bank +: 4]),
+      .deep            (deep[4*bank +: 4]),
+      .overflow        (overflow[4*bank +: 4])
     );
   end
 
-  assign window[2579:2064] = '0;
-  assign offset[119:96]    = '0;
-  assign avail[19:16]      = '0;
-  assign held[19:16]       = '0;
-  assign deep[19:16]       = '0;
-  assign overflow[19:16]   = '0;
-  assign tap_addr[259:208] = '0;
+  assign window[2579:2064]      = '0;
+  assign offset[119:96]         = '0;
+  assign avail[19:16]           = '0;
+  assign complete_before[19:16] = '0;
+  assign third_complete[19:16]  = '0;
+  assign held[19:16]            = '0;
+  assign deep[19:16]            = '0;
+  assign overflow[19:16]        = '0;
+  assign tap_addr[259:208]      = '0;
 
   // ==========================================================================
   // Lock reports
@@ -176,6 +183,8 @@ module quad_wait_model
     .window          (window),
     .offset          (offset),
     .avail           (avail),
+    .complete_before (complete_before),
+    .third_complete  (third_complete),
     .held            (held),
     .deep            (deep),
     .overflow        (overflow),
@@ -192,7 +201,8 @@ module quad_wait_model
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),
-    .deskew_overflow (deskew_overflow)
+    .deskew_overflow (deskew_overflow),
+    .slip            (counted)
   );
 
   // ==========================================================================

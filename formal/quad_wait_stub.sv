@@ -23,6 +23,7 @@ module quad_wait_model (
   output logic [3:0][12:0] fill,
   output logic [3:0]       moved,
   output logic [3:0]       loaded,
-  output logic [3:0][12:0] stream_count
+  output logic [3:0][12:0] stream_count,
+  output logic [3:0][1:0]  counted
 );
 endmodule

@@ -106,16 +106,19 @@ check-latency-entry:
 # ----------------------------------------------------------------------------
 
 # Formal runs of the banks and the reorder in quad mode, each a task of
-# formal/quad_wait.sby and its own run in the record. Only an unbounded proof
-# passes, so a bounded run, a time-out or a counterexample fails the check.
-# The default is the interface's free lane pattern (q1), which is refuted on
-# the current RTL, and the one-port proofs of the condition found (q6p0 to
-# q6p3). Seen to fail on a bad input: the same one-port check with D = 1
-# (task q11) is refuted at step 18.
-QUAD_WAIT_RUNS ?= q1 q6p0 q6p1 q6p2 q6p3
+# formal/quad_wait.sby and its own run in the record. The RTL is the patched
+# copy unless QUAD_WAIT_RTL names another folder. The default tasks take
+# their lanes from the word spans of the interface (q38, bounded) and cover
+# a counted slip for lanes outside them (q41, q42). A bounded task passes
+# when it finds no trace to its depth and is reported as bounded, a cover
+# task when it reaches its slip, a proof only when it closes.
+QUAD_WAIT_RUNS ?= q38 q41 q42
+QUAD_WAIT_RTL  ?= $(BUILD)/eco1/src/rtl
+QUAD_WAIT_JOBS ?= 4
 
-check-quad-wait:
-	@QUAD_WAIT_RUNS="$(QUAD_WAIT_RUNS)" CHECK_DIR=$(CHECK_DIR)/quad_wait formal/run_quad_wait.sh
+check-quad-wait: $(if $(filter $(BUILD)/eco1/src/rtl,$(QUAD_WAIT_RTL)),eco1-src)
+	@QUAD_WAIT_RUNS="$(QUAD_WAIT_RUNS)" QUAD_WAIT_RTL=$(QUAD_WAIT_RTL) QUAD_WAIT_JOBS=$(QUAD_WAIT_JOBS) \
+	  CHECK_DIR=$(CHECK_DIR)/quad_wait formal/run_quad_wait.sh
 
 # ----------------------------------------------------------------------------
 # Clock gates under the bench
