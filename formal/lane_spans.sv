@@ -1,18 +1,20 @@
 // ----------------------------------------------------------------------------
 // lane_spans.sv
-// Lane word spans of the interface specification
+// One word span bound of a lane
 // ----------------------------------------------------------------------------
 
-// Word k+m of a lane comes at least ceil(m P) - BURST cycles after word k,
-// with P = PERIOD/SCALE core cycles. That holds for every k and m exactly
-// when each word comes no earlier than the latest bound that an earlier
-// word sets, so one register keeps the earliest cycle of the next word,
-// relative to the current cycle and in units of 1/SCALE cycle. Before the
-// first word the bound is at its lowest, which admits any history.
+// Word k+m of a lane comes no earlier than m PERIOD - SLACK after word k,
+// with both in units of 1/SCALE core cycle. For whole cycles that is the
+// interface's form: ceil(m P) - B cycles is m P - B, and ceil(m T - S) - 1
+// is m T - S - 1. The bound holds for every k and m exactly when each word
+// comes no earlier than the latest bound that an earlier word sets, so one
+// register keeps the earliest time of the next word, relative to the
+// current cycle. Before the first word it is at its lowest, which admits
+// any history.
 module lane_spans #(
-  parameter int PERIOD  = 459,
-  parameter int SCALE   = 269,
-  parameter int BURST   = 1,
+  parameter int PERIOD  = 1697,
+  parameter int SCALE   = 1000,
+  parameter int SLACK   = 1000,
   parameter bit ASSUMED = 1
 ) (
   input  logic clk,
@@ -21,7 +23,7 @@ module lane_spans #(
   output logic broken
 );
 
-  localparam logic signed [15:0] LOWEST = 16'(-BURST * SCALE);
+  localparam logic signed [15:0] LOWEST = 16'(-SLACK);
   localparam logic signed [15:0] STEP   = 16'(PERIOD - SCALE);
   localparam logic signed [15:0] CYCLE  = 16'(SCALE);
   localparam logic signed [15:0] NOW    = 16'sd0;
@@ -32,7 +34,7 @@ module lane_spans #(
   assign legal  = !valid || earliest <= NOW;
   assign broken = broken_before || !legal;
 
-  // A word past the bound only marks the lane broken, and the bound then
+  // A word before its bound only marks the lane broken, and the bound then
   // restarts from that word as if it had been on time.
   always_ff @(posedge clk) begin
     if (valid) begin

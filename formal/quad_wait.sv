@@ -154,27 +154,47 @@ module quad_wait #(
     end
   end
 
-  // Word spans of the interface specification (section 3) at the lane's
-  // rate and 200 ppm, or wider with a larger burst term. Each period is taken a little short of the fastest
-  // one, so that the bound admits every lane that the interface admits and
-  // no other for the first 269 words at 25.78125 Gb/s and the first 380 at
-  // 10.3125 Gb/s. The second copy of each lane's bound, at the stated burst
-  // term of 1, only marks lanes that leave the interface's pattern.
-  localparam int FAST_PERIOD = 459;
-  localparam int FAST_SCALE  = 269;
-  localparam int SLOW_PERIOD = 1621;
-  localparam int SLOW_SCALE  = 380;
+  // Word spans of the interface specification (section 3.1), with the
+  // values of its table in thousandths of a cycle. Word k+m comes at least
+  // ceil(m P) - 1 cycles after word k, which bounds short runs, and at
+  // least ceil(m T - S) - 1, which bounds the average rate (SKEW_SLACK is
+  // S + 1 cycles). A larger SPAN_BURST widens the first span to
+  // ceil(m P) - SPAN_BURST. A second pair of bounds at the stated values
+  // only marks lanes that leave the pattern.
+  localparam int SCALE       = 1000;
+  localparam int FAST_SHORT  = 1697;
+  localparam int FAST_LONG   = 1706;
+  localparam int SLOW_SHORT  = 4244;
+  localparam int SLOW_LONG   = 4265;
+  localparam int SKEW_SLACK  = 5400;
 
+  logic [3:0] short_outside;
+  logic [3:0] long_outside;
   logic [3:0] lane_outside;
 
   for (genvar p = 0; p < 4; p++) begin : g_spans
+    localparam int SHORT = LANE_FAST[p] ? FAST_SHORT : SLOW_SHORT;
+    localparam int LONG  = LANE_FAST[p] ? FAST_LONG : SLOW_LONG;
+
     if (PATTERN == PATTERN_SPANS) begin : assumed
       lane_spans #(
-        .PERIOD  (LANE_FAST[p] ? FAST_PERIOD : SLOW_PERIOD),
-        .SCALE   (LANE_FAST[p] ? FAST_SCALE : SLOW_SCALE),
-        .BURST   (SPAN_BURST),
+        .PERIOD  (SHORT),
+        .SCALE   (SCALE),
+        .SLACK   (SPAN_BURST * SCALE),
         .ASSUMED (1'b1)
-      ) u_assumed (
+      ) u_short (
+        .clk    (clk),
+        .valid  (lane_valid[p]),
+        .legal  (),
+        .broken ()
+      );
+
+      lane_spans #(
+        .PERIOD  (LONG),
+        .SCALE   (SCALE),
+        .SLACK   (SKEW_SLACK),
+        .ASSUMED (1'b1)
+      ) u_long (
         .clk    (clk),
         .valid  (lane_valid[p]),
         .legal  (),
@@ -183,17 +203,31 @@ module quad_wait #(
     end
 
     lane_spans #(
-      .PERIOD  (LANE_FAST[p] ? FAST_PERIOD : SLOW_PERIOD),
-      .SCALE   (LANE_FAST[p] ? FAST_SCALE : SLOW_SCALE),
-      .BURST   (1),
+      .PERIOD  (SHORT),
+      .SCALE   (SCALE),
+      .SLACK   (SCALE),
       .ASSUMED (1'b0)
-    ) u_stated (
+    ) u_short_stated (
       .clk    (clk),
       .valid  (lane_valid[p]),
       .legal  (),
-      .broken (lane_outside[p])
+      .broken (short_outside[p])
+    );
+
+    lane_spans #(
+      .PERIOD  (LONG),
+      .SCALE   (SCALE),
+      .SLACK   (SKEW_SLACK),
+      .ASSUMED (1'b0)
+    ) u_long_stated (
+      .clk    (clk),
+      .valid  (lane_valid[p]),
+      .legal  (),
+      .broken (long_outside[p])
     );
   end
+
+  assign lane_outside = short_outside | long_outside;
 
   // ==========================================================================
   // Port start

@@ -43,7 +43,7 @@ run_task() {
 
   config=$(sby --dumpcfg quad_wait.sby "$run")
   mode=$(sed -n 's/^mode //p' <<< "$config")
-  depth=$(sed -n 's/^depth //p' <<< "$config")
+  depth=$(sed -n 's/^depth //p' <<< "$config" | tail -n 1)
   status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$log" | tail -n 1)
   step=$(grep -o -E '(failed assertion|reached cover statement) .* step [0-9]+' "$log" | head -n 1 | grep -o '[0-9]*$')
 
