@@ -20,7 +20,8 @@ module quad_wait #(
   parameter int LOCK_BEHIND   = 264,
   parameter int LANE_FAST     = 4'b1111,
   parameter int SPAN_BURST    = 1,
-  parameter int SLIP_COVER    = 0
+  parameter int SLIP_COVER    = 0,
+  parameter int HELPERS       = 0
 ) (
   input  logic        clk,
   input  logic [3:0]  lane_valid,
@@ -319,6 +320,25 @@ module quad_wait #(
           if (COUNT_CHECK != 0) begin
             assert (!(granted[p] && 4'(head_age[p]) != age[p][0]));
           end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Strengthening for the proof
+  // ==========================================================================
+
+  // Properties of every cycle of a live port that imply the bound at its
+  // grants, given to the proof engine as extra assertions to help it find
+  // an inductive invariant
+  always_comb begin
+    if (!rst && HELPERS != 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (live[p]) begin
+          assert (head_age[p] <= 3'(WAIT_LIMIT));
+          assert (age[p][0] <= 4'(WAIT_LIMIT));
+          assert (blocks[p] <= 3'(HELPERS));
         end
       end
     end

@@ -4,6 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module quad_wait_spans_tb #(
+  parameter int HELPERS     = 0,
   parameter int LANE_FAST   = 4'b1111,
   parameter int SPAN_BURST  = 1,
   parameter int WAIT_LIMIT  = 3,
@@ -24,7 +25,8 @@ module quad_wait_spans_tb #(
     .SPAN_BURST  (SPAN_BURST),
     .WAIT_LIMIT  (WAIT_LIMIT),
     .START       (1),
-    .COUNT_CHECK (COUNT_CHECK)
+    .COUNT_CHECK (COUNT_CHECK),
+    .HELPERS     (HELPERS)
   ) check (
     .clk          (clk),
     .lane_valid   (lane_valid),

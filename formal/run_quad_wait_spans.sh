@@ -25,13 +25,16 @@ common="--binary --timing -j ${QUAD_SPANS_JOBS:-2} --assert --timescale 1ns/1ps 
 
 # Builds: every lane at 25.78125 Gb/s, every lane at 10.3125 Gb/s, two of
 # each, and the first with the reorder's count compared with the reference.
-# Variant wide2 widens the short span by one word and wide3 by two.
+# Variant helpers adds the strengthening assertions of the proof task q47
+# (every cycle of a live port), wide2 widens the short span by one word and
+# wide3 by two.
 for variant in $VARIANTS; do
   case $variant in
     fast)   flags="" ;;
     slow)   flags="-GLANE_FAST=0" ;;
     mixed)  flags="-GLANE_FAST=5" ;;
     counts) flags="-GCOUNT_CHECK=1" ;;
+    helpers) flags="-GHELPERS=2" ;;
     wide2)  flags="-GSPAN_BURST=2" ;;
     wide3)  flags="-GSPAN_BURST=3" ;;
     *)      echo "FAIL unknown variant $variant"; exit 1 ;;
