@@ -96,6 +96,21 @@ v10     1949159  lost, no verdict    -           -        -       -         -   
 v11     2c58e02  sign-off PASS       +63.6       0        +9.1    0         0    31,348      v11_signoff.rst
 v12     4d5347a  sign-off PASS       +58.4       0        +9.2    0         0    31,725      v12_signoff.rst
 b8      1949159  clock-gate check    -           -        -       -         -    -           b8_mutant_gates.rst
+q38     6f65d48  formal, bounded     -           -        -       -         -    -           q38_span_wait.rst
+q39     b82c070  formal, undecided   -           -        -       -         -    -           q38_span_wait.rst
+q40     b82c070  formal, undecided   -           -        -       -         -    -           q38_span_wait.rst
+q41     6f65d48  formal, covered     -           -        -       -         -    -           q38_span_wait.rst
+q42     6f65d48  formal, covered     -           -        -       -         -    -           q38_span_wait.rst
+q43     b82c070  formal, refuted     -           -        -       -         -    -           q38_span_wait.rst
+q44     b82c070  formal, bounded     -           -        -       -         -    -           q38_span_wait.rst
+q45     b82c070  formal, bounded     -           -        -       -         -    -           q38_span_wait.rst
+q46     6f65d48  formal, bounded     -           -        -       -         -    -           q38_span_wait.rst
+q47     b82c070  formal, undecided   -           -        -       -         -    -           q38_span_wait.rst
+q48     6f65d48  formal, bounded     -           -        -       -         -    -           q38_span_wait.rst
+q49     b82c070  random unit bench   -           -        -       -         -    -           q38_span_wait.rst
+q50     b82c070  random unit bench   -           -        -       -         -    -           q38_span_wait.rst
+q51     b82c070  random unit bench   -           -        -       -         -    -           q38_span_wait.rst
+q52     b82c070  check, bounded      -           -        -       -         -    -           q38_span_wait.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -138,3 +153,7 @@ undecided, as their record gives.
 Runs q16 to q37 check the fix of the quad arbitration wait, with no layout: formal runs of the
 quad wait harness, random, bench, check and mutant runs, and a synthesis of the reorder alone.
 Runs q21 and q30 are bad inputs on the earlier RTL, and run q35 on a scratch copy of the reorder.
+
+Runs q38 to q52 check the quad wait of the patched RTL of the ECO (its RTL commit 98cbd6c)
+under the lane word spans of release 1.2, with no layout. The commit is that of the harness.
+Run q43 is the bad input of the formal check and q50 of the random runs.
