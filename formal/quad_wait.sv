@@ -17,7 +17,11 @@ module quad_wait #(
   parameter int FOCUS         = -1,
   parameter int LOSS_CHECK    = 0,
   parameter int REFERENCE     = 1,
-  parameter int LOCK_BEHIND   = 264
+  parameter int LOCK_BEHIND   = 264,
+  parameter int LANE_FAST     = 4'b1111,
+  parameter int SPAN_BURST    = 1,
+  parameter int SLIP_COVER    = 0,
+  parameter int HELPERS       = 0
 ) (
   input  logic        clk,
   input  logic [3:0]  lane_valid,
@@ -31,6 +35,7 @@ module quad_wait #(
   localparam int PATTERN_FREE   = 0;
   localparam int PATTERN_WINDOW = 1;
   localparam int PATTERN_FIFO   = 2;
+  localparam int PATTERN_SPANS  = 3;
 
   logic             rst;
   logic [3:0]       port_locked;
@@ -43,6 +48,7 @@ module quad_wait #(
   logic [3:0]       moved;
   logic [3:0]       loaded;
   logic [3:0][12:0] stream_count;
+  logic [3:0][1:0]  counted;
 
   quad_wait_model u_model (
     .clk          (clk),
@@ -60,7 +66,8 @@ module quad_wait #(
     .fill         (fill),
     .moved        (moved),
     .loaded       (loaded),
-    .stream_count (stream_count)
+    .stream_count (stream_count),
+    .counted      (counted)
   );
 
   // ==========================================================================
@@ -148,6 +155,81 @@ module quad_wait #(
     end
   end
 
+  // Word spans of the interface specification (section 3.1), with the
+  // values of its table in thousandths of a cycle. Word k+m comes at least
+  // ceil(m P) - 1 cycles after word k, which bounds short runs, and at
+  // least ceil(m T - S) - 1, which bounds the average rate (SKEW_SLACK is
+  // S + 1 cycles). A larger SPAN_BURST widens the first span to
+  // ceil(m P) - SPAN_BURST. A second pair of bounds at the stated values
+  // only marks lanes that leave the pattern.
+  localparam int SCALE       = 1000;
+  localparam int FAST_SHORT  = 1697;
+  localparam int FAST_LONG   = 1706;
+  localparam int SLOW_SHORT  = 4244;
+  localparam int SLOW_LONG   = 4265;
+  localparam int SKEW_SLACK  = 5400;
+
+  logic [3:0] short_outside;
+  logic [3:0] long_outside;
+  logic [3:0] lane_outside;
+
+  for (genvar p = 0; p < 4; p++) begin : g_spans
+    localparam int SHORT = LANE_FAST[p] ? FAST_SHORT : SLOW_SHORT;
+    localparam int LONG  = LANE_FAST[p] ? FAST_LONG : SLOW_LONG;
+
+    if (PATTERN == PATTERN_SPANS) begin : assumed
+      lane_spans #(
+        .PERIOD  (SHORT),
+        .SCALE   (SCALE),
+        .SLACK   (SPAN_BURST * SCALE),
+        .ASSUMED (1'b1)
+      ) u_short (
+        .clk    (clk),
+        .valid  (lane_valid[p]),
+        .legal  (),
+        .broken ()
+      );
+
+      lane_spans #(
+        .PERIOD  (LONG),
+        .SCALE   (SCALE),
+        .SLACK   (SKEW_SLACK),
+        .ASSUMED (1'b1)
+      ) u_long (
+        .clk    (clk),
+        .valid  (lane_valid[p]),
+        .legal  (),
+        .broken ()
+      );
+    end
+
+    lane_spans #(
+      .PERIOD  (SHORT),
+      .SCALE   (SCALE),
+      .SLACK   (SCALE),
+      .ASSUMED (1'b0)
+    ) u_short_stated (
+      .clk    (clk),
+      .valid  (lane_valid[p]),
+      .legal  (),
+      .broken (short_outside[p])
+    );
+
+    lane_spans #(
+      .PERIOD  (LONG),
+      .SCALE   (SCALE),
+      .SLACK   (SKEW_SLACK),
+      .ASSUMED (1'b0)
+    ) u_long_stated (
+      .clk    (clk),
+      .valid  (lane_valid[p]),
+      .legal  (),
+      .broken (long_outside[p])
+    );
+  end
+
+  assign lane_outside = short_outside | long_outside;
+
   // ==========================================================================
   // Port start
   // ==========================================================================
@@ -226,9 +308,9 @@ module quad_wait #(
 
   // With FOCUS set, the script cuts the banks of the other three ports, so
   // that their available and deep flags are free in every cycle, and only
-  // the port in focus is checked.
+  // the port in focus is checked. Cover runs leave the bound out.
   always_comb begin
-    if (!rst) begin
+    if (!rst && SLIP_COVER == 0) begin
       for (int p = 0; p < 4; p++) begin
         if ((FOCUS < 0 || FOCUS == p) && (START != 0 || started[p])) begin
           assert (!(granted[p] && head_age[p] > 3'(WAIT_LIMIT)));
@@ -240,6 +322,45 @@ module quad_wait #(
           end
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Strengthening for the proof
+  // ==========================================================================
+
+  // Properties of every cycle of a live port that imply the bound at its
+  // grants, given to the proof engine as extra assertions to help it find
+  // an inductive invariant
+  always_comb begin
+    if (!rst && HELPERS != 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (live[p]) begin
+          assert (head_age[p] <= 3'(WAIT_LIMIT));
+          assert (age[p][0] <= 4'(WAIT_LIMIT));
+          assert (blocks[p] <= 3'(HELPERS));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counted slips
+  // ==========================================================================
+
+  // The reorder's late-block count per port, which feeds LATENCY_SLIPS a few
+  // cycles after the hand-out. Runs that check every block also hold it at
+  // 0. Cover runs reach a count once a lane has left the stated pattern.
+  always_comb begin
+    if (!rst && SLIP_COVER == 0 && START != 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (FOCUS < 0 || FOCUS == p) begin
+          assert (counted[p] == 2'd0);
+        end
+      end
+    end
+    if (!rst && SLIP_COVER != 0) begin
+      cover (counted != '0 && lane_outside != '0);
     end
   end
 
