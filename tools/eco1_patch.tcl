@@ -20,6 +20,11 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 
+# Gates that the comparison adds itself keep to the layout's cell choice
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # ----------------------------------------------------------------------------
 # Routed design before the change
 # ----------------------------------------------------------------------------
