@@ -67,7 +67,8 @@ $(ECO1_FLOW)/stamps/repair.sum: eco/eco1_repair.tcl $(LAYOUT_CORNERS) $(LAYOUT_T
 $(ECO1_FLOW)/stamps/final.sum:  eco/eco1_final.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
 	$(content_stamp)
 
-ECO1_LAYOUT = $(ECO1_FLOW)/eco1_route.odb $(ECO1_FLOW)/eco1_repair.odb $(ECO1_FLOW)/6_final.odb
+ECO1_FINAL  = $(addprefix $(ECO1_FLOW)/6_final,.odb .def .v .spef)
+ECO1_LAYOUT = $(ECO1_FLOW)/eco1_route.odb $(ECO1_FLOW)/eco1_repair.odb $(ECO1_FINAL)
 
 $(ECO1_LAYOUT): private LOG_DIR = $(ECO1_FLOW)/logs
 $(ECO1_LAYOUT): export RESULTS_DIR = $(ECO1_FLOW)
@@ -83,10 +84,8 @@ $(ECO1_FLOW)/eco1_route.odb: $(ECO1_FLOW)/stamps/edit.sum $(ECO1_PATCH_FILE) $(E
 $(ECO1_FLOW)/eco1_repair.odb: $(ECO1_FLOW)/stamps/repair.sum $(ECO1_FLOW)/eco1_route.odb
 	$(call run_stage,eco/eco1_repair.tcl,eco1_repair)
 
-$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/stamps/final.sum $(ECO1_FLOW)/eco1_repair.odb
+$(ECO1_FINAL) &: $(ECO1_FLOW)/stamps/final.sum $(ECO1_FLOW)/eco1_repair.odb
 	$(call run_stage,eco/eco1_final.tcl,eco1_final)
-
-$(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/6_final.spef: $(ECO1_FLOW)/6_final.odb
 
 # The release's merge rule on the ECO's DEF
 $(ECO1_FLOW)/stamps/gds.sum: private STAMP_DIR = $(ECO1_FLOW)/stamps

@@ -22,8 +22,9 @@ report_corners eco1_repair_before
 # Cells that repair may change
 # ----------------------------------------------------------------------------
 
-# Only the ECO's own cells are sized or buffered; every cell of the release is
-# held as it stands, so the repair cannot move or resize it
+# The ECO's cells are sized and buffered freely. Of the release's cells only
+# plain logic may be sized: registers, clock gates, macros and the clock tree
+# are held, so that the tree and its sinks stay as they are.
 set added [dict create]
 set list_file [open [file join $report_dir cells_added.txt]]
 while {[gets $list_file line] >= 0} {
@@ -31,14 +32,53 @@ while {[gets $list_file line] >= 0} {
 }
 close $list_file
 
-set before [dict create]
+# Clock cells: every cell on the way back from a clock pin to a port
+set clock_cells [dict create]
+set pending {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set before $name [[$inst getMaster] getName]
-  if {![dict exists $added $name] && ![[$inst getMaster] isBlock]} {
-    set_dont_touch $inst
+  foreach term [$inst getITerms] {
+    if {[$term isClocked] && [$term getNet] ne "NULL"} {
+      lappend pending [$term getNet]
+    }
   }
 }
+set seen [dict create]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set driver [$term getInst]
+    dict set clock_cells [$driver getName] 1
+    set gate [[$driver getMaster] isSequential]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && (!$gate || [$input isClocked])} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+
+set before [dict create]
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  dict set before $name [$master getName]
+  if {[dict exists $added $name]} {
+    continue
+  }
+  if {[$master isBlock] || [$master isSequential] || [dict exists $clock_cells $name]} {
+    set_dont_touch $inst
+    incr held
+  }
+}
+puts "eco1 repair: $held registers, macros and clock cells held"
 
 # Sign-off read FF hold 3 ps below the flow in run v6, so hold is kept to
 # 8 ps here, as in the release's own repair
@@ -64,9 +104,12 @@ if {$missed} {
   repair_timing -hold -hold_margin $hold_margin
   global_connect
 
+  # Cells of the release that kept their size stay where they are
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $added [$inst getName]] && [dict exists $before [$inst getName]] &&
+    set name [$inst getName]
+    if {![dict exists $added $name] && [dict exists $before $name] &&
+        [dict get $before $name] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
