@@ -102,3 +102,13 @@ $(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/stamps/gds.sum $(ECO1_FLOW)/6_final.def
 	  -r $(GDS_MERGE) > $(ECO1_FLOW)/logs/6_gds.log 2>&1 || { tail -30 $(ECO1_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
 
 eco1: $(ECO1_FLOW)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Exceptions of the frozen check
+# ----------------------------------------------------------------------------
+
+# Rewrites the list in the ECO's sign-off configuration from the reports of
+# the last ECO run, for review and commit
+eco1-frozen:
+	python3 eco/eco1_frozen.py --reports $(ECO1_FLOW)/reports --start-netlist $(LAYOUT_DIR)/6_final.v \
+	  --config signoff/waveney_pcs_eco1.toml

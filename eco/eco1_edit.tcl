@@ -343,6 +343,53 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Chain of every standing scan flop, traced from the scan inputs through the
+# buffers and inverters that repair put on the chain
+proc next_flop {net} {
+  set pending [list $net]
+  set seen 0
+  while {[llength $pending] > 0 && [incr seen] < 50} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      regexp {^[A-Za-z0-9]+} [[$inst getMaster] getName] function
+      if {[regexp {^(BUF|HB[1-4]|INV|CKINVDC)} $function]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set chain_of [dict create]
+set chain_count [expr {$scan_chains_core + $scan_chains_ring}]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+  while {$net ne "NULL"} {
+    set flop [next_flop $net]
+    if {$flop eq "NULL" || [dict exists $chain_of $flop]} {
+      break
+    }
+    dict set chain_of $flop $index
+    set net [[$flop findITerm QN] getNet]
+  }
+}
+
+# The nearest flop wins unless its chain already took its share of the new
+# flops; then the next nearest does, so the chains stay balanced
+set chain_share [expr {[llength $new_registers] / $scan_chains_core + 4}]
+set chain_added [dict create]
+
 set stitched {}
 foreach inst $new_registers {
   if {[$inst findITerm SI] eq "NULL"} {
@@ -353,15 +400,26 @@ foreach inst $new_registers {
     error "eco1: no scan flop on the clock $root of [$inst getName]"
   }
   lassign [centre $inst] x y
-  set best {}
-  set best_distance {}
+  set ranked {}
   foreach entry [dict get $scan_flops $root] {
     lassign $entry flop fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
+    lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+  }
+  set best {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set flop [lindex $entry 1]
+    if {![dict exists $chain_of $flop]} {
+      continue
     }
+    set chain [dict get $chain_of $flop]
+    if {![dict exists $chain_added $chain] || [dict get $chain_added $chain] < $chain_share} {
+      set best $flop
+      dict incr chain_added $chain
+      break
+    }
+  }
+  if {$best eq {}} {
+    error "eco1: no chain of the clock $root has room for [$inst getName]"
   }
   set scan_input [[$best findITerm SI] getNet]
   [$inst findITerm SI] connect $scan_input
@@ -371,7 +429,7 @@ foreach inst $new_registers {
   foreach net [list $scan_input [[$inst findITerm QN] getNet] [[$best findITerm SE] getNet]] {
     touch $net
   }
-  lappend stitched [list [$inst getName] [$best getName] [[[$inst findITerm CLK] getNet] getName]]
+  lappend stitched [list [$inst getName] [$best getName] [[[$inst findITerm CLK] getNet] getName] [dict get $chain_of $best]]
 }
 
 # ----------------------------------------------------------------------------
@@ -413,8 +471,8 @@ check_placement -verbose
 
 write_list cells_added.txt   [lmap inst $new_cells {string cat [$inst getName] " " [[$inst getMaster] getName]}]
 write_list cells_removed.txt $removed
-write_list clock_sinks_added.txt [lmap line $stitched {list [lindex $line 0] [lindex $line 2]}]
-write_list scan_inserted.txt $stitched
+write_list clock_sinks_added.txt [lmap line $stitched {string cat [lindex $line 0] " " [lindex $line 2]}]
+write_list scan_inserted.txt [lmap line $stitched {join $line " "}]
 write_list nets_rerouted.txt [lsort [dict keys $touched]]
 puts "eco1: [dict size $touched] nets rerouted, [llength $stitched] flops stitched"
 

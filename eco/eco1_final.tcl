@@ -37,6 +37,45 @@ write_spef [file join $results_dir 6_final.spef]
 read_spef  [file join $results_dir 6_final.spef]
 
 report_corners eco1_final
+
+# ----------------------------------------------------------------------------
+# Summary of the ECO
+# ----------------------------------------------------------------------------
+
+set report_dir [file join $results_dir reports]
+proc line_count {file_name} {
+  set count 0
+  set channel [open [file join $::report_dir $file_name]]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] ne ""} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+set summary [open [file join $report_dir summary.txt] w]
+foreach {label file_name} {
+  cells_added          cells_added.txt
+  cells_removed        cells_removed.txt
+  cells_repaired       cells_repaired.txt
+  cells_resized        cells_resized.txt
+  cells_moved          cells_moved.txt
+  clock_sinks_added    clock_sinks_added.txt
+  nets_rerouted_edit   nets_rerouted.txt
+  nets_rerouted_repair nets_rerouted_repair.txt
+} {
+  puts $summary [format "%-22s %8d" $label [line_count $file_name]]
+}
+foreach corner $corners {
+  foreach {check kind} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $check -corner $corner -sort_by_slack] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    puts $summary [format "%-22s %8s ps" "${corner}_${kind}_slack" $slack]
+  }
+}
+close $summary
 report_clock_skew
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators

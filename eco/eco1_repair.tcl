@@ -65,11 +65,13 @@ while {[llength $pending] > 0} {
 }
 
 set before [dict create]
+set place_before [dict create]
 set held 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   dict set before $name [$master getName]
+  dict set place_before $name [list {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $added $name]} {
     continue
   }
@@ -122,6 +124,8 @@ if {$missed} {
 
   # Nets of new and resized cells are routed again
   set repaired {}
+  set resized {}
+  set moved {}
   set rerouted [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -129,6 +133,13 @@ if {$missed} {
       continue
     }
     lappend repaired "$name [[$inst getMaster] getName]"
+    if {[dict exists $before $name] && ![dict exists $added $name]} {
+      lappend resized "$name [dict get $before $name] [[$inst getMaster] getName]"
+      set place [list {*}[$inst getLocation] [$inst getOrient]]
+      if {$place ne [dict get $place_before $name]} {
+        lappend moved "$name [dict get $place_before $name] $place"
+      }
+    }
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -158,11 +169,20 @@ if {$missed} {
   set out [open [file join $report_dir cells_repaired.txt] w]
   puts $out [join $repaired \n]
   close $out
+  set out [open [file join $report_dir cells_resized.txt] w]
+  puts $out [join $resized \n]
+  close $out
+  set out [open [file join $report_dir cells_moved.txt] w]
+  puts $out [join $moved \n]
+  close $out
   set out [open [file join $report_dir nets_rerouted_repair.txt] w]
   puts $out [join [lsort [dict keys $rerouted]] \n]
   close $out
-  puts "eco1 repair: [llength $repaired] cells new or resized, [dict size $rerouted] nets routed again"
+  puts "eco1 repair: [llength $repaired] cells new or resized, [llength $resized] of them the release's ([llength $moved] moved), [dict size $rerouted] nets routed again"
 } else {
+  foreach file_name {cells_repaired.txt cells_resized.txt cells_moved.txt nets_rerouted_repair.txt} {
+    close [open [file join $report_dir $file_name] w]
+  }
   puts "eco1 repair: setup met and hold within its margin at both corners, nothing to repair"
 }
 
