@@ -39,11 +39,11 @@ bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = moved_list(bench.get(key) or [])
 
-# The bench's vector folder follows the copy
+# The bench's vector folder follows the copy, as a string literal
 defines = bench.get("defines") or {}
 for item in arguments.define:
     name, value = item.split("=", 1)
-    defines[name] = moved(value)
+    defines[name] = '"%s"' % moved(value)
 if defines:
     bench["defines"] = defines
 
