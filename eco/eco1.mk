@@ -67,7 +67,8 @@ $(ECO1_FLOW)/stamps/repair.sum: eco/eco1_repair.tcl $(LAYOUT_CORNERS) $(LAYOUT_T
 $(ECO1_FLOW)/stamps/final.sum:  eco/eco1_final.tcl $(LAYOUT_CORNERS) $(LAYOUT_TIMING) FORCE
 	$(content_stamp)
 
-ECO1_LAYOUT = $(ECO1_FLOW)/eco1_route.odb $(ECO1_FLOW)/eco1_repair.odb $(ECO1_FLOW)/6_final.odb
+ECO1_FINAL  = $(addprefix $(ECO1_FLOW)/6_final,.odb .def .v .spef)
+ECO1_LAYOUT = $(ECO1_FLOW)/eco1_route.odb $(ECO1_FLOW)/eco1_repair.odb $(ECO1_FINAL)
 
 $(ECO1_LAYOUT): private LOG_DIR = $(ECO1_FLOW)/logs
 $(ECO1_LAYOUT): export RESULTS_DIR = $(ECO1_FLOW)
@@ -83,10 +84,8 @@ $(ECO1_FLOW)/eco1_route.odb: $(ECO1_FLOW)/stamps/edit.sum $(ECO1_PATCH_FILE) $(E
 $(ECO1_FLOW)/eco1_repair.odb: $(ECO1_FLOW)/stamps/repair.sum $(ECO1_FLOW)/eco1_route.odb
 	$(call run_stage,eco/eco1_repair.tcl,eco1_repair)
 
-$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/stamps/final.sum $(ECO1_FLOW)/eco1_repair.odb
+$(ECO1_FINAL) &: $(ECO1_FLOW)/stamps/final.sum $(ECO1_FLOW)/eco1_repair.odb
 	$(call run_stage,eco/eco1_final.tcl,eco1_final)
-
-$(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/6_final.spef: $(ECO1_FLOW)/6_final.odb
 
 # The release's merge rule on the ECO's DEF
 $(ECO1_FLOW)/stamps/gds.sum: private STAMP_DIR = $(ECO1_FLOW)/stamps
@@ -103,3 +102,13 @@ $(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/stamps/gds.sum $(ECO1_FLOW)/6_final.def
 	  -r $(GDS_MERGE) > $(ECO1_FLOW)/logs/6_gds.log 2>&1 || { tail -30 $(ECO1_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
 
 eco1: $(ECO1_FLOW)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Exceptions of the frozen check
+# ----------------------------------------------------------------------------
+
+# Rewrites the list in the ECO's sign-off configuration from the reports of
+# the last ECO run, for review and commit
+eco1-frozen:
+	python3 eco/eco1_frozen.py --reports $(ECO1_FLOW)/reports --start-netlist $(LAYOUT_DIR)/6_final.v \
+	  --config signoff/waveney_pcs_eco1.toml
