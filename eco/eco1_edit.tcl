@@ -399,15 +399,19 @@ foreach inst $new_registers {
   if {![dict exists $scan_flops $root]} {
     error "eco1: no scan flop on the clock $root of [$inst getName]"
   }
+  # Flops on the new flop's own clock leaf come first: with next to no skew
+  # between them, the new scan path needs no hold buffers
   lassign [centre $inst] x y
+  set clock_net [[$inst findITerm CLK] getNet]
   set ranked {}
   foreach entry [dict get $scan_flops $root] {
     lassign $entry flop fx fy
-    lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+    set other_leaf [expr {[[$flop findITerm CLK] getNet] ne $clock_net}]
+    lappend ranked [list $other_leaf [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
   }
   set best {}
-  foreach entry [lsort -integer -index 0 $ranked] {
-    set flop [lindex $entry 1]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+    set flop [lindex $entry 2]
     if {![dict exists $chain_of $flop]} {
       continue
     }
@@ -436,6 +440,26 @@ foreach inst $new_registers {
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
+# The router may stop with violations on a crowded spot; a fresh start with
+# another seed clears them
+proc route_until_clean {drc_report} {
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set keepouts [add_macro_pin_keepouts]
+    detailed_route -output_drc $drc_report -or_seed $attempt \
+                   -bottom_routing_layer $::signal_layer_min \
+                   -top_routing_layer    $::signal_layer_max
+    remove_macro_pin_keepouts $keepouts
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "eco1: detailed route attempt $attempt left $violations violations"
+    if {$violations == 0} {
+      return
+    }
+  }
+  error "eco1: detailed routing left $violations violations, see $drc_report"
+}
+
 foreach inst $new_cells {
   foreach term [$inst getITerms] {
     touch [$term getNet]
@@ -454,12 +478,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-set drc_report [file join $results_dir eco1_route_drc.rpt]
-set keepouts [add_macro_pin_keepouts]
-detailed_route -output_drc $drc_report \
-               -bottom_routing_layer $signal_layer_min \
-               -top_routing_layer    $signal_layer_max
-remove_macro_pin_keepouts $keepouts
+route_until_clean [file join $results_dir eco1_route_drc.rpt]
 
 filler_placement $fill_cells
 global_connect
