@@ -445,3 +445,95 @@ handshake in each direction (specification, section 9.2). The findings are liste
      - Runs q1, q3 and q5 refute the bound on the earlier RTL. On the fix, runs q17 and q18 find
        no trace to step 39, q20 proves the oldest-first grant, random run q26 finds no wait
        above 2 in 20 seeds of one million cycles, and run v12 signs it off
+
+5 Review of ECO 1
+=================
+
+Release 1.1 left the arbitration wait bound D = 3 unproven, and a lane whose words came faster
+than its rate could exceed it. ECO 1 states the lane word pattern that the block needs, counts
+every block that still enters its rate-match queue late, and is made on the routed database of
+release 1.1. Finding R39 is the fault in the interface. Findings R40 to R44 came from a review of
+the change's plan, before any of it was built. Each is listed below with its fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R39
+     - The interface left each lane's valid pattern free. Run q16 found a quad port whose lane
+       brought seven words in seven cycles (steps 11 to 17) waiting 5 cycles for its hand-out:
+       it went live in step 13, lost that cycle to two ports with counts as large, was granted
+       in steps 14 and 16, and its window was not ready in steps 18 to 20 while the burst backed
+       up in the bank. The block then enters its rate-match queue late and the port's latency
+       after lock moves, with nothing at the ports or registers to show it. The switch upstream
+       time-stamps PTP frames, so a change of latency must be visible to software.
+     - High
+     - The interface, section 3.1, states the pattern of a SerDes receive FIFO read in every
+       cycle in which it holds a word, as spans (finding R40). Outside it (section 3.2) blocks
+       stay intact and in order, latency moves by the cycles that a block enters late, and
+       LATENCY_SLIPS[p] (group offset 0x3C + p) counts every late block.
+     - Formal runs q38 and q46 (no trace to steps 30 and 38 within the pattern), covers q41 and
+       q42 (a counted slip outside it), random runs q49 and q51; run slips; data path unit run
+       quad_burst (3,699 late blocks, each counted)
+   * - R40
+     - A pattern with one burst term for every span admits two 10G words in consecutive cycles.
+       A 40G round then waits on the round spacing of 4 cycles and enters up to 3 cycles late
+       inside the pattern, and at 100G a burst term of 2 slips a round by 1.
+     - High
+     - The pattern is stated as spans: word k + m comes at least ceil(m P) - 1 cycles after
+       word k, with P the fastest word period. The specification, section 2.3, checks it
+       against the round spacings of 11 and 4 cycles and against D.
+     - The bench's lane generator drives every in-pattern lane at the first cycle that the
+       spans allow, and a monitor checks every word; all in-pattern runs read 0 slips. The data
+       path unit runs forty_burst and hundred_burst count 12,016 and 28,082 late blocks, each
+       found late from its arrival time (run b17)
+   * - R41
+     - A rate term at 100 ppm puts the runs mixed_idles (+200 ppm) and skew_drift (+5,000 ppm
+       for 880 cycles) outside the pattern.
+     - Medium
+     - The long-term span takes T at 200 ppm with S = 4.4 cycles of skew advance, and the short
+       span takes P = T / 1.005, so that a skew change of 4 ns at 0.5% of the lane rate is a
+       rate inside the pattern rather than a burst.
+     - Runs mixed_idles and skew_drift stay inside the pattern (the bench's monitor) and read
+       0 slips
+   * - R42
+     - The ECO replaces the ring read-data cones and resizes cells, so the frozen placement
+       check fails on removed and moved cells, and the patch's flip-flops are plain flip-flops on
+       no scan chain.
+     - High
+     - The ECO stage swaps every new flip-flop to a scan flip-flop and stitches it into a chain
+       of its clock. The sign-off configuration lists the new flip-flops (added clock sinks),
+       the removed cells and the resized and moved cells under the frozen table's exceptions,
+       by name and with their reasons.
+     - Frozen check of run v13; scan flush of the ECO's 16 chains
+   * - R43
+     - A test that expects 0 passes a counter tied to 0, and the reference model has no grant
+       to count slips from.
+     - High
+     - The queue-entry check counts late entries at the specification's observation point and
+       compares each LATENCY_SLIPS[p] with that count exactly at the end of every run. Run
+       slips drives one lane of each group outside the pattern at 100G, 40G and in quad mode at
+       25G and 10G. The register-file unit bench covers a clear with events in its cycle and
+       saturation.
+     - Queue-entry check (fails with the counter's event tied to 0, passes run slips with 5
+       and 5 late entries), run slips, register-file unit bench; mutant 31, a late block on the
+       second output position, survived until run slips made two quad ports late in one cycle
+   * - R44
+     - "Whatever the cause" needs a word time per block, which the RTL does not keep.
+     - Medium
+     - The specification, section 2.4, defines the counter by events that the hardware sees and
+       argues that they are the only causes: a round start at 100G or 40G with all its data
+       complete in the cycle before it, and a quad hand-out of a block complete more than w
+       cycles before it, w being the wait that the block carries. A count by the head age
+       alone was found to undercount outside the pattern, because the head counts follow the
+       window rather than the fill, so the reorder keeps four cycles of fill flags. Catch-up
+       rounds after alignment, rejoin, restart and mode change, and blocks drained before a
+       quad port goes live, count nothing.
+     - Exact comparison of the queue-entry check in every run; data path unit runs compare the
+       count with late blocks found from arrival times in every cycle
