@@ -179,6 +179,14 @@ $(ECO1_FLOW)/6_final_layers.txt: $(ECO1_FLOW)/6_final.gds scripts/check_gds_laye
 	@$(PYTHON_EXE) scripts/check_gds_layers.py --gds $< --layer-map $(KIT_LAYER_MAP) > $@.new; status=$$?; \
 	  cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
+# README picture: the placed cells of the ECO's layout by unit, without wires,
+# so that macros, regions and pin sides show
+.PHONY: placed-picture
+
+placed-picture: $(ECO1_FLOW)/6_final.def
+	python3 scripts/placed_picture.py --def $< --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) \
+	  --title "Placed block, release 1.2" --out runs/layout.png
+
 # The project's checks on the ECO's layout, with the patched copy's RTL,
 # testbench and vectors, and the release's floorplan and bump feeds
 ECO1_LATENCY_ENTRY_RUNS = workload permuted forty_hundred quad ready reconfigure skew_drift slips
