@@ -30,14 +30,12 @@ for file in $DESIGN_FILES $bench_files; do
   echo "$file"
 done > "$list"
 echo "+incdir+$tb" >> "$list"
-for define in ${BENCH_DEFINES:-}; do
-  echo "$define" >> "$list"
-done
 
 # Runs side by side
 declare -A pids
 for run in $GATE_CHECK_RUNS; do
-  $SIMULATE "$list" "+test=$run" "+period_ns=$GATE_CHECK_PERIOD_NS" +gate_watch \
+  # A define's string quotes would be lost in the file list, so defines go on the command line
+  $SIMULATE "$list" ${BENCH_DEFINES:-} "+test=$run" "+period_ns=$GATE_CHECK_PERIOD_NS" +gate_watch \
     > "$CHECK_DIR/$run.log" 2>&1 &
   pids[$run]=$!
 done
