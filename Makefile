@@ -192,8 +192,12 @@ placed-picture: $(ECO1_FLOW)/6_final.def
 ECO1_LATENCY_ENTRY_RUNS = workload permuted forty_hundred quad ready reconfigure skew_drift slips
 ECO1_BENCH_DEFINES      = +define+$(ECO1_BENCH_DEFINE)="$(ECO1_SRC)/$(ECO1_BENCH_CASES)"
 
-checks-eco1: $(ECO1_FINAL)
-	$(MAKE) -k checks CHECK_DIR=$(ECO1_DIR)/checks CHECK_LAYOUT=6_final \
+# The call takes the layouts as they are, so that the copy's file list cannot
+# reach the release's synthesis through the layout chain.
+ECO1_CHECK_INPUTS = $(ECO1_FINAL) $(LAYOUT_DIR)/2_1_floorplan.def $(BUMP_FEEDS)
+
+checks-eco1: $(ECO1_CHECK_INPUTS)
+	$(MAKE) -k checks $(addprefix -o ,$(ECO1_CHECK_INPUTS)) CHECK_DIR=$(ECO1_DIR)/checks CHECK_LAYOUT=6_final \
 	  CHECK_DB=$(ECO1_FLOW)/6_final.odb CHECK_DEF=$(ECO1_FLOW)/6_final.def \
 	  SYNTH_FILES="$(ECO1_SYNTH_FILES)" TB_DIR=$(ECO1_SRC)/tb \
 	  BENCH_DEFINES='$(ECO1_BENCH_DEFINES)' SIGNOFF_CONFIG=$(ECO1_CONFIG) \

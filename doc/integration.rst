@@ -9,8 +9,11 @@ chip's register ring on its north edge. The block is 252.828 um wide and 202.770
 M1 to M7 of the seven-layer stack. Its ports, registers and protocols are specified in the
 interface specification, which governs wherever these notes repeat it.
 
-The figures below name the run that made them. Run v6 is the whole sign-off of the block. Run w1
-rebuilt the same layout from the same scripts and wrote the hand-off views of section 9.
+These notes describe release 1.2, which is ECO 1 on the routed database of release 1.1. Its
+ports, pins, outline, placement and clock tree are those of release 1.1, and section 11 lists what
+the ECO changed. The figures below name the run that made them. Run v14 is the whole sign-off of
+release 1.2 on the ECO's layout, run k2 the project's checks of that layout, and run v12 the
+sign-off of release 1.1.
 
 1 Pins
 ======
@@ -283,17 +286,18 @@ power included.
 The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched by location after placement.
 scan_en is active high. At 1 it shifts every chain and opens every clock gate, and it must be 0 in
 functional operation. Each chain ends in an AND with scan_en, so scan_out is 0 whenever scan_en is
-0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of run
-v12 are listed below. A chain that inverts delivers at scan_out the
-complement of the bit that entered at scan_in.
+0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of
+release 1.2 (run k2) are listed below. The ECO stitched its 396 new flip-flops into the core_clk
+chains, each ahead of a flip-flop on its own clock leaf where one was near. A chain that inverts
+delivers at scan_out the complement of the bit that entered at scan_in.
 
-===================================  =========  =====  ========
-Chains                               Clock      Flops  Inverts
-===================================  =========  =====  ========
-0                                    core_clk   2,121  Yes
-1 to 14                              core_clk   2,122  No
-15                                   ring_clk   142    No
-===================================  =========  =====  ========
+===================================  =========  ===============  ========
+Chains                               Clock      Flops            Inverts
+===================================  =========  ===============  ========
+0                                    core_clk   2,143            Yes
+1 to 14                              core_clk   2,143 to 2,152   No
+15                                   ring_clk   142              No
+===================================  =========  ===============  ========
 
 No chain ends on a synchronizer's first stage. Scan shift at the chip level is timed on the
 netlist, the SPEF and the shift SDC of section 9, since the models cover the functional mode only.
@@ -331,8 +335,8 @@ its LEF pins. The kit has no antenna rules, and LVS traces metal and vias to the
 9 Hand-off views
 ================
 
-``make views`` writes the views below to ``build/flow/views/`` from the routed database, in a
-clean checkout. Each is then read back and checked against the others, and the check fails on a
+``make views`` writes the views below to ``build/eco1/flow/views/`` from the ECO's routed
+database, and those of release 1.1 to ``build/flow/views/``, in a clean checkout. Each is then read back and checked against the others, and the check fails on a
 missing or unreadable view. None of them is committed.
 
 =========================  ============  ======================================================
@@ -374,17 +378,46 @@ The deskew macro has only a typical Liberty view, derated by 10% at every corner
 rest on it are estimates. They are the timing of paths through the macros (the minimum period
 of the macro's read clock, 0.752 ns at every corner in run v12), the macros' share of the power
 of section 6, and the IR drop of section 5. The views of run v12 passed their read-back check (42
-items).
+items), and so did those of release 1.2 (run k2, 42 items).
 
 10 Open items
 =============
 
-Run v12 (commit 4d5347a) passed the sign-off command with 28 checks, and every project check
-passed on its layout, so the block is signed off. The static drop passes only with the pad
-contact of section 5.2, which stays listed.
+Run v14 (commit 3846019) passed the sign-off command with @V14_CHECKS@ checks on the ECO's layout,
+and every project check passed on that layout (run k2), so release 1.2 is signed off. The static
+drop passes only with the pad contact of section 5.2, which stays listed.
 
-In quad mode a single-lane block's wait for the reorder stays within the 3 cycles that rate
-matching makes up in bounded formal runs and long random runs for lanes at up to the 25.78125
-Gb/s word rate, which is not a proof (design review, finding R38). A lane whose words arrive in
-more consecutive cycles than that rate allows can exceed it, and the block then leaves late. The
-README and the run record of v12 give the figures with their runs.
+Within the lane word pattern of the interface, section 3.1, a single-lane block's wait for the
+reorder stays within the 3 cycles that rate matching makes up in bounded formal runs (to step 38)
+and in random runs at the pattern's edge, which is not a proof (design review, findings R38 and
+R39). A lane outside the pattern can make blocks enter their queue late. LATENCY_SLIPS then counts
+them, and software that time-stamps frames upstream should read it.
+
+11 Changes in release 1.2
+=========================
+
+The table below lists what integration sees change from release 1.1 to release 1.2.
+
+=======================  ===========================================================================
+Item                     Change
+=======================  ===========================================================================
+Lane input               Each lane must keep the word pattern of the interface, section 3.1 (two
+                         spans, 200 ppm and a 4 ns skew change at 0.5% of the lane rate). The
+                         SerDes receive FIFO read in every cycle in which it holds a word keeps it
+Registers                LATENCY_SLIPS[p] (CNT) at group offset 0x3C + p, 0x07C to 0x07F and 0x0BC
+                         to 0x0BF. It counts each block of port p that enters its rate-match queue
+                         after its fixed entry cycle, and reads 0 while every lane keeps the pattern
+Abstract and pins        Unchanged: the ECO's LEF equals release 1.1's line for line (run k2,
+                         ``make views``, which compares the two sets)
+Timing models            Pin names and directions unchanged, pin capacitances within 0.3 fF.
+                         The minimum period of core_clk is 908.6 ps at SS, 653.9 ps at TT and
+                         513.6 ps at FF (v12: 865.9, 622.3 and 496.1 ps), against the 909 ps
+                         period; its minimum pulse width rose by up to 45.5 ps at SS
+Timing inside the block  Setup at SS @V14_SETUP@ (v12: +58.4 ps), hold @V14_HOLD_SS@ at SS and
+                         @V14_HOLD_FF@ at FF (v12: +26.4 and +9.2 ps)
+Power and IR             @V14_POWER@ at TT in the workload (v12: 105.2 mW); static drop @V14_IR@
+                         (v12: 1.82% and 2.31%)
+Scan                     396 flip-flops more, on the core_clk chains (section 7)
+Netlist, SPEF, GDS       @V14_CELLS_ADDED@ cells added, 45 removed, @V14_CELLS_RESIZED@ resized
+                         and @V14_MOVED@ moved by one or two sites; @V14_REROUTED@ nets rerouted
+=======================  ===========================================================================

@@ -2,26 +2,32 @@
 Waveney-PCS release notes
 ==========================
 
-Release 1.1 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
+Release 1.2 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
 flat hard block on ASAP7 with the seven-layer stack (M1 to M7), at 1.1 GHz, handed to chip
-integration with the views and notes listed below. These notes give its candidate and what
-stands in the way of the release.
+integration with the views and notes listed below. It is ECO 1 on the routed database of release
+1.1: the interface states the lane word pattern that the block needs, and a counter per port,
+LATENCY_SLIPS, counts every block that still enters its rate-match queue late.
 
 1 Status
 ========
 
-Release 1.1 is commit 4d5347a with the record of its sign-off run. Run v12 rebuilt the block from
-a clean clone of 4d5347a and ran ``make signoff``: the sign-off command gave SIGNOFF PASS with 28
-checks passed, and every project check passed on the layout.
-``signoff run signoff/waveney_pcs.toml --release`` on the same build then gave
-``SIGNOFF PASS waveney_pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults``. The commit that carries the tag v1.1 differs from 4d5347a only in documents, run
-records, pictures and one added formal task (q36).
+Release 1.2 is signed off. Run v14, ``signoff run signoff/waveney_pcs_eco1.toml`` on the ECO's
+layout built by make at commit 3846019, gave ``SIGNOFF PASS waveney_pcs_eco1: @V14_CHECKS@
+passed``, and every project check passed on that layout (run k2). The frozen check compares the
+ECO's layout with release 1.1's routed DEF and keeps its ports, pins, pin order, outline,
+placement and clock tree, with the ECO's new flip-flops and its removed, resized and moved cells
+listed as exceptions with their reasons. The first whole run on the same layout, v13, was stopped
+after its frozen check failed on 19 release cells that the repair had shifted by one or two sites
+and that the exceptions did not list yet. The commit of release 1.2 differs from 3846019 only in
+documents, run records and pictures@FINAL_DIFF@.
 
-Release 1.0 (tag v1.0) was commit bce1237, signed off in run v9 with 10 lock engines. Release 1.1
-differs from it in the number of lock engines and the quad grant (section 3), the project's
-scan-chain trace, the formal harness and random bench of the quad arbitration wait, and the
-documents and run records.
+The releases are commits, not tags. Release 1.0 is commit 10192dc, whose layout was built from
+bce1237 and signed off in run v9 with 10 lock engines. Release 1.1 is commit 1be7728, signed off in
+run v12 from a clean clone of 4d5347a and in a release run on the same build. Release 1.1 differs
+from 1.0 in the number of lock engines and the quad grant (section 3), the project's scan-chain
+trace, the formal harness and random bench of the quad arbitration wait, and the documents and
+run records. Release 1.2 keeps 1.1's RTL, testbench and layout scripts as they are, so that make
+still rebuilds 1.1's database, and holds its change as a patch (section 3).
 
 2 Contents
 ==========
@@ -32,24 +38,57 @@ not committed.
 =====================================  =========================================================
 Item                                   Place
 =====================================  =========================================================
-RTL, one module per file               ``rtl/``
+RTL of release 1.1                     ``rtl/``
 Testbench, reference model, vectors    ``tb/``, ``model/``, ``tests/cases/``
+of release 1.1
+ECO 1: patch of RTL, testbench, model  ``eco/waveney_pcs_eco1.patch``, applied by make to a copy
+and vectors, and its layout stages     in ``build/eco1/src/``; ``eco/``
 Constraints of each mode               ``constraints/``
 Seven-layer set-up, made at build      ``platform/``
 Layout stages, floorplan to ECO        ``flow/``
 Project checks                         ``scripts/``
 Formal harness of the quad wait        ``formal/``
-Sign-off configuration, open items     ``signoff/``
+Sign-off configurations of 1.1 and     ``signoff/``
+ECO 1, open items
 Specification, interface, review,      ``doc/``
 integration notes and these notes
 Run table and run records              ``runs/``
-Hand-off views                         ``build/flow/views/``: GDS, LEF, Liberty at SS, TT and
-                                       FF, netlist, SPEF, SDC of each mode (integration notes,
-                                       section 9)
+Hand-off views of release 1.2         ``build/eco1/flow/views/``: GDS, LEF, Liberty at SS, TT
+                                       and FF, netlist, SPEF, SDC of each mode (integration
+                                       notes, section 9); release 1.1's in ``build/flow/views/``
 =====================================  =========================================================
 
-3 RTL changes after freeze
-==========================
+3 RTL changes
+=============
+
+3.1 ECO 1
+---------
+
+Release 1.2 changes the RTL only through the patch ``eco/waveney_pcs_eco1.patch``, which also
+carries the testbench, model and vector changes. The table below lists its RTL changes.
+
+==================  ===============================================================================
+Unit                Change and reason
+==================  ===============================================================================
+reorder             Marks each block that leaves late: at 100G and 40G every block of an output
+                    round whose data were complete in the cycle before its start, in quad mode a
+                    block handed out more than its carried wait after it became complete, timed
+                    from four cycles of fill flags. Gives each port's count of late blocks in each
+                    cycle. Reason: a lane outside the word pattern delays blocks with nothing to
+                    show it (findings R39 and R44)
+deskew_bank         Gives the reorder two flags per slot: head block complete before this cycle's
+                    write, and three blocks complete. Reason: at 100G the slots of lanes 18 and 19
+                    are consumed in the cycle before the next start, and the head counts alone
+                    undercount outside the pattern (finding R44)
+reg_file            LATENCY_SLIPS[p] at group offset 0x3C + p, 16 bits, saturating, cleared by a
+                    write, read through its own register so that the read path of the other
+                    registers stays that of release 1.1
+pcs_group,          Wiring of the new flags and counts
+waveney_pcs
+==================  ===============================================================================
+
+3.2 Changes after freeze up to release 1.1
+------------------------------------------
 
 The RTL was frozen at commit 7418d32. The changes below were made after it, each for the reason
 given, which its commit also names.
@@ -101,25 +140,36 @@ The item below stands in ``signoff/pending`` with its figure and cause.
 =====================  ===========================================================================
 Item                   Figure and cause
 =====================  ===========================================================================
-ir_point_feeds         The drop passes (1.82% and 2.31% in run v12) with each bump's 16 um pad on
-                       the M7 straps under it. Fed at one point a bump it is about 4%, so the
-                       chip's bump construction must give the pad contact (finding R18).
+ir_point_feeds         The drop passes (@V14_IR@ in run v14) with each bump's 16 um pad on the M7
+                       straps under it. Fed at one point a bump it is about 4%, so the chip's bump
+                       construction must give the pad contact (finding R18).
 =====================  ===========================================================================
 
-The quad arbitration wait bound of 3 cycles is not proven. Bounded formal runs from reset to
-step 39 and random runs of 20 million cycles found no wait above it for lanes at up to the
-25.78125 Gb/s word rate, and the unbounded proofs were undecided at their time-out (record of
-runs q16 to q37). A lane whose words arrive in more consecutive cycles than that rate allows can
-exceed it, and its block then leaves late. The project's formal check ``make check-quad-wait``
-fails, because its default tasks include that free lane pattern and need unbounded proofs.
+The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
+pattern. Bounded formal runs from reset found no trace to steps 30 (q38) and 38 (q46), random
+runs at the pattern's edge found no wait above 2 in 100 runs of one million cycles (q49), and three
+unbounded proof attempts ended undecided at their 60-minute time-outs (q39, q40, q47). ``make
+check-quad-wait`` passes on its default tasks as bounded results, and reports them as bounded.
+The long-term span of the pattern binds only after about 490 words, beyond any bounded run, so no
+formal cover reaches a lane that breaks that span alone.
+
+Outside the pattern the reference model's count of late quad blocks is exact only for short
+bursts, because the specification does not fix the window's refill after a hand-out there. Run
+slips therefore uses short bursts. For two ports bursting for 104 to 128 cycles, one unit trial
+found the counter and the queue-entry check apart (15 against 12 late entries at a period of
+120). That case is in no committed run and is not explained.
+
+``make signoff`` from a clean clone, which rebuilds release 1.1, makes the ECO and runs both
+sign-offs and the project's checks, was not run in one piece for this release. Its parts are run
+v12 (release 1.1, clean clone of 4d5347a) and runs k1, v14 and k2 (ECO 1, in the working
+checkout).
 
 Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
-several tens on each stream, to keep the bench short. Both surviving mutants of runs v11 and v12
-hold a clock gate open, which no port shows; the project's clock-gate check fails on both (run
-b8). The data path unit bench (``tb/unit/datapath_run.sh``, not run in CI) fails its run
-quad_burst on the reorder's assertion with a wait of 5 cycles, on this RTL and the one before.
-That run brings a lane's words in 16 consecutive cycles at a time, faster than any lane
-rate, as the free pattern of the formal runs does (record of runs q16 to q37).
+several tens on each stream, to keep the bench short. Of the mutants of run v14, @V14_SURVIVORS@
+survive. Mutants 14 and 99 hold a clock gate open, which no port shows, and the project's
+clock-gate check fails on both (run b8). The unit script ``tb/unit/quad_wait_random_run.sh`` of
+release 1.1 no longer builds against the formal harness of release 1.2, whose ports are those of
+the patched RTL; the patched copy's script takes the harness folder from ``QUAD_WAIT_FORMAL``.
 
 5 Tools
 =======

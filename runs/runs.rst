@@ -111,6 +111,16 @@ q49     b82c070  random unit bench   -           -        -       -         -   
 q50     b82c070  random unit bench   -           -        -       -         -    -           q38_span_wait.rst
 q51     b82c070  random unit bench   -           -        -       -         -    -           q38_span_wait.rst
 q52     b82c070  check, bounded      -           -        -       -         -    -           q38_span_wait.rst
+b14     5922045  bench, coverage     -           -        -       -         -    -           v14_eco1_signoff.rst
+b15     3cb877e  mutants check       -           -        -       -         -    -           v14_eco1_signoff.rst
+b17     7ebf2d2  data path unit      -           -        -       -         -    -           v14_eco1_signoff.rst
+b18     909d051  queue-entry check   -           -        -       -         -    -           v14_eco1_signoff.rst
+b21     9a05917  mutants check       -           -        -       -         -    -           v14_eco1_signoff.rst
+b22     9a05917  bench, coverage     -           -        -       -         -    -           v14_eco1_signoff.rst
+k1      e91bf29  ECO to GDS          +0.4        0        +8.1    -         0    -           v14_eco1_signoff.rst
+v13     3846019  sign-off, stopped   -           -        -       -         -    -           v14_eco1_signoff.rst
+k2      3846019  project checks      -           -        -       -         -    -           v14_eco1_signoff.rst
+v14     3846019  sign-off @V14_VERDICT@   @V14_SETUP_PS@      0        @V14_HOLD_PS@     0         0    -           v14_eco1_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -157,3 +167,10 @@ Runs q21 and q30 are bad inputs on the earlier RTL, and run q35 on a scratch cop
 Runs q38 to q52 check the quad wait of the patched RTL of the ECO (its RTL commit 98cbd6c)
 under the lane word spans of release 1.2, with no layout. The commit is that of the harness.
 Run q43 is the bad input of the formal check and q50 of the random runs.
+
+Runs b14 to b22 are bench, unit-bench and project-check runs of ECO 1 on commits of its patch
+before it was taken into ``eco/waveney_pcs_eco1.patch``, each from the patched sources. Run k1 is
+``make eco1``: the ECO on the routed database of v12's layout, with the flow's own timing after
+its repair. Run v13 was the first whole sign-off of k1's layout; it was stopped after its frozen
+check failed, as the record gives. Run k2 is the project's checks on k1's layout with the patched
+copy's RTL and testbench, and run v14 the whole sign-off of release 1.2.

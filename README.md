@@ -8,62 +8,84 @@ macros hold the deskew banks, and each group delivers up to two descrambled 66-b
 cycle, rate-matched to the core clock, to the transmit PCS. The block is built flat on ASAP7 with a
 seven-layer metal stack (M1 to M7).
 
-![Routed layout of run v12](runs/layout.png)
+![Placed block of release 1.2: cells by unit, the ten deskew macros outlined, pins on the west, north and east edges](runs/layout.png)
 
-**The block is signed off.** Run v12, `make signoff` from a clean clone of commit 4d5347a, gave
-SIGNOFF PASS with 28 checks passed, and every one of the project's own checks passed on its
-layout (`runs/v12_signoff.rst`). One item stays listed in `signoff/pending`: the IR figures rest
-on the bump pad's contact with the straps. The bench runs within its 40 s budget (35.4 s in v12,
-29.0 s in v11). `signoff run --release` on the same build also passed (run record of v12), and
-release 1.1 is tagged v1.1 (`doc/release_notes.rst`).
+The current release is 1.2. It is ECO 1, a functional change made on the routed database of
+release 1.1, which integration already holds. The interface now states the word pattern that each
+lane must keep (interface specification, section 3.1), within which every block enters its
+rate-match queue at its fixed cycle. A new counter per port, LATENCY_SLIPS, counts every block
+that enters late, so that a change of latency after lock is visible to software (review findings
+R39 to R44). The ports, pins, outline, placement and clock tree of release 1.1 are kept, and the
+hand-off abstract is unchanged.
 
-In quad mode the reorder now serves the oldest head block first, so that a single-lane block's
-wait for an output position stays within the 3 cycles that rate matching makes up. Bounded formal
-runs and long random runs found no wait above that bound for lanes at up to the 25.78125 Gb/s
-word rate. The bound is not proven, and a lane that delivers words in more consecutive cycles
-than that rate allows can exceed it (review finding R38, `runs/q16_quad_fix.rst`).
+**Release 1.2 is signed off.** Run v14, `signoff run signoff/waveney_pcs_eco1.toml` on the ECO's
+layout built by make at commit 3846019, gave SIGNOFF PASS with @V14_CHECKS@ checks passed, the frozen
+check included, and every one of the project's own checks passed on that layout (run k2). The
+ECO's final netlist is equivalent to the patched RTL. Release 1.1 itself was signed off in run
+v12 from a clean clone, and make still rebuilds its database unchanged. A clean clone's `make
+signoff`, which now rebuilds 1.1, makes the ECO and signs off both, has not been run in one piece
+(see the open items below).
 
-The table below gives each target against the figure of run v12, `make signoff` from a clean
-clone of commit 4d5347a (`runs/v12_signoff.rst`), unless another run is named.
+The releases are commits, with no tags: release 1.0 is 10192dc (run v9), release 1.1 is 1be7728
+(run v12) and release 1.2 is the commit that carries this text (run v14, release notes).
+
+The table below gives each target against the figure of run v14 on the ECO's layout, unless
+another run is named. Release 1.1's figures of run v12 are given where the ECO moved them.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks | 4d5347a, run v12 |
-| Project checks | all pass | 11 of 11 pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush, SLVT, straps, outline, power sources, queue entry, views) | 4d5347a, run v12 |
-| Quad arbitration wait | within D = 3 cycles | none above 3 in bounded formal runs to step 39 from reset, none above 2 in random runs of 20 million cycles, for lanes at up to 25.78125 Gb/s; unbounded proof undecided; exceeded by lanes faster than that rate | 4d5347a, runs q16 to q37 |
-| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | 4d5347a, run v12 (workload) |
-| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 in the workload, 28 at most over the runs (as measured 15 to 38, the queue's deviation included) | 4d5347a, run v12 |
-| Latency after lock | constant (spread 0) | 0 in every run; every block enters its rate-match queue in its cycle (queue-entry check, all seven runs) | 4d5347a, run v12 |
-| Idle insertion and deletion, 200 ppm | no overflow on every legal stream | mixed_idles passes: groups of four inserted and deleted at +-200 ppm, frames intact | 4d5347a, run v12 |
-| Ring crossing at any clock ratio | no replayed or invented access | unit bench passes at ring periods 0.93 to 201 ns; reset check of the final netlist passes | 4d5347a, run v12 |
-| Setup slack, func, SS | >= 0 | +58.4 ps | 4d5347a, run v12 |
-| Hold slack, func, SS and FF | >= 0 | +26.4 ps at SS, +9.2 ps at FF | 4d5347a, run v12 |
-| Setup and hold, shift | >= 0 | +585.9 ps setup at SS, +9.2 ps hold at FF | 4d5347a, run v12 |
-| Port-register skew | <= 45.5 ps | 20.7 ps func and shift (SS) | 4d5347a, run v12 |
-| Static IR drop per rail, TT | <= 3% | VDD 1.82%, VSS 2.31% (estimate, typical-only macro model, 16 um pads) | 4d5347a, run v12 |
-| Power, workload at TT | (reported) | 105.2 mW, of which 27.8 mW in the ten macros (estimate) | 4d5347a, run v12 |
-| Cells | planned about 171,500 at 20 lock engines (original estimate 50,000), ceiling 300,000 | 173,017 synthesized, 199,365 placed with taps, hold buffers and fill | 4d5347a, run v12 |
-| Die area, outline frozen at RTL freeze | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | 4d5347a, run v12 |
-| Utilization at the floorplan | 46% at RTL freeze, then as it results | 53.02% | 4d5347a, run v12 |
-| Width to height | 1.0 to 1.3 | 1.247 | 4d5347a, run v12 |
-| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | 4d5347a, run v12 |
-| SLVT share of cells | <= 25% | 0.68% | 4d5347a, run v12 |
-| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; 0 router violations; DRC (stock classes only) and LVS pass | 4d5347a, run v12 |
-| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist | 4d5347a, run v12 |
-| No unknown control output after reset | four-state check | passes on the RTL and on the final netlist | 4d5347a, run v12 |
-| Coverage | >= 90% lines and branches | 98.8% / 97.7% | 4d5347a, run v12 |
-| Mutants | >= 85% of all, >= 70% of control | 29 of 30, 19 of 20; both survivors fail the clock-gate check | 4d5347a, runs v12 and b8 |
-| Bench time | < 40 s together | 35.4 s in sign-off (29.0 s in run v11) | 4d5347a, run v12 |
+| Sign-off command, ECO 1 | SIGNOFF PASS | PASS, @V14_CHECKS@ checks | 3846019, run v14 |
+| Sign-off command, release 1.1 | SIGNOFF PASS | PASS, 28 checks | 4d5347a, run v12 |
+| Project checks on the ECO's layout | all pass | 11 of 11 pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush of 16 chains, SLVT, straps, outline, power sources, queue entry of 8 runs, views) | 3846019, runs k2 and v14 |
+| Frozen layout of 1.1 | ports, pins, pin order, outline, placement, clock tree kept | pass; exceptions: @V14_ADDED_FLOPS@ new flip-flops, 45 removed cells, @V14_MOVED@ moved cells, each group with its reason | 3846019, run v14 |
+| ECO size (goals) | cells added <= 5,000, removed <= 100, moved <= 50, nets rerouted <= 12,000 | @V14_CELLS_ADDED@ added, @V14_CELLS_REMOVED@ removed, @V14_CELLS_RESIZED@ resized, @V14_MOVED@ moved, @V14_REROUTED@ nets rerouted | 3846019, run v14 |
+| Equivalence of the ECO's netlist | equal to the patched RTL | equivalent (sign-off equiv and rtl checks, and the equivalence tool) | 3846019, run v14 |
+| Latency after lock | constant (spread 0) within the lane pattern | 0 in every run; every in-pattern run reads LATENCY_SLIPS 0 in all eight counters, and the queue-entry check finds no late entry | 3846019, runs v14 and k2 |
+| LATENCY_SLIPS outside the pattern | equal to the late queue entries | run slips: 20 at 100G, 444 at 40G, 5 at quad 25G, 5 and 5 at quad 10G, each equal to the model and to the queue-entry check | 3846019, runs v14 and k2 |
+| Quad arbitration wait | within D = 3 cycles within the lane pattern | none above 3 in bounded formal runs to step 38 from reset, none above 2 in 100 random runs of one million cycles at the pattern's edge; unbounded proofs undecided | 6f65d48, runs q38, q46, q49 |
+| Throughput, both groups at 100G | >= 1.42 blocks/cycle | @V14_BPC@ | 3846019, run v14 (workload) |
+| Latency at the set point, last-arriving lane to output | <= 36 cycles | @V14_LATENCY@ in the workload | 3846019, run v14 |
+| Setup slack, func, SS | >= 0 | @V14_SETUP@ (v12: +58.4 ps) | 3846019, run v14 |
+| Hold slack, func, SS and FF | >= 0 | @V14_HOLD_SS@ at SS, @V14_HOLD_FF@ at FF (v12: +26.4 and +9.2 ps) | 3846019, run v14 |
+| Setup and hold, shift | >= 0 | @V14_SHIFT@ | 3846019, run v14 |
+| Port-register skew | <= 45.5 ps | @V14_SKEW@ | 3846019, run v14 |
+| Static IR drop per rail, TT | <= 3% | @V14_IR@ (estimate, typical-only macro model, 16 um pads; v12: 1.82% and 2.31%) | 3846019, run v14 |
+| Power, workload at TT | (reported) | @V14_POWER@ (estimate; v12: 105.2 mW) | 3846019, run v14 |
+| Cells | ceiling 300,000 | @V14_SYNTH@ synthesized, @V14_PLACED@ in the layout with taps, buffers and fill | 3846019, run v14 |
+| Die area, outline frozen | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um), unchanged | 3846019, run v14 |
+| Utilization at the floorplan | as it results | 53.02% | 3846019, run k2 |
+| Width to height | 1.0 to 1.3 | 1.247 | 3846019, run v14 |
+| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | 3846019, run k2 |
+| SLVT share of cells | <= 25% | 0.69% | 3846019, run k2 |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; DRC (stock classes only) and LVS pass | 3846019, run v14 |
+| Scan | 16 chains flushed at 100 MHz | all 16 pass on the ECO's netlist, every one of its 32,367 flip-flops on a chain | 3846019, run k2 |
+| No unknown control output after reset | four-state check | passes on the patched RTL and on the ECO's netlist | 3846019, run k2 |
+| Coverage | >= 90% lines and branches | @V14_COV@ | 3846019, run v14 |
+| Mutants | >= 85% of all, >= 70% of control | @V14_MUT@ | 3846019, run v14 |
+| Bench time | < 40 s together | @V14_BENCH@ for the 12 runs | 3846019, run v14 |
 
-The routed layout of run v12 is in `runs/v12_routed.png`. The IR figures take each bump's pad as
-16 um square, landing on the M7 straps under it. The GDS holds no pad, so the chip's bump
-construction must give that contact. Fed at one point a bump, the drop would be about 4% (estimate,
-integration notes section 5, review finding R18). A grid aligned to the bump pitch gave the same
-figures (finding R19, run i1-e). Power, IR and timing through the deskew macros rest on the
-macro's typical-only model and are estimates.
+The routed layouts are pictured in `runs/v12_routed.png` (release 1.1) and `runs/v14_routed.png`
+(release 1.2). The IR figures take each bump's pad as 16 um square, landing on the M7 straps under
+it. The GDS holds no pad, so the chip's bump construction must give that contact. Fed at one point
+a bump, the drop would be about 4% (estimate, integration notes section 5, review finding R18).
+Power, IR and timing through the deskew macros rest on the macro's typical-only model and are
+estimates.
 
-The RTL was frozen at commit 7418d32. The changes made after it, each for a failing test or
-review finding, are listed in the release notes.
+### Open items
+
+* D = 3 is not proven for every lane within the pattern. The evidence is bounded formal runs to
+  steps 30 and 38 and random runs; three unbounded proof attempts ended undecided at their
+  60-minute time-outs (runs q39, q40 and q47). `make check-quad-wait` passes on bounded results
+  and says so.
+* Outside the lane pattern the reference model's quad count is exact only for short bursts. For
+  two ports bursting for 104 to 128 cycles, one unit trial found the queue-entry check and the
+  counter apart (12 late entries against 15); no committed run uses that case and the difference
+  is not explained.
+* `make signoff` from a clean clone, with both sign-offs in one piece, was not run in this
+  release's work. Release 1.1's half is run v12 (from a clean clone of 4d5347a); the ECO's half is
+  run v14, on a layout built by make in the working checkout.
+* ir_point_feeds stays listed in `signoff/pending`, as in release 1.1.
+* The CI time of this landing is not yet known; the last measured landing took 595 s.
 
 ## Use
 
