@@ -6,8 +6,10 @@
 
 import argparse
 import re
+import os
 import subprocess
 import sys
+import tempfile
 
 import numpy
 
@@ -148,8 +150,8 @@ def main():
         sys.exit(f"placed_picture: no LEF size for {sorted(missing)[:5]}")
 
     # Raw picture, overlays drawn by ImageMagick
-    raw = arguments.out + ".ppm"
-    with open(raw, "wb") as ppm:
+    handle, raw = tempfile.mkstemp(suffix=".ppm")
+    with os.fdopen(handle, "wb") as ppm:
         ppm.write(b"P6 %d %d 255\n" % (image.shape[1], image.shape[0]))
         ppm.write(image.tobytes())
 
@@ -207,6 +209,7 @@ def main():
 
     subprocess.run(["convert", raw] + draw + ["-resize", "1000x", "-colors", "64", "PNG8:" + arguments.out],
                    check=True)
+    os.remove(raw)
     print(f"placed_picture: {len(components)} components, {len(macros)} macros, {len(pins)} pins -> {arguments.out}")
     for label, count in counts.items():
         print(f"placed_picture: {count:7d} {label}")
