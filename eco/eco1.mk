@@ -3,7 +3,7 @@
 # ECO 1 on the routed database of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-patch
+.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-patch eco1-frozen
 
 ECO1_DIR   = $(BUILD)/eco1
 ECO1_SRC   = $(ECO1_DIR)/src
@@ -80,7 +80,7 @@ $(ECO1_FLOW)/eco1_route.odb: export ECO_PATCH    = $(ECO1_PATCH_FILE)
 $(ECO1_FLOW)/eco1_route.odb: $(ECO1_FLOW)/stamps/edit.sum $(ECO1_PATCH_FILE) $(ECO1_START_DB)
 	$(call run_stage,eco/eco1_edit.tcl,eco1_route)
 
-# Setup and hold repair of the new cells on extracted wires
+# Setup and hold repair on extracted wires, in rounds
 $(ECO1_FLOW)/eco1_repair.odb: $(ECO1_FLOW)/stamps/repair.sum $(ECO1_FLOW)/eco1_route.odb
 	$(call run_stage,eco/eco1_repair.tcl,eco1_repair)
 
@@ -110,5 +110,5 @@ eco1: $(ECO1_FLOW)/6_final.gds
 # Rewrites the list in the ECO's sign-off configuration from the reports of
 # the last ECO run, for review and commit
 eco1-frozen:
-	python3 eco/eco1_frozen.py --reports $(ECO1_FLOW)/reports --start-netlist $(LAYOUT_DIR)/6_final.v \
-	  --config signoff/waveney_pcs_eco1.toml
+	python3 eco/eco1_frozen.py --reports $(ECO1_FLOW)/reports --start-def $(LAYOUT_DIR)/6_final.def \
+	  --final-def $(ECO1_FLOW)/6_final.def --config signoff/waveney_pcs_eco1.toml
