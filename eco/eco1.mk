@@ -3,7 +3,7 @@
 # ECO 1 on the routed database of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-patch eco1-frozen
+.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-frozen
 
 ECO1_DIR   = $(BUILD)/eco1
 ECO1_SRC   = $(ECO1_DIR)/src
@@ -37,14 +37,6 @@ $(ECO1_SRC)/design.json: $(ECO1_DIR)/src.sha256
 	  --define $(ECO1_BENCH_DEFINE)=$(ECO1_BENCH_CASES) > $@.new
 	@mv $@.new $@
 
-# The patch is the RTL, bench, model and test change of branch eco1-src
-# against release 1.1
-ECO1_BASE   ?= 1be7728
-ECO1_BRANCH ?= eco1-src
-
-eco1-patch:
-	git diff $(ECO1_BASE) $(ECO1_BRANCH) -- $(ECO1_COPIED) > $(ECO1_PATCH)
-	@echo "eco1: $(ECO1_PATCH) from $$(git rev-parse --short $(ECO1_BRANCH))"
 
 # ----------------------------------------------------------------------------
 # ECO layout
