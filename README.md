@@ -93,23 +93,34 @@ The test command, which CI runs from a clean clone through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL, the
-ring crossing's unit bench over ring periods from 0.93 to 201 ns (`make check-ring`), the
-project's clock-gate check of the bench (`make check-gates`), and, in order, the layout flow
-through scan stitching with the floorplan check, the equivalence check of the stitched netlist
-against the RTL and the sign-off command's early run on the stitched layout. The four parts run
-side by side (`CI_JOBS`, 4 by default). CI took 1,416 s when they ran one after another, and
-1,073 s in this parallel form on the landing of commit 10192dc.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on the RTL of
+release 1.1, its lock, design and bench checks on ECO 1's patched copy (`make ci-eco1`), the ring
+crossing's unit bench over ring periods from 0.93 to 201 ns (`make check-ring`), the project's
+clock-gate check of the bench (`make check-gates`), and, in order, the layout flow through scan
+stitching with the floorplan check, the equivalence check of the stitched netlist against the RTL
+and the sign-off command's early run on the stitched layout. The parts run side by side
+(`CI_JOBS`, 4 by default). CI took 595 s on the last measured landing, before the ECO's part was
+added.
+
+ECO 1 is built by `make eco1`: it applies `eco/waveney_pcs_eco1.patch` to a copy of the RTL,
+testbench, model and vectors in `build/eco1/src` (`make eco1-src`), synthesizes the copy, makes the
+ECO on release 1.1's routed database and writes its database, DEF, GDS, netlist and SPEF to
+`build/eco1/flow`. `make eco1-equiv` proves the ECO's netlist equal to the patched RTL, and `make
+checks-eco1` runs the project's checks on the ECO's layout with the copy's RTL and testbench.
 
 Other targets: `make synth`, `make layout` (through detailed placement, with the picture and the
-floorplan check), `make gds`, `make views` (the hand-off views in `build/flow/views/`, listed in
-the integration notes, section 9) and `make signoff`, which rebuilds everything, runs the whole
-sign-off, writes the views and runs the project's own checks (`make checks`). `SIGNOFF_FLAGS`
-passes options to the sign-off command, such as `--record` after a change that moves its figures.
-`make check-quad-wait` runs the formal check of the quad arbitration wait (SymbiYosys with ABC's
-bounded and unbounded engines); it is not part of `make checks`, and it fails, because it passes
-only on unbounded proofs and its task of the interface's free lane pattern is refuted.
-A whole run takes about two hours on 12 cores and up to 40 GB of memory.
+floorplan check), `make gds`, `make views` (the hand-off views of release 1.2 in
+`build/eco1/flow/views/` and of release 1.1 in `build/flow/views/`, listed in the integration notes,
+section 9, with a comparison of the two), `make placed-picture` (the picture above) and `make
+signoff`. That target rebuilds release 1.1 and runs its sign-off, makes the ECO and runs its
+sign-off (`signoff/waveney_pcs_eco1.toml`), writes and compares the views and runs the project's
+checks on the ECO's layout. Each configuration keeps its own rows in `runs/signoff.csv`.
+`SIGNOFF_FLAGS` passes options to both sign-offs, such as `--record` after a change that moves
+their figures. `make check-quad-wait` runs the formal check of the quad arbitration wait under the
+lane word pattern (SymbiYosys with ABC) in about 10 minutes on 4 cores. It passes on bounded
+results, which it reports as bounded, and on covers that reach a counted slip outside the pattern;
+it is not part of `make checks`. A whole `make signoff` takes about four hours on 12 cores and up
+to 40 GB of memory, since the two sign-offs run one after the other.
 
 ## Tools
 
@@ -132,7 +143,8 @@ time.
 | `platform/` | Generation and check of the seven-layer set-up |
 | `flow/` | Layout stages, one script each |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `eco/` | ECO 1: the patch of RTL, testbench, model and vectors, and its layout stages |
+| `signoff/` | Sign-off configurations of release 1.1 and ECO 1, locked limits and open items |
 | `doc/` | Specification, interface, review table and integration notes |
 | `runs/` | Run table and records |
 | `tools/` | Tool commands, synthesis script and tool notes |
