@@ -383,9 +383,10 @@ items), and so did those of release 1.2 (run k2, 42 items).
 10 Open items
 =============
 
-Run v14 (commit 3846019) passed the sign-off command with @V14_CHECKS@ checks on the ECO's layout,
-and every project check passed on that layout (run k2), so release 1.2 is signed off. The static
-drop passes only with the pad contact of section 5.2, which stays listed.
+Run v14 (commit 3846019) passed every check of the sign-off command on the ECO's layout but one:
+190 of the 32,367 clock pins exceed the 60 ps clock slew limit at TT, worst 135.6 ps at the ECO's
+new flip-flops, so release 1.2 is not signed off yet. Every project check passed on that layout
+(run k2). The static drop passes only with the pad contact of section 5.2, which stays listed.
 
 Within the lane word pattern of the interface, section 3.1, a single-lane block's wait for the
 reorder stays within the 3 cycles that rate matching makes up in bounded formal runs (to step 38)
@@ -413,11 +414,11 @@ Timing models            Pin names and directions unchanged, pin capacitances wi
                          The minimum period of core_clk is 908.6 ps at SS, 653.9 ps at TT and
                          513.6 ps at FF (v12: 865.9, 622.3 and 496.1 ps), against the 909 ps
                          period; its minimum pulse width rose by up to 45.5 ps at SS
-Timing inside the block  Setup at SS @V14_SETUP@ (v12: +58.4 ps), hold @V14_HOLD_SS@ at SS and
-                         @V14_HOLD_FF@ at FF (v12: +26.4 and +9.2 ps)
-Power and IR             @V14_POWER@ at TT in the workload (v12: 105.2 mW); static drop @V14_IR@
+Timing inside the block  Setup at SS +6.3 ps (v12: +58.4 ps), hold +24.8 ps at SS and
+                         +7.9 ps at FF (v12: +26.4 and +9.2 ps)
+Power and IR             106.4 mW, of which 27.8 mW in the ten macros at TT in the workload (v12: 105.2 mW); static drop VDD 1.83%, VSS 2.32%
                          (v12: 1.82% and 2.31%)
 Scan                     396 flip-flops more, on the core_clk chains (section 7)
-Netlist, SPEF, GDS       @V14_CELLS_ADDED@ cells added, 45 removed, @V14_CELLS_RESIZED@ resized
-                         and @V14_MOVED@ moved by one or two sites; @V14_REROUTED@ nets rerouted
+Netlist, SPEF, GDS       4,157 cells added, 45 removed, 375 resized
+                         and 23 moved by one or two sites; 11,153 nets rerouted
 =======================  ===========================================================================

@@ -11,15 +11,19 @@ LATENCY_SLIPS, counts every block that still enters its rate-match queue late.
 1 Status
 ========
 
-Release 1.2 is signed off. Run v14, ``signoff run signoff/waveney_pcs_eco1.toml`` on the ECO's
-layout built by make at commit 3846019, gave ``SIGNOFF PASS waveney_pcs_eco1: @V14_CHECKS@
-passed``, and every project check passed on that layout (run k2). The frozen check compares the
-ECO's layout with release 1.1's routed DEF and keeps its ports, pins, pin order, outline,
-placement and clock tree, with the ECO's new flip-flops and its removed, resized and moved cells
-listed as exceptions with their reasons. The first whole run on the same layout, v13, was stopped
-after its frozen check failed on 19 release cells that the repair had shifted by one or two sites
-and that the exceptions did not list yet. The commit of release 1.2 differs from 3846019 only in
-documents, run records and pictures@FINAL_DIFF@.
+Release 1.2 is not signed off yet. Run v14, ``signoff run signoff/waveney_pcs_eco1.toml`` on the
+ECO's layout built by make at commit 3846019, passed every check but the clocks check, which failed
+on clock slew at TT: 190 of the 32,367 clock pins exceed the 60 ps limit, worst 135.6 ps at
+``u_reg_file.g_group[1].slips[39]``. The ECO hung its 396 new flip-flops on the existing clock
+leaves without a buffer of their own, and its repair does not look at clock slew. Both items stand
+in ``signoff/pending`` (section 4). Every project check passed on the layout (run k2). The frozen
+check compares the ECO's layout with release 1.1's routed DEF and keeps its ports, pins, pin
+order, outline, placement and clock tree, with the ECO's new flip-flops and its removed, resized
+and moved cells listed as exceptions with their reasons. The first whole run on the same layout,
+v13, was stopped after its frozen check failed on 19 release cells that the repair had shifted by
+one or two sites and that the exceptions did not list yet. The commit of release 1.2 differs from
+3846019 in documents, run records, pictures, the open items, and the ECO's patch, whose run slips
+also makes two quad ports late in one cycle (runs b21 and b22).
 
 The releases are commits, not tags. Release 1.0 is commit 10192dc, whose layout was built from
 bce1237 and signed off in run v9 with 10 lock engines. Release 1.1 is commit 1be7728, signed off in
@@ -135,14 +139,18 @@ The ring node's comment that names the open review case changed with them (commi
 4 Listed misses and open faults
 ===============================
 
-The item below stands in ``signoff/pending`` with its figure and cause.
+The items below stand in ``signoff/pending`` with their figures and causes.
 
 =====================  ===========================================================================
 Item                   Figure and cause
 =====================  ===========================================================================
-ir_point_feeds         The drop passes (@V14_IR@ in run v14) with each bump's 16 um pad on the M7
+ir_point_feeds         The drop passes (VDD 1.83%, VSS 2.32% in run v14) with each bump's 16 um pad on the M7
                        straps under it. Fed at one point a bump it is about 4%, so the chip's bump
                        construction must give the pad contact (finding R18).
+ECO 1 clock slew at    190 of 32,367 clock pins over the 60 ps limit in func and shift mode, worst
+TT (waveney_pcs_eco1:  135.6 ps at the new LATENCY_SLIPS flip-flops (run v14). The ECO gave its 396
+clocks)                new clock sinks no leaf buffer of their own. The next ECO round must add
+                       them, ahead of its timing repair
 =====================  ===========================================================================
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
@@ -165,7 +173,7 @@ v12 (release 1.1, clean clone of 4d5347a) and runs k1, v14 and k2 (ECO 1, in the
 checkout).
 
 Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
-several tens on each stream, to keep the bench short. Of the mutants of run v14, @V14_SURVIVORS@
+several tens on each stream, to keep the bench short. Of the mutants of run v14, four survive: 14, 21, 31 and 99. Mutant 31 is caught by the release's run slips (run b21), which v14 did not yet have
 survive. Mutants 14 and 99 hold a clock gate open, which no port shows, and the project's
 clock-gate check fails on both (run b8). The unit script ``tb/unit/quad_wait_random_run.sh`` of
 release 1.1 no longer builds against the formal harness of release 1.2, whose ports are those of

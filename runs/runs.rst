@@ -120,7 +120,7 @@ b22     9a05917  bench, coverage     -           -        -       -         -   
 k1      e91bf29  ECO to GDS          +0.4        0        +8.1    -         0    -           v14_eco1_signoff.rst
 v13     3846019  sign-off, stopped   -           -        -       -         -    -           v14_eco1_signoff.rst
 k2      3846019  project checks      -           -        -       -         -    -           v14_eco1_signoff.rst
-v14     3846019  sign-off @V14_VERDICT@   @V14_SETUP_PS@      0        @V14_HOLD_PS@     0         0    -           v14_eco1_signoff.rst
+v14     3846019  sign-off FAIL       +6.3        0        +7.9    0         0    -           v14_eco1_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and

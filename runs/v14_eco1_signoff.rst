@@ -47,7 +47,7 @@ checked.
 2 The ECO (run k1)
 ==================
 
-Synthesis of the patched RTL with the release's script and settings gave @V14_SYNTH@ cells. The
+Synthesis of the patched RTL with the release's script and settings gave 173,498 cells. The
 router's netlist comparison paired the two netlists' registers, macros and ports by name and kept
 every routed net that still carries the new netlist's function, so only the logic change was
 written out. The edit stage applied it to the routed database of release 1.1 with every other cell
@@ -91,7 +91,76 @@ exceptions, taken from the resized cells alone, missed them. Commit 3846019 list
 four cells that were resized and moved, and bounds the goal cells_moved at 50 from the repair's
 2,117 hold buffers. Run v14 reran the whole sign-off on the same layout.
 
-@V14_RESULT@
+Run v14 ended with ``SIGNOFF FAIL waveney_pcs_eco1 (not signed off): 28 passed; failed: clocks;
+not applicable: antenna, rebuilt, levels, faults, record``. The failing items were::
+
+   fail slew/func/TT: 135.56 ps (at most 60), u_reg_file.g_group[1].slips[39]$_DFF_P_/CLK; 190 of 32367 pins over
+   fail slew/shift/TT: 135.56 ps (at most 60), u_reg_file.g_group[1].slips[39]$_DFF_P_/CLK; 190 of 32367 pins over
+
+The ECO hung its 396 new flip-flops on the existing clock leaves without a buffer of their own, and
+its repair looks at data paths only, so the leaves that took the counter's flip-flops are loaded
+past the slew limit. Both items are listed in ``signoff/pending``. The fix is a leaf buffer for the
+new sinks (insert_buffer on the leaf nets with the new flip-flops as load pins) ahead of the
+repair, in a new ECO round with a new whole sign-off, which this work had no time left for.
+
+The frozen check's lines were::
+
+   PASS ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+   PASS placement 0 changes (frozen.except allows 68 changes)
+   PASS clock_tree 0 changes (frozen.except allows 396 changes)
+   PASS listed: 0 frozen.except names that match no change
+
+Its figures, with the goals set from the patch (the repair allowance was set after earlier ECO
+trials had shown their buffer counts), are below.
+
+==============  =====  ======
+Figure          v14    Goal
+==============  =====  ======
+cells_added     4,157  5,000
+cells_removed   45     100
+cells_resized   375    (none)
+cells_moved     23     50
+nets_rerouted   11,153 12,000
+==============  =====  ======
+
+The worst slacks of every mode and corner are given below in ps, on sign-off's own extraction,
+against run v12 (release 1.1).
+
+=======  ======  ============  ============  =========  =========
+Mode     Corner  Setup v14     Setup v12     Hold v14   Hold v12
+=======  ======  ============  ============  =========  =========
+func     SS      +6.3          +58.4         +24.8      +26.4
+func     TT      +184.4        +186.2        +14.8      +16.4
+func     FF      +243.0        +244.3        +7.9       +9.2
+shift    SS      +595.2        +585.9        +24.8      +26.4
+shift    TT      +692.2        +688.0        +14.8      +16.4
+shift    FF      +744.1        +743.7        +7.9       +9.2
+=======  ======  ============  ============  =========  =========
+
+The other main figures are below, against run v12.
+
+===========================  =============  =============
+Figure                       v14            v12
+===========================  =============  =============
+Power, workload at TT        106.4 mW       105.2 mW
+Of it in the macros          27.8 mW        27.8 mW
+Of it in the clock network   17.6 mW        17.3 mW
+Static drop VDD / VSS        1.83% / 2.32%  1.82% / 2.31%
+Port-register skew (SS)      20.9 ps        20.7 ps
+Clock slew, worst            135.6 ps       29.9 ps
+Mean core_clk insertion, SS  433.2 ps       430.7 ps
+Cells synthesized            173,498        173,017
+Cells in the layout          203,477        199,365
+DRC stock markers            120,039        117,323
+Bench, 12 and 11 runs        25.4 s         35.4 s
+Coverage, lines / branches   98.7% / 97.6%  98.8% / 97.7%
+Mutants, all / control       27/30, 19/20   29/30, 19/20
+===========================  =============  =============
+
+The worst setup path at SS fell from +58.4 to +6.3 ps, against the flow's +0.4 ps after its repair.
+The mutants that survive are 14, 21, 31 and 99. Mutant 31, the slip count of the second output
+position, is caught by the release's run slips (run b21); v14's patch did not yet have it.
+
 
 4 Project checks (run k2)
 =========================
