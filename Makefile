@@ -131,87 +131,37 @@ include tools/equiv.mk
 # The project's own checks (make checks)
 include scripts/checks.mk
 
-# ECO 1 on the routed database of release 1.1 (make eco1)
-include eco/eco1.mk
-
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-ECO1_CONFIG    = signoff/$(DESIGN)_eco1.toml
 SIGNOFF_OUT    = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-# Release 1.1's layout and its sign-off, then ECO 1 on that layout and its
-# sign-off, the hand-off views of both with their comparison, and the
-# project's own checks on the ECO's layout. Each configuration keeps its own
-# rows of runs/signoff.csv.
+# The layout's sign-off, then its hand-off views and the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) ; status=$$? ; \
-	$(MAKE) eco1 || status=1 ; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) || status=1 ; \
 	$(MAKE) views || status=1 ; \
-	$(MAKE) -k checks-eco1 || status=1 ; \
+	$(MAKE) -k checks || status=1 ; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# ECO 1: views and project checks
-# ----------------------------------------------------------------------------
-
-.PHONY: eco1-views checks-eco1
-
-# The release's view rules on the ECO's layout. The ECO's own stage makes its
-# final files, so the call takes them as they are.
-ECO1_FINAL = $(addprefix $(ECO1_FLOW)/,6_final.odb 6_final.spef 6_final.v 6_final.gds 6_final_layers.txt)
-
-ifndef ECO1_VIEWS_CALL
-views: eco1-views
-
-eco1-views: $(ECO1_FINAL) $(VIEW_FILES) $(VIEWS_CHECK_DIR)/report.txt
-	@$(MAKE) --no-print-directory views ECO1_VIEWS_CALL=1 ECO1_DIR=$(BUILD)/eco1_views_call \
-	  LAYOUT_DIR=$(ECO1_FLOW) $(addprefix -o ,$(ECO1_FINAL))
-	python3 scripts/compare_views.py --before $(VIEWS_DIR) --after $(ECO1_FLOW)/views | tee $(ECO1_FLOW)/views_compare.txt
-endif
-
-$(ECO1_FLOW)/6_final_layers.txt: $(ECO1_FLOW)/6_final.gds scripts/check_gds_layers.py
-	@echo "eco1: scripts/check_gds_layers.py"
-	@$(PYTHON_EXE) scripts/check_gds_layers.py --gds $< --layer-map $(KIT_LAYER_MAP) > $@.new; status=$$?; \
-	  cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
-
-# README picture: the placed cells of the ECO's layout by unit, without wires,
-# so that macros, regions and pin sides show
+# README picture: the placed cells by unit, without wires, so that macros,
+# regions and pin sides show
 .PHONY: placed-picture
 
-placed-picture: $(ECO1_FLOW)/6_final.def
+placed-picture: $(LAYOUT_DIR)/6_final.def
 	python3 scripts/placed_picture.py --def $< --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) \
-	  --title "Placed block, release 1.2" --out runs/layout.png
-
-# The project's checks on the ECO's layout, with the patched copy's RTL,
-# testbench and vectors, and the release's floorplan and bump feeds
-ECO1_LATENCY_ENTRY_RUNS = workload permuted forty_hundred quad ready reconfigure skew_drift slips
-ECO1_BENCH_DEFINES      = +define+$(ECO1_BENCH_DEFINE)="$(ECO1_SRC)/$(ECO1_BENCH_CASES)"
-
-# The call takes the layouts as they are, so that the copy's file list cannot
-# reach the release's synthesis through the layout chain.
-ECO1_CHECK_INPUTS = $(ECO1_FINAL) $(LAYOUT_DIR)/2_1_floorplan.def $(BUMP_FEEDS)
-
-checks-eco1: $(ECO1_CHECK_INPUTS)
-	$(MAKE) -k checks $(addprefix -o ,$(ECO1_CHECK_INPUTS)) CHECK_DIR=$(ECO1_DIR)/checks CHECK_LAYOUT=6_final \
-	  CHECK_DB=$(ECO1_FLOW)/6_final.odb CHECK_DEF=$(ECO1_FLOW)/6_final.def \
-	  SYNTH_FILES="$(ECO1_SYNTH_FILES)" TB_DIR=$(ECO1_SRC)/tb \
-	  BENCH_DEFINES='$(ECO1_BENCH_DEFINES)' SIGNOFF_CONFIG=$(ECO1_CONFIG) \
-	  $(if $(ECO1_LATENCY_ENTRY_RUNS),LATENCY_ENTRY_RUNS="$(ECO1_LATENCY_ENTRY_RUNS)")
+	  --title "Placed block, release 1.3" --out runs/layout.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-parts ci-function ci-eco1 ci-layout ci-early
+.PHONY: ci ci-parts ci-function ci-layout ci-early
 
-# Bench, design and lock on the RTL, and on ECO 1's patched copy; the ring
-# crossing's unit bench and the clock gates under the bench; the flow through
-# scan stitching with the floorplan check; equivalence of its netlist; early
+# Bench, design and lock on the RTL; the ring crossing's unit bench and the
+# clock gates under the bench; the flow through scan stitching with the floorplan check; equivalence of its netlist; early
 # sign-off on its DEF. The function checks, the two unit checks and the layout
 # chain are independent and run side by side.
 CI_JOBS ?= 4
@@ -219,15 +169,10 @@ CI_JOBS ?= 4
 ci:
 	$(MAKE) -j $(CI_JOBS) ci-parts
 
-ci-parts: ci-function ci-eco1 check-ring check-gates ci-layout
+ci-parts: ci-function check-ring check-gates ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function
-
-# ECO 1's lock, design and bench checks on the patched copy
-ci-eco1:
-	$(MAKE) eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1
 
 ci-layout:
 	$(MAKE) layout-ci

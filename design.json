@@ -69,7 +69,8 @@
       "+test=reconfigure",
       "+test=line_errors",
       "+test=skew_drift",
-      "+test=mixed_idles"
+      "+test=mixed_idles",
+      "+test=slips"
     ]
   },
   "spec": "doc/spec.rst",

@@ -179,6 +179,73 @@ def write_vectors(folder):
                 f.write("%02x%02x%017x\n" % (bip, wm.block_parity(block), block))
 
 
+# ============================================================================
+# Lanes outside the lane pattern: late blocks counted by the model
+# ============================================================================
+
+# Group, mode, 10G port mask, bursting input lane, burst period, the step of the period that takes
+# its credit, burst length in cycles, the lane's delay in words, and a second bursting lane of the
+# group with its credit step (NO_LANE for none). The testbench's run slips takes these from the
+# table. The delay keeps the bursting lane the last-arriving one. A 100G lane gets a single burst,
+# because a lane that runs ahead for longer overflows the rate-match queue. A single-lane port is
+# late only after a long burst, which also overflows its six-entry queue.
+#
+# The two 10G lanes of the last case take their credits two cycles apart, so that both ports
+# hold late blocks at once and each port has late blocks on the second output position.
+NO_LANE = 0xFF
+SLIP_CASES = [
+    (0, wm.MODE_100G, 0x0, 0, 8, 0, 8, 12, NO_LANE, 0),
+    (1, wm.MODE_40G, 0x0, 4, 16, 0, wm.ALIGN_STEPS, 5, NO_LANE, 0),
+    (0, wm.MODE_QUAD, 0x0, 0, 32, 0, 32, 0, NO_LANE, 0),
+    (1, wm.MODE_QUAD, 0xF, 5, 88, 0, 88, 0, 6, 9),
+]
+SLIP_STARTS = 32
+SLIP_INTERVAL = 128
+
+
+def slip_counts(case):
+    group, mode, ten_gig, lane, period, offset, length, delay, second, second_offset = case
+    counts = [0] * SLIP_STARTS
+    second_counts = [0] * SLIP_STARTS
+    for start in range(8, 8 + SLIP_STARTS):
+        first = start * wm.ALIGN_STEPS
+        steps = first + length + 2 * wm.ALIGN_STEPS
+        lanes = []
+        delays = []
+        for position in range(4):
+            rate = wm.RATE_10G if (ten_gig >> position) & 1 or mode == wm.MODE_40G else wm.RATE_25G
+            burst = None
+            if position == lane % 4:
+                burst = (period, first, first + length, offset)
+            elif second != NO_LANE and position == second % 4:
+                burst = (period, first, first + length, second_offset)
+            lanes.append(wm.lane_word_steps(rate, steps, burst=burst, position=position))
+            delays.append(delay if burst is not None else 0)
+        if mode == wm.MODE_100G:
+            count = wm.round_slips(lanes, delays, 8, wm.ROUND_GAP_100G, SLIP_INTERVAL, 20)
+        elif mode == wm.MODE_40G:
+            count = wm.round_slips(lanes, delays, 40, wm.ROUND_GAP_40G, SLIP_INTERVAL, 4)
+        else:
+            ports = wm.quad_slips(lanes, delays)[0]
+            count = ports[lane % 4]
+            if second != NO_LANE:
+                second_counts[start % SLIP_STARTS] = ports[second % 4]
+        counts[start % SLIP_STARTS] = count
+    return counts + second_counts
+
+
+def write_slips(folder):
+    with open(os.path.join(folder, "slips_expect.hex"), "w") as f:
+        f.write(HEADER)
+        f.write("// per case: group, mode, 10G port mask, bursting lane, burst period, credit step, burst cycles,\n")
+        f.write("// delay in words, second bursting lane (%X for none), its credit step, then LATENCY_SLIPS of the\n" % NO_LANE)
+        f.write("// lane's port and of the second lane's port for bursts from alignment period n, n mod %d\n"
+                % SLIP_STARTS)
+        for case in SLIP_CASES:
+            for value in list(case) + slip_counts(case):
+                f.write(word32(value) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -187,6 +254,7 @@ def main():
     for name, case in CASES.items():
         write_case(name, case, args.out)
     write_vectors(args.out)
+    write_slips(args.out)
 
 
 if __name__ == "__main__":

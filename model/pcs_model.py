@@ -785,3 +785,170 @@ def check_characters(expected, output):
                 return ("output block %d: %017x differs at character %d" % (n, block, e),
                         inserted, deleted)
     return None, inserted, deleted
+
+
+# ============================================================================
+# Registers of a group
+# ============================================================================
+
+GROUP_BASE = [0x040, 0x080]
+
+# Offset, name, count, access, counter width
+GROUP_REGISTERS = [
+    (0x00, "CTRL", 1, "RW", 0),
+    (0x01, "XBAR", 1, "RW", 0),
+    (0x02, "STATUS", 1, "RO", 0),
+    (0x03, "BLOCK_LOCK", 1, "RO", 0),
+    (0x04, "AM_LOCK", 1, "RO", 0),
+    (0x05, "SH_ERRORS", 1, "CNT", 16),
+    (0x06, "MARKER_ERRORS", 1, "CNT", 16),
+    (0x07, "DESKEW_OVERFLOWS", 1, "CNT", 16),
+    (0x08, "RM_OVERFLOWS", 4, "CNT", 16),
+    (0x0C, "IDLES_INSERTED", 4, "CNT", 16),
+    (0x10, "IDLES_DELETED", 4, "CNT", 16),
+    (0x14, "BIP_ERRORS", 20, "CNT", 16),
+    (0x28, "SLOT_LANE", 20, "RO", 0),
+    (0x3C, "LATENCY_SLIPS", 4, "CNT", 16),
+]
+
+
+def group_register(name):
+    for offset, entry, count, access, width in GROUP_REGISTERS:
+        if entry == name:
+            return offset, count, access, width
+    raise KeyError(name)
+
+
+def counter_step(value, events, cleared):
+    """One core cycle of a counter: a clear takes the value to 0 and the cycle's events count
+    after it, and the count saturates at 0xFFFF."""
+    if cleared:
+        value = 0
+    return min(value + events, 0xFFFF)
+
+
+# ============================================================================
+# Late queue entries under the lane pattern
+# ============================================================================
+
+# Word k+m of a lane comes at least ceil(m P) - 1 and at least ceil(m T - S) - 1 cycles after
+# word k, P, T and S in thousandths of a cycle below (interface, section 3.1). The cases below
+# leave the pattern on one lane by bursts: every period the credit of the whole period is added
+# at one step of it, and the lane presents a word in every cycle while the credit lasts, as the
+# testbench's line does.
+
+PATTERN_SPANS = {RATE_25G: (1697, 1706), RATE_10G: (4244, 4265)}
+PATTERN_ADVANCE = 4400
+ROUND_GAP_100G = 11
+ROUND_GAP_40G = 4
+QUAD_WAIT_MAX = 3
+
+# Lanes at 0 ppm from a cleared accumulator repeat their valid pattern and their block
+# boundaries every 1408 cycles at both rates (825 and 330 words, multiples of 33).
+ALIGN_STEPS = 1408
+
+
+def pattern_holds(steps, rate):
+    """True when the steps at which a lane presents its words keep the lane pattern."""
+    short, long = PATTERN_SPANS[rate]
+    top_short = None
+    top_long = None
+    for k, step in enumerate(steps):
+        position_short = 1000 * step - k * short
+        position_long = 1000 * step - k * long
+        if top_short is not None and (position_short < top_short - 1000
+                                      or position_long < top_long - 1000 - PATTERN_ADVANCE):
+            return False
+        top_short = position_short if top_short is None else max(top_short, position_short)
+        top_long = position_long if top_long is None else max(top_long, position_long)
+    return True
+
+
+def lane_word_steps(rate, steps, ppm=0, burst=None, position=0):
+    """Steps (cycles from the lane's restart) at which a lane presents a word. burst is
+    (period, first step, last step, step of the period that takes the credit) or None."""
+    num, den = rate
+    full = den * 1000000
+    accumulator = 0
+    out = []
+    for step in range(steps):
+        credit = num * (1000000 + ppm)
+        if burst is not None and burst[1] <= step < burst[2]:
+            period = burst[0]
+            credit = period * credit if (step - burst[1] + 7 * position) % period == burst[3] else 0
+        accumulator += credit
+        if accumulator >= full:
+            accumulator -= full
+            out.append(step)
+    return out
+
+
+def block_steps(words, bits_per_word, delay=0):
+    """Step of the word that carries the last bit of each block, for a stream whose block 0
+    starts on the lane's word number delay (earlier words carry filler)."""
+    out = []
+    n = 0
+    while (66 * n + 65) // bits_per_word + delay < len(words):
+        out.append(words[(66 * n + 65) // bits_per_word + delay])
+        n += 1
+    return out
+
+
+def round_slips(lanes, delays, bits_per_word, gap, interval, lanes_per_round):
+    """Late blocks of a 100G or 40G port. A round starts when the last of its lanes completes it
+    and the gap after the previous start has run out. A round held by the gap is late with all
+    its blocks. Marker rounds give no output and count nothing."""
+    completions = [block_steps(words, bits_per_word, delay) for words, delay in zip(lanes, delays)]
+    rounds = min(len(c) for c in completions)
+    count = 0
+    previous = None
+    for r in range(rounds):
+        complete = max(c[r] for c in completions)
+        start = complete if previous is None else max(complete, previous + gap)
+        if start > complete and r % interval != 0:
+            count += lanes_per_round
+        previous = start
+    return count
+
+
+def quad_slips(ports, delays, wait_max=QUAD_WAIT_MAX):
+    """Late blocks per single-lane port. Each cycle the two output positions go to the requesting
+    ports whose head blocks have waited longest, ties in round-robin order from the turn. A port is
+    served at most every second cycle. A block waits from the cycle in which it became complete,
+    but the reorder's count w of it starts no earlier than two cycles after the hand-out of the
+    block two ahead, when the block has become second in line and its window has moved. A block
+    handed out more than min(w, wait_max) cycles after it became complete is late.
+    The model leaves out the window refill after a hand-out, which the specification does not fix
+    outside the lane pattern, so in long bursts it can count fewer late blocks than the reorder."""
+    completions = [block_steps(words, 40, delay) if words is not None else []
+                   for words, delay in zip(ports, delays)]
+    heads = [0, 0, 0, 0]
+    served = [-2, -2, -2, -2]
+    handed = [{}, {}, {}, {}]
+    counts = [0, 0, 0, 0]
+    worst = 0
+    turn = 0
+    end = max([c[-1] for c in completions if c] + [0]) + 64
+    for t in range(end):
+        ranked = []
+        for p in range(4):
+            if heads[p] < len(completions[p]) and completions[p][heads[p]] <= t and served[p] != t - 1:
+                ranked.append((-(t - completions[p][heads[p]]), (p - turn) % 4, p))
+        ranked.sort()
+        granted = [entry[2] for entry in ranked[:2]]
+        for p in granted:
+            block = heads[p]
+            complete = completions[p][block]
+            counted_from = complete
+            if block >= 2 and handed[p][block - 2] + 2 > complete:
+                counted_from = handed[p][block - 2] + 2
+            age = t - complete
+            worst = max(worst, age)
+            if age > min(t - counted_from, wait_max):
+                counts[p] += 1
+            handed[p][block] = t
+            heads[p] += 1
+            served[p] = t
+        if granted:
+            turn = (granted[-1] + 1) % 4
+    return counts, worst

@@ -27,6 +27,8 @@ module deskew_bank
   output logic [515:0] window,
   output logic [23:0]  offset,
   output logic [3:0]   avail,
+  output logic [3:0]   complete_before,
+  output logic [3:0]   third_complete,
   output logic [3:0]   held,
   output logic [3:0]   deep,
   output logic [3:0]   overflow,
@@ -44,6 +46,7 @@ module deskew_bank
   localparam logic [12:0] DEEP_100G    = 13'd1320;
   localparam logic [12:0] DEEP_40G     = 13'd2640;
   localparam logic [12:0] DEEP_QUAD    = 13'd131;
+  localparam logic [12:0] THIRD_QUAD   = 13'd197;
   localparam logic [6:0]  SPAN_100G    = 7'd32;
   localparam logic [6:0]  SPAN_SINGLE  = 7'd126;
 
@@ -400,6 +403,37 @@ module deskew_bank
       end
     end
 
+    // Head block complete before this cycle's write
+    // The reorder compares a round start with the cycle before it. The flag
+    // leaves the step out of the fill, so that after a consume it tells
+    // whether the next block was already complete in the consume cycle.
+    logic complete_prior;
+
+    always_ff @(posedge bank_clk) begin
+      if (rst) begin
+        complete_prior <= 1'b0;
+      end else begin
+        complete_prior <= fill_above(fill_base, 6'd0, BLOCK - 13'd1) && !fill_wraps;
+      end
+    end
+
+    // Third block complete, for the reorder's wait of single-lane blocks
+    if (EXTENDED) begin : third_flag
+      logic third;
+
+      always_ff @(posedge bank_clk) begin
+        if (rst) begin
+          third <= 1'b0;
+        end else begin
+          third <= !fill_wraps && fill_above(fill_base, step[i], THIRD_QUAD);
+        end
+      end
+
+      assign third_complete[i] = third;
+    end else begin : third_unused
+      assign third_complete[i] = 1'b0;
+    end
+
     // Macro read request, lowest missing word first
     always_comb begin
       wanted = {EXTENDED || start == 6'd63, 2'b11};
@@ -425,6 +459,7 @@ module deskew_bank
     assign offset[6*i +: 6]     = start;
     assign avail[i]             = complete && !lost && (!EXTENDED || !quad || ready);
     assign held[i]              = complete;
+    assign complete_before[i]   = complete_prior;
     assign deep[i]              = deep_flag;
     assign overflow[i]          = lost;
   end

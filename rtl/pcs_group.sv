@@ -35,7 +35,8 @@ module pcs_group
   output logic [19:0]   block_lock,
   output logic [19:0]   am_lock,
   output logic [99:0]   slot_lane,
-  output logic [3:0]    port_up
+  output logic [3:0]    port_up,
+  output logic [7:0]    latency_slip
 );
 
   // ==========================================================================
@@ -89,6 +90,8 @@ module pcs_group
   logic [2579:0]   window;
   logic [119:0]    offset;
   logic [19:0]     avail;
+  logic [19:0]     complete_before;
+  logic [19:0]     third_complete;
   logic [19:0]     held;
   logic [19:0]     deep;
   logic [19:0]     overflow;
@@ -102,25 +105,27 @@ module pcs_group
     deskew_bank #(
       .BANK_INDEX (bank)
     ) u_bank (
-      .clk         (group_clk),
-      .rst         (rst),
-      .test_enable (test_enable),
-      .mode        (mode),
-      .in_valid    (slot_valid[4*bank +: 4]),
-      .in_data     (slot_data[160*bank +: 160]),
-      .tap_valid   (tap_valid[4*bank +: 4]),
-      .tap_data    (tap_data[160*bank +: 160]),
-      .tap_wide    (slot_wide[4*bank +: 4]),
-      .tap_addr    (slot_addr[52*bank +: 52]),
-      .load        (load[4*bank +: 4]),
-      .load_addr   (load_addr[52*bank +: 52]),
-      .consume     (consume[4*bank +: 4]),
-      .window      (window[516*bank +: 516]),
-      .offset      (offset[24*bank +: 24]),
-      .avail       (avail[4*bank +: 4]),
-      .held        (held[4*bank +: 4]),
-      .deep        (deep[4*bank +: 4]),
-      .overflow    (overflow[4*bank +: 4])
+      .clk             (group_clk),
+      .rst             (rst),
+      .test_enable     (test_enable),
+      .mode            (mode),
+      .in_valid        (slot_valid[4*bank +: 4]),
+      .in_data         (slot_data[160*bank +: 160]),
+      .tap_valid       (tap_valid[4*bank +: 4]),
+      .tap_data        (tap_data[160*bank +: 160]),
+      .tap_wide        (slot_wide[4*bank +: 4]),
+      .tap_addr        (slot_addr[52*bank +: 52]),
+      .load            (load[4*bank +: 4]),
+      .load_addr       (load_addr[52*bank +: 52]),
+      .consume         (consume[4*bank +: 4]),
+      .window          (window[516*bank +: 516]),
+      .offset          (offset[24*bank +: 24]),
+      .avail           (avail[4*bank +: 4]),
+      .complete_before (complete_before[4*bank +: 4]),
+      .third_complete  (third_complete[4*bank +: 4]),
+      .held            (held[4*bank +: 4]),
+      .deep            (deep[4*bank +: 4]),
+      .overflow        (overflow[4*bank +: 4])
     );
   end
 
@@ -210,6 +215,8 @@ module pcs_group
     .window          (window),
     .offset          (offset),
     .avail           (avail),
+    .complete_before (complete_before),
+    .third_complete  (third_complete),
     .held            (held),
     .deep            (deep),
     .overflow        (overflow),
@@ -226,7 +233,8 @@ module pcs_group
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),
-    .deskew_overflow (deskew_overflow)
+    .deskew_overflow (deskew_overflow),
+    .slip            (latency_slip)
   );
 
   // ==========================================================================

@@ -31,6 +31,7 @@ module reg_file (
   input  logic [7:0]   rm_overflow,
   input  logic [7:0]   idle_inserted,
   input  logic [7:0]   idle_deleted,
+  input  logic [15:0]  latency_slip,
 
   // status, per group
   input  logic [39:0]  block_lock,
@@ -67,7 +68,8 @@ module reg_file (
   localparam logic [5:0]  ADDR_AM_LOCK    = 6'h04;
   localparam logic [5:0]  ADDR_COUNTERS   = 6'h05;
   localparam logic [5:0]  ADDR_SLOT_LANE  = 6'h28;
-  localparam logic [5:0]  ADDR_GROUP_LAST = 6'h3B;
+  localparam logic [5:0]  ADDR_LANE_LAST  = 6'h3B;
+  localparam logic [5:0]  ADDR_SLIPS      = 6'h3C;
 
   localparam int          COUNTERS        = 35;
   localparam logic [4:0]  RESTART_CYCLES  = 5'd16;
@@ -204,7 +206,6 @@ module reg_file (
   logic       global_hit;
   logic [1:0] group_hit;
   logic       global_mapped;
-  logic       group_mapped;
   logic       global_readonly;
   logic       group_readonly;
   logic       access_error;
@@ -215,17 +216,17 @@ module reg_file (
   assign group_hit[0]  = capture_addr[9:6] == 4'd1;
   assign group_hit[1]  = capture_addr[9:6] == 4'd2;
 
+  // Every group offset is mapped, LATENCY_SLIPS taking the last four
   assign global_mapped   = offset <= ADDR_SCRATCH;
   assign global_readonly = offset == ADDR_ID;
-  assign group_mapped    = offset <= ADDR_GROUP_LAST;
-  assign group_readonly  = (offset >= ADDR_STATUS && offset <= ADDR_AM_LOCK) || offset >= ADDR_SLOT_LANE;
+  assign group_readonly  = (offset >= ADDR_STATUS && offset <= ADDR_AM_LOCK) || (offset >= ADDR_SLOT_LANE && offset <= ADDR_LANE_LAST);
 
   always_comb begin
     access_error = 1'b1;
     if (global_hit) begin
       access_error = ~global_mapped | (capture_write & global_readonly);
     end else if (group_hit != 2'b00) begin
-      access_error = ~group_mapped | (capture_write & group_readonly);
+      access_error = capture_write & group_readonly;
     end
   end
 
@@ -279,6 +280,7 @@ module reg_file (
   // ==========================================================================
 
   logic [1:0][19:0] group_read;
+  logic [1:0][15:0] slips_read;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic                      ctrl_hit_q;
@@ -296,6 +298,10 @@ module reg_file (
     logic [4:0]                restart_count;
     logic [4:0]                restart_next;
     logic [63:0][19:0]         word;
+    logic [3:0]                slip_hit_q;
+    logic [3:0][1:0]           slip_q;
+    logic [3:0]                slip_clear;
+    logic [3:0][15:0]          slips;
 
     always_ff @(posedge core_clk) begin
       ctrl_hit_q <= capture_write & group_hit[g] & (offset == ADDR_CTRL);
@@ -360,6 +366,53 @@ module reg_file (
         end else if (event_q[k] && counter[k] != 16'hFFFF) begin
           counter[k] <= counter[k] + 16'd1;
         end
+      end
+    end
+
+    // Late blocks per port, up to two in a cycle
+    always_ff @(posedge core_clk) begin
+      for (int p = 0; p < 4; p++) begin
+        slip_hit_q[p] <= capture_write & group_hit[g] & (offset == ADDR_SLIPS + 6'(p));
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        slip_q <= '0;
+      end else begin
+        slip_q <= latency_slip[8*g +: 8];
+      end
+    end
+
+    // Saturating like the others, and both blocks of a cycle count at once.
+    // The overflow test looks at the count alone, beside the adder rather
+    // than behind its carry.
+    for (genvar p = 0; p < 4; p++) begin : g_slips
+      logic [15:0] slip_sum;
+      logic        slip_full;
+
+      assign slip_clear[p] = execute_valid & slip_hit_q[p];
+      assign slip_sum      = slips[p] + 16'(slip_q[p]);
+      assign slip_full     = (&slips[p][15:1]) & (slips[p][0] | slip_q[p][1]);
+
+      always_ff @(posedge core_clk) begin
+        if (rst) begin
+          slips[p] <= '0;
+        end else if (slip_clear[p]) begin
+          slips[p] <= 16'(slip_q[p]);
+        end else if (slip_full) begin
+          slips[p] <= 16'hFFFF;
+        end else begin
+          slips[p] <= slip_sum;
+        end
+      end
+    end
+
+    // LATENCY_SLIPS has its own read register, so that the read words of
+    // the other offsets keep their multiplexer
+    always_ff @(posedge core_clk) begin
+      if (execute_valid) begin
+        slips_read[g] <= (offset >= ADDR_SLIPS) ? slips[offset[1:0]] : '0;
       end
     end
 
@@ -433,10 +486,10 @@ module reg_file (
       read_data = global_read;
     end
     if (group_hit[0]) begin
-      read_data = {12'd0, group_read[0]};
+      read_data = {12'd0, group_read[0]} | {16'd0, slips_read[0]};
     end
     if (group_hit[1]) begin
-      read_data = {12'd0, group_read[1]};
+      read_data = {12'd0, group_read[1]} | {16'd0, slips_read[1]};
     end
   end
 

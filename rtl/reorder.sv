@@ -22,6 +22,8 @@ module reorder
   input  logic [2579:0] window,
   input  logic [119:0]  offset,
   input  logic [19:0]   avail,
+  input  logic [19:0]   complete_before,
+  input  logic [19:0]   third_complete,
   input  logic [19:0]   held,
   input  logic [19:0]   deep,
   input  logic [19:0]   overflow,
@@ -42,7 +44,8 @@ module reorder
   output logic [19:0]   block_lock,
   output logic [19:0]   am_lock,
   output logic [99:0]   slot_lane,
-  output logic          deskew_overflow
+  output logic          deskew_overflow,
+  output logic [7:0]    slip
 );
 
   // ==========================================================================
@@ -827,6 +830,119 @@ module reorder
     if (!rst) begin
       assert (!(valid[1] && !valid[0]))
         else $error("reorder: second output block without the first");
+    end
+  end
+
+  // ==========================================================================
+  // Late blocks
+  // ==========================================================================
+
+  // A single-lane block is late when it leaves more than its wait w after it
+  // became complete, because rate matching makes up only D - w. The head
+  // counts can fall short of the true wait, since they follow the window and
+  // time a third waiting block only from the consume that makes it second,
+  // so the true wait is taken from the fill history instead. A round is late
+  // when every active slot held its block in the cycle before the start, as
+  // only the round spacing can then have held it. Rounds without output and
+  // the marker round count nothing.
+  logic [3:0][3:0] held_history;
+  logic [3:0][3:0] deep_history;
+  logic [3:0][3:0] third_history;
+  logic [3:0][3:0] consume_history;
+  logic [3:0][1:0] wait_now;
+  logic [3:0][1:0] consumed_since;
+  logic [3:0]      late_now;
+  logic [3:0]      wait_over;
+  logic            round_complete;
+  logic            round_late;
+  logic            start_late;
+  logic [1:0]      picked_late;
+  logic [1:0]      chosen_late;
+  logic [1:0][1:0] chosen_port;
+
+  // Fill and consumes of the wide slots, one to four cycles back
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      held_history[p]    <= {held_history[p][2:0], held[5*p]};
+      deep_history[p]    <= {deep_history[p][2:0], deep[5*p]};
+      third_history[p]   <= {third_history[p][2:0], third_complete[5*p]};
+      consume_history[p] <= {consume_history[p][2:0], consume[5*p]};
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      wait_now[p] = (head_age[p] > 3'(QUAD_WAIT_MAX)) ? 2'(QUAD_WAIT_MAX) : head_age[p][1:0];
+      consumed_since[p] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (2'(j) <= wait_now[p]) begin
+          consumed_since[p] = consumed_since[p] + 2'(consume_history[p][j]);
+        end
+      end
+      case (consumed_since[p])
+        2'd0:    late_now[p] = held_history[p][wait_now[p]];
+        2'd1:    late_now[p] = deep_history[p][wait_now[p]];
+        default: late_now[p] = third_history[p][wait_now[p]];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_over <= late_now;
+    round_complete <= &(complete_before | ~active_slot);
+  end
+
+  // The first select of a round follows its start by one cycle
+  assign start_late = (running && position == 4'd0) ? round_complete : round_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_late <= 1'b0;
+    end else begin
+      round_late <= start_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      picked_late <= '0;
+    end else if (quad) begin
+      picked_late <= '0;
+      for (int p = 0; p < 4; p++) begin
+        if (select_low[5*p]) begin
+          picked_late[0] <= wait_over[p];
+        end
+        if (select_high[5*p]) begin
+          picked_late[1] <= wait_over[p];
+        end
+      end
+    end else begin
+      picked_late <= {2{start_late && !select_marker}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_late <= '0;
+    end else begin
+      chosen_late <= picked_late;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      chosen_port[k] = quad ? chosen_lane[5*k +: 2] : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slip <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        slip[2*p +: 2] <= 2'(chosen_valid[0] && chosen_late[0] && chosen_port[0] == 2'(p))
+                        + 2'(chosen_valid[1] && chosen_late[1] && chosen_port[1] == 2'(p));
+      end
     end
   end
 

@@ -94,6 +94,7 @@ module waveney_pcs
   logic [39:0]  am_lock;
   logic [199:0] slot_lane;
   logic [7:0]   port_up;
+  logic [15:0]  latency_slip;
 
   reg_file u_reg_file (
     .core_clk        (core_clk),
@@ -126,7 +127,8 @@ module waveney_pcs
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),
-    .port_up         (port_up)
+    .port_up         (port_up),
+    .latency_slip    (latency_slip)
   );
 
   // ==========================================================================
@@ -183,7 +185,8 @@ module waveney_pcs
       .block_lock      (block_lock[20*group +: 20]),
       .am_lock         (am_lock[20*group +: 20]),
       .slot_lane       (slot_lane[100*group +: 100]),
-      .port_up         (port_up[4*group +: 4])
+      .port_up         (port_up[4*group +: 4]),
+      .latency_slip    (latency_slip[8*group +: 8])
     );
   end
 

@@ -111,8 +111,8 @@ check-latency-entry:
 # ----------------------------------------------------------------------------
 
 # Formal runs of the banks and the reorder in quad mode, each a task of
-# formal/quad_wait.sby and its own run in the record. The RTL is the patched
-# copy unless QUAD_WAIT_RTL names another folder. The default tasks take
+# formal/quad_wait.sby and its own run in the record. The RTL is rtl/ unless
+# QUAD_WAIT_RTL names another folder. The default tasks take
 # their lanes from the word spans of the interface (q38, bounded to step 30)
 # and cover a counted slip for lanes outside them (q41, q42). A bounded task
 # passes when it finds no trace to its depth and is reported as bounded, a
@@ -121,10 +121,10 @@ check-latency-entry:
 # at step 21. The proof tasks (q39p0 to q39p3, q40, q47) are not default,
 # because none has closed.
 QUAD_WAIT_RUNS ?= q38 q41 q42
-QUAD_WAIT_RTL  ?= $(BUILD)/eco1/src/rtl
+QUAD_WAIT_RTL  ?= rtl
 QUAD_WAIT_JOBS ?= 4
 
-check-quad-wait: $(if $(filter $(BUILD)/eco1/src/rtl,$(QUAD_WAIT_RTL)),eco1-src)
+check-quad-wait:
 	@QUAD_WAIT_RUNS="$(QUAD_WAIT_RUNS)" QUAD_WAIT_RTL=$(QUAD_WAIT_RTL) QUAD_WAIT_JOBS=$(QUAD_WAIT_JOBS) \
 	  CHECK_DIR=$(CHECK_DIR)/quad_wait formal/run_quad_wait.sh
 

@@ -16,7 +16,7 @@ tb=${TB_DIR:-tb}
 bench_files="$tb/fakeregfile_128x64.sv $tb/ICGx1_ASAP7_75t_L.sv $tb/ICGx3_ASAP7_75t_L.sv $tb/waveney_pcs_tb.sv $tb/latency_entry_check.sv"
 # The runs that keep a port locked long enough to measure; a bench with more runs names them in
 # LATENCY_ENTRY_RUNS
-runs=${LATENCY_ENTRY_RUNS:-"workload permuted forty_hundred quad ready reconfigure skew_drift"}
+runs=${LATENCY_ENTRY_RUNS:-"workload permuted forty_hundred quad ready reconfigure skew_drift slips"}
 
 # Build
 mkdir -p "$CHECK_DIR"

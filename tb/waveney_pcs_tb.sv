@@ -3,6 +3,10 @@
 // Self-checking top-level testbench of the receive PCS
 // ----------------------------------------------------------------------------
 
+`ifndef BENCH_CASES
+`define BENCH_CASES "tests/cases"
+`endif
+
 module waveney_pcs_tb;
 
   timeunit 1ns;
@@ -32,6 +36,7 @@ module waveney_pcs_tb;
   localparam int         REG_IDLES_DELETED   = 'h10;
   localparam int         REG_BIP_ERRORS      = 'h14;
   localparam int         REG_SLOT_LANE       = 'h28;
+  localparam int         REG_LATENCY_SLIPS   = 'h3C;
   localparam logic [31:0] ID_VALUE           = 32'h57504353;
 
   localparam logic [1:0] OP_READ             = 2'b00;
@@ -108,6 +113,7 @@ module waveney_pcs_tb;
   int          interval_written;
   int          measure_periods;
   int          spread_limit;
+  int          pattern_inside;
   int unsigned bench_prng;
 
   // Lengths in core cycles unless named in marker periods; tune here for speed
@@ -117,6 +123,7 @@ module waveney_pcs_tb;
     spread_limit    = 0;
     lock_timeout    = 60000;
     watchdog_cycles = 400000;
+    pattern_inside  = 1;
     case (test_name)
       "workload": begin
         marker_interval = 4096;
@@ -125,13 +132,20 @@ module waveney_pcs_tb;
         watchdog_cycles = 1500000;
       end
       "permuted":      measure_periods = 4;
-      "quad":          measure_periods = 20000;   // cycles
+      "quad": begin
+        measure_periods = 20000;                   // cycles
+        pattern_inside  = 0;                       // port 3 at +3000 ppm
+      end
       "bip_markers":   measure_periods = 5;
       "resets":        watchdog_cycles = 300000;
       "ready":         measure_periods = 6000;    // cycles of random stalls
       "reconfigure":   watchdog_cycles = 600000;
-      "line_errors":   watchdog_cycles = 600000;
+      "line_errors": begin
+        watchdog_cycles = 600000;
+        pattern_inside  = 0;                       // one lane 10% slow, then 10% fast
+      end
       "skew_drift":    measure_periods = 6;
+      "slips":         pattern_inside = 0;
       "mixed_idles": begin
         measure_periods = 50000;                   // cycles
         spread_limit    = 34;
@@ -192,6 +206,46 @@ module waveney_pcs_tb;
     else
       $display("BENCH FAIL %s (%0d errors)", first_error, check_errors);
     $finish;
+  endtask
+
+  // Late blocks counted by the design against the count that the run expects, cheap enough
+  // for the end of every run: eight ring reads.
+  longint slips_expected [2][4];
+
+  task automatic check_latency_slips();
+    logic [31:0] value;
+    longint      total;
+    total = 0;
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++) begin
+        group_read(g, REG_LATENCY_SLIPS + p, value);
+        total = total + longint'(value[15:0]);
+        if (longint'(value) != slips_expected[g][p])
+          bench_error($sformatf("group %0d LATENCY_SLIPS[%0d] reads %0d, expected %0d", g, p, value,
+                                slips_expected[g][p]));
+      end
+    $display("LATENCY_SLIPS: %0d late blocks in both groups", total);
+  endtask
+
+  // Words of every lane against the lane pattern of the interface
+  task automatic report_pattern();
+    longint words;
+    longint at_edge;
+    longint outside;
+    words = 0;
+    at_edge = 0;
+    outside = 0;
+    for (int i = 0; i < 8; i++) begin
+      words = words + pattern_seen[i];
+      at_edge = at_edge + pattern_edge[i];
+      outside = outside + pattern_outside[i];
+      if (pattern_outside[i] != 0)
+        $display("lane %0d: %0d words outside the lane pattern", i, pattern_outside[i]);
+    end
+    $display("lane pattern: %0d words, %0d at its edge, %0d outside it",
+             words, at_edge, outside);
+    if (pattern_inside != 0 && outside != 0)
+      bench_error($sformatf("%0d lane words outside the lane pattern in a run that keeps to it", outside));
   endtask
 
   task automatic fatal(input string text);
@@ -462,7 +516,10 @@ module waveney_pcs_tb;
       if (lane_tx[i] == tx) begin
         lane_skew[i] = int'(skews[lane_position[i]] * ((mode == MODE_40G) ? BITS_PER_NS_40G : BITS_PER_NS));
         lane_ppm[i] = ppm;
+        // a starting phase below one word's credit, so that no lane starts with two words at once
         lane_accumulator[i] = longint'(bench_draw() % 32'd128) * 1000000;
+        if (lane_ten_gig[i] != 0 || mode == MODE_40G)
+          lane_accumulator[i] = lane_accumulator[i] % 64000000;
         lane_restart(i);
       end
   endtask
@@ -1612,6 +1669,235 @@ module waveney_pcs_tb;
     end
   endtask
 
+
+  // ==========================================================================
+  // Lanes outside the lane pattern
+  // ==========================================================================
+
+  // Cases of the model's table: group, mode, 10G port mask, the bursting lane, its burst
+  // period, the step of the period that takes the credit, the burst's length in cycles, the
+  // lane's delay in words, a second bursting lane of the group (NO_LANE for none) and its credit
+  // step, then the late blocks of each lane's port for each burst start, indexed by the start in
+  // alignment periods modulo SLIP_STARTS.
+  localparam int SLIP_CASES      = 4;
+  localparam int SLIP_STARTS     = 32;
+  localparam int SLIP_HEAD_WORDS = 10;
+  localparam int SLIP_CASE_WORDS = SLIP_HEAD_WORDS + 2 * SLIP_STARTS;
+  localparam int ALIGN_STEPS     = 1408;
+  localparam int NO_LANE         = 255;
+
+  logic [31:0] slip_table [SLIP_CASES * SLIP_CASE_WORDS];
+
+  function automatic int slip_word(input int c, input int n);
+    return int'(slip_table[c * SLIP_CASE_WORDS + n]);
+  endfunction
+
+  // Bursting lanes of a case: the first, and the second where the case has one
+  function automatic int slip_lanes(input int c);
+    return (slip_word(c, 8) == NO_LANE) ? 1 : 2;
+  endfunction
+
+  function automatic int slip_lane(input int c, input int k);
+    return (k == 0) ? slip_word(c, 3) : slip_word(c, 8);
+  endfunction
+
+  // Lanes at 0 ppm from a cleared accumulator, so that the model knows every word. A lane's
+  // delay shifts its blocks by whole words and keeps it the last-arriving lane through its bursts.
+  task automatic slip_lines(input int c0, input int c1);
+    int         cases [2];
+    logic [3:0] ten_gig;
+    cases = '{c0, c1};
+    for (int k = 0; k < 2; k++) begin
+      tx_frame_blocks[slip_word(cases[k], 0)] = 1000000;
+      ten_gig = 4'(slip_word(cases[k], 2));
+      for (int i = 0; i < 8; i++)
+        if (lane_tx[i] == slip_word(cases[k], 0))
+          lane_ten_gig[i] = int'(ten_gig[lane_position[i]]);
+      line_group(slip_word(cases[k], 0), slip_word(cases[k], 1), 0, 0.0, 0.0, 0.0, 0.0);
+      for (int n = 0; n < slip_lanes(cases[k]); n++)
+        lane_skew[slip_lane(cases[k], n)] = 40 * slip_word(cases[k], 7);
+    end
+    for (int i = 0; i < 8; i++) begin
+      lane_restart(i);
+      lane_accumulator[i] = 0;
+    end
+  endtask
+
+  // Bursts from the next alignment period on; returns the period's index
+  task automatic slip_bursts(input int c0, input int c1, output longint start);
+    int cases [2];
+    int lane;
+    start = lane_steps[slip_word(c0, 3)] / ALIGN_STEPS + 1;
+    cases = '{c0, c1};
+    for (int k = 0; k < 2; k++)
+      for (int n = 0; n < slip_lanes(cases[k]); n++) begin
+        lane = slip_lane(cases[k], n);
+        burst_period[lane] = slip_word(cases[k], 4);
+        burst_credit[lane] = slip_word(cases[k], (n == 0) ? 5 : 9);
+        burst_first[lane] = start * ALIGN_STEPS;
+        burst_last[lane] = start * ALIGN_STEPS + longint'(slip_word(cases[k], 6));
+      end
+  endtask
+
+  // Ports of the bursting lanes in each group
+  int slip_ports [2];
+  int slip_port  [2][2];
+
+  // Latency of the bursting lanes' ports in both groups over a window, kept out of the bench figures
+  task automatic slip_window(input longint cycles, input string what, output longint worst [2][2],
+                             output longint spread [2][2]);
+    int p;
+    latency_start(0);
+    latency_start(1);
+    core_cycles(cycles);
+    for (int g = 0; g < 2; g++)
+      for (int n = 0; n < slip_ports[g]; n++) begin
+        p = slip_port[g][n];
+        worst[g][n] = latency_max[g][p];
+        spread[g][n] = latency_max[g][p] - latency_min[g][p];
+        $display("group %0d port %0d %s: latency at the set point %0d to %0d cycles over %0d blocks", g, p, what,
+                 latency_min[g][p], latency_max[g][p], latency_count[g][p]);
+      end
+  endtask
+
+  task automatic slip_phase(input int c0, input int c1);
+    longint      start;
+    longint      latency_before [2][2];
+    longint      latency_during [2][2];
+    longint      latency_after  [2][2];
+    longint      spread [2][2];
+    longint      ignored [2][2];
+    longint      expected [2][2];
+    logic [31:0] value;
+    int          cases [2];
+    int          quad;
+    int          port;
+    int          bursting;
+    int          resyncs [2][2];
+    int          error_blocks [2][2];
+    cases = '{c0, c1};
+    quad = (slip_word(c0, 1) == MODE_QUAD) ? 1 : 0;
+    for (int g = 0; g < 2; g++) begin
+      slip_ports[g] = (quad != 0) ? slip_lanes(cases[g]) : 1;
+      for (int n = 0; n < slip_ports[g]; n++) begin
+        slip_port[g][n] = (quad != 0) ? lane_position[slip_lane(cases[g], n)] : 0;
+        resyncs[g][n] = check_resyncs[g][slip_port[g][n]];
+        error_blocks[g][n] = check_error_blocks[g][slip_port[g][n]];
+      end
+    end
+    slip_window(1000, "before the bursts", latency_before, spread);
+    for (int g = 0; g < 2; g++)
+      for (int n = 0; n < slip_ports[g]; n++)
+        if (spread[g][n] != 0)
+          bench_error($sformatf("group %0d port %0d: latency spread %0d before the bursts", g, slip_port[g][n],
+                                spread[g][n]));
+    slip_bursts(c0, c1, start);
+    for (int g = 0; g < 2; g++)
+      for (int n = 0; n < slip_ports[g]; n++)
+        expected[g][n] = longint'(slip_word(cases[g], SLIP_HEAD_WORDS + n * SLIP_STARTS + int'(start % SLIP_STARTS)));
+
+    // The reorder asserts the wait limit D, which a single-lane port outside the pattern exceeds
+    while (lane_steps[slip_word(c0, 3)] < start * ALIGN_STEPS)
+      @(negedge core_clk);
+    if (quad != 0) begin
+      $assertoff;
+      for (int g = 0; g < 2; g++) begin
+        overflow_allowed[g] = 1;
+        stall_limit[g] = 0;
+      end
+    end
+    slip_window(longint'(slip_word(c0, 6)) + 300, "through the bursts", latency_during, ignored);
+    if (quad != 0) begin
+      $asserton;
+      for (int g = 0; g < 2; g++)
+        stall_limit[g] = 300;
+    end
+    slip_window(1000, "after the bursts", latency_after, spread);
+    for (int g = 0; g < 2; g++) begin
+      for (int n = 0; n < slip_ports[g]; n++) begin
+        port = slip_port[g][n];
+        if (spread[g][n] != 0 || latency_after[g][n] != latency_before[g][n])
+          bench_error($sformatf("group %0d port %0d: latency at the set point %0d, spread %0d after the bursts, %0d before them",
+                                g, port, latency_after[g][n], spread[g][n], latency_before[g][n]));
+        group_read(g, REG_LATENCY_SLIPS + port, value);
+        $display("group %0d port %0d: LATENCY_SLIPS %0d, model %0d for bursts of period %0d (credit at step %0d) from cycle %0d of the lane",
+                 g, port, value[15:0], expected[g][n], slip_word(cases[g], 4), slip_word(cases[g], (n == 0) ? 5 : 9),
+                 start * ALIGN_STEPS);
+        if (longint'(value) != expected[g][n])
+          bench_error($sformatf("group %0d LATENCY_SLIPS[%0d] reads %0d, the model gives %0d", g, port, value,
+                                expected[g][n]));
+
+        // Early blocks may overflow the queue (interface, section 3.2), each overflow with its error block
+        group_read(g, REG_RM_OVERFLOWS + port, value);
+        $display("group %0d port %0d: RM_OVERFLOWS %0d, %0d error blocks", g, port, value[15:0],
+                 check_error_blocks[g][port] - error_blocks[g][n]);
+        if (int'(value[15:0]) != check_error_blocks[g][port] - error_blocks[g][n] || (quad == 0 && value[15:0] != 0))
+          bench_error($sformatf("group %0d: RM_OVERFLOWS %0d against %0d error blocks in the bursts", g, value[15:0],
+                                check_error_blocks[g][port] - error_blocks[g][n]));
+        if (check_resyncs[g][port] != resyncs[g][n])
+          bench_error($sformatf("group %0d port %0d: %0d resyncs in the bursts", g, port,
+                                check_resyncs[g][port] - resyncs[g][n]));
+        slips_expected[g][port] = expected[g][n];
+      end
+      for (int p = 0; p < 4; p++) begin
+        bursting = 0;
+        for (int n = 0; n < slip_ports[g]; n++)
+          if (slip_port[g][n] == p)
+            bursting = 1;
+        if (bursting == 0)
+          reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 0, $sformatf("group %0d RM_OVERFLOWS[%0d]", g, p));
+      end
+      reg_expect(group_address(g, REG_DESKEW_OVERFLOWS), 32'hFFFF, 0, $sformatf("group %0d DESKEW_OVERFLOWS", g));
+    end
+  endtask
+
+  // Group 0 at 100G and group 1 at 40G, then both in quad mode at 25G and 10G, with one lane
+  // in bursts, two in the 10G group. Blocks must leave intact and in order, latency must come
+  // back to its value before the bursts, and LATENCY_SLIPS must equal the model's count.
+  task automatic run_slips();
+    logic [31:0] value;
+    $readmemh({`BENCH_CASES, "/slips_expect.hex"}, slip_table);
+    slip_lines(0, 1);
+    find_last_lanes();
+    set_marker_interval();
+    configure_group(0, MODE_100G, 4'd0, 0, 1, 2, 3);
+    configure_group(1, MODE_40G, 4'd0, 4, 5, 6, 7);
+    wait_up(0, 4'b0001, lock_timeout);
+    wait_up(1, 4'b0001, lock_timeout);
+    hold_lossless(0, 1);
+    hold_lossless(1, 1);
+    stall_limit[0] = 100;
+    stall_limit[1] = 100;
+    slip_phase(0, 1);
+
+    // a write clears the counters
+    for (int g = 0; g < 2; g++) begin
+      group_write(g, REG_LATENCY_SLIPS, 32'hFFFF);
+      reg_expect(group_address(g, REG_LATENCY_SLIPS), 32'hFFFF, 0, $sformatf("group %0d LATENCY_SLIPS[0] after a write", g));
+      slips_expected[g][0] = 0;
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      loss_allowed[g] = 1;
+      stall_limit[g] = 0;
+    end
+    slip_lines(2, 3);
+
+    // An overflow discards up to the next start, so the frames are shorter here
+    tx_frame_blocks[0] = 40;
+    tx_frame_blocks[1] = 40;
+    find_last_lanes();
+    configure_group(0, MODE_QUAD, 4'(slip_word(2, 2)), 0, 1, 2, 3);
+    configure_group(1, MODE_QUAD, 4'(slip_word(3, 2)), 4, 5, 6, 7);
+    for (int g = 0; g < 2; g++)
+      wait_up(g, 4'b1111, lock_timeout);
+    for (int g = 0; g < 2; g++) begin
+      hold_lossless(g, 4);
+      stall_limit[g] = 300;
+    end
+    slip_phase(2, 3);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1660,6 +1946,7 @@ module waveney_pcs_tb;
       blocks_total[g] = 0;
       group_mode[g] = MODE_OFF;
       for (int p = 0; p < 4; p++) begin
+        slips_expected[g][p] = 0;
         check_source_tx[g][p] = g;
         check_source_port[g][p] = p;
         check_blocks[g][p] = 0;
@@ -1674,6 +1961,14 @@ module waveney_pcs_tb;
       check_reset_group(g);
     end
     line_init(seed);
+
+    // Lanes at the edge of the lane pattern wherever a run keeps to it
+    for (int i = 0; i < 8; i++)
+      lane_hold[i] = pattern_inside;
+    if (test_name == "quad") begin
+      lane_hold[0] = 1;
+      lane_hold[1] = 1;
+    end
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
     power_up();
     case (test_name)
@@ -1688,8 +1983,11 @@ module waveney_pcs_tb;
       "line_errors":   run_line_errors();
       "skew_drift":    run_skew_drift();
       "mixed_idles":   run_mixed_idles();
+      "slips":         run_slips();
       default:         bench_error($sformatf("unknown test %s", test_name));
     endcase
+    report_pattern();
+    check_latency_slips();
     finish_run();
   end
 

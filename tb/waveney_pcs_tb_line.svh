@@ -70,6 +70,7 @@ int          tx_lane_map     [2][TX_LANES];
 int          tx_ordered_gaps [2];
 int          tx_sequence_gaps[2][4];
 int          tx_stream       [2];
+int          tx_frame_blocks [2];
 logic [15:0] tx_false_markers[2];
 longint      tx_round        [2];
 longint      tx_lane_blocks  [2][4];
@@ -129,6 +130,23 @@ longint      reader_index    [8][5];
 int          reader_offset   [8][5];
 logic [65:0] reader_block    [8][5];
 int          line_errors;
+
+// lane pattern: steps since restart, edge generator and out-of-pattern bursts
+longint      lane_steps      [8];
+int          lane_hold       [8];
+int          lane_waiting    [8];
+longint      lane_oldest     [8];
+longint      lane_newest     [8];
+int          burst_period    [8];
+int          burst_credit    [8];
+longint      burst_first     [8];
+longint      burst_last      [8];
+longint      pattern_top     [8];
+longint      pattern_top_long[8];
+longint      pattern_words   [8];
+longint      pattern_seen    [8];
+longint      pattern_edge    [8];
+longint      pattern_outside [8];
 
 // ============================================================================
 // Helpers
@@ -440,6 +458,8 @@ function automatic void source_next(input int tx, input int port, output logic [
   case (source_state[tx][port])
     0: begin
       source_data[tx][port]    = 1 + int'(source_draw(tx, port) % 24);
+      if (tx_frame_blocks[tx] != 0)
+        source_data[tx][port] = tx_frame_blocks[tx];
       source_bytes[tx][port]   = int'(source_draw(tx, port) % 8);
       source_idles[tx][port]   = 1 + int'(source_draw(tx, port) % 4);
       source_ordered[tx][port] = (source_draw(tx, port) % 8 == 0) ? 1 : 0;
@@ -630,6 +650,7 @@ function automatic void tx_reset(input int tx);
     tx_sequence_gaps[tx][port] = 0;
   tx_stream[tx] = STREAM_BLOCKS;
   tx_false_markers[tx] = 16'd0;
+  tx_frame_blocks[tx] = 0;
   for (int lane = 0; lane < TX_LANES; lane++) begin
     tx_lane_map[tx][lane] = lane;
     bip_inject[tx][lane] = 0;
@@ -665,14 +686,100 @@ function automatic void lane_restart(input int i);
     reader_index[i][k] = -1;
     reader_offset[i][k] = 66;
   end
+  lane_steps[i] = 0;
+  lane_waiting[i] = 0;
+  pattern_top[i] = 0;
+  pattern_top_long[i] = 0;
+  pattern_words[i] = 0;
+endfunction
+
+// ============================================================================
+// Lane word pattern
+// ============================================================================
+
+// Word k+m of a lane comes at least ceil(m P) - 1 and at least ceil(m T - S) - 1 cycles after
+// word k (interface, section 3.1). With u = t - k P for word k at step t, the first is u at or
+// above every earlier u less one, so the largest u so far decides; the second is the same with
+// T and a margin of 1 + S. Both are kept in thousandths of a cycle, in integers.
+localparam longint PATTERN_SCALE = 1000;
+localparam longint PATTERN_S     = 4400;
+
+function automatic logic pattern_slow(input int i);
+  return lane_ten_gig[i] != 0 || tx_mode[lane_tx[i]] == MODE_40G;
+endfunction
+
+function automatic longint pattern_short(input int i, input longint step);
+  return step * PATTERN_SCALE - pattern_words[i] * (pattern_slow(i) ? 4244 : 1697);
+endfunction
+
+function automatic longint pattern_long(input int i, input longint step);
+  return step * PATTERN_SCALE - pattern_words[i] * (pattern_slow(i) ? 4265 : 1706);
+endfunction
+
+function automatic logic pattern_allows(input int i, input longint step);
+  return pattern_words[i] == 0
+         || (pattern_short(i, step) >= pattern_top[i] - PATTERN_SCALE
+             && pattern_long(i, step) >= pattern_top_long[i] - PATTERN_SCALE - PATTERN_S);
+endfunction
+
+// Every presented word: at the edge when one step earlier would have broken the pattern
+function automatic void pattern_note(input int i, input longint step);
+  longint short_span;
+  longint long_span;
+  short_span = pattern_short(i, step);
+  long_span = pattern_long(i, step);
+  if (pattern_words[i] > 0) begin
+    if (!pattern_allows(i, step))
+      pattern_outside[i] = pattern_outside[i] + 1;
+    else if (short_span < pattern_top[i] || long_span < pattern_top_long[i] - PATTERN_S)
+      pattern_edge[i] = pattern_edge[i] + 1;
+  end
+  if (pattern_words[i] == 0 || short_span > pattern_top[i])
+    pattern_top[i] = short_span;
+  if (pattern_words[i] == 0 || long_span > pattern_top_long[i])
+    pattern_top_long[i] = long_span;
+  pattern_words[i] = pattern_words[i] + 1;
+  pattern_seen[i] = pattern_seen[i] + 1;
+endfunction
+
+// Edge generator: a written word may be held back one step, as the receive FIFO's
+// pointer synchronizer can hold it, and every word leaves at the first step that the
+// pattern allows. A held word is never held again, so no word is late by more than one
+// step. The draw depends on the step alone, so lanes that share a valid pattern keep it.
+function automatic logic lane_edge_step(input int i, input longint step, input logic written);
+  logic [31:0] h;
+  if (written) begin
+    if (lane_waiting[i] == 0)
+      lane_oldest[i] = step;
+    else
+      lane_newest[i] = step;
+    lane_waiting[i] = lane_waiting[i] + 1;
+  end
+  if (lane_waiting[i] == 0)
+    return 1'b0;
+  h = 32'(step * 64'h9E3779B1 + 64'h632BE5AB);
+  h = h ^ (h >> 15);
+  h = h * 32'h2C1B3C6D;
+  h = h ^ (h >> 12);
+  if (lane_oldest[i] == step && h[1:0] == 2'b00)
+    return 1'b0;
+  if (!pattern_allows(i, step))
+    return 1'b0;
+  lane_waiting[i] = lane_waiting[i] - 1;
+  lane_oldest[i] = lane_newest[i];
+  return 1'b1;
 endfunction
 
 function automatic logic lane_valid_step(input int i, input longint cycle);
   longint ppm;
   longint numerator;
   longint denominator;
+  longint step;
+  logic   written;
   if (lane_enable[i] == 0 || tx_mode[lane_tx[i]] == MODE_OFF || cycle < longint'(lane_start[i]))
     return 1'b0;
+  step = lane_steps[i];
+  lane_steps[i] = step + 1;
   ppm = longint'(lane_ppm[i]);
   if (cycle >= drift_first[i] && cycle < drift_last[i])
     ppm = ppm + longint'(drift_ppm[i]);
@@ -684,12 +791,20 @@ function automatic logic lane_valid_step(input int i, input longint cycle);
     numerator = 75;
     denominator = 128;
   end
-  lane_accumulator[i] = lane_accumulator[i] + numerator * (1000000 + ppm);
-  if (lane_accumulator[i] >= denominator * 1000000) begin
-    lane_accumulator[i] = lane_accumulator[i] - denominator * 1000000;
-    return 1'b1;
+
+  // In a burst the credit of a whole period comes at one step of it and is spent in consecutive cycles
+  if (burst_period[i] != 0 && step >= burst_first[i] && step < burst_last[i]) begin
+    if ((step - burst_first[i] + 7 * longint'(lane_position[i])) % longint'(burst_period[i]) == longint'(burst_credit[i]))
+      lane_accumulator[i] = lane_accumulator[i] + longint'(burst_period[i]) * numerator * (1000000 + ppm);
+  end else begin
+    lane_accumulator[i] = lane_accumulator[i] + numerator * (1000000 + ppm);
   end
-  return 1'b0;
+  written = lane_accumulator[i] >= denominator * 1000000;
+  if (written)
+    lane_accumulator[i] = lane_accumulator[i] - denominator * 1000000;
+  if (lane_hold[i] == 0)
+    return written;
+  return lane_edge_step(i, step, written);
 endfunction
 
 // Reads the next count bits of a slot's PCS lane; bits ahead of the lane's first block are filler
@@ -754,6 +869,7 @@ function automatic void line_step(input longint cycle, output logic [7:0] valid,
     if (lane_valid_step(i, cycle)) begin
       valid[i] = 1'b1;
       data[40 * i +: 40] = lane_word(i, cycle);
+      pattern_note(i, lane_steps[i] - 1);
     end
   end
 endfunction
@@ -778,5 +894,14 @@ function automatic void line_init(input int unsigned seed);
     drift_first[i] = 0;
     drift_last[i] = 0;
     drift_ppm[i] = 0;
+    lane_hold[i] = 0;
+    burst_period[i] = 0;
+    burst_credit[i] = 0;
+    burst_first[i] = 0;
+    burst_last[i] = 0;
+    pattern_seen[i] = 0;
+    pattern_edge[i] = 0;
+    pattern_outside[i] = 0;
+    lane_restart(i);
   end
 endfunction

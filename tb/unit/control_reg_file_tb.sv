@@ -33,6 +33,7 @@ module control_reg_file_tb;
   logic [7:0]   rm_overflow     = '0;
   logic [7:0]   idle_inserted   = '0;
   logic [7:0]   idle_deleted    = '0;
+  logic [15:0]  latency_slip    = '0;
 
   logic [39:0]  block_lock = '0;
   logic [39:0]  am_lock    = '0;
@@ -77,6 +78,7 @@ module control_reg_file_tb;
     .core_reset_ack  (node_seen[2]),
     .ring_in_reset   (1'b0),
     .ring_reset_ack  (),
+    .ring_ready      (1'b1),
     .sh_error        (sh_error),
     .marker_error    (marker_error),
     .bip_error       (bip_error),
@@ -84,6 +86,7 @@ module control_reg_file_tb;
     .rm_overflow     (rm_overflow),
     .idle_inserted   (idle_inserted),
     .idle_deleted    (idle_deleted),
+    .latency_slip    (latency_slip),
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),
@@ -141,6 +144,10 @@ module control_reg_file_tb;
 
   function automatic logic [9:0] counter_address(input int g, input int k);
     return group_address(g, 5 + k);
+  endfunction
+
+  function automatic logic [9:0] slips_address(input int g, input int p);
+    return group_address(g, 'h3C + p);
   endfunction
 
   task automatic access(input logic write, input logic [9:0] addr, input logic [31:0] data,
@@ -217,6 +224,17 @@ module control_reg_file_tb;
     end
     @(negedge core_clk);
     set_event(g, k, 1'b0);
+    repeat (3) @(negedge core_clk);
+  endtask
+
+  // late blocks of port p of group g, per_cycle in each of cycles cycles
+  task automatic slip_events(input int g, input int p, input int per_cycle, input int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      latency_slip[8*g + 2*p +: 2] = 2'(per_cycle);
+    end
+    @(negedge core_clk);
+    latency_slip[8*g + 2*p +: 2] = 2'd0;
     repeat (3) @(negedge core_clk);
   endtask
 
@@ -318,6 +336,9 @@ module control_reg_file_tb;
       for (int s = 0; s < 20; s++) begin
         read_expect(group_address(g, 40 + s), {23'd0, am_lock[20*g + s], 3'd0, slot_lane[100*g + 5*s +: 5]});
       end
+      for (int p = 0; p < 4; p++) begin
+        read_expect(slips_address(g, p), 32'd0);
+      end
     end
   endtask
 
@@ -373,12 +394,12 @@ module control_reg_file_tb;
     // unmapped
     access_refused(1'b0, 10'h003);
     access_refused(1'b0, 10'h03F);
-    access_refused(1'b0, 10'h07C);
-    access_refused(1'b0, 10'h0BF);
+    access_refused(1'b0, 10'h020);
+    access_refused(1'b0, 10'h03E);
     access_refused(1'b0, 10'h0C0);
     access_refused(1'b0, 10'h3FF);
     access_refused(1'b1, 10'h003);
-    access_refused(1'b1, 10'h07C);
+    access_refused(1'b1, 10'h010);
     access_refused(1'b1, 10'h0C1);
     access_refused(1'b1, 10'h3C2);
 
@@ -480,6 +501,108 @@ module control_reg_file_tb;
         fail($sformatf("event %0d cycles after the clearing toggle: counter %0d", d, value));
       end
     end
+  endtask
+
+  // LATENCY_SLIPS[p] takes up to two late blocks in a cycle. The clearing cycle is found from
+  // the counter's own clear, and an event counts after the clear when it reaches the counter in
+  // that cycle or later.
+  // Seen to fail on a copy of reg_file.sv whose clear drops the events of its own cycle:
+  // "two events 3 cycles after the clearing request: counter 0".
+  int unsigned slip_clear_cycle;
+  int unsigned slip_event_cycle;
+
+  always @(posedge core_clk) begin
+    if (dut.g_group[0].slip_clear[0]) begin
+      slip_clear_cycle <= cycle;
+    end
+    if (dut.g_group[0].slip_q[0] != 2'd0) begin
+      slip_event_cycle <= cycle;
+    end
+  end
+
+  task automatic test_slips();
+    int          same_cycle;
+    logic [31:0] value;
+    logic        error;
+    $display("test slips");
+
+    // each port its own count, one and two in a cycle
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        slip_events(g, p, 1, 1 + p + 4 * g);
+        slip_events(g, p, 2, 3);
+      end
+    end
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        read_expect(slips_address(g, p), 32'(7 + p + 4 * g));
+      end
+    end
+
+    // a group restart keeps the counts, any write clears one port
+    write_expect(group_address(1, 0), 32'd0);
+    wait_restart_done();
+    read_expect(slips_address(1, 2), 32'd13);
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        write_expect(slips_address(g, p), 32'hFFFF);
+        read_expect(slips_address(g, p), 32'd0);
+        if (p < 3) begin
+          read_expect(slips_address(g, p + 1), 32'(8 + p + 4 * g));
+        end
+      end
+    end
+
+    // two events at each cycle around the clear
+    same_cycle = 0;
+    for (int d = 0; d < 12; d++) begin
+      slip_events(0, 0, 1, 3);
+      @(negedge core_clk);
+      req_op     = 1'b1;
+      req_addr   = slips_address(0, 0);
+      req_data   = 32'd0;
+      req_toggle = ~req_toggle;
+      repeat (d) @(negedge core_clk);
+      latency_slip[1:0] = 2'd2;
+      @(negedge core_clk);
+      latency_slip[1:0] = 2'd0;
+      wait (ack_toggle == req_toggle);
+      repeat (4) @(negedge core_clk);
+      access(1'b0, slips_address(0, 0), 32'd0, value, error);
+      if (slip_event_cycle == slip_clear_cycle) begin
+        same_cycle++;
+      end
+      if (error || value !== ((slip_event_cycle >= slip_clear_cycle) ? 32'd2 : 32'd0)) begin
+        fail($sformatf("two events %0d cycles after the clearing request: counter %0d", d, value));
+      end
+    end
+    if (same_cycle == 0) begin
+      fail("no event reached the counter in its clearing cycle");
+    end
+
+    // saturation, also when two events cross 0xFFFF
+    write_expect(slips_address(1, 3), 32'd0);
+    slip_events(1, 3, 2, 32766);
+    read_expect(slips_address(1, 3), 32'h0000_FFFC);
+    slip_events(1, 3, 1, 1);
+    read_expect(slips_address(1, 3), 32'h0000_FFFD);
+    slip_events(1, 3, 2, 1);
+    read_expect(slips_address(1, 3), 32'h0000_FFFF);
+    slip_events(1, 3, 2, 5);
+    read_expect(slips_address(1, 3), 32'h0000_FFFF);
+    write_expect(slips_address(1, 3), 32'd0);
+    slip_events(1, 3, 2, 32767);
+    read_expect(slips_address(1, 3), 32'h0000_FFFE);
+    slip_events(1, 3, 2, 1);
+    read_expect(slips_address(1, 3), 32'h0000_FFFF);
+    read_expect(slips_address(1, 2), 32'd0);
+
+    // a core reset clears them
+    slip_events(0, 1, 2, 2);
+    read_expect(slips_address(0, 1), 32'd4);
+    reset_core(4);
+    read_expect(slips_address(0, 1), 32'd0);
+    read_expect(slips_address(1, 3), 32'd0);
   endtask
 
   task automatic test_restart();
@@ -622,6 +745,7 @@ module control_reg_file_tb;
     test_errors();
     test_counters();
     test_clear_same_cycle();
+    test_slips();
     test_restart();
     test_core_reset();
 

@@ -22,6 +22,7 @@ module datapath_tb;
   int          dead_lane;
   int          burst;
   int          expect_latency;
+  int          expect_late;
 
   logic [1:0]  mode;
   logic        hundred;
@@ -40,6 +41,7 @@ module datapath_tb;
     if (!$value$plusargs("dead=%d", dead_lane)) dead_lane = -1;
     if (!$value$plusargs("burst=%d", burst)) burst = 0;
     if (!$value$plusargs("latency=%d", expect_latency)) expect_latency = -1;
+    if (!$value$plusargs("late=%d", expect_late)) expect_late = -1;
   end
 
   assign mode = 2'(mode_select);
@@ -197,6 +199,8 @@ module datapath_tb;
   logic [119:0]       offset;
   logic [19:0]        avail;
   logic [19:0]        held;
+  logic [19:0]        complete_before;
+  logic [19:0]        third_complete;
   logic [19:0]        deep;
   logic [19:0]        overflow;
   logic [19:0]        load;
@@ -219,6 +223,8 @@ module datapath_tb;
       .offset      (offset[24*b +: 24]),
       .avail       (avail[4*b +: 4]),
       .held        (held[4*b +: 4]),
+      .complete_before (complete_before[4*b +: 4]),
+      .third_complete  (third_complete[4*b +: 4]),
       .deep        (deep[4*b +: 4]),
       .overflow    (overflow[4*b +: 4]),
       .load        (load[4*b +: 4]),
@@ -237,6 +243,8 @@ module datapath_tb;
   logic [131:0]      out_block;
   logic [9:0]        out_lane;
   logic [1:0]        out_marker;
+  logic [3:0]        out_waited;
+  logic [7:0]        out_slip;
   logic              out_first;
   logic [3:0]        port_up;
   logic [19:0]       block_lock;
@@ -261,6 +269,8 @@ module datapath_tb;
     .offset          (offset),
     .avail           (avail),
     .held            (held),
+    .complete_before (complete_before),
+    .third_complete  (third_complete),
     .deep            (deep),
     .overflow        (overflow),
     .load            (load),
@@ -269,14 +279,15 @@ module datapath_tb;
     .valid           (out_valid),
     .block           (out_block),
     .lane            (out_lane),
-    .waited          (),
+    .waited          (out_waited),
     .marker          (out_marker),
     .port_up         (port_up),
     .lane_drop       (lane_drop),
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),
-    .deskew_overflow (deskew_overflow)
+    .deskew_overflow (deskew_overflow),
+    .slip            (out_slip)
   );
 
   // ==========================================================================
@@ -383,6 +394,11 @@ module datapath_tb;
 
     repeat (20) @(negedge clk);
     rst = 1'b0;
+
+    // Bursts leave the lane pattern, where a single-lane port may wait longer than D
+    if (burst != 0) begin
+      $assertoff(0, reorder);
+    end
 
     while (cycle < run_cycles) begin
       @(negedge clk);
@@ -508,6 +524,15 @@ module datapath_tb;
   bit     round_open = 0;
   int     first_up_cycle = -1;
 
+  // Late blocks: found from the arrival times, and counted by the reorder
+  localparam int QUAD_FIXED  = 8;       // lane word to reorder output with no arbitration wait
+  localparam int ROUND_FIXED = 8;       // round's last lane word to its first output block
+  int     late_found = 0;
+  int     late_counted = 0;
+  int     round_slips = 0;
+  int     cycle_slips = 0;
+  int     slip_mismatches = 0;
+
   int     latency_first_min = 1 << 30;
   int     latency_first_max = -1;
   int     latency_last_min = 1 << 30;
@@ -563,6 +588,16 @@ module datapath_tb;
       end
     end
     if (!complete) return;
+    // A round whose first block leaves later than fixed is late with all its blocks
+    if (round_number % interval != 0) begin
+      int found;
+      found = (round_lane_out[0] - latest > ROUND_FIXED) ? pcs_lanes : 0;
+      late_found += found;
+      if (found != round_slips) begin
+        slip_mismatches++;
+        fail($sformatf("round %0d: %0d late blocks, %0d counted", round_number, found, round_slips));
+      end
+    end
     if (round_lane_out[0] - latest < latency_first_min) latency_first_min = round_lane_out[0] - latest;
     if (round_lane_out[0] - latest > latency_first_max) latency_first_max = round_lane_out[0] - latest;
     if (round_lane_out[latest_lane] - latest < latency_last_min) latency_last_min = round_lane_out[latest_lane] - latest;
@@ -581,6 +616,38 @@ module datapath_tb;
           if (!port_up[p]) number_known[p] = 0;
         end
       end
+      // Slip counts of this cycle, per port
+      begin
+        int counted [4];
+        int found [4];
+        for (int p = 0; p < 4; p++) begin
+          counted[p] = int'(out_slip[2*p +: 2]);
+          found[p] = 0;
+          late_counted += counted[p];
+        end
+        if (mode == MODE_QUAD) begin
+          for (int k = 0; k < 2; k++) begin
+            int l;
+            int n;
+            if (!out_valid[k]) continue;
+            l = int'(out_lane[5*k +: 2]);
+            n = int'(out_block[66*k + 10 +: 32]);
+            if (port_up[l] && arrival[l].exists(n) && cycle - arrival[l][n] - int'(out_waited[2*k +: 2]) > QUAD_FIXED) begin
+              found[l]++;
+            end
+          end
+          for (int p = 0; p < 4; p++) begin
+            late_found += found[p];
+            if (found[p] != counted[p] && port_up[p]) begin
+              slip_mismatches++;
+              fail($sformatf("port %0d: %0d late blocks, %0d counted", p, found[p], counted[p]));
+            end
+          end
+        end else begin
+          cycle_slips = counted[0];
+        end
+      end
+
       for (int k = 0; k < 2; k++) begin
         logic [65:0] b;
         int          l;
@@ -629,6 +696,7 @@ module datapath_tb;
           close_round();
           expected_lane = 0;
           round_number_known = 0;
+          round_slips = 0;
           rounds_seen++;
           for (int j = 0; j < 20; j++) begin
             round_lane_out[j] = -1;
@@ -677,6 +745,8 @@ module datapath_tb;
         end
         round_lane_number[l] = n;
       end
+      round_slips += cycle_slips;
+      cycle_slips = 0;
     end
   end
 
@@ -712,6 +782,10 @@ module datapath_tb;
     for (int p = 0; p < ((mode == MODE_QUAD) ? 4 : 1); p++) begin
       if (p != dead_lane && !port_up[p]) fail($sformatf("port %0d is not up at the end", p));
     end
+    $display("RESULT late blocks %0d, counted by the reorder %0d, %0d mismatches", late_found, late_counted,
+             slip_mismatches);
+    if (expect_late == 0 && late_counted != 0) fail("late blocks counted within the lane pattern");
+    if (expect_late > 0 && late_counted == 0) fail("no late block counted outside the lane pattern");
     $display("RESULT window checks %0d", window_checks);
     $display("RESULT errors %0d", errors);
     if (errors == 0 && blocks_measured > 0) begin

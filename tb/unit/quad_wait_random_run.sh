@@ -7,6 +7,11 @@
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
+
+# The harness of the quad wait and the RTL under it; a patched copy without
+# formal/ takes the harness from QUAD_WAIT_FORMAL
+rtl=${QUAD_WAIT_RTL:-$repo/rtl}
+formal=${QUAD_WAIT_FORMAL:-$repo/formal}
 work="$repo/build/unit/quad_wait_random"
 seeds=${QUAD_RANDOM_SEEDS:-"1 2 3 4 5 6 7 8"}
 cycles=${QUAD_RANDOM_CYCLES:-200000}
@@ -17,9 +22,9 @@ cd "$work" || exit 1
 # reorder's count compared with the reference, and lanes at any rate up to
 # the 25G rate and its offsets with both
 common="--binary --timing -j ${QUAD_RANDOM_JOBS:-2} --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT"
-sources="$repo/rtl/waveney_pkg.sv $repo/rtl/slot_demux.sv $repo/rtl/slot_writer.sv $repo/rtl/deskew_ram.sv
-  $repo/rtl/deskew_bank.sv $repo/rtl/reorder.sv $repo/tb/fakeregfile_128x64.sv $repo/formal/clock_gate.sv
-  $repo/formal/quad_wait_model.sv $repo/formal/quad_wait.sv $repo/tb/unit/quad_wait_random_tb.sv"
+sources="$rtl/waveney_pkg.sv $rtl/slot_demux.sv $rtl/slot_writer.sv $rtl/deskew_ram.sv
+  $rtl/deskew_bank.sv $rtl/reorder.sv $repo/tb/fakeregfile_128x64.sv $formal/clock_gate.sv $formal/lane_spans.sv
+  $formal/quad_wait_model.sv $formal/quad_wait.sv $repo/tb/unit/quad_wait_random_tb.sv"
 
 for variant in bound count wide; do
   case $variant in
