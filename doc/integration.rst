@@ -105,7 +105,8 @@ instance.
 Either reset can later be applied alone. The effect of each, and the first access that the block
 accepts after it, are given below. Edge k is the first rising ring_clk edge at which ring_rst_n is
 sampled high after its reset, and the counts are those of the interface specification, sections
-4.5 and 5.3, which derives them for any ratio of the two clock periods T_c and T_r.
+4.5 and 5.3, which derives them from the two clock periods T_c and T_r for any ring_clk period of
+0.93 ns or more.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,8 @@ sampled high after its reset, and the counts are those of the interface specific
        Words for other nodes pass.
      - The core holds its side of the crossing until the node has acknowledged the reset. The
        first request is taken by the fifth ring_clk edge after core_rst_n rises at the nominal
-       clocks, and by the (ceil(5 T_c / T_r) + 4)th edge at any ratio of the two periods.
+       clocks, and by the (ceil(5 T_c / T_r) + 4)th edge for any ring_clk period of 0.93 ns or
+       more.
    * - Both together
      - As both of the above.
      - The later of the two rows above.

@@ -51,8 +51,9 @@ core_clk runs at 1.1 GHz (909 ps) and ring_clk at 100 MHz, with no phase relatio
 For scan shift both run at 100 MHz with scan_en at 1.
 
 core_rst_n and ring_rst_n are asynchronous and active low. A pulse must last at least two cycles of
-its own clock, with that clock running. The resets may be asserted and released in any order, and
-neither clock period needs any relation to the other. At power-up both resets must be held low
+its own clock, with that clock running. The resets may be asserted and released in any order. The
+ring crossing works for any ring_clk period of 0.93 ns or more against the 909 ps of core_clk, and
+needs no other relation between the two clocks. At power-up both resets must be held low
 together until each clock has run at least eight cycles. The effect of each reset alone is stated
 with the port that it concerns (sections 4.5 and 5.3).
 

@@ -772,7 +772,12 @@ clock, with the clock running.
 
 Each domain holds its own side of the ring crossing in reset until the other domain has
 acknowledged the reset through its synchronizer, so correct operation does not depend on the ratio
-of the two clock periods. Two level handshakes do this.
+of the two clock periods for any ring_clk period of 0.93 ns or more. The lower limit comes from the
+reply, whose data is constrained to one core_clk period (909 ps) and is taken two ring_clk edges
+after the acknowledge's first synchronizer stage, so two ring_clk periods must exceed that bound.
+The ring crossing's unit bench covers periods from 0.93 to 201 ns (section 12.3).
+
+Two level handshakes hold the two sides.
 
 * Core side. core_in_reset rises with the synchronized core reset and falls only once that reset
   has ended and core_reset_ack, which the node returns one ring_clk cycle after it sees
