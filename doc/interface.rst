@@ -199,9 +199,12 @@ holds the start level of the specification, section 8.
 4.5 Resets and restarts
 -----------------------
 
-While the core is in reset, both blk*_valid are 0. A group restart (section 6.2) holds that group's
-blk*_valid at 0 from the second core_clk cycle after the write is executed, even if the presented
-blocks were not taken, and the group's blocks in flight are lost. The other group is not
+core_rst_n passes a two-stage synchronizer and registered fan-out before it reaches the output
+registers. Both blk*_valid are 0 from the sixth rising core_clk edge after core_rst_n falls at the
+latest (the fifth when the synchronizer's first stage takes the fall at the first edge), and stay 0
+while the core is in reset. A group restart (section 6.2) holds that group's blk*_valid at 0 from
+the second core_clk cycle after the write is executed, even if the presented blocks were not taken,
+and the group's blocks in flight are lost. The other group is not
 disturbed. After a reset or restart the group delivers blocks again once its port is locked and
 aligned. A ring reset has no effect on the outputs.
 
