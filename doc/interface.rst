@@ -145,8 +145,9 @@ four ports are interleaved and each block carries its port number in its tag. At
 tag is 0.
 
 Blocks leave descrambled, with the markers removed and otherwise as received. A block with an
-invalid sync header passes unchanged and is counted. The first block after a port comes up can be
-wrongly descrambled, because the descrambler's history is not yet filled. Idle and ordered-set
+invalid sync header passes with its header unchanged and its payload descrambled, and is counted.
+The first block after a port comes up can be wrongly descrambled, because the descrambler's history
+is not yet filled. Idle and ordered-set
 blocks may have been inserted or deleted between frames by rate matching.
 
 In quad mode rate matching may also delete or insert four idle characters between frames. The

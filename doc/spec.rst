@@ -577,9 +577,10 @@ BIP3 bit  Block bits
 
 The descrambler is the self-synchronizing x^58 + x^39 + 1 descrambler over the 64 payload bits in
 transmission order (block bit 2 first). Descrambled bit n is s[n] ^ s[n-39] ^ s[n-58], where s is
-the port's received payload bit sequence with markers excluded. Sync headers pass unchanged. Each
-port has its own 58-bit history (four in quad mode), and the second block of a cycle uses the
-first block's bits when both are of one port.
+the port's received payload bit sequence with markers excluded. Sync headers pass unchanged, and
+the payload of a block with an invalid sync header is descrambled and enters the history like any
+other. Each port has its own 58-bit history (four in quad mode), and the second block of a cycle
+uses the first block's bits when both are of one port.
 
 The history has no reset and is not fed while the port is down. The first block after reset or
 after a port comes up is therefore descrambled against an unknown or stale history and can be
