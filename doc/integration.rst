@@ -177,8 +177,8 @@ Quad  2 cycles
 ====  =================================
 
 Within these limits no block is lost. Beyond them the port's rate-match queue can overflow, and
-the block then discards up to the next start block, puts one error block at the cut and counts
-the event in RM_OVERFLOWS.
+the block then discards up to the next start block that finds room in the queue, puts one error
+block at the cut and counts the event in RM_OVERFLOWS.
 
 4.2 Marker gap
 --------------

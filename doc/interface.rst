@@ -191,11 +191,11 @@ Every cycle with ready low counts, whether or not blocks are presented. Within t
 block is lost, and the slots missed during a stall are repaid at up to two blocks per cycle.
 
 Beyond these limits the port's rate-match queue can overflow. Blocks are then discarded up to the
-next block that holds a start (type 0x78, 0x33 or 0x66), and one error block takes the place of
-the cut. The error block is a
-control block (sync header 2'b01) of type 0x1E whose bits [65:10] hold eight /E/ codes of 7'h1E.
-The port's RM_OVERFLOWS counter counts once, and the port's pacer starts again once its queue
-holds the start level of the specification, section 8.
+next block that holds a start (type 0x78, 0x33 or 0x66) and finds room in the queue for itself and
+the error block, and one error block takes the place of the cut. The error block is a control
+block (sync header 2'b01) of type 0x1E whose bits [65:10] hold eight /E/ codes of 7'h1E. The port's
+RM_OVERFLOWS counter counts once, and the port's pacer starts again once its queue holds the start
+level of the specification, section 8.
 
 4.5 Resets and restarts
 -----------------------

@@ -671,9 +671,9 @@ these runs, and a bound for longer stalls of a 25G port is not derived. The limi
 the interface (section 4.4) follow: 3 cycles at 100G, 4 at 40G and 2 in quad mode.
 
 If the queue overflows, blocks are discarded up to the next block that holds a start (type 0x78,
-0x33 or 0x66), one error block (control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes
-0x1E) takes the place of the cut, the port's RM_OVERFLOWS counts once, and the pacer starts again
-from its start level.
+0x33 or 0x66) and finds room in the queue for itself and the error block. One error block
+(control, type 0x1E, block[65:10] holding eight 7-bit /E/ codes 0x1E) takes the place of the cut,
+the port's RM_OVERFLOWS counts once, and the pacer starts again from its start level.
 
 8.1 Groups of four idles
 ------------------------
