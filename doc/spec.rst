@@ -417,8 +417,11 @@ The staging windows and the two 20-to-1 selections (deskew banks, slot writers, 
 rate-match queues take most of it.
 
 An engine takes the next active slot of its range that is not locked, runs block lock and then, at
-100G and 40G, marker lock on it, reports the result and moves on. It gives up a slot after
-3 x MARKER_INTERVAL blocks without lock and moves to the next.
+100G and 40G, marker lock on it, reports the result and moves on. It gives up a slot after 4,096
+blocks without block lock, at whatever candidate offsets, or 3 x MARKER_INTERVAL blocks after block
+lock without marker lock, and moves to the next. Both counts are of blocks that the slot receives,
+so an engine on a slot whose lane presents no words waits there, and the other slots of that
+engine stay unlocked until the lane presents words again.
 
 * Block lock tests the sync header at one candidate offset. 64 valid headers in a row give block
   lock, and an invalid header before that slips the candidate by one bit.
