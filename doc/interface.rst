@@ -147,8 +147,8 @@ tag is 0.
 Blocks leave descrambled, with the markers removed and otherwise as received. A block with an
 invalid sync header passes with its header unchanged and its payload descrambled, and is counted.
 The first block after a port comes up can be wrongly descrambled, because the descrambler's history
-is not yet filled. Idle and ordered-set
-blocks may have been inserted or deleted between frames by rate matching.
+is not yet filled. Idle and ordered-set blocks may have been inserted or deleted between frames by
+rate matching.
 
 In quad mode rate matching may also delete or insert four idle characters between frames. The
 port's blocks are then re-encoded half a block later as valid Clause 49 blocks, until another
@@ -158,14 +158,22 @@ a multiple of four. The rules are given in the specification, section 8.1.
 
 The output of each port is paced at its nominal block rate on core_clk: 1.4205 blocks per cycle at
 100G, 0.5682 at 40G, 0.3551 at 25G and 0.1420 at 10G. valid is 0 in cycles in which no block is
-due.
+due. A block can leave up to two cycles after its slot when its queue was empty as the slot fell
+due, and a slot missed so is repaid at up to two blocks per cycle. If no block reaches the queue in
+that cycle, the port's pacing starts again from a new phase (specification, section 8).
+
+In quad mode the four ports share the two output positions. When more than two ports are due in
+one cycle, ports with a block arriving at their queue in that cycle go first and the others follow
+in round-robin order. A port left out has its slot owed, and its block leaves in the next cycle.
 
 4.3 Marker gap
 --------------
 
 At 100G and 40G each received marker round leaves a gap of exactly one round of block slots (20 at
-100G, about 14 cycles, and 4 at 40G, about 7 cycles) at the place where it was received. Blocks
-received before that marker round precede the gap, and blocks received after it follow. The
+100G, about 14 cycles, and 4 at 40G, about 7 cycles) at the place where it was received. When the
+gap ends in the first slot of a cycle, the block of the cycle's second slot leaves in the next
+cycle. Blocks received before that marker round precede the gap, and blocks received after it
+follow. The
 spacing of the gaps follows the received markers and therefore varies by the idle and ordered-set
 blocks that rate matching inserted or deleted.
 

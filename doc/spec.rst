@@ -639,12 +639,20 @@ four is never needed. The gap after a terminate is filled to the end of its bloc
 inter-packet gap of 12 characters puts whole idle blocks into a large share of the gaps, far more
 often than the one block in 5,000 that 200 ppm needs.
 
-The pacer starts when the queue first holds its start level. If the queue runs empty with a slot
-due, the pacer stops and starts again in the same way. This happens only at start-up or after an
-overflow, because rate matching keeps the level within its band.
+The pacer starts when the queue first holds its start level. The band's lower edge is an empty
+queue, so a slot can fall due while the queue is empty in steady state too, for example with every
+lane 200 ppm slower than core_clk. What follows depends on the cycle in which the slot falls due.
+
+* A block enters the queue in that cycle. The slot is owed, the block leaves up to two cycles after
+  its slot, and owed slots are repaid at up to two blocks per cycle. The pacer keeps its phase.
+* No block enters the queue in that cycle and no marker gap is pending. The pacer stops, its owed
+  slots are dropped, and it starts again from a new phase once the queue holds its start level.
+
+Nothing is lost in either case, and the latency at the set point does not move.
 
 The marker round leaves a gap of exactly one round of block slots (20 at 100G, 4 at 40G) where the
-gap token reaches the head of the queue. Its spacing follows the received markers, and therefore
+gap token reaches the head of the queue. When the gap's last slot is the first of two in a cycle,
+the second slot is owed and its block leaves in the next cycle. Its spacing follows the received markers, and therefore
 varies by the idles that were inserted or deleted. With a marker interval of M blocks the paced
 data rate at 100G is 1.4205 (1 - 1/M) blocks per cycle.
 
