@@ -496,7 +496,8 @@ spacings of section 2.3 and on three properties of the grant.
 
 * A port whose head block is complete requests in every cycle except the one after its own
   hand-out, in which its window moves. This takes the bypass of section 3.2 to have the head's
-  window words ready when the block completes and two cycles after a hand-out.
+  window words ready when the block completes and two cycles after a hand-out, which holds within
+  the lane word pattern.
 * A requesting port that is refused lost both positions to ports ranked ahead of it, whose head
   blocks are at least as old as its own.
 * A port handed out in one cycle does not request in the next. A port that requests in two
@@ -526,6 +527,14 @@ served in c + 2, but p is blocked by its hand-out in c + 1 and r is served in c 
 one. So the blocks before those of q and r were both served in c + 1, together with block k - 1 of
 p, which makes three hand-outs in one cycle against two positions. No block therefore waits more
 than 3 cycles.
+
+Outside the pattern the first property does not hold. After a lane has presented words faster
+than the pattern allows (interface specification, section 3.2), the port's words wait in the macro
+and its window is refilled by reads, each of which counts in the window three cycles after it is
+issued. In such a backlog the port requests again 2 and 3 cycles after alternate hand-outs, and 5
+cycles after a hand-out that moves its window by two words, which happens once in 32 blocks. The
+backlog therefore leaves the reorder at about 0.39 blocks per cycle, and its late blocks count in
+LATENCY_SLIPS (section 2.4).
 
 The first property is the one that the argument does not derive from the spacings. The bounded
 formal runs and the random runs of the quad wait check the whole reorder and bank, and found no
