@@ -171,8 +171,9 @@ slot writer's partial word takes the last bit. The wait terms are 1 + ceil(21 / 
 1 + ceil(5 / 0.5682) - 1, 1 + ceil(1.5 / 0.3551) and 1 + ceil(1.5 / 0.1420) cycles.
 
 The queue's deviation is what moves the latency as measured. Its level moves with the phase of
-each round's arrival against the pacer, by one slot with each idle inserted or deleted, and by
-the slots owed after a ready stall. The measured figures and their runs are kept in section 12.2.
+each round's arrival against the pacer, by one slot with each idle inserted or deleted, by the
+slots owed after a ready stall, and with the new phase of a pacer that starts again (section 8).
+The measured figures and their runs are kept in section 12.2.
 
 The half-block alignment stage registers every block in every mode, and only edits in quad mode
 (section 8). When a single-lane port is half a block out of step, an output block carries the
