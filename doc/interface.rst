@@ -164,7 +164,8 @@ that cycle, the port's pacing starts again from a new phase (specification, sect
 
 In quad mode the four ports share the two output positions. When more than two ports are due in
 one cycle, ports with a block arriving at their queue in that cycle go first and the others follow
-in round-robin order. A port left out has its slot owed, and its block leaves in the next cycle.
+in round-robin order. A port left out has its slot owed, and its block leaves in the next cycle
+(run d1).
 
 4.3 Marker gap
 --------------
@@ -210,12 +211,12 @@ level of the specification, section 8.
 
 core_rst_n passes a two-stage synchronizer and registered fan-out before it reaches the output
 registers. Both blk*_valid are 0 from the sixth rising core_clk edge after core_rst_n falls at the
-latest (the fifth when the synchronizer's first stage takes the fall at the first edge), and stay 0
-while the core is in reset. A group restart (section 6.2) holds that group's blk*_valid at 0 from
-the second core_clk cycle after the write is executed, even if the presented blocks were not taken,
-and the group's blocks in flight are lost. The other group is not
-disturbed. After a reset or restart the group delivers blocks again once its port is locked and
-aligned. A ring reset has no effect on the outputs.
+latest (the fifth when the synchronizer's first stage takes the fall at the first edge, run d1),
+and stay 0 while the core is in reset. A group restart (section 6.2) holds that group's blk*_valid
+at 0 from the second core_clk cycle after the write is executed, even if the presented blocks were
+not taken, and the group's blocks in flight are lost. The other group is not disturbed. After a
+reset or restart the group delivers blocks again once its port is locked and aligned. A ring reset
+has no effect on the outputs.
 
 5 Register ring
 ===============

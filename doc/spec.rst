@@ -534,8 +534,8 @@ than the pattern allows (interface specification, section 3.2), the port's words
 and its window is refilled by reads, each of which counts in the window three cycles after it is
 issued. In such a backlog the port requests again 2 and 3 cycles after alternate hand-outs, and 5
 cycles after a hand-out that moves its window by two words, which happens once in 32 blocks. The
-backlog therefore leaves the reorder at about 0.39 blocks per cycle, and its late blocks count in
-LATENCY_SLIPS (section 2.4).
+backlog therefore leaves the reorder at about 0.39 blocks per cycle (run d1), and its late blocks
+count in LATENCY_SLIPS (section 2.4).
 
 The first property is the one that the argument does not derive from the spacings. The bounded
 formal runs and the random runs of the quad wait check the whole reorder and bank, and found no
