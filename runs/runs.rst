@@ -121,6 +121,7 @@ k1      e91bf29  ECO to GDS          +0.4        0        +8.1    -         0   
 v13     3846019  sign-off, stopped   -           -        -       -         -    -           v14_eco1_signoff.rst
 k2      3846019  project checks      -           -        -       -         -    -           v14_eco1_signoff.rst
 v14     3846019  sign-off FAIL       +6.3        0        +7.9    0         0    -           v14_eco1_signoff.rst
+d1      3db40af  bench, probes       -           -        -       -         -    -           d1_document_probes.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -174,3 +175,7 @@ before it was taken into ``eco/waveney_pcs_eco1.patch``, each from the patched s
 its repair. Run v13 was the first whole sign-off of k1's layout; it was stopped after its frozen
 check failed, as the record gives. Run k2 is the project's checks on k1's layout with the patched
 copy's RTL and testbench, and run v14 the whole sign-off of release 1.2.
+
+Run d1 is the probes behind the corrected figures of the interface specification and the
+specification, bound into a copy of the testbench and into a random bench of the rate matching,
+on the RTL of 3db40af with no layout.
