@@ -174,9 +174,8 @@ At 100G and 40G each received marker round leaves a gap of exactly one round of 
 100G, about 14 cycles, and 4 at 40G, about 7 cycles) at the place where it was received. When the
 gap ends in the first slot of a cycle, the block of the cycle's second slot leaves in the next
 cycle. Blocks received before that marker round precede the gap, and blocks received after it
-follow. The
-spacing of the gaps follows the received markers and therefore varies by the idle and ordered-set
-blocks that rate matching inserted or deleted.
+follow. The spacing of the gaps follows the received markers and therefore varies by the idle and
+ordered-set blocks that rate matching inserted or deleted.
 
 The gap is not a place for the transmit PCS's own markers. The transmit PCS must insert its markers
 by its own count, with its own buffer of at least one round and its own idle insertion and

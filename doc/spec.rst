@@ -662,9 +662,9 @@ Nothing is lost in either case, and the latency at the set point does not move.
 
 The marker round leaves a gap of exactly one round of block slots (20 at 100G, 4 at 40G) where the
 gap token reaches the head of the queue. When the gap's last slot is the first of two in a cycle,
-the second slot is owed and its block leaves in the next cycle. Its spacing follows the received markers, and therefore
-varies by the idles that were inserted or deleted. With a marker interval of M blocks the paced
-data rate at 100G is 1.4205 (1 - 1/M) blocks per cycle.
+the second slot is owed and its block leaves in the next cycle. Its spacing follows the received
+markers, and therefore varies by the idles that were inserted or deleted. With a marker interval of
+M blocks the paced data rate at 100G is 1.4205 (1 - 1/M) blocks per cycle.
 
 Slots that pass while ready is low are owed, up to 8, and repaid at up to two blocks per cycle.
 Owed slots are dropped when the queue runs empty. After an n-cycle stall at 100G, 1.42n slots are
