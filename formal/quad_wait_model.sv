@@ -160,6 +160,8 @@ module quad_wait_model
   // ==========================================================================
 
   logic [1:0]   order_valid;
+  logic [1:0]   order_check;
+  logic [19:0]  lane_joined;
   logic [131:0] order_block;
   logic [9:0]   order_lane;
   logic [3:0]   order_waited;
@@ -193,11 +195,13 @@ module quad_wait_model
     .consume         (consume),
     .lane_drop       (lane_drop),
     .valid           (order_valid),
+    .check           (order_check),
     .block           (order_block),
     .lane            (order_lane),
     .waited          (order_waited),
     .marker          (order_marker),
     .port_up         (port_up),
+    .lane_joined     (lane_joined),
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),

@@ -10,11 +10,13 @@ module lane_monitor
   input  logic         rst,
   input  logic [1:0]   mode,
   input  logic [1:0]   in_valid,
+  input  logic [1:0]   in_check,
   input  logic [131:0] in_block,
   input  logic [9:0]   in_lane,
   input  logic [3:0]   in_waited,
   input  logic [1:0]   in_marker,
   input  logic [3:0]   port_up,
+  input  logic [19:0]  lane_joined,
   output logic [1:0]   out_valid,
   output logic [131:0] out_block,
   output logic [3:0]   out_port,
@@ -72,6 +74,7 @@ module lane_monitor
   logic [4:0]  lane        [2];
   logic [1:0]  port        [2];
   logic [1:0]  active;
+  logic [1:0]  passed;
   logic [1:0]  sync_bad;
   logic [1:0]  is_marker;
   logic [1:0]  marker_good;
@@ -89,19 +92,20 @@ module lane_monitor
       block[i]       = in_block[66 * i +: 66];
       lane[i]        = in_lane[5 * i +: 5];
       port[i]        = quad ? lane[i][1:0] : 2'd0;
-      active[i]      = in_valid[i] && port_up[port[i]] && (mode != MODE_OFF);
+      active[i]      = in_check[i] && (quad ? port_up[port[i]] : marker_mode);
+      passed[i]      = in_valid[i] && port_up[port[i]] && (mode != MODE_OFF);
       sync_bad[i]    = (block[i][0] == block[i][1]);
       is_marker[i]   = in_marker[i] && marker_mode;
       pattern        = marker_pattern(forty, lane[i]);
       marker_good[i] = (block[i][25:2] == pattern) && (block[i][57:34] == ~pattern);
       parity[i]      = parity_of(block[i]);
-      forward[i]     = active[i] && !is_marker[i];
+      forward[i]     = passed[i] && !is_marker[i];
     end
   end
 
   // Gap token at the first marker of a round
-  assign gap = (active[0] && is_marker[0] && lane[0] == 5'd0) ||
-               (active[1] && is_marker[1] && lane[1] == 5'd0);
+  assign gap = (passed[0] && is_marker[0] && lane[0] == 5'd0) ||
+               (passed[1] && is_marker[1] && lane[1] == 5'd0);
 
   // ==========================================================================
   // Per-lane state
@@ -121,11 +125,12 @@ module lane_monitor
   logic [19:0] drop_next;
   logic [19:0] bip_fail_next;
 
-  // Lanes are monitored only while their port is up
+  // A logical lane is checked while its slot is joined to the rounds, also
+  // in rounds without output, and a single-lane port while it is up
   always_comb begin
     for (int l = 0; l < LANE_COUNT; l++) begin
       logic lane_up;
-      lane_up = quad ? (l < 4 && port_up[l % 4]) : (marker_mode && port_up[0]);
+      lane_up = quad ? (l < 4 && port_up[l % 4]) : (marker_mode && lane_joined[l]);
 
       count_next[l]    = window_count[l];
       invalid_next[l]  = window_invalid[l];
@@ -174,7 +179,7 @@ module lane_monitor
         end
       end
 
-      // A dropped lane starts over when its port comes back
+      // A dropped lane starts over when it rejoins
       if (!lane_up || drop_next[l]) begin
         count_next[l]   = 6'd0;
         invalid_next[l] = 5'd0;

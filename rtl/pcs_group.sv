@@ -196,11 +196,13 @@ module pcs_group
   // ==========================================================================
 
   logic [1:0]   order_valid;
+  logic [1:0]   order_check;
   logic [131:0] order_block;
   logic [9:0]   order_lane;
   logic [3:0]   order_waited;
   logic [1:0]   order_marker;
   logic [19:0]  lane_drop;
+  logic [19:0]  lane_joined;
 
   reorder u_reorder (
     .clk             (group_clk),
@@ -225,11 +227,13 @@ module pcs_group
     .consume         (consume),
     .lane_drop       (lane_drop),
     .valid           (order_valid),
+    .check           (order_check),
     .block           (order_block),
     .lane            (order_lane),
     .waited          (order_waited),
     .marker          (order_marker),
     .port_up         (port_up),
+    .lane_joined     (lane_joined),
     .block_lock      (block_lock),
     .am_lock         (am_lock),
     .slot_lane       (slot_lane),
@@ -252,11 +256,13 @@ module pcs_group
     .rst             (rst),
     .mode            (mode),
     .in_valid        (order_valid),
+    .in_check        (order_check),
     .in_block        (order_block),
     .in_lane         (order_lane),
     .in_waited       (order_waited),
     .in_marker       (order_marker),
     .port_up         (port_up),
+    .lane_joined     (lane_joined),
     .out_valid       (monitor_valid),
     .out_block       (monitor_block),
     .out_port        (monitor_port),

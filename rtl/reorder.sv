@@ -33,11 +33,13 @@ module reorder
 
   // Lane monitor
   output logic [1:0]    valid,
+  output logic [1:0]    check,
   output logic [131:0]  block,
   output logic [9:0]    lane,
   output logic [3:0]    waited,
   output logic [1:0]    marker,
   output logic [3:0]    port_up,
+  output logic [19:0]   lane_joined,
   input  logic [19:0]   lane_drop,
 
   // Status and events
@@ -680,10 +682,12 @@ module reorder
   logic [19:0]      select_low;
   logic [19:0]      select_high;
   logic [1:0]       select_valid;
+  logic [1:0]       select_check;
 
-  // select_valid holds the round's output permission; whether a joined slot
-  // carries the position's lane is taken from the selects one stage later,
-  // which keeps the 20-slot reduction off the round start path.
+  // select_valid holds the round's output permission and select_check the
+  // monitor's, which covers every round from alignment on. Whether a joined
+  // slot carries the position's lane is taken from the selects one stage
+  // later, which keeps the 20-slot reduction off the round start path.
 
   logic [9:0]       select_lane;
   logic             select_marker;
@@ -693,18 +697,21 @@ module reorder
       select_low <= '0;
       select_high <= '0;
       select_valid <= '0;
+      select_check <= '0;
       consume <= '0;
       select_marker <= 1'b0;
     end else if (quad) begin
       select_low <= first_found ? 20'(1) << (5*first_port) : '0;
       select_high <= second_found ? 20'(1) << (5*second_port) : '0;
       select_valid <= 2'b11;
+      select_check <= 2'b11;
       consume <= (first_found ? 20'(1) << (5*first_port) : '0) | (second_found ? 20'(1) << (5*second_port) : '0) | skip | drain;
       select_marker <= 1'b0;
     end else begin
       select_low <= running_next ? pair_low & joined_next : '0;
       select_high <= running_next ? pair_high & joined_next : '0;
       select_valid <= {2{running_next && (start ? full_port && caught_up : round_up && ~|(joined & drop))}};
+      select_check <= {2{running_next}};
       consume <= (running_next ? (pair_low | pair_high) & joined_next : '0) | skip;
       select_marker <= start ? (start_phase == 16'd0) : round_marker;
     end
@@ -727,6 +734,7 @@ module reorder
   logic [1:0][NEAR_BITS-1:0]  byte_aligned;
   logic [1:0][NEAR_BITS+2:0]  picked;
   logic [1:0]                 picked_valid;
+  logic [1:0]                 picked_check;
   logic [9:0]                 picked_lane;
   logic                       picked_marker;
 
@@ -750,9 +758,11 @@ module reorder
   always_ff @(posedge clk) begin
     if (rst) begin
       picked_valid <= '0;
+      picked_check <= '0;
       picked_marker <= 1'b0;
     end else begin
       picked_valid <= select_valid & {|select_high, |select_low};
+      picked_check <= select_check & {|select_high, |select_low};
       picked_marker <= select_marker;
     end
   end
@@ -779,6 +789,7 @@ module reorder
   logic [1:0][65:0] realigned;
   logic [1:0][65:0] chosen;
   logic [1:0]       chosen_valid;
+  logic [1:0]       chosen_check;
   logic [9:0]       chosen_lane;
   logic             chosen_marker;
 
@@ -799,9 +810,11 @@ module reorder
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_valid <= '0;
+      chosen_check <= '0;
       chosen_marker <= 1'b0;
     end else begin
       chosen_valid <= picked_valid;
+      chosen_check <= picked_check;
       chosen_marker <= picked_marker;
     end
   end
@@ -819,10 +832,12 @@ module reorder
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
+      check <= '0;
       marker <= '0;
     end else begin
       valid <= chosen_valid;
-      marker <= chosen_valid & {2{chosen_marker}};
+      check <= chosen_check;
+      marker <= chosen_check & {2{chosen_marker}};
     end
   end
 
@@ -949,6 +964,18 @@ module reorder
   // ==========================================================================
   // Port status
   // ==========================================================================
+
+  // Logical lanes whose slots are joined, for the monitor's lane checks
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 20; l++) begin
+      logic present;
+      present = 1'b0;
+      for (int s = 0; s < 20; s++) begin
+        present = present || (lane_hot[s][l] && joined[s]);
+      end
+      lane_joined[l] <= present;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

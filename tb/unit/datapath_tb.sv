@@ -240,6 +240,8 @@ module datapath_tb;
   logic [19:0]       slot_locked;
   logic [19:0]       lane_drop;
   logic [1:0]        out_valid;
+  logic [1:0]        out_check;
+  logic [19:0]       lane_joined;
   logic [131:0]      out_block;
   logic [9:0]        out_lane;
   logic [1:0]        out_marker;
@@ -277,11 +279,13 @@ module datapath_tb;
     .load_addr       (load_addr),
     .consume         (consume),
     .valid           (out_valid),
+    .check           (out_check),
     .block           (out_block),
     .lane            (out_lane),
     .waited          (out_waited),
     .marker          (out_marker),
     .port_up         (port_up),
+    .lane_joined     (lane_joined),
     .lane_drop       (lane_drop),
     .block_lock      (block_lock),
     .am_lock         (am_lock),
