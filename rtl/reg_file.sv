@@ -450,8 +450,9 @@ module reg_file (
       for (int k = 0; k < COUNTERS; k++) begin
         word[ADDR_COUNTERS + 6'(k)] = {4'd0, counter[k]};
       end
+      // A slot keeps its lane number from its last lock, without reset
       for (int s = 0; s < 20; s++) begin
-        word[ADDR_SLOT_LANE + 6'(s)] = {11'd0, am_lock[20*g + s], 3'd0, slot_lane[100*g + 5*s +: 5]};
+        word[ADDR_SLOT_LANE + 6'(s)] = {11'd0, am_lock[20*g + s], 3'd0, slot_lane[100*g + 5*s +: 5] & {5{am_lock[20*g + s]}}};
       end
     end
 
