@@ -769,19 +769,40 @@ module waveney_pcs_tb;
              check_resyncs[g][p]);
   endtask
 
-  // Expected SLOT_LANE of every active slot from the bench's own lane map
+  // Expected SLOT_LANE of every active slot from the bench's own lane map, and 0 in every
+  // slot that the mode leaves unused
   task automatic check_slot_lanes(input int g);
     logic [31:0] data;
     int          input_lane;
     for (int s = 0; s < 20; s++) begin
-      if (group_mode[g] == MODE_40G && s % 5 != 0)
-        continue;
-      input_lane = xbar_select[g][s / 5];
       group_read(g, REG_SLOT_LANE + s, data);
-      if (data[8] != 1'b1 || int'(data[4:0]) != reader_lane[input_lane][(group_mode[g] == MODE_40G) ? 0 : s % 5])
-        bench_error($sformatf("group %0d SLOT_LANE[%0d] = %08x, expected lane %0d valid", g, s, data,
-                              reader_lane[input_lane][(group_mode[g] == MODE_40G) ? 0 : s % 5]));
+      if (group_mode[g] == MODE_100G || (group_mode[g] == MODE_40G && s % 5 == 0)) begin
+        input_lane = xbar_select[g][s / 5];
+        if (data[8] != 1'b1 || int'(data[4:0]) != reader_lane[input_lane][(group_mode[g] == MODE_40G) ? 0 : s % 5])
+          bench_error($sformatf("group %0d SLOT_LANE[%0d] = %08x, expected lane %0d valid", g, s, data,
+                                reader_lane[input_lane][(group_mode[g] == MODE_40G) ? 0 : s % 5]));
+      end else if (data != 32'd0) begin
+        bench_error($sformatf("group %0d SLOT_LANE[%0d] = %08x in mode %0d, expected 0 in an unused slot", g, s, data,
+                              group_mode[g]));
+      end
     end
+  endtask
+
+  // SLOT_LANE reads 0 in every slot without marker lock
+  task automatic check_unlocked_slots(input int g, input string when);
+    logic [31:0] data;
+    int          unlocked;
+    unlocked = 0;
+    for (int s = 0; s < 20; s++) begin
+      group_read(g, REG_SLOT_LANE + s, data);
+      if (data[8] == 1'b0) begin
+        unlocked = unlocked + 1;
+        if (data != 32'd0)
+          bench_error($sformatf("group %0d SLOT_LANE[%0d] = %08x %s, expected 0 without marker lock", g, s, data, when));
+      end
+    end
+    if (unlocked == 0)
+      bench_error($sformatf("group %0d: every slot had marker lock %s, so no unlocked slot was read", g, when));
   endtask
 
   function automatic int slot_of_lane(input int g, input int lane);
@@ -1080,6 +1101,7 @@ module waveney_pcs_tb;
     int          slot;
     int          seen_drop;
     longint      start;
+    longint      aligned_round;
     shuffle_lanes(0, 20);
     line_group(0, MODE_100G, 0, 40.0, 0.0, 130.0, 75.0);
     tx_configure(1, MODE_OFF, marker_interval);
@@ -1089,17 +1111,31 @@ module waveney_pcs_tb;
     configure_group(1, MODE_OFF, 4'd0, 4, 5, 6, 7);
     wait_up(0, 4'b0001, lock_timeout);
     hold_lossless(0, 1);
+
+    // A BIP3 error in the first interval after alignment, on lane 5. The port aligns at the
+    // marker round before its first output, and the next marker must be compared.
+    aligned_round = check_sync_round[0][0] - (check_sync_round[0][0] % longint'(marker_interval)
+                    - MARKER_FIRST % longint'(marker_interval) + longint'(marker_interval)) % longint'(marker_interval);
+    if (tx_round[0] > aligned_round + longint'(marker_interval))
+      fatal($sformatf("the marker after the alignment marker of round %0d was sent before the port came up", aligned_round));
+    $display("cycle %0d: output from round %0d, aligned at the marker of round %0d, BIP3 error in lane 5's next marker (round %0d to send)",
+             cycle, check_sync_round[0][0], aligned_round, tx_round[0]);
+    lane_errors = '{default: 0};
+    lane_errors[5] = 1;
+    bip_inject[0][5] = 1;
+    check_slot_lanes(1);
     core_cycles(2 * period_cycles(MODE_100G));
     for (int lane = 0; lane < 20; lane++)
-      reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 0, $sformatf("BIP_ERRORS[%0d] before injection", lane));
+      reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 32'(lane_errors[lane]),
+                 $sformatf("BIP_ERRORS[%0d] after the first interval", lane));
 
     // BIP3 errors: lane 2 once, lane 9 twice, lane 17 three times
-    lane_errors = '{default: 0};
+    bip_inject[0][2] = 1;
+    bip_inject[0][9] = 2;
+    bip_inject[0][17] = 3;
     lane_errors[2] = 1;
     lane_errors[9] = 2;
     lane_errors[17] = 3;
-    for (int lane = 0; lane < 20; lane++)
-      bip_inject[0][lane] = lane_errors[lane];
     core_cycles(measure_periods * period_cycles(MODE_100G));
     for (int lane = 0; lane < 20; lane++)
       reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 32'(lane_errors[lane]),
@@ -1127,6 +1163,11 @@ module waveney_pcs_tb;
         fatal("marker lock of lane 11 not dropped after four corrupted markers");
     end
     $display("cycle %0d: slot %0d lost marker lock", cycle, slot);
+
+    // Lane 14's next marker falls while the port is down or is the first after it is up again.
+    // Lane 14 stayed checked, so its BIP3 is compared either way.
+    bip_inject[0][14] = 1;
+    lane_errors[14] = 1;
     start = cycle;
     forever begin
       group_read(0, REG_AM_LOCK, am_lock);
@@ -1146,8 +1187,7 @@ module waveney_pcs_tb;
     hold_lossless(0, 1);
     core_cycles(2 * period_cycles(MODE_100G));
 
-    // The port was down while lane 11 relocked, and the first marker of every lane after it came
-    // back up is not compared.
+    // Lane 11's first marker after it rejoined is not compared
     for (int lane = 0; lane < 20; lane++)
       reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 32'(lane_errors[lane]),
                  $sformatf("BIP_ERRORS[%0d] after the port came back up", lane));
@@ -1228,6 +1268,10 @@ module waveney_pcs_tb;
     int          count;
     int          waited;
     real         released_ns;
+
+    // SLOT_LANE before any lock
+    check_unlocked_slots(0, "after power-up");
+    check_unlocked_slots(1, "after power-up");
     line_group(0, MODE_QUAD, 0, 0.0, 3.0, 7.0, 11.0);
     tx_configure(1, MODE_OFF, marker_interval);
     find_last_lanes();
@@ -1429,6 +1473,7 @@ module waveney_pcs_tb;
     configure_group(0, MODE_40G, 4'd0, 0, 1, 2, 3);
     wait_up(0, 4'b0001, lock_timeout);
     hold_lossless(0, 1);
+    check_slot_lanes(0);
     core_cycles(2000);
 
     // quad, port 1 at 10G
@@ -1439,6 +1484,7 @@ module waveney_pcs_tb;
     configure_group(0, MODE_QUAD, 4'b0010, 0, 1, 2, 3);
     wait_up(0, 4'b1111, lock_timeout);
     hold_lossless(0, 4);
+    check_slot_lanes(0);
     core_cycles(2000);
 
     // back to 100G
@@ -1456,6 +1502,13 @@ module waveney_pcs_tb;
       bench_error("group 1 lost blocks while group 0 was reconfigured");
     expect_counters_zero(1);
     report_rate_match(1, 0);
+
+    // Lane numbers of the 100G locks are not kept into mode off or past a core reset
+    configure_group(1, MODE_OFF, 4'd0, 4, 5, 6, 7);
+    check_slot_lanes(1);
+    core_reset_pulse(2);
+    access_after_core_reset(0);
+    check_unlocked_slots(0, "after a core reset");
   endtask
 
   task automatic run_line_errors();
@@ -1463,6 +1516,7 @@ module waveney_pcs_tb;
     logic [31:0] block_lock;
     longint      start;
     int          slot;
+    int          second_slot;
     int          seen_drop;
     int          slow_lane;
     line_group(0, MODE_100G, 0, 30.0, 0.0, 180.0, 100.0);
@@ -1501,8 +1555,35 @@ module waveney_pcs_tb;
     group_read(0, REG_SH_ERRORS, data);
     if (data[15:0] < 16 + 5 || data[15:0] > 31 + 5)
       bench_error($sformatf("SH_ERRORS %0d after a burst of 31 invalid headers", data[15:0]));
+
+    // 31 invalid headers in a row on lane 16 while the port is down: lane 16 is still checked,
+    // so it is dropped as well and both lanes relock
+    second_slot = slot_of_lane(0, 16);
+    header_corrupt[0][16] = 31;
+    seen_drop = 0;
+    start = cycle;
+    while (seen_drop == 0) begin
+      group_read(0, REG_BLOCK_LOCK, block_lock);
+      seen_drop = (block_lock[second_slot] == 1'b0) ? 1 : 0;
+      if (seen_drop == 0) begin
+        group_read(0, REG_STATUS, data);
+        if (data[0] == 1'b1) begin
+          bench_error($sformatf("block lock of slot %0d kept while the port was down, after 31 invalid headers",
+                                second_slot));
+          break;
+        end
+      end
+      if (cycle - start > 4 * period_cycles(MODE_100G))
+        fatal($sformatf("block lock of slot %0d kept after 31 invalid headers", second_slot));
+    end
+    if (seen_drop != 0)
+      $display("cycle %0d: slot %0d lost block lock while the port was down", cycle, second_slot);
     wait_up(0, 4'b0001, lock_timeout);
     $display("cycle %0d: group 0 aligned again", cycle);
+    group_read(0, REG_SH_ERRORS, data);
+    $display("cycle %0d: SH_ERRORS %0d after both bursts", cycle, data[15:0]);
+    if (data[15:0] < 16 + 16 + 5 || data[15:0] > 31 + 31 + 5)
+      bench_error($sformatf("SH_ERRORS %0d after two bursts of 31 invalid headers", data[15:0]));
     check_synced[0][0] = 0;
     hold_lossless(0, 1);
 
@@ -1538,8 +1619,7 @@ module waveney_pcs_tb;
       bench_error("group 1 lost blocks during the errors on group 0");
     reg_expect(group_address(1, REG_SH_ERRORS), 32'hFFFF, 0, "group 1 SH_ERRORS");
 
-    // No BIP3 was wrong. The port went down in mid-period, and the first marker of each lane
-    // after it came back up is not compared.
+    // No BIP3 was wrong, and the first marker of a lane after it rejoined is not compared
     for (int lane = 0; lane < 20; lane++)
       reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 0, $sformatf("group 0 BIP_ERRORS[%0d]", lane));
     report_rate_match(0, 0);

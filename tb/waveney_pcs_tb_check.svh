@@ -12,6 +12,7 @@ localparam logic [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, 2'b01};
 int          check_source_tx   [2][4];
 int          check_source_port [2][4];
 int          check_synced      [2][4];
+longint      check_sync_round  [2][4];
 int          check_want_start  [2][4];
 longint      check_next        [2][4];
 int          check_previous    [2][4];
@@ -293,6 +294,7 @@ function automatic void acquire(input int g, input int p, input logic [65:0] blo
   end
   check_want_start[g][p] = 0;
   check_synced[g][p] = 1;
+  check_sync_round[g][p] = expect_index[tx][port][int'(seq % EXPECT_DEPTH)];
   check_presync[g][p] = 0;
   check_next[g][p] = seq + 1;
   check_previous[g][p] = kind;
