@@ -135,16 +135,43 @@ module rate_match
     return half[34:32] == HALF_START || half[34:32] == HALF_ORDERED;
   endfunction
 
+  // Data, start and terminate halves pair with neither a start nor an
+  // ordered set that follows them
+  function automatic logic is_open_half(input logic [34:0] half);
+    return half[34] || !half[32];
+  endfunction
+
+  // An ordered set that repeats the one just before it
+  function automatic logic is_repeat_half(input logic [34:0] half, input logic [34:0] prior);
+    return half[34:32] == HALF_ORDERED && half == prior;
+  endfunction
+
   // In a block, a terminate's control codes sit four bits lower when it is
   // in the second half, below the type byte's share of the first half
   function automatic logic [31:0] terminate_mask(input logic [1:0] position);
     return (32'd1 << {position, 3'd0}) - 32'd1;
   endfunction
 
-  function automatic logic [34:0] tail_half(input logic [23:0] tail, input logic [1:0] position);
+  // Control codes after the terminate. The bits between them and the data
+  // bytes are the block's unused field, which is kept at 0 in a half so that
+  // a re-encoded terminate block carries 0 there.
+  function automatic logic [31:0] code_mask(input logic [1:0] position);
     logic [31:0] mask;
-    mask = terminate_mask(position);
-    return {1'b1, position, ({8'd0, tail} & mask) | ({4'd0, tail, 4'd0} & ~mask)};
+    case (position)
+      2'd0:    mask = 32'h0FFF_FF80;
+      2'd1:    mask = 32'h0FFF_C000;
+      2'd2:    mask = 32'h0FE0_0000;
+      default: mask = 32'h0000_0000;
+    endcase
+    return mask;
+  endfunction
+
+  function automatic logic [34:0] tail_half(input logic [23:0] tail, input logic [1:0] position);
+    return {1'b1, position, ({8'd0, tail} & terminate_mask(position)) | ({4'd0, tail, 4'd0} & code_mask(position))};
+  endfunction
+
+  function automatic logic [34:0] head_half(input logic [27:0] head, input logic [1:0] position);
+    return {1'b1, position, {4'd0, head} & (terminate_mask(position) | code_mask(position))};
   endfunction
 
   function automatic logic [23:0] half_tail(input logic [34:0] half);
@@ -178,10 +205,10 @@ module rate_match
         8'h55: {first, second} = {ordered_first, HALF_ORDERED, value[65:42], 4'd0, value[41:38]};
         8'h78: {first, second} = {HALF_START, value[33:10], 8'd0, HALF_DATA, value[65:34]};
         8'h4B: {first, second} = {ordered_first, control_second};
-        8'h87: {first, second} = {3'b100, 4'd0, value[37:10], control_second};
-        8'h99: {first, second} = {3'b101, 4'd0, value[37:10], control_second};
-        8'hAA: {first, second} = {3'b110, 4'd0, value[37:10], control_second};
-        8'hB4: {first, second} = {3'b111, 4'd0, value[37:10], control_second};
+        8'h87: {first, second} = {head_half(value[37:10], 2'd0), control_second};
+        8'h99: {first, second} = {head_half(value[37:10], 2'd1), control_second};
+        8'hAA: {first, second} = {head_half(value[37:10], 2'd2), control_second};
+        8'hB4: {first, second} = {head_half(value[37:10], 2'd3), control_second};
         8'hCC: {first, second} = {data_first, tail_half(value[65:42], 2'd0)};
         8'hD2: {first, second} = {data_first, tail_half(value[65:42], 2'd1)};
         8'hE1: {first, second} = {data_first, tail_half(value[65:42], 2'd2)};
@@ -260,6 +287,7 @@ module rate_match
   logic [1:0]   edit_held;
   logic [34:0]  edit_prior   [2];
   logic [1:0]   edit_before;
+  logic [1:0]   drop_held;
   logic [1:0]   delete_first;
   logic [1:0]   delete_second;
   logic [1:0]   insert_half;
@@ -280,20 +308,25 @@ module rate_match
       edit_port[i]   = in_port[2 * i +: 2];
       edit_held[i]   = held[edit_port[i]];
       edit_prior[i]  = held_half[edit_port[i]];
-      edit_before[i] = edit_held[i] ? edit_prior[i][34] : after_terminate[edit_port[i]];
+      edit_before[i] = edit_held[i] ? is_open_half(edit_prior[i]) : after_terminate[edit_port[i]];
+      drop_held[i]   = edit_held[i] && is_open_half(edit_prior[i]) && is_edge_half(split_first[i]);
 
-      // Never delete the last idle half between a terminate and a start or
-      // ordered set, and delete a second half only when no terminate
-      // precedes it, because the half after it is not yet known.
-      delete_first[i]  = split_known[i] && is_idle_half(split_first[i]) &&
-                         !(edit_before[i] && is_edge_half(split_second[i]));
-      delete_second[i] = split_known[i] && is_idle_half(split_second[i]) &&
-                         (split_first[i][34:32] == HALF_CONTROL || split_first[i][34:32] == HALF_ORDERED);
+      // Never delete the last idle half before a start or ordered set that
+      // follows a terminate, or a held half from a damaged gap, and delete a
+      // second half only when no terminate precedes it, because the half
+      // after it is not yet known. A repeated ordered set goes like an idle.
+      delete_first[i]  = split_known[i] &&
+                         ((is_idle_half(split_first[i]) && !(edit_before[i] && is_edge_half(split_second[i]))) ||
+                          (edit_held[i] && is_repeat_half(split_first[i], edit_prior[i])));
+      delete_second[i] = split_known[i] &&
+                         ((is_idle_half(split_second[i]) &&
+                           (split_first[i][34:32] == HALF_CONTROL || split_first[i][34:32] == HALF_ORDERED)) ||
+                          is_repeat_half(split_second[i], split_first[i]));
       insert_half[i]   = split_known[i] && !edit_held[i] &&
                          (split_first[i][34] || split_first[i][34:32] == HALF_CONTROL ||
                           split_first[i][34:32] == HALF_ORDERED) &&
                          (split_second[i][34:32] == HALF_CONTROL || is_edge_half(split_second[i]));
-      if (!(quad && in_valid[i] && shift_delete_want[edit_port[i]])) begin
+      if (!(quad && in_valid[i] && shift_delete_want[edit_port[i]]) || drop_held[i]) begin
         delete_first[i]  = 1'b0;
         delete_second[i] = 1'b0;
       end
@@ -314,8 +347,10 @@ module rate_match
       next_half[i]   = delete_second[i] && !edit_held[i] ? split_first[i] : split_second[i];
       edit_valid[i]  = in_valid[i] && (edit_held[i] || !(delete_first[i] || delete_second[i]));
 
-      // A block without the two-half form passes, and a held half is dropped
-      if (!split_known[i]) begin
+      // A block without the two-half form passes, and a held half is dropped.
+      // So does a start or ordered set that the held half cannot precede, so
+      // that the frame after a damaged gap keeps its start.
+      if (!split_known[i] || drop_held[i]) begin
         keep_raw[i]  = 1'b1;
         next_held[i] = 1'b0;
       end
