@@ -132,6 +132,75 @@ def check_groups():
 
 
 # ============================================================================
+# Alignment stage cases: a damaged gap, a fault stream and a re-encoded terminate
+# ============================================================================
+
+def line_block(text):
+    """Block written as header:payload in hex, such as 1:000000000000001e."""
+    header, payload = text.split(":")
+    return int(header) | (int(payload, 16) << 2)
+
+
+def out_of_step():
+    """An aligner half a block out of step inside a frame, holding a data half."""
+    aligner = pcs_model.HalfAligner()
+    out, edit = aligner.take(pcs_model.idle_block(), delete=True)
+    out += aligner.take(line_block("1:0706050403020178"))[0]
+    if edit != "delete" or out != [line_block("1:0302010000000033")]:
+        fail("the aligner did not move a start by half a block")
+    return aligner
+
+
+def check_alignment_cases():
+    error = pcs_model.error_block()
+    terminate = line_block("1:00000000004b8aaa")
+    damaged = line_block("2:000000000000001e")
+    data = line_block("2:381f32555af2a7a5")
+
+    # Start in character 4 after a damaged gap, with a deletion due: the idle half before the
+    # start stays, and the start leaves in character 0 with its data
+    aligner = out_of_step()
+    output = []
+    for block, delete in ((terminate, False), (damaged, False), (line_block("1:75aa320000000033"), True),
+                          (data, False)):
+        output += aligner.take(block, delete=delete)[0]
+    start = [c for b in output[-1:] for c in pcs_model.block_characters(b)]
+    if output[1:3] != [error, error] or pcs_model.block_kind(output[0]) != pcs_model.KIND_TERMINATE or start[0] != pcs_model.START_CHAR or start[1:4] != [
+            (pcs_model.CHAR_DATA, v) for v in (0x32, 0xaa, 0x75)]:
+        fail("start in character 4 after a damaged gap: %s" % " ".join("%017x" % b for b in output))
+
+    # Start in character 0 after a damaged gap: the held data half is dropped
+    aligner = out_of_step()
+    start = line_block("1:5555555555555578")
+    output = []
+    for block in (terminate, damaged, start, data):
+        output += aligner.take(block)[0]
+    if pcs_model.block_kind(output[0]) != pcs_model.KIND_TERMINATE or output[1:] != [error, start, data]:
+        fail("start in character 0 after a damaged gap: %s" % " ".join("%017x" % b for b in output))
+
+    # Local Fault at 200 ppm fast: a repeated ordered set is deleted in either step
+    fault = line_block("1:0100000001000055")
+    aligner = pcs_model.HalfAligner()
+    output = []
+    deleted = 0
+    for n in range(64):
+        out, edit = aligner.take(fault, delete=n % 7 == 3)
+        output += out
+        deleted += edit == "delete"
+    errors, _, _ = pcs_model.check_characters([fault] * 64, output)
+    if deleted != 9 or len(output) != 64 - (deleted + 1) // 2 or set(output) != {fault} or errors:
+        fail("Local Fault stream: %d deletions, %d blocks out, %s" % (deleted, len(output), errors))
+
+    # A terminate in character 6 re-encoded half a block later keeps its unused field at 0
+    aligner = out_of_step()
+    output = aligner.take(line_block("1:0049fcf8ec239be1"))[0] + aligner.take(pcs_model.idle_block())[0]
+    if output[1] != line_block("1:000000000049fcaa"):
+        fail("re-encoded terminate %017x" % output[1])
+    print("alignment: damaged gaps keep the next start, %d repeated ordered sets deleted, "
+          "re-encoded terminate clean" % deleted)
+
+
+# ============================================================================
 # Unit benches of the testbench parts
 # ============================================================================
 
@@ -160,6 +229,7 @@ def main():
     check_package()
     check_model()
     check_groups()
+    check_alignment_cases()
     run_units()
     print("PASS")
 

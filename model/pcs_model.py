@@ -630,6 +630,22 @@ def encode_characters(chars):
             and kinds[5:] == [CHAR_DATA] * 3):
         codes = sum(values[j] << (7 * j) for j in range(4))
         return control_block(0x33 | (codes << 8) | (sum(values[j] << (8 * (j - 5)) for j in range(5, 8)) << 40))
+
+    # Ordered sets: O code in character 0 or 4, three data characters after it
+    first_set = kinds[0] == CHAR_ORDERED and kinds[1:4] == [CHAR_DATA] * 3
+    second_set = kinds[4] == CHAR_ORDERED and kinds[5:] == [CHAR_DATA] * 3
+    high = sum(values[j] << (8 * (j - 5)) for j in range(5, 8)) << 40
+    low = sum(values[j] << (8 * j) for j in range(1, 4))
+    if kinds[:4] == [CHAR_CONTROL] * 4 and second_set:
+        codes = sum(values[j] << (7 * j) for j in range(4))
+        return control_block(0x2D | (codes << 8) | (values[4] << 36) | high)
+    if first_set and kinds[4] == CHAR_START and kinds[5:] == [CHAR_DATA] * 3:
+        return control_block(0x66 | low | (values[0] << 32) | high)
+    if first_set and second_set:
+        return control_block(0x55 | low | (values[0] << 32) | (values[4] << 36) | high)
+    if first_set and kinds[4:] == [CHAR_CONTROL] * 4:
+        codes = sum(values[j] << (7 * j) for j in range(4, 8))
+        return control_block(TYPE_ORDERED | low | (values[0] << 32) | (codes << 8))
     if CHAR_TERMINATE in kinds:
         t = kinds.index(CHAR_TERMINATE)
         if kinds[:t] == [CHAR_DATA] * t and kinds[t + 1:] == [CHAR_CONTROL] * (7 - t):
@@ -705,8 +721,9 @@ IDLE_HALF = (IDLE_CHAR,) * 4
 
 
 class HalfAligner:
-    """One port's alignment stage: it passes blocks, deletes or inserts one idle half when
-    asked and allowed, and holds the half that waits for its partner."""
+    """One port's alignment stage: it passes blocks, deletes an idle or repeated ordered-set
+    half or inserts an idle half when asked and allowed, and holds the half that waits for its
+    partner."""
 
     def __init__(self):
         self.held = None
@@ -720,11 +737,21 @@ class HalfAligner:
             self.after_terminate = False
             return [block], None
         first, second = split
-        before = half_kind(self.held) == "terminate" if self.held else self.after_terminate
+        edges = ("start", "ordered")
+
+        # A data, start or terminate half pairs with no start or ordered set after it
+        stranded = self.held is not None and half_kind(self.held) not in ("control", "ordered")
+        if stranded and half_kind(first) in edges:
+            self.held = None
+            self.after_terminate = half_kind(second) == "terminate"
+            return [block], None
+        before = stranded if self.held else self.after_terminate
+        repeat_first = self.held is not None and half_kind(first) == "ordered" and first == self.held
+        repeat_second = half_kind(second) == "ordered" and second == first
         edit = None
-        if delete and first == IDLE_HALF and not (before and half_kind(second) in ("start", "ordered")):
+        if delete and ((first == IDLE_HALF and not (before and half_kind(second) in edges)) or repeat_first):
             edit, kept = "delete", [second]
-        elif delete and second == IDLE_HALF and half_kind(first) in ("control", "ordered"):
+        elif delete and ((second == IDLE_HALF and half_kind(first) in ("control", "ordered")) or repeat_second):
             edit, kept = "delete", [first]
         elif (insert and self.held is None and half_kind(first) in ("control", "ordered", "terminate")
               and half_kind(second) in ("control", "ordered", "start")):
