@@ -1651,6 +1651,10 @@ module waveney_pcs_tb;
                                 check_error_blocks[g][p]));
       end
 
+    // Group 1 turns to frames with damaged gaps for the rest of the run
+    for (int p = 0; p < 4; p++)
+      source_wanted[1][p] = PLAN_DAMAGED_GAPS;
+
     // A stall far beyond the quad limit overflows every port of group 0. Each puts one error block
     // at the cut and resumes at a block that holds a start, here in character 4 (type 0x33) or,
     // half a block out of step, in character 0.
@@ -1666,6 +1670,74 @@ module waveney_pcs_tb;
                               check_error_blocks[0][p], overflows[15:0]));
       if (check_synced[0][p] == 0)
         bench_error($sformatf("group 0 port %0d: no output in step after the long stall", p));
+    end
+    fault_and_damage();
+  endtask
+
+  // Group 0 carries Local Fault (ports 1 and 2) and Remote Fault (ports 0 and 3) alone, and the
+  // fast 25G port must delete repeated ordered sets to stay in its band. Group 1's gaps hold
+  // damaged blocks, and every frame after one must keep its start.
+  localparam longint FAULT_CYCLES = 20000;
+
+  task automatic fault_and_damage();
+    logic [31:0] value;
+    int          registers [4];
+    int          overflows [2][4];
+    int          sets      [4];
+    int          seen      [4];
+    int          errors    [4];
+    int          resyncs   [2][4];
+    int          edits;
+    real         expected;
+    overflow_allowed[0] = 0;
+    for (int p = 0; p < 4; p++) begin
+      group_read(0, REG_IDLES_DELETED + p, value);
+      registers[p] = int'(value[15:0]);
+      seen[p] = check_deleted[0][p] + check_sets_deleted[0][p];
+      sets[p] = check_sets_deleted[0][p];
+      errors[p] = check_error_blocks[0][p];
+      for (int g = 0; g < 2; g++) begin
+        group_read(g, REG_RM_OVERFLOWS + p, value);
+        overflows[g][p] = int'(value[15:0]);
+        resyncs[g][p] = check_resyncs[g][p];
+      end
+      source_wanted[0][p] = (p == 0 || p == 3) ? PLAN_REMOTE_FAULT : PLAN_LOCAL_FAULT;
+    end
+    core_cycles(FAULT_CYCLES);
+
+    // A deleted set leaves no trace in a stream of equal sets, so the frames come back and the
+    // check finds the sets missing before their first start
+    for (int p = 0; p < 4; p++) begin
+      if (source_plan[0][p] != source_wanted[0][p] || source_plan[1][p] != PLAN_DAMAGED_GAPS)
+        bench_error($sformatf("port %0d: the sources did not reach their plans", p));
+      source_wanted[0][p] = PLAN_FRAMES;
+    end
+    core_cycles(1000);
+
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 32'(overflows[g][p]),
+                   $sformatf("group %0d RM_OVERFLOWS[%0d] after the fault streams", g, p));
+        if (check_resyncs[g][p] != resyncs[g][p] || check_synced[g][p] == 0)
+          bench_error($sformatf("group %0d port %0d lost its stream", g, p));
+      end
+      if (check_error_blocks[0][p] != errors[p])
+        bench_error($sformatf("group 0 port %0d: error blocks in a fault stream", p));
+
+      // Every deletion seen at the output is counted once
+      group_read(0, REG_IDLES_DELETED + p, value);
+      edits = check_deleted[0][p] + check_sets_deleted[0][p] - seen[p];
+      if (((int'(value[15:0]) - registers[p]) & 16'hFFFF) != edits)
+        bench_error($sformatf("group 0 port %0d: IDLES_DELETED grew by %0d for %0d deletions", p,
+                              (int'(value[15:0]) - registers[p]) & 16'hFFFF, edits));
+      edits = check_sets_deleted[0][p] - sets[p];
+      expected = real'(FAULT_CYCLES) * ((p < 2) ? 1250.0 : 3125.0) / 8800.0 * 8.0 * 200.0e-6 / 4.0;
+      $display("group 0 port %0d: %0d repeated ordered sets deleted in the fault stream, %0.1f due at +200 ppm",
+               p, edits, (p % 2 == 0) ? expected : 0.0);
+      if (p == 2 && edits == 0)
+        bench_error("group 0 port 2: no repeated ordered set deleted at +200 ppm");
+      $display("group 1 port %0d: %0d error blocks for damaged gaps, %0d blocks", p, check_damage_blocks[1][p],
+               check_blocks[1][p]);
     end
   endtask
 
@@ -1955,6 +2027,8 @@ module waveney_pcs_tb;
         check_deleted[g][p] = 0;
         check_sets_deleted[g][p] = 0;
         check_error_blocks[g][p] = 0;
+        check_damage_gap[g][p] = 0;
+        check_damage_blocks[g][p] = 0;
         check_last_cycle[g][p] = 0;
         port_window_blocks[g][p] = 0;
       end

@@ -23,6 +23,8 @@ int          check_inserted    [2][4];
 int          check_deleted     [2][4];
 int          check_sets_deleted[2][4];
 int          check_error_blocks[2][4];
+int          check_damage_gap  [2][4];
+int          check_damage_blocks[2][4];
 int          check_char        [2][4];
 longint      check_taken       [2][4];
 int          check_gap_net     [2][4];
@@ -331,6 +333,10 @@ function automatic int gap_close(input int g, input int p, input longint cycle);
   int net;
   net = check_gap_net[g][p];
   check_gap_net[g][p] = 0;
+  if (check_damage_gap[g][p] != 0) begin
+    check_damage_gap[g][p] = 0;
+    return 1;
+  end
   if (net % 4 != 0) begin
     bench_error($sformatf("cycle %0d group %0d port %0d: gap changed by %0d idle characters", cycle, g, p, net));
     return 0;
@@ -392,6 +398,7 @@ function automatic int char_step(input int g, input int p, input logic [10:0] va
         for (int j = 0; j < 4; j++)
           char_advance(g, p, cycle);
         skipped = skipped + 4;
+        check_sets_deleted[g][p] = check_sets_deleted[g][p] + 1;
         continue;
       end
     end
@@ -443,7 +450,59 @@ function automatic void acquire_characters(input int g, input int p, input logic
   check_synced[g][p] = 1;
   check_presync[g][p] = 0;
   check_gap_net[g][p] = 0;
+  check_damage_gap[g][p] = 0;
   check_ordered[g][p] = 44'd0;
+endfunction
+
+// Unused field of a terminate block, between its last data byte and its first control code
+function automatic logic [6:0] terminate_unused(input logic [65:0] block);
+  logic [6:0] field;
+  field = 7'd0;
+  if (block[1:0] == 2'b01)
+    for (int t = 0; t < 7; t++)
+      if (block[9:2] == TERMINATE_TYPE[t])
+        field = 7'(block[10 + 8 * t +: 7] & ((7'd1 << (7 - t)) - 7'd1));
+  return field;
+endfunction
+
+// An error block may take the place of a gap that holds a damaged block. The check moves to the
+// start or ordered set after the gap, over idles and the damaged block's characters, and further
+// error blocks may follow until a block holds that start or ordered set.
+function automatic int damage_skip(input int g, input int p);
+  int          tx;
+  int          port;
+  longint      e;
+  int          c;
+  int          crossed;
+  logic [10:0] wanted;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  e = check_next[g][p];
+  c = check_char[g][p];
+  crossed = check_damage_gap[g][p];
+  for (int n = 0; n < 40; n++) begin
+    if (expected_char(tx, port, e, c, wanted) == 0)
+      return 0;
+    if (wanted[10:8] == 3'(CHAR_START) || wanted[10:8] == 3'(CHAR_ORDERED)) begin
+      if (crossed == 0)
+        return 0;
+      check_next[g][p] = e;
+      check_char[g][p] = c;
+      check_damage_gap[g][p] = 1;
+      check_damage_blocks[g][p] = check_damage_blocks[g][p] + 1;
+      return 1;
+    end
+    if (expect_damaged[tx][port][int'(e % EXPECT_DEPTH)])
+      crossed = 1;
+    else if (wanted != IDLE_CHAR)
+      return 0;
+    c = c + 1;
+    if (c == 8) begin
+      c = 0;
+      e = e + 1;
+    end
+  end
+  return 0;
 endfunction
 
 function automatic void check_characters(input int g, input int p, input logic [65:0] block, input longint cycle);
@@ -478,6 +537,10 @@ function automatic void check_characters(input int g, input int p, input logic [
     return;
   end
 
+  // error block for a damaged gap
+  if (block == ERROR_BLOCK && damage_skip(g, p) != 0)
+    return;
+
   // the second of two identical ordered-set blocks deleted whole, in step
   ahead = e;
   sets = 0;
@@ -492,6 +555,13 @@ function automatic void check_characters(input int g, input int p, input logic [
     check_next[g][p] = e;
     check_sets_deleted[g][p] = check_sets_deleted[g][p] + sets;
   end
+
+  // A re-encoded terminate block carries 0 in its unused field, and a received one passes
+  // unchanged in step
+  if (terminate_unused(block) != 0 && !(c == 0 && expected_at(tx, port, e) != 0
+                                        && expect_block[tx][port][int'(e % EXPECT_DEPTH)] == block))
+    bench_error($sformatf("cycle %0d group %0d port %0d: terminate block %017x with unused bits %02x",
+                          cycle, g, p, block, terminate_unused(block)));
 
   // a block without the character form passes unchanged, in step
   if (block_characters(block, chars) == 0) begin

@@ -42,6 +42,13 @@ localparam int STREAM_BLOCKS  = 0;          // block-level frames of the frame s
 localparam int STREAM_START4  = 1;          // 68-byte frames, 12-character gaps, starts in character 4
 localparam int STREAM_LENGTHS = 2;          // frames of 64 to 72 bytes in turn, gaps of 12 kept by
                                             // the deficit idle count
+
+// Per-port plans that replace the stream from the next frame boundary
+localparam int PLAN_FRAMES        = 0;      // the transmitter's stream
+localparam int PLAN_LOCAL_FAULT   = 1;      // type 0x55 blocks of Local Fault alone
+localparam int PLAN_REMOTE_FAULT  = 2;      // type 0x55 blocks of Remote Fault alone
+localparam int PLAN_DAMAGED_GAPS  = 3;      // short frames whose gaps hold one idle block, every
+                                            // other group of three with both its header bits flipped
 localparam logic [23:0] PATTERN_100G [20] = '{
   24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D, 24'h0907F5,
   24'hC214DD, 24'h264A9A, 24'h66457B, 24'h7624A0, 24'hFBC968,
@@ -97,6 +104,9 @@ int          source_gap      [2][4];
 int          source_length   [2][4];
 int          source_deficit  [2][4];
 int          source_ending   [2][4];
+int          source_plan     [2][4];
+int          source_wanted   [2][4];
+int          source_flip     [2][4];
 
 // line blocks, tagged with their block index, and the cycle of their last bit
 logic [65:0] line_block      [2][TX_LANES][ROUND_DEPTH];
@@ -109,6 +119,7 @@ longint      expect_seq      [2][4][EXPECT_DEPTH];
 int          expect_kind     [2][4][EXPECT_DEPTH];
 int          expect_lane     [2][4][EXPECT_DEPTH];
 longint      expect_index    [2][4][EXPECT_DEPTH];
+bit          expect_damaged  [2][4][EXPECT_DEPTH];
 
 // input lanes
 int          lane_tx         [8];
@@ -440,6 +451,67 @@ function automatic logic [55:0] source_payload(input longint seq, input int port
   return {h[31:12], 4'(port), 32'(seq)};
 endfunction
 
+// A plan takes over where the next block starts no frame and ends none
+function automatic logic source_boundary(input int tx, input int port);
+  if (source_plan[tx][port] != PLAN_FRAMES)
+    return source_plan[tx][port] != PLAN_DAMAGED_GAPS || source_state[tx][port] == 10;
+  if (tx_stream[tx] != STREAM_BLOCKS)
+    return (source_left[tx][port] == 0 && source_ending[tx][port] == 2)
+           || source_left[tx][port] == source_length[tx][port];
+  return source_state[tx][port] != 1 && source_state[tx][port] != 2;
+endfunction
+
+// Frames of one to three data blocks after a start, ended by a terminate in character 2. The
+// gap after each holds one idle block, then a start in character 4 (type 0x33), a start in
+// character 0, or an ordered set and a start in character 0, in turn. The terminate's unused
+// field is not 0, and the idle block of every other group of three gaps arrives as a data block.
+function automatic void damaged_next(input int tx, input int port, input longint seq, output logic [65:0] block,
+                                     output int kind);
+  logic [31:0] h;
+  int          next;
+  h = block_hash(seq, port);
+  next = source_frame[tx][port] + 1;
+  case (source_state[tx][port])
+    10: begin
+      if (source_frame[tx][port] % 3 == 0) begin
+        block = {h[31:8], 32'd0, 8'h33, 2'b01};
+        kind = KIND_OTHER;
+      end else begin
+        block = {source_payload(seq, port), 8'h78, 2'b01};
+        kind = KIND_START;
+      end
+      source_state[tx][port] = 11;
+      source_count[tx][port] = 1 + int'(source_draw(tx, port) % 3);
+    end
+    11: begin
+      block = {h[31:4], 4'(port), 32'(seq), 2'b10};
+      kind = KIND_DATA;
+      source_count[tx][port] = source_count[tx][port] - 1;
+      if (source_count[tx][port] == 0)
+        source_state[tx][port] = 12;
+    end
+    12: begin
+      block = {35'd0, 5'b10101, h[15:0], 8'hAA, 2'b01};
+      kind = KIND_TERMINATE;
+      source_state[tx][port] = 13;
+    end
+    13: begin
+      block = IDLE_BLOCK;
+      kind = KIND_IDLE;
+      source_flip[tx][port] = ((next / 3) % 2 == 1) ? 1 : 0;
+      source_state[tx][port] = (next % 3 == 2) ? 14 : 10;
+      if (next % 3 != 2)
+        source_frame[tx][port] = next;
+    end
+    default: begin
+      block = {32'd0, 24'h020000, 8'h4B, 2'b01};
+      kind = KIND_ORDERED;
+      source_state[tx][port] = 10;
+      source_frame[tx][port] = next;
+    end
+  endcase
+endfunction
+
 function automatic void source_next(input int tx, input int port, output logic [65:0] block,
                                     output longint seq, output int kind);
   logic [31:0] h;
@@ -447,6 +519,25 @@ function automatic void source_next(input int tx, input int port, output logic [
   logic [10:0] chars [8];
   int          k;
   seq = source_seq[tx][port];
+  source_flip[tx][port] = 0;
+  if (source_wanted[tx][port] != source_plan[tx][port] && source_boundary(tx, port)) begin
+    source_plan[tx][port] = source_wanted[tx][port];
+    source_state[tx][port] = 10;
+    source_frame[tx][port] = 0;
+  end
+  if (source_plan[tx][port] == PLAN_LOCAL_FAULT || source_plan[tx][port] == PLAN_REMOTE_FAULT) begin
+    // Sequence ordered sets in both halves, data 00 00 01 (Local) or 00 00 02 (Remote)
+    data = {8'(source_plan[tx][port]), 16'd0, 8'd0, 8'(source_plan[tx][port]), 16'd0};
+    block = {data, 8'h55, 2'b01};
+    kind = KIND_OTHER;
+    source_seq[tx][port] = seq + 1;
+    return;
+  end
+  if (source_plan[tx][port] == PLAN_DAMAGED_GAPS) begin
+    damaged_next(tx, port, seq, block, kind);
+    source_seq[tx][port] = seq + 1;
+    return;
+  end
   if (tx_stream[tx] != STREAM_BLOCKS) begin
     for (int j = 0; j < 8; j++)
       chars[j] = stream_next(tx, port);
@@ -547,7 +638,15 @@ function automatic logic [65:0] next_scrambled(input int tx, input int port, inp
     scrambled[1:0] = (header_corrupt[tx][lane] % 2 != 0) ? 2'b00 : 2'b11;
     block[1:0] = scrambled[1:0];
   end
+
+  // both header bits flipped on the line: a control block arrives as a data block
+  if (source_flip[tx][port] != 0) begin
+    scrambled[1:0] = ~scrambled[1:0];
+    block[1:0] = scrambled[1:0];
+    kind = KIND_DATA;
+  end
   slot = int'(seq % EXPECT_DEPTH);
+  expect_damaged[tx][port][slot] = source_flip[tx][port] != 0;
   expect_block[tx][port][slot] = block;
   expect_seq[tx][port][slot] = seq;
   expect_kind[tx][port][slot] = kind;
@@ -642,6 +741,9 @@ function automatic void tx_reset(input int tx);
     source_prng[tx][port] = prng_seed(line_seed, tx, port);
     source_seq[tx][port] = 0;
     source_frame[tx][port] = 0;
+    source_plan[tx][port] = PLAN_FRAMES;
+    source_wanted[tx][port] = PLAN_FRAMES;
+    source_flip[tx][port] = 0;
     for (longint i = 0; i < EXPECT_DEPTH; i++)
       expect_seq[tx][port][i] = -1;
   end
