@@ -1623,6 +1623,20 @@ module waveney_pcs_tb;
     for (int lane = 0; lane < 20; lane++)
       reg_expect(group_address(0, REG_BIP_ERRORS + lane), 32'hFFFF, 0, $sformatf("group 0 BIP_ERRORS[%0d]", lane));
     report_rate_match(0, 0);
+
+    // four corrupted markers on lane 6 of group 1 drop that slot's marker lock
+    slot = slot_of_lane(1, 6);
+    loss_allowed[1] = 1;
+    marker_corrupt[1][6] = 4;
+    seen_drop = 0;
+    start = cycle;
+    while (seen_drop == 0) begin
+      group_read(1, REG_AM_LOCK, data);
+      seen_drop = (data[slot] == 1'b0) ? 1 : 0;
+      if (cycle - start > 6 * period_cycles(MODE_100G))
+        fatal($sformatf("group 1 slot %0d kept marker lock after four corrupted markers", slot));
+    end
+    $display("cycle %0d: group 1 slot %0d lost marker lock", cycle, slot);
   endtask
 
   task automatic run_skew_drift();
