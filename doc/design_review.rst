@@ -537,3 +537,25 @@ run that covers it.
        quad port goes live, count nothing.
      - Exact comparison of the queue-entry check in every run; data path unit runs compare the
        count with late blocks found from arrival times in every cycle
+   * - R48
+     - 100G or 40G, port up. Lane A takes 32 invalid headers and is dropped, and lane B takes 32
+       invalid headers 40 rounds later while the port is down. B keeps block lock and SH_ERRORS
+       reads 16. A BIP3 error in the first interval after alignment is not counted, because the
+       reorder handed the monitor no block while the port was down or catching up, and the
+       alignment marker never reached it.
+     - Medium
+     - The reorder gives the monitor every round consumed from alignment on, with a check valid
+       beside the output valid, and the logical lanes whose slots are joined. The monitor keeps
+       each lane's state while it is joined, so the alignment marker arms the BIP3 compare and
+       only a rejoined lane's first marker is not compared.
+     - Runs line_errors (lane 16 dropped while the port is down, SH_ERRORS 37 to 67) and
+       bip_markers (BIP3 error in the first interval, and on lane 14 while lane 11 relocks);
+       run b30
+   * - R49
+     - After power-up or a core reset, and in the unused slots of 40G, quad and off modes,
+       SLOT_LANE[s] bits [4:0] read values from power-up or from an earlier lock, against the
+       reset value 0.
+     - Low
+     - The register file reads the lane number as 0 without the slot's marker lock.
+     - Runs resets (after power-up), forty_hundred and reconfigure (unused slots, mode off,
+       after a core reset); run b31

@@ -332,7 +332,8 @@ G + 0x10 + p  IDLES_DELETED[p]   CNT     0                      Deletions for po
 G + 0x14 + L  BIP_ERRORS[L]      CNT     0                      Markers of logical lane L (0 to 19)
                                                                 whose BIP3 differs
 G + 0x28 + s  SLOT_LANE[s]       RO      0                      Slot s (0 to 19): [4:0] logical
-                                                                lane, [8] valid (marker lock)
+                                                                lane, 0 without marker lock, [8]
+                                                                valid (marker lock)
 G + 0x3C + p  LATENCY_SLIPS[p]   CNT     0                      Blocks of port p that reached the
                                                                 rate-match queue after their fixed
                                                                 entry cycle (section 3.2)

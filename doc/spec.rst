@@ -470,8 +470,8 @@ intervals are accepted by the register but are only safe with smaller skew.
 
 A lane is lost when the lane monitor drops it (section 6) or its slot overflows. That slot is
 unlocked and relocked by its engine, and the other lanes keep their lock. While any lane is out,
-rounds are still consumed in step from the other lanes, but their blocks are dropped and the port
-is down (no output). The relocked slot skips blocks until its phase equals the next round's, and
+rounds are still consumed in step from the other lanes and checked by the lane monitor (section 6),
+but their blocks are dropped and the port is down (no output). The relocked slot skips blocks until its phase equals the next round's, and
 then rejoins at that round boundary. The output resumes at that boundary, and the cut is not
 marked by an error block.
 
@@ -536,8 +536,11 @@ output before that, so that none of them leaves late.
 6 Lane monitor
 ==============
 
-After alignment the monitor checks each logical lane (100G, 40G) or port (quad) with the rules
-below. Events go to the counters of the interface specification.
+From alignment on, the monitor checks each logical lane (100G, 40G) in every round that the
+sequencer consumes, from the marker round with which it starts. Rounds without output, while the
+port catches up or while another lane is out, are checked as well. A lane is checked while its
+slot is joined, and its checks start over when it rejoins. In quad mode each port is checked while
+it is up. Events go to the counters of the interface specification.
 
 * Sync header. A block whose header is 2'b00 or 2'b11 counts in SH_ERRORS and passes unchanged. In
   consecutive windows of 64 blocks of one lane, the 16th invalid header of a window drops that
@@ -547,8 +550,10 @@ below. Events go to the counters of the interface specification.
   in a row drop that lane's marker lock alone.
 * BIP3 (100G, 40G). The BIP3 byte of each marker is compared with the parity computed over the
   lane's received (scrambled) blocks from the previous marker, included, to this one, excluded. A
-  difference counts once in BIP_ERRORS of that lane. The first marker after the port aligns or the
-  lane rejoins has no computed parity and is not compared. BIP7 is not checked.
+  difference counts once in BIP_ERRORS of that lane. The first marker that the monitor sees of a
+  lane has no computed parity and is not compared. That is the marker round with which the
+  sequencer starts at alignment, so the next marker is compared, or the first marker after the
+  lane rejoins. BIP7 is not checked.
 * Marker removal. The marker round is removed and leaves as one gap token at its place in the
   stream.
 
