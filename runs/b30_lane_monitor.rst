@@ -47,6 +47,30 @@ Lines of the runs on the RTL of 3db40af::
    ERROR SH_ERRORS 25 after two bursts of 31 invalid headers
    BENCH FAIL block lock of slot 19 kept while the port was down, after 31 invalid headers
 
+Sign-off runs
+=============
+
+Run b32 is the sign-off bench, coverage and mutants check on commit 05462b5 (``--only
+lock,design,bench,coverage,mutants -j 4``). Bench, coverage and mutants passed: lines 98.7% (1,631
+of 1,652), branches 97.6% (664 of 680), 27 of 30 mutants caught (2 others proved equivalent) and
+19 of 20 in control logic (1 proved equivalent). Four survived:
+
+=========  ===================================================================================
+Survivor   Change
+=========  ===================================================================================
+4          lane_monitor, line 202: marker miss count of group 1 stuck at 1, so no group 1 lane
+           is dropped by corrupted markers
+14         clock_gate: test enable of a group 1 rate-match gate stuck at 1 (as in run b8)
+21         rate_match, line 187: a constant bit of the type 0xE1 decode inverted
+99         lock_engine, line 398: busy term stuck at 1 (as in run b8)
+=========  ===================================================================================
+
+Survivor 4 lies in the monitor. Commit 8d575f0 added four corrupted markers on lane 6 of group 1
+at the end of line_errors, which drops that slot's marker lock (cycle 67,110, 2.8 s for the run).
+The mutants check was not repeated with it, so its catch is expected, not seen. Survivor 21 lies
+in rate matching, outside this change. At commit eb164e2 the bench passed again with 21.9 s of
+simulation (22.6 s at 05462b5, 23.9 s at 3db40af on the same machine under other load).
+
 Not checked
 ===========
 

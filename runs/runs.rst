@@ -123,6 +123,7 @@ k2      3846019  project checks      -           -        -       -         -   
 v14     3846019  sign-off FAIL       +6.3        0        +7.9    0         0    -           v14_eco1_signoff.rst
 b30     05462b5  bench               -           -        -       -         -    -           b30_lane_monitor.rst
 b31     05462b5  bench               -           -        -       -         -    -           b31_slot_lane.rst
+b32     05462b5  mutants check       -           -        -       -         -    -           b30_lane_monitor.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
