@@ -383,7 +383,8 @@ handshake in each direction (specification, section 9.2). The findings are liste
        followed by a start in the next block. A stream of type 0x55 blocks (continuous Local
        Fault) holds nothing that can be deleted.
      - Low
-     - None. Both limits are stated in the specification, section 8.1.
+     - None for the gap, a limit stated in the specification, section 8.1. The fault stream is
+       superseded by finding R45.
      - None
    * - R35
      - The four-state reset check of the final netlist of run v7 finds every one of the 30 clock
@@ -537,3 +538,55 @@ run that covers it.
        quad port goes live, count nothing.
      - Exact comparison of the queue-entry check in every run; data path unit runs compare the
        count with late blocks found from arrival times in every cycle
+
+6 Review of the rate-matching mends
+===================================
+
+Release 1.2 lost a continuous fault stream from a fast link partner, the start of a frame after a
+damaged gap block, and left data bits in the unused field of re-encoded terminate blocks, all in
+the half-block stage of quad mode. The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R45
+     - Quad mode, port 200 ppm fast, a continuous stream of type 0x55 blocks (Local Fault, O code
+       0, data 00 00 01). Nothing in it is deletable, the queue gains a block in about 5,000
+       cycles and overflows after about 40,000. The discard then waits for a start that a fault
+       stream never holds, so the port delivers nothing and the fault is lost for as long as it
+       lasts. The same holds at 10G and for Remote Fault.
+     - High
+     - The stage deletes an ordered-set half that repeats the one just before it, with the same
+       step tracking as an idle half, and counts it in IDLES_DELETED (specification, section
+       8.1).
+     - mixed_idles (group 0 in Local and Remote Fault for 20,000 cycles, the fast 25G port must
+       delete and count repeated sets), the reference model's self-check
+   * - R46
+     - Quad mode, half a block out of step. A gap holds an idle block whose two sync header bits
+       were flipped on the line, so a data block. Its second half is held. (A) With a start in
+       character 4 and a deletion due, the idle half before the start was deleted because only
+       a held terminate protected it. (B) With a start in character 0 the held data half was
+       paired with the start. Either way the start half left inside an error block and the frame
+       lost its start.
+     - High
+     - The idle half before a start or ordered set is also kept after a held data, start or
+       terminate half, and such a held half is dropped, with the port back in step, when the
+       next block begins with a start or an ordered set (specification, section 8.1).
+     - mixed_idles (group 1 on frames whose gaps hold damaged idle blocks before starts in
+       characters 4 and 0 and before an ordered set, every start checked), the reference
+       model's self-check with both cases
+   * - R47
+     - Quad mode, out of step, type 0xE1 with data 9b 23 ec f8 fc 49 followed by an idle block.
+       The re-encoded type 0xAA carried 0x04, the upper bits of its last data byte, in its
+       unused field. Types 0xD2 and 0xFF did the same.
+     - Low
+     - A terminate half keeps only its data bytes and control codes, so the unused field is 0
+       in both directions of re-encoding.
+     - Every quad run refuses a re-encoded terminate block with bits in its unused field;
+       mixed_idles fails on the old stage

@@ -148,11 +148,15 @@ invalid sync header passes unchanged and is counted. The first block after a por
 wrongly descrambled, because the descrambler's history is not yet filled. Idle and ordered-set
 blocks may have been inserted or deleted between frames by rate matching.
 
-In quad mode rate matching may also delete or insert four idle characters between frames. The
-port's blocks are then re-encoded half a block later as valid Clause 49 blocks, until another
-group of four restores the step. Every data character, ordered set, start and terminate leaves in
-its order and unchanged, a start may fall in character 0 or 4, and the idles of a gap change by
-a multiple of four. The rules are given in the specification, section 8.1.
+In quad mode rate matching may also delete or insert four idle characters between frames, and
+delete an ordered set of four characters that repeats the one before it. The port's blocks are
+then re-encoded half a block later as valid Clause 49 blocks, with 0 in the unused field of a
+terminate block, until another group of four restores the step. Every data character, start,
+terminate and ordered set other than such a repeat leaves in its order and unchanged, a start may
+fall in character 0 or 4, and the idles of a gap change by a multiple of four. Where a line error
+has turned an idle block of a gap into a data block, error blocks can take the place of the gap,
+and the start or ordered set after it leaves intact. The rules are given in the specification,
+section 8.1.
 
 The output of each port is paced at its nominal block rate on core_clk: 1.4205 blocks per cycle at
 100G, 0.5682 at 40G, 0.3551 at 25G and 0.1420 at 10G. valid is 0 in cycles in which no block is

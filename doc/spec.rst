@@ -624,8 +624,9 @@ Rate matching follows the rules below.
   the second of two identical consecutive ordered-set blocks (type 0x4B).
 * Below the band, an idle block is inserted after an idle, terminate (types 0x87, 0x99, 0xAA,
   0xB4, 0xCC, 0xD2, 0xE1, 0xFF) or ordered-set block.
-* In quad mode four idle characters (half a block) can also be deleted or inserted, as given
-  below, so that a stream without whole idle blocks is matched too.
+* In quad mode four idle characters (half a block) can also be deleted or inserted, and an
+  ordered set of four characters that repeats the one before it can be deleted, as given below,
+  so that a stream without whole idle blocks is matched too.
 * Nothing is inserted or deleted inside a frame. Data characters, ordered sets, starts and
   terminates are never changed.
 
@@ -684,17 +685,25 @@ ahead of its queue. The stage splits each block into two halves of four characte
 state of one bit per port: in step, or half a block out of step with one half held. Out of step,
 each output block is re-encoded from the held half and the first half of the received block, and
 the second half is held. A start may then fall in character 0 (type 0x78) where it was received in
-character 4, and the other way round.
+character 4, and the other way round. A terminate block re-encoded in this way carries 0 in the
+unused field between its last data character and its first control code, whatever the received
+block held there.
 
-The edits of the stage are listed below. A half is idle when it holds four idle control codes.
+The edits of the stage are listed below. A half is idle when it holds four idle control codes. An
+ordered-set half repeats when the half just before it (the held half, or the first half of the
+same block) is the same ordered set, O code and data. A half is open when it is a data, start or
+terminate half, none of which any block type puts before a start or an ordered set.
 
 ====================  ====================================================  ===========
 Edit                  Allowed when                                          State after
 ====================  ====================================================  ===========
-Delete first half     It is idle, and it is not the last idle half between  Toggles
-                      a terminate and a start or an ordered set
-Delete second half    It is idle, and the first half is control or an       Toggles
-                      ordered set
+Delete first half     It is idle and is not the last idle half before a     Toggles
+                      start or an ordered set that follows a terminate or
+                      a held open half, or it is an ordered set that
+                      repeats the held half
+Delete second half    It is idle and the first half is control or an        Toggles
+                      ordered set, or it is an ordered set that repeats
+                      the first half
 Insert four idles     In step, the first half is control, an ordered set    Out of step
                       or a terminate, and the second half is control, an
                       ordered set or a start
@@ -702,9 +711,13 @@ Insert four idles     In step, the first half is control, an ordered set    Out 
 
 A second half is deleted only when no terminate precedes it, because the half after it is not yet
 known. Out of step, an insertion is made by the queue as a whole idle block, which is eight
-characters. Every edit counts once in IDLES_INSERTED or IDLES_DELETED. A request of the set point
-makes one edit. The stage waits while the next two blocks of the port in the queue stages may take
-a whole-block edit, which they make first.
+characters. Every edit counts once in IDLES_INSERTED or IDLES_DELETED, a deleted ordered set
+included. A request of the set point makes one edit. The stage waits while the next two blocks of
+the port in the queue stages may take a whole-block edit, which they make first.
+
+A continuous stream of type 0x55 blocks, such as Local or Remote Fault, is matched by the deletion
+of repeated ordered sets, and an idle half is inserted between two ordered sets when the port is
+slow.
 
 The level of section 8 counts only the blocks in the queue. A deletion in step removes one output
 block and leaves a half held, and the next deletion restores the step without changing the queue,
@@ -713,13 +726,22 @@ so two groups of four move the level by one slot. An insertion in step changes o
 A received block without a Clause 49 form (an invalid sync header or an unknown type) passes
 unchanged. If a half is held, it is dropped first and the port is back in step, because the frame
 around such a block is already damaged. A pair of halves that no block type holds, which a legal
-stream never gives, leaves as the error block. The stage clears its state while its port is down
-and outside quad mode.
+stream never gives, leaves as the error block.
 
-Two limits remain. A whole idle block is deleted wherever it stands, so a gap can shrink to a
-terminate followed by a start in the next block. A stream of ordered sets in both halves of every
-block (type 0x55), such as continuous Local Fault, holds neither an idle nor a repeated block of
-type 0x4B, and nothing in it is deleted.
+A block of valid form that a line error made from an idle block (a data block in a gap) is held
+half a block out of step like any other, and its halves leave in error blocks. A held open half
+is dropped, and the port is back in step, when the received block begins with a start or an
+ordered set, and that block passes unchanged. With the rule on the idle half before a start, the
+start and ordered set after a damaged gap therefore always leave intact, in character 0 or 4, and
+the error blocks take only the place of the gap. For example, half a block out of step, type
+0xAA, a damaged idle block and type 0x33 leave as the terminate, the error block for the idle half
+and the first data half, the error block for the second data half and the idle half, and the
+start in character 0 (type 0x78). With type 0x78 after the damaged block, the second error block
+is not sent and the type 0x78 block passes. The stage clears its state while its port is down and
+outside quad mode.
+
+One limit remains. A whole idle block is deleted wherever it stands, so a gap can shrink to a
+terminate followed by a start in the next block.
 
 9 Clocks, resets and modes
 ==========================
