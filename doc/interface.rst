@@ -384,8 +384,8 @@ of Clause 82.
 Counters are 16 bits wide in [15:0] and saturate at 0xFFFF. A write of any value clears a counter.
 Each event counts once. When two events of one counter fall in the same cycle (the two blocks of a
 cycle), the second is counted in a later cycle, except in LATENCY_SLIPS, which adds both in that
-cycle. BIP_ERRORS[L] counts at most once per marker round, and the first marker after the port
-aligns or the lane rejoins is not compared. DESKEW_OVERFLOWS counts once in a cycle in which one or
+cycle. BIP_ERRORS[L] counts at most once per marker round. The alignment marker and the first marker
+after a lane rejoins are not compared, and every later marker is. DESKEW_OVERFLOWS counts once in a cycle in which one or
 more slots of the group overflow. A core reset clears every
 counter, and a group restart or a ring reset does not.
 

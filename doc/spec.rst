@@ -555,9 +555,9 @@ port catches up or while another lane is out, are checked as well. A lane is che
 slot is joined, and its checks start over when it rejoins. In quad mode each port is checked while
 it is up. Events go to the counters of the interface specification.
 
-* Sync header. A block whose header is 2'b00 or 2'b11 counts in SH_ERRORS and passes unchanged. In
-  consecutive windows of 64 blocks of one lane, the 16th invalid header of a window drops that
-  lane's block lock, and its slot is relocked.
+* Sync header. A block whose header is 2'b00 or 2'b11 counts in SH_ERRORS and passes with its
+  header unchanged. In consecutive windows of 64 blocks of one lane, the 16th invalid header of a
+  window drops that lane's block lock, and its slot is relocked.
 * Marker (100G, 40G). At each marker round the marker of each lane is compared with the lane's
   pattern on M0 to M2 and M4 to M6. A mismatch counts in MARKER_ERRORS. Four mismatches of one lane
   in a row drop that lane's marker lock alone.
