@@ -139,11 +139,12 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT    = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-# The layout's sign-off, then its hand-off views and the project's own checks
+# The layout's sign-off, then its hand-off views and the project's own checks on
+# the final layout
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) ; status=$$? ; \
 	$(MAKE) views || status=1 ; \
-	$(MAKE) -k checks || status=1 ; \
+	$(MAKE) -k checks CHECK_LAYOUT=6_final || status=1 ; \
 	exit $$status
 
 # README picture: the placed cells by unit, without wires, so that macros,

@@ -9,11 +9,11 @@ chip's register ring on its north edge. The block is 252.828 um wide and 202.770
 M1 to M7 of the seven-layer stack. Its ports, registers and protocols are specified in the
 interface specification, which governs wherever these notes repeat it.
 
-These notes describe release 1.2, which is ECO 1 on the routed database of release 1.1. Its
-ports, pins, outline, placement and clock tree are those of release 1.1, and section 11 lists what
-the ECO changed. The figures below name the run that made them. Run v14 is the whole sign-off of
-release 1.2 on the ECO's layout, run k2 the project's checks of that layout, and run v12 the
-sign-off of release 1.1.
+These notes describe release 1.3, a new layout of the whole block from the source tree. Its
+function is that of release 1.2 with the mends of section 11, and its ports, pins and outline are
+those of release 1.2. The figures below name the run that made them. Run a4 is the layout of
+commit a966571, run k3 the project's checks and hand-off views of that layout, run w2 the
+comparison of those views with release 1.2's, and run v15 the whole sign-off of the layout.
 
 1 Pins
 ======
@@ -66,22 +66,22 @@ ring_clk   132.876 um    10 ns        10 ns        Register ring node
 
 Each tree starts at its pin. The core_clk tree is routed on M5 and M6, and the deskew macros'
 clock pins hang on it through their clock gates. The insertion delay that the block presents is
-given below from the model sessions of run v12, as the earliest and latest register or macro clock
+given below from the model sessions of run k3, as the earliest and latest register or macro clock
 pin with the 5% derates (rising edges). The Liberty models carry the insertion as their clock
 tree paths.
 
 ======  ==================  ==================
 Corner  core_clk            ring_clk
 ======  ==================  ==================
-SS      387 to 517 ps       147 to 170 ps
-TT      287 to 380 ps       109 to 127 ps
-FF      230 to 303 ps       88 to 102 ps
+SS      356 to 476 ps       176 to 207 ps
+TT      263 to 350 ps       132 to 157 ps
+FF      209 to 278 ps       106 to 128 ps
 ======  ==================  ==================
 
-In run v12 the core_clk tree had a mean insertion of 430.7 ps at SS, and every register on a port
-path lay within 20.7 ps of that mean in the functional mode and in shift, against the
-sign-off limit of 45.5 ps. The latest pins of
-core_clk are the macros' read clocks, which carry no port path.
+In run v15 the core_clk tree had a mean insertion of 395.5 ps at SS. Every register on a port
+path lay within 8.9 ps of that mean in the functional mode, against the sign-off limit of 45.5 ps,
+and within 16.7 ps in shift. The latest pins of core_clk are the macros' read clocks, which carry
+no port path.
 
 3 Resets and the register ring
 ==============================
@@ -229,14 +229,14 @@ chip's bump construction must give at least that contact. The drop from the supp
 belongs to the chip, and the two add.
 
 The drop under other feed models is given below beside the sign-off figure. The other rows come
-from scratch solves on the layout of run v6 (1.70% and 2.19% in sign-off) with the workload's instance power of run v5
-(94.4 mW), recorded with run i1, so they read about 3% low. All rest on a typical-only macro model
-and are estimates.
+from scratch solves on the layout of run v6 (1.70% and 2.19% in sign-off) with the workload's
+instance power of run v5 (94.4 mW), recorded with run i1, so they read about 3% low. All rest on a
+typical-only macro model and are estimates.
 
 =============================================  ======  ======
 Feed model                                     VDD     VSS
 =============================================  ======  ======
-16 um pad along the straps (sign-off, run v12) 1.82%   2.31%
+16 um pad along the straps (sign-off, run v15) 1.86%   2.36%
 Every strap under the pad, at the pad centre   2.54%   2.99%
 One point a bump, on the nearest strap         4.08%   3.89%
 =============================================  ======  ======
@@ -259,27 +259,27 @@ M7     vertical    0.544        7.68 um    x 3.080    x 3.720    33        17.54
 =====  ==========  ===========  =========  =========  =========  ========  ============
 
 The M6 straps run from x 1.27 um to 251.26 um and the M7 straps from y 1.07 um to 201.70 um. The
-track shares are those of run v12, against the specification's limit of 20%. The abstract blocks
+track shares are those of run k3, against the specification's limit of 20%. The abstract blocks
 M1 to M7 over the whole outline, so nothing of the chip may be routed over the block on any layer
 of the stack. The block holds no shape on M8, M9, V7 or V8.
 
 6 Power
 =======
 
-The workload of run v12 (both groups at 100G, the activity of the testbench's sustained run) gives
+The workload of run v15 (both groups at 100G, the activity of the testbench's sustained run) gives
 the power at TT below. It rests on a typical-only macro model and is an estimate.
 
 ===============================================  ========
 Part                                             Power
 ===============================================  ========
-Internal                                         61.7 mW
-Switching                                        27.0 mW
+Internal                                         62.2 mW
+Switching                                        26.2 mW
 Leakage                                          1.6 mW
 Deskew macros, 1.5 mW each by the specification  15.0 mW
-Total                                            105.2 mW
+Total                                            105.0 mW
 ===============================================  ========
 
-Of the total, the clock network takes 17.3 mW and the ten deskew macros 27.8 mW, their Liberty
+Of the total, the clock network takes 17.4 mW and the ten deskew macros 27.7 mW, their Liberty
 power included.
 
 7 Scan
@@ -289,15 +289,15 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched by locati
 scan_en is active high. At 1 it shifts every chain and opens every clock gate, and it must be 0 in
 functional operation. Each chain ends in an AND with scan_en, so scan_out is 0 whenever scan_en is
 0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of
-release 1.2 (run k2) are listed below. The ECO stitched its 396 new flip-flops into the core_clk
-chains, each ahead of a flip-flop on its own clock leaf where one was near. A chain that inverts
-delivers at scan_out the complement of the bit that entered at scan_in.
+release 1.3 are listed below from the chain trace and the scan flush of run k3, which found all
+32,423 scan flip-flops on a chain. A chain that inverts delivers at scan_out the complement of the
+bit that entered at scan_in.
 
 ===================================  =========  ===============  ========
 Chains                               Clock      Flops            Inverts
 ===================================  =========  ===============  ========
-0                                    core_clk   2,143            Yes
-1 to 14                              core_clk   2,143 to 2,152   No
+0 to 13                              core_clk   2,152            No
+14                                   core_clk   2,153            Yes
 15                                   ring_clk   142              No
 ===================================  =========  ===============  ========
 
@@ -307,25 +307,24 @@ netlist, the SPEF and the shift SDC of section 9, since the models cover the fun
 8 Layout checks
 ===============
 
-Sign-off runs the platform's DRC deck on a fifth of the die's 10 um windows (110 of 546) and judges no
-rule that stock blocks break too. Run v12 left the 117,323 markers below in 12 such rules, and
-none in any other rule.
+Sign-off runs the platform's DRC deck on a fifth of the die's 10 um windows (110 of 546) and
+judges no rule that stock blocks break too. Run v15 left the 119,293 markers below in 11 such
+rules, and none in any other rule.
 
 =================  =======  ============================================
 Rule               Markers  Stock class
 =================  =======  ============================================
-V2.M3.AUX.2        46,904   Via arrays of the supply grid
-V5.M6.AUX.2        36,400   Via arrays of the supply grid
-V6.M7.AUX.2        14,503   Via arrays of the supply grid
-LIG.S.4-5          6,695    The kit's cells and their abutment
-M1.S.2             6,694    The kit's cells and their abutment
-M4.S.5             4,664    Wire spacing that the router is not given
-M5.S.5             1,281    Wire spacing that the router is not given
-M4.S.3             80       Wire spacing that the router is not given
-M4.S.4             46       Wire spacing that the router is not given
-LIG.LISD.S.7       32       The kit's cells and their abutment
-V0.S.1             21       The kit's cells and their abutment
-GATE.ACTIVE.S.4    3        The kit's cells and their abutment
+V2.M3.AUX.2        46,712   Via arrays of the supply grid
+V5.M6.AUX.2        37,872   Via arrays of the supply grid
+V6.M7.AUX.2        14,753   Via arrays of the supply grid
+M1.S.2             6,838    The kit's cells and their abutment
+LIG.S.4-5          6,762    The kit's cells and their abutment
+M4.S.5             4,778    Wire spacing that the router is not given
+M5.S.5             1,378    Wire spacing that the router is not given
+M4.S.3             96       Wire spacing that the router is not given
+M4.S.4             63       Wire spacing that the router is not given
+LIG.LISD.S.7       28       The kit's cells and their abutment
+V0.S.1             13       The kit's cells and their abutment
 =================  =======  ============================================
 
 The stock classes are the cell rules (GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5,
@@ -337,9 +336,10 @@ its LEF pins. The kit has no antenna rules, and LVS traces metal and vias to the
 9 Hand-off views
 ================
 
-``make views`` writes the views below to ``build/eco1/flow/views/`` from the ECO's routed
-database, and those of release 1.1 to ``build/flow/views/``, in a clean checkout. Each is then read back and checked against the others, and the check fails on a
-missing or unreadable view. None of them is committed.
+``make views`` writes the views below to ``build/flow/views/`` from the routed database, in a clean
+checkout. Each is then read back and checked against the others, and the check fails on a missing
+or unreadable view. None of them is committed. Release 1.2's views came from its ECO, which is no
+longer built, and can be rebuilt at commit fb8d75c.
 
 =========================  ============  ======================================================
 File                       Corner, mode  How it is made
@@ -371,24 +371,26 @@ make a model tighter. The functional constraints have them only on the crossings
 The SDC files give the budgets of section 1.2 as plain delays against a register clock pin of the
 block, so they need the routed netlist and nothing else.
 
-Driven with no cell and no delay, every input holds at every corner, with at least 4.2 ps at FF
-(run v12, model sessions). In run v11 scan_in[10] missed hold by 4.3 ps at SS in the same
-sessions and held with the BUFx2 driver that sign-off assumes, so a buffer at the chip's scan
-inputs is advised.
+Driven with no cell and no delay, the inputs hold at TT and FF with at least 2.8 ps, and at SS the
+worst input misses hold by 2.6 ps (run k3, model sessions). The sessions do not name that input,
+and the SS model's largest hold constraints are those of scan_in[13] and scan_in[10]. With the
+BUFx2 driver that sign-off assumes, every path holds with at least 27.3 ps at SS (run v15), so a
+buffer at the chip's scan inputs is advised.
 
 The deskew macro has only a typical Liberty view, derated by 10% at every corner. Figures that
-rest on it are estimates. They are the timing of paths through the macros (the minimum period
-of the macro's read clock, 0.752 ns at every corner in run v12), the macros' share of the power
-of section 6, and the IR drop of section 5. The views of run v12 passed their read-back check (42
-items), and so did those of release 1.2 (run k2, 42 items).
+rest on it are estimates. They are the timing of paths through the macros (the macro's read
+clock has a minimum period of 0.157 ns at every corner in run v15, which leaves 0.752 ns at the
+909 ps period), the macros' share of the power of section 6, and the IR drop of section 5. The
+views of run k3 passed their read-back check (42 items).
 
 10 Open items
 =============
 
-Run v14 (commit 3846019) passed every check of the sign-off command on the ECO's layout but one:
-190 of the 32,367 clock pins exceed the 60 ps clock slew limit at TT, worst 135.6 ps at the ECO's
-new flip-flops, so release 1.2 is not signed off yet. Every project check passed on that layout
-(run k2). The static drop passes only with the pad contact of section 5.2, which stays listed.
+Run v15 gave SIGNOFF PASS on the layout of run a4, with every check of the sign-off command
+passed (frozen, antenna, rebuilt, levels, faults and record do not apply), and every project check
+passed on that layout (run k3). Both ran on the build of run a4 in the working checkout, not from
+a clean clone by ``make signoff``. The static drop passes only with the pad contact of section
+5.2, which stays listed.
 
 Within the lane word pattern of the interface, section 3.1, a single-lane block's wait for the
 reorder stays within the 3 cycles that rate matching makes up in bounded formal runs (to step 38)
@@ -396,31 +398,46 @@ and in random runs at the pattern's edge, which is not a proof (design review, f
 R39). A lane outside the pattern can make blocks enter their queue late. LATENCY_SLIPS then counts
 them, and software that time-stamps frames upstream should read it.
 
-11 Changes in release 1.2
+11 Changes in release 1.3
 =========================
 
-The table below lists what integration sees change from release 1.1 to release 1.2.
+The table below lists what integration sees change from release 1.2 to release 1.3. Release 1.2
+was an ECO on release 1.1's routed database, and release 1.3 is a new layout from the source tree,
+so its placement, clock tree and routing are new throughout. The changes of function answer the
+design review's findings R45 to R49.
 
 =======================  ===========================================================================
 Item                     Change
 =======================  ===========================================================================
-Lane input               Each lane must keep the word pattern of the interface, section 3.1 (two
-                         spans, 200 ppm and a 4 ns skew change at 0.5% of the lane rate). The
-                         SerDes receive FIFO read in every cycle in which it holds a word keeps it
-Registers                LATENCY_SLIPS[p] (CNT) at group offset 0x3C + p, 0x07C to 0x07F and 0x0BC
-                         to 0x0BF. It counts each block of port p that enters its rate-match queue
-                         after its fixed entry cycle, and reads 0 while every lane keeps the pattern
-Abstract and pins        Unchanged: the ECO's LEF equals release 1.1's line for line (run k2,
-                         ``make views``, which compares the two sets)
-Timing models            Pin names and directions unchanged, pin capacitances within 0.3 fF.
-                         The minimum period of core_clk is 908.6 ps at SS, 653.9 ps at TT and
-                         513.6 ps at FF (v12: 865.9, 622.3 and 496.1 ps), against the 909 ps
-                         period; its minimum pulse width rose by up to 45.5 ps at SS
-Timing inside the block  Setup at SS +6.3 ps (v12: +58.4 ps), hold +24.8 ps at SS and
-                         +7.9 ps at FF (v12: +26.4 and +9.2 ps)
-Power and IR             106.4 mW, of which 27.8 mW in the ten macros at TT in the workload (v12: 105.2 mW); static drop VDD 1.83%, VSS 2.32%
-                         (v12: 1.82% and 2.31%)
-Scan                     396 flip-flops more, on the core_clk chains (section 7)
-Netlist, SPEF, GDS       4,157 cells added, 45 removed, 375 resized
-                         and 23 moved by one or two sites; 11,153 nets rerouted
+Rate matching, quad      An ordered-set half that repeats the ordered set before it is deleted like
+                         an idle half and counted in IDLES_DELETED, so a continuous Local or Remote
+                         Fault stream from a link partner 200 ppm fast no longer overflows the
+                         queue. The frame after a damaged gap block keeps its start. A terminate
+                         block re-encoded by half a block carries 0 in its unused characters
+Lane monitor             At 100G and 40G every joined lane is checked in every round from alignment
+                         on, also while the port is down or catching up. SH_ERRORS, MARKER_ERRORS,
+                         BIP_ERRORS, BLOCK_LOCK and AM_LOCK therefore change while a port is down,
+                         and BIP_ERRORS compares the marker that ends the first interval
+SLOT_LANE                Reads 0 while its slot has no marker lock (before the first lock, after a
+                         core reset and in the slots that 40G, quad and off modes leave unused)
+Abstract and pins        Unchanged: the LEF equals release 1.2's line for line, 743 pins (run w2)
+Timing models            Pin names and directions unchanged at SS, TT and FF (run w2). Pin
+                         capacitances change by up to 16.1 fF (scan_in[12], 18.6 fF in release 1.2
+                         and 2.5 fF now at SS). The largest change in an arc's tables is a drop of
+                         267.8 ps in the fall transition of blk1_data[116] at SS. The minimum
+                         period of core_clk is 859.3 ps at SS, 614.3 ps at TT and 507.9 ps at FF
+                         (1.2: 908.6, 653.9 and 513.6 ps), against the 909 ps period, and its
+                         minimum pulse width is at most 169.5 ps at SS (1.2: 268.6 ps)
+Clock insertion          Mean core_clk insertion 395.5 ps at SS (v14: 433.2 ps), range in section 2
+Timing inside the block  Setup at SS +58.4 ps (v14: +6.3 ps), hold +27.3 ps at SS and +9.7 ps at FF
+                         (v14: +24.8 and +7.9 ps), run v15
+Clock slew               Worst 28.8 ps at TT, no pin over the 60 ps limit (v14: 135.6 ps, 190 of
+                         32,367 clock pins over), so the open item of release 1.2 is closed
+Power and IR             105.0 mW, of which 27.7 mW in the ten macros at TT in the workload (v14:
+                         106.4 mW), static drop VDD 1.86%, VSS 2.36% (v14: 1.83% and 2.32%), run v15
+Cells                    175,260 from synthesis (run a4, 1.2: 173,498 in run k1) and 200,642 in the
+                         layout (run v15, v14: 203,477). SLVT 0.90% (1,801 of 200,642 cells)      
+                         and utilization 53.78% at the floorplan (run k3, k2: 0.69% and 53.02%)
+Scan                     32,423 flip-flops (run k3, k2: 32,367), and chain 14 inverts instead of
+                         chain 0 (section 7)
 =======================  ===========================================================================

@@ -2,36 +2,28 @@
 Waveney-PCS release notes
 ==========================
 
-Release 1.2 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
+Release 1.3 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
 flat hard block on ASAP7 with the seven-layer stack (M1 to M7), at 1.1 GHz, handed to chip
-integration with the views and notes listed below. It is ECO 1 on the routed database of release
-1.1: the interface states the lane word pattern that the block needs, and a counter per port,
-LATENCY_SLIPS, counts every block that still enters its rate-match queue late.
+integration with the views and notes listed below. It is a new layout of the whole block from the
+source tree. Its RTL keeps the function of release 1.2 and mends five faults of that release in
+rate matching, the lane monitor and the register file (section 3.1).
 
 1 Status
 ========
 
-Release 1.2 is not signed off yet. Run v14, ``signoff run signoff/waveney_pcs_eco1.toml`` on the
-ECO's layout built by make at commit 3846019, passed every check but the clocks check, which failed
-on clock slew at TT: 190 of the 32,367 clock pins exceed the 60 ps limit, worst 135.6 ps at
-``u_reg_file.g_group[1].slips[39]``. The ECO hung its 396 new flip-flops on the existing clock
-leaves without a buffer of their own, and its repair does not look at clock slew. Both items stand
-in ``signoff/pending`` (section 4). Every project check passed on the layout (run k2). The frozen
-check compares the ECO's layout with release 1.1's routed DEF and keeps its ports, pins, pin
-order, outline, placement and clock tree, with the ECO's new flip-flops and its removed, resized
-and moved cells listed as exceptions with their reasons. The first whole run on the same layout,
-v13, was stopped after its frozen check failed on 19 release cells that the repair had shifted by
-one or two sites and that the exceptions did not list yet. The commit of release 1.2 differs from
-3846019 in documents, run records, pictures, the open items, and the ECO's patch, whose run slips
-also makes two quad ports late in one cycle (runs b21 and b22).
+Release 1.3 is signed off. Run v15, ``signoff run signoff/waveney_pcs.toml --record`` on the
+layout of commit a966571 (run a4), built by make in the working checkout, ended SIGNOFF PASS with
+28 checks passed. Every project check passed on that layout (run k3). The hand-off abstract is
+identical to release 1.2's, and the timing models keep their pins (run w2). The release's
+testbench adds one case to that of a966571, and its function checks pass (run b33).
 
 The releases are commits, not tags. Release 1.0 is commit 10192dc, whose layout was built from
 bce1237 and signed off in run v9 with 10 lock engines. Release 1.1 is commit 1be7728, signed off in
-run v12 from a clean clone of 4d5347a and in a release run on the same build. Release 1.1 differs
-from 1.0 in the number of lock engines and the quad grant (section 3), the project's scan-chain
-trace, the formal harness and random bench of the quad arbitration wait, and the documents and
-run records. Release 1.2 keeps 1.1's RTL, testbench and layout scripts as they are, so that make
-still rebuilds 1.1's database, and holds its change as a patch (section 3).
+run v12 from a clean clone of 4d5347a. Release 1.2 is commit fb8d75c. It was ECO 1 on the routed
+database of release 1.1, held as a patch, and was not signed off: run v14 failed clock slew at TT
+on the ECO's new flip-flops. Release 1.3 takes the patch into ``rtl/``, ``tb/``, ``model/`` and
+``tests/`` and lays the block out afresh, which also removes that fault. The ECO's patch and
+layout stages stay in ``eco/`` and ``tools/``, outside the build and CI, and run at fb8d75c.
 
 2 Contents
 ==========
@@ -42,34 +34,58 @@ not committed.
 =====================================  =========================================================
 Item                                   Place
 =====================================  =========================================================
-RTL of release 1.1                     ``rtl/``
+RTL                                    ``rtl/``
 Testbench, reference model, vectors    ``tb/``, ``model/``, ``tests/cases/``
-of release 1.1
-ECO 1: patch of RTL, testbench, model  ``eco/waveney_pcs_eco1.patch``, applied by make to a copy
-and vectors, and its layout stages     in ``build/eco1/src/``; ``eco/``
 Constraints of each mode               ``constraints/``
 Seven-layer set-up, made at build      ``platform/``
-Layout stages, floorplan to ECO        ``flow/``
+Layout stages, floorplan to GDS        ``flow/``
 Project checks                         ``scripts/``
 Formal harness of the quad wait        ``formal/``
-Sign-off configurations of 1.1 and     ``signoff/``
-ECO 1, open items
+Sign-off configuration, open items     ``signoff/``
 Specification, interface, review,      ``doc/``
 integration notes and these notes
 Run table and run records              ``runs/``
-Hand-off views of release 1.2         ``build/eco1/flow/views/``: GDS, LEF, Liberty at SS, TT
-                                       and FF, netlist, SPEF, SDC of each mode (integration
-                                       notes, section 9); release 1.1's in ``build/flow/views/``
+ECO 1 of release 1.2 (reference only)  ``eco/``, ``tools/eco1*``, run at fb8d75c
+Hand-off views                         ``build/flow/views/``: GDS, LEF, Liberty at SS, TT and
+                                       FF, netlist, SPEF, SDC of each mode (integration notes,
+                                       section 9)
 =====================================  =========================================================
 
 3 RTL changes
 =============
 
-3.1 ECO 1
----------
+3.1 Release 1.3
+---------------
 
-Release 1.2 changes the RTL only through the patch ``eco/waveney_pcs_eco1.patch``, which also
-carries the testbench, model and vector changes. The table below lists its RTL changes.
+The table below lists the RTL changes of release 1.3 against release 1.2, each with the review
+finding that gives its failing case and tests.
+
+==================  ===============================================================================
+Unit                Change and reason
+==================  ===============================================================================
+rate_match          In quad mode the half-block stage deletes an ordered-set half that repeats the
+                    one before it, as it deletes idle halves. Reason: a continuous Local or Remote
+                    Fault stream from a link partner 200 ppm fast had nothing to delete, overflowed
+                    the queue after about 40,000 cycles and was then cut to nothing (finding R45)
+rate_match          An idle first half is kept after a held data half, and a held half that cannot
+                    precede a start or ordered set is dropped, with the stage back in step before
+                    the start. Reason: a damaged block in the gap before a frame cost that frame its
+                    start (finding R46)
+rate_match          The unused field of a re-encoded terminate block is 0. Reason: the upper four
+                    bits of the last data byte landed in it (finding R47)
+reorder,            The lane monitor is given every round from alignment on, with output still held
+lane_monitor,       back, and checks each logical lane while its slot is joined. Reason: no lane was
+pcs_group           checked while the port was down, and the BIP3 of the first marker interval was
+                    never compared (finding R48)
+reg_file            SLOT_LANE[s] reads lane number 0 without the slot's marker lock. Reason: it read
+                    values left from power-up and stale lane numbers (finding R49)
+==================  ===============================================================================
+
+3.2 ECO 1 (release 1.2)
+-----------------------
+
+Release 1.2 changed the RTL through the patch ``eco/waveney_pcs_eco1.patch``, which release 1.3
+holds in its sources. The table below lists its RTL changes.
 
 ==================  ===============================================================================
 Unit                Change and reason
@@ -91,7 +107,7 @@ pcs_group,          Wiring of the new flags and counts
 waveney_pcs
 ==================  ===============================================================================
 
-3.2 Changes after freeze up to release 1.1
+3.3 Changes after freeze up to release 1.1
 ------------------------------------------
 
 The RTL was frozen at commit 7418d32. The changes below were made after it, each for the reason
@@ -139,45 +155,33 @@ The ring node's comment that names the open review case changed with them (commi
 4 Listed misses and open faults
 ===============================
 
-The items below stand in ``signoff/pending`` with their figures and causes.
+ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.86%, VSS 2.36% in run v15)
+with each bump's 16 um pad on the M7 straps under it. Fed at one point a bump it is about 4%, so
+the chip's bump construction must give the pad contact (finding R18).
 
-=====================  ===========================================================================
-Item                   Figure and cause
-=====================  ===========================================================================
-ir_point_feeds         The drop passes (VDD 1.83%, VSS 2.32% in run v14) with each bump's 16 um pad on the M7
-                       straps under it. Fed at one point a bump it is about 4%, so the chip's bump
-                       construction must give the pad contact (finding R18).
-ECO 1 clock slew at    190 of 32,367 clock pins over the 60 ps limit in func and shift mode, worst
-TT (waveney_pcs_eco1:  135.6 ps at the new LATENCY_SLIPS flip-flops (run v14). The ECO gave its 396
-clocks)                new clock sinks no leaf buffer of their own. The next ECO round must add
-                       them, ahead of its timing repair
-=====================  ===========================================================================
+Mutants 4 and 21 survive in runs v15 and b33. Mutant 4 holds group 1's marker-miss count of the
+lane monitor at 1, and the case added for it (group 1 slot 5 losing marker lock) does not catch
+it. Mutant 21 inverts a bit of the E1 type constant of the half-block split. Both need a better
+test. Mutants 14 and 99 hold clock enables open, which no port shows, and the project's
+clock-gate check fails on both (run b8).
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
-pattern. Bounded formal runs from reset found no trace to steps 30 (q38) and 38 (q46), random
-runs at the pattern's edge found no wait above 2 in 100 runs of one million cycles (q49), and three
-unbounded proof attempts ended undecided at their 60-minute time-outs (q39, q40, q47). ``make
-check-quad-wait`` passes on its default tasks as bounded results, and reports them as bounded.
-The long-term span of the pattern binds only after about 490 words, beyond any bounded run, so no
-formal cover reaches a lane that breaks that span alone.
+pattern. Bounded formal runs from reset found no trace to steps 30 (q38, q53) and 38 (q46),
+random runs at the pattern's edge found no wait above 2 (q49), and three unbounded proof attempts
+ended undecided (q39, q40, q47). The next-cycle wait of a quad port left out of the output
+positions (interface, section 4.2) was measured in run d1 and is not proven; a second cycle of
+wait is possible by reasoning.
 
 Outside the pattern the reference model's count of late quad blocks is exact only for short
-bursts, because the specification does not fix the window's refill after a hand-out there. Run
-slips therefore uses short bursts. For two ports bursting for 104 to 128 cycles, one unit trial
-found the counter and the queue-entry check apart (15 against 12 late entries at a period of
-120). That case is in no committed run and is not explained.
+bursts. For two ports bursting for 104 to 128 cycles, one unit trial found the counter and the
+queue-entry check apart (15 against 12 late entries). That case is in no committed run and is not
+explained.
 
-``make signoff`` from a clean clone, which rebuilds release 1.1, makes the ECO and runs both
-sign-offs and the project's checks, was not run in one piece for this release. Its parts are run
-v12 (release 1.1, clean clone of 4d5347a) and runs k1, v14 and k2 (ECO 1, in the working
-checkout).
-
-Some weaknesses are also known. The mixed_idles run makes 38 groups of four in all, fewer than
-several tens on each stream, to keep the bench short. Of the mutants of run v14, four survive: 14, 21, 31 and 99. Mutant 31 is caught by the release's run slips (run b21), which v14 did not yet have
-survive. Mutants 14 and 99 hold a clock gate open, which no port shows, and the project's
-clock-gate check fails on both (run b8). The unit script ``tb/unit/quad_wait_random_run.sh`` of
-release 1.1 no longer builds against the formal harness of release 1.2, whose ports are those of
-the patched RTL; the patched copy's script takes the harness folder from ``QUAD_WAIT_FORMAL``.
+In the views' model sessions, with no driving cell on the inputs, the worst input misses hold by
+2.61 ps at SS, so a buffer at the chip's scan inputs is needed (integration notes, section 9).
+``make signoff`` from a clean clone was not run for this release. The gatesim check ran on the
+testbench of a966571, not on the release's. The mixed_idles run makes few groups of four on each
+stream, to keep the bench short.
 
 5 Tools
 =======

@@ -125,6 +125,15 @@ d1      3db40af  bench, probes       -           -        -       -         -   
 b30     05462b5  bench               -           -        -       -         -    -           b30_lane_monitor.rst
 b31     05462b5  bench               -           -        -       -         -    -           b31_slot_lane.rst
 b32     05462b5  mutants check       -           -        -       -         -    -           b30_lane_monitor.rst
+a1      3db40af  GDS                 +54.7       0        +10.2   0         0    -           v15_release13_signoff.rst
+a2      3db40af  sign-off (partial)  +64.3       0        +9.6    -         0    -           v15_release13_signoff.rst
+a3      fa98cca  GDS                 +53.9       0        +10.2   0         0    -           v15_release13_signoff.rst
+a4      a966571  GDS                 +49.7       0        +10.1   0         0    32,076      v15_release13_signoff.rst
+v15     a966571  sign-off PASS       +58.4       0        +9.7    0         0    32,076      v15_release13_signoff.rst
+k3      a966571  project checks      -           -        -       -         -    -           v15_release13_signoff.rst
+q53     a966571  check, bounded      -           -        -       -         -    -           v15_release13_signoff.rst
+w2      a966571  views comparison    -           -        -       -         -    -           v15_release13_signoff.rst
+b33     f03e2a4  bench, mutants      -           -        -       -         -    -           v15_release13_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and

@@ -121,7 +121,7 @@ check-latency-entry:
 # at step 21. The proof tasks (q39p0 to q39p3, q40, q47) are not default,
 # because none has closed.
 QUAD_WAIT_RUNS ?= q38 q41 q42
-QUAD_WAIT_RTL  ?= rtl
+QUAD_WAIT_RTL  ?= $(CURDIR)/rtl
 QUAD_WAIT_JOBS ?= 4
 
 check-quad-wait:
