@@ -734,6 +734,9 @@ Delete second half    It is idle and the first half is control or an        Togg
 Insert four idles     In step, the first half is control, an ordered set    Out of step
                       or a terminate, and the second half is control, an
                       ordered set or a start
+Complete a terminate  Out of step, the held half is a terminate, and the    In step
+                      received block begins with a start or an ordered
+                      set or has no two-half form
 ====================  ====================================================  ===========
 
 A second half is deleted only when no terminate precedes it, because the half after it is not yet
@@ -742,23 +745,33 @@ characters. Every edit counts once in IDLES_INSERTED or IDLES_DELETED, a deleted
 included. A request of the set point makes one edit. The stage waits while the next two blocks of
 the port in the queue stages may take a whole-block edit, which they make first.
 
+A held terminate half cannot be re-encoded with a start or an ordered set after it, because no
+block type puts a terminate before either, while Clause 49 accepts a control or start block
+directly after a terminate block. The stage therefore completes the held half with four idles into a terminate
+block of type 0x87, 0x99, 0xAA or 0xB4, and the queue writes that block in the same cycle, ahead
+of the received block, which passes unchanged. The four idles are an insertion made whatever the
+set point asks, and count once in IDLES_INSERTED. If the queue also inserts an idle block for that
+port in the same cycle, the second count is made one cycle later.
+
 A continuous stream of type 0x55 blocks, such as Local or Remote Fault, is matched by the deletion
 of repeated ordered sets, and an idle half is inserted between two ordered sets when the port is
 slow.
 
 The level of section 8 counts only the blocks in the queue. A deletion in step removes one output
 block and leaves a half held, and the next deletion restores the step without changing the queue,
-so two groups of four move the level by one slot. An insertion in step changes only the state.
+so two groups of four move the level by one slot. An insertion in step changes only the state. A
+completed terminate adds one block to the queue, like an inserted idle block, and the set point
+takes it out again with the next deletions.
 
 A received block without a Clause 49 form (an invalid sync header or an unknown type) passes
-unchanged. If a half is held, it is dropped first and the port is back in step, because the frame
-around such a block is already damaged. A pair of halves that no block type holds, which a legal
+unchanged. A held terminate half is completed first, as above. Any other held half is dropped first
+and the port is back in step, because the frame around such a block is already damaged. A pair of halves that no block type holds, which a legal
 stream never gives, leaves as the error block.
 
 A block of valid form that a line error made from an idle block (a data block in a gap) is held
-half a block out of step like any other, and its halves leave in error blocks. A held open half
-is dropped, and the port is back in step, when the received block begins with a start or an
-ordered set, and that block passes unchanged. With the rule on the idle half before a start, the
+half a block out of step like any other, and its halves leave in error blocks. A held data or
+start half is dropped, and the port is back in step, when the received block begins with a start
+or an ordered set, and that block passes unchanged. With the rule on the idle half before a start, the
 start and ordered set after a damaged gap therefore always leave intact, in character 0 or 4, and
 the error blocks take only the place of the gap. For example, half a block out of step, type
 0xAA, a damaged idle block and type 0x33 leave as the terminate, the error block for the idle half

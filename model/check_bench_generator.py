@@ -196,8 +196,49 @@ def check_alignment_cases():
     output = aligner.take(line_block("1:0049fcf8ec239be1"))[0] + aligner.take(pcs_model.idle_block())[0]
     if output[1] != line_block("1:000000000049fcaa"):
         fail("re-encoded terminate %017x" % output[1])
+    # A held terminate half before a start or an ordered set is completed with four idles, and
+    # the frame keeps every character (the line case of a 0xD2 block followed by a 0x4B block)
+    aligner = out_of_step()
+    sent = [line_block("2:00edf01dd30657fd"), line_block("1:000058ca0e8ea3d2"), line_block("1:000000000200004b"),
+            pcs_model.idle_block()]
+    output = []
+    for block in sent:
+        output += aligner.take(block)[0]
+    if output[2:4] != [line_block("1:0000000000005899"), line_block("1:000000000200004b")]:
+        fail("terminate before an ordered set: %s" % " ".join("%017x" % b for b in output))
+
+    # Every terminate position before each block that begins with a start or an ordered set,
+    # half a block out of step, with deletions due or not
+    data = [(pcs_model.CHAR_DATA, v) for v in range(0x10, 0x30)]
+    followers = {
+        "0x4B": [(pcs_model.CHAR_ORDERED, 0)] + data[:3] + [pcs_model.IDLE_CHAR] * 4,
+        "0x55": [(pcs_model.CHAR_ORDERED, 0), data[0], data[0], data[2]] * 2,
+        "0x66": [(pcs_model.CHAR_ORDERED, 0)] + data[:3] + [pcs_model.START_CHAR] + data[3:6],
+        "0x78": [pcs_model.START_CHAR] + data[:7],
+    }
+    cases = 0
+    for position in range(8):
+        for name, follower in followers.items():
+            for delete in (False, True):
+                chars = [pcs_model.IDLE_CHAR] * 8 + [pcs_model.START_CHAR] + data[:7] + data[8:16]
+                chars += data[16:16 + position] + [pcs_model.TERMINATE_CHAR] + [pcs_model.IDLE_CHAR] * (7 - position)
+                chars += follower
+                if pcs_model.START_CHAR in follower:
+                    chars += data[:8] + [pcs_model.TERMINATE_CHAR] + [pcs_model.IDLE_CHAR] * 7
+                chars += [pcs_model.IDLE_CHAR] * 24
+                sent = [pcs_model.encode_characters(chars[j:j + 8]) for j in range(0, len(chars), 8)]
+                if pcs_model.error_block() in sent:
+                    fail("terminate case %d %s: the stream has no block form" % (position, name))
+                aligner = pcs_model.HalfAligner()
+                output, first = aligner.take(sent[0], delete=True)
+                for block in sent[1:]:
+                    output += aligner.take(block, delete=delete)[0]
+                error, _, _ = pcs_model.check_characters(sent, output)
+                if first != "delete" or error or pcs_model.error_block() in output:
+                    fail("terminate in character %d before %s: %s" % (position, name, error))
+                cases += 1
     print("alignment: damaged gaps keep the next start, %d repeated ordered sets deleted, "
-          "re-encoded terminate clean" % deleted)
+          "re-encoded terminate clean, %d terminates before a start or ordered set kept" % (deleted, cases))
 
 
 # ============================================================================

@@ -723,7 +723,8 @@ IDLE_HALF = (IDLE_CHAR,) * 4
 class HalfAligner:
     """One port's alignment stage: it passes blocks, deletes an idle or repeated ordered-set
     half or inserts an idle half when asked and allowed, and holds the half that waits for its
-    partner."""
+    partner. A held terminate half that meets a start, an ordered set or a block without the
+    two-half form leaves ahead of that block, completed with an idle half."""
 
     def __init__(self):
         self.held = None
@@ -732,14 +733,23 @@ class HalfAligner:
     def take(self, block, delete=False, insert=False):
         """Returns (blocks out, edit made: 'delete', 'insert' or None)."""
         split = halves(block)
+        edges = ("start", "ordered")
+
+        # A held terminate half that cannot precede the block is completed with four idles
+        if self.held is not None and half_kind(self.held) == "terminate" and (
+                split is None or half_kind(split[0]) in edges):
+            out = [encode_characters(list(self.held) + list(IDLE_HALF)), block]
+            self.held = None
+            self.after_terminate = split is not None and half_kind(split[1]) == "terminate"
+            return out, "insert"
         if split is None:
             self.held = None
             self.after_terminate = False
             return [block], None
         first, second = split
-        edges = ("start", "ordered")
 
-        # A data, start or terminate half pairs with no start or ordered set after it
+        # A held data or start half, which only a line error leaves before a start or an
+        # ordered set, is dropped
         stranded = self.held is not None and half_kind(self.held) not in ("control", "ordered")
         if stranded and half_kind(first) in edges:
             self.held = None

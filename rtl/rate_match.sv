@@ -38,10 +38,14 @@ module rate_match
   // a two-cycle stall, and two for blocks held until their fixed entry time
   localparam int QUAD_DEPTH = 6;
 
-  localparam logic [1:0] ITEM_FIRST  = 2'd0;
-  localparam logic [1:0] ITEM_SECOND = 2'd1;
-  localparam logic [1:0] ITEM_IDLE   = 2'd2;
-  localparam logic [1:0] ITEM_ERROR  = 2'd3;
+  // Queue items: a received block of either stream position, a constant,
+  // or the completed terminate written ahead of a received block
+  localparam logic [2:0] ITEM_FIRST       = 3'd0;
+  localparam logic [2:0] ITEM_SECOND      = 3'd1;
+  localparam logic [2:0] ITEM_IDLE        = 3'd2;
+  localparam logic [2:0] ITEM_ERROR       = 3'd3;
+  localparam logic [2:0] ITEM_TAIL_FIRST  = 3'd4;
+  localparam logic [2:0] ITEM_TAIL_SECOND = 3'd5;
 
   localparam logic [65:0] IDLE_BLOCK  = {56'd0, TYPE_IDLE, SYNC_CONTROL};
   localparam logic [65:0] ERROR_BLOCK = {{8{CODE_ERROR}}, TYPE_IDLE, SYNC_CONTROL};
@@ -288,6 +292,7 @@ module rate_match
   logic [34:0]  edit_prior   [2];
   logic [1:0]   edit_before;
   logic [1:0]   drop_held;
+  logic [1:0]   complete_held;
   logic [1:0]   delete_first;
   logic [1:0]   delete_second;
   logic [1:0]   insert_half;
@@ -309,7 +314,14 @@ module rate_match
       edit_held[i]   = held[edit_port[i]];
       edit_prior[i]  = held_half[edit_port[i]];
       edit_before[i] = edit_held[i] ? is_open_half(edit_prior[i]) : after_terminate[edit_port[i]];
-      drop_held[i]   = edit_held[i] && is_open_half(edit_prior[i]) && is_edge_half(split_first[i]);
+
+      // A held terminate half that meets a start, an ordered set or a block
+      // without the two-half form leaves ahead of it, completed with four
+      // idles, and the port is back in step. A held data or start half there
+      // comes only from a line error, and is dropped.
+      complete_held[i] = edit_held[i] && edit_prior[i][34] && (!split_known[i] || is_edge_half(split_first[i]));
+      drop_held[i]     = edit_held[i] && !edit_prior[i][34] && is_open_half(edit_prior[i]) &&
+                         is_edge_half(split_first[i]);
 
       // Never delete the last idle half before a start or ordered set that
       // follows a terminate, or a held half from a damaged gap, and delete a
@@ -326,7 +338,7 @@ module rate_match
                          (split_first[i][34] || split_first[i][34:32] == HALF_CONTROL ||
                           split_first[i][34:32] == HALF_ORDERED) &&
                          (split_second[i][34:32] == HALF_CONTROL || is_edge_half(split_second[i]));
-      if (!(quad && in_valid[i] && shift_delete_want[edit_port[i]]) || drop_held[i]) begin
+      if (!(quad && in_valid[i] && shift_delete_want[edit_port[i]]) || drop_held[i] || complete_held[i]) begin
         delete_first[i]  = 1'b0;
         delete_second[i] = 1'b0;
       end
@@ -347,10 +359,9 @@ module rate_match
       next_half[i]   = delete_second[i] && !edit_held[i] ? split_first[i] : split_second[i];
       edit_valid[i]  = in_valid[i] && (edit_held[i] || !(delete_first[i] || delete_second[i]));
 
-      // A block without the two-half form passes, and a held half is dropped.
-      // So does a start or ordered set that the held half cannot precede, so
-      // that the frame after a damaged gap keeps its start.
-      if (!split_known[i] || drop_held[i]) begin
+      // A block without the two-half form passes, and so does a start or
+      // ordered set that the held half cannot precede
+      if (!split_known[i] || drop_held[i] || complete_held[i]) begin
         keep_raw[i]  = 1'b1;
         next_held[i] = 1'b0;
       end
@@ -430,14 +441,18 @@ module rate_match
   logic [131:0] align_block;
   logic [3:0]   align_port;
   logic [3:0]   align_waited;
+  logic [1:0]   align_tail_valid;
+  logic [34:0]  align_tail [2];
   logic         align_gap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      align_valid <= 2'b00;
-      align_gap   <= 1'b0;
+      align_valid      <= 2'b00;
+      align_tail_valid <= 2'b00;
+      align_gap        <= 1'b0;
     end else begin
-      align_valid <= edit_valid;
+      align_valid      <= edit_valid;
+      align_tail_valid <= complete_held & in_valid;
       align_gap   <= in_gap;
     end
   end
@@ -446,6 +461,7 @@ module rate_match
     align_port   <= in_port;
     align_waited <= in_waited;
     for (int i = 0; i < 2; i++) begin
+      align_tail[i] <= held_half[edit_port[i]];
       if (keep_raw[i]) begin
         align_block[66 * i +: 66] <= in_block[66 * i +: 66];
       end else begin
@@ -491,17 +507,22 @@ module rate_match
   logic [1:0]   stage_insert_ok;
   logic [1:0]   stage_start;
   logic [1:0]   stage_waited  [2];
+  logic [1:0]   stage_tail_valid;
+  logic [34:0]  stage_tail    [2];
+  logic [131:0] tail_block;
 
   // Ports with a block in the stage, decoded ahead for the arbitration
   logic [PORTS-1:0] stage_arriving;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid    <= 2'b00;
-      stage_gap      <= 1'b0;
-      stage_arriving <= '0;
+      stage_valid      <= 2'b00;
+      stage_tail_valid <= 2'b00;
+      stage_gap        <= 1'b0;
+      stage_arriving   <= '0;
     end else begin
-      stage_valid <= align_valid & {2{active}};
+      stage_valid      <= align_valid & {2{active}};
+      stage_tail_valid <= align_tail_valid & align_valid & {2{active}};
       stage_gap   <= align_gap && (hundred || forty);
       for (int p = 0; p < PORTS; p++) begin
         stage_arriving[p] <= active && ((align_valid[0] && raw_port[0] == p[1:0]) ||
@@ -519,6 +540,14 @@ module rate_match
       stage_start[i]     <= control_type(raw_block[i][9:0], TYPE_START) ||
                             control_type(raw_block[i][9:0], 8'h33) || control_type(raw_block[i][9:0], 8'h66);
       stage_waited[i]    <= align_waited[2 * i +: 2];
+      stage_tail[i]      <= align_tail[i];
+    end
+  end
+
+  // Completed terminate blocks: the held half and four idles
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      tail_block[66 * i +: 66] = join_halves(stage_tail[i], IDLE_HALF);
     end
   end
 
@@ -528,9 +557,9 @@ module rate_match
 
   // At 100G and 40G the single queue takes the first four entries of every
   // bank, and in quad mode each port takes all six of its own bank. An entry
-  // holds a received block or stands for a constant block: the inserted idle
-  // or the error block at an overflow cut. Constants are tagged and made at
-  // the read, so the entry's data is written only from the two input blocks.
+  // holds a received block or a completed terminate, or stands for a constant
+  // block: the inserted idle or the error block at an overflow cut. Constants
+  // are tagged and made at the read.
   logic [PORTS-1:0]  port_clock;
   logic [PORTS-1:0]  port_enable;
   logic [PORTS-1:0]  bank_write;
@@ -541,7 +570,7 @@ module rate_match
   // Write plan of each port
   logic [3:0]       plan_pointer [PORTS];
   logic [1:0]       plan_count   [PORTS];
-  logic [3:0][1:0]  plan_items   [PORTS];
+  logic [3:0][2:0]  plan_items   [PORTS];
 
   function automatic logic [3:0] quad_step(input logic [3:0] pointer, input logic [1:0] added);
     logic [3:0] sum;
@@ -552,7 +581,7 @@ module rate_match
   for (genvar q = 0; q < PORTS; q++) begin : bank
 
     logic [QUAD_DEPTH-1:0] slot_write;
-    logic [1:0]            slot_item [QUAD_DEPTH];
+    logic [2:0]            slot_item [QUAD_DEPTH];
 
     always_comb begin
       for (int i = 0; i < QUAD_DEPTH; i++) begin
@@ -579,11 +608,11 @@ module rate_match
 
       always_ff @(posedge port_clock[q]) begin
         if (slot_write[i]) begin
-          slot_constant <= slot_item[i][1];
+          slot_constant <= slot_item[i] == ITEM_IDLE || slot_item[i] == ITEM_ERROR;
           slot_error    <= slot_item[i] == ITEM_ERROR;
         end
-        if (slot_write[i] && !slot_item[i][1]) begin
-          slot_data <= slot_item[i][0] ? stage_block[131:66] : stage_block[65:0];
+        if (slot_write[i] && !(slot_item[i] == ITEM_IDLE || slot_item[i] == ITEM_ERROR)) begin
+          slot_data <= slot_item[i][2] ? tail_block[66 * slot_item[i][0] +: 66] : stage_block[66 * slot_item[i][0] +: 66];
         end
       end
 
@@ -662,6 +691,7 @@ module rate_match
     logic        overflow_event;
     logic        insert_event;
     logic        delete_event;
+    logic [1:0]  insert_waiting;
     logic [1:0]  sent;
 
     assign plan_pointer[p] = write_pointer;
@@ -785,7 +815,7 @@ module rate_match
     logic            gap_in;
     logic [4:0]      space;
     logic [1:0]      item_count;
-    logic [3:0][1:0] items;
+    logic [3:0][2:0] items;
     logic            discard_after;
     logic            insert_left;
     logic            delete_left;
@@ -793,6 +823,7 @@ module rate_match
     logic            overflow_now;
     logic            insert_now;
     logic            delete_now;
+    logic            tail_now;
 
     assign sent_bound  = !load_ok ? 2'd0 : quad ? 2'(want[p] != 2'd0) : want_full;
     assign mine[0]     = stage_valid[0] && stage_port[0] == p[1:0];
@@ -811,6 +842,7 @@ module rate_match
       overflow_now  = 1'b0;
       insert_now    = 1'b0;
       delete_now    = 1'b0;
+      tail_now      = 1'b0;
 
       for (int i = 0; i < 2; i++) begin
         logic add_idle;
@@ -821,17 +853,22 @@ module rate_match
             // Resume at a start block behind one error block
             if (stage_start[i] && space >= 5'(item_count) + 5'd2) begin
               items[item_count]        = ITEM_ERROR;
-              items[item_count + 2'd1] = 2'(i);
+              items[item_count + 2'd1] = 3'(i);
               item_count               = item_count + 2'd2;
               discard_after            = 1'b0;
               leave_discard            = 1'b1;
             end
 
-          end else if (delete_left && stage_delete_ok[i] && !refill) begin
+          end else if (delete_left && stage_delete_ok[i] && !stage_tail_valid[i] && !refill) begin
             delete_left = 1'b0;
             delete_now  = 1'b1;
-          end else if (space >= 5'(item_count) + 5'd1) begin
-            items[item_count] = 2'(i);
+          end else if (space >= 5'(item_count) + 5'd1 + 5'(stage_tail_valid[i])) begin
+            if (stage_tail_valid[i]) begin
+              items[item_count] = i == 0 ? ITEM_TAIL_FIRST : ITEM_TAIL_SECOND;
+              item_count        = item_count + 2'd1;
+              tail_now          = 1'b1;
+            end
+            items[item_count] = 3'(i);
             item_count        = item_count + 2'd1;
             if (add_idle && space >= 5'(item_count) + 5'd1) begin
               items[item_count] = ITEM_IDLE;
@@ -1015,6 +1052,11 @@ module rate_match
       end
     end
 
+    // Insertions counted this cycle
+    logic [2:0] insert_total;
+
+    assign insert_total = 3'(insert_now || shift_inserted[p]) + 3'(tail_now) + 3'(insert_waiting);
+
     always_ff @(posedge port_clock[p]) begin
       if (rst) begin
         write_pointer  <= 4'd0;
@@ -1036,6 +1078,7 @@ module rate_match
         overflow_event <= 1'b0;
         insert_event   <= 1'b0;
         delete_event   <= 1'b0;
+        insert_waiting <= 2'd0;
       end else begin
 
         // Pointers and fill
@@ -1093,9 +1136,11 @@ module rate_match
           level_sum <= decide ? 12'sd0 : level_total;
         end
 
-        // Events
+        // Events. A completed terminate and an inserted idle block can be
+        // written in one cycle, and the second count then waits.
         overflow_event <= overflow_now;
-        insert_event   <= insert_now || shift_inserted[p];
+        insert_event   <= insert_total != 3'd0;
+        insert_waiting <= (insert_total > 3'd1) ? 2'(insert_total - 3'd1) : 2'd0;
         delete_event   <= delete_now || shift_deleted[p];
       end
     end
@@ -1107,7 +1152,7 @@ module rate_match
     // Clock on while anything can change
     assign port_enable[p] = rst || raw_mine_first || raw_mine_second || arriving[p] || gap_in ||
                             had_input || count != 5'd0 || !refill || bank_write[p] || |due_arrival ||
-                            overflow_event || insert_event || delete_event;
+                            overflow_event || insert_event || delete_event || insert_waiting != 2'd0;
 
   end
 

@@ -110,10 +110,11 @@ module latency_entry_check;
   logic [66:0]  written  [2][4][$];
   logic [131:0] received [2][2];
 
-  task automatic write(input int g, input int p, input logic [1:0] count, input logic [3:0][1:0] items,
+  // Items 0 and 1 are received blocks; constants and completed terminates are not compared
+  task automatic write(input int g, input int p, input logic [1:0] count, input logic [3:0][2:0] items,
                        input logic [131:0] blocks);
     for (int j = 0; j < int'(count); j++)
-      if (items[j][1])
+      if (items[j] > 3'd1)
         written[g][p].push_back({1'b1, 66'd0});
       else
         written[g][p].push_back({1'b0, blocks[66 * int'(items[j][0]) +: 66]});
@@ -137,13 +138,13 @@ module latency_entry_check;
   // Blocks offered to port p that its write plan leaves out: discarded after an overflow or
   // deleted by rate matching. Each would have become present after the port's delay.
   task automatic offer(input int g, input int p, input logic [1:0] valid, input logic [1:0] ports [2],
-                       input logic [1:0] count, input logic [3:0][1:0] items, input logic [1:0] delay,
+                       input logic [1:0] count, input logic [3:0][2:0] items, input logic [1:0] delay,
                        input logic [131:0] blocks);
     logic [1:0] kept;
     longint     counted;
     kept = 2'b00;
     for (int j = 0; j < int'(count); j++)
-      if (!items[j][1])
+      if (items[j] <= 3'd1)
         kept[items[j][0]] = 1'b1;
     for (int i = 0; i < 2; i++)
       if (valid[i] && int'(ports[i]) == p && !kept[i] && waveney_pcs_tb.latency_enable[g] != 0) begin
