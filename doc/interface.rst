@@ -344,8 +344,9 @@ G + 0x08 + p  RM_OVERFLOWS[p]    CNT     0                      Rate-match overf
 G + 0x0C + p  IDLES_INSERTED[p]  CNT     0                      Insertions for port p, of an idle
                                                                 block or of four idle characters
 G + 0x10 + p  IDLES_DELETED[p]   CNT     0                      Deletions for port p, of an idle or
-                                                                ordered-set block or of four idle
-                                                                characters
+                                                                ordered-set block, of four idle
+                                                                characters or of a repeated ordered
+                                                                set of four characters
 G + 0x14 + L  BIP_ERRORS[L]      CNT     0                      Markers of logical lane L (0 to 19)
                                                                 whose BIP3 differs
 G + 0x28 + s  SLOT_LANE[s]       RO      0                      Slot s (0 to 19): [4:0] logical
