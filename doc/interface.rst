@@ -168,8 +168,12 @@ that cycle, the port's pacing starts again from a new phase (specification, sect
 
 In quad mode the four ports share the two output positions. When more than two ports are due in
 one cycle, ports with a block arriving at their queue in that cycle go first and the others follow
-in round-robin order. A port left out has its slot owed, and its block leaves in the next cycle
-(run d1).
+in round-robin order. A port left out has its slot owed, and its block leaves in the first later
+cycle in which a position is not taken by a port with a block arriving or by a port ahead of it
+in the round-robin order. No bound on that wait is derived. Every slot left out in the bench and
+stress runs left in the next cycle (run d1), but by reasoning longer waits are possible, for
+example when two ports with a block arriving take both positions in alternate cycles, and in the
+cycles between a port with owed slots comes ahead of it in the round-robin order.
 
 4.3 Marker gap
 --------------

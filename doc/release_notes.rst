@@ -168,9 +168,9 @@ clock-gate check fails on both (run b8).
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
 pattern. Bounded formal runs from reset found no trace to steps 30 (q38, q53) and 38 (q46),
 random runs at the pattern's edge found no wait above 2 (q49), and three unbounded proof attempts
-ended undecided (q39, q40, q47). The next-cycle wait of a quad port left out of the output
-positions (interface, section 4.2) was measured in run d1 and is not proven; a second cycle of
-wait is possible by reasoning.
+ended undecided (q39, q40, q47). No bound is derived for the wait of a quad port left out of the
+two output positions (interface, section 4.2). Every such wait in the runs of d1 was one cycle,
+and by reasoning longer waits are possible (run d2).
 
 Outside the pattern the reference model's count of late quad blocks is exact only for short
 bursts. For two ports bursting for 104 to 128 cycles, one unit trial found the counter and the

@@ -134,6 +134,7 @@ k3      a966571  project checks      -           -        -       -         -   
 q53     a966571  check, bounded      -           -        -       -         -    -           v15_release13_signoff.rst
 w2      a966571  views comparison    -           -        -       -         -    -           v15_release13_signoff.rst
 b33     f03e2a4  bench, mutants      -           -        -       -         -    -           v15_release13_signoff.rst
+d2      08e952f  RTL reading         -           -        -       -         -    -           d2_quad_output_wait.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -191,3 +192,6 @@ copy's RTL and testbench, and run v14 the whole sign-off of release 1.2.
 Run d1 is the probes behind the corrected figures of the interface specification and the
 specification, bound into a copy of the testbench and into a random bench of the rate matching,
 on the RTL of 3db40af with no layout.
+
+Run d2 is a reading of the quad output arbitration and hand-out at 08e952f, with no simulation,
+behind the wait statement of the interface specification, section 4.2.

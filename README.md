@@ -81,9 +81,9 @@ and timing through the deskew macros rest on the macro's typical-only model and 
 * D = 3 is not proven for every lane within the pattern. The evidence is bounded formal runs to
   steps 30 and 38 and random runs; three unbounded proof attempts ended undecided (runs q39, q40,
   q47).
-* The quad output order of interface section 4.2 says that a port left out leaves in the next
-  cycle. That was measured in run d1, not proven, and a case with a second cycle of wait is
-  possible by reasoning (run d1 record).
+* No bound is derived for the wait of a quad port left out of the two output positions
+  (interface, section 4.2). Every such wait in the runs of d1 was one cycle, and by reasoning
+  longer waits are possible (run d2).
 * With no driving cell on the inputs, the views' SS model misses input hold by 2.61 ps. A buffer
   at the chip's scan inputs is needed (integration notes, section 9).
 * `make signoff` from a clean clone was not run for this release; v15 and k3 ran on the working
