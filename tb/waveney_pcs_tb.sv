@@ -1766,6 +1766,7 @@ module waveney_pcs_tb;
         bench_error($sformatf("group 0 port %0d: no output in step after the long stall", p));
     end
     fault_and_damage();
+    set_after_end();
   endtask
 
   // Group 0 carries Local Fault (ports 1 and 2) and Remote Fault (ports 0 and 3) alone, and the
@@ -1832,6 +1833,118 @@ module waveney_pcs_tb;
         bench_error("group 0 port 2: no repeated ordered set deleted at +200 ppm");
       $display("group 1 port %0d: %0d error blocks for damaged gaps, %0d blocks", p, check_damage_blocks[1][p],
                check_blocks[1][p]);
+    end
+  endtask
+
+
+  // Edit counters of a port and the checker's net of the edits seen at the output, taken where
+  // both agree. A register counts an edit a few cycles after it is made, and the checker only
+  // when the start or ordered set after the gap leaves, so the checker is read EDIT_SETTLE cycles
+  // after the registers and the read is repeated while the registers moved in between. The
+  // frames of the stream sources edit seldom enough for this.
+  localparam longint EDIT_SETTLE = 200;
+
+  task automatic edit_counts(input int g, input int p, output int inserted, output int deleted, output int seen);
+    logic [31:0] first_inserted;
+    logic [31:0] first_deleted;
+    logic [31:0] again_inserted;
+    logic [31:0] again_deleted;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      group_read(g, REG_IDLES_INSERTED + p, first_inserted);
+      group_read(g, REG_IDLES_DELETED + p, first_deleted);
+      core_cycles(EDIT_SETTLE);
+      seen = check_edit_net[g][p];
+      group_read(g, REG_IDLES_INSERTED + p, again_inserted);
+      group_read(g, REG_IDLES_DELETED + p, again_deleted);
+      if (again_inserted[15:0] == first_inserted[15:0] && again_deleted[15:0] == first_deleted[15:0])
+        break;
+      if (attempt == 3)
+        bench_error($sformatf("group %0d port %0d: edit counters still moving after four reads", g, p));
+    end
+    inserted = int'(first_inserted[15:0]);
+    deleted = int'(first_deleted[15:0]);
+  endtask
+
+  // Every frame ends right before an ordered set or a start, and the terminate takes each of the
+  // eight positions in turn. Half a block out of step, a terminate received in characters 4 to 7
+  // is held while the next block begins with that ordered set or start. The counters are read
+  // before and after, on the frames of the stream sources.
+  localparam longint SET_AFTER_END_CYCLES = 9000;
+
+  task automatic set_after_end();
+    int inserted [2][4];
+    int deleted  [2][4];
+    int seen     [2][4];
+    int held     [2][4];
+    int resyncs  [2][4];
+    int errors   [2][4];
+    int overflow [2][4];
+    int grown_inserted;
+    int grown_deleted;
+    int grown_seen;
+    int registers_net;
+    int now_inserted;
+    int now_deleted;
+    int now_seen;
+    int group_held;
+    logic [31:0] value;
+
+    // Counters before
+    for (int p = 0; p < 4; p++)
+      source_wanted[1][p] = PLAN_FRAMES;
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++) begin
+        if (source_plan[g][p] != PLAN_FRAMES)
+          bench_error($sformatf("group %0d port %0d: the source did not return to frames", g, p));
+        edit_counts(g, p, inserted[g][p], deleted[g][p], seen[g][p]);
+        held[g][p] = check_held_ends[g][p];
+        resyncs[g][p] = check_resyncs[g][p];
+        errors[g][p] = check_error_blocks[g][p] + check_damage_blocks[g][p];
+        group_read(g, REG_RM_OVERFLOWS + p, value);
+        overflow[g][p] = int'(value[15:0]);
+      end
+
+    // Frames ended by ordered sets and starts, then frames again for the counters
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++)
+        source_wanted[g][p] = PLAN_SET_AFTER_END;
+    core_cycles(SET_AFTER_END_CYCLES);
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++) begin
+        if (source_plan[g][p] != PLAN_SET_AFTER_END)
+          bench_error($sformatf("group %0d port %0d: the source did not reach its plan", g, p));
+        source_wanted[g][p] = PLAN_FRAMES;
+      end
+    core_cycles(400);
+
+    // The net of the counters against the net seen, because an insertion and a deletion in one
+    // gap show only as their net
+    for (int g = 0; g < 2; g++) begin
+      group_held = 0;
+      for (int p = 0; p < 4; p++) begin
+        edit_counts(g, p, now_inserted, now_deleted, now_seen);
+        grown_inserted = (now_inserted - inserted[g][p]) & 16'hFFFF;
+        grown_deleted = (now_deleted - deleted[g][p]) & 16'hFFFF;
+        grown_seen = now_seen - seen[g][p];
+        registers_net = grown_inserted - grown_deleted;
+        group_held = group_held + check_held_ends[g][p] - held[g][p];
+        $display("group %0d port %0d: IDLES_INSERTED +%0d IDLES_DELETED +%0d (net %0d), net seen %0d, %0d held terminates",
+                 g, p, grown_inserted, grown_deleted, registers_net, grown_seen,
+                 check_held_ends[g][p] - held[g][p]);
+        if (registers_net != grown_seen)
+          bench_error($sformatf("group %0d port %0d: edit counters grew by a net %0d (+%0d, -%0d), %0d seen at the output",
+                                g, p, registers_net, grown_inserted, grown_deleted, grown_seen));
+        if (check_resyncs[g][p] != resyncs[g][p] || check_synced[g][p] == 0)
+          bench_error($sformatf("group %0d port %0d lost its stream after a terminate", g, p));
+        if (check_error_blocks[g][p] + check_damage_blocks[g][p] != errors[g][p])
+          bench_error($sformatf("group %0d port %0d: error blocks after a terminate", g, p));
+        reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 32'(overflow[g][p]),
+                   $sformatf("group %0d RM_OVERFLOWS[%0d] after the frames ended by ordered sets", g, p));
+      end
+
+      // The case needs ports half a block out of step as such a frame ends
+      if (group_held == 0)
+        bench_error($sformatf("group %0d: no terminate held half a block out of step before a start or ordered set", g));
     end
   endtask
 
@@ -2120,6 +2233,8 @@ module waveney_pcs_tb;
         check_inserted[g][p] = 0;
         check_deleted[g][p] = 0;
         check_sets_deleted[g][p] = 0;
+        check_edit_net[g][p] = 0;
+        check_held_ends[g][p] = 0;
         check_error_blocks[g][p] = 0;
         check_damage_gap[g][p] = 0;
         check_damage_blocks[g][p] = 0;

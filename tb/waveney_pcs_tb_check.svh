@@ -29,6 +29,8 @@ int          check_damage_blocks[2][4];
 int          check_char        [2][4];
 longint      check_taken       [2][4];
 int          check_gap_net     [2][4];
+int          check_edit_net    [2][4];
+int          check_held_ends   [2][4];
 logic [43:0] check_ordered     [2][4];
 int          group_mode        [2];
 int          port_ten_gig      [2][4];
@@ -347,6 +349,9 @@ function automatic int gap_close(input int g, input int p, input longint cycle);
     check_inserted[g][p] = check_inserted[g][p] + net / 4;
   else
     check_deleted[g][p] = check_deleted[g][p] - net / 4;
+
+  // The registers count a whole idle block once, so a gap's net is taken as whole blocks first
+  check_edit_net[g][p] = check_edit_net[g][p] + net / 8 + (net % 8) / 4;
   return 1;
 endfunction
 
@@ -401,6 +406,7 @@ function automatic int char_step(input int g, input int p, input logic [10:0] va
           char_advance(g, p, cycle);
         skipped = skipped + 4;
         check_sets_deleted[g][p] = check_sets_deleted[g][p] + 1;
+        check_edit_net[g][p] = check_edit_net[g][p] - 1;
         continue;
       end
     end
@@ -507,6 +513,17 @@ function automatic int damage_skip(input int g, input int p);
   return 0;
 endfunction
 
+// A terminate received in the second half of its block that left in the first half, half a block
+// out of step, where the next block begins with a start or an ordered set
+function automatic void count_held_end(input int g, input int p);
+  longint      e;
+  logic [10:0] first;
+  e = (check_char[g][p] == 0) ? check_next[g][p] - 1 : check_next[g][p];
+  if (expected_char(check_source_tx[g][p], check_source_port[g][p], e + 1, 0, first) != 0
+      && (first[10:8] == 3'(CHAR_START) || first[10:8] == 3'(CHAR_ORDERED)))
+    check_held_ends[g][p] = check_held_ends[g][p] + 1;
+endfunction
+
 function automatic void check_characters(input int g, input int p, input logic [65:0] block, input longint cycle);
   int          tx;
   int          port;
@@ -556,6 +573,7 @@ function automatic void check_characters(input int g, input int p, input logic [
     e = ahead;
     check_next[g][p] = e;
     check_sets_deleted[g][p] = check_sets_deleted[g][p] + sets;
+    check_edit_net[g][p] = check_edit_net[g][p] - sets;
   end
 
   // A re-encoded terminate block carries 0 in its unused field, and a received one passes
@@ -577,10 +595,14 @@ function automatic void check_characters(input int g, input int p, input logic [
     for (int j = 0; j < 8; j++)
       if (char_step(g, p, chars[j], cycle) == 0) begin
         break;
-      end else if (j == 7) begin
-        if (check_taken[g][p] >= 0)
-          record_latency(g, p, check_taken[g][p], cycle);
-        return;
+      end else begin
+        if (chars[j][10:8] == 3'(CHAR_TERMINATE) && j < 4 && (check_char[g][p] + 7) % 8 >= 4)
+          count_held_end(g, p);
+        if (j == 7) begin
+          if (check_taken[g][p] >= 0)
+            record_latency(g, p, check_taken[g][p], cycle);
+          return;
+        end
       end
   end
 

@@ -49,6 +49,8 @@ localparam int PLAN_LOCAL_FAULT   = 1;      // type 0x55 blocks of Local Fault a
 localparam int PLAN_REMOTE_FAULT  = 2;      // type 0x55 blocks of Remote Fault alone
 localparam int PLAN_DAMAGED_GAPS  = 3;      // short frames whose gaps hold one idle block, every
                                             // other group of three with both its header bits flipped
+localparam int PLAN_SET_AFTER_END = 4;      // short frames, each ended by a terminate followed at
+                                            // once by an ordered set or a start
 localparam logic [23:0] PATTERN_100G [20] = '{
   24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D, 24'h0907F5,
   24'hC214DD, 24'h264A9A, 24'h66457B, 24'h7624A0, 24'hFBC968,
@@ -453,8 +455,10 @@ endfunction
 
 // A plan takes over where the next block starts no frame and ends none
 function automatic logic source_boundary(input int tx, input int port);
+  if (source_plan[tx][port] == PLAN_DAMAGED_GAPS || source_plan[tx][port] == PLAN_SET_AFTER_END)
+    return source_state[tx][port] == 10;
   if (source_plan[tx][port] != PLAN_FRAMES)
-    return source_plan[tx][port] != PLAN_DAMAGED_GAPS || source_state[tx][port] == 10;
+    return 1;
   if (tx_stream[tx] != STREAM_BLOCKS)
     return (source_left[tx][port] == 0 && source_ending[tx][port] == 2)
            || source_left[tx][port] == source_length[tx][port];
@@ -512,6 +516,79 @@ function automatic void damaged_next(input int tx, input int port, input longint
   endcase
 endfunction
 
+// Frames of one or two data blocks after a start. The terminate of frame f falls in character
+// f mod 8, and the block right after it is an ordered set (type 0x4B), the same ordered set twice
+// (type 0x55), an ordered set and the next start in character 4 (type 0x66) or the next start
+// (type 0x78), in turn and shifted by one every eight frames, so that all 32 pairs come within
+// 32 frames. The sets carry the frame number, so that no set repeats one of an earlier gap. Every
+// other group of four frames puts an idle block after a type 0x4B or 0x55 block.
+function automatic void set_after_end_next(input int tx, input int port, input longint seq, output logic [65:0] block,
+                                           output int kind);
+  logic [31:0] h;
+  logic [55:0] data;
+  int          frame;
+  int          position;
+  int          follower;
+  h = block_hash(seq, port);
+  frame = source_frame[tx][port];
+  position = frame % 8;
+  follower = (frame + frame / 8) % 4;
+  case (source_state[tx][port])
+    10: begin
+      block = {source_payload(seq, port), 8'h78, 2'b01};
+      kind = KIND_START;
+      source_state[tx][port] = 11;
+      source_count[tx][port] = 1 + int'(source_draw(tx, port) % 2);
+    end
+    11: begin
+      block = {h[31:4], 4'(port), 32'(seq), 2'b10};
+      kind = KIND_DATA;
+      source_count[tx][port] = source_count[tx][port] - 1;
+      if (source_count[tx][port] == 0)
+        source_state[tx][port] = 12;
+    end
+    12: begin
+      data = source_payload(seq, port);
+      for (int b = position; b < 7; b++)
+        data[8 * b +: 8] = 8'd0;
+      block = {data, TERMINATE_TYPE[position], 2'b01};
+      kind = KIND_TERMINATE;
+      source_state[tx][port] = 13;
+    end
+    13: begin
+      source_frame[tx][port] = frame + 1;
+      source_state[tx][port] = ((frame / 4) % 2 == 1) ? 14 : 10;
+      case (follower)
+        0: begin
+          block = {32'd0, 24'(frame), 8'h4B, 2'b01};
+          kind = KIND_ORDERED;
+        end
+        1: begin
+          block = {24'(frame), 8'd0, 24'(frame), 8'h55, 2'b01};
+          kind = KIND_OTHER;
+        end
+        2: begin
+          block = {h[31:8], 8'd0, 24'(frame), 8'h66, 2'b01};
+          kind = KIND_OTHER;
+          source_state[tx][port] = 11;
+          source_count[tx][port] = 1 + int'(source_draw(tx, port) % 2);
+        end
+        default: begin
+          block = {source_payload(seq, port), 8'h78, 2'b01};
+          kind = KIND_START;
+          source_state[tx][port] = 11;
+          source_count[tx][port] = 1 + int'(source_draw(tx, port) % 2);
+        end
+      endcase
+    end
+    default: begin
+      block = IDLE_BLOCK;
+      kind = KIND_IDLE;
+      source_state[tx][port] = 10;
+    end
+  endcase
+endfunction
+
 function automatic void source_next(input int tx, input int port, output logic [65:0] block,
                                     output longint seq, output int kind);
   logic [31:0] h;
@@ -535,6 +612,11 @@ function automatic void source_next(input int tx, input int port, output logic [
   end
   if (source_plan[tx][port] == PLAN_DAMAGED_GAPS) begin
     damaged_next(tx, port, seq, block, kind);
+    source_seq[tx][port] = seq + 1;
+    return;
+  end
+  if (source_plan[tx][port] == PLAN_SET_AFTER_END) begin
+    set_after_end_next(tx, port, seq, block, kind);
     source_seq[tx][port] = seq + 1;
     return;
   end
