@@ -1078,7 +1078,7 @@ mixed_idles    Both groups in quad mode, ports 0 and 1 at 10G and ports 2 and 3 
                terminate in each of the eight positions in turn, directly followed by an
                ordered set (type 0x4B, 0x55 or 0x66) or by a start in character 0. No character
                may be lost, and IDLES_INSERTED less IDLES_DELETED must grow by the net of the
-               edits seen at the output
+               edits seen at the output, in which a whole idle block is one edit
 slips          One lane of each group outside the lane word pattern (interface, section 3.2):
                group 0 at 100G and group 1 at 40G, then both in quad mode with a 25G and a 10G
                port in bursts, port 3 of group 1 among them. Blocks intact and in order,
