@@ -134,6 +134,9 @@ k3      a966571  project checks      -           -        -       -         -   
 q53     a966571  check, bounded      -           -        -       -         -    -           v15_release13_signoff.rst
 w2      a966571  views comparison    -           -        -       -         -    -           v15_release13_signoff.rst
 b33     f03e2a4  bench, mutants      -           -        -       -         -    -           v15_release13_signoff.rst
+b40     493546c  bench, FAIL         -           -        -       -         -    -           b40_ordered_after_terminate.rst
+b41     493546c  bench, scratch      -           -        -       -         -    -           b40_ordered_after_terminate.rst
+b42     493546c  bench, bad input    -           -        -       -         -    -           b40_ordered_after_terminate.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -191,3 +194,8 @@ copy's RTL and testbench, and run v14 the whole sign-off of release 1.2.
 Run d1 is the probes behind the corrected figures of the interface specification and the
 specification, bound into a copy of the testbench and into a random bench of the rate matching,
 on the RTL of 3db40af with no layout.
+
+Runs b40 to b42 are the bench of commit 493546c with the case of an ordered set or a start right
+after a terminate. Run b40 is on the RTL of release 1.3, run b41 in a scratch copy with the RTL of
+commit d61a339, and run b42, the bad input of the counter check, on that RTL with the completed
+terminate left out of IDLES_INSERTED.
