@@ -614,3 +614,34 @@ SLOT_LANE had no reset value. The findings and their fixes are listed below.
      - The register file reads the lane number as 0 without the slot's marker lock.
      - Runs resets (after power-up), forty_hundred and reconfigure (unused slots, mode off,
        after a core reset); run b31
+
+7 Review of release 1.3
+=======================
+
+Release 1.3 dropped the end of an intact frame in the half-block stage of quad mode, where an
+ordered set or a start followed the frame's terminate half a block out of step. The finding and
+its fix are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R50
+     - Quad mode, port 200 ppm fast or slow, half a block out of step. The port receives a data
+       block, type 0xD2 with data a3 8e 0e ca 58, then type 0x4B (sequence ordered set 9c 00 00
+       02). The held terminate half 58 /T/ /I/ /I/ was dropped before the ordered set, so the
+       frame lost its last byte and its terminate. The same held for terminates in characters 4
+       to 7 before types 0x4B, 0x55 and 0x66 and before a start in character 0 (type 0x78).
+     - High
+     - A held terminate half that meets a start, an ordered set or a block without the two-half
+       form is completed with four idles and written to the queue ahead of that block, and the
+       port is back in step. The insertion counts in IDLES_INSERTED. Only a held data or start
+       half is still dropped there (specification, section 8.1).
+     - mixed_idles (last phase: terminates in every position, each followed directly by type
+       0x4B, 0x55, 0x66 or 0x78, counters against the edits seen), fails on release 1.3 (run
+       b40); the reference model's self-check (64 cases and the line case)
