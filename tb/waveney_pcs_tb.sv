@@ -1905,9 +1905,11 @@ module waveney_pcs_tb;
       end
 
     // Frames ended by ordered sets and starts, then frames again for the counters
-    for (int g = 0; g < 2; g++)
+    for (int g = 0; g < 2; g++) begin
+      check_held_places[g] = 4'b0000;
       for (int p = 0; p < 4; p++)
         source_wanted[g][p] = PLAN_SET_AFTER_END;
+    end
     core_cycles(SET_AFTER_END_CYCLES);
     for (int g = 0; g < 2; g++)
       for (int p = 0; p < 4; p++) begin
@@ -1942,9 +1944,12 @@ module waveney_pcs_tb;
                    $sformatf("group %0d RM_OVERFLOWS[%0d] after the frames ended by ordered sets", g, p));
       end
 
-      // The case needs ports half a block out of step as such a frame ends
-      if (group_held == 0)
-        bench_error($sformatf("group %0d: no terminate held half a block out of step before a start or ordered set", g));
+      // The case needs ports half a block out of step as such a frame ends, with the terminate in
+      // each of characters 4 to 7, because each group's half split is checked on its own
+      $display("group %0d: terminates held in characters %b (7 to 4)", g, check_held_places[g]);
+      if (group_held == 0 || check_held_places[g] != 4'b1111)
+        bench_error($sformatf("group %0d: terminates held half a block out of step before a start or ordered set only in characters %b (7 to 4)",
+                              g, check_held_places[g]));
     end
   endtask
 
@@ -2235,6 +2240,7 @@ module waveney_pcs_tb;
         check_sets_deleted[g][p] = 0;
         check_edit_net[g][p] = 0;
         check_held_ends[g][p] = 0;
+        check_held_places[g] = 4'b0000;
         check_error_blocks[g][p] = 0;
         check_damage_gap[g][p] = 0;
         check_damage_blocks[g][p] = 0;

@@ -31,6 +31,7 @@ longint      check_taken       [2][4];
 int          check_gap_net     [2][4];
 int          check_edit_net    [2][4];
 int          check_held_ends   [2][4];
+logic [3:0]  check_held_places [2];
 logic [43:0] check_ordered     [2][4];
 int          group_mode        [2];
 int          port_ten_gig      [2][4];
@@ -513,15 +514,17 @@ function automatic int damage_skip(input int g, input int p);
   return 0;
 endfunction
 
-// A terminate received in the second half of its block that left in the first half, half a block
-// out of step, where the next block begins with a start or an ordered set
-function automatic void count_held_end(input int g, input int p);
+// A terminate received in character 4 to 7 of its block that left in the first half, half a
+// block out of step, where the next block begins with a start or an ordered set
+function automatic void count_held_end(input int g, input int p, input int place);
   longint      e;
   logic [10:0] first;
   e = (check_char[g][p] == 0) ? check_next[g][p] - 1 : check_next[g][p];
   if (expected_char(check_source_tx[g][p], check_source_port[g][p], e + 1, 0, first) != 0
-      && (first[10:8] == 3'(CHAR_START) || first[10:8] == 3'(CHAR_ORDERED)))
+      && (first[10:8] == 3'(CHAR_START) || first[10:8] == 3'(CHAR_ORDERED))) begin
     check_held_ends[g][p] = check_held_ends[g][p] + 1;
+    check_held_places[g][place - 4] = 1'b1;
+  end
 endfunction
 
 function automatic void check_characters(input int g, input int p, input logic [65:0] block, input longint cycle);
@@ -597,7 +600,7 @@ function automatic void check_characters(input int g, input int p, input logic [
         break;
       end else begin
         if (chars[j][10:8] == 3'(CHAR_TERMINATE) && j < 4 && (check_char[g][p] + 7) % 8 >= 4)
-          count_held_end(g, p);
+          count_held_end(g, p, (check_char[g][p] + 7) % 8);
         if (j == 7) begin
           if (check_taken[g][p] >= 0)
             record_latency(g, p, check_taken[g][p], cycle);

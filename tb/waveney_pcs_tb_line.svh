@@ -66,6 +66,10 @@ localparam logic [7:0] TERMINATE_TYPE [8] = '{
   8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF
 };
 
+// A port out of step is back in step after the next terminate in characters 4 to 7, so these
+// alternate with terminates in characters 0 to 3, and each can be the first after an edit
+localparam int TERMINATE_ORDER [8] = '{0, 4, 1, 5, 2, 6, 3, 7};
+
 // ============================================================================
 // State
 // ============================================================================
@@ -517,11 +521,11 @@ function automatic void damaged_next(input int tx, input int port, input longint
 endfunction
 
 // Frames of one or two data blocks after a start. The terminate of frame f falls in character
-// f mod 8, and the block right after it is an ordered set (type 0x4B), the same ordered set twice
-// (type 0x55), an ordered set and the next start in character 4 (type 0x66) or the next start
-// (type 0x78), in turn and shifted by one every eight frames, so that all 32 pairs come within
-// 32 frames. The sets carry the frame number, so that no set repeats one of an earlier gap. Every
-// other group of four frames puts an idle block after a type 0x4B or 0x55 block.
+// TERMINATE_ORDER[f mod 8], and the block right after it is an ordered set (type 0x4B), the same
+// ordered set twice (type 0x55), an ordered set and the next start in character 4 (type 0x66) or
+// the next start (type 0x78), in turn and shifted by one every eight frames, so that all 32 pairs
+// come within 32 frames. The sets carry the frame number, so that no set repeats one of an earlier
+// gap. Every other group of four frames puts an idle block after a type 0x4B or 0x55 block.
 function automatic void set_after_end_next(input int tx, input int port, input longint seq, output logic [65:0] block,
                                            output int kind);
   logic [31:0] h;
@@ -531,7 +535,7 @@ function automatic void set_after_end_next(input int tx, input int port, input l
   int          follower;
   h = block_hash(seq, port);
   frame = source_frame[tx][port];
-  position = frame % 8;
+  position = TERMINATE_ORDER[frame % 8];
   follower = (frame + frame / 8) % 4;
   case (source_state[tx][port])
     10: begin
