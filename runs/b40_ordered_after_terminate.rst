@@ -148,3 +148,28 @@ Not checked
   frame would pass if it equalled that set. The phase numbers its sets to avoid this, and the
   other phases do not.
 * The reference model does not hold the phase's stream.
+
+Run b44: every terminate place out of step
+==========================================
+
+Runs of the bench of commit 493546c's mutants check left mutant 21 alive: bit 3 of the type
+constant 0xE1 inverted in the second-half split of group 0, which shows only when a type 0xE1
+block arrives half a block out of step. The terminate positions went 0 to 7 in order, and a port
+out of step returns to step at the first terminate in characters 4 to 7, so the terminates that
+were held out of step were nearly all in character 4. The positions now go 0, 4, 1, 5, 2, 6, 3, 7,
+and each group must see a terminate of every one of characters 4 to 7 held out of step before an
+ordered set or a start.
+
+Run b44 is mixed_idles at seed 1 with the bench of commit 2eeed8c on the RTL of d61a339. Runs b45 and b46 are the
+same bench on scratch copies in which group 0 alone decodes the second half of a type 0xE1 block
+as data, on the first (b45) or the second (b46) position of the stage, standing in for mutant 21.
+
+======  ===================================================  ==========
+Run     Result                                               Verdict
+======  ===================================================  ==========
+b44     both groups hold terminates of characters 4 to 7     PASS
+b45     character error in group 0 port 0 at cycle 87233     FAIL
+b46     character error in group 0 port 0 at cycle 89366     FAIL
+======  ===================================================  ==========
+
+The sign-off command's mutants check on this bench is in the release's sign-off run.

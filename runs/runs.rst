@@ -138,6 +138,9 @@ d2      08e952f  RTL reading         -           -        -       -         -   
 b40     493546c  bench, FAIL         -           -        -       -         -    -           b40_ordered_after_terminate.rst
 b41     493546c  bench, scratch      -           -        -       -         -    -           b40_ordered_after_terminate.rst
 b42     493546c  bench, bad input    -           -        -       -         -    -           b40_ordered_after_terminate.rst
+b44     2eeed8c  bench               -           -        -       -         -    -           b40_ordered_after_terminate.rst
+b45     2eeed8c  bench, scratch      -           -        -       -         -    -           b40_ordered_after_terminate.rst
+b46     2eeed8c  bench, scratch      -           -        -       -         -    -           b40_ordered_after_terminate.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -203,3 +206,6 @@ Runs b40 to b42 are the bench of commit 493546c with the case of an ordered set 
 after a terminate. Run b40 is on the RTL of release 1.3, run b41 in a scratch copy with the RTL of
 commit d61a339, and run b42, the bad input of the counter check, on that RTL with the completed
 terminate left out of IDLES_INSERTED.
+
+Runs b44 to b46 are the bench with every terminate place held out of step, on the RTL of d61a339
+(b44) and on scratch copies with a stand-in for mutant 21 in group 0 (b45 and b46).
