@@ -141,6 +141,11 @@ b42     493546c  bench, bad input    -           -        -       -         -   
 b44     2eeed8c  bench               -           -        -       -         -    -           b40_ordered_after_terminate.rst
 b45     2eeed8c  bench, scratch      -           -        -       -         -    -           b40_ordered_after_terminate.rst
 b46     2eeed8c  bench, scratch      -           -        -       -         -    -           b40_ordered_after_terminate.rst
+a5      d61a339  GDS                 +33.4       0        +10.1   0         0    32,678      v16_release14_signoff.rst
+v16     d61a339  sign-off PASS       +43.9       0        +10.0   0         0    32,678      v16_release14_signoff.rst
+w3      d61a339  views comparison    -           -        -       -         -    -           v16_release14_signoff.rst
+b43     45ed691  bench, mutants      -           -        -       -         -    -           v16_release14_signoff.rst
+k4      2eeed8c  project checks      -           -        -       -         -    -           v16_release14_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -209,3 +214,7 @@ terminate left out of IDLES_INSERTED.
 
 Runs b44 to b46 are the bench with every terminate place held out of step, on the RTL of d61a339
 (b44) and on scratch copies with a stand-in for mutant 21 in group 0 (b45 and b46).
+
+Run a5 is the layout of release 1.4's RTL, and v16 its whole sign-off with the testbench of
+release 1.3. Run b43 is the function checks with the testbench of the mend's first bench case,
+and k4 the views and project checks on a5's layout.
