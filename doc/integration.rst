@@ -9,11 +9,11 @@ chip's register ring on its north edge. The block is 252.828 um wide and 202.770
 M1 to M7 of the seven-layer stack. Its ports, registers and protocols are specified in the
 interface specification, which governs wherever these notes repeat it.
 
-These notes describe release 1.3, a new layout of the whole block from the source tree. Its
-function is that of release 1.2 with the mends of section 11, and its ports, pins and outline are
-those of release 1.2. The figures below name the run that made them. Run a4 is the layout of
-commit a966571, run k3 the project's checks and hand-off views of that layout, run w2 the
-comparison of those views with release 1.2's, and run v15 the whole sign-off of the layout.
+These notes describe release 1.4, a new layout of the whole block from the source tree. Its
+function is that of release 1.3 with the mend of section 11, and its ports, pins and outline are
+those of release 1.3. The figures below name the run that made them. Run a5 is the layout of
+commit d61a339, run k4 the project's checks and hand-off views of that layout, run w3 the
+comparison of those views with release 1.3's, and run v16 the whole sign-off of the layout.
 
 1 Pins
 ======
@@ -66,21 +66,21 @@ ring_clk   132.876 um    10 ns        10 ns        Register ring node
 
 Each tree starts at its pin. The core_clk tree is routed on M5 and M6, and the deskew macros'
 clock pins hang on it through their clock gates. The insertion delay that the block presents is
-given below from the model sessions of run k3, as the earliest and latest register or macro clock
+given below from the model sessions of run k4, as the earliest and latest register or macro clock
 pin with the 5% derates (rising edges). The Liberty models carry the insertion as their clock
 tree paths.
 
 ======  ==================  ==================
 Corner  core_clk            ring_clk
 ======  ==================  ==================
-SS      356 to 476 ps       176 to 207 ps
-TT      263 to 350 ps       132 to 157 ps
-FF      209 to 278 ps       106 to 128 ps
+SS      358 to 477 ps       177 to 207 ps
+TT      266 to 349 ps       132 to 155 ps
+FF      212 to 275 ps       106 to 126 ps
 ======  ==================  ==================
 
-In run v15 the core_clk tree had a mean insertion of 395.5 ps at SS. Every register on a port
-path lay within 8.9 ps of that mean in the functional mode, against the sign-off limit of 45.5 ps,
-and within 16.7 ps in shift. The latest pins of core_clk are the macros' read clocks, which carry
+In run v16 the core_clk tree had a mean insertion of 401.5 ps at SS. Every register on a port
+path lay within 18.1 ps of that mean in the functional mode and in shift, against the sign-off
+limit of 45.5 ps. The latest pins of core_clk are the macros' read clocks, which carry
 no port path.
 
 3 Resets and the register ring
@@ -236,7 +236,7 @@ typical-only macro model and are estimates.
 =============================================  ======  ======
 Feed model                                     VDD     VSS
 =============================================  ======  ======
-16 um pad along the straps (sign-off, run v15) 1.86%   2.36%
+16 um pad along the straps (sign-off, run v16) 1.90%   2.36%
 Every strap under the pad, at the pad centre   2.54%   2.99%
 One point a bump, on the nearest strap         4.08%   3.89%
 =============================================  ======  ======
@@ -259,27 +259,27 @@ M7     vertical    0.544        7.68 um    x 3.080    x 3.720    33        17.54
 =====  ==========  ===========  =========  =========  =========  ========  ============
 
 The M6 straps run from x 1.27 um to 251.26 um and the M7 straps from y 1.07 um to 201.70 um. The
-track shares are those of run k3, against the specification's limit of 20%. The abstract blocks
+track shares are those of run k4, against the specification's limit of 20%. The abstract blocks
 M1 to M7 over the whole outline, so nothing of the chip may be routed over the block on any layer
 of the stack. The block holds no shape on M8, M9, V7 or V8.
 
 6 Power
 =======
 
-The workload of run v15 (both groups at 100G, the activity of the testbench's sustained run) gives
+The workload of run v16 (both groups at 100G, the activity of the testbench's sustained run) gives
 the power at TT below. It rests on a typical-only macro model and is an estimate.
 
 ===============================================  ========
 Part                                             Power
 ===============================================  ========
-Internal                                         62.2 mW
-Switching                                        26.2 mW
+Internal                                         63.6 mW
+Switching                                        26.7 mW
 Leakage                                          1.6 mW
 Deskew macros, 1.5 mW each by the specification  15.0 mW
-Total                                            105.0 mW
+Total                                            106.9 mW
 ===============================================  ========
 
-Of the total, the clock network takes 17.4 mW and the ten deskew macros 27.7 mW, their Liberty
+Of the total, the clock network takes 18.5 mW and the ten deskew macros 27.7 mW, their Liberty
 power included.
 
 7 Scan
@@ -289,15 +289,15 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched by locati
 scan_en is active high. At 1 it shifts every chain and opens every clock gate, and it must be 0 in
 functional operation. Each chain ends in an AND with scan_en, so scan_out is 0 whenever scan_en is
 0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of
-release 1.3 are listed below from the chain trace and the scan flush of run k3, which found all
-32,423 scan flip-flops on a chain. A chain that inverts delivers at scan_out the complement of the
+release 1.4 are listed below from the chain trace and the scan flush of run k4, which found all
+32,727 scan flip-flops on a chain. A chain that inverts delivers at scan_out the complement of the
 bit that entered at scan_in.
 
 ===================================  =========  ===============  ========
 Chains                               Clock      Flops            Inverts
 ===================================  =========  ===============  ========
-0 to 13                              core_clk   2,152            No
-14                                   core_clk   2,153            Yes
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13      core_clk   2,172            No
+2, 5, 8, 11, 14                      core_clk   2,173            Yes
 15                                   ring_clk   142              No
 ===================================  =========  ===============  ========
 
@@ -308,23 +308,24 @@ netlist, the SPEF and the shift SDC of section 9, since the models cover the fun
 ===============
 
 Sign-off runs the platform's DRC deck on a fifth of the die's 10 um windows (110 of 546) and
-judges no rule that stock blocks break too. Run v15 left the 119,293 markers below in 11 such
+judges no rule that stock blocks break too. Run v16 left the 117,258 markers below in 12 such
 rules, and none in any other rule.
 
 =================  =======  ============================================
 Rule               Markers  Stock class
 =================  =======  ============================================
-V2.M3.AUX.2        46,712   Via arrays of the supply grid
-V5.M6.AUX.2        37,872   Via arrays of the supply grid
-V6.M7.AUX.2        14,753   Via arrays of the supply grid
-M1.S.2             6,838    The kit's cells and their abutment
-LIG.S.4-5          6,762    The kit's cells and their abutment
-M4.S.5             4,778    Wire spacing that the router is not given
-M5.S.5             1,378    Wire spacing that the router is not given
-M4.S.3             96       Wire spacing that the router is not given
-M4.S.4             63       Wire spacing that the router is not given
-LIG.LISD.S.7       28       The kit's cells and their abutment
-V0.S.1             13       The kit's cells and their abutment
+V2.M3.AUX.2        46,700   Via arrays of the supply grid
+V5.M6.AUX.2        36,259   Via arrays of the supply grid
+V6.M7.AUX.2        14,613   Via arrays of the supply grid
+M1.S.2             6,949    The kit's cells and their abutment
+LIG.S.4-5          6,842    The kit's cells and their abutment
+M4.S.5             4,544    Wire spacing that the router is not given
+M5.S.5             1,135    Wire spacing that the router is not given
+M4.S.3             111      Wire spacing that the router is not given
+M4.S.4             84       Wire spacing that the router is not given
+V0.S.1             12       The kit's cells and their abutment
+LIG.LISD.S.7       8        The kit's cells and their abutment
+GATE.ACTIVE.S.4    1        The kit's cells and their abutment
 =================  =======  ============================================
 
 The stock classes are the cell rules (GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5,
@@ -371,24 +372,23 @@ make a model tighter. The functional constraints have them only on the crossings
 The SDC files give the budgets of section 1.2 as plain delays against a register clock pin of the
 block, so they need the routed netlist and nothing else.
 
-Driven with no cell and no delay, the inputs hold at TT and FF with at least 2.8 ps, and at SS the
-worst input misses hold by 2.6 ps (run k3, model sessions). The sessions do not name that input,
-and the SS model's largest hold constraints are those of scan_in[13] and scan_in[10]. With the
-BUFx2 driver that sign-off assumes, every path holds with at least 27.3 ps at SS (run v15), so a
-buffer at the chip's scan inputs is advised.
+Driven with no cell and no delay, scan_in[13] into the first flip-flop of chain 13 misses hold by
+7.8 ps at SS and 3.8 ps at TT, and the inputs hold at FF with at least 2.1 ps (run k4, model
+sessions). With the BUFx2 driver that sign-off assumes, every path holds with at least 24.3 ps at
+SS (run v16), so a buffer at the chip's scan inputs is needed.
 
 The deskew macro has only a typical Liberty view, derated by 10% at every corner. Figures that
 rest on it are estimates. They are the timing of paths through the macros (the macro's read
-clock has a minimum period of 0.157 ns at every corner in run v15, which leaves 0.752 ns at the
+clock has a minimum period of 0.157 ns at every corner in run v16, which leaves 0.752 ns at the
 909 ps period), the macros' share of the power of section 6, and the IR drop of section 5. The
-views of run k3 passed their read-back check (42 items).
+views of run k4 passed their read-back check (42 items).
 
 10 Open items
 =============
 
-Run v15 gave SIGNOFF PASS on the layout of run a4, with every check of the sign-off command
+Run v16 gave SIGNOFF PASS on the layout of run a5, with every check of the sign-off command
 passed (frozen, antenna, rebuilt, levels, faults and record do not apply), and every project check
-passed on that layout (run k3). Both ran on the build of run a4 in the working checkout, not from
+passed on that layout (run k4). Both ran on the build of run a5 in the working checkout, not from
 a clean clone by ``make signoff``. The static drop passes only with the pad contact of section
 5.2, which stays listed.
 
@@ -398,46 +398,38 @@ and in random runs at the pattern's edge, which is not a proof (design review, f
 R39). A lane outside the pattern can make blocks enter their queue late. LATENCY_SLIPS then counts
 them, and software that time-stamps frames upstream should read it.
 
-11 Changes in release 1.3
+11 Changes in release 1.4
 =========================
 
-The table below lists what integration sees change from release 1.2 to release 1.3. Release 1.2
-was an ECO on release 1.1's routed database, and release 1.3 is a new layout from the source tree,
-so its placement, clock tree and routing are new throughout. The changes of function answer the
-design review's findings R45 to R49.
+The table below lists what integration sees change from release 1.3 to release 1.4. Release 1.4
+is a new layout from the source tree, so its placement, clock tree and routing are new
+throughout. The change of function answers the design review's finding R50.
 
 =======================  ===========================================================================
 Item                     Change
 =======================  ===========================================================================
-Rate matching, quad      An ordered-set half that repeats the ordered set before it is deleted like
-                         an idle half and counted in IDLES_DELETED, so a continuous Local or Remote
-                         Fault stream from a link partner 200 ppm fast no longer overflows the
-                         queue. The frame after a damaged gap block keeps its start. A terminate
-                         block re-encoded by half a block carries 0 in its unused characters
-Lane monitor             At 100G and 40G every joined lane is checked in every round from alignment
-                         on, also while the port is down or catching up. SH_ERRORS, MARKER_ERRORS,
-                         BIP_ERRORS, BLOCK_LOCK and AM_LOCK therefore change while a port is down,
-                         and BIP_ERRORS compares the marker that ends the first interval
-SLOT_LANE                Reads 0 while its slot has no marker lock (before the first lock, after a
-                         core reset and in the slots that 40G, quad and off modes leave unused)
-Abstract and pins        Unchanged: the LEF equals release 1.2's line for line, 743 pins (run w2)
-Timing models            Pin names and directions unchanged at SS, TT and FF (run w2). Pin
-                         capacitances change by up to 16.1 fF (scan_in[12], 18.6 fF in release 1.2
-                         and 2.5 fF now at SS). The largest change in an arc's tables is a drop of
-                         267.8 ps in the fall transition of blk1_data[116] at SS. The minimum
-                         period of core_clk is 859.3 ps at SS, 614.3 ps at TT and 507.9 ps at FF
-                         (1.2: 908.6, 653.9 and 513.6 ps), against the 909 ps period, and its
-                         minimum pulse width is at most 169.5 ps at SS (1.2: 268.6 ps)
-Clock insertion          Mean core_clk insertion 395.5 ps at SS (v14: 433.2 ps), range in section 2
-Timing inside the block  Setup at SS +58.4 ps (v14: +6.3 ps), hold +27.3 ps at SS and +9.7 ps at FF
-                         (v14: +24.8 and +7.9 ps), run v15
-Clock slew               Worst 28.8 ps at TT, no pin over the 60 ps limit (v14: 135.6 ps, 190 of
-                         32,367 clock pins over), so the open item of release 1.2 is closed
-Power and IR             105.0 mW, of which 27.7 mW in the ten macros at TT in the workload (v14:
-                         106.4 mW), static drop VDD 1.86%, VSS 2.36% (v14: 1.83% and 2.32%), run v15
-Cells                    175,260 from synthesis (run a4, 1.2: 173,498 in run k1) and 200,642 in the
-                         layout (run v15, v14: 203,477). SLVT 0.90% (1,801 of 200,642 cells)      
-                         and utilization 53.78% at the floorplan (run k3, k2: 0.69% and 53.02%)
-Scan                     32,423 flip-flops (run k3, k2: 32,367), and chain 14 inverts instead of
-                         chain 0 (section 7)
+Rate matching, quad      A terminate held half a block out of step is no longer dropped when an
+                         ordered set or a start follows it. It leaves completed with four idle
+                         characters as a terminate block of type 0x87 to 0xB4, ahead of the next
+                         block, and counts in IDLES_INSERTED. Frames that a link partner ends right
+                         before an ordered set, such as the start of Remote Fault, now arrive whole
+Abstract and pins        Unchanged: the LEF equals release 1.3's line for line, 743 pins (run w3)
+Timing models            Pin names and directions unchanged at SS, TT and FF (run w3). Pin
+                         capacitances change by up to 14.9 fF. The largest change in an arc's tables
+                         is a drop of 295.9 ps in the fall transition of blk0_data[115] at SS. The
+                         minimum period of core_clk is 875.6 ps at SS, 630.8 ps at TT and 497.0 ps at
+                         FF (1.3: 859.3, 614.3 and 507.9 ps), against the 909 ps period
+Clock insertion          Mean core_clk insertion 401.5 ps at SS (v15: 395.5 ps), range in section 2
+Timing inside the block  Setup at SS +43.9 ps (v15: +58.4 ps), hold +24.3 ps at SS and +10.0 ps at
+                         FF (v15: +27.3 and +9.7 ps), run v16
+Clock slew               Worst 23.8 ps at TT, no pin over the 60 ps limit (v15: 28.8 ps)
+Power and IR             106.9 mW, of which 27.7 mW in the ten macros at TT in the workload (v15:
+                         105.0 mW), static drop VDD 1.90%, VSS 2.36% (v15: 1.86% and 2.36%), run v16
+Cells                    179,259 from synthesis (run a5, 1.3: 175,260 in run a4) and 204,164 in the
+                         layout (run v16, v15: 200,642). SLVT 0.52% (1,067 of 204,164 cells) and
+                         utilization 55.00% at the floorplan (run k4, k3: 0.90% and 53.78%)
+Scan                     32,727 flip-flops (run k4, k3: 32,423), and chains 2, 5, 8, 11 and 14
+                         invert (section 7)
+Input hold, no driver    scan_in[13] misses hold by 7.8 ps at SS in the model sessions (k3: the
+                         worst input by 2.6 ps), section 9
 =======================  ===========================================================================

@@ -2,28 +2,30 @@
 Waveney-PCS release notes
 ==========================
 
-Release 1.3 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
+Release 1.4 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
 flat hard block on ASAP7 with the seven-layer stack (M1 to M7), at 1.1 GHz, handed to chip
 integration with the views and notes listed below. It is a new layout of the whole block from the
-source tree. Its RTL keeps the function of release 1.2 and mends five faults of that release in
-rate matching, the lane monitor and the register file (section 3.1).
+source tree. Its RTL keeps the function of release 1.3 and mends one fault of that release in the
+rate matching of quad mode (section 3.1).
 
 1 Status
 ========
 
-Release 1.3 is signed off. Run v15, ``signoff run signoff/waveney_pcs.toml --record`` on the
-layout of commit a966571 (run a4), built by make in the working checkout, ended SIGNOFF PASS with
-28 checks passed. Every project check passed on that layout (run k3). The hand-off abstract is
-identical to release 1.2's, and the timing models keep their pins (run w2). The release's
-testbench adds one case to that of a966571, and its function checks pass (run b33).
+Release 1.4 is signed off. Run v16, ``signoff run signoff/waveney_pcs.toml --record`` on the
+layout of commit d61a339 (run a5), built by make in the working checkout, ended SIGNOFF PASS with
+28 checks passed. Every project check passed on that layout (run k4). The hand-off abstract is
+identical to release 1.3's, and the timing models keep their pins (run w3). v16 ran the testbench
+of release 1.3. The release's testbench adds a last phase to run mixed_idles, which fails on
+release 1.3 (run b40), and its function checks pass on the mended RTL (runs b43 and b44).
 
 The releases are commits, not tags. Release 1.0 is commit 10192dc, whose layout was built from
 bce1237 and signed off in run v9 with 10 lock engines. Release 1.1 is commit 1be7728, signed off in
 run v12 from a clean clone of 4d5347a. Release 1.2 is commit fb8d75c. It was ECO 1 on the routed
 database of release 1.1, held as a patch, and was not signed off: run v14 failed clock slew at TT
-on the ECO's new flip-flops. Release 1.3 takes the patch into ``rtl/``, ``tb/``, ``model/`` and
-``tests/`` and lays the block out afresh, which also removes that fault. The ECO's patch and
-layout stages stay in ``eco/`` and ``tools/``, outside the build and CI, and run at fb8d75c.
+on the ECO's new flip-flops. Release 1.3 is commit 08e952f, signed off in run v15; it took the
+patch into ``rtl/``, ``tb/``, ``model/`` and ``tests/`` and laid the block out afresh. The ECO's
+patch and layout stages stay in ``eco/`` and ``tools/``, outside the build and CI, and run at
+fb8d75c.
 
 2 Contents
 ==========
@@ -54,7 +56,25 @@ Hand-off views                         ``build/flow/views/``: GDS, LEF, Liberty 
 3 RTL changes
 =============
 
-3.1 Release 1.3
+3.1 Release 1.4
+---------------
+
+The table below lists the RTL change of release 1.4 against release 1.3, with the review finding
+that gives its failing case and tests.
+
+==================  ===============================================================================
+Unit                Change and reason
+==================  ===============================================================================
+rate_match          In quad mode a held terminate half that meets a start, an ordered set or a
+                    block without the two-half form is completed with four idles into a terminate
+                    block of type 0x87 to 0xB4, which the queue writes ahead of the received block,
+                    and the port is back in step. The insertion counts in IDLES_INSERTED, a second
+                    count in the same cycle one cycle later. The queue's items widen to three bits.
+                    Reason: the held half was dropped, so an intact frame lost its last bytes and
+                    its terminate when an ordered set or a start followed it (finding R50)
+==================  ===============================================================================
+
+3.2 Release 1.3
 ---------------
 
 The table below lists the RTL changes of release 1.3 against release 1.2, each with the review
@@ -81,7 +101,7 @@ reg_file            SLOT_LANE[s] reads lane number 0 without the slot's marker l
                     values left from power-up and stale lane numbers (finding R49)
 ==================  ===============================================================================
 
-3.2 ECO 1 (release 1.2)
+3.3 ECO 1 (release 1.2)
 -----------------------
 
 Release 1.2 changed the RTL through the patch ``eco/waveney_pcs_eco1.patch``, which release 1.3
@@ -107,7 +127,7 @@ pcs_group,          Wiring of the new flags and counts
 waveney_pcs
 ==================  ===============================================================================
 
-3.3 Changes after freeze up to release 1.1
+3.4 Changes after freeze up to release 1.1
 ------------------------------------------
 
 The RTL was frozen at commit 7418d32. The changes below were made after it, each for the reason
@@ -155,15 +175,20 @@ The ring node's comment that names the open review case changed with them (commi
 4 Listed misses and open faults
 ===============================
 
-ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.86%, VSS 2.36% in run v15)
+ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.90%, VSS 2.36% in run v16)
 with each bump's 16 um pad on the M7 straps under it. Fed at one point a bump it is about 4%, so
 the chip's bump construction must give the pad contact (finding R18).
 
-Mutants 4 and 21 survive in runs v15 and b33. Mutant 4 holds group 1's marker-miss count of the
-lane monitor at 1, and the case added for it (group 1 slot 5 losing marker lock) does not catch
-it. Mutant 21 inverts a bit of the E1 type constant of the half-block split. Both need a better
-test. Mutants 14 and 99 hold clock enables open, which no port shows, and the project's
-clock-gate check fails on both (run b8).
+Mutants 4, 21 and 98 survive in runs v16 and b43. Mutant 4 holds group 1's marker-miss count of
+the lane monitor at 1, and the case added for it in release 1.3 (group 1 slot 5 losing marker
+lock) does not catch it. Mutant 98, new in the draw of this RTL, holds a lock engine's busy flag at
+1. Both need a better test. Mutant 21 inverts a bit of the E1 type constant in group 0's
+second-half split, which shows only when a type 0xE1 block arrives half a block out of step. The
+testbench of 2eeed8c holds terminates of every place out of step in both groups, and a stand-in
+for the mutant fails there (runs b45 and b46), but the mutants check has not run on that
+testbench. Mutant 14 holds a clock gate open, which no port shows, and the project's clock-gate
+check fails on it (run b8). The branch that counts a completed terminate and an inserted idle
+block in one cycle is never reached by the bench (run b43).
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
 pattern. Bounded formal runs from reset found no trace to steps 30 (q38, q53) and 38 (q46),
@@ -177,11 +202,15 @@ bursts. For two ports bursting for 104 to 128 cycles, one unit trial found the c
 queue-entry check apart (15 against 12 late entries). That case is in no committed run and is not
 explained.
 
-In the views' model sessions, with no driving cell on the inputs, the worst input misses hold by
-2.61 ps at SS, so a buffer at the chip's scan inputs is needed (integration notes, section 9).
-``make signoff`` from a clean clone was not run for this release. The gatesim check ran on the
-testbench of a966571, not on the release's. The mixed_idles run makes few groups of four on each
-stream, to keep the bench short.
+In the views' model sessions, with no driving cell on the inputs, scan_in[13] into the first
+flip-flop of chain 13 misses hold by 7.81 ps at SS and 3.83 ps at TT (release 1.3: 2.61 ps at SS),
+so a buffer at the chip's scan inputs is needed (integration notes, section 9). ``make signoff``
+from a clean clone was not run for this release. v16 ran the testbench of release 1.3 and b43
+that of 45ed691, and only run mixed_idles at seed 1 ran on the release's testbench (b44). The
+mixed_idles run makes few groups of four on each stream, to keep the bench short. The counter
+check of its last phase takes at most one group of four in a gap beyond whole idle blocks, so two
+groups deleted in one gap would fail it without a fault in the design. The register file's unit
+bench was not rerun on the release's RTL.
 
 5 Tools
 =======

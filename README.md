@@ -8,64 +8,63 @@ macros hold the deskew banks, and each group delivers up to two descrambled 66-b
 cycle, rate-matched to the core clock, to the transmit PCS. The block is built flat on ASAP7 with a
 seven-layer metal stack (M1 to M7).
 
-![Placed block of release 1.3: cells by unit, the ten deskew macros outlined, pins on the west, north and east edges](runs/layout.png)
+![Placed block of release 1.4: cells by unit, the ten deskew macros outlined, pins on the west, north and east edges](runs/layout.png)
 
-The current release is 1.3, a new layout of the whole block from the source tree. It keeps the
-function of release 1.2 (the lane word pattern of the interface specification, section 3.1, and
-the LATENCY_SLIPS counters) and mends five faults of that release (review findings R45 to R49).
-In quad mode, rate matching now deletes a repeated ordered set, so a continuous Local or Remote
-Fault from a link partner 200 ppm fast passes without overflow. It keeps the start of a frame that
-follows a damaged block in the gap, and it writes 0 in the unused field of the terminate blocks
-that it re-encodes. At 100G and 40G the lane monitor checks every round from alignment on, so
-block lock, marker lock and BIP3 are checked while the port is down and in the first marker
-interval. SLOT_LANE reads 0 without marker lock. The interface and the specification also state
-the pacer's behaviour at an empty queue, the quad output order, the lock engines' give-up, the
-quad hand-out from a backlog, the ring clock range and the output valid after a core reset.
+The current release is 1.4, a new layout of the whole block from the source tree. It keeps the
+function of release 1.3 and mends one fault of that release (review finding R50). In quad mode a
+single-lane port that is half a block out of step holds the second half of each block. When that
+half held a terminate and the next block began with an ordered set or a start, the half was
+dropped, so an intact frame lost its last bytes and its terminate, for example when a link
+partner started Remote Fault right after a frame. Rate matching now completes such a terminate
+with four idles and writes it to the queue ahead of the block, counted in IDLES_INSERTED. The
+interface specification now also states that no bound is derived for the wait of a quad port left
+out of the two output positions, and that IDLES_DELETED counts a deleted repeated ordered set.
 
-**Release 1.3 is signed off.** Run v15, `signoff run signoff/waveney_pcs.toml --record` on the
-layout of commit a966571 (run a4) built by make in the working checkout, ended SIGNOFF PASS with
-28 checks passed. Every project check passed on that layout (run k3), and the hand-off abstract is
-identical to release 1.2's (run w2). The release's testbench adds one case to a966571's, and its
-function checks pass (run b33).
+**Release 1.4 is signed off.** Run v16, `signoff run signoff/waveney_pcs.toml --record` on the
+layout of commit d61a339 (run a5) built by make in the working checkout, ended SIGNOFF PASS with
+28 checks passed. Every project check passed on that layout (run k4), and the hand-off abstract is
+identical to release 1.3's (run w3). The release's testbench adds the case of the fault to run
+mixed_idles; it fails on release 1.3 (run b40) and passes on the mended RTL (runs b41, b43, b44).
 
 The releases are commits, with no tags: release 1.0 is 10192dc (run v9), release 1.1 is 1be7728
-(run v12) and release 1.2 is fb8d75c (run v14, not signed off). Release 1.2 was an ECO on release
-1.1's routed database. Its patch and layout stages stay in `eco/` and `tools/eco1*`, outside the
-build and CI, and run at commit fb8d75c. Release 1.3 needs none of them: its RTL holds the patch,
-and the whole flow to GDS takes about ten minutes.
+(run v12), release 1.2 is fb8d75c (run v14, not signed off) and release 1.3 is 08e952f (run v15).
+Release 1.2 was an ECO on release 1.1's routed database. Its patch and layout stages stay in
+`eco/` and `tools/eco1*`, outside the build and CI, and run at commit fb8d75c. Releases 1.3 and
+1.4 need none of them: the RTL holds the patch, and the whole flow to GDS takes under ten
+minutes.
 
-The table below gives each target against the figure of run v15, the whole sign-off of the layout
-of commit a966571, unless another run is named.
+The table below gives each target against the figure of run v16, the whole sign-off of the layout
+of commit d61a339, unless another run is named.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks | a966571, run v15 |
-| Project checks on the final layout | all pass | all pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush of 16 chains, SLVT, straps, outline, power sources, queue entry of 8 runs, views) | a966571, run k3 |
-| Abstract against release 1.2 | unchanged for integration | identical LEF (743 pins); model pins unchanged, pin capacitances within 16.1 fF | a966571, run w2 |
-| Faults of release 1.2 (R45 to R49) | each case fails on 1.2 and passes | pass in runs mixed_idles, line_errors, bip_markers, resets, forty_hundred and reconfigure | a966571 and f03e2a4, runs b30, b31, v15, b33 |
-| Latency after lock | constant (spread 0) within the lane pattern | 0 in every run; the queue-entry check finds no late entry in the in-pattern runs | a966571, runs v15 and k3 |
-| Quad arbitration wait | within D = 3 cycles within the lane pattern | no trace to step 30 (bounded, not a proof); covers reach a counted slip outside the pattern | a966571, run q53 |
-| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | a966571, run v15 (workload) |
-| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 (28 at most over the runs) | a966571, run v15 |
-| Setup slack, func, SS | >= 0 | +58.4 ps | a966571, run v15 |
-| Hold slack, func, SS and FF | >= 0 | +27.3 ps at SS, +9.7 ps at FF | a966571, run v15 |
-| Setup and hold, shift | >= 0 | +598.4 ps setup at SS, +9.7 ps hold at FF | a966571, run v15 |
-| Port-register skew | <= 45.5 ps | 8.9 ps func, 16.7 ps shift (SS) | a966571, run v15 |
-| Clock slew | <= 60 ps | 28.8 ps at TT, no pin over | a966571, run v15 |
-| Static IR drop per rail, TT | <= 3% | VDD 1.86%, VSS 2.36% (estimate, typical-only macro model, 16 um pads) | a966571, run v15 |
-| Power, workload at TT | (reported) | 105.0 mW, of which 27.7 mW in the ten macros (estimate) | a966571, run v15 |
-| Cells | ceiling 300,000 | 175,250 synthesized, 200,642 in the layout with taps, buffers and fill | a966571, run v15 |
-| Die area | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | a966571, run v15 |
-| Utilization at the floorplan | as it results | 53.78% | a966571, run k3 |
-| Width to height | 1.0 to 1.3 | 1.247 | a966571, run v15 |
-| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | a966571, run k3 |
-| SLVT share of cells | <= 25% | 0.90% | a966571, run k3 |
-| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; DRC (stock classes only) and LVS pass | a966571, run v15 |
-| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist, all 32,423 flip-flops on a chain | a966571, run k3 |
-| No unknown control output after reset | four-state check | passes on the RTL and the final netlist | a966571, run k3 |
-| Coverage | >= 90% lines and branches | 99.2% / 98.4% | a966571 and f03e2a4, runs v15 and b33 |
-| Mutants | >= 85% of all, >= 70% of control | 27 of 30, 19 of 20 (survivors 4, 14, 21 and 99) | a966571 and f03e2a4, runs v15 and b33 |
-| Bench time | < 40 s together | 23.6 s for the 12 runs (22.6 s in b33) | a966571, run v15 |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks | d61a339, run v16 |
+| Project checks on the final layout | all pass | all pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush of 16 chains, SLVT, straps, outline, power sources, queue entry of 8 runs, views) | 2eeed8c, run k4 |
+| Abstract against release 1.3 | unchanged for integration | identical LEF (743 pins); model pins unchanged, pin capacitances within 14.9 fF | d61a339, run w3 |
+| Fault of release 1.3 (R50) | the case fails on 1.3 and passes | fails on 1.3 with 11 errors, passes on the mended RTL; every terminate place out of step in both groups | 493546c and 2eeed8c, runs b40, b41, b44 |
+| Latency after lock | constant (spread 0) within the lane pattern | 0 in every run; the queue-entry check finds no late entry in the in-pattern runs | d61a339 and 2eeed8c, runs v16 and k4 |
+| Quad arbitration wait | within D = 3 cycles within the lane pattern | no trace to step 30 (bounded, not a proof); covers reach a counted slip outside the pattern; the reorder is unchanged since | a966571, run q53 |
+| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | d61a339, run v16 (workload) |
+| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 (28 at most over the runs) | d61a339, run v16 |
+| Setup slack, func, SS | >= 0 | +43.9 ps | d61a339, run v16 |
+| Hold slack, func, SS and FF | >= 0 | +24.3 ps at SS, +10.0 ps at FF | d61a339, run v16 |
+| Setup and hold, shift | >= 0 | +628.0 ps setup at SS, +10.0 ps hold at FF | d61a339, run v16 |
+| Port-register skew | <= 45.5 ps | 18.1 ps func and shift (SS) | d61a339, run v16 |
+| Clock slew | <= 60 ps | 23.8 ps at TT, no pin over | d61a339, run v16 |
+| Static IR drop per rail, TT | <= 3% | VDD 1.90%, VSS 2.36% (estimate, typical-only macro model, 16 um pads) | d61a339, run v16 |
+| Power, workload at TT | (reported) | 106.9 mW, of which 27.7 mW in the ten macros (estimate) | d61a339, run v16 |
+| Cells | ceiling 300,000 | 179,249 synthesized, 204,164 in the layout with taps, buffers and fill | d61a339, run v16 |
+| Die area | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | d61a339, run v16 |
+| Utilization at the floorplan | as it results | 55.00% | d61a339, run k4 |
+| Width to height | 1.0 to 1.3 | 1.247 | d61a339, run v16 |
+| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | d61a339, run k4 |
+| SLVT share of cells | <= 25% | 0.52% | d61a339, run k4 |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; DRC (stock classes only) and LVS pass | d61a339, run v16 |
+| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist, all 32,727 flip-flops on a chain | d61a339, run k4 |
+| No unknown control output after reset | four-state check | passes on the RTL and the final netlist | d61a339, run k4 |
+| Coverage | >= 90% lines and branches | 99.2% / 98.3% | 45ed691, run b43 |
+| Mutants | >= 85% of all, >= 70% of control | 27 of 30, 19 of 20 (survivors 4, 14, 21 and 98) | d61a339 and 45ed691, runs v16 and b43 |
+| Bench time | < 40 s together | 34.9 s for the 12 runs with other runs on the machine (30.4 s in b43, 25.5 s one after another) | d61a339 and 45ed691, runs v16, b43 and b40 |
 
 The IR figures take each bump's pad as 16 um square, landing on the M7 straps under it. The GDS
 holds no pad, so the chip's bump construction must give that contact. Fed at one point a bump,
@@ -74,22 +73,28 @@ and timing through the deskew macros rest on the macro's typical-only model and 
 
 ### Open items
 
-* Mutants 4 (group 1's marker-miss count held at 1) and 21 (the E1 type constant of the
-  half-block split) survive in runs v15 and b33. The case added for mutant 4 does not catch it.
-  Both need a better test. Mutants 14 and 99 hold clock enables open, which no port shows; the
-  project's clock-gate check fails on both (run b8).
+* Mutants 4 (group 1's marker-miss count held at 1), 21 (the E1 type constant of group 0's
+  second-half split) and 98 (a lock engine's busy flag held at 1) survive in runs v16 and b43.
+  Mutant 4 needs a better test, and so does 98, which is new in the draw of this RTL. For mutant
+  21 the testbench of 2eeed8c holds every terminate place out of step, and a stand-in for it in
+  group 0 fails (runs b45, b46); the mutants check has not run on that testbench. Mutant 14 holds
+  a clock gate open, which no port shows, and the project's clock-gate check fails on it (run
+  b8).
 * D = 3 is not proven for every lane within the pattern. The evidence is bounded formal runs to
   steps 30 and 38 and random runs; three unbounded proof attempts ended undecided (runs q39, q40,
   q47).
 * No bound is derived for the wait of a quad port left out of the two output positions
   (interface, section 4.2). Every such wait in the runs of d1 was one cycle, and by reasoning
   longer waits are possible (run d2).
-* With no driving cell on the inputs, the views' SS model misses input hold by 2.61 ps. A buffer
-  at the chip's scan inputs is needed (integration notes, section 9).
-* `make signoff` from a clean clone was not run for this release; v15 and k3 ran on the working
-  checkout's build. The gatesim check ran on a966571's testbench, not on the release's.
+* With no driving cell on the inputs, scan_in[13] into chain 13 misses hold by 7.81 ps at SS and
+  3.83 ps at TT in the views' model sessions. A buffer at the chip's scan inputs is needed
+  (integration notes, section 9).
+* The bench branch that counts a completed terminate and an inserted idle block in one cycle is
+  never reached (run b43).
+* `make signoff` from a clean clone was not run for this release; v16 and k4 ran on the working
+  checkout's build. v16 ran the testbench of release 1.3, and b43 that of 45ed691.
 * ir_point_feeds stays listed in `signoff/pending`.
-* The CI time of this landing is not yet known; the last measured landing took 561 s.
+* The CI time of this landing is not yet known; the last measured landing took 547 s.
 
 ## Use
 
