@@ -179,15 +179,14 @@ ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.90%, VSS 2.
 with each bump's 16 um pad on the M7 straps under it. Fed at one point a bump it is about 4%, so
 the chip's bump construction must give the pad contact (finding R18).
 
-Mutants 4, 21 and 98 survive in runs v16 and b43. Mutant 4 holds group 1's marker-miss count of
-the lane monitor at 1, and the case added for it in release 1.3 (group 1 slot 5 losing marker
-lock) does not catch it. Mutant 98, new in the draw of this RTL, holds a lock engine's busy flag at
-1. Both need a better test. Mutant 21 inverts a bit of the E1 type constant in group 0's
+Mutants 4 and 21 survive in runs v16 and b43. Mutant 4 holds group 1's marker-miss count of the
+lane monitor at 1, and the case added for it in release 1.3 (group 1 slot 5 losing marker lock)
+does not catch it, so it needs a better test. Mutant 21 inverts a bit of the E1 type constant in group 0's
 second-half split, which shows only when a type 0xE1 block arrives half a block out of step. The
 testbench of 2eeed8c holds terminates of every place out of step in both groups, and a stand-in
 for the mutant fails there (runs b45 and b46), but the mutants check has not run on that
-testbench. Mutant 14 holds a clock gate open, which no port shows, and the project's clock-gate
-check fails on it (run b8). The branch that counts a completed terminate and an inserted idle
+testbench. Mutants 14 and 98 hold clock enables open, which no port shows, and the project's
+clock-gate check fails on both (run b8, where 98 was numbered 99). The branch that counts a completed terminate and an inserted idle
 block in one cycle is never reached by the bench (run b43).
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word

@@ -78,8 +78,9 @@ figure stays below the limit of 40 s in both runs.
 
 The surviving mutants of v16 are 4 (group 1's marker-miss count held at 1), 14 (a clock gate's
 test enable held at 1), 21 (the E1 type constant of group 0's second-half split) and 98 (control:
-a lock engine's busy flag held at 1). The draw changed with the RTL, so mutant 99 of v15 is no
-longer drawn. Mutant 98 is new and needs a better test. Mutant 21 survives v16 and b43 because
+the busy output of group 1's engine 6 held at 1). Mutant 98 is the same change as mutant 99 of
+v15, numbered anew with this RTL. busy enables the engine's clock gate, so 14 and 98 show at no
+port, and the project's clock-gate check fails on both (run b8). Mutant 21 survives v16 and b43 because
 the last phase of mixed_idles held nearly every terminate out of step in character 4; the
 testbench of 2eeed8c corrects that (runs b44 to b46) and was not yet under the mutants check when
 this record was written.

@@ -63,7 +63,7 @@ of commit d61a339, unless another run is named.
 | Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist, all 32,727 flip-flops on a chain | d61a339, run k4 |
 | No unknown control output after reset | four-state check | passes on the RTL and the final netlist | d61a339, run k4 |
 | Coverage | >= 90% lines and branches | 99.2% / 98.3% | 45ed691, run b43 |
-| Mutants | >= 85% of all, >= 70% of control | 27 of 30, 19 of 20 (survivors 4, 14, 21 and 98) | d61a339 and 45ed691, runs v16 and b43 |
+| Mutants | >= 85% of all, >= 70% of control | 27 of 30, 19 of 20 (survivors 4, 14, 21 and 98; 98 was 99 in release 1.3) | d61a339 and 45ed691, runs v16 and b43 |
 | Bench time | < 40 s together | 34.9 s for the 12 runs with other runs on the machine (30.4 s in b43, 25.5 s one after another) | d61a339 and 45ed691, runs v16, b43 and b40 |
 
 The IR figures take each bump's pad as 16 um square, landing on the M7 straps under it. The GDS
@@ -73,13 +73,12 @@ and timing through the deskew macros rest on the macro's typical-only model and 
 
 ### Open items
 
-* Mutants 4 (group 1's marker-miss count held at 1), 21 (the E1 type constant of group 0's
-  second-half split) and 98 (a lock engine's busy flag held at 1) survive in runs v16 and b43.
-  Mutant 4 needs a better test, and so does 98, which is new in the draw of this RTL. For mutant
-  21 the testbench of 2eeed8c holds every terminate place out of step, and a stand-in for it in
-  group 0 fails (runs b45, b46); the mutants check has not run on that testbench. Mutant 14 holds
-  a clock gate open, which no port shows, and the project's clock-gate check fails on it (run
-  b8).
+* Mutants 4 (group 1's marker-miss count held at 1) and 21 (the E1 type constant of group 0's
+  second-half split) survive in runs v16 and b43. Mutant 4 needs a better test. For mutant 21 the
+  testbench of 2eeed8c holds every terminate place out of step, and a stand-in for it in group 0
+  fails (runs b45, b46); the mutants check has not run on that testbench. Mutants 14 and 98 (99
+  in release 1.3, numbered anew with this RTL) hold clock enables open, which no port shows, and
+  the project's clock-gate check fails on both (run b8).
 * D = 3 is not proven for every lane within the pattern. The evidence is bounded formal runs to
   steps 30 and 38 and random runs; three unbounded proof attempts ended undecided (runs q39, q40,
   q47).
