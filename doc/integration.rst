@@ -386,10 +386,10 @@ views of run k4 passed their read-back check (42 items).
 10 Open items
 =============
 
-Run v16 gave SIGNOFF PASS on the layout of run a5, with every check of the sign-off command
-passed (frozen, antenna, rebuilt, levels, faults and record do not apply), and every project check
-passed on that layout (run k4). Both ran on the build of run a5 in the working checkout, not from
-a clean clone by ``make signoff``. The static drop passes only with the pad contact of section
+Run v17, ``make signoff`` in a clean clone of commit 7295eec, gave SIGNOFF PASS with every check
+of the sign-off command passed (frozen, antenna, rebuilt, levels, faults and record do not apply),
+wrote the views and passed every project check. Its layout is identical to that of run a5, on
+which the figures of these notes were taken (runs v16 and k4). The static drop passes only with the pad contact of section
 5.2, which stays listed.
 
 Within the lane word pattern of the interface, section 3.1, a single-lane block's wait for the

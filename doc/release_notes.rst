@@ -11,12 +11,13 @@ rate matching of quad mode (section 3.1).
 1 Status
 ========
 
-Release 1.4 is signed off. Run v16, ``signoff run signoff/waveney_pcs.toml --record`` on the
-layout of commit d61a339 (run a5), built by make in the working checkout, ended SIGNOFF PASS with
-28 checks passed. Every project check passed on that layout (run k4). The hand-off abstract is
-identical to release 1.3's, and the timing models keep their pins (run w3). v16 ran the testbench
-of release 1.3. The release's testbench adds a last phase to run mixed_idles, which fails on
-release 1.3 (run b40), and its function checks pass on the mended RTL (runs b43 and b44).
+Release 1.4 is signed off. Run v17, ``make signoff`` with ``SIGNOFF_FLAGS="--record -j 8"`` in a
+clean clone of commit 7295eec, built the layout, ended the sign-off with SIGNOFF PASS and 28
+checks passed, wrote the hand-off views and passed every project check. Its layout is identical to
+that of run a5, which run v16 signed off in the working checkout with the testbench of release
+1.3. The hand-off abstract is identical to release 1.3's, and the timing models keep their pins
+(run w3). The release's testbench adds a last phase to run mixed_idles, which fails on release 1.3
+(run b40) and passes on the mended RTL (runs b44 and v17).
 
 The releases are commits, not tags. Release 1.0 is commit 10192dc, whose layout was built from
 bce1237 and signed off in run v9 with 10 lock engines. Release 1.1 is commit 1be7728, signed off in
@@ -179,15 +180,13 @@ ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.90%, VSS 2.
 with each bump's 16 um pad on the M7 straps under it. Fed at one point a bump it is about 4%, so
 the chip's bump construction must give the pad contact (finding R18).
 
-Mutants 4 and 21 survive in runs v16 and b43. Mutant 4 holds group 1's marker-miss count of the
-lane monitor at 1, and the case added for it in release 1.3 (group 1 slot 5 losing marker lock)
-does not catch it, so it needs a better test. Mutant 21 inverts a bit of the E1 type constant in group 0's
-second-half split, which shows only when a type 0xE1 block arrives half a block out of step. The
-testbench of 2eeed8c holds terminates of every place out of step in both groups, and a stand-in
-for the mutant fails there (runs b45 and b46), but the mutants check has not run on that
-testbench. Mutants 14 and 98 hold clock enables open, which no port shows, and the project's
+Mutant 4 survives in run v17. It holds group 1's marker-miss count of the lane monitor at 1, and
+the case added for it in release 1.3 (group 1 slot 5 losing marker lock) does not catch it, so it
+needs a better test. Mutant 21, which inverts a bit of the E1 type constant in group 0's
+second-half split, survived runs v16 and b43 and is caught in v17, since the last phase of
+mixed_idles holds terminates of every place out of step in both groups (runs b44 to b46). Mutants 14 and 98 hold clock enables open, which no port shows, and the project's
 clock-gate check fails on both (run b8, where 98 was numbered 99). The branch that counts a completed terminate and an inserted idle
-block in one cycle is never reached by the bench (run b43).
+block in one cycle is never reached by the bench (runs b43 and v17).
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
 pattern. Bounded formal runs from reset found no trace to steps 30 (q38, q53) and 38 (q46),
@@ -203,10 +202,8 @@ explained.
 
 In the views' model sessions, with no driving cell on the inputs, scan_in[13] into the first
 flip-flop of chain 13 misses hold by 7.81 ps at SS and 3.83 ps at TT (release 1.3: 2.61 ps at SS),
-so a buffer at the chip's scan inputs is needed (integration notes, section 9). ``make signoff``
-from a clean clone was not run for this release. v16 ran the testbench of release 1.3 and b43
-that of 45ed691, and only run mixed_idles at seed 1 ran on the release's testbench (b44). The
-mixed_idles run makes few groups of four on each stream, to keep the bench short. The counter
+so a buffer at the chip's scan inputs is needed (integration notes, section 9). Every bench run
+uses seed 1. The mixed_idles run makes few groups of four on each stream, to keep the bench short. The counter
 check of its last phase takes at most one group of four in a gap beyond whole idle blocks, so two
 groups deleted in one gap would fail it without a fault in the design. The register file's unit
 bench was not rerun on the release's RTL.

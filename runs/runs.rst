@@ -146,6 +146,7 @@ v16     d61a339  sign-off PASS       +43.9       0        +10.0   0         0   
 w3      d61a339  views comparison    -           -        -       -         -    -           v16_release14_signoff.rst
 b43     45ed691  bench, mutants      -           -        -       -         -    -           v16_release14_signoff.rst
 k4      2eeed8c  project checks      -           -        -       -         -    -           v16_release14_signoff.rst
+v17     7295eec  sign-off PASS       +43.9       0        +10.0   0         0    32,678      v16_release14_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -218,3 +219,6 @@ Runs b44 to b46 are the bench with every terminate place held out of step, on th
 Run a5 is the layout of release 1.4's RTL, and v16 its whole sign-off with the testbench of
 release 1.3. Run b43 is the function checks with the testbench of the mend's first bench case,
 and k4 the views and project checks on a5's layout.
+
+Run v17 is ``make signoff`` from a clean clone of 7295eec, the release run of release 1.4, whose
+layout equals a5's.

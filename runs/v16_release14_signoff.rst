@@ -5,9 +5,10 @@ Run v16: sign-off of release 1.4 (layout)
 Release 1.4 mends review finding R50: in quad mode a terminate half held half a block out of step
 was dropped before an ordered set or a start. The block is laid out afresh from the source tree.
 This record gives the layout run a5, the whole sign-off v16 of its layout, the function checks
-b43 on the release's testbench, the views and project checks k4, and the comparison w3 of the
-hand-off views with those of release 1.3. Every run used the build of the working checkout,
-built by make with THREADS=8, LAYOUT_THREADS=8 and ROUTE_THREADS=12.
+b43 on the testbench of the first bench case, the views and project checks k4, the comparison w3
+of the hand-off views with those of release 1.3, and the release run v17 from a clean clone
+(section 5). Every run but v17 used the build of the working checkout. All were built by make
+with THREADS=8, LAYOUT_THREADS=8 and ROUTE_THREADS=12.
 
 1 Runs
 ======
@@ -27,6 +28,7 @@ w3     ``scripts/compare_views.py`` with release 1.3's views (rebuilt at 08e952f
        a5's as after
 b43    ``signoff run ... --only lock,design,bench,coverage,mutants,gatesim -j 4`` at 45ed691,
        whose testbench adds the last phase of mixed_idles (run b40)
+v17    ``make signoff`` in a clean clone of 7295eec (section 5)
 =====  ===========================================================================================
 
 The mend adds a path from the held half to the queue: the completed terminate is registered
@@ -82,8 +84,7 @@ the busy output of group 1's engine 6 held at 1). Mutant 98 is the same change a
 v15, numbered anew with this RTL. busy enables the engine's clock gate, so 14 and 98 show at no
 port, and the project's clock-gate check fails on both (run b8). Mutant 21 survives v16 and b43 because
 the last phase of mixed_idles held nearly every terminate out of step in character 4; the
-testbench of 2eeed8c corrects that (runs b44 to b46) and was not yet under the mutants check when
-this record was written.
+testbench of 2eeed8c corrects that (runs b44 to b46), and v17 catches it.
 
 3 Function checks on the testbench with the new phase (run b43)
 ================================================================
@@ -124,10 +125,33 @@ least hold slack of 24.3 ps at SS. A buffer at the chip's scan inputs is needed,
 integration notes say. The quad wait check (``make check-quad-wait``) was not rerun, because the
 reorder and the units ahead of it did not change.
 
-5 Not run or not met
+5 Release run from a clean clone (run v17)
+==========================================
+
+Run v17 is ``make signoff THREADS=8 LAYOUT_THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS="--record -j
+8"`` in a clean clone of commit 7295eec, the release's RTL and testbench, with its build folder
+empty at the start. It took 104 minutes. Synthesis and the flow gave a netlist and final DEF
+byte for byte equal to those of a5, so every layout figure of v16 holds for it. The sign-off ended
+``SIGNOFF PASS waveney_pcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``, and its ``runs/signoff.csv`` equals v16's. The views passed their 42 read-back items and
+every project check passed, with the same figures as k4.
+
+=====================================  ============  ============
+Figure                                 v16           v17
+=====================================  ============  ============
+Testbench                              release 1.3   7295eec
+Bench time, 12 runs                    34.9 s        29.4 s
+Coverage, lines / branches             98.9 / 97.8%  99.2 / 98.3%
+Mutants, all / control                 27/30, 19/20  28/30, 19/20
+Survivors                              4, 14, 21,    4, 14, 98
+                                       98
+=====================================  ============  ============
+
+Mutant 21 is caught in v17 by the last phase of mixed_idles.
+
+6 Not run or not met
 ====================
 
-v16 ran on the testbench of release 1.3, and b43 on that of 45ed691. The mutants check has not
-run on the testbench of 2eeed8c. The backend unit bench gave the same results before and after
+The backend unit bench gave the same results before and after
 the mend (tstall100 fails on both, a listed miss), and the data-path unit bench passed; the
 register file's unit bench was not rerun.

@@ -20,11 +20,12 @@ with four idles and writes it to the queue ahead of the block, counted in IDLES_
 interface specification now also states that no bound is derived for the wait of a quad port left
 out of the two output positions, and that IDLES_DELETED counts a deleted repeated ordered set.
 
-**Release 1.4 is signed off.** Run v16, `signoff run signoff/waveney_pcs.toml --record` on the
-layout of commit d61a339 (run a5) built by make in the working checkout, ended SIGNOFF PASS with
-28 checks passed. Every project check passed on that layout (run k4), and the hand-off abstract is
+**Release 1.4 is signed off.** Run v17, `make signoff` with `SIGNOFF_FLAGS="--record -j 8"` in a
+clean clone of commit 7295eec, built the layout, ended the sign-off with SIGNOFF PASS and 28
+checks passed, wrote the hand-off views and passed every project check. Its layout is identical
+to that of run a5 in the working checkout, which run v16 also signed off. The hand-off abstract is
 identical to release 1.3's (run w3). The release's testbench adds the case of the fault to run
-mixed_idles; it fails on release 1.3 (run b40) and passes on the mended RTL (runs b41, b43, b44).
+mixed_idles; it fails on release 1.3 (run b40) and passes on the mended RTL (runs b41, b44, v17).
 
 The releases are commits, with no tags: release 1.0 is 10192dc (run v9), release 1.1 is 1be7728
 (run v12), release 1.2 is fb8d75c (run v14, not signed off) and release 1.3 is 08e952f (run v15).
@@ -33,38 +34,39 @@ Release 1.2 was an ECO on release 1.1's routed database. Its patch and layout st
 1.4 need none of them: the RTL holds the patch, and the whole flow to GDS takes under ten
 minutes.
 
-The table below gives each target against the figure of run v16, the whole sign-off of the layout
-of commit d61a339, unless another run is named.
+The table below gives each target against the figure of run v17, the whole `make signoff` from a
+clean clone of commit 7295eec, unless another run is named. Its layout figures equal those of run
+v16 on the same layout.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks | d61a339, run v16 |
-| Project checks on the final layout | all pass | all pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush of 16 chains, SLVT, straps, outline, power sources, queue entry of 8 runs, views) | 2eeed8c, run k4 |
+| Sign-off command | SIGNOFF PASS | PASS, 28 checks | 7295eec, run v17 |
+| Project checks on the final layout | all pass | all pass (ring bench, reset check of RTL and final netlist, clock gates, scan flush of 16 chains, SLVT, straps, outline, power sources, queue entry of 8 runs, views) | 7295eec, run v17 |
 | Abstract against release 1.3 | unchanged for integration | identical LEF (743 pins); model pins unchanged, pin capacitances within 14.9 fF | d61a339, run w3 |
 | Fault of release 1.3 (R50) | the case fails on 1.3 and passes | fails on 1.3 with 11 errors, passes on the mended RTL; every terminate place out of step in both groups | 493546c and 2eeed8c, runs b40, b41, b44 |
-| Latency after lock | constant (spread 0) within the lane pattern | 0 in every run; the queue-entry check finds no late entry in the in-pattern runs | d61a339 and 2eeed8c, runs v16 and k4 |
+| Latency after lock | constant (spread 0) within the lane pattern | 0 in every run; the queue-entry check finds no late entry in the in-pattern runs | 7295eec, run v17 |
 | Quad arbitration wait | within D = 3 cycles within the lane pattern | no trace to step 30 (bounded, not a proof); covers reach a counted slip outside the pattern; the reorder is unchanged since | a966571, run q53 |
-| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | d61a339, run v16 (workload) |
-| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 (28 at most over the runs) | d61a339, run v16 |
-| Setup slack, func, SS | >= 0 | +43.9 ps | d61a339, run v16 |
-| Hold slack, func, SS and FF | >= 0 | +24.3 ps at SS, +10.0 ps at FF | d61a339, run v16 |
-| Setup and hold, shift | >= 0 | +628.0 ps setup at SS, +10.0 ps hold at FF | d61a339, run v16 |
-| Port-register skew | <= 45.5 ps | 18.1 ps func and shift (SS) | d61a339, run v16 |
-| Clock slew | <= 60 ps | 23.8 ps at TT, no pin over | d61a339, run v16 |
-| Static IR drop per rail, TT | <= 3% | VDD 1.90%, VSS 2.36% (estimate, typical-only macro model, 16 um pads) | d61a339, run v16 |
-| Power, workload at TT | (reported) | 106.9 mW, of which 27.7 mW in the ten macros (estimate) | d61a339, run v16 |
-| Cells | ceiling 300,000 | 179,249 synthesized, 204,164 in the layout with taps, buffers and fill | d61a339, run v16 |
-| Die area | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | d61a339, run v16 |
-| Utilization at the floorplan | as it results | 55.00% | d61a339, run k4 |
-| Width to height | 1.0 to 1.3 | 1.247 | d61a339, run v16 |
-| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | d61a339, run k4 |
-| SLVT share of cells | <= 25% | 0.52% | d61a339, run k4 |
-| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; DRC (stock classes only) and LVS pass | d61a339, run v16 |
-| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist, all 32,727 flip-flops on a chain | d61a339, run k4 |
-| No unknown control output after reset | four-state check | passes on the RTL and the final netlist | d61a339, run k4 |
-| Coverage | >= 90% lines and branches | 99.2% / 98.3% | 45ed691, run b43 |
-| Mutants | >= 85% of all, >= 70% of control | 27 of 30, 19 of 20 (survivors 4, 14, 21 and 98; 98 was 99 in release 1.3) | d61a339 and 45ed691, runs v16 and b43 |
-| Bench time | < 40 s together | 34.9 s for the 12 runs with other runs on the machine (30.4 s in b43, 25.5 s one after another) | d61a339 and 45ed691, runs v16, b43 and b40 |
+| Throughput, both groups at 100G | >= 1.42 blocks/cycle | 1.4201 | 7295eec, run v17 (workload) |
+| Latency at the set point, last-arriving lane to output | <= 36 cycles | 25 (28 at most over the runs) | 7295eec, run v17 |
+| Setup slack, func, SS | >= 0 | +43.9 ps | 7295eec, run v17 |
+| Hold slack, func, SS and FF | >= 0 | +24.3 ps at SS, +10.0 ps at FF | 7295eec, run v17 |
+| Setup and hold, shift | >= 0 | +628.0 ps setup at SS, +10.0 ps hold at FF | 7295eec, run v17 |
+| Port-register skew | <= 45.5 ps | 18.1 ps func and shift (SS) | 7295eec, run v17 |
+| Clock slew | <= 60 ps | 23.8 ps at TT, no pin over | 7295eec, run v17 |
+| Static IR drop per rail, TT | <= 3% | VDD 1.90%, VSS 2.36% (estimate, typical-only macro model, 16 um pads) | 7295eec, run v17 |
+| Power, workload at TT | (reported) | 106.9 mW, of which 27.7 mW in the ten macros (estimate) | 7295eec, run v17 |
+| Cells | ceiling 300,000 | 179,249 synthesized, 204,164 in the layout with taps, buffers and fill | 7295eec, run v17 |
+| Die area | <= 51,300 um2 | 51,266 um2 (252.828 x 202.770 um) | 7295eec, run v17 |
+| Utilization at the floorplan | as it results | 55.00% | 7295eec, run v17 |
+| Width to height | 1.0 to 1.3 | 1.247 | 7295eec, run v17 |
+| M6 / M7 strap track share | <= 20% each | 17.17% / 17.54% | 7295eec, run v17 |
+| SLVT share of cells | <= 25% | 0.52% | 7295eec, run v17 |
+| Routed on M1 to M7 | no shape on M8, M9, V7 or V8 | none; DRC (stock classes only) and LVS pass | 7295eec, run v17 |
+| Scan | 16 chains flushed at 100 MHz | all 16 pass on the final netlist, all 32,727 flip-flops on a chain | 7295eec, run v17 |
+| No unknown control output after reset | four-state check | passes on the RTL and the final netlist | 7295eec, run v17 |
+| Coverage | >= 90% lines and branches | 99.2% / 98.3% | 7295eec, run v17 |
+| Mutants | >= 85% of all, >= 70% of control | 28 of 30, 19 of 20 (survivors 4, 14 and 98; 98 was 99 in release 1.3) | 7295eec, run v17 |
+| Bench time | < 40 s together | 29.4 s for the 12 runs (25.5 s one after another in the record of b40) | 7295eec, run v17 |
 
 The IR figures take each bump's pad as 16 um square, landing on the M7 straps under it. The GDS
 holds no pad, so the chip's bump construction must give that contact. Fed at one point a bump,
@@ -73,12 +75,10 @@ and timing through the deskew macros rest on the macro's typical-only model and 
 
 ### Open items
 
-* Mutants 4 (group 1's marker-miss count held at 1) and 21 (the E1 type constant of group 0's
-  second-half split) survive in runs v16 and b43. Mutant 4 needs a better test. For mutant 21 the
-  testbench of 2eeed8c holds every terminate place out of step, and a stand-in for it in group 0
-  fails (runs b45, b46); the mutants check has not run on that testbench. Mutants 14 and 98 (99
-  in release 1.3, numbered anew with this RTL) hold clock enables open, which no port shows, and
-  the project's clock-gate check fails on both (run b8).
+* Mutant 4 (group 1's marker-miss count held at 1) survives in run v17 and needs a better test.
+  Mutants 14 and 98 (99 in release 1.3, numbered anew with this RTL) hold clock enables open,
+  which no port shows, and the project's clock-gate check fails on both (run b8). Mutant 21,
+  which survived in release 1.3, is caught by the release's testbench (run v17).
 * D = 3 is not proven for every lane within the pattern. The evidence is bounded formal runs to
   steps 30 and 38 and random runs; three unbounded proof attempts ended undecided (runs q39, q40,
   q47).
@@ -89,9 +89,7 @@ and timing through the deskew macros rest on the macro's typical-only model and 
   3.83 ps at TT in the views' model sessions. A buffer at the chip's scan inputs is needed
   (integration notes, section 9).
 * The bench branch that counts a completed terminate and an inserted idle block in one cycle is
-  never reached (run b43).
-* `make signoff` from a clean clone was not run for this release; v16 and k4 ran on the working
-  checkout's build. v16 ran the testbench of release 1.3, and b43 that of 45ed691.
+  never reached (runs b43 and v17).
 * ir_point_feeds stays listed in `signoff/pending`.
 * The CI time of this landing is not yet known; the last measured landing took 547 s.
 
