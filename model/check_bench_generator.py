@@ -237,8 +237,54 @@ def check_alignment_cases():
                 if first != "delete" or error or pcs_model.error_block() in output:
                     fail("terminate in character %d before %s: %s" % (position, name, error))
                 cases += 1
+
+    # Half a block out of step, an ordered set (type 0x2D or 0x55) or an idle block right before
+    # a block without a Clause 49 form (an invalid sync header or an unknown type): the held
+    # half leaves completed with four idles ahead of that block, which passes unchanged, and the
+    # port is back in step
+    damages = {
+        "header 00": lambda block: block & ~3,
+        "header 11": lambda block: block | 3,
+        "type 0x00": lambda block: block & ~(0xFF << 2),
+    }
+    followers = {
+        "0x2D": [pcs_model.IDLE_CHAR] * 4 + [(pcs_model.CHAR_ORDERED, 0)] + data[:3],
+        "0x55": [(pcs_model.CHAR_ORDERED, 0)] + data[:3] + [(pcs_model.CHAR_ORDERED, 0)] + data[3:6],
+        "0x1E": [pcs_model.IDLE_CHAR] * 8,
+    }
+    completed = 0
+    for name, follower in followers.items():
+        for damage_name, damage in damages.items():
+            chars = [pcs_model.IDLE_CHAR] * 8 + [pcs_model.START_CHAR] + data[:7] + data[8:16]
+            chars += data[16:20] + [pcs_model.TERMINATE_CHAR] + [pcs_model.IDLE_CHAR] * 11 + follower
+            chars += [pcs_model.START_CHAR] + data[20:27] + data[:4] + [pcs_model.TERMINATE_CHAR]
+            chars += [pcs_model.IDLE_CHAR] * 19
+            sent = [pcs_model.encode_characters(chars[j:j + 8]) for j in range(0, len(chars), 8)]
+            if pcs_model.error_block() in sent:
+                fail("case %s before %s: the stream has no block form" % (name, damage_name))
+            sent[6] = damage(sent[6])
+            if pcs_model.halves(sent[6]) is not None:
+                fail("case %s before %s: the damaged block keeps its form" % (name, damage_name))
+            aligner = pcs_model.HalfAligner()
+            output, first = aligner.take(sent[0], delete=True)
+            edits = [first]
+            for block in sent[1:]:
+                out, edit = aligner.take(block)
+                output += out
+                edits.append(edit)
+            if sent[6] not in output:
+                fail("%s before %s: the damaged block did not pass" % (name, damage_name))
+            k = output.index(sent[6])
+            before = [c for b in output[:k] for c in pcs_model.block_characters(b)]
+            wanted = chars[4:48] + [pcs_model.IDLE_CHAR] * 4
+            if (before != wanted or output[k + 1:] != sent[7:] or edits[0] != "delete"
+                    or [e for e in edits[1:] if e] != ["insert"]):
+                fail("%s before a block with %s: %s, edits %s" % (name, damage_name,
+                                                                  " ".join("%017x" % b for b in output), edits))
+            completed += 1
     print("alignment: damaged gaps keep the next start, %d repeated ordered sets deleted, "
-          "re-encoded terminate clean, %d terminates before a start or ordered set kept" % (deleted, cases))
+          "re-encoded terminate clean, %d terminates before a start or ordered set kept, "
+          "%d held halves completed before a block without a form" % (deleted, cases, completed))
 
 
 # ============================================================================

@@ -724,7 +724,8 @@ class HalfAligner:
     """One port's alignment stage: it passes blocks, deletes an idle or repeated ordered-set
     half or inserts an idle half when asked and allowed, and holds the half that waits for its
     partner. A held terminate half that meets a start, an ordered set or a block without the
-    two-half form leaves ahead of that block, completed with an idle half."""
+    two-half form, and a held control or ordered-set half that meets a block without that form,
+    leave ahead of that block, completed with an idle half."""
 
     def __init__(self):
         self.held = None
@@ -735,9 +736,11 @@ class HalfAligner:
         split = halves(block)
         edges = ("start", "ordered")
 
-        # A held terminate half that cannot precede the block is completed with four idles
-        if self.held is not None and half_kind(self.held) == "terminate" and (
-                split is None or half_kind(split[0]) in edges):
+        # A held terminate half that cannot precede the block, and a held control or
+        # ordered-set half before a block without the two-half form, is completed with four idles
+        held_kind = half_kind(self.held) if self.held is not None else None
+        if (held_kind == "terminate" and (split is None or half_kind(split[0]) in edges)) or (
+                held_kind in ("control", "ordered") and split is None):
             out = [encode_characters(list(self.held) + list(IDLE_HALF)), block]
             self.held = None
             self.after_terminate = split is not None and half_kind(split[1]) == "terminate"

@@ -316,10 +316,13 @@ module rate_match
       edit_before[i] = edit_held[i] ? is_open_half(edit_prior[i]) : after_terminate[edit_port[i]];
 
       // A held terminate half that meets a start, an ordered set or a block
-      // without the two-half form leaves ahead of it, completed with four
-      // idles, and the port is back in step. A held data or start half there
-      // comes only from a line error, and is dropped.
-      complete_held[i] = edit_held[i] && edit_prior[i][34] && (!split_known[i] || is_edge_half(split_first[i]));
+      // without the two-half form, and a held control or ordered-set half
+      // that meets a block without that form, leave ahead of it, completed
+      // with four idles, and the port is back in step. A held data or start
+      // half there comes only from a line error, and is dropped.
+      complete_held[i] = edit_held[i] &&
+                         ((edit_prior[i][34] && (!split_known[i] || is_edge_half(split_first[i]))) ||
+                          (!split_known[i] && !is_open_half(edit_prior[i])));
       drop_held[i]     = edit_held[i] && !edit_prior[i][34] && is_open_half(edit_prior[i]) &&
                          is_edge_half(split_first[i]);
 
