@@ -166,14 +166,11 @@ due. A block can leave up to two cycles after its slot when its queue was empty 
 due, and a slot missed so is repaid at up to two blocks per cycle. If no block reaches the queue in
 that cycle, the port's pacing starts again from a new phase (specification, section 8).
 
-In quad mode the four ports share the two output positions. When more than two ports are due in
-one cycle, ports with a block arriving at their queue in that cycle go first and the others follow
-in round-robin order. A port left out has its slot owed, and its block leaves in the first later
-cycle in which a position is not taken by a port with a block arriving or by a port ahead of it
-in the round-robin order. No bound on that wait is derived. Every slot left out in the bench and
-stress runs left in the next cycle (run d1), but by reasoning longer waits are possible, for
-example when two ports with a block arriving take both positions in alternate cycles, and in the
-cycles between a port with owed slots comes ahead of it in the round-robin order.
+In quad mode the four ports share the two output positions, and which ports are left out when
+more than two are due in one cycle is not specified. A port left out has its slot owed, and with
+ready high its block leaves at most 8 cycles after its slot. A block whose queue was empty as its
+slot fell due can be left out as well, and then leaves at most 9 cycles after its slot. The bound
+is derived in the specification, section 8.2.
 
 4.3 Marker gap
 --------------

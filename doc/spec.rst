@@ -783,6 +783,54 @@ outside quad mode.
 One limit remains. A whole idle block is deleted wherever it stands, so a gap can shrink to a
 terminate followed by a start in the next block.
 
+8.2 Wait of a quad port left out
+--------------------------------
+
+In quad mode the four ports share the two output positions. A block is ready in a cycle when it
+is counted and a slot of its port is due for it: the k-th block counted since the port's queue was
+last empty is ready from the later of the cycle of the port's k-th slot since then and the cycle
+after the block is counted. The arbitration takes both positions in every cycle with ready high in
+which two or more blocks are ready, for two ports or, when one port alone has ready blocks, twice
+for that port. Which ports are left out when more are ready is not part of the interface. With
+ready high, a block that is ready and left out leaves at most 8 cycles after it became ready. A
+block of a port left out in the cycle of its slot therefore leaves at most 8 cycles after its
+slot, and a block counted in the cycle of its slot, when the queue was empty, at most 9.
+
+The bound follows from the number of blocks that can become ready in a span of L cycles. The
+figures are those of a 25G port, and a 10G port has fewer.
+
+* Slots. The accumulator at 3125/8800 gives slots 2 or 3 cycles apart, never two gaps of 2 in a
+  row, so at most ceil(0.3551 L) slots fall in the span.
+* Spacing. Blocks are counted a fixed time after the lane word that completes them (section 8),
+  so within the lane word pattern two blocks of a port are counted at least one cycle apart and a
+  block and the second after it at least 5 cycles apart (section 2.3). Slots keep the same
+  spacing, so a port has at most one block becoming ready a cycle and two in any five consecutive
+  cycles.
+* Added blocks. An inserted idle block or a completed half is counted together with a received
+  block and breaks that spacing. Rate matching decides at the eighth burst after its last edit, and
+  bursts start at least two cycles apart, so a port's edits are at least 16 cycles apart. Each
+  edit adds at most one block, either itself or as the completed half that ends the step it began,
+  so a span holds at most ceil(L / 16) + 1 added blocks of a port.
+* Late slots. A port's blocks that become ready in the span number at most its slots in the span
+  plus its late slots at the span's start, the slots due with no block counted for them.
+
+Let a block of port X become ready in cycle t and leave in cycle t + W, and let cycle s - 1 be the
+last cycle before t + W in which at most one block was ready. That block leaves in cycle s - 1,
+so every block sent from cycle s to t + W - 1 became ready in that span of L = t + W - s cycles,
+and both positions are taken in each of its cycles, 2L blocks in all, none of them X's blocks that
+became ready from t on. A port with no ready block in cycle s - 1 had either no counted block, and
+then no owed slot beyond the one of cycle s - 1, or no slot due, so it begins the span with at
+most one late slot. Only the port whose one block was ready in cycle s - 1, which may be X, can
+begin with more. So 2L is at most the blocks that become ready in the span at the three other
+ports and at X from s to t - 1, each port bounded by the spacing and the added blocks and, all but
+that one port, also by its slots and one late slot.
+
+The largest W that meets this, over every span and split, is 8 cycles, and 5 cycles when rate
+matching adds no block in the span (run d3). The bound rests on the lane word pattern and on
+D = 3, like section 5, and holds only with ready high. A stall adds its owed slots (interface
+specification, section 4.4). The queue size of section 8 was not derived for a block that keeps
+its entry for such a wait.
+
 9 Clocks, resets and modes
 ==========================
 

@@ -1166,8 +1166,7 @@ module rate_match
   // Quad mode: ports with a block arriving go first, then the others in
   // round-robin order, and two ports share a cycle before one port takes
   // both positions. So a full queue that receives a block always sends one
-  // in that cycle when it has a slot, and a port waits at most one cycle
-  // behind the other three.
+  // in that cycle when it has a slot.
   logic [1:0] rotate;
   logic       first_valid;
   logic       second_valid;
