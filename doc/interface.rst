@@ -157,8 +157,11 @@ terminate block, until another group of four restores the step. Every data chara
 terminate and ordered set other than such a repeat leaves in its order and unchanged, a start may
 fall in character 0 or 4, and the idles of a gap change by a multiple of four. Where a line error
 has turned an idle block of a gap into a data block, error blocks can take the place of the gap,
-and the start or ordered set after it leaves intact. The rules are given in the specification,
-section 8.1.
+and the start or ordered set after it leaves intact. A block with an invalid sync header or an
+unknown type passes unchanged and puts the port back in step. A terminate, an ordered set or idles
+held half a block before it leave first, completed with four idles that count as an insertion,
+while data characters or a start held before it are dropped, because the line error has already
+damaged their frame. The rules are given in the specification, section 8.1.
 
 The output of each port is paced at its nominal block rate on core_clk: 1.4205 blocks per cycle at
 100G, 0.5682 at 40G, 0.3551 at 25G and 0.1420 at 10G. valid is 0 in cycles in which no block is

@@ -734,9 +734,11 @@ Delete second half    It is idle and the first half is control or an        Togg
 Insert four idles     In step, the first half is control, an ordered set    Out of step
                       or a terminate, and the second half is control, an
                       ordered set or a start
-Complete a terminate  Out of step, the held half is a terminate, and the    In step
-                      received block begins with a start or an ordered
-                      set or has no two-half form
+Complete a half       Out of step, and the held half is a terminate and     In step
+                      the received block begins with a start or an
+                      ordered set, or the held half is a terminate,
+                      control or ordered-set half and the received block
+                      has no two-half form
 ====================  ====================================================  ===========
 
 A second half is deleted only when no terminate precedes it, because the half after it is not yet
@@ -760,13 +762,16 @@ slow.
 The level of section 8 counts only the blocks in the queue. A deletion in step removes one output
 block and leaves a half held, and the next deletion restores the step without changing the queue,
 so two groups of four move the level by one slot. An insertion in step changes only the state. A
-completed terminate adds one block to the queue, like an inserted idle block, and the set point
-takes it out again with the next deletions.
+completed half adds one block to the queue, like an inserted idle block, and the set point takes
+it out again with the next deletions.
 
 A received block without a Clause 49 form (an invalid sync header or an unknown type) passes
-unchanged. A held terminate half is completed first, as above. Any other held half is dropped first
-and the port is back in step, because the frame around such a block is already damaged. A pair of halves that no block type holds, which a legal
-stream never gives, leaves as the error block.
+unchanged. A held terminate, control or ordered-set half is completed first with four idles, in
+the same way, into a block of type 0x87 to 0xB4, 0x1E or 0x4B, so that an ordered set in the gap
+before such a block leaves, and the four idles count once in IDLES_INSERTED. A held data or start
+half is dropped first and the port is back in step, because the frame around such a block is
+already damaged. A pair of halves that no block type holds, which a legal stream never gives,
+leaves as the error block.
 
 A block of valid form that a line error made from an idle block (a data block in a gap) is held
 half a block out of step like any other, and its halves leave in error blocks. A held data or
