@@ -44,13 +44,16 @@ localparam int STREAM_LENGTHS = 2;          // frames of 64 to 72 bytes in turn,
                                             // the deficit idle count
 
 // Per-port plans that replace the stream from the next frame boundary
-localparam int PLAN_FRAMES        = 0;      // the transmitter's stream
-localparam int PLAN_LOCAL_FAULT   = 1;      // type 0x55 blocks of Local Fault alone
-localparam int PLAN_REMOTE_FAULT  = 2;      // type 0x55 blocks of Remote Fault alone
-localparam int PLAN_DAMAGED_GAPS  = 3;      // short frames whose gaps hold one idle block, every
+localparam int PLAN_FRAMES            = 0;  // the transmitter's stream
+localparam int PLAN_LOCAL_FAULT       = 1;  // type 0x55 blocks of Local Fault alone
+localparam int PLAN_REMOTE_FAULT      = 2;  // type 0x55 blocks of Remote Fault alone
+localparam int PLAN_DAMAGED_GAPS      = 3;  // short frames whose gaps hold one idle block, every
                                             // other group of three with both its header bits flipped
-localparam int PLAN_SET_AFTER_END = 4;      // short frames, each ended by a terminate followed at
+localparam int PLAN_SET_AFTER_END     = 4;  // short frames, each ended by a terminate followed at
                                             // once by an ordered set or a start
+localparam int PLAN_SET_BEFORE_DAMAGE = 5;  // short frames, each started by a damaged block right
+                                            // after an ordered set
+
 localparam logic [23:0] PATTERN_100G [20] = '{
   24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D, 24'h0907F5,
   24'hC214DD, 24'h264A9A, 24'h66457B, 24'h7624A0, 24'hFBC968,
@@ -84,6 +87,7 @@ int          tx_ordered_gaps [2];
 int          tx_sequence_gaps[2][4];
 int          tx_stream       [2];
 int          tx_frame_blocks [2];
+int          tx_bad_headers  [2];
 logic [15:0] tx_false_markers[2];
 longint      tx_round        [2];
 longint      tx_lane_blocks  [2][4];
@@ -461,6 +465,8 @@ endfunction
 function automatic logic source_boundary(input int tx, input int port);
   if (source_plan[tx][port] == PLAN_DAMAGED_GAPS || source_plan[tx][port] == PLAN_SET_AFTER_END)
     return source_state[tx][port] == 10;
+  if (source_plan[tx][port] == PLAN_SET_BEFORE_DAMAGE)
+    return source_state[tx][port] == 10 || source_state[tx][port] == 15;
   if (source_plan[tx][port] != PLAN_FRAMES)
     return 1;
   if (tx_stream[tx] != STREAM_BLOCKS)
@@ -593,6 +599,72 @@ function automatic void set_after_end_next(input int tx, input int port, input l
   endcase
 endfunction
 
+// Frames of one or two data blocks after a start, each ended by a terminate in character
+// TERMINATE_ORDER[f mod 8], one idle block and a block of ordered sets: four idles and a set
+// (type 0x2D) or two different sets (type 0x55). Every start after the first has no Clause 49
+// form, either by its sync header (11 or 00) or by the unknown type 0x00, and the four pairs of
+// set block and damage come in turn. The sets carry the frame number and a tag of their place,
+// so that none repeats an earlier one.
+function automatic void set_before_damage_next(input int tx, input int port, input longint seq,
+                                               output logic [65:0] block, output int kind);
+  logic [31:0] h;
+  logic [55:0] data;
+  int          frame;
+  int          position;
+  h = block_hash(seq, port);
+  frame = source_frame[tx][port];
+  position = TERMINATE_ORDER[frame % 8];
+  case (source_state[tx][port])
+    10, 15: begin
+      block = {source_payload(seq, port), 8'h78, 2'b01};
+      kind = KIND_START;
+
+      // The pair of the previous frame's set block and this damage: the header is left out of
+      // the scrambler, so the payload arrives descrambled whatever the header
+      if (source_state[tx][port] == 15) begin
+        kind = KIND_OTHER;
+        if (((frame - 1) / 2) % 2 == 0) begin
+          block[1:0] = (((frame - 1) / 4) % 2 == 0) ? 2'b11 : 2'b00;
+          tx_bad_headers[tx] = tx_bad_headers[tx] + 1;
+        end else begin
+          block[9:2] = 8'h00;
+        end
+      end
+      source_state[tx][port] = 11;
+      source_count[tx][port] = 1 + int'(source_draw(tx, port) % 2);
+    end
+    11: begin
+      block = {h[31:4], 4'(port), 32'(seq), 2'b10};
+      kind = KIND_DATA;
+      source_count[tx][port] = source_count[tx][port] - 1;
+      if (source_count[tx][port] == 0)
+        source_state[tx][port] = 12;
+    end
+    12: begin
+      data = source_payload(seq, port);
+      for (int b = position; b < 7; b++)
+        data[8 * b +: 8] = 8'd0;
+      block = {data, TERMINATE_TYPE[position], 2'b01};
+      kind = KIND_TERMINATE;
+      source_state[tx][port] = 13;
+    end
+    13: begin
+      block = IDLE_BLOCK;
+      kind = KIND_IDLE;
+      source_state[tx][port] = 14;
+    end
+    default: begin
+      if (frame % 2 == 0)
+        block = {4'hA, 20'(frame), 4'd0, 28'd0, 8'h2D, 2'b01};
+      else
+        block = {4'hC, 20'(frame), 4'd0, 4'd0, 4'hB, 20'(frame), 8'h55, 2'b01};
+      kind = KIND_OTHER;
+      source_frame[tx][port] = frame + 1;
+      source_state[tx][port] = 15;
+    end
+  endcase
+endfunction
+
 function automatic void source_next(input int tx, input int port, output logic [65:0] block,
                                     output longint seq, output int kind);
   logic [31:0] h;
@@ -621,6 +693,11 @@ function automatic void source_next(input int tx, input int port, output logic [
   end
   if (source_plan[tx][port] == PLAN_SET_AFTER_END) begin
     set_after_end_next(tx, port, seq, block, kind);
+    source_seq[tx][port] = seq + 1;
+    return;
+  end
+  if (source_plan[tx][port] == PLAN_SET_BEFORE_DAMAGE) begin
+    set_before_damage_next(tx, port, seq, block, kind);
     source_seq[tx][port] = seq + 1;
     return;
   end
@@ -839,6 +916,7 @@ function automatic void tx_reset(input int tx);
   tx_stream[tx] = STREAM_BLOCKS;
   tx_false_markers[tx] = 16'd0;
   tx_frame_blocks[tx] = 0;
+  tx_bad_headers[tx] = 0;
   for (int lane = 0; lane < TX_LANES; lane++) begin
     tx_lane_map[tx][lane] = lane;
     bip_inject[tx][lane] = 0;
