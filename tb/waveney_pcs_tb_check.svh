@@ -32,6 +32,8 @@ int          check_gap_net     [2][4];
 int          check_edit_net    [2][4];
 int          check_held_ends   [2][4];
 logic [3:0]  check_held_places [2];
+int          check_held_sets   [2][4];
+logic [3:0]  check_held_pairs  [2];
 logic [43:0] check_ordered     [2][4];
 int          group_mode        [2];
 int          port_ten_gig      [2][4];
@@ -527,6 +529,39 @@ function automatic void count_held_end(input int g, input int p, input int place
   end
 endfunction
 
+// Half a block out of step, a held ordered set or four idles that meet a block without the
+// character form leave first, completed with four idles. The output block ends with those idles
+// where that block is due, and counts as one insertion of four idles on its own, because the
+// registers count it once even when its gap also had an insertion of four. The pair of set block
+// and damage is noted per group: bit 0 for type 0x2D and an invalid header, 1 for type 0x55 and
+// an invalid header, 2 for type 0x2D and an unknown type, 3 for type 0x55 and an unknown type.
+function automatic int held_completed(input int g, input int p, input logic [10:0] chars [8]);
+  int          tx;
+  int          port;
+  longint      e;
+  logic [10:0] form [8];
+  logic [65:0] damaged;
+  logic [65:0] sets;
+  tx = check_source_tx[g][p];
+  port = check_source_port[g][p];
+  e = check_next[g][p];
+  if (check_char[g][p] != 0 || expected_at(tx, port, e) == 0 || expected_at(tx, port, e - 1) == 0)
+    return 0;
+  damaged = expect_block[tx][port][int'(e % EXPECT_DEPTH)];
+  if (block_characters(damaged, form) != 0)
+    return 0;
+  for (int j = 4; j < 8; j++)
+    if (chars[j] != IDLE_CHAR)
+      return 0;
+  check_inserted[g][p] = check_inserted[g][p] + 1;
+  check_edit_net[g][p] = check_edit_net[g][p] + 1;
+  check_held_sets[g][p] = check_held_sets[g][p] + 1;
+  sets = expect_block[tx][port][int'((e - 1) % EXPECT_DEPTH)];
+  if (sets[1:0] == 2'b01 && (sets[9:2] == 8'h2D || sets[9:2] == 8'h55))
+    check_held_pairs[g][{damaged[1:0] == 2'b01, sets[9:2] == 8'h55}] = 1'b1;
+  return 1;
+endfunction
+
 function automatic void check_characters(input int g, input int p, input logic [65:0] block, input longint cycle);
   int          tx;
   int          port;
@@ -535,6 +570,8 @@ function automatic void check_characters(input int g, input int p, input logic [
   int          c;
   longint      ahead;
   int          sets;
+  logic [10:0] form [8];
+  logic [10:0] last;
   tx = check_source_tx[g][p];
   port = check_source_port[g][p];
   if (check_synced[g][p] == 0) begin
@@ -586,17 +623,30 @@ function automatic void check_characters(input int g, input int p, input logic [
     bench_error($sformatf("cycle %0d group %0d port %0d: terminate block %017x with unused bits %02x",
                           cycle, g, p, block, terminate_unused(block)));
 
-  // a block without the character form passes unchanged, in step
+  // A block without the character form passes unchanged, in step, and ends the gap before it.
+  // An idle block inserted in that gap is taken as eight idles of the gap.
   if (block_characters(block, chars) == 0) begin
     if (c == 0 && expected_at(tx, port, e) != 0 && expect_block[tx][port][int'(e % EXPECT_DEPTH)] == block) begin
       check_next[g][p] = e + 1;
+      void'(gap_close(g, p, cycle));
       return;
     end
+  end else if (block == IDLE_BLOCK && c == 0 && expected_at(tx, port, e) != 0 && expected_at(tx, port, e - 1) != 0
+               && block_characters(expect_block[tx][port][int'(e % EXPECT_DEPTH)], form) == 0
+               && expected_char(tx, port, e - 1, 7, last) != 0
+               && (last[10:8] == 3'(CHAR_CONTROL) || last[10:8] == 3'(CHAR_TERMINATE))) begin
+    check_gap_net[g][p] = check_gap_net[g][p] + 8;
+    return;
   end else begin
     // An output block's latency runs from the arrival of the last character that it holds
     check_taken[g][p] = -1;
     for (int j = 0; j < 8; j++)
       if (char_step(g, p, chars[j], cycle) == 0) begin
+        if (j == 4 && held_completed(g, p, chars) != 0) begin
+          if (check_taken[g][p] >= 0)
+            record_latency(g, p, check_taken[g][p], cycle);
+          return;
+        end
         break;
       end else begin
         if (chars[j][10:8] == 3'(CHAR_TERMINATE) && j < 4 && (check_char[g][p] + 7) % 8 >= 4)
