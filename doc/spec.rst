@@ -1088,14 +1088,20 @@ mixed_idles    Both groups in quad mode, ports 0 and 1 at 10G and ports 2 and 3 
                at most six (a bound at 25G only, because 10G needs about three in the window).
                Then a stall of 60 cycles overflows the ports of group 0, and each must resume
                at a block that holds a start. Group 0 then carries Local and Remote Fault
-               alone, and group 1 frames whose gaps hold damaged idle blocks. Last, every port
+               alone, and group 1 frames whose gaps hold damaged idle blocks. Then every port
                carries short frames with the terminate in each of the eight positions, those
                in characters 4 to 7 alternating with those in 0 to 3, directly followed by an
                ordered set (type 0x4B, 0x55 or 0x66) or by a start in character 0. No character
                may be lost, IDLES_INSERTED less IDLES_DELETED must grow by the net of the
                edits seen at the output, in which a whole idle block is one edit, and each
                group must hold a terminate of each of characters 4 to 7 half a block out of
-               step before such a block
+               step before such a block. Last, every frame after the first starts with a block
+               without a Clause 49 form (sync header 11 or 00, or type 0x00) directly after a
+               type 0x2D or 0x55 block, whose sets differ from every earlier set. A set held
+               half a block out of step must leave completed with four idles ahead of the
+               damaged block, which is one insertion, the counters must match the edits seen
+               as before, SH_ERRORS must grow by the invalid headers sent, and each group must
+               complete a held set for both set blocks with both kinds of damage
 slips          One lane of each group outside the lane word pattern (interface, section 3.2):
                group 0 at 100G and group 1 at 40G, then both in quad mode with a 25G and a 10G
                port in bursts, port 3 of group 1 among them. Blocks intact and in order,

@@ -1767,6 +1767,7 @@ module waveney_pcs_tb;
     end
     fault_and_damage();
     set_after_end();
+    set_before_damage();
   endtask
 
   // Group 0 carries Local Fault (ports 1 and 2) and Remote Fault (ports 0 and 3) alone, and the
@@ -1950,6 +1951,107 @@ module waveney_pcs_tb;
       if (group_held == 0 || check_held_places[g] != 4'b1111)
         bench_error($sformatf("group %0d: terminates held half a block out of step before a start or ordered set only in characters %b (7 to 4)",
                               g, check_held_places[g]));
+    end
+  endtask
+
+
+  // Every frame but the first starts with a block without the Clause 49 form, an invalid sync
+  // header or an unknown type, right after a block of ordered sets. Half a block out of step, the
+  // set held from that block leaves completed with four idles ahead of the damaged block. The
+  // counters are read before and after, on the frames of the stream sources.
+  localparam longint SET_BEFORE_DAMAGE_CYCLES = 8000;
+
+  task automatic set_before_damage();
+    int inserted  [2][4];
+    int deleted   [2][4];
+    int seen      [2][4];
+    int held      [2][4];
+    int resyncs   [2][4];
+    int errors    [2][4];
+    int overflow  [2][4];
+    int headers   [2];
+    int sh_errors [2];
+    int grown_inserted;
+    int grown_deleted;
+    int grown_seen;
+    int registers_net;
+    int now_inserted;
+    int now_deleted;
+    int now_seen;
+    int group_held;
+    int sent;
+    logic [31:0] value;
+
+    // Counters before
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (source_plan[g][p] != PLAN_FRAMES)
+          bench_error($sformatf("group %0d port %0d: the source did not return to frames", g, p));
+        edit_counts(g, p, inserted[g][p], deleted[g][p], seen[g][p]);
+        held[g][p] = check_held_sets[g][p];
+        resyncs[g][p] = check_resyncs[g][p];
+        errors[g][p] = check_error_blocks[g][p] + check_damage_blocks[g][p];
+        group_read(g, REG_RM_OVERFLOWS + p, value);
+        overflow[g][p] = int'(value[15:0]);
+      end
+      group_read(g, REG_SH_ERRORS, value);
+      sh_errors[g] = int'(value[15:0]);
+      headers[g] = tx_bad_headers[check_source_tx[g][0]];
+    end
+
+    // Frames with damaged starts, then frames again for the counters
+    for (int g = 0; g < 2; g++) begin
+      check_held_pairs[g] = 4'b0000;
+      for (int p = 0; p < 4; p++)
+        source_wanted[g][p] = PLAN_SET_BEFORE_DAMAGE;
+    end
+    core_cycles(SET_BEFORE_DAMAGE_CYCLES);
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 4; p++) begin
+        if (source_plan[g][p] != PLAN_SET_BEFORE_DAMAGE)
+          bench_error($sformatf("group %0d port %0d: the source did not reach its plan", g, p));
+        source_wanted[g][p] = PLAN_FRAMES;
+      end
+    core_cycles(400);
+
+    for (int g = 0; g < 2; g++) begin
+      group_held = 0;
+      for (int p = 0; p < 4; p++) begin
+        edit_counts(g, p, now_inserted, now_deleted, now_seen);
+        grown_inserted = (now_inserted - inserted[g][p]) & 16'hFFFF;
+        grown_deleted = (now_deleted - deleted[g][p]) & 16'hFFFF;
+        grown_seen = now_seen - seen[g][p];
+        registers_net = grown_inserted - grown_deleted;
+        group_held = group_held + check_held_sets[g][p] - held[g][p];
+        $display("group %0d port %0d: IDLES_INSERTED +%0d IDLES_DELETED +%0d (net %0d), net seen %0d, %0d held sets completed",
+                 g, p, grown_inserted, grown_deleted, registers_net, grown_seen, check_held_sets[g][p] - held[g][p]);
+        if (registers_net != grown_seen)
+          bench_error($sformatf("group %0d port %0d: edit counters grew by a net %0d (+%0d, -%0d), %0d seen at the output",
+                                g, p, registers_net, grown_inserted, grown_deleted, grown_seen));
+        if (check_resyncs[g][p] != resyncs[g][p] || check_synced[g][p] == 0)
+          bench_error($sformatf("group %0d port %0d lost its stream at a damaged start", g, p));
+        if (check_error_blocks[g][p] + check_damage_blocks[g][p] != errors[g][p])
+          bench_error($sformatf("group %0d port %0d: error blocks at a damaged start", g, p));
+        reg_expect(group_address(g, REG_RM_OVERFLOWS + p), 32'hFFFF, 32'(overflow[g][p]),
+                   $sformatf("group %0d RM_OVERFLOWS[%0d] after the damaged starts", g, p));
+      end
+
+      // Every invalid header sent is counted, and none dropped block lock
+      group_read(g, REG_SH_ERRORS, value);
+      sent = tx_bad_headers[check_source_tx[g][0]] - headers[g];
+      $display("group %0d: SH_ERRORS +%0d for %0d invalid headers sent", g, (int'(value[15:0]) - sh_errors[g]) & 16'hFFFF,
+               sent);
+      if (((int'(value[15:0]) - sh_errors[g]) & 16'hFFFF) != sent)
+        bench_error($sformatf("group %0d: SH_ERRORS grew by %0d for %0d invalid headers", g,
+                              (int'(value[15:0]) - sh_errors[g]) & 16'hFFFF, sent));
+
+      // The case needs ports half a block out of step at a damaged start, after each kind of set
+      // block and with each kind of damage, in both groups
+      $display("group %0d: held sets completed before damage %b (type 0x00 after 0x55, 0x00 after 0x2D, header after 0x55, header after 0x2D)",
+               g, check_held_pairs[g]);
+      if (group_held == 0 || check_held_pairs[g] != 4'b1111)
+        bench_error($sformatf("group %0d: held sets completed before a damaged start only for pairs %b (type 0x00 after 0x55, 0x00 after 0x2D, header after 0x55, header after 0x2D)",
+                              g, check_held_pairs[g]));
     end
   endtask
 
@@ -2241,6 +2343,8 @@ module waveney_pcs_tb;
         check_edit_net[g][p] = 0;
         check_held_ends[g][p] = 0;
         check_held_places[g] = 4'b0000;
+        check_held_sets[g][p] = 0;
+        check_held_pairs[g] = 4'b0000;
         check_error_blocks[g][p] = 0;
         check_damage_gap[g][p] = 0;
         check_damage_blocks[g][p] = 0;
