@@ -645,3 +645,36 @@ its fix are listed below.
      - mixed_idles (last phase: terminates in every position, each followed directly by type
        0x4B, 0x55, 0x66 or 0x78, counters against the edits seen), fails on release 1.3 (run
        b40); the reference model's self-check (64 cases and the line case)
+
+8 Review of release 1.4
+=======================
+
+Release 1.4 still dropped a held half of intact stream content in the half-block stage of quad
+mode, where a block without a Clause 49 form followed an ordered set half a block out of step. The
+finding and its fix are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R51
+     - Quad mode, port 200 ppm fast or slow, half a block out of step. After a frame the port
+       receives idle blocks, then type 0x2D (four idles and /Q/ with data 1f bd 81), then a block
+       with sync header 11 made from a type 0x33 start. The held half /Q/ 1f bd 81 was dropped
+       before the damaged block, so the ordered set never left and four idles went uncounted. The
+       same held for the second half of a type 0x55 block, for an idle half, and before a block of
+       unknown type.
+     - Medium
+     - A held control or ordered-set half that meets a block without the two-half form is
+       completed with four idles into a block of type 0x1E or 0x4B and written to the queue ahead
+       of that block, as a held terminate half is, and the port is back in step. The insertion
+       counts in IDLES_INSERTED. Only a held data or start half is still dropped there
+       (specification, section 8.1).
+     - mixed_idles (last phase: types 0x2D and 0x55 each followed by a block with an invalid
+       sync header and by one with an unknown type, counters against the edits seen), fails on
+       release 1.4 (run b47); the reference model's self-check (nine cases)
