@@ -153,7 +153,7 @@ signoff: gds
 
 placed-picture: $(LAYOUT_DIR)/6_final.def
 	python3 scripts/placed_picture.py --def $< --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) \
-	  --title "Placed block, release 1.4" --out runs/layout.png
+	  --title "Placed block, release 1.5" --out runs/layout.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
