@@ -147,6 +147,17 @@ w3      d61a339  views comparison    -           -        -       -         -   
 b43     45ed691  bench, mutants      -           -        -       -         -    -           v16_release14_signoff.rst
 k4      2eeed8c  project checks      -           -        -       -         -    -           v16_release14_signoff.rst
 v17     7295eec  sign-off PASS       +43.9       0        +10.0   0         0    32,678      v16_release14_signoff.rst
+d3      3905ab5  derivation          -           -        -       -         -    -           d3_quad_output_wait.rst
+b47     f83b9ae  bench, FAIL         -           -        -       -         -    -           b47_set_before_damage.rst
+b48     f83b9ae  bench               -           -        -       -         -    -           b47_set_before_damage.rst
+b49     f83b9ae  bench, bad input    -           -        -       -         -    -           b47_set_before_damage.rst
+b50     f83b9ae  bench               -           -        -       -         -    -           b47_set_before_damage.rst
+a6      04a37a1  GDS                 +31.3       0        +10.6   0         0    32,674      v19_release15_signoff.rst
+v18     04a37a1  sign-off, ended     -           -        -       -         -    -           v19_release15_signoff.rst
+v19     717a1a6  sign-off PASS       +40.6       0        +9.5    0         0    32,674      v19_release15_signoff.rst
+w4      717a1a6  views comparison    -           -        -       -         -    -           v19_release15_signoff.rst
+b52     717a1a6  bench               -           -        -       -         -    -           v19_release15_signoff.rst
+b53     717a1a6  bench               -           -        -       -         -    -           v19_release15_signoff.rst
 ======  =======  ==================  ==========  =======  ======  ========  ===  ==========  =======================
 
 Run v6 gives sign-off's own timing (WNS and hold from its extraction) and the flow's area and
@@ -206,7 +217,8 @@ specification, bound into a copy of the testbench and into a random bench of the
 on the RTL of 3db40af with no layout.
 
 Run d2 is a reading of the quad output arbitration and hand-out at 08e952f, with no simulation,
-behind the wait statement of the interface specification, section 4.2.
+behind the wait statement of release 1.4. Run d3 is the derivation of the bound on that wait in
+the specification, section 8.2, with the search of ``runs/d3_wait_bound.py`` and no simulation.
 
 Runs b40 to b42 are the bench of commit 493546c with the case of an ordered set or a start right
 after a terminate. Run b40 is on the RTL of release 1.3, run b41 in a scratch copy with the RTL of
@@ -222,3 +234,14 @@ and k4 the views and project checks on a5's layout.
 
 Run v17 is ``make signoff`` from a clean clone of 7295eec, the release run of release 1.4, whose
 layout equals a5's.
+
+Runs b47 to b50 are the bench of commit f83b9ae with the case of an ordered set held half a block
+before a block without a Clause 49 form. Run b47 is on the RTL of release 1.4 in a scratch copy,
+b48 on the RTL of the mend, b49 the bad input of the case's guard, and b50 the 12 runs one after
+another.
+
+Run a6 is the layout of release 1.5's RTL at 04a37a1, and v18 its sign-off with the testbench of
+release 1.4, which the machine's out-of-memory killer ended after 22 checks had passed. Run v19 is
+``make signoff`` from a clean clone of 717a1a6, the release run of release 1.5, w4 the comparison
+of its views with release 1.4's, and b52 and b53 the bench alone on the same commit, beside the end
+of v19 and on a nearly idle machine.
