@@ -9,11 +9,11 @@ chip's register ring on its north edge. The block is 252.828 um wide and 202.770
 M1 to M7 of the seven-layer stack. Its ports, registers and protocols are specified in the
 interface specification, which governs wherever these notes repeat it.
 
-These notes describe release 1.4, a new layout of the whole block from the source tree. Its
-function is that of release 1.3 with the mend of section 11, and its ports, pins and outline are
-those of release 1.3. The figures below name the run that made them. Run a5 is the layout of
-commit d61a339, run k4 the project's checks and hand-off views of that layout, run w3 the
-comparison of those views with release 1.3's, and run v16 the whole sign-off of the layout.
+These notes describe release 1.5, a new layout of the whole block from the source tree. Its
+function is that of release 1.4 with the mend of section 11, and its ports, pins and outline are
+those of release 1.4. The figures below name the run that made them. Run v19 is ``make signoff``
+in a clean clone of commit 717a1a6: the layout, its whole sign-off, the hand-off views and the
+project's checks. Run w4 compares those views with release 1.4's.
 
 1 Pins
 ======
@@ -66,21 +66,21 @@ ring_clk   132.876 um    10 ns        10 ns        Register ring node
 
 Each tree starts at its pin. The core_clk tree is routed on M5 and M6, and the deskew macros'
 clock pins hang on it through their clock gates. The insertion delay that the block presents is
-given below from the model sessions of run k4, as the earliest and latest register or macro clock
+given below from the model sessions of run v19, as the earliest and latest register or macro clock
 pin with the 5% derates (rising edges). The Liberty models carry the insertion as their clock
 tree paths.
 
 ======  ==================  ==================
 Corner  core_clk            ring_clk
 ======  ==================  ==================
-SS      358 to 477 ps       177 to 207 ps
-TT      266 to 349 ps       132 to 155 ps
-FF      212 to 275 ps       106 to 126 ps
+SS      368 to 478 ps       187 to 217 ps
+TT      273 to 351 ps       139 to 162 ps
+FF      218 to 278 ps       111 to 131 ps
 ======  ==================  ==================
 
-In run v16 the core_clk tree had a mean insertion of 401.5 ps at SS. Every register on a port
-path lay within 18.1 ps of that mean in the functional mode and in shift, against the sign-off
-limit of 45.5 ps. The latest pins of core_clk are the macros' read clocks, which carry
+In run v19 the core_clk tree had a mean insertion of 407.3 ps at SS. Every register on a port
+path lay within 16.7 ps of that mean in the functional mode and within 18.4 ps in shift, against
+the sign-off limit of 45.5 ps. The latest pins of core_clk are the macros' read clocks, which carry
 no port path.
 
 3 Resets and the register ring
@@ -180,7 +180,16 @@ Within these limits no block is lost. Beyond them the port's rate-match queue ca
 the block then discards up to the next start block that finds room in the queue, puts one error
 block at the cut and counts the event in RM_OVERFLOWS.
 
-4.2 Marker gap
+4.2 Quad output positions
+-------------------------
+
+In quad mode the four ports share the two output positions of a group. A port left out of them
+has its slot owed, and with ready high its block leaves at most 8 cycles after its slot (9 cycles
+when its queue was empty as the slot fell due). Which ports are left out is not specified. The
+bound is derived in the specification and not measured, and a consumer that follows each port's
+nominal block rate must allow for it.
+
+4.3 Marker gap
 --------------
 
 At 100G and 40G each received marker round leaves the block as a gap in blk*_valid at its place in
@@ -236,7 +245,7 @@ typical-only macro model and are estimates.
 =============================================  ======  ======
 Feed model                                     VDD     VSS
 =============================================  ======  ======
-16 um pad along the straps (sign-off, run v16) 1.90%   2.36%
+16 um pad along the straps (sign-off, run v19) 1.87%   2.34%
 Every strap under the pad, at the pad centre   2.54%   2.99%
 One point a bump, on the nearest strap         4.08%   3.89%
 =============================================  ======  ======
@@ -259,27 +268,27 @@ M7     vertical    0.544        7.68 um    x 3.080    x 3.720    33        17.54
 =====  ==========  ===========  =========  =========  =========  ========  ============
 
 The M6 straps run from x 1.27 um to 251.26 um and the M7 straps from y 1.07 um to 201.70 um. The
-track shares are those of run k4, against the specification's limit of 20%. The abstract blocks
+track shares are those of run v19, against the specification's limit of 20%. The abstract blocks
 M1 to M7 over the whole outline, so nothing of the chip may be routed over the block on any layer
 of the stack. The block holds no shape on M8, M9, V7 or V8.
 
 6 Power
 =======
 
-The workload of run v16 (both groups at 100G, the activity of the testbench's sustained run) gives
+The workload of run v19 (both groups at 100G, the activity of the testbench's sustained run) gives
 the power at TT below. It rests on a typical-only macro model and is an estimate.
 
 ===============================================  ========
 Part                                             Power
 ===============================================  ========
-Internal                                         63.6 mW
-Switching                                        26.7 mW
+Internal                                         62.9 mW
+Switching                                        26.5 mW
 Leakage                                          1.6 mW
 Deskew macros, 1.5 mW each by the specification  15.0 mW
-Total                                            106.9 mW
+Total                                            106.0 mW
 ===============================================  ========
 
-Of the total, the clock network takes 18.5 mW and the ten deskew macros 27.7 mW, their Liberty
+Of the total, the clock network takes 17.6 mW and the ten deskew macros 27.7 mW, their Liberty
 power included.
 
 7 Scan
@@ -289,7 +298,7 @@ The block has 16 scan chains, from scan_in[i] to scan_out[i], stitched by locati
 scan_en is active high. At 1 it shifts every chain and opens every clock gate, and it must be 0 in
 functional operation. Each chain ends in an AND with scan_en, so scan_out is 0 whenever scan_en is
 0, and is never unknown after a functional reset. Both clocks shift at 100 MHz. The chains of
-release 1.4 are listed below from the chain trace and the scan flush of run k4, which found all
+release 1.5 are listed below from the chain trace and the scan flush of run v19, which found all
 32,727 scan flip-flops on a chain. A chain that inverts delivers at scan_out the complement of the
 bit that entered at scan_in.
 
@@ -308,23 +317,23 @@ netlist, the SPEF and the shift SDC of section 9, since the models cover the fun
 ===============
 
 Sign-off runs the platform's DRC deck on a fifth of the die's 10 um windows (110 of 546) and
-judges no rule that stock blocks break too. Run v16 left the 117,258 markers below in 12 such
+judges no rule that stock blocks break too. Run v19 left the 118,257 markers below in 12 such
 rules, and none in any other rule.
 
 =================  =======  ============================================
 Rule               Markers  Stock class
 =================  =======  ============================================
-V2.M3.AUX.2        46,700   Via arrays of the supply grid
-V5.M6.AUX.2        36,259   Via arrays of the supply grid
-V6.M7.AUX.2        14,613   Via arrays of the supply grid
-M1.S.2             6,949    The kit's cells and their abutment
-LIG.S.4-5          6,842    The kit's cells and their abutment
-M4.S.5             4,544    Wire spacing that the router is not given
-M5.S.5             1,135    Wire spacing that the router is not given
-M4.S.3             111      Wire spacing that the router is not given
-M4.S.4             84       Wire spacing that the router is not given
-V0.S.1             12       The kit's cells and their abutment
-LIG.LISD.S.7       8        The kit's cells and their abutment
+V2.M3.AUX.2        46,688   Via arrays of the supply grid
+V5.M6.AUX.2        36,431   Via arrays of the supply grid
+V6.M7.AUX.2        14,803   Via arrays of the supply grid
+M1.S.2             7,101    The kit's cells and their abutment
+LIG.S.4-5          7,057    The kit's cells and their abutment
+M4.S.5             4,748    Wire spacing that the router is not given
+M5.S.5             1,211    Wire spacing that the router is not given
+M4.S.3             89       Wire spacing that the router is not given
+M4.S.4             69       Wire spacing that the router is not given
+LIG.LISD.S.7       40       The kit's cells and their abutment
+V0.S.1             19       The kit's cells and their abutment
 GATE.ACTIVE.S.4    1        The kit's cells and their abutment
 =================  =======  ============================================
 
@@ -373,24 +382,23 @@ The SDC files give the budgets of section 1.2 as plain delays against a register
 block, so they need the routed netlist and nothing else.
 
 Driven with no cell and no delay, scan_in[13] into the first flip-flop of chain 13 misses hold by
-7.8 ps at SS and 3.8 ps at TT, and the inputs hold at FF with at least 2.1 ps (run k4, model
-sessions). With the BUFx2 driver that sign-off assumes, every path holds with at least 24.3 ps at
-SS (run v16), so a buffer at the chip's scan inputs is needed.
+16.0 ps at SS and 8.2 ps at TT, and the inputs hold at FF with at least 2.0 ps (run v19, model
+sessions). With the BUFx2 driver that sign-off assumes, every path holds with at least 27.1 ps at
+SS (run v19), so a buffer at the chip's scan inputs is needed.
 
 The deskew macro has only a typical Liberty view, derated by 10% at every corner. Figures that
 rest on it are estimates. They are the timing of paths through the macros (the macro's read
-clock has a minimum period of 0.157 ns at every corner in run v16, which leaves 0.752 ns at the
+clock has a minimum period of 0.157 ns at every corner in run v19, which leaves 0.752 ns at the
 909 ps period), the macros' share of the power of section 6, and the IR drop of section 5. The
-views of run k4 passed their read-back check (42 items).
+views of run v19 passed their read-back check (42 items).
 
 10 Open items
 =============
 
-Run v17, ``make signoff`` in a clean clone of commit 7295eec, gave SIGNOFF PASS with every check
+Run v19, ``make signoff`` in a clean clone of commit 717a1a6, gave SIGNOFF PASS with every check
 of the sign-off command passed (frozen, antenna, rebuilt, levels, faults and record do not apply),
-wrote the views and passed every project check. Its layout is identical to that of run a5, on
-which the figures of these notes were taken (runs v16 and k4). The static drop passes only with the pad contact of section
-5.2, which stays listed.
+wrote the views and passed every project check. The figures of these notes were taken on it. The
+static drop passes only with the pad contact of section 5.2, which stays listed.
 
 Within the lane word pattern of the interface, section 3.1, a single-lane block's wait for the
 reorder stays within the 3 cycles that rate matching makes up in bounded formal runs (to step 38)
@@ -398,38 +406,39 @@ and in random runs at the pattern's edge, which is not a proof (design review, f
 R39). A lane outside the pattern can make blocks enter their queue late. LATENCY_SLIPS then counts
 them, and software that time-stamps frames upstream should read it.
 
-11 Changes in release 1.4
+11 Changes in release 1.5
 =========================
 
-The table below lists what integration sees change from release 1.3 to release 1.4. Release 1.4
+The table below lists what integration sees change from release 1.4 to release 1.5. Release 1.5
 is a new layout from the source tree, so its placement, clock tree and routing are new
-throughout. The change of function answers the design review's finding R50.
+throughout. The change of function answers the design review's finding R51.
 
 =======================  ===========================================================================
 Item                     Change
 =======================  ===========================================================================
-Rate matching, quad      A terminate held half a block out of step is no longer dropped when an
-                         ordered set or a start follows it. It leaves completed with four idle
-                         characters as a terminate block of type 0x87 to 0xB4, ahead of the next
-                         block, and counts in IDLES_INSERTED. Frames that a link partner ends right
-                         before an ordered set, such as the start of Remote Fault, now arrive whole
-Abstract and pins        Unchanged: the LEF equals release 1.3's line for line, 743 pins (run w3)
-Timing models            Pin names and directions unchanged at SS, TT and FF (run w3). Pin
-                         capacitances change by up to 14.9 fF. The largest change in an arc's tables
-                         is a drop of 295.9 ps in the fall transition of blk0_data[115] at SS. The
-                         minimum period of core_clk is 875.6 ps at SS, 630.8 ps at TT and 497.0 ps at
-                         FF (1.3: 859.3, 614.3 and 507.9 ps), against the 909 ps period
-Clock insertion          Mean core_clk insertion 401.5 ps at SS (v15: 395.5 ps), range in section 2
-Timing inside the block  Setup at SS +43.9 ps (v15: +58.4 ps), hold +24.3 ps at SS and +10.0 ps at
-                         FF (v15: +27.3 and +9.7 ps), run v16
-Clock slew               Worst 23.8 ps at TT, no pin over the 60 ps limit (v15: 28.8 ps)
-Power and IR             106.9 mW, of which 27.7 mW in the ten macros at TT in the workload (v15:
-                         105.0 mW), static drop VDD 1.90%, VSS 2.36% (v15: 1.86% and 2.36%), run v16
-Cells                    179,259 from synthesis (run a5, 1.3: 175,260 in run a4) and 204,164 in the
-                         layout (run v16, v15: 200,642). SLVT 0.52% (1,067 of 204,164 cells) and
-                         utilization 55.00% at the floorplan (run k4, k3: 0.90% and 53.78%)
-Scan                     32,727 flip-flops (run k4, k3: 32,423), and chains 2, 5, 8, 11 and 14
-                         invert (section 7)
-Input hold, no driver    scan_in[13] misses hold by 7.8 ps at SS in the model sessions (k3: the
-                         worst input by 2.6 ps), section 9
+Rate matching, quad      An ordered set or idles held half a block out of step are no longer dropped
+                         when the next block has an invalid sync header or an unknown type. They
+                         leave completed with four idle characters as a block of type 0x4B or 0x1E,
+                         ahead of the damaged block, and count in IDLES_INSERTED
+Quad output positions    The wait of a port left out is bounded at 8 cycles after its slot (section
+                         4.2); release 1.4 stated no bound
+Abstract and pins        Unchanged: the LEF equals release 1.4's line for line, 743 pins (run w4)
+Timing models            Pin names and directions unchanged at SS, TT and FF (run w4). Pin
+                         capacitances change by up to 10.7 fF. The largest change in an arc's tables
+                         is a rise of 305.8 ps in the fall transition of blk1_data[46] at FF. The
+                         minimum period of core_clk is 877.7 ps at SS, 627.2 ps at TT and 493.6 ps at
+                         FF (1.4: 875.6, 630.8 and 497.0 ps), against the 909 ps period
+Clock insertion          Mean core_clk insertion 407.3 ps at SS (1.4: 401.5 ps), range in section 2
+Timing inside the block  Setup at SS +40.6 ps (1.4: +43.9 ps), hold +27.1 ps at SS and +9.5 ps at FF
+                         (1.4: +24.3 and +10.0 ps)
+Clock slew               Worst 27.6 ps at TT, no pin over the 60 ps limit (1.4: 23.8 ps)
+Power and IR             106.0 mW, of which 27.7 mW in the ten macros at TT in the workload (1.4:
+                         106.9 mW), static drop VDD 1.87%, VSS 2.34% (1.4: 1.90% and 2.36%)
+Cells                    179,549 from synthesis and 204,478 in the layout (1.4: 179,249 and
+                         204,164). SLVT 0.40% (812 of 204,478 cells) and utilization 54.99% at the
+                         floorplan (1.4: 0.52% and 55.00%)
+Scan                     32,727 flip-flops as in release 1.4, and chains 2, 5, 8, 11 and 14 invert
+                         (section 7)
+Input hold, no driver    scan_in[13] misses hold by 16.0 ps at SS in the model sessions (1.4: 7.8
+                         ps), section 9
 =======================  ===========================================================================

@@ -2,29 +2,31 @@
 Waveney-PCS release notes
 ==========================
 
-Release 1.4 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
+Release 1.5 of ``waveney_pcs``, the receive half of the bifurcating Ethernet PCS retimer, is one
 flat hard block on ASAP7 with the seven-layer stack (M1 to M7), at 1.1 GHz, handed to chip
 integration with the views and notes listed below. It is a new layout of the whole block from the
-source tree. Its RTL keeps the function of release 1.3 and mends one fault of that release in the
+source tree. Its RTL keeps the function of release 1.4 and mends one fault of that release in the
 rate matching of quad mode (section 3.1).
 
 1 Status
 ========
 
-Release 1.4 is signed off. Run v17, ``make signoff`` with ``SIGNOFF_FLAGS="--record -j 8"`` in a
-clean clone of commit 7295eec, built the layout, ended the sign-off with SIGNOFF PASS and 28
+Release 1.5 is signed off. Run v19, ``make signoff`` with ``SIGNOFF_FLAGS="--record -j 8"`` in a
+clean clone of commit 717a1a6, built the layout, ended the sign-off with SIGNOFF PASS and 28
 checks passed, wrote the hand-off views and passed every project check. Its layout is identical to
-that of run a5, which run v16 signed off in the working checkout with the testbench of release
-1.3. The hand-off abstract is identical to release 1.3's, and the timing models keep their pins
-(run w3). The release's testbench adds a last phase to run mixed_idles, which fails on release 1.3
-(run b40) and passes on the mended RTL (runs b44 and v17).
+that of run a6. The hand-off abstract is identical to release 1.4's, and the timing models keep
+their pins (run w4). The release's testbench adds a last phase to run mixed_idles, which fails on
+release 1.4 (run b47) and passes on the mended RTL (runs b48 and v19). The interface specification
+now bounds the wait of a quad port left out of the output positions at 8 cycles after its slot,
+derived in the specification, section 8.2 (run d3).
 
 The releases are commits, not tags. Release 1.0 is commit 10192dc, whose layout was built from
 bce1237 and signed off in run v9 with 10 lock engines. Release 1.1 is commit 1be7728, signed off in
 run v12 from a clean clone of 4d5347a. Release 1.2 is commit fb8d75c. It was ECO 1 on the routed
 database of release 1.1, held as a patch, and was not signed off: run v14 failed clock slew at TT
 on the ECO's new flip-flops. Release 1.3 is commit 08e952f, signed off in run v15; it took the
-patch into ``rtl/``, ``tb/``, ``model/`` and ``tests/`` and laid the block out afresh. The ECO's
+patch into ``rtl/``, ``tb/``, ``model/`` and ``tests/`` and laid the block out afresh. Release 1.4 is
+commit c11c572, signed off in run v17 from a clean clone of 7295eec. The ECO's
 patch and layout stages stay in ``eco/`` and ``tools/``, outside the build and CI, and run at
 fb8d75c.
 
@@ -57,7 +59,25 @@ Hand-off views                         ``build/flow/views/``: GDS, LEF, Liberty 
 3 RTL changes
 =============
 
-3.1 Release 1.4
+3.1 Release 1.5
+---------------
+
+The table below lists the RTL change of release 1.5 against release 1.4, with the review finding
+that gives its failing case and tests.
+
+==================  ===============================================================================
+Unit                Change and reason
+==================  ===============================================================================
+rate_match          In quad mode a held control or ordered-set half that meets a block without a
+                    Clause 49 form (an invalid sync header or an unknown type) is completed with
+                    four idles into a block of type 0x1E or 0x4B, which the queue writes ahead of
+                    that block, as a held terminate half is, and the port is back in step. The
+                    insertion counts in IDLES_INSERTED. Reason: the held half was dropped, so an
+                    ordered set in the gap before such a block never left and four idles went
+                    uncounted (finding R51)
+==================  ===============================================================================
+
+3.2 Release 1.4
 ---------------
 
 The table below lists the RTL change of release 1.4 against release 1.3, with the review finding
@@ -75,7 +95,7 @@ rate_match          In quad mode a held terminate half that meets a start, an or
                     its terminate when an ordered set or a start followed it (finding R50)
 ==================  ===============================================================================
 
-3.2 Release 1.3
+3.3 Release 1.3
 ---------------
 
 The table below lists the RTL changes of release 1.3 against release 1.2, each with the review
@@ -102,7 +122,7 @@ reg_file            SLOT_LANE[s] reads lane number 0 without the slot's marker l
                     values left from power-up and stale lane numbers (finding R49)
 ==================  ===============================================================================
 
-3.3 ECO 1 (release 1.2)
+3.4 ECO 1 (release 1.2)
 -----------------------
 
 Release 1.2 changed the RTL through the patch ``eco/waveney_pcs_eco1.patch``, which release 1.3
@@ -128,7 +148,7 @@ pcs_group,          Wiring of the new flags and counts
 waveney_pcs
 ==================  ===============================================================================
 
-3.4 Changes after freeze up to release 1.1
+3.5 Changes after freeze up to release 1.1
 ------------------------------------------
 
 The RTL was frozen at commit 7418d32. The changes below were made after it, each for the reason
@@ -176,24 +196,31 @@ The ring node's comment that names the open review case changed with them (commi
 4 Listed misses and open faults
 ===============================
 
-ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.90%, VSS 2.36% in run v16)
+ir_point_feeds stands in ``signoff/pending``. The drop passes (VDD 1.87%, VSS 2.34% in run v19)
 with each bump's 16 um pad on the M7 straps under it. Fed at one point a bump it is about 4%, so
 the chip's bump construction must give the pad contact (finding R18).
 
-Mutant 4 survives in run v17. It holds group 1's marker-miss count of the lane monitor at 1, and
+Mutant 4 survives in run v19. It holds group 1's marker-miss count of the lane monitor at 1, and
 the case added for it in release 1.3 (group 1 slot 5 losing marker lock) does not catch it, so it
-needs a better test. Mutant 21, which inverts a bit of the E1 type constant in group 0's
-second-half split, survived runs v16 and b43 and is caught in v17, since the last phase of
-mixed_idles holds terminates of every place out of step in both groups (runs b44 to b46). Mutants 14 and 98 hold clock enables open, which no port shows, and the project's
-clock-gate check fails on both (run b8, where 98 was numbered 99). The branch that counts a completed terminate and an inserted idle
-block in one cycle is never reached by the bench (runs b43 and v17).
+needs a better test. Mutants 14 and 99 hold clock enables open, which no port shows, and the
+project's clock-gate check fails on both (run b8). Mutant 99 is release 1.4's mutant 98,
+numbered anew with this RTL. Mutant 97, which inverts the mend's new condition in group 1, survived run v18
+on the testbench of release 1.4 and is caught in v19. The branch that counts a completed half and
+an inserted idle block in one cycle is never reached by the bench (run v19).
+
+The bench time of the release run is 42.7 s, above the limit of 40 s, because run v18 and a unit
+bench ran on the machine at the same time. The same bench took 35.2 s on a nearly idle machine
+(run b53).
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
 pattern. Bounded formal runs from reset found no trace to steps 30 (q38, q53) and 38 (q46),
 random runs at the pattern's edge found no wait above 2 (q49), and three unbounded proof attempts
-ended undecided (q39, q40, q47). No bound is derived for the wait of a quad port left out of the
-two output positions (interface, section 4.2). Every such wait in the runs of d1 was one cycle,
-and by reasoning longer waits are possible (run d2).
+ended undecided (q39, q40, q47). The bound of 8 cycles on the wait of a quad port left out of the
+two output positions (interface, section 4.2) is derived in the specification, section 8.2, and
+rests on that bound of 3 cycles and on the lane word pattern. It is not shown to be reached: the
+worst case found by reading is 3 cycles (run d2), and every such wait in the runs of d1 was one
+cycle. The six entries of a single-lane queue were sized from runs and are not derived for a
+block that keeps its entry for such a wait.
 
 Outside the pattern the reference model's count of late quad blocks is exact only for short
 bursts. For two ports bursting for 104 to 128 cycles, one unit trial found the counter and the
@@ -201,12 +228,15 @@ queue-entry check apart (15 against 12 late entries). That case is in no committ
 explained.
 
 In the views' model sessions, with no driving cell on the inputs, scan_in[13] into the first
-flip-flop of chain 13 misses hold by 7.81 ps at SS and 3.83 ps at TT (release 1.3: 2.61 ps at SS),
-so a buffer at the chip's scan inputs is needed (integration notes, section 9). Every bench run
-uses seed 1. The mixed_idles run makes few groups of four on each stream, to keep the bench short. The counter
-check of its last phase takes at most one group of four in a gap beyond whole idle blocks, so two
-groups deleted in one gap would fail it without a fault in the design. The register file's unit
-bench was not rerun on the release's RTL.
+flip-flop of chain 13 misses hold by 15.98 ps at SS and 8.16 ps at TT (release 1.4: 7.81 and 3.83
+ps), so a buffer at the chip's scan inputs is needed (integration notes, section 9). Every bench
+run uses seed 1. The mixed_idles run makes few groups of four on each stream, to keep the bench
+short. The counter checks of its last two phases take at most one group of four in a gap beyond
+whole idle blocks, so two groups deleted in one gap would fail them without a fault in the
+design. In the last phase nearly every held set is completed on the fast ports, port 1 of each
+group completes none, and the guard holds per group. The completion of an idle half before a
+damaged block is seen only in the bad-input run b49. The register file's unit bench was not rerun
+on the release's RTL.
 
 5 Tools
 =======
