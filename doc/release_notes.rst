@@ -208,9 +208,8 @@ numbered anew with this RTL. Mutant 97, which inverts the mend's new condition i
 on the testbench of release 1.4 and is caught in v19. The branch that counts a completed half and
 an inserted idle block in one cycle is never reached by the bench (run v19).
 
-The bench time of the release run is 42.7 s, above the limit of 40 s, because run v18 and a unit
-bench ran on the machine at the same time. The same bench took 35.2 s on a nearly idle machine
-(run b53).
+The bench time of the release run is 42.7 s, above the limit of 40 s, because run v18 ran on the
+machine at the same time. The same bench took 35.2 s on a nearly idle machine (run b53).
 
 The quad arbitration wait bound of 3 cycles is not proven for every lane within the word
 pattern. Bounded formal runs from reset found no trace to steps 30 (q38, q53) and 38 (q46),

@@ -96,7 +96,7 @@ the branch of rate matching that counts a completed half and an inserted idle bl
 (``insert_waiting``), which the bench never reaches.
 
 The bench time of v19 (42.7 s, the sign-off's sum of the 12 runs' times) is above the limit of
-40 s: v19 ran its bench while v18 and a unit bench ran on the machine, and the sign-off noted that
+40 s: v19 ran its bench while v18 ran its own checks on the machine, and the sign-off noted that
 over 40 s slows its gate simulation and mutants. Run b52 gave 45 s beside the end of v19. Run b53,
 with the machine nearly idle, gave 35.2 s, with workload 14.7 s and mixed_idles 4.9 s, and no
 note. The new phase of mixed_idles adds about 1 s to the run (run b50).
